@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan of Barbacena-MCS was reviewed before design work began, by working concrete cases through
+it and recomputing its budgets. Each finding below gives the case that fails, its severity, the fix
+now in the specification, and the test or run that covers it. Bench runs are named by their
+``+test`` argument. The last row records a later refinement of the lane structure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With groups of fanout 2 only, nothing splits, the return lane idles and three lanes give 5,980
+       copies per 1000 cycles against 7,600. With fanout 16, 16 copies take eight returns.
+     - serious
+     - The workload is defined: one descriptor in six of fanout 6 and the rest of fanout 2 at T = 2,
+       with a recirculation model, which carries three descriptors and one return a cycle.
+     - ``test=workload`` (copies per 1000 cycles against the limit), and the reference model.
+   * - 2
+     - At T = 4 with fanout 5, or with 52 fanout-16 trees at T = 2, the 256 pairs run out. The next
+       split waits at stage 5, which holds the return lane too, and only returns free pairs, so the
+       block hangs. A stalled return port does the same.
+     - serious
+     - Five pairs are committed per descriptor at intake, and a descriptor waits there unless they
+       are uncommitted. Stage 5 gives back what a job cannot need and never waits for a pair.
+     - The reserve-stage protocol model (deadlock), ``test=exhaust``.
+   * - 3
+     - At T = 2, packet A of a fanout-4 group sends two pipelines round the loop. After a threshold
+       write of 4, packet B of the same flow reaches them a loop earlier. Between groups this
+       happens without any write.
+     - serious
+     - Copies are ordered by the acceptance of the job that made them, per interface. A flow keeps
+       its order while its group and the threshold are unchanged, and a write may reorder packets
+       in flight across it.
+     - The order check of every run, ``test=threshold``.
+   * - 4
+     - Clearing pending halves in the context needs 2.5 accesses a cycle on two single-port banks.
+       Two halves returning on consecutive cycles both read both bits set, and the pair leaks.
+     - serious
+     - The context keeps the halves as created. The live bits are 256 x 2 allocator flops, checked
+       and cleared at stage 5 only.
+     - The handle protocol model (leaks, double frees), ``test=halves``.
+   * - 5
+     - A duplicate two cycles behind the last return of tree A reads A's state. The pair is freed
+       and granted to tree B, and the duplicate passes against B, repeating A's copies and clearing
+       B's bit.
+     - serious
+     - Pending bits are checked at stage 5, and a grant marks stale every return that has read the
+       pair's state and not passed its check.
+     - ``test=duplicates``, the handle protocol model.
+   * - 6
+     - A live return that is malformed or does not shrink is dropped, its half stays pending, and
+       its pair and commitment are never released. About 85 such drops leave no pair.
+     - serious
+     - A dropped return whose half is live and current and whose pointer matches completes the half
+       without copies and releases what it holds.
+     - ``test=drops``, ending with 256 free pairs.
+   * - 7
+     - Up to four drops a core cycle, 36 a register clock period, and a crossing of 20 to 40 ns.
+       Thirty malformed descriptors in ten cycles read back as one.
+     - serious
+     - Counters, the last drop and the pair counts are core registers, reset by ``rst_n`` and read
+       through the crossing.
+     - ``test=registers`` (30 malformed descriptors in 10 cycles read as 30).
+   * - 8
+     - After a threshold write of 2 and a pulse of ``reg_rst_n`` alone, the register side reads 4
+       while the core splits at 2. A pulse of ``rst_n`` alone leaves the two copies apart the other
+       way.
+     - serious
+     - The configuration exists only in the core, reset by ``rst_n`` to threshold 4 and pruning on,
+       and is read and written through the crossing.
+     - ``test=core_reset``, ``test=reg_reset``, the four-state simulation.
+   * - 9
+     - A structural count gives about 60,000 cells at 4 lanes and 45,000 at 3, so the sizing rule
+       may pick 3 lanes, which fail the 4-lane throughput limit. The estimated core leaves too
+       little room for 11,000 scan flops.
+     - serious
+     - LANES is set at the first synthesis, the throughput limit follows LANES and is restated if 3
+       is chosen, and the outline and bands are sized from the first synthesis.
+     - The first synthesis record in runs/, with the counts at both settings.
+   * - 10
+     - Two splitting fanout-16 descriptors take the one even and the one odd grant of a cycle, and a
+       splitting return of the same cycle waits.
+     - minor
+     - The return lane takes the first grant of every cycle.
+     - ``test=latency`` (two splitting descriptors and a splitting return accepted in one cycle).
+   * - 11
+     - The units see ``rst_n`` through registered copies some cycles late, so ingress ready, egress
+       valid and ``reg_ack`` can stay high after a reset asserts.
+     - minor
+     - The synchronizer output forces every port handshake low directly.
+     - ``test=core_reset``, ``test=reg_reset``, including an access in the first cycle after release.
+   * - 12
+     - The clock tree must reach 26 macro clock pins, not 18, because each register file has a read
+       and a write clock.
+     - minor
+     - The tree, the insertion and the skew target cover all 26 pins.
+     - The clock tree check on the routed design. It has not been run yet.
+   * - 13
+     - Applying the 1.3 ratio to the core makes the die ratio lower by any margin.
+     - minor
+     - The die is 1.3 times as tall as it is wide, and the core follows from the margin.
+     - The floorplan check in CI.
+   * - 14
+     - A 12:1 read select of 128 bits in every lane routes twelve 128-bit read buses into each of
+       the four lanes, although only one lane can ever carry a return.
+     - minor
+     - The return lane is fixed as lane LANES - 1 with a 4:1 select of the residue banks, and the
+       descriptor lanes have an 8:1 select of the table banks.
+     - The first synthesis record in runs/ (cell count), ``test=latency``, ``test=workload``.

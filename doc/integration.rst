@@ -1,0 +1,204 @@
+Integration
+===========
+
+Barbacena-MCS is the multicast replication scheduler of the switch, placed four times, once for
+each quadrant of the 16 ingress pipelines. Each instance takes descriptors from the four ingress
+pipelines of its quadrant on its west edge, sends copies to all 16 egress pipelines from its east
+edge, and takes returns from the recirculation path on the east edge. It is a hard block with its
+own power grid on M8 and M9. The signals at its ports are defined in the Interface document, and
+this document gives what chip integration needs around them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Clock
+     - Functional
+     - Shift
+     - Relation
+   * - ``clk``
+     - 1.111 ns
+     - 10 ns
+     - Core clock, shared with the ingress and egress pipelines.
+   * - ``reg_clk``
+     - 10 ns
+     - 10 ns
+     - Asynchronous to ``clk``. No phase or frequency relation is assumed.
+
+The block's clock tree has an insertion delay of at most 350 ps from the ``clk`` pin to its flops
+and macros, with at most 80 ps of skew, so that it balances with the pipelines on both sides. The
+figures measured on the routed block are in its timing run in runs/. No port runs on a divided or
+forwarded clock.
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active low and asserted
+asynchronously, and each is released through a synchronizer in its own domain. At power-up both
+must be asserted with both clocks running for at least 8 cycles of each clock. They can be released
+in either order.
+
+The group table is not reset. After power-up every group in use must be written through the
+register port before traffic starts, and after that a core reset keeps the table.
+
+A core reset alone discards every descriptor, return and copy inside the block and frees every pair.
+Copies that left before the reset may still come back as returns, which are then dropped and
+counted. The recirculation path should therefore be emptied together with a core reset. A reset of
+the register port alone leaves the core and its traffic untouched. The full behaviour of each reset
+is given in the Interface document, section Resets.
+
+Port budgets
+------------
+
+Port delays are counted from the mean arrival of ``clk`` at the block's port registers, with a
+BUFx4 driver and a 10 fF load on every port. The block's side of each budget is what remains of
+the period after the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - Ports
+     - Outside
+     - Inside
+     - Block side
+   * - ``ing*`` inputs
+     - 500 ps
+     - 576 ps
+     - Pin to the ingress queue flops in the west band.
+   * - ``ing*_ready``
+     - 500 ps
+     - 576 ps
+     - Flop to pin.
+   * - ``ret_*`` inputs and ``ret_ready``
+     - 610 ps
+     - 466 ps
+     - The return register at the east edge.
+   * - ``egr*`` outputs and ``egr*_ready``
+     - 445 ps
+     - 631 ps
+     - The egress output registers at the east edge.
+   * - ``reg_*``
+     - 4 ns
+     - 5.7 ns
+     - Register port flops near the south pins, on ``reg_clk``.
+
+In the shift mode every port has an outside delay of 4 ns on the 10 ns clocks.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Edge
+     - Ports
+     - Order
+   * - West
+     - ``ing0`` to ``ing3``
+     - ``ing0`` northmost. Pins on M4 and M6.
+   * - East
+     - ``egr0`` to ``egr15``, ``ret``
+     - ``egr0`` northmost, the return port between ``egr7`` and ``egr8``. Pins on M4 and M6.
+   * - South
+     - ``clk``, ``rst_n``, register port, scan and test ports
+     - ``clk`` at the middle. Pins on M5 and M7.
+
+The pin order of the delivered block is written with its LEF, and the abstract is the reference for
+the exact positions.
+
+Scan
+----
+
+The block has 32 scan chains, with ``scan_in[31:0]`` and ``scan_out[31:0]``, no chain longer than
+450 flops. ``scan_en`` selects shift and is the test enable of every clock gate. ``test_mode`` takes
+each reset straight from its pin. Both must be held low in functional operation. Each chain holds
+flops of one clock only, so the chains on ``reg_clk`` must be shifted with ``reg_clk`` and the others
+with ``clk``. The two flops of each reset synchronizer are the only flops outside the chains.
+
+Recirculation path
+------------------
+
+Every copy whose carries bit is set must come back exactly once on the return port, as a return
+with the copy's pointer, handle and class unchanged and every reserved bit zero. Copies without the
+carries bit must not come back. The delay round the loop may be any number of cycles and need not
+be fixed.
+
+The path must return copies in the order in which they left, for the order of each flow to hold
+across recirculation. The block then keeps the copies of one flow (one group, class and source
+port) in order at each egress pipeline, as long as neither the group nor the threshold is written
+while they are in flight. Copies from different ingress ports, and from the return port, have no
+order between them.
+
+The path may hold ``ret_valid`` low for as long as it needs. The block never waits for a return to
+make progress with new descriptors, except that it stops taking descriptors while the pairs that
+are free and uncommitted cannot cover another tree. The block can lower ``ret_ready`` whenever one
+egress pipeline is not ready, because a full egress queue stops the whole block. The path must
+therefore never hold an egress pipeline's ready low while it waits for ``ret_ready``, or the two can
+wait on each other forever.
+
+Power
+-----
+
+The static drop of the block must stay within 3% of the supply on each rail, measured from the
+block's M9 supply straps to every cell and macro pin. The drop of the chip's grid up to those straps
+adds to it, so the chip must keep its own share within what remains of the chip-level budget. The
+block's macros are budgeted as follows, and the cells' power comes from the power run on the
+testbench's workload, recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 20 30
+
+   * - Macro
+     - Count
+     - Each
+     - Together
+   * - fakeram_256x128
+     - 8
+     - 4 mW
+     - 32 mW
+   * - fakeregfile_128x64
+     - 8
+     - 2 mW
+     - 16 mW
+   * - fakeram7_256x34
+     - 2
+     - 1.5 mW
+     - 3 mW
+
+The macros have typical views only, so their power and timing, and every figure built on them, are
+estimates.
+
+Deliverables
+------------
+
+The Makefile builds every view from a clean checkout with the installed tools. The delivered block
+is the ECO level ``mcs_eco``, which has the same ports, outline, pins and macro placement as the
+frozen ``mcs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - GDS
+     - The routed block, macros included by reference.
+   * - LEF
+     - The abstract, with pins, obstructions on M1 to M7 and the M9 supply straps.
+   * - Liberty
+     - Timing model of the block at the slow and fast corners, with the macro arcs derated by 10%.
+   * - Netlist
+     - The routed Verilog netlist, with scan stitched.
+   * - SPEF
+     - Parasitics of the routed block at each extraction corner.
+   * - SDC
+     - The constraints of the functional and shift modes, as the block was timed.
+
+A note of the instances that the ECO changed, with timing before and after, comes with the views,
+and the flow scripts that built them are part of the repository.

@@ -1,0 +1,214 @@
+import pytest
+
+from mcs_model import (
+    CONFIG, LAST_DROP, MALFORMED, MALFORMED_COUNT, NO_SHRINK, NOT_PENDING, PAIRS_STATUS, POINTER_MISMATCH,
+    RET_DROP, STALE, CycleModel, Scheduler, bitmap_of_pipelines, check_order, descriptor_word,
+    pairs_needed, return_word, workload,
+)
+
+IDLE_PAIRS = 256 | 256 << 16
+
+
+def scheduler(threshold, groups):
+    core = Scheduler()
+    core.write_register(CONFIG, threshold | 1 << 8)
+    for group, pipelines in groups.items():
+        core.write_group(group, bitmap_of_pipelines(pipelines))
+    return core
+
+
+def returns_of(outcome):
+    return [return_word(copy.pointer, copy.handle, copy.traffic_class) for copy in outcome.copies if copy.carries]
+
+
+def job_size(outcome):
+    return len(outcome.plan.served) + sum(len(half) for half in outcome.plan.halves)
+
+
+def split_tree(threshold, pipelines):
+    core = scheduler(threshold, {9: pipelines})
+    outcome = core.run_descriptor(descriptor_word(0x1234, 9, 5, 7))
+    generations = [[outcome]]
+    while True:
+        words = [word for outcome in generations[-1] for word in returns_of(outcome)]
+        if not words:
+            break
+        generations.append([core.run_return(word) for word in words])
+    return core, generations
+
+
+def test_fanout_16_at_threshold_2():
+    core, generations = split_tree(2, range(16))
+
+    sizes = [sorted(job_size(outcome) for outcome in generation) for generation in generations]
+    assert sizes == [[16], [7, 7], [2, 2, 3, 3], [1, 1]]
+    assert [max(generation) for generation in sizes] == [16, 7, 3, 1]
+
+    copies = [copy.pipeline for generation in generations for outcome in generation for copy in outcome.copies]
+    assert sorted(copies) == list(range(16))
+    assert core.read_register(PAIRS_STATUS) == IDLE_PAIRS
+
+
+def test_tree_needs_five_pairs():
+    assert pairs_needed(16) == 5
+    assert [pairs_needed(size) for size in range(1, 8)] == [0, 0, 1, 1, 1, 1, 2]
+
+    core = scheduler(2, {9: range(16)})
+    core.commit()
+    assert core.uncommitted == 251
+
+
+def test_fanout_5_at_threshold_4():
+    core = scheduler(4, {3: [1, 4, 6, 9, 12]})
+    outcome = core.run_descriptor(descriptor_word(77, 3, 0, 7))
+
+    assert outcome.plan.served == [1, 4]
+    assert outcome.plan.halves == ((6, 9), (12,))
+    pair = outcome.pair
+    assert [(copy.carries, copy.handle) for copy in outcome.copies] == [(True, pair << 1), (True, pair << 1 | 1)]
+
+
+def test_fanout_within_threshold():
+    core = scheduler(4, {3: [0, 5, 10, 15]})
+    outcome = core.run_descriptor(descriptor_word(77, 3, 0, 7))
+
+    assert [copy.pipeline for copy in outcome.copies] == [0, 5, 10, 15]
+    assert not any(copy.carries or copy.handle for copy in outcome.copies)
+    assert core.read_register(PAIRS_STATUS) == IDLE_PAIRS
+
+
+def test_fanout_3_leaves_half_1_empty():
+    core = scheduler(2, {3: [2, 3, 8]})
+    outcome = core.run_descriptor(descriptor_word(77, 3, 0, 7))
+
+    assert [copy.carries for copy in outcome.copies] == [True, False]
+    assert core.run_return(return_word(77, outcome.pair << 1 | 1)).drop == NOT_PENDING
+
+
+def test_prune_removes_source_port():
+    core = scheduler(4, {3: []})
+    core.write_group(3, 1 << 17 | 1 << 40)
+    outcome = core.run_descriptor(descriptor_word(1, 3, 0, 17))
+    assert [copy.pipeline for copy in outcome.copies] == [5]
+
+    core.write_register(CONFIG, 4)
+    outcome = core.run_descriptor(descriptor_word(1, 3, 0, 17))
+    assert [(copy.pipeline, copy.ports) for copy in outcome.copies] == [(2, 0x02), (5, 0x01)]
+
+
+def test_threshold_write_ignores_other_values():
+    core = Scheduler()
+    core.write_register(CONFIG, 7)
+    assert core.read_register(CONFIG) == 0x004
+    core.write_register(CONFIG, 3 | 1 << 8)
+    assert core.read_register(CONFIG) == 0x103
+
+
+def live_tree():
+    core = scheduler(2, {9: [0, 1, 2, 3, 4, 5]})
+    outcome = core.run_descriptor(descriptor_word(500, 9, 0, 7))
+    return core, outcome.pair
+
+
+def test_drop_not_pending_and_duplicate():
+    core, pair = live_tree()
+    assert core.run_return(return_word(500, pair << 1)).drop == 0
+    assert core.run_return(return_word(500, pair << 1)).drop == NOT_PENDING
+    assert core.run_return(return_word(500, 200 << 1)).drop == NOT_PENDING
+    assert core.read_register(RET_DROP) == 2
+    assert core.read_register(LAST_DROP) == 1 << 31 | NOT_PENDING << 16 | 200 << 1
+
+
+def test_drop_stale_and_pointer_keep_the_half():
+    core, pair = live_tree()
+    assert core.run_return(return_word(500, pair << 1), stale=True).drop == STALE
+    assert core.run_return(return_word(501, pair << 1)).drop == POINTER_MISMATCH
+    assert core.pending[pair] == [True, True]
+    assert core.run_return(return_word(500, pair << 1)).drop == 0
+    assert core.run_return(return_word(500, pair << 1 | 1)).drop == 0
+    assert core.read_register(PAIRS_STATUS) == IDLE_PAIRS
+
+
+def test_malformed_live_return_completes_its_half():
+    core, pair = live_tree()
+    outcome = core.run_return(return_word(500, pair << 1, reserved=1 << 40))
+    assert outcome.drop == MALFORMED and not outcome.copies
+    assert core.run_return(return_word(500, pair << 1 | 1)).drop == 0
+    assert core.read_register(PAIRS_STATUS) == IDLE_PAIRS
+    assert core.read_register(MALFORMED_COUNT) == 1
+
+
+def test_drop_priority():
+    core, pair = live_tree()
+    assert core.run_return(return_word(500, 7 << 1, reserved=1 << 28)).drop == NOT_PENDING
+    assert core.run_return(return_word(9, pair << 1, reserved=1 << 28)).drop == POINTER_MISMATCH
+    assert core.run_return(return_word(500, pair << 1, reserved=1 << 28), stale=True).drop == STALE
+
+
+def test_corrupt_residue_does_not_shrink():
+    core, pair = live_tree()
+    core.residue[pair << 1] = bitmap_of_pipelines(range(8))
+    assert core.run_return(return_word(500, pair << 1)).drop == NO_SHRINK
+    core.residue[pair << 1 | 1] = 0
+    assert core.run_return(return_word(500, pair << 1 | 1)).drop == NO_SHRINK
+    assert core.read_register(PAIRS_STATUS) == IDLE_PAIRS
+
+
+def test_malformed_descriptor_is_discarded():
+    core = scheduler(2, {9: range(16)})
+    assert core.run_descriptor(descriptor_word(1, 9, reserved=1)).drop == MALFORMED
+    assert core.read_register(MALFORMED_COUNT) == 1
+    assert core.read_register(RET_DROP) == 0
+    assert core.read_register(PAIRS_STATUS) == IDLE_PAIRS
+
+
+def test_latency_on_an_idle_block():
+    core = scheduler(2, {9: [0, 1, 2]})
+    offers = {(0, 10): descriptor_word(3, 9, 0, 7)}
+    model = CycleModel(core, offer=lambda port, cycle: offers.pop((port, cycle), None), loop_delay=5)
+    model.run(80)
+
+    assert model.first_copy == {(0, 0): 7, (4, 0): 8}
+    assert model.idle()
+
+
+@pytest.mark.parametrize("behind, cause", [(1, NOT_PENDING), (2, STALE), (3, STALE), (4, STALE),
+                                           (5, POINTER_MISMATCH)])
+def test_duplicate_while_the_pair_is_reused(behind, cause):
+    core = scheduler(2, {9: [0, 1, 2], 10: [3, 4, 5]})
+    offers = {(0, 1): descriptor_word(600, 9, 0, 7), (0, 52): descriptor_word(601, 10, 0, 7)}
+    model = CycleModel(core, offer=lambda port, cycle: offers.pop((port, cycle), None), loop_delay=10 ** 6)
+    model.inject_return(return_word(600, 0), 50)
+    model.inject_return(return_word(600, 0), 50 + behind)
+    model.run(80)
+
+    assert [(job.sequence, drop) for job, drop in model.drops] == [(1, cause)]
+    assert core.pending[0] == [True, False]
+    assert core.context[0].pointer == 601
+
+
+def test_exhaustion_with_the_return_port_stalled():
+    core = scheduler(2, {group: range(16) for group in range(2048)})
+    pointers = iter(range(1 << 19))
+
+    def offer(port, cycle):
+        return descriptor_word(next(pointers), (cycle * 4 + port) % 2048) if cycle < 600 else None
+
+    model = CycleModel(core, offer=offer, return_open=lambda cycle: cycle >= 400)
+    model.run(380)
+    assert core.uncommitted < 5
+    assert len(core.free) <= 256 - 51
+
+    model.run(3000)
+    assert model.idle()
+    assert not model.drops
+    assert core.read_register(PAIRS_STATUS) == IDLE_PAIRS
+    assert check_order(model.transfers)
+
+
+@pytest.mark.parametrize("seed", [1, 2])
+def test_workload_meets_the_throughput_limit(seed):
+    result = workload(cycles=4000, warmup=1000, seed=seed)
+    assert result["copies_per_kcycle"] >= 7600
+    assert result["ordered"]
+    assert result["drops"] == 0
