@@ -1,0 +1,116 @@
+module mcs_regs (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        test_mode,
+  input  logic        test_enable,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        request,
+  output logic        request_write,
+  output logic [15:0] request_addr,
+  output logic [31:0] request_wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] response_data
+);
+
+  logic        reset;
+  logic        port_enable;
+  logic        reset_q;
+  logic        acknowledge_sync;
+  logic        request_q;
+  logic        ack_q;
+  logic        request_write_q;
+  logic [15:0] request_addr_q;
+  logic [31:0] request_wdata_q;
+  logic [31:0] rdata_q;
+  logic        capture;
+  logic        start;
+  logic        finish;
+  logic        response_capture;
+  logic        capture_clk;
+  logic        response_clk;
+
+  // reset and crossing
+  mcs_reset_sync u_reset_sync (
+    .clk         (reg_clk),
+    .rst_n       (reg_rst_n),
+    .test_mode   (test_mode),
+    .reset       (reset),
+    .port_enable (port_enable)
+  );
+
+  always_ff @(posedge reg_clk) begin
+    reset_q <= reset;
+  end
+
+  mcs_sync u_acknowledge_sync (
+    .clk (reg_clk),
+    .d   (acknowledge),
+    .q   (acknowledge_sync)
+  );
+
+  // handshake
+  assign capture = reg_req & !request_q & !ack_q;
+  assign start = capture & !acknowledge_sync;
+  // reset_q lags port_enable by two cycles, so no acknowledge is taken while
+  // port_enable is low
+  assign finish = request_q & acknowledge_sync & port_enable;
+  assign response_capture = request_q & acknowledge_sync;
+
+  always_ff @(posedge reg_clk) begin
+    if (reset_q) begin
+      request_q <= 1'b0;
+    end else if (start) begin
+      request_q <= 1'b1;
+    end else if (finish) begin
+      request_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (reset_q) begin
+      ack_q <= 1'b0;
+    end else begin
+      ack_q <= finish;
+    end
+  end
+
+  // access data
+  mcs_clock_gate u_capture_gate (
+    .clk         (reg_clk),
+    .enable      (capture),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    request_write_q <= reg_write;
+    request_addr_q <= reg_addr;
+    request_wdata_q <= reg_wdata;
+  end
+
+  // read data
+  mcs_clock_gate u_response_gate (
+    .clk         (reg_clk),
+    .enable      (response_capture),
+    .test_enable (test_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rdata_q <= response_data;
+  end
+
+  // outputs
+  assign request = request_q;
+  assign request_write = request_write_q;
+  assign request_addr = request_addr_q;
+  assign request_wdata = request_wdata_q;
+  assign reg_ack = ack_q & port_enable;
+  assign reg_rdata = rdata_q;
+
+endmodule
