@@ -1,0 +1,48 @@
+BENCH_BUILD := $(BUILD)/bench
+BENCH_PERIOD := 1.111
+BENCH_FILES := tb/mcs_tb_pkg.sv tb/mcs_tb.sv
+BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || echo rtl/*.sv)
+BENCH_MODELS ?= $(wildcard macros/*.v) $(BENCH_BUILD)/icg_model.v
+BENCH_PROGRAM := $(BENCH_BUILD)/obj/Vmcs_tb
+
+# one line per run, "name plusargs", from the bench's plusargs in design.json
+BENCH_LIST = python3 -c 'import json, sys; \
+  runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+  [print(run.split()[0].split("=")[1], run) for run in runs if not sys.argv[1:] or run.split()[0] == "+test=" + sys.argv[1]]'
+
+.PHONY: sim bench-build bench-sources
+
+# the program is rebuilt when the list of sources changes
+$(BENCH_BUILD)/sources.txt: bench-sources
+	@mkdir -p $(BENCH_BUILD)
+	@echo $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) | cmp -s - $@ || echo $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $@
+
+sim: $(BENCH_PROGRAM)
+	@$(BENCH_LIST) $(TEST) | while read -r run args; do \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_PROGRAM) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/$$run.log | tail -1); \
+	  printf '%-13s %6.1f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$${verdict:-no verdict}"; \
+	done
+
+bench-build: $(BENCH_PROGRAM)
+
+# run-time model of the kit's clock gate, whose latch is open while the clock is low
+$(BENCH_BUILD)/icg_model.v:
+	@mkdir -p $(BENCH_BUILD)
+	@printf '%s\n' \
+	  'module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);' \
+	  '  reg enable_latch = 1'"'"'b0;' \
+	  '  always @(CLK or ENA or SE)' \
+	  '    if (!CLK)' \
+	  '      enable_latch = ENA | SE;' \
+	  '  assign GCLK = CLK & enable_latch;' \
+	  'endmodule' > $@
+
+$(BENCH_PROGRAM): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_BUILD)/sources.txt
+	@mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	  --x-initial unique --x-assign unique --top-module mcs_tb --Mdir $(BENCH_BUILD)/obj -o Vmcs_tb \
+	  -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
+	  || (grep -m 5 '%Error' $(BENCH_BUILD)/build.log; exit 1)

@@ -1,0 +1,1493 @@
+`timescale 1ns/1ps
+
+module mcs_tb;
+  import mcs_tb_pkg::*;
+
+  localparam bit [15:0] CONFIG = 16'h0000;
+  localparam bit [15:0] GROUP_DATA0 = 16'h0010;
+  localparam bit [15:0] GROUP_CMD = 16'h0020;
+  localparam bit [15:0] MALFORMED = 16'h0030;
+  localparam bit [15:0] RET_DROP = 16'h0034;
+  localparam bit [15:0] LAST_DROP = 16'h0038;
+  localparam bit [15:0] PAIRS = 16'h003C;
+  localparam bit [15:0] DESC_COUNT = 16'h0040;
+  localparam bit [15:0] RET_COUNT = 16'h0044;
+  localparam bit [15:0] COPY_COUNT = 16'h0048;
+
+  localparam int DESCRIPTORS = 0;
+  localparam int RETURNS = 1;
+  localparam int COPIES = 2;
+  localparam int MALFORMED_EVENTS = 3;
+  localparam int DROPS = 4;
+
+  localparam int BOGUS_POINTERS = 'h70000;
+
+  string test_name = "";
+  int unsigned seed = 1;
+  real clk_period = 1.111;
+  real reg_period = 10.0;
+  real reg_phase = 3.7183;
+  real clk_high = 0.555;
+  real clk_low = 0.556;
+  real drive_delay = 0.28;
+  real reg_offset = 2.5;
+  real watchdog_ns = 100000.0;
+  bit clocks_ready = 1'b0;
+
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+
+  logic [3:0] ing_valid = '0;
+  logic [63:0] ing_desc [4] = '{default: '0};
+  wire [3:0] ing_ready;
+  logic ret_valid = 1'b0;
+  logic [63:0] ret_desc = '0;
+  wire ret_ready;
+  wire [15:0] egr_valid;
+  logic [15:0] egr_ready = '1;
+  wire [39:0] egr_copy [16];
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [31:0] scan_in = '0;
+  wire [31:0] scan_out;
+
+  mcs dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ing0_valid(ing_valid[0]),
+    .ing0_ready(ing_ready[0]),
+    .ing0_desc(ing_desc[0]),
+    .ing1_valid(ing_valid[1]),
+    .ing1_ready(ing_ready[1]),
+    .ing1_desc(ing_desc[1]),
+    .ing2_valid(ing_valid[2]),
+    .ing2_ready(ing_ready[2]),
+    .ing2_desc(ing_desc[2]),
+    .ing3_valid(ing_valid[3]),
+    .ing3_ready(ing_ready[3]),
+    .ing3_desc(ing_desc[3]),
+    .ret_valid(ret_valid),
+    .ret_ready(ret_ready),
+    .ret_desc(ret_desc),
+    .egr0_valid(egr_valid[0]),
+    .egr0_ready(egr_ready[0]),
+    .egr0_copy(egr_copy[0]),
+    .egr1_valid(egr_valid[1]),
+    .egr1_ready(egr_ready[1]),
+    .egr1_copy(egr_copy[1]),
+    .egr2_valid(egr_valid[2]),
+    .egr2_ready(egr_ready[2]),
+    .egr2_copy(egr_copy[2]),
+    .egr3_valid(egr_valid[3]),
+    .egr3_ready(egr_ready[3]),
+    .egr3_copy(egr_copy[3]),
+    .egr4_valid(egr_valid[4]),
+    .egr4_ready(egr_ready[4]),
+    .egr4_copy(egr_copy[4]),
+    .egr5_valid(egr_valid[5]),
+    .egr5_ready(egr_ready[5]),
+    .egr5_copy(egr_copy[5]),
+    .egr6_valid(egr_valid[6]),
+    .egr6_ready(egr_ready[6]),
+    .egr6_copy(egr_copy[6]),
+    .egr7_valid(egr_valid[7]),
+    .egr7_ready(egr_ready[7]),
+    .egr7_copy(egr_copy[7]),
+    .egr8_valid(egr_valid[8]),
+    .egr8_ready(egr_ready[8]),
+    .egr8_copy(egr_copy[8]),
+    .egr9_valid(egr_valid[9]),
+    .egr9_ready(egr_ready[9]),
+    .egr9_copy(egr_copy[9]),
+    .egr10_valid(egr_valid[10]),
+    .egr10_ready(egr_ready[10]),
+    .egr10_copy(egr_copy[10]),
+    .egr11_valid(egr_valid[11]),
+    .egr11_ready(egr_ready[11]),
+    .egr11_copy(egr_copy[11]),
+    .egr12_valid(egr_valid[12]),
+    .egr12_ready(egr_ready[12]),
+    .egr12_copy(egr_copy[12]),
+    .egr13_valid(egr_valid[13]),
+    .egr13_ready(egr_ready[13]),
+    .egr13_copy(egr_copy[13]),
+    .egr14_valid(egr_valid[14]),
+    .egr14_ready(egr_ready[14]),
+    .egr14_copy(egr_copy[14]),
+    .egr15_valid(egr_valid[15]),
+    .egr15_ready(egr_ready[15]),
+    .egr15_copy(egr_copy[15]),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  scoreboard board;
+  longint cycle = 0;
+  longint reg_cycle = 0;
+
+  // clocks
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      #(clk_low) clk = 1'b1;
+      #(clk_high) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    #(reg_phase);
+    forever begin
+      reg_clk = 1'b1;
+      #(reg_period / 2.0) reg_clk = 1'b0;
+      #(reg_period / 2.0);
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+    $display("BENCH FAIL: watchdog");
+    $finish(0);
+  end
+
+  // traffic settings
+  typedef struct {
+    bit [63:0] descriptor;
+    longint not_before;
+  } script_item;
+
+  typedef struct {
+    bit [63:0] descriptor;
+    longint due;
+  } return_item;
+
+  bit traffic_on = 1'b0;
+  int offer_permille [4] = '{default: 1000};
+  int withdraw_permille = 0;
+  int malformed_permille = 0;
+  int traffic_groups [$];
+  int source_mode = 0;
+  int next_pointer = 0;
+  int next_bogus_pointer = BOGUS_POINTERS;
+  script_item scripts [4][$];
+  bit [3:0] offered_at_random = '0;
+
+  int ready_permille [16] = '{default: 1000};
+  bit [15:0] ready_stall = '0;
+
+  return_item return_fifo [$];
+  return_item return_inserts [$];
+  int loop_delay = 4;
+  bit return_hold = 1'b0;
+  longint return_release_cycle = 0;
+  int return_stall_permille = 0;
+  bit return_serial = 1'b0;
+  int duplicate_permille = 0;
+  int malformed_return_permille = 0;
+  int mismatch_permille = 0;
+  int swap_permille = 0;
+
+  // port state between edges
+  bit [3:0] ingress_taken = '0;
+  bit return_taken = 1'b0;
+  bit [15:0] egress_waiting = '0;
+  bit [39:0] egress_held [16] = '{default: '0};
+  longint egress_valid_since [16] = '{default: 0};
+  longint last_busy = 0;
+  longint last_accept [5] = '{default: 0};
+  longint reset_assert_cycle = 0;
+  longint history [5][$];
+  longint copies_total = 0;
+
+  bit [3:0] next_ing_valid = '0;
+  bit [63:0] next_ing_desc [4] = '{default: '0};
+  bit next_ret_valid = 1'b0;
+  bit [63:0] next_ret_desc = '0;
+  bit [15:0] next_egr_ready = '1;
+
+  function automatic int random_permille();
+    return $urandom_range(999);
+  endfunction
+
+  function automatic bit [63:0] make_descriptor();
+    bit [63:0] descriptor = '0;
+    int group = traffic_groups[$urandom_range(traffic_groups.size() - 1)];
+    int source = $urandom_range(127);
+    if (source_mode == 0)
+      source = 8 * $urandom_range(15);
+    else if (source_mode == 2 && board.group_table.exists(group) && board.group_table[group] != '0) begin
+      int ports [$];
+      for (int p = 0; p < 128; p++)
+        if (board.group_table[group][p])
+          ports.push_back(p);
+      source = ports[$urandom_range(ports.size() - 1)];
+    end
+    descriptor[18:0] = next_pointer;
+    next_pointer++;
+    descriptor[29:19] = group;
+    descriptor[32:30] = $urandom_range(7);
+    descriptor[39:33] = source;
+    if (random_permille() < malformed_permille)
+      descriptor[40 + $urandom_range(23)] = 1'b1;
+    return descriptor;
+  endfunction
+
+  function automatic int bogus_pointer();
+    next_bogus_pointer = next_bogus_pointer == 'h7FFFF ? BOGUS_POINTERS : next_bogus_pointer + 1;
+    return next_bogus_pointer;
+  endfunction
+
+  function automatic bit [63:0] with_reserved_bit(bit [63:0] descriptor);
+    int pick = $urandom_range(32);
+    descriptor[pick < 2 ? 28 + pick : 31 + pick] = 1'b1;
+    return descriptor;
+  endfunction
+
+  // recirculation path
+  function automatic void recirculate(bit [39:0] copy);
+    return_item item;
+    item.descriptor = '0;
+    item.descriptor[18:0] = copy[18:0];
+    item.descriptor[27:19] = copy[39:31];
+    item.descriptor[32:30] = copy[21:19];
+    item.due = cycle + loop_delay;
+    if (random_permille() < mismatch_permille) begin
+      return_item wrong = item;
+      wrong.descriptor[18:0] = bogus_pointer();
+      return_fifo.push_back(wrong);
+    end
+    if (random_permille() < malformed_return_permille)
+      item.descriptor = with_reserved_bit(item.descriptor);
+    if (random_permille() < duplicate_permille) begin
+      return_item again = item;
+      again.due = cycle + $urandom_range(1, 8);
+      return_inserts.push_back(again);
+    end
+    if (!copy[31] && random_permille() < swap_permille) begin
+      item.due = cycle + $urandom_range(1, 3);
+      return_inserts.push_back(item);
+    end
+    else
+      return_fifo.push_back(item);
+  endfunction
+
+  function automatic void sample_core();
+    ingress_taken = '0;
+    return_taken = 1'b0;
+    if (!rst_n) begin
+      if (ing_ready != '0 || ret_ready || egr_valid != '0)
+        fail($sformatf("handshake high while rst_n is low: ing_ready %b ret_ready %b egr_valid %h", ing_ready, ret_ready, egr_valid));
+      egress_waiting = '0;
+      return;
+    end
+    for (int i = 0; i < 4; i++)
+      if (ing_valid[i] && ing_ready[i]) begin
+        ingress_taken[i] = 1'b1;
+        last_accept[i] = cycle;
+        board.descriptor_accepted(i, ing_desc[i]);
+      end
+    if (ret_valid && ret_ready) begin
+      return_taken = 1'b1;
+      last_accept[RETURN_INTERFACE] = cycle;
+      board.return_accepted(ret_desc);
+    end
+    for (int j = 0; j < 16; j++) begin
+      bit was_waiting = egress_waiting[j];
+      if (was_waiting && (!egr_valid[j] || egr_copy[j] != egress_held[j]))
+        fail($sformatf("egr%0d dropped or changed an offered copy: %h became %b/%h", j, egress_held[j], egr_valid[j], egr_copy[j]));
+      egress_waiting[j] = 1'b0;
+      if (egr_valid[j]) begin
+        if (!was_waiting)
+          egress_valid_since[j] = cycle;
+        if (egr_ready[j]) begin
+          copies_total++;
+          board.copy_delivered(j, egr_copy[j], egress_valid_since[j]);
+          if (egr_copy[j][30])
+            recirculate(egr_copy[j]);
+        end
+        else begin
+          egress_waiting[j] = 1'b1;
+          egress_held[j] = egr_copy[j];
+        end
+      end
+    end
+    if (ingress_taken != '0 || return_taken || egr_valid != '0)
+      last_busy = cycle;
+  endfunction
+
+  function automatic void plan_inputs();
+    // ingress
+    for (int i = 0; i < 4; i++) begin
+      next_ing_valid[i] = ing_valid[i] && !ingress_taken[i];
+      next_ing_desc[i] = ing_desc[i];
+      if (next_ing_valid[i] && offered_at_random[i] && random_permille() < withdraw_permille)
+        next_ing_valid[i] = 1'b0;
+      if (!next_ing_valid[i]) begin
+        if (scripts[i].size() != 0 && scripts[i][0].not_before <= cycle) begin
+          next_ing_valid[i] = 1'b1;
+          next_ing_desc[i] = scripts[i].pop_front().descriptor;
+          offered_at_random[i] = 1'b0;
+        end
+        else if (traffic_on && random_permille() < offer_permille[i]) begin
+          next_ing_valid[i] = 1'b1;
+          next_ing_desc[i] = make_descriptor();
+          offered_at_random[i] = 1'b1;
+        end
+      end
+    end
+
+    // returns
+    if (return_taken)
+      void'(return_fifo.pop_front());
+    for (int k = 0; k < return_inserts.size(); k++)
+      if (return_inserts[k].due <= cycle) begin
+        return_item item = return_inserts[k];
+        item.due = cycle + loop_delay;
+        return_fifo.push_back(item);
+        return_inserts.delete(k);
+        k--;
+      end
+    next_ret_valid = return_fifo.size() != 0 && return_fifo[0].due <= cycle && !return_hold && cycle >= return_release_cycle
+                     && !(return_serial && board.open_packets.num() != 0) && random_permille() >= return_stall_permille;
+    next_ret_desc = next_ret_valid ? return_fifo[0].descriptor : ret_desc;
+
+    // egress
+    for (int j = 0; j < 16; j++)
+      next_egr_ready[j] = !ready_stall[j] && random_permille() < ready_permille[j];
+  endfunction
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    now_cycle = cycle;
+    sample_core();
+    history[DESCRIPTORS].push_back(board.descriptor_events);
+    history[RETURNS].push_back(board.return_events);
+    history[COPIES].push_back(board.copy_events);
+    history[MALFORMED_EVENTS].push_back(board.malformed_events);
+    history[DROPS].push_back(board.drop_events);
+    plan_inputs();
+    #(drive_delay);
+    ing_valid <= next_ing_valid;
+    for (int i = 0; i < 4; i++)
+      ing_desc[i] <= next_ing_desc[i];
+    ret_valid <= next_ret_valid;
+    ret_desc <= next_ret_desc;
+    egr_ready <= next_egr_ready;
+  end
+
+  // register port protocol
+  bit reg_ack_before = 1'b0;
+
+  always @(posedge reg_clk) begin
+    reg_cycle = reg_cycle + 1;
+    if (!reg_rst_n && reg_ack)
+      fail("reg_ack high while reg_rst_n is low");
+    if (reg_ack && reg_ack_before)
+      fail("reg_ack high for more than one reg_clk cycle");
+    if (reg_ack && !reg_req)
+      fail("reg_ack without a request");
+    reg_ack_before = reg_ack;
+  end
+
+  // register model
+  bit [31:0] group_data [4] = '{default: '0};
+  bit [3:0] group_data_known = '0;
+  int group_index = 0;
+  bit access_active = 1'b0;
+  bit access_write = 1'b0;
+  bit [15:0] access_address = '0;
+  bit [31:0] access_data = '0;
+  longint access_start = 0;
+  longint access_busy = 0;
+  longint clear_start [5] = '{default: 0};
+  longint clear_finish [5] = '{default: 0};
+  bit clear_settled [5] = '{default: 1'b1};
+
+  function automatic int counter_of(bit [15:0] address);
+    case (address)
+      MALFORMED: return MALFORMED_EVENTS;
+      RET_DROP: return DROPS;
+      DESC_COUNT: return DESCRIPTORS;
+      RET_COUNT: return RETURNS;
+      COPY_COUNT: return COPIES;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic longint events_at(int counter, longint at);
+    if (history[counter].size() == 0 || at <= 0)
+      return 0;
+    if (at > history[counter].size())
+      at = history[counter].size();
+    return history[counter][at - 1];
+  endfunction
+
+  function automatic bitmap_t group_data_bitmap();
+    return {group_data[3], group_data[2], group_data[1], group_data[0]};
+  endfunction
+
+  function automatic void register_begin(bit write, bit [15:0] address, bit [31:0] data);
+    access_active = 1'b1;
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_start = cycle;
+    access_busy = last_busy;
+    if (!write)
+      return;
+    if (address == CONFIG)
+      board.config_write_begin(data);
+    else if (address == GROUP_CMD && data[31])
+      board.group_write_begin(data[10:0], group_data_bitmap());
+  endfunction
+
+  function automatic void check_read(bit [15:0] address, bit [31:0] value, bit settled);
+    int counter = counter_of(address);
+    if (address == CONFIG) begin
+      if (!board.config_read(value))
+        fail($sformatf("CONFIG read %h, expected threshold %p prune %p", value, board.threshold_options, board.prune_options));
+    end
+    else if (address inside {16'h0010, 16'h0014, 16'h0018, 16'h001C}) begin
+      if (!group_data_known[address[3:2]]) begin
+        group_data[address[3:2]] = value;
+        group_data_known[address[3:2]] = 1'b1;
+      end
+      else if (value != group_data[address[3:2]])
+        fail($sformatf("GROUP_DATA%0d read %h, expected %h", address[3:2], value, group_data[address[3:2]]));
+    end
+    else if (address == GROUP_CMD) begin
+      if (value != group_index)
+        fail($sformatf("GROUP_CMD read %h, expected %h", value, group_index));
+    end
+    else if (address == LAST_DROP) begin
+      if (value[30:19] != '0 || value[15:9] != '0)
+        fail($sformatf("LAST_DROP read %h with reserved bits set", value));
+      else if (settled && value[31] != board.last_drop_valid)
+        fail($sformatf("LAST_DROP read %h, expected valid %b", value, board.last_drop_valid));
+      else if (settled && board.last_drop_valid && (value[8:0] != board.last_drop_handle || !board.last_drop_causes[value[18:16]]))
+        fail($sformatf("LAST_DROP read handle %h cause %0d, expected handle %h causes %b",
+                       value[8:0], value[18:16], board.last_drop_handle, board.last_drop_causes));
+      else if (settled && !board.last_drop_valid && value != '0)
+        fail($sformatf("LAST_DROP read %h remaining any drop", value));
+    end
+    else if (address == PAIRS) begin
+      if (value[31:25] != '0 || value[15:9] != '0 || value[8:0] > 256 || value[24:16] > value[8:0])
+        fail($sformatf("PAIRS read %h is out of range", value));
+      else if (settled && value != board.settled_pairs())
+        fail($sformatf("PAIRS read %h, expected %h", value, board.settled_pairs()));
+    end
+    else if (counter >= 0) begin
+      longint low = events_at(counter, access_start) - events_at(counter, clear_finish[counter]);
+      longint high = events_at(counter, cycle) - events_at(counter, clear_start[counter]);
+      bit port_counter = counter inside {DESCRIPTORS, RETURNS, COPIES};
+      if (low < 0)
+        low = 0;
+      if (!port_counter && !(settled && clear_settled[counter]))
+        low = 0;
+      if (!port_counter && !clear_settled[counter])
+        high = events_at(counter, cycle) - events_at(counter, reset_assert_cycle);
+      if (value < low || value > high)
+        fail($sformatf("register %h read %0d, expected %0d to %0d", address, value, low, high));
+    end
+    else if (value != '0)
+      fail($sformatf("unmapped address %h read %h", address, value));
+  endfunction
+
+  function automatic void register_end(bit acked, bit [31:0] read_data);
+    bit settled = access_start - access_busy >= 40 && last_busy == access_busy;
+    int counter = counter_of(access_address);
+    access_active = 1'b0;
+    if (!acked) begin
+      if (access_write && access_address == CONFIG)
+        board.config_write_abandoned();
+      return;
+    end
+    if (!access_write) begin
+      check_read(access_address, read_data, settled);
+      return;
+    end
+    case (access_address)
+      CONFIG: board.config_write_end();
+      16'h0010, 16'h0014, 16'h0018, 16'h001C: begin
+        group_data[access_address[3:2]] = access_data;
+        group_data_known[access_address[3:2]] = 1'b1;
+      end
+      GROUP_CMD: begin
+        group_index = access_data[10:0];
+        if (access_data[31])
+          board.group_write_end(access_data[10:0]);
+        else if (access_data[30]) begin
+          bitmap_t bitmap = board.group_table.exists(group_index) ? board.group_table[group_index] : '0;
+          for (int k = 0; k < 4; k++)
+            group_data[k] = bitmap[32*k +: 32];
+          group_data_known = '1;
+        end
+      end
+      default: ;
+    endcase
+    if (counter >= 0) begin
+      clear_start[counter] = access_start;
+      clear_finish[counter] = cycle;
+      clear_settled[counter] = settled;
+    end
+  endfunction
+
+  // register access
+  task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit acked,
+                            input bit immediate = 1'b0, input bit keep_request = 1'b0, input int limit = 16);
+    int waited = 0;
+    if (!immediate) begin
+      @(posedge reg_clk);
+      #(reg_offset);
+    end
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    register_begin(write, address, data);
+    acked = 1'b0;
+    read_data = '0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n)
+        break;
+      if (!rst_n)
+        waited = 0;
+      else
+        waited++;
+      if (reg_ack) begin
+        acked = 1'b1;
+        read_data = reg_rdata;
+        break;
+      end
+      if (waited == limit + 1)
+        fail($sformatf("no reg_ack within %0d reg_clk cycles for %s of %h", limit, write ? "a write" : "a read", address));
+      if (waited > 400)
+        break;
+    end
+    register_end(acked, read_data);
+    #(reg_offset);
+    if (!keep_request || !acked)
+      reg_req = 1'b0;
+  endtask
+
+  task automatic reg_write_word(bit [15:0] address, bit [31:0] data, bit keep_request = 1'b0);
+    bit [31:0] unused;
+    bit acked;
+    reg_access(1'b1, address, data, unused, acked, reg_req, keep_request);
+    if (!acked)
+      fail($sformatf("write of %h to %h was not acknowledged", data, address));
+  endtask
+
+  task automatic reg_read_word(bit [15:0] address, output bit [31:0] data);
+    bit acked;
+    reg_access(1'b0, address, '0, data, acked, reg_req);
+    if (!acked)
+      fail($sformatf("read of %h was not acknowledged", address));
+  endtask
+
+  task automatic reg_read_check(bit [15:0] address);
+    bit [31:0] unused;
+    reg_read_word(address, unused);
+  endtask
+
+  task automatic set_config(int threshold, bit prune_enable);
+    reg_write_word(CONFIG, {23'b0, prune_enable, 5'b0, 3'(threshold)});
+  endtask
+
+  // writes only the data words that differ, then the command
+  task automatic program_group(int group, bitmap_t bitmap);
+    for (int k = 0; k < 4; k++)
+      if (!group_data_known[k] || group_data[k] != bitmap[32*k +: 32])
+        reg_write_word(GROUP_DATA0 + 16'(4 * k), bitmap[32*k +: 32], 1'b1);
+    reg_write_word(GROUP_CMD, 32'h8000_0000 | group);
+  endtask
+
+  // resets
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    reset_assert_cycle = cycle;
+    board.core_reset();
+    group_index = 0;
+    for (int k = 0; k < 5; k++) begin
+      clear_start[k] = cycle;
+      clear_settled[k] = 1'b1;
+    end
+    #(0.02);
+    if (ing_ready != '0 || ret_ready || egr_valid != '0)
+      fail("handshake outputs not low at once on rst_n");
+  endtask
+
+  task automatic core_reset_release();
+    rst_n = 1'b1;
+    for (int k = 0; k < 5; k++)
+      clear_finish[k] = cycle + 1;
+    fork
+      check_ready_rise();
+    join_none
+  endtask
+
+  task automatic check_ready_rise();
+    bit [4:0] seen = '0;
+    repeat (8) begin
+      @(posedge clk);
+      seen |= {ret_ready, ing_ready};
+    end
+    if (seen != '1)
+      fail($sformatf("ready outputs not all high within 8 cycles of rst_n rising: ret, ing %b", seen));
+  endtask
+
+  task automatic core_reset_pulse(int cycles_low);
+    @(posedge clk);
+    #(clk_period * 0.37);
+    core_reset_assert();
+    repeat (cycles_low) @(posedge clk);
+    #(clk_period * 0.41);
+    core_reset_release();
+  endtask
+
+  task automatic register_reset_pulse(int cycles_low);
+    @(posedge reg_clk);
+    #(reg_period * 0.31);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (cycles_low) @(posedge reg_clk);
+    #(reg_period * 0.43);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit block_idle();
+    return board.outstanding() == 0 && return_fifo.size() == 0 && return_inserts.size() == 0
+           && ing_valid == '0 && !ret_valid && next_ing_valid == '0 && !next_ret_valid && egr_valid == '0 && scripts[0].size() == 0 && scripts[1].size() == 0
+           && scripts[2].size() == 0 && scripts[3].size() == 0;
+  endfunction
+
+  // waits for every expected copy, failing when nothing moves for patience cycles
+  task automatic drain(int patience = 3000);
+    longint progress = cycle;
+    int remaining = board.outstanding();
+    traffic_on = 1'b0;
+    return_hold = 1'b0;
+    while (!block_idle()) begin
+      @(posedge clk);
+      if (board.outstanding() != remaining || last_busy == cycle) begin
+        remaining = board.outstanding();
+        progress = cycle;
+      end
+      if (cycle - progress > patience) begin
+        fail($sformatf("%0d jobs and handles still open after %0d cycles without progress", board.outstanding(), patience));
+        board.report_open(8);
+        return;
+      end
+    end
+    wait_cycles(60);
+  endtask
+
+  task automatic final_checks();
+    bit [31:0] value;
+    bit [15:0] addresses [8] = '{CONFIG, GROUP_CMD, MALFORMED, RET_DROP, LAST_DROP, DESC_COUNT, RET_COUNT, COPY_COUNT};
+    drain();
+    foreach (addresses[k])
+      reg_read_check(addresses[k]);
+    reg_read_word(PAIRS, value);
+    if (value != 32'h0100_0100)
+      fail($sformatf("PAIRS read %h at the end, expected all 256 pairs free and uncommitted", value));
+  endtask
+
+  // groups
+  function automatic bitmap_t bitmap_of(bit [15:0] mask, bit spare_first_port = 1'b1);
+    bitmap_t bitmap = '0;
+    for (int j = 0; j < 16; j++)
+      if (mask[j]) begin
+        bit [7:0] ports = 8'($urandom_range(1, 255));
+        if (spare_first_port)
+          ports = {ports[7:1] == '0 ? 7'h40 : ports[7:1], 1'b0};
+        bitmap[8*j +: 8] = ports;
+      end
+    return bitmap;
+  endfunction
+
+  function automatic bit [15:0] random_mask(int fanout);
+    bit [15:0] mask = '0;
+    while (count_ones(mask) < fanout)
+      mask[$urandom_range(15)] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic bit [15:0] spread_mask(int first, int fanout);
+    bit [15:0] mask = '0;
+    for (int k = 0; k < fanout; k++)
+      mask[(first + k) % 16] = 1'b1;
+    return mask;
+  endfunction
+
+  // group numbers spread over the eight banks; the first nine rows of a bank differ from row 0 in
+  // one address bit each, so a stuck or swapped row bit makes two groups share a row
+  function automatic int group_number(int index);
+    int rank = index / 8;
+    int row = rank == 0 ? 0 : rank <= 8 ? 1 << (rank - 1) : rank * 37 % 256;
+    return (index % 8) + 8 * row;
+  endfunction
+
+  task automatic add_groups(int fanouts [$], bit spare_first_port = 1'b1, bit random_place = 1'b1);
+    foreach (fanouts[k]) begin
+      int group = group_number(traffic_groups.size() + 1 + 8 * (seed % 5));
+      bit [15:0] mask = random_place ? random_mask(fanouts[k]) : spread_mask(0, fanouts[k]);
+      program_group(group, bitmap_of(mask, spare_first_port));
+      traffic_groups.push_back(group);
+    end
+  endtask
+
+  function automatic void note_figure(string name, longint value);
+    $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  function automatic bit [63:0] descriptor_for(int group, int source = -1);
+    bit [63:0] descriptor = '0;
+    descriptor[18:0] = next_pointer;
+    next_pointer++;
+    descriptor[29:19] = group;
+    descriptor[32:30] = $urandom_range(7);
+    descriptor[39:33] = source >= 0 ? source : 8 * $urandom_range(15);
+    return descriptor;
+  endfunction
+
+  task automatic offer(int port, bit [63:0] descriptor, longint not_before = 0);
+    script_item item;
+    item.descriptor = descriptor;
+    item.not_before = not_before;
+    scripts[port].push_back(item);
+  endtask
+
+  task automatic wait_idle(int patience = 3000);
+    longint start = cycle;
+    while (!block_idle()) begin
+      @(posedge clk);
+      if (cycle - start > patience) begin
+        fail($sformatf("block not idle after %0d cycles", patience));
+        board.report_open(8);
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target)
+      @(posedge clk);
+  endtask
+
+  task automatic start_traffic(int permille, int mode);
+    foreach (offer_permille[i])
+      offer_permille[i] = permille;
+    source_mode = mode;
+    traffic_on = 1'b1;
+  endtask
+
+  // the plan's mix: one group in six of fanout 6, the rest of fanout 2, at T = 2
+  task automatic run_workload();
+    bit [15:0] wide [12];
+    bit [1:0] matchings [3][2][2] = '{'{'{0, 1}, '{2, 3}}, '{'{0, 2}, '{1, 3}}, '{'{0, 3}, '{1, 2}}};
+    int index = 0;
+    longint start_copies;
+    longint start_cycle;
+    real start_ns;
+    longint per_kcycle;
+    set_config(2, 1'b1);
+
+    // narrow groups use one bitmap word each, so most need a single data write
+    for (int word = 0; word < 4; word++)
+      for (int m = 0; m < (word < 2 ? 7 : 8); m++)
+        for (int pair = 0; pair < 2; pair++) begin
+          bit [15:0] mask = '0;
+          int group = group_number(index++);
+          mask[4 * word + matchings[m % 3][pair][0]] = 1'b1;
+          mask[4 * word + matchings[m % 3][pair][1]] = 1'b1;
+          program_group(group, bitmap_of(mask));
+          traffic_groups.push_back(group);
+        end
+
+    // eight sliding windows and four more that even out the pipeline load
+    for (int k = 0; k < 8; k++)
+      wide[k] = spread_mask(2 * k, 6);
+    wide[8] = 16'h003F;
+    wide[9] = 16'h0FC0;
+    wide[10] = 16'hF003;
+    wide[11] = 16'h00FC;
+    foreach (wide[k]) begin
+      int group = group_number(index++);
+      program_group(group, bitmap_of(wide[k]));
+      traffic_groups.push_back(group);
+    end
+
+    loop_delay = 24;
+    start_traffic(1000, 0);
+    wait_cycles(1000);
+    start_copies = copies_total;
+    start_cycle = cycle;
+    start_ns = $realtime;
+    reg_read_check(DESC_COUNT);
+    reg_read_check(COPY_COUNT);
+    wait_until_cycle(start_cycle + 5000);
+    per_kcycle = (copies_total - start_copies) * 1000 / (cycle - start_cycle);
+    note_figure("copies_per_kcycle", per_kcycle);
+    note_figure("window_start_ns", longint'(start_ns));
+    note_figure("window_end_ns", longint'($realtime));
+    $display("workload: %0d copies in %0d cycles, %0d descriptors and %0d returns accepted in all",
+             copies_total - start_copies, cycle - start_cycle, board.descriptor_events, board.return_events);
+    // table reads and unchanged writes against lookups in every bank
+    repeat (24) begin
+      int group = traffic_groups[$urandom_range(traffic_groups.size() - 1)];
+      bitmap_t bitmap = board.group_table[group];
+      int word = bitmap[31:0] != '0 ? 0 : bitmap[63:32] != '0 ? 1 : bitmap[95:64] != '0 ? 2 : 3;
+      reg_write_word(GROUP_CMD, 32'h4000_0000 | group);
+      reg_read_check(GROUP_DATA0 + 16'(4 * word));
+      if ($urandom_range(3) == 0)
+        program_group(group, bitmap);
+    end
+    if (per_kcycle < 7600)
+      $display("note: %0d copies per 1000 cycles, against the specification's 7600 with four lanes and 5067 with three",
+               per_kcycle);
+  endtask
+
+  // latency on an idle block, one job at a time
+  task automatic run_latency();
+    int groups [17];
+    int seven = group_number(40);
+    int first = group_number(41);
+    int second = group_number(42);
+    longint launch;
+    packet tree;
+    for (int n = 1; n <= 16; n++) begin
+      groups[n] = group_number(n + 7);
+      program_group(groups[n], bitmap_of(random_mask(n)));
+    end
+    program_group(seven, bitmap_of(16'h007F));
+    program_group(first, bitmap_of(16'h0700));
+    program_group(second, bitmap_of(16'h3800));
+    return_serial = 1'b1;
+    board.measure_latency = 1'b1;
+    for (int threshold = 2; threshold <= 4; threshold++) begin
+      set_config(threshold, 1'b1);
+      for (int n = 1; n <= 16; n++) begin
+        offer(n % 4, descriptor_for(groups[n]));
+        wait_idle();
+      end
+    end
+
+    // two splitting descriptors and a splitting return accepted at one edge
+    return_serial = 1'b0;
+    set_config(2, 1'b1);
+    return_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    offer(2, descriptor_for(seven));
+    while (return_fifo.size() < 2)
+      @(posedge clk);
+    tree = board.packets[int'(return_fifo[0].descriptor[18:0])];
+    launch = cycle + 4;
+    offer(0, descriptor_for(first), launch);
+    offer(1, descriptor_for(second), launch);
+    return_release_cycle = launch;
+    wait_idle();
+    if (tree.jobs.size() < 2 || last_accept[0] != last_accept[1] || tree.jobs[1].accept_cycle != last_accept[0])
+      fail("the two descriptors and the return were not accepted at one edge");
+
+    note_figure("first_copy_cycles", board.worst_latency);
+    $display("latency: worst %0d cycles for new descriptors, %0d for returns, over %0d jobs",
+             board.worst_descriptor_latency, board.worst_return_latency, board.jobs_seen);
+    if (board.worst_latency > 9 || board.worst_latency < 0)
+      fail($sformatf("first copy after %0d cycles, over the specification's 9", board.worst_latency));
+  endtask
+
+  // fanout-16 trees with the return port held, then released
+  task automatic run_exhaust();
+    bit [31:0] value;
+    longint trees;
+    set_config(2, 1'b1);
+    for (int k = 0; k < 4; k++) begin
+      int group = group_number(k);
+      program_group(group, '1);
+      traffic_groups.push_back(group);
+    end
+    return_hold = 1'b1;
+    start_traffic(700, 1);
+    foreach (last_accept[i])
+      last_accept[i] = cycle;
+    do
+      @(posedge clk);
+    while (cycle - last_accept[0] < 300 || cycle - last_accept[1] < 300 || cycle - last_accept[2] < 300
+           || cycle - last_accept[3] < 300);
+    if (board.splits_seen != 51)
+      fail($sformatf("%0d fanout-16 trees started with the return port held, expected 51 (five pairs each)", board.splits_seen));
+    reg_read_word(PAIRS, value);
+    $display("exhaust: %0d trees started, PAIRS %h, %0d returns waiting", board.splits_seen, value, return_fifo.size());
+    return_hold = 1'b0;
+    wait_cycles(1500);
+    drain();
+
+    // narrow trees hold one pair each, so all but four pairs are granted
+    traffic_groups.delete();
+    for (int k = 0; k < 4; k++) begin
+      int group = group_number(k + 4);
+      program_group(group, bitmap_of(spread_mask(3 * k, k + 3)));
+      traffic_groups.push_back(group);
+    end
+    return_hold = 1'b1;
+    trees = board.splits_seen;
+    start_traffic(1000, 0);
+    foreach (last_accept[i])
+      last_accept[i] = cycle;
+    do
+      @(posedge clk);
+    while (cycle - last_accept[0] < 300 || cycle - last_accept[1] < 300 || cycle - last_accept[2] < 300
+           || cycle - last_accept[3] < 300);
+    if (board.splits_seen - trees != 252)
+      fail($sformatf("%0d narrow trees started with the return port held, expected 252", board.splits_seen - trees));
+    reg_read_word(PAIRS, value);
+    $display("exhaust: %0d narrow trees started, PAIRS %h", board.splits_seen - trees, value);
+    return_hold = 1'b0;
+    wait_cycles(300);
+  endtask
+
+  // threshold writes in mid-traffic, ignored values included
+  task automatic run_threshold();
+    bit [31:0] values [$] = '{'h102, 'h103, 'h100, 'h104, 'h107, 'h002, 'h101, 'h105, 'h106, 'h003, 'h004, 'h102};
+    set_config(4, 1'b1);
+    add_groups('{2, 3, 4, 5, 6, 8, 11, 16}, 1'b0);
+    start_traffic(500, 1);
+    wait_cycles(300);
+    foreach (values[k]) begin
+      reg_write_word(CONFIG, values[k]);
+      wait_cycles(100);
+      reg_read_check(CONFIG);
+      wait_cycles(50);
+    end
+  endtask
+
+  // both halves back to back, reversed and spread
+  int consecutive_halves = 0;
+  longint previous_return_cycle = 0;
+  int previous_return_handle = -1;
+
+  always @(posedge clk)
+    if (rst_n && ret_valid && ret_ready) begin
+      if (cycle == previous_return_cycle + 1 && ret_desc[27:20] == previous_return_handle[8:1]
+          && ret_desc[19] != previous_return_handle[0])
+        consecutive_halves++;
+      previous_return_cycle = cycle;
+      previous_return_handle = ret_desc[27:19];
+    end
+
+  task automatic run_halves();
+    set_config(2, 1'b1);
+    add_groups('{4, 5, 6, 7, 9, 12, 14, 16});
+    start_traffic(300, 1);
+    wait_cycles(800);
+    board.flow_check = 1'b0;
+    swap_permille = 500;
+    wait_cycles(800);
+    swap_permille = 0;
+    return_stall_permille = 300;
+    wait_cycles(600);
+    $display("halves: %0d pairs had both halves returned on consecutive cycles", consecutive_halves);
+    if (consecutive_halves == 0)
+      fail("no pair had both halves returned on consecutive cycles");
+  endtask
+
+  // duplicates, early and stale returns while pairs are reused
+  task automatic run_duplicates();
+    return_item seen [$];
+    set_config(2, 1'b1);
+    add_groups('{3, 4, 5, 6, 8, 16});
+    start_traffic(300, 1);
+    duplicate_permille = 500;
+
+    // egress stalls hold the lanes, so duplicates also wait in the early stages
+    foreach (ready_permille[j])
+      ready_permille[j] = 750;
+    repeat (40) begin
+      wait_cycles(40);
+      foreach (return_fifo[k])
+        seen.push_back(return_fifo[k]);
+      while (seen.size() > 64)
+        void'(seen.pop_front());
+      if (seen.size() > 8) begin
+        return_item stale = seen[$urandom_range(seen.size() / 2)];
+        return_item early = seen[$urandom_range(seen.size() - 1)];
+        stale.due = cycle;
+        early.due = cycle;
+        early.descriptor[18:0] = bogus_pointer();
+        return_fifo.push_back(stale);
+        return_fifo.push_back(early);
+      end
+    end
+    $display("duplicates: %0d returns dropped, %0d served", board.drop_events, board.returns_served);
+  endtask
+
+  // malformed and mismatched returns of live halves, malformed descriptors
+  task automatic run_drops();
+    set_config(2, 1'b1);
+    add_groups('{3, 4, 5, 6, 7, 8, 10, 16});
+    start_traffic(300, 1);
+    malformed_permille = 30;
+    malformed_return_permille = 150;
+    mismatch_permille = 150;
+    wait_cycles(1500);
+    malformed_return_permille = 0;
+    mismatch_permille = 0;
+    drain();
+    reg_read_check(MALFORMED);
+    reg_read_check(RET_DROP);
+    reg_read_check(LAST_DROP);
+    reg_write_word(RET_DROP, 32'h0);
+    reg_write_word(MALFORMED, 32'hDEAD_BEEF);
+    reg_read_check(RET_DROP);
+    reg_read_check(MALFORMED);
+    reg_read_check(LAST_DROP);
+    $display("drops: %0d returns dropped, %0d malformed inputs", board.drop_events, board.malformed_events);
+  endtask
+
+  task automatic run_registers();
+    bit [31:0] value;
+    bit [15:0] mapped [13] = '{CONFIG, 16'h0010, 16'h0014, 16'h0018, 16'h001C, GROUP_CMD, MALFORMED, RET_DROP,
+                               LAST_DROP, PAIRS, DESC_COUNT, RET_COUNT, COPY_COUNT};
+    bit [15:0] unmapped [11] = '{16'h0004, 16'h0008, 16'h000C, 16'h0013, 16'h0024, 16'h002C, 16'h004C, 16'h0050,
+                                 16'h0100, 16'h7FFC, 16'hFFFF};
+    int groups [6];
+    bitmap_t prune_bitmap = '0;
+    longint launch;
+    longint first_malformed;
+
+    // reset values
+    foreach (mapped[k])
+      reg_read_check(mapped[k]);
+    foreach (unmapped[k])
+      reg_read_check(unmapped[k]);
+
+    // configuration fields
+    reg_write_word(CONFIG, 32'hFFFF_FFFB);
+    reg_read_check(CONFIG);
+    reg_write_word(CONFIG, 32'h0000_0000);
+    reg_read_check(CONFIG);
+    reg_write_word(CONFIG, 32'h0000_0106);
+    reg_read_check(CONFIG);
+    reg_write_word(CONFIG, 32'h0000_0104);
+    reg_read_check(CONFIG);
+
+    // data registers, back to back
+    reg_write_word(16'h0010, 32'hA5A5_5A5A, 1'b1);
+    reg_write_word(16'h0014, 32'h0123_4567, 1'b1);
+    reg_write_word(16'h0018, 32'h89AB_CDEF, 1'b1);
+    reg_write_word(16'h001C, 32'hFFFF_0000);
+    for (int k = 0; k < 4; k++)
+      reg_read_check(GROUP_DATA0 + 16'(4 * k));
+    reg_write_word(GROUP_CMD, 32'h0000_05A3);
+    reg_read_check(GROUP_CMD);
+    reg_read_check(GROUP_DATA0);
+
+    // unmapped and read-only addresses ignore writes
+    foreach (unmapped[k])
+      reg_write_word(unmapped[k], 32'hFFFF_FFFF);
+    foreach (unmapped[k])
+      reg_read_check(unmapped[k]);
+    reg_write_word(LAST_DROP, 32'hFFFF_FFFF);
+    reg_write_word(PAIRS, 32'hFFFF_FFFF);
+    foreach (mapped[k])
+      reg_read_check(mapped[k]);
+
+    // groups: pipeline 5 of the last one holds only port 41, which pruning removes
+    for (int k = 0; k < 5; k++) begin
+      groups[k] = group_number(k + 16);
+      program_group(groups[k], bitmap_of(random_mask(k == 4 ? 7 : k + 1), 1'b0));
+    end
+    groups[5] = group_number(21);
+    prune_bitmap[41] = 1'b1;
+    prune_bitmap[8*9 +: 8] = 8'h5A;
+    prune_bitmap[8*12 +: 8] = 8'h81;
+    program_group(groups[5], prune_bitmap);
+
+    // table read, and a command with both bits, which only writes
+    reg_write_word(GROUP_CMD, 32'h4000_0000 | groups[1]);
+    for (int k = 0; k < 4; k++)
+      reg_read_check(GROUP_DATA0 + 16'(4 * k));
+    reg_write_word(GROUP_CMD, 32'hC000_0000 | groups[2]);
+    reg_read_check(GROUP_DATA0 + 16'h4);
+    reg_write_word(GROUP_CMD, 32'h4000_0000 | groups[2]);
+    reg_read_check(GROUP_DATA0);
+    program_group(groups[2], bitmap_of(random_mask(3), 1'b0));
+
+    // lookups against group writes, group reads, prune changes and counter clears
+    foreach (groups[k])
+      traffic_groups.push_back(groups[k]);
+    start_traffic(400, 2);
+    wait_cycles(200);
+    program_group(groups[0], bitmap_of(random_mask(2), 1'b0));
+    wait_cycles(100);
+    reg_write_word(GROUP_CMD, 32'h4000_0000 | groups[3]);
+    for (int k = 0; k < 4; k++)
+      reg_read_check(GROUP_DATA0 + 16'(4 * k));
+    program_group(groups[0], bitmap_of(random_mask(4), 1'b0));
+    reg_write_word(CONFIG, 32'h0000_0004);
+    wait_cycles(200);
+    reg_read_check(DESC_COUNT);
+    reg_write_word(DESC_COUNT, 32'h0);
+    reg_read_check(DESC_COUNT);
+    reg_read_check(COPY_COUNT);
+    reg_write_word(CONFIG, 32'h0000_0104);
+    wait_cycles(200);
+    reg_read_check(RET_COUNT);
+    drain();
+
+    // 30 malformed descriptors in 10 cycles
+    launch = cycle + 3;
+    first_malformed = board.malformed_events;
+    for (int c = 0; c < 10; c++)
+      for (int port = 0; port < 3; port++)
+        offer(port, descriptor_for(groups[0]) | (64'h1 << (40 + $urandom_range(23))), launch + c);
+    wait_idle();
+    if (board.malformed_events - first_malformed != 30 || last_accept[0] > launch + 10 || last_accept[1] > launch + 10
+        || last_accept[2] > launch + 10)
+      $display("note: the malformed descriptors took until cycle %0d, from %0d", last_accept[0], launch);
+    wait_cycles(50);
+    reg_read_word(MALFORMED, value);
+    if (value != 30)
+      fail($sformatf("MALFORMED read %0d after 30 malformed descriptors", value));
+
+    // malformed returns count twice
+    for (int k = 0; k < 5; k++) begin
+      return_item item;
+      item.descriptor = with_reserved_bit({32'b0, 3'($urandom_range(7)), 3'b0, 9'($urandom_range(511)), 19'(bogus_pointer())});
+      item.due = cycle;
+      return_fifo.push_back(item);
+    end
+    wait_idle();
+    wait_cycles(50);
+    reg_read_check(MALFORMED);
+    reg_read_check(RET_DROP);
+    reg_read_check(LAST_DROP);
+    reg_write_word(MALFORMED, 32'h0);
+    reg_write_word(RET_DROP, 32'hFFFF_FFFF);
+    foreach (mapped[k])
+      reg_read_check(mapped[k]);
+    reg_write_word(DESC_COUNT, 32'h1);
+    reg_write_word(RET_COUNT, 32'h2);
+    reg_write_word(COPY_COUNT, 32'h3);
+    foreach (mapped[k])
+      reg_read_check(mapped[k]);
+  endtask
+
+  task automatic run_core_reset();
+    bit [31:0] value;
+    bit acked;
+    int spare = group_number(60);
+    set_config(2, 1'b0);
+    add_groups('{3, 4, 5, 6, 8, 12});
+    program_group(spare, bitmap_of(random_mask(5)));
+    start_traffic(600, 1);
+    foreach (ready_permille[j])
+      ready_permille[j] = 850;
+    wait_cycles(600);
+
+    // a read that starts while rst_n is low
+    fork
+      core_reset_pulse(14);
+      begin
+        wait (!rst_n);
+        reg_read_word(CONFIG, value);
+        if (value != 32'h104)
+          fail($sformatf("CONFIG read %h across a core reset, expected the reset value 104", value));
+      end
+    join
+    wait_cycles(500);
+
+    // a CONFIG write in flight is performed after the release
+    fork
+      reg_write_word(CONFIG, 32'h0000_0003);
+      begin
+        wait (reg_req);
+        #(0.5);
+        core_reset_assert();
+        repeat (12) @(posedge clk);
+        #(clk_period * 0.41);
+        core_reset_release();
+      end
+    join
+    reg_read_check(CONFIG);
+    wait_cycles(500);
+
+    // a GROUP_CMD write in flight is done again after the release, with the same data
+    for (int k = 0; k < 4; k++)
+      reg_write_word(GROUP_DATA0 + 16'(4 * k), 32'h1111_1111 << k);
+    fork
+      reg_write_word(GROUP_CMD, 32'h8000_0000 | spare);
+      begin
+        wait (reg_req);
+        #(0.5);
+        core_reset_assert();
+        repeat (10) @(posedge clk);
+        #(clk_period * 0.41);
+        core_reset_release();
+      end
+    join
+    reg_write_word(GROUP_CMD, 32'h4000_0000 | spare);
+    for (int k = 0; k < 4; k++)
+      reg_read_check(GROUP_DATA0 + 16'(4 * k));
+    wait_cycles(300);
+
+    // core resets at every point of two chained reads of registers that a core reset keeps
+    traffic_on = 1'b0;
+    reg_write_word(GROUP_DATA0, 32'h0F0F_1234);
+    reg_write_word(GROUP_DATA0 + 16'h4, 32'hA0A0_5678);
+    for (int offset = 0; offset < 48; offset++) begin
+      fork
+        begin
+          reg_access(1'b0, GROUP_DATA0, '0, value, acked, 1'b0, 1'b1);
+          if (acked)
+            reg_access(1'b0, GROUP_DATA0 + 16'h4, '0, value, acked, 1'b1);
+          if (!acked)
+            fail($sformatf("a read across a core reset %0d cycles into it was lost", offset));
+        end
+        begin
+          wait (reg_req);
+          repeat (offset) @(posedge clk);
+          #(clk_period * 0.37);
+          core_reset_assert();
+          repeat (8) @(posedge clk);
+          #(clk_period * 0.41);
+          core_reset_release();
+        end
+      join
+      wait_cycles(12);
+    end
+    traffic_on = 1'b1;
+
+    // an access in the first register cycle after the release
+    core_reset_pulse(10);
+    reg_access(1'b0, DESC_COUNT, '0, value, acked, 1'b1);
+    if (!acked)
+      fail("DESC_COUNT read right after a core reset was lost");
+    reg_read_check(PAIRS);
+    wait_cycles(300);
+  endtask
+
+  task automatic run_reg_reset();
+    bit [31:0] value;
+    bit acked;
+    set_config(3, 1'b1);
+    add_groups('{2, 3, 4, 5, 6, 8});
+    start_traffic(500, 1);
+    wait_cycles(300);
+
+    // resets at several points of a CONFIG write, each followed by an access in the first cycle after
+    for (int offset = 0; offset < 6; offset++) begin
+      fork
+        reg_access(1'b1, CONFIG, offset[0] ? 32'h0000_0102 : 32'h0000_0003, value, acked);
+        begin
+          wait (reg_req);
+          repeat (offset) @(posedge reg_clk);
+          register_reset_pulse(8);
+        end
+      join
+      reg_access(1'b0, CONFIG, '0, value, acked, 1'b1, 1'b0, 24);
+      if (!acked)
+        fail("CONFIG read in the first cycle after reg_rst_n was lost");
+      wait_cycles(100);
+    end
+
+    // reset with no access in progress
+    register_reset_pulse(9);
+    reg_access(1'b0, DESC_COUNT, '0, value, acked, 1'b1, 1'b0, 24);
+    if (!acked)
+      fail("DESC_COUNT read in the first cycle after reg_rst_n was lost");
+    wait_cycles(200);
+
+    // reset during a read
+    fork
+      reg_access(1'b0, COPY_COUNT, '0, value, acked);
+      begin
+        wait (reg_req);
+        register_reset_pulse(8);
+      end
+    join
+    reg_read_check(CONFIG);
+    reg_write_word(GROUP_CMD, 32'h4000_0000 | traffic_groups[2]);
+    for (int k = 0; k < 4; k++)
+      reg_read_check(GROUP_DATA0 + 16'(4 * k));
+    wait_cycles(200);
+  endtask
+
+  task automatic run_backpressure();
+    longint held_from;
+    bit stopped = 1'b1;
+    int neighbours [$];
+    set_config(3, 1'b1);
+    add_groups('{1, 2, 3, 5, 7, 9, 12, 16});
+
+    // groups that share a bank with the traffic, read while it waits
+    foreach (traffic_groups[k]) begin
+      int group = traffic_groups[k] ^ 8 * (1 << (k % 8));
+      program_group(group, bitmap_of(random_mask(16)));
+      neighbours.push_back(group);
+    end
+    foreach (ready_permille[j])
+      ready_permille[j] = $urandom_range(250, 1000);
+    return_stall_permille = 200;
+    start_traffic(700, 1);
+    wait_cycles(1500);
+
+    // one pipeline held stops the whole block
+    foreach (ready_permille[j])
+      ready_permille[j] = 1000;
+    ready_stall[5] = 1'b1;
+    held_from = cycle;
+    wait_cycles(150);
+    fork
+      repeat (350) begin
+        @(posedge clk);
+        if (stopped && (ingress_taken != '0 || return_taken)) begin
+          fail("descriptors or returns still accepted 150 cycles after egr5_ready fell");
+          stopped = 1'b0;
+        end
+      end
+      // table reads while lookups wait in the held lanes
+      foreach (neighbours[k]) begin
+        reg_write_word(GROUP_CMD, 32'h4000_0000 | neighbours[k]);
+        reg_read_check(GROUP_DATA0 + 16'(4 * (k % 4)));
+      end
+    join
+    ready_stall = '0;
+    foreach (ready_permille[j])
+      ready_permille[j] = $urandom_range(250, 1000);
+    wait_cycles(600);
+  endtask
+
+  task automatic run_random();
+    int fanouts [$];
+    set_config($urandom_range(2, 4), 1'($urandom_range(1)));
+    repeat (10)
+      fanouts.push_back($urandom_range(16));
+    add_groups(fanouts, 1'b0);
+    foreach (offer_permille[i])
+      offer_permille[i] = $urandom_range(200, 1000);
+    foreach (ready_permille[j])
+      ready_permille[j] = $urandom_range(400, 1000);
+    source_mode = $urandom_range(2);
+    traffic_on = 1'b1;
+    withdraw_permille = 50;
+    malformed_permille = 10;
+    return_stall_permille = 100;
+    duplicate_permille = 100;
+    mismatch_permille = 30;
+    malformed_return_permille = 30;
+    loop_delay = $urandom_range(2, 12);
+    for (int step = 0; step < 6; step++) begin
+      wait_cycles($urandom_range(300, 600));
+      case ($urandom_range(5))
+        0: reg_write_word(CONFIG, $urandom_range(511));
+        1: program_group(traffic_groups[$urandom_range(9)], bitmap_of(random_mask($urandom_range(16)), 1'b0));
+        2: begin
+          reg_read_check(COPY_COUNT);
+          reg_write_word(RET_COUNT, 32'h0);
+          reg_read_check(RET_COUNT);
+        end
+        3: core_reset_pulse($urandom_range(8, 20));
+        4: register_reset_pulse($urandom_range(8, 12));
+        default: reg_read_check(CONFIG);
+      endcase
+    end
+    malformed_return_permille = 0;
+    mismatch_permille = 0;
+    duplicate_permille = 0;
+  endtask
+
+  // power-up: both resets asserted, released in either order
+  task automatic power_up(bit register_first);
+    #(0.2);
+    reg_rst_n = 1'b0;
+    core_reset_assert();
+    fork
+      begin
+        repeat (register_first ? 110 : 12) @(posedge clk);
+        #(clk_period * 0.41);
+        core_reset_release();
+      end
+      begin
+        repeat (9) @(posedge reg_clk);
+        #(reg_period * 0.43);
+        reg_rst_n = 1'b1;
+      end
+    join
+    wait_cycles(10);
+  endtask
+
+  initial begin
+    int unsigned value;
+    int total_ps;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", value))
+      seed = value;
+    void'($urandom(seed));
+    if ($value$plusargs("period_ns=%f", clk_period) && clk_period <= 0.0)
+      clk_period = 1.111;
+    total_ps = $rtoi(clk_period * 1000.0 + 0.5);
+    clk_high = (total_ps / 2) / 1000.0;
+    clk_low = (total_ps - total_ps / 2) / 1000.0;
+    drive_delay = clk_period * 0.25;
+    if (test_name == "random")
+      reg_phase = 0.5 + $urandom_range(9000) / 1000.0 + 0.000_7 * $urandom_range(3);
+    board = new;
+    watchdog_ns = test_name == "workload" ? 60000.0 : 40000.0;
+    clocks_ready = 1'b1;
+    power_up(test_name == "random" && seed[0]);
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "exhaust": run_exhaust();
+      "threshold": run_threshold();
+      "halves": run_halves();
+      "duplicates": run_duplicates();
+      "drops": run_drops();
+      "registers": run_registers();
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      "backpressure": run_backpressure();
+      "random": run_random();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    final_checks();
+
+    note_figure("cycles", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+    $finish(0);
+  end
+
+endmodule
