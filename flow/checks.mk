@@ -1,0 +1,19 @@
+PLACED_ODB ?= $(BUILD)/flow/results/asap7/mcs/base/3_place.odb
+OPENROAD_PYTHON = openroad -python -exit
+
+.PHONY: check-floorplan check-floorplan-selftest
+
+check-floorplan:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PLACED_ODB) --config flow/config.mk
+
+# A square die with pins on the wrong edges, an unpaired macro, a plain flop
+# and a signal pin on M9 must fail every check.
+check-floorplan-selftest:
+	@mkdir -p $(BUILD)/checks
+	@$(OPENROAD_PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad.def \
+	  --config tests/cases/floorplan_bad.mk --pending /dev/null > $(BUILD)/checks/floorplan_bad.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/checks/floorplan_bad.log; \
+	if [ $$status -ne 1 ] || grep -q '^PASS' $(BUILD)/checks/floorplan_bad.log; then \
+	  echo "check_floorplan.py did not fail every check on the bad case"; exit 1; \
+	fi; \
+	echo "check_floorplan.py fails the bad case, as it must"
