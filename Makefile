@@ -1,6 +1,6 @@
 export TMPDIR := /tmp
 BUILD := build
-LANES ?= 4
+LANES ?= 3
 
 .PHONY: all sim model synth floorplan place signoff ci clean
 
@@ -10,6 +10,9 @@ all: place
 -include formal/model.mk
 -include flow/synth.mk
 -include flow/pnr.mk
+-include flow/checks.mk
+-include flow/own_checks.mk
+-include flow/ci.mk
 
 clean:
 	rm -rf $(BUILD)/*

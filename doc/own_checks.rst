@@ -1,0 +1,166 @@
+Own checks
+==========
+
+The sign-off command judges the bench, equivalence, crossings, timing, layout and power of the
+block. Four short scripts in scripts/ measure the targets that it does not: a four-state
+simulation after reset, the SLVT share of cells, the insertion delay and skew of the core clock
+tree, and a shift through every scan chain. They are run from the repository root through the make
+targets in flow/own_checks.mk, and their outputs go to build/checks/own/.
+
+Each script prints what it read and then one line per result, starting with PASS or FAIL. It exits
+with 1 on any miss, and also when an input is missing, a line of its input or of the tool's output
+cannot be parsed, or a tool stops with an error. A check that cannot run therefore fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 18 22
+
+   * - Script
+     - Checks
+     - Limit
+     - Make target
+   * - xcheck.py
+     - Control outputs stay known after both resets, in RTL or in a netlist
+     - No X or Z
+     - ``xcheck``, ``xcheck-netlist``
+   * - slvt_share.py
+     - Share of SLVT standard cells
+     - 28%
+     - ``slvt-share``
+   * - clock_tree.py
+     - Insertion delay and skew of ``clk`` at the slow corner
+     - 350 ps, 80 ps
+     - ``clock-tree``
+   * - scan_flush.py
+     - A pattern shifts through every chain in exactly its length
+     - Every chain
+     - ``scan-flush``
+
+Make variables choose the inputs. ``SYNTH_NETLIST`` defaults to the synthesized netlist,
+``CTS_ODB`` to the database after clock tree synthesis, and ``FINAL_ODB`` to the routed database,
+all in the flow's results folder.
+
+Four-state simulation
+---------------------
+
+xcheck.py builds tb/xcheck_tb.sv with Icarus Verilog (``-g2012``) around the RTL files of
+design.json, or around a netlist given with ``--netlist``. The macros take their models from
+macros/, and standard cells, the clock gate ICGx1_ASAP7_75t_L included, take the PDK's own
+Verilog models. The PDK ships RVT models only, so a copy with the names of the LVT and SLVT cells
+is written under build/ at run time. Icarus reads these models and reports only that it ignores
+the ``ifnone`` timing paths of the sequential cells, which carry no function.
+
+The testbench starts with ``rst_n`` and ``reg_rst_n`` asserted and every input at a known value,
+releases both, and then writes two groups and the threshold, reads registers back, and sends three
+descriptors. One of them splits, and the testbench sends each copy that carries a handle back on
+the return port. From the release of the second reset on, every ready and valid output,
+``reg_ack`` and every bit of ``scan_out`` is sampled on each falling edge of either clock, for
+1000 ``clk`` cycles. The run must see three descriptors accepted and at least one return and one
+copy transferred, so that a block that does nothing cannot pass.
+
+.. code-block:: sh
+
+   make xcheck
+   make xcheck-netlist SYNTH_NETLIST=build/flow/results/asap7/mcs/base/1_2_yosys.v
+
+The option ``--patch FILE`` applies a patch to copies of the RTL files that it names, under
+build/, and simulates those copies in their place.
+
+SLVT share
+----------
+
+slvt_share.py counts the instances of standard cells by threshold voltage, taken from the
+``_L``, ``_R`` and ``_SL`` endings of the cell names, and fails when the SLVT share is above 28%.
+Fill, tap and decap cells are left out of the count, as are the macros, and the number left out is
+printed. A netlist is read statement by statement and flattened, so a module that is placed twice
+counts twice. For an .odb the script runs itself again in ``openroad -python``.
+
+.. code-block:: sh
+
+   make slvt-share FINAL_ODB=build/flow/results/asap7/mcs/base/3_place.odb
+
+Clock tree
+----------
+
+clock_tree.py runs OpenROAD on a database after clock tree synthesis. It reads the slow corner's
+Liberty files and the SDC that flow/config.mk gives the flow, sets ``clock_tree_built`` before
+reading the SDC and propagates every clock. Parasitics are estimated from the placement unless a
+SPEF file is given with ``--spef``. The sinks are the clock pins of every register on ``clk``,
+through the clock gates, and the 26 clock pins of the macros (``clk`` of the eight fakeram_256x128
+and the two fakeram7_256x34, ``rclk`` and ``wclk`` of the eight fakeregfile_128x64). The script
+fails unless it finds exactly these 26.
+
+The arrival at each sink is the late arrival of the rising edge, with the derates of the SDC.
+Insertion delay is the largest arrival and skew the difference between the largest and the
+smallest. The script also prints the mean arrival at the port registers (those on paths from the
+data inputs or to the outputs, scan ports aside) and their spread about that mean. That figure has
+no limit here, because the sign-off command judges port skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Figure
+     - Limit
+   * - Insertion delay of ``clk``
+     - 350 ps
+   * - Skew over registers and macro clock pins
+     - 80 ps
+
+The arrivals are written to arrivals.tsv, with the columns kind, pin, arrival_ps and
+port_register, and ``--arrivals FILE`` judges such a table instead of a database. ``--ideal``
+leaves the clocks ideal, which serves to try the script on a placed database before a tree
+exists. OpenSTA then still counts the delays of the clock port's driving cell and of the clock
+gates into the unbuffered nets, so the figures of such a run say nothing about the tree.
+
+.. code-block:: sh
+
+   make clock-tree CTS_ODB=build/flow/results/asap7/mcs/base/4_cts.odb
+
+Scan shift
+----------
+
+scan_flush.py simulates the shift mode of a netlist with stitched chains in Icarus Verilog, with
+the PDK's cell models as above. Given an .odb, it first writes the netlist with OpenROAD. The
+chain map scan_chains.tsv, which the stitching step writes beside the database, gives each chain's
+clock and its flops in order. Every flop must be an SDFH cell, whose only output is QN, so each
+stage inverts and a chain of odd length inverts the pattern.
+
+Both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high and both resets released. A
+random pattern is shifted into every ``scan_in`` bit for the length of the longest chain plus 64
+cycles. For each chain, the script finds the delay and inversion at which its ``scan_out`` bit
+repeats the pattern over at least 64 cycles, and passes the chain only when that delay is exactly
+the chain's length and the inversion is that of its stages.
+
+.. code-block:: sh
+
+   make scan-flush FINAL_ODB=build/flow/results/asap7/mcs/base/3_place.odb
+
+Self-test
+---------
+
+``make own-checks-selftest`` runs each script on a bad input in tests/cases/ and passes only when
+each exits with 1 and prints the expected failure. The intact tiny netlist must pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Script
+     - Bad input
+     - Expected line
+   * - xcheck.py
+     - xcheck_no_reset.patch removes the reset of the egress output valid flop
+     - ``FAIL egr0_valid unknown``
+   * - slvt_share.py
+     - slvt_heavy.v, six cells of which three are SLVT, in two levels
+     - ``FAIL slvt share``
+   * - clock_tree.py
+     - clock_arrivals_bad.tsv, one register at 383.6 ps and 134.1 ps of skew
+     - ``FAIL skew``
+   * - scan_flush.py
+     - scan_tiny_broken.v, in which chain 0 skips its middle flop
+     - ``FAIL chain 0``
+   * - scan_flush.py
+     - scan_tiny.v, two chains of three and two flops, one behind a clock gate
+     - ``PASS scan flush``
