@@ -16,3 +16,4 @@ standard cells and 18 SRAM macros.
    integration
    protocol_models
    design_review
+   own_checks

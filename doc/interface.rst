@@ -149,7 +149,8 @@ Handshakes
 A valid/ready port transfers on a rising edge of ``clk`` at which both signals are high. A
 source may raise valid at any time and may lower it again without a transfer. Once
 ``egr<j>_valid`` is high, the block holds it and ``egr<j>_copy`` unchanged until the transfer,
-except that ``rst_n`` lowers it at once. Every ready, valid and acknowledge output comes from a
+except that ``rst_n`` lowers it at once. After the transfer, ``egr<j>_copy`` keeps the copy
+that was taken until the next copy is offered. Every ready, valid and acknowledge output comes from a
 flop, so there is no combinational path from an input port to an output port.
 
 A descriptor or return that has been accepted is never lost while ``rst_n`` stays high. A
@@ -354,7 +355,7 @@ Register port
 An access starts when ``reg_req`` is high at a rising edge of ``reg_clk``. ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` must be held with ``reg_req`` until the rising edge at which
 ``reg_ack`` is high. ``reg_ack`` is high for exactly one cycle and ``reg_rdata`` is valid in that
-cycle. ``reg_req`` may be low or high in the next cycle, and high starts a new access. While both
+cycle (0 for a write), and it keeps that value until the next acknowledge. ``reg_req`` may be low or high in the next cycle, and high starts a new access. While both
 clocks run and neither reset is asserted, ``reg_ack`` follows ``reg_req`` within 16 ``reg_clk``
 cycles, and usually within 6.
 

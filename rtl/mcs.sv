@@ -1,5 +1,5 @@
 module mcs #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -271,6 +271,10 @@ module mcs #(
   logic [11*DESC_LANES-1:0] table_read_group;
   logic [16*DESC_LANES-1:0] table_bank_busy;
   logic                     table_hold;
+  logic                     table_reread;
+  logic                     read_held;
+  logic [LANES-1:0]         stage2_valid;
+  logic [LANES-1:0]         stage3_valid;
   logic [1023:0]            table_data;
   logic                     residue_read_valid;
   logic [8:0]               residue_read_handle;
@@ -297,7 +301,6 @@ module mcs #(
   logic [9*LANES-1:0]       work_handle;
   logic [34*LANES-1:0]      work_context;
   logic [256*LANES-1:0]     work_residue;
-  logic [16*LANES-1:0]      next_mask;
 
   logic [LANES-1:0]         take;
   logic [LANES-1:0]         finish;
@@ -310,6 +313,8 @@ module mcs #(
   logic [8*LANES-1:0]       issue_pipeline;
   logic [6*LANES-1:0]       issue_slot;
   logic [80*LANES-1:0]      issue_copy;
+
+  assign stage2_valid = {return_valid, desc_valid};
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic        s1_valid;
@@ -356,6 +361,7 @@ module mcs #(
       .reset           (reset),
       .test_enable     (scan_en),
       .advance         (advance),
+      .read_held       (read_held),
       .threshold       (threshold),
       .prune_enable    (prune_enable),
       .s1_valid        (s1_valid),
@@ -365,6 +371,7 @@ module mcs #(
       .s1_class        (s1_class),
       .s1_source       (s1_source),
       .s1_malformed    (s1_malformed),
+      .stage3_valid    (stage3_valid[l]),
       .read_valid      (read_valid),
       .read_group      (read_group),
       .read_handle     (read_handle),
@@ -390,7 +397,6 @@ module mcs #(
       .work_handle     (work_handle[9*l +: 9]),
       .work_context    (work_context[34*l +: 34]),
       .work_residue    (work_residue[256*l +: 256]),
-      .next_mask       (next_mask[16*l +: 16]),
       .take            (take[l]),
       .finish          (finish[l]),
       .grant           (grant[l]),
@@ -416,6 +422,7 @@ module mcs #(
     .table_data       (table_data),
     .blocked_banks    (blocked_banks),
     .table_hold       (table_hold),
+    .table_reread     (table_reread),
     .group_request    (group_request),
     .group_write      (group_write),
     .group_index      (group_index),
@@ -432,6 +439,7 @@ module mcs #(
     .reset         (reset),
     .test_enable   (scan_en),
     .advance       (advance),
+    .read_held     (read_held),
     .read_valid    (residue_read_valid),
     .read_handle   (residue_read_handle),
     .residue_data  (residue_data),
@@ -463,11 +471,15 @@ module mcs #(
     .work_handle       (work_handle[9*RET +: 9]),
     .reserve_hold      (reserve_hold),
     .table_hold        (table_hold),
+    .table_reread      (table_reread),
+    .stage2_valid      (stage2_valid),
+    .stage3_valid      (stage3_valid),
     .context_ready     (context_ready),
     .lookup_handle     (lookup_handle),
     .lookup_pending    (lookup_pending),
     .placed            (placed),
     .advance           (advance),
+    .read_held         (read_held),
     .take              (take),
     .finish            (finish),
     .grant             (grant),

@@ -12,6 +12,7 @@ module mcs_group_table #(
   output logic [1023:0]            table_data,
   output logic [7:0]               blocked_banks,
   output logic                     table_hold,
+  output logic                     table_reread,
 
   input  logic                     group_request,
   input  logic                     group_write,
@@ -28,17 +29,16 @@ module mcs_group_table #(
   end
 
   // register access
-  // The access takes its bank in the first cycle of the request. A lookup
-  // in stage 2 or 3 on that bank is held for that cycle, and a stage 3
-  // lookup for one more so that it reads its bank again.
+  // The access takes its bank in the first cycle of the request. A stage 2
+  // lookup on that bank is held for the cycle, and a stage 3 lookup on it
+  // reads its bank again before it moves.
   logic       served_q;
   logic [7:0] stage2_busy;
   logic [7:0] stage3_busy;
   logic [7:0] access_bank;
   logic       access;
-  logic       reread_q;
   logic       read_pending_q;
-  logic [2:0] read_bank_q;
+  logic [7:0] read_bank_q;
   logic       done_q;
 
   always_comb begin
@@ -57,17 +57,16 @@ module mcs_group_table #(
 
   assign access = group_request & ~served_q;
   assign blocked_banks = access_bank & {8{access}};
-  assign table_hold = reread_q | (access & (|(access_bank & (stage2_busy | stage3_busy))));
+  assign table_hold = access & (|(access_bank & stage2_busy));
+  assign table_reread = access & (|(access_bank & stage3_busy));
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       served_q <= 1'b0;
-      reread_q <= 1'b0;
       read_pending_q <= 1'b0;
       done_q <= 1'b0;
     end else begin
       served_q <= group_request & (served_q | access);
-      reread_q <= access & (|(access_bank & stage3_busy));
       read_pending_q <= access;
       done_q <= read_pending_q;
     end
@@ -75,7 +74,7 @@ module mcs_group_table #(
 
   always_ff @(posedge clk) begin
     if (access) begin
-      read_bank_q <= group_index[2:0];
+      read_bank_q <= access_bank;
     end
   end
 
@@ -111,6 +110,7 @@ module mcs_group_table #(
   // read data for the register port
   logic         capture_clk;
   logic [127:0] read_data_q;
+  logic [127:0] read_select;
 
   mcs_clock_gate u_capture_gate (
     .clk         (clk),
@@ -119,8 +119,15 @@ module mcs_group_table #(
     .gated_clk   (capture_clk)
   );
 
+  always_comb begin
+    read_select = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      read_select = read_select | ({128{read_bank_q[bank]}} & table_data[128*bank +: 128]);
+    end
+  end
+
   always_ff @(posedge capture_clk) begin
-    read_data_q <= table_data[128*read_bank_q +: 128];
+    read_data_q <= read_select;
   end
 
   assign group_done = done_q;

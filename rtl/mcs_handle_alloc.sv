@@ -1,14 +1,15 @@
-// Commitment rule. The arbiter commits five pairs for every descriptor that it
-// places, the most that one tree can use at threshold 2. At stage 5 a split
-// takes its own pair and keeps, for each half of m pipelines, need(m) pairs:
-// 0 for up to 2 pipelines, 1 for 3 to 6 and 2 for 7, the worst case at
-// threshold 2. Everything else goes back at once. A half's commitment is not
-// stored anywhere: its return recomputes need(m) from the residue that it
-// reads, so a split return draws its pair from need(m) and keeps exactly
-// need() of its own halves, and a return that completes a half without
-// splitting, dropped or not, hands need(m) back. The counts are updated a
-// cycle late, so the arbiter's limit comes from a lower bound of the
-// uncommitted count that assumes the largest placement of the current cycle.
+// Commitment rule. The arbiter commits five pairs for every descriptor that
+// it places, the most that one tree can use at threshold 2. At stage 5 a
+// split takes its own pair and keeps, for each half of m pipelines, need(m)
+// pairs: 0 for up to 2 pipelines, 1 for 3 to 6 and 2 for 7, the worst case
+// at threshold 2. Everything else goes back at once. A half's commitment is
+// not stored anywhere: its return recomputes need(m) from the residue that
+// it reads. A split return draws its own pair from need(m) and keeps need()
+// of each of its halves, which adds up to the rest of need(m), and a return
+// that completes a half without splitting, dropped or not, hands need(m)
+// back. The counts are updated a cycle late, so the arbiter's limit comes
+// from a lower bound of the uncommitted count that assumes the largest
+// placement of the current cycle.
 
 module mcs_handle_alloc #(
   parameter int LANES = 4,
@@ -31,6 +32,9 @@ module mcs_handle_alloc #(
 
   input  logic                 reserve_hold,
   input  logic                 table_hold,
+  input  logic                 table_reread,
+  input  logic [LANES-1:0]     stage2_valid,
+  input  logic [LANES-1:0]     stage3_valid,
   input  logic [1:0]           context_ready,
 
   input  logic [8:0]           lookup_handle,
@@ -39,6 +43,7 @@ module mcs_handle_alloc #(
   input  logic [1:0]           placed,
 
   output logic                 advance,
+  output logic                 read_held,
   output logic [LANES-1:0]     take,
   output logic [LANES-1:0]     finish,
   output logic [LANES-1:0]     grant,
@@ -213,33 +218,68 @@ module mcs_handle_alloc #(
 
   assign finish = work_pending & (work_nocopy | take);
   assign clear = ~work_pending | finish;
-  assign advance = (&clear) & ~table_hold;
+  // bank reads of the held jobs
+  // A cycle that does not move reads the stage 2 jobs, so the next one
+  // reads the stage 3 jobs again and may not move.
+  logic reread_q;
+
+  assign advance = (&clear) & ~table_hold & ~reread_q;
+  assign read_held = reread_q | ~(|stage2_valid);
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      reread_q <= 1'b0;
+    end else begin
+      reread_q <= ~advance & ~(read_held & ~table_reread) & (|stage3_valid);
+    end
+  end
 
   // pending bits
+  // A completed half is cleared one cycle late, to keep the late finish off
+  // the 512 bit enables. Until then the registered clear is bypassed for
+  // the other half of a completing pair and for the stage 4 lookup.
   logic       completing;
   logic [7:0] return_pair;
   logic       other_half;
+  logic       other_clearing;
   logic       freed;
   logic       even_half1;
   logic       odd_half1;
+  logic       clear_q;
+  logic [8:0] clear_handle_q;
 
   assign completing = finish[RET] & work_completes;
   assign return_pair = work_handle[8:1];
-  assign other_half = work_handle[0] ? pending0_q[return_pair] : pending1_q[return_pair];
+  assign other_clearing = clear_q & (clear_handle_q == {return_pair, ~work_handle[0]});
+  assign other_half = (work_handle[0] ? pending0_q[return_pair] : pending1_q[return_pair]) & ~other_clearing;
   assign freed = completing & ~other_half;
   assign even_half1 = |(lane_even & work_half1);
   assign odd_half1 = |(lane_odd & work_half1);
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= completing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (completing) begin
+      clear_handle_q <= work_handle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
       pending0_q <= '0;
       pending1_q <= '0;
     end else begin
-      if (completing & ~work_handle[0]) begin
-        pending0_q[return_pair] <= 1'b0;
+      if (clear_q & ~clear_handle_q[0]) begin
+        pending0_q[clear_handle_q[8:1]] <= 1'b0;
       end
-      if (completing & work_handle[0]) begin
-        pending1_q[return_pair] <= 1'b0;
+      if (clear_q & clear_handle_q[0]) begin
+        pending1_q[clear_handle_q[8:1]] <= 1'b0;
       end
       if (grant_valid[0]) begin
         pending0_q[{even_index_q, 1'b0}] <= 1'b1;
@@ -252,11 +292,13 @@ module mcs_handle_alloc #(
     end
   end
 
-  // stage 4 lookup, with the completion of this cycle applied
+  // stage 4 lookup, with the completions of this and the last cycle applied
   logic lookup_bit;
+  logic lookup_clearing;
 
   assign lookup_bit = lookup_handle[0] ? pending1_q[lookup_handle[8:1]] : pending0_q[lookup_handle[8:1]];
-  assign lookup_pending = lookup_bit & ~(work_pending[RET] & work_completes & (work_handle == lookup_handle));
+  assign lookup_clearing = (work_pending[RET] & work_completes & (work_handle == lookup_handle)) | (clear_q & (clear_handle_q == lookup_handle));
+  assign lookup_pending = lookup_bit & ~lookup_clearing;
 
   // pair counts, one cycle behind
   logic [2:0] release_q [LANES];

@@ -58,6 +58,8 @@ module mcs_intake #(
   logic [3:0]  head_valid;
   logic [3:0]  second_valid;
   logic [1:0]  pop [4];
+  logic [2:0]  head_bank_q [4];
+  logic [2:0]  second_bank_q [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_port
     assign accept[p] = ing_valid[p] & ing_ready[p];
@@ -81,6 +83,25 @@ module mcs_intake #(
       end
 
       assign entry[p][e] = data_q;
+    end
+
+    // banks of the first two entries, kept apart from the entries so that
+    // the arbiter does not wait for the read pointer select
+    logic [1:0] left;
+    logic [2:0] input_bank;
+
+    assign left = count_q[p] - pop[p];
+    assign input_bank = ing_desc[64*p+19 +: 3];
+
+    always_ff @(posedge clk) begin
+      if (left == 2'd0) begin
+        head_bank_q[p] <= input_bank;
+      end else if (pop[p] != 2'd0) begin
+        head_bank_q[p] <= second_bank_q[p];
+      end
+      if (left != 2'd2) begin
+        second_bank_q[p] <= input_bank;
+      end
     end
 
     assign head[p] = read_q[p] ? entry[p][1] : entry[p][0];
@@ -107,8 +128,9 @@ module mcs_intake #(
 
   // arbiter
   // Heads go first in rotating port order, then at most one second entry.
-  // With three lanes a second entry needs its own head placed, so two second
-  // entries never fit in one cycle and the second pass is a plain priority pick.
+  // A second entry needs its own head placed, so with at most three
+  // descriptor lanes two second entries never fit in one cycle, and the
+  // second pass is a plain priority pick.
   logic [1:0] start_q;
   logic [3:0] earlier [4];
   logic [2:0] head_bank [4];
@@ -137,8 +159,8 @@ module mcs_intake #(
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      head_bank[p] = head[p][21:19];
-      second_bank[p] = second[p][21:19];
+      head_bank[p] = head_bank_q[p];
+      second_bank[p] = second_bank_q[p];
       head_able[p] = head_valid[p] & ~blocked_banks[head_bank[p]];
       second_able[p] = second_valid[p] & ~blocked_banks[second_bank[p]];
     end
@@ -373,6 +395,8 @@ module mcs_intake #(
   assign return_malformed = return_stage_q[31];
 
   // events
+  // a malformed return is counted a cycle late from the east register, to
+  // keep the reserved-bit tree of the east pins off the cross-die path
   logic [2:0] malformed_events_q;
   logic [2:0] descriptor_events_q;
   logic       return_event_q;
@@ -383,7 +407,7 @@ module mcs_intake #(
       descriptor_events_q <= 3'd0;
       return_event_q <= 1'b0;
     end else begin
-      malformed_events_q <= 3'(accept[0] & malformed[0]) + 3'(accept[1] & malformed[1]) + 3'(accept[2] & malformed[2]) + 3'(accept[3] & malformed[3]) + 3'(east_accept & east_malformed);
+      malformed_events_q <= 3'(accept[0] & malformed[0]) + 3'(accept[1] & malformed[1]) + 3'(accept[2] & malformed[2]) + 3'(accept[3] & malformed[3]) + 3'(east_valid_q & east_entry_q[31]);
       descriptor_events_q <= 3'(accept[0]) + 3'(accept[1]) + 3'(accept[2]) + 3'(accept[3]);
       return_event_q <= east_accept;
     end

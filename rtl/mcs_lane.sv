@@ -5,6 +5,7 @@ module mcs_lane #(
   input  logic          reset,
   input  logic          test_enable,
   input  logic          advance,
+  input  logic          read_held,
   input  logic [2:0]    threshold,
   input  logic          prune_enable,
 
@@ -16,6 +17,7 @@ module mcs_lane #(
   input  logic [6:0]    s1_source,
   input  logic          s1_malformed,
 
+  output logic          stage3_valid,
   output logic          read_valid,
   output logic [10:0]   read_group,
   output logic [8:0]    read_handle,
@@ -44,7 +46,6 @@ module mcs_lane #(
   output logic [8:0]    work_handle,
   output logic [33:0]   work_context,
   output logic [255:0]  work_residue,
-  output logic [15:0]   next_mask,
 
   input  logic          take,
   input  logic          finish,
@@ -73,8 +74,10 @@ module mcs_lane #(
   );
 
   // stage 2: bank address
-  // A held pipeline reads its stage 3 job again, so the macro output always
-  // belongs to the job in stage 3 and no skid register is needed.
+  // The banks read the stage 2 jobs whether or not the pipeline moves. After
+  // a cycle in which it did not move, they read the stage 3 jobs again
+  // (read_held) before it may move, so no skid register is needed and the
+  // late advance never reaches a macro pin.
   logic        s2_valid_q;
   logic [18:0] s2_pointer_q;
   logic [10:0] s2_group_q;
@@ -83,14 +86,15 @@ module mcs_lane #(
   logic [6:0]  s2_source_q;
   logic        s2_malformed_q;
 
-  assign read_valid = advance ? s1_valid : s2_valid_q;
-  assign read_group = advance ? s1_group : s2_group_q;
-  assign read_handle = advance ? s1_handle : s2_handle_q;
+  assign stage3_valid = s2_valid_q;
+  assign read_valid = read_held ? s2_valid_q : s1_valid;
+  assign read_group = read_held ? s2_group_q : s1_group;
+  assign read_handle = read_held ? s2_handle_q : s1_handle;
 
   always_comb begin
     bank_busy = '0;
     if (s1_valid) begin
-      bank_busy[s1_group[2:0]] = 1'b1;
+      bank_busy[{1'b0, s1_group[2:0]}] = 1'b1;
     end
     if (s2_valid_q) begin
       bank_busy[{1'b1, s2_group_q[2:0]}] = 1'b1;
@@ -152,9 +156,9 @@ module mcs_lane #(
     s3_bitmap_q <= selected;
     s3_pointer_q <= s2_pointer_q;
     s3_class_q <= s2_class_q;
+    s3_group_q <= RETURN_LANE ? context_data[29:19] : s2_group_q;
     s3_handle_q <= s2_handle_q;
     s3_malformed_q <= s2_malformed_q;
-    s3_group_q <= RETURN_LANE ? context_data[29:19] : s2_group_q;
     s3_stored_pointer_q <= context_data[18:0];
     s3_generation_q <= RETURN_LANE ? context_data[31:30] : 2'd0;
   end
@@ -416,15 +420,6 @@ module mcs_lane #(
   assign work_handle = r5_handle_q;
   assign work_context = {r5_half1_valid_q, 1'b1, r5_generation_q, r5_group_q, r5_pointer_q};
   assign work_residue = {r5_bitmap_q & half1_bits, r5_bitmap_q & half0_bits};
-
-  // pipelines of the job in stage 5 next cycle, for the reserve hold
-  always_comb begin
-    if (advance) begin
-      next_mask = mask & {16{s3_valid_q}};
-    end else begin
-      next_mask = r5_mask_q & {16{r5_valid_q & ~r5_done_q & ~finish}};
-    end
-  end
 
   // copy issue, two a cycle
   logic [7:0]  pair;

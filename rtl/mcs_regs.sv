@@ -55,9 +55,9 @@ module mcs_regs (
 
   // handshake
   assign capture = reg_req & !request_q & !ack_q;
-  assign start = capture & !acknowledge_sync;
-  // reset_q lags port_enable by two cycles, so no acknowledge is taken while
-  // port_enable is low
+  // reset_q lags port_enable by two cycles, so neither a new access nor an
+  // acknowledge is taken while port_enable is low
+  assign start = capture & !acknowledge_sync & port_enable;
   assign finish = request_q & acknowledge_sync & port_enable;
   assign response_capture = request_q & acknowledge_sync;
 

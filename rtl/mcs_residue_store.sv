@@ -5,6 +5,7 @@ module mcs_residue_store #(
   input  logic                 reset,
   input  logic                 test_enable,
   input  logic                 advance,
+  input  logic                 read_held,
 
   input  logic                 read_valid,
   input  logic [8:0]           read_handle,
@@ -76,8 +77,9 @@ module mcs_residue_store #(
   // context banks: bank = pair[0], row = pair[7:1]
   // A write waits in a four-entry queue while its bank is read, and a read of
   // a queued pair takes the newest queued entry instead of the macro. Unlike
-  // the bitmaps, the context is read only as the pipeline moves and is held
-  // through a stall, so a held return cannot keep its bank from draining.
+  // the bitmaps, the context is never read again for a held return. It is
+  // kept from the cycle that the return moved, so a held return cannot keep
+  // its bank from draining.
   logic [33:0] context_read [2];
   logic [1:0]  forward_hit;
   logic [33:0] forward_data [2];
@@ -97,7 +99,7 @@ module mcs_residue_store #(
     logic [33:0] write_data;
 
     assign push = grant_valid[parity];
-    assign read_enable = advance & read_valid & (read_handle[1] == parity[0]);
+    assign read_enable = ~read_held & read_valid & (read_handle[1] == parity[0]);
     assign write_enable = ~read_enable & (count_q != 3'd0);
     assign write_row = entry_row[head_q];
     assign write_data = entry_data[head_q];
@@ -139,19 +141,27 @@ module mcs_residue_store #(
       end
     end
 
+    // the ready flag is kept as a flop, off the grant and reserve path
+    logic [2:0] count_next;
+    logic       ready_q;
+
+    assign count_next = count_q + 3'(push) - 3'(write_enable);
+
     always_ff @(posedge clk) begin
       if (reset_q) begin
         count_q <= 3'd0;
         head_q <= 2'd0;
         tail_q <= 2'd0;
+        ready_q <= 1'b1;
       end else begin
-        count_q <= count_q + 3'(push) - 3'(write_enable);
+        count_q <= count_next;
         head_q <= head_q + 2'(write_enable);
         tail_q <= tail_q + 2'(push);
+        ready_q <= count_next != 3'd4;
       end
     end
 
-    assign context_ready[parity] = count_q != 3'd4;
+    assign context_ready[parity] = ready_q;
 
     mcs_sram_256x34 u_context (
       .clk        (clk),

@@ -20,8 +20,6 @@ module mcs_tb;
   localparam int MALFORMED_EVENTS = 3;
   localparam int DROPS = 4;
 
-  localparam int BOGUS_POINTERS = 'h70000;
-
   string test_name = "";
   int unsigned seed = 1;
   real clk_period = 1.111;
@@ -141,7 +139,6 @@ module mcs_tb;
 
   scoreboard board;
   longint cycle = 0;
-  longint reg_cycle = 0;
 
   // clocks
   initial begin
@@ -187,8 +184,7 @@ module mcs_tb;
   int malformed_permille = 0;
   int traffic_groups [$];
   int source_mode = 0;
-  int next_pointer = 0;
-  int next_bogus_pointer = BOGUS_POINTERS;
+  int pointers_used = 0;
   script_item scripts [4][$];
   bit [3:0] offered_at_random = '0;
 
@@ -212,6 +208,9 @@ module mcs_tb;
   bit return_taken = 1'b0;
   bit [15:0] egress_waiting = '0;
   bit [39:0] egress_held [16] = '{default: '0};
+  bit [39:0] egress_last [16] = '{default: '0};
+  bit [15:0] egress_last_known = '0;
+  int egress_settle = 0;
   longint egress_valid_since [16] = '{default: 0};
   longint last_busy = 0;
   longint last_accept [5] = '{default: 0};
@@ -242,8 +241,7 @@ module mcs_tb;
           ports.push_back(p);
       source = ports[$urandom_range(ports.size() - 1)];
     end
-    descriptor[18:0] = next_pointer;
-    next_pointer++;
+    descriptor[18:0] = new_pointer();
     descriptor[29:19] = group;
     descriptor[32:30] = $urandom_range(7);
     descriptor[39:33] = source;
@@ -252,9 +250,10 @@ module mcs_tb;
     return descriptor;
   endfunction
 
-  function automatic int bogus_pointer();
-    next_bogus_pointer = next_bogus_pointer == 'h7FFFF ? BOGUS_POINTERS : next_bogus_pointer + 1;
-    return next_bogus_pointer;
+  // every pointer of a run is new; an odd multiple spreads them over all 19 bits
+  function automatic int new_pointer();
+    pointers_used++;
+    return (pointers_used * 'h2D4E9 + seed) & 'h7FFFF;
   endfunction
 
   function automatic bit [63:0] with_reserved_bit(bit [63:0] descriptor);
@@ -273,12 +272,12 @@ module mcs_tb;
     item.due = cycle + loop_delay;
     if (random_permille() < mismatch_permille) begin
       return_item wrong = item;
-      wrong.descriptor[18:0] = bogus_pointer();
+      wrong.descriptor[18:0] = new_pointer();
       return_fifo.push_back(wrong);
     end
     if (random_permille() < malformed_return_permille)
       item.descriptor = with_reserved_bit(item.descriptor);
-    if (random_permille() < duplicate_permille) begin
+    if (random_permille() < duplicate_permille && board.settled_tree(copy[18:0])) begin
       return_item again = item;
       again.due = cycle + $urandom_range(1, 8);
       return_inserts.push_back(again);
@@ -298,7 +297,12 @@ module mcs_tb;
       if (ing_ready != '0 || ret_ready || egr_valid != '0)
         fail($sformatf("handshake high while rst_n is low: ing_ready %b ret_ready %b egr_valid %h", ing_ready, ret_ready, egr_valid));
       egress_waiting = '0;
+      egress_settle = 8;
       return;
+    end
+    if (egress_settle > 0) begin
+      egress_last_known = '0;
+      egress_settle--;
     end
     for (int i = 0; i < 4; i++)
       if (ing_valid[i] && ing_ready[i]) begin
@@ -316,10 +320,20 @@ module mcs_tb;
       if (was_waiting && (!egr_valid[j] || egr_copy[j] != egress_held[j]))
         fail($sformatf("egr%0d dropped or changed an offered copy: %h became %b/%h", j, egress_held[j], egr_valid[j], egr_copy[j]));
       egress_waiting[j] = 1'b0;
+
+      // the value is learnt again after a core reset, which may leave a discarded copy there
+      if (!egr_valid[j]) begin
+        if (egress_last_known[j] && egr_copy[j] != egress_last[j])
+          fail($sformatf("egr%0d copy changed from %h to %h with no copy offered", j, egress_last[j], egr_copy[j]));
+        egress_last[j] = egr_copy[j];
+        egress_last_known[j] = 1'b1;
+      end
       if (egr_valid[j]) begin
         if (!was_waiting)
           egress_valid_since[j] = cycle;
         if (egr_ready[j]) begin
+          egress_last[j] = egr_copy[j];
+          egress_last_known[j] = 1'b1;
           copies_total++;
           board.copy_delivered(j, egr_copy[j], egress_valid_since[j]);
           if (egr_copy[j][30])
@@ -397,15 +411,34 @@ module mcs_tb;
 
   // register port protocol
   bit reg_ack_before = 1'b0;
+  bit [31:0] read_data_kept = '0;
+  bit read_data_known = 1'b0;
+  int read_data_settle = 0;
 
   always @(posedge reg_clk) begin
-    reg_cycle = reg_cycle + 1;
     if (!reg_rst_n && reg_ack)
       fail("reg_ack high while reg_rst_n is low");
     if (reg_ack && reg_ack_before)
       fail("reg_ack high for more than one reg_clk cycle");
     if (reg_ack && !reg_req)
       fail("reg_ack without a request");
+    if (reg_ack && reg_write && reg_rdata != '0)
+      fail($sformatf("reg_rdata %h with the acknowledge of a write", reg_rdata));
+    // the value is learnt again a few cycles after a register reset
+    if (!reg_rst_n) begin
+      read_data_known = 1'b0;
+      read_data_settle = 4;
+    end
+    else if (read_data_settle > 0) begin
+      read_data_known = 1'b0;
+      read_data_settle--;
+    end
+    else if (!reg_ack && read_data_known && reg_rdata != read_data_kept)
+      fail($sformatf("reg_rdata changed from %h to %h between acknowledges", read_data_kept, reg_rdata));
+    if (reg_rst_n && (reg_ack || !read_data_known)) begin
+      read_data_kept = reg_rdata;
+      read_data_known = 1'b1;
+    end
     reg_ack_before = reg_ack;
   end
 
@@ -683,8 +716,8 @@ module mcs_tb;
 
   function automatic bit block_idle();
     return board.outstanding() == 0 && return_fifo.size() == 0 && return_inserts.size() == 0
-           && ing_valid == '0 && !ret_valid && next_ing_valid == '0 && !next_ret_valid && egr_valid == '0 && scripts[0].size() == 0 && scripts[1].size() == 0
-           && scripts[2].size() == 0 && scripts[3].size() == 0;
+           && ing_valid == '0 && !ret_valid && next_ing_valid == '0 && !next_ret_valid && egr_valid == '0
+           && scripts[0].size() == 0 && scripts[1].size() == 0 && scripts[2].size() == 0 && scripts[3].size() == 0;
   endfunction
 
   // waits for every expected copy, failing when nothing moves for patience cycles
@@ -769,8 +802,7 @@ module mcs_tb;
 
   function automatic bit [63:0] descriptor_for(int group, int source = -1);
     bit [63:0] descriptor = '0;
-    descriptor[18:0] = next_pointer;
-    next_pointer++;
+    descriptor[18:0] = new_pointer();
     descriptor[29:19] = group;
     descriptor[32:30] = $urandom_range(7);
     descriptor[39:33] = source >= 0 ? source : 8 * $urandom_range(15);
@@ -949,11 +981,11 @@ module mcs_tb;
     wait_cycles(1500);
     drain();
 
-    // narrow trees hold one pair each, so all but four pairs are granted
+    // trees of three pipelines hold one pair each with half 1 empty, so all but four pairs are granted
     traffic_groups.delete();
     for (int k = 0; k < 4; k++) begin
       int group = group_number(k + 4);
-      program_group(group, bitmap_of(spread_mask(3 * k, k + 3)));
+      program_group(group, bitmap_of(spread_mask(4 * k + 1, 3)));
       traffic_groups.push_back(group);
     end
     return_hold = 1'b1;
@@ -1040,8 +1072,9 @@ module mcs_tb;
         return_item early = seen[$urandom_range(seen.size() - 1)];
         stale.due = cycle;
         early.due = cycle;
-        early.descriptor[18:0] = bogus_pointer();
-        return_fifo.push_back(stale);
+        early.descriptor[18:0] = new_pointer();
+        if (board.settled_tree(stale.descriptor[18:0]))
+          return_fifo.push_back(stale);
         return_fifo.push_back(early);
       end
     end
@@ -1180,7 +1213,7 @@ module mcs_tb;
     // malformed returns count twice
     for (int k = 0; k < 5; k++) begin
       return_item item;
-      item.descriptor = with_reserved_bit({32'b0, 3'($urandom_range(7)), 3'b0, 9'($urandom_range(511)), 19'(bogus_pointer())});
+      item.descriptor = with_reserved_bit({32'b0, 3'($urandom_range(7)), 3'b0, 9'($urandom_range(511)), 19'(new_pointer())});
       item.due = cycle;
       return_fifo.push_back(item);
     end
@@ -1334,6 +1367,44 @@ module mcs_tb;
       end
     join
     reg_read_check(CONFIG);
+
+    // a request raised and dropped inside a register reset is no access
+    reg_write_word(CONFIG, 32'h0000_0103);
+    fork
+      register_reset_pulse(10);
+      begin
+        wait (!reg_rst_n);
+        @(posedge reg_clk);
+        #(reg_offset);
+        reg_req = 1'b1;
+        reg_write = 1'b1;
+        reg_addr = CONFIG;
+        reg_wdata = 32'h0000_0002;
+        repeat (2) @(posedge reg_clk);
+        #(reg_offset);
+        reg_req = 1'b0;
+      end
+    join
+    reg_read_check(CONFIG);
+
+    // one raised inside the reset and held is taken once, after the release
+    fork
+      register_reset_pulse(10);
+      begin
+        wait (!reg_rst_n);
+        @(posedge reg_clk);
+        #(reg_offset);
+        reg_req = 1'b1;
+        reg_write = 1'b1;
+        reg_addr = CONFIG;
+        reg_wdata = 32'h0000_0004;
+        wait (reg_rst_n);
+        reg_access(1'b1, CONFIG, 32'h0000_0004, value, acked, 1'b1, 1'b0, 24);
+        if (!acked)
+          fail("a write held from inside the register reset was not acknowledged");
+      end
+    join
+    reg_read_check(CONFIG);
     reg_write_word(GROUP_CMD, 32'h4000_0000 | traffic_groups[2]);
     for (int k = 0; k < 4; k++)
       reg_read_check(GROUP_DATA0 + 16'(4 * k));
@@ -1341,7 +1412,6 @@ module mcs_tb;
   endtask
 
   task automatic run_backpressure();
-    longint held_from;
     bit stopped = 1'b1;
     int neighbours [$];
     set_config(3, 1'b1);
@@ -1363,7 +1433,6 @@ module mcs_tb;
     foreach (ready_permille[j])
       ready_permille[j] = 1000;
     ready_stall[5] = 1'b1;
-    held_from = cycle;
     wait_cycles(150);
     fork
       repeat (350) begin
@@ -1379,6 +1448,13 @@ module mcs_tb;
         reg_read_check(GROUP_DATA0 + 16'(4 * (k % 4)));
       end
     join
+
+    // every queue filled to its depth in turn
+    for (int j = 0; j < 16; j++) begin
+      ready_stall = '0;
+      ready_stall[j] = 1'b1;
+      wait_cycles(90);
+    end
     ready_stall = '0;
     foreach (ready_permille[j])
       ready_permille[j] = $urandom_range(250, 1000);

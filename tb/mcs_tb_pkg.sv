@@ -134,6 +134,7 @@ package mcs_tb_pkg;
     job jobs [$];
     world worlds [$];
     bit open = 1'b0;
+    int live_halves = 0;
 
     // a world is complete when every job in it has sent all its copies
     function bit complete();
@@ -485,6 +486,7 @@ package mcs_tb_pkg;
     function void release_half(int handle);
       int pair = handle >> 1;
       halves[handle].done = 1'b1;
+      halves[handle].owner.live_halves--;
       open_halves--;
       if (pair_halves.exists(pair)) begin
         pair_halves[pair]--;
@@ -616,6 +618,7 @@ package mcs_tb_pkg;
         halves[handle] = new;
         halves[handle].owner = owner;
         halves[handle].half = handle & 1;
+        owner.live_halves++;
         open_halves++;
       end
 
@@ -686,6 +689,22 @@ package mcs_tb_pkg;
           held += pairs_needed(count_ones(fold(reading.plans[parent].residue[h & 1])));
         end
       return {7'b0, 9'(free - held), 7'b0, 9'(free)};
+    endfunction
+
+    // a duplicate could meet a later split of its own tree on the same pair, where the specification
+    // gives no single outcome, so duplicates and stale returns are only made for trees that split no more
+    function bit settled_tree(int pointer);
+      packet owner;
+      if (!packets.exists(pointer))
+        return 1'b0;
+      owner = packets[pointer];
+      if (!owner.open && owner.live_halves == 0)
+        return 1'b1;
+      foreach (owner.worlds[w])
+        foreach (owner.worlds[w].plans[k])
+          if (k > 0 || count_ones(fold(owner.worlds[w].plans[k].bitmap)) > 6)
+            return 1'b0;
+      return 1'b1;
     endfunction
 
     function void report_open(int limit);
