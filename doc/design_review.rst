@@ -4,7 +4,8 @@ Design review
 The plan of Barbacena-MCS was reviewed before design work began, by working concrete cases through
 it and recomputing its budgets. Each finding below gives the case that fails, its severity, the fix
 now in the specification, and the test or run that covers it. Bench runs are named by their
-``+test`` argument. The last row records a later refinement of the lane structure.
+``+test`` argument. Rows 14 to 17 record decisions taken after the plan review, and row 18 a fault
+that a review of the RTL found.
 
 .. list-table::
    :header-rows: 1
@@ -44,15 +45,15 @@ now in the specification, and the test or run that covers it. Bench runs are nam
        Two halves returning on consecutive cycles both read both bits set, and the pair leaks.
      - serious
      - The context keeps the halves as created. The live bits are 256 x 2 allocator flops, checked
-       and cleared at stage 5 only.
+       by the return lane at stage 4 and cleared at stage 5 only.
      - The handle protocol model (leaks, double frees), ``test=halves``.
    * - 5
      - A duplicate two cycles behind the last return of tree A reads A's state. The pair is freed
        and granted to tree B, and the duplicate passes against B, repeating A's copies and clearing
        B's bit.
      - serious
-     - Pending bits are checked at stage 5, and a grant marks stale every return that has read the
-       pair's state and not passed its check.
+     - Pending bits are checked late, at stage 4 in the cycle in which the return moves on, and a
+       grant marks stale every return that has read the pair's state and not yet been checked.
      - ``test=duplicates``, the handle protocol model.
    * - 6
      - A live return that is malformed or does not shrink is dropped, its half stays pending, and
@@ -108,9 +109,44 @@ now in the specification, and the test or run that covers it. Bench runs are nam
      - The die is 1.3 times as tall as it is wide, and the core follows from the margin.
      - The floorplan check in CI.
    * - 14
-     - A 12:1 read select of 128 bits in every lane routes twelve 128-bit read buses into each of
-       the four lanes, although only one lane can ever carry a return.
+     - A 12:1 read select of 128 bits in every lane routes twelve 128-bit read buses into every
+       lane, although only one lane can ever carry a return.
      - minor
      - The return lane is fixed as lane LANES - 1 with a 4:1 select of the residue banks, and the
        descriptor lanes have an 8:1 select of the table banks.
      - The first synthesis record in runs/ (cell count), ``test=latency``, ``test=workload``.
+   * - 15
+     - The first synthesis counts 72,585 cells at four lanes and 61,708 at three (62,818 and 53,350
+       without the buffers that ABC inserts), so the sizing rule picks three lanes. Two descriptors
+       a cycle feed two thirds of a return, and the workload can carry at most 5,333 copies per
+       1000 cycles, below the four-lane limit of 7,600.
+     - serious
+     - LANES = 3. The throughput limit is restated as 95% of the three-lane ceiling, 5,067. The
+       locked four-lane goal stays open. The simple registered reserve hold costs nothing
+       measurable at three lanes.
+     - The first synthesis record in runs/ (synth_lanes4, synth_lanes3), ``test=workload``.
+   * - 16
+     - Skid registers would hold every stage's 128-bit bitmap in every lane while the pipeline is
+       held, and a re-read decided in the cycle of the stall lets the stage-5 decision select the
+       address of the table macros (12 ps of slack on 64 address pins in place_lanes4).
+     - minor
+     - No skid registers. The banks always read for the stage-2 jobs, and a cycle in which the
+       pipeline stands still is followed by a re-read of the stage-3 jobs, decided from registered
+       state. Every stall holds all lanes.
+     - ``test=backpressure``, ``test=threshold`` (jobs of three and four copies).
+   * - 17
+     - Checking returns at stage 5 puts the pending lookup and the drop cause in the cycle that
+       also decides grants, reservations and the advance of the pipeline.
+     - minor
+     - The checks are made at stage 4 and registered. A dropped return never waits at stage 5, and
+       a passed one holds a live half, so no stale marking is needed at stage 5. A duplicate at
+       stage 4 in the cycle in which its freed pair is granted is dropped as not pending (cause 2).
+     - ``test=duplicates``.
+   * - 18
+     - A register access raised while ``reg_rst_n`` was low reached the core. At the first two
+       ``reg_clk`` edges after the assertion a request could still be raised, and the core
+       performed it without an acknowledge. One held through the release was performed twice.
+     - serious
+     - ``mcs_regs`` starts an access only while the output of its reset synchronizer is high.
+     - ``test=reg_reset``, which raises ``reg_req`` inside a register reset, once dropped there and
+       once held through the release.

@@ -100,13 +100,15 @@ Pins
      - Order
    * - West
      - ``ing0`` to ``ing3``
-     - ``ing0`` northmost. Pins on M4 and M6.
+     - ``ing0`` northmost, centred on the edge. Pins on M4.
    * - East
      - ``egr0`` to ``egr15``, ``ret``
-     - ``egr0`` northmost, the return port between ``egr7`` and ``egr8``. Pins on M4 and M6.
+     - ``egr0`` northmost, the return port between ``egr7`` and ``egr8``, over the whole edge. Pins
+       on M4 and M6.
    * - South
      - ``clk``, ``rst_n``, register port, scan and test ports
-     - ``clk`` at the middle. Pins on M5 and M7.
+     - ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` at the middle and the register port at the
+       west end, on M5. Scan pins over the whole edge, on M7.
 
 The pin order of the delivered block is written with its LEF, and the abstract is the reference for
 the exact positions.

@@ -140,8 +140,8 @@ and the return port between ``egr7`` and ``egr8``.
      - south
      - Scan chain outputs. Driven low until the chains are stitched.
 
-The parameter ``LANES`` (4, or 3) sets the number of lookup lanes. It changes no port and no
-rule in this document except the throughput figure.
+The parameter ``LANES`` sets the number of lookup lanes. The design sets it to 3, and 4 also
+builds. It changes no port and no rule in this document except the throughput figure.
 
 Handshakes
 ----------
@@ -149,15 +149,15 @@ Handshakes
 A valid/ready port transfers on a rising edge of ``clk`` at which both signals are high. A
 source may raise valid at any time and may lower it again without a transfer. Once
 ``egr<j>_valid`` is high, the block holds it and ``egr<j>_copy`` unchanged until the transfer,
-except that ``rst_n`` lowers it at once. After the transfer, ``egr<j>_copy`` keeps the copy
-that was taken until the next copy is offered. Every ready, valid and acknowledge output comes from a
-flop, so there is no combinational path from an input port to an output port.
+except that ``rst_n`` lowers the valid at once. After the transfer, ``egr<j>_copy`` keeps the
+copy that was taken until the next copy is offered. Every ready, valid and acknowledge output comes
+from a flop, so there is no combinational path from an input port to an output port.
 
 A descriptor or return that has been accepted is never lost while ``rst_n`` stays high. A
 descriptor waits in its ingress queue while no lane can take it, and its ready falls when the
-queue is full. The ready of an ingress port can also fall while fewer than five free pairs are
-uncommitted (see Handles and returns), and it rises again as returns complete. The return port
-never waits for pairs.
+queue is full. The ready of an ingress port can also fall while few free pairs are uncommitted
+(see Handles and returns), and it rises again as returns complete. The return port never waits for
+pairs.
 
 An egress pipeline that holds its ready low stops the block after a few cycles. Its queue fills,
 the reservation of copies stops for every lane, and the ready of every ingress port and of the
@@ -267,9 +267,11 @@ pairs are free after ``rst_n``.
 
 Each new descriptor commits five free pairs when it enters a lane, the most that its tree can
 use, and gives back at once whatever its plan cannot need. A descriptor enters a lane only while
-the uncommitted free pairs cover five for it. The pairs that a half may still need are held for
-it until its return, so a return never waits for a pair and the block cannot run out of pairs
-with returns in flight. The amount held is computed as if T were 2, so a threshold write cannot
+the uncommitted free pairs cover five for it and for every descriptor that can enter in the same
+cycle or the cycle before, so descriptors enter more slowly as the uncommitted pairs run low, and
+stop when fewer than five remain. The pairs that a half may still need are held for it until its
+return, so a return never waits for a commitment and the block cannot run out of pairs with
+returns in flight. The amount held is computed as if T were 2, so a threshold write cannot
 overdraw it.
 
 A return is dropped, and sends no copy, for one of the following causes. When several apply, the
@@ -287,7 +289,8 @@ one earliest in the table is recorded.
      - The half named by the handle is not live.
    * - 3
      - stale
-     - The pair was granted to a new tree while the return was being looked up.
+     - The pair was granted to a new tree after the return had read the pair's state and before
+       its check (see Where requests meet).
    * - 4
      - pointer mismatch
      - The pointer differs from the one stored with the pair.
@@ -332,9 +335,9 @@ cycles. It is measured on an idle block with every egress ready high.
 The sustained throughput is measured with every ingress port offered a descriptor in every cycle,
 uniformly random groups of which one in six has a fanout of 6 pipelines and the rest a fanout of
 2, T = 2, every egress ready high, and a recirculation path that returns every copy that carries a
-handle after a fixed delay, in order. The block must then deliver at least 7,600 copies per 1000
-cycles with four lanes. With three lanes the workload cannot carry more than 5,333, and the limit
-is 5,067.
+handle after a fixed delay, in order. With three lanes, the design's setting, the workload cannot
+carry more than 5,333 copies per 1000 cycles, and the block must deliver at least 5,067. With four
+lanes it must deliver at least 7,600.
 
 Ordering
 --------
@@ -355,14 +358,15 @@ Register port
 An access starts when ``reg_req`` is high at a rising edge of ``reg_clk``. ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` must be held with ``reg_req`` until the rising edge at which
 ``reg_ack`` is high. ``reg_ack`` is high for exactly one cycle and ``reg_rdata`` is valid in that
-cycle (0 for a write), and it keeps that value until the next acknowledge. ``reg_req`` may be low or high in the next cycle, and high starts a new access. While both
-clocks run and neither reset is asserted, ``reg_ack`` follows ``reg_req`` within 16 ``reg_clk``
-cycles, and usually within 6.
+cycle (0 for a write), and it keeps that value until the next acknowledge. ``reg_req`` may be
+low or high in the next cycle, and high starts a new access. While both clocks run and neither
+reset is asserted, ``reg_ack`` follows ``reg_req`` within 16 ``reg_clk`` cycles, and usually
+within 6.
 
 Every register lives in the core clock domain and is reset by ``rst_n``, except GROUP_DATA0 to
 GROUP_DATA3, which are not reset. They are unknown after power-up and keep their value through a
-core reset. Only the addresses in the table are mapped. Every other address, unaligned ones included, reads 0, ignores writes and is
-acknowledged normally.
+core reset. Only the addresses in the table are mapped. Every other address, unaligned ones
+included, reads 0, ignores writes and is acknowledged normally.
 
 .. list-table::
    :header-rows: 1
@@ -477,14 +481,21 @@ the acknowledge" means accepted at a ``clk`` edge before the rising ``reg_clk`` 
    * - A group read against lookups
      - The read returns the bitmap as last written. Lookups are delayed, never changed.
    * - A return against a split that is granted the return's pair
-     - A return that is being looked up when its pair is granted to a new tree is dropped as stale
-       (cause 3), or as not pending (cause 2) when its half is half 1 and the new tree leaves half
-       1 empty. A return that reaches the check in the cycle of the grant finds the pair free and
-       is dropped as not pending. A return looked up after the grant is checked against the new
-       tree, and its pointer decides (cause 4).
+     - A return at stage 2 or 3, or held at stage 4, when its pair is granted to a new tree is
+       dropped as stale (cause 3), or as not pending (cause 2) when its half is half 1 and the new
+       tree leaves half 1 empty. A return that leaves stage 4 in the cycle of the grant, or is at
+       stage 5, finds the pair free and is dropped as not pending. A return that reaches stage 2
+       after the grant is checked against the new tree, and its pointer decides: a different
+       pointer is dropped (cause 4), and an equal one is served as the return of the new tree's
+       half. The stages are those of the Specification document (section Pipeline).
    * - Two returns of one half (a duplicate)
-     - The one accepted first is served as usual. The later one is dropped as not pending, or as
-       stale or with a pointer mismatch when the pair has been granted again in the meantime.
+     - The one accepted first is served as usual. The later one is dropped as not pending while
+       the pair is free, and as in the row above when it meets a grant of the pair. When the pair
+       has been granted to a new tree before the later return reaches stage 2, that return is
+       checked against the new tree. With a different pointer it is dropped (cause 4). With the
+       same pointer, as when the pair goes to a later split of the same packet, it is served as the
+       return of the new tree's half and sends that half's copies, and the genuine return of that
+       half is later dropped as not pending.
    * - Both halves of one pair returned on consecutive cycles
      - Both are served and the pair is freed after the second.
    * - A threshold or prune write in mid-traffic
@@ -522,11 +533,13 @@ following:
   register table, and all 256 pairs are free and uncommitted. GROUP_DATA0 to GROUP_DATA3 keep
   their contents.
 * The group table keeps its contents.
-* The register port is not reset. An access whose ``reg_ack`` has not been given when ``rst_n``
-  asserts waits, and completes after ``rst_n`` is released, against the state after the reset. Its
-  command is then performed, even if it had already been performed before the reset. A CONFIG
-  write takes effect with its own data, and a GROUP_CMD write writes the same bitmap again. An
-  access that starts while ``rst_n`` is low waits in the same way.
+* The register port is not reset. An access whose acknowledge the core has already raised when
+  ``rst_n`` asserts can still complete while ``rst_n`` is low, with ``reg_ack`` and the value read
+  before the reset, because the crossing cannot take the acknowledge back. An access whose
+  acknowledge has not been raised waits, and completes after ``rst_n`` is released, against the
+  state after the reset. Its command is then performed, even if it had already been performed
+  before the reset. A CONFIG write takes effect with its own data, and a GROUP_CMD write writes the
+  same bitmap again. An access that starts while ``rst_n`` is low waits in the same way.
 * Copies that left before the reset still carry handles of the old trees. Their returns find the
   pairs free and are dropped as not pending, unless a pair has been granted again, in which case
   they are checked against the new tree like any return. The recirculation path should therefore
@@ -542,6 +555,8 @@ following:
 * The core, its configuration, counters and group table are unchanged, and traffic goes on.
 * An access in progress is abandoned without an acknowledge. A write in progress has been
   performed once or not at all.
+* A request raised while ``reg_rst_n`` is low is not taken. If ``reg_req`` is still high after the
+  release, the access starts then and is performed once.
 * An access whose ``reg_req`` is high in the first ``reg_clk`` cycle after the release is taken as
   a new access. Its acknowledge can be delayed by a few cycles while the crossing of the abandoned
   access settles, and it is never lost.

@@ -26,13 +26,15 @@ Units
    * - ``mcs_intake``
      - Ingress queues, return queue, lane arbiter, pair admission.
    * - ``mcs_lane`` (LANES instances)
-     - Table or residue read select, prune, fold, fanout plan, copy issue.
+     - Table or residue read select, prune, fold, fanout plan, stale marking and return checks,
+       copy issue.
    * - ``mcs_group_table``
      - Eight group banks, bank address select, register access.
    * - ``mcs_residue_store``
      - Four bitmap banks, two context banks, context write queues.
    * - ``mcs_handle_alloc``
-     - Free pairs, commitments, live pending bits, pair grants, stale marking.
+     - Free pairs, commitments and the admission limit, live pending bits, pair grants, reservation
+       order and pipeline advance.
    * - ``mcs_order_tracker``
      - Slot counters of the 16 egress queues, updated for all lanes in one cycle, reserve hold.
    * - ``mcs_crossbar``
@@ -52,10 +54,11 @@ Pipeline
 --------
 
 Each cycle the arbiter places up to LANES - 1 descriptors on the descriptor lanes 0 to LANES - 2
-and one return on the return lane, which is always lane LANES - 1. A descriptor lane reads the
-eight group banks and selects one of them (8:1, 128 bits). The return lane reads the four residue
-bitmap banks and selects one (4:1), and reads the context of the return's pair. No lane needs
-both paths, because only the return lane ever carries a return, and it never takes a descriptor.
+and one return on the return lane, which is always lane LANES - 1. LANES is 3 (see Sizing), so
+the block has two descriptor lanes and the return lane. A descriptor lane reads the eight group
+banks and selects one of them (8:1, 128 bits). The return lane reads the four residue bitmap banks
+and selects one (4:1), and reads the context of the return's pair. No lane needs both paths,
+because only the return lane ever carries a return, and it never takes a descriptor.
 
 The stages below are counted in cycles after the acceptance of a descriptor. A return is accepted
 into a register at the east edge and crosses to the return queue in one more cycle, so each of
@@ -76,40 +79,50 @@ its stages comes one cycle later.
    * - 3
      - Read select of 128 bits and prune, registered.
    * - 4
-     - Fold to 16 pipelines, count, and plan copies and halves.
+     - Fold to 16 pipelines, count, and plan copies and halves. Return checks. The plan and the
+       check result are registered.
    * - 5
-     - Reserve: pair grants, give-back, pending bits, return checks, egress slots for every lane,
-       residue writes. The first two copies of each lane are registered.
+     - Reserve: pair grants, give-back, pending bits, egress slots for every lane, residue
+       writes. The first two copies of each lane are registered.
    * - 6
      - Copies cross to the egress queues and are written into their reserved slots.
    * - 7
      - The filled head slot moves into the egress output register.
 
 A copy is therefore offered at the port from cycle 8, which the latency definition counts as 7
-cycles for a descriptor and 8 for a return, against the limit of 9. The stage-4 logic may be
-split over two cycles if timing needs it, which still meets the limit with one cycle to spare
-for returns.
+cycles for a descriptor and 8 for a return, against the limit of 9.
 
-A lane issues two copies a cycle. A job of three or four copies, which only a threshold of 3 or
-4 allows, keeps its lane at the issue stage for a second cycle, and the lane's earlier stages wait
-in skid registers.
+The pipeline moves as a whole, so every stall holds all lanes. It stands still in a cycle in
+which a job at stage 5 cannot reserve, and in the first cycle of a group register access that
+meets a stage-2 lookup on its bank (see Memories). A lane issues two copies a cycle. A job of
+three or four copies, which only a threshold of 3 or 4 allows, keeps its lane busy in the next
+cycle, in which no job at stage 5 on that lane or a later one can reserve.
+
+There are no skid registers. The banks read for the stage-2 jobs in every cycle, whether the
+pipeline moves or not. A cycle in which the pipeline stands still has read for jobs that stay at
+stage 2, so the next cycle reads for the stage-3 jobs again and the pipeline stands still once
+more. This re-read is decided from registered state, so the stage-5 decision never reaches a
+macro address. A stall of one cycle therefore costs two, and a job of three or four copies holds
+all lanes for two cycles. No re-read is needed while stage 2 or stage 3 is empty.
 
 Intake and arbitration
 ----------------------
 
-Each ingress queue holds two descriptors, and the arbiter looks at both. It may take both from one
-port in one cycle, but never the second before the first. Lanes are filled in the order of
-acceptance, so lane order is arrival order within a cycle. A descriptor is placed only when all of
+Each ingress queue holds two descriptors, and the arbiter looks at both. It takes the heads in
+port order, starting from a port that rotates every cycle in which the pipeline moves, and the
+first head on each group bank (group bits 2:0) wins the bank. It then takes at most one second
+entry, from a port whose head it placed, when a descriptor lane is left and no head that could be
+placed uses that bank. The lanes are filled with the heads in port order and then with the second
+entry. A descriptor is placed only in a cycle in which the pipeline moves, and only when all of
 the following hold:
 
 * a descriptor lane is free,
-* no other lookup of this cycle uses its group bank (group bits 2:0),
-* the bank has no register access pending,
-* the free pairs not yet committed cover five pairs for it and for every descriptor placed before
-  it in the cycle.
+* no other descriptor placed in the cycle uses its group bank,
+* no group register access takes that bank in the cycle,
+* fewer descriptors than the cycle's admission limit (see Handles and returns) have been placed.
 
 When the head of a port cannot be placed, nothing else from that port is placed in the cycle, so
-each port keeps its order. The priority between ports rotates every cycle.
+each port keeps its order.
 
 A descriptor with a reserved bit set is counted at acceptance and discarded from its queue
 without taking a lane or a pair.
@@ -117,7 +130,7 @@ without taking a lane or a pair.
 The return queue sits behind the east register. Its ready is registered and does not see the
 pop of the same cycle, and a return takes one cycle to cross, so the queue holds four entries.
 With fewer, the return port cannot take one return every cycle. The return lane takes the head
-of the queue whenever the queue is not empty and the pipeline is not held.
+of the queue whenever the queue is not empty and the pipeline moves.
 
 Fanout planning
 ---------------
@@ -129,14 +142,14 @@ pruning, and a return's residue is used as stored. Every job sends at most one c
 pipeline, and every half is non-empty except half 1 of a job of three pipelines, which is not
 stored.
 
-The pairs that a half of h pipelines can still need are computed as if the threshold were 2,
-because a lower threshold never needs fewer pairs.
+The pairs that a half or job of m pipelines can still need, need(m), are computed as if the
+threshold were 2, because a lower threshold never needs fewer pairs.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 10 10 10 10 10 10 10
 
-   * - Pipelines in a half or job
+   * - Pipelines m
      - 1 to 2
      - 3
      - 4
@@ -144,7 +157,7 @@ because a lower threshold never needs fewer pairs.
      - 6
      - 7
      - 16
-   * - Pairs that can still be needed
+   * - need(m)
      - 0
      - 1
      - 1
@@ -160,51 +173,80 @@ and 1 pipelines in generations 0 to 3.
 Handles and returns
 -------------------
 
-A handle is ``{pair[7:0], half}``. The allocator keeps the set of free pairs, the number of those
-that are committed, and for each pair two live pending bits. It also keeps, for each live half,
-the number of pairs held for it from the table above. Every change of a cycle to these counts, from
-all lanes, applies at the end of that cycle.
+A handle is ``{pair[7:0], half}``. The allocator keeps the free pairs, the number of them that are
+committed, and two live pending bits for each pair. The commitment of a live half is not stored.
+Its return recomputes need(m) from the residue that it reads, with m limited to what its
+generation allows. The changes of a cycle to the counts, from all lanes, are registered and
+applied in the next cycle.
 
-**Commitment.** The arbiter commits five pairs for each descriptor that it places. The free pairs
-not committed (PAIRS bits 24:16) are the only ones it may commit.
+**Commitment.** The arbiter commits five pairs for each descriptor that it places, and may commit
+only free pairs that are not yet committed (PAIRS bits 24:16). Because the counts are a cycle old,
+the arbiter works from a limit that assumes the largest placement of the current cycle. The limit
+L(c + 1) of cycle c + 1 is computed in cycle c as follows, where U is the uncommitted count with
+every change up to cycle c - 1 applied and L(c) is the limit of cycle c::
 
-**Give-back.** At stage 5 a descriptor's job keeps one pair if it splits, plus the pairs held for
-its halves, and gives back the rest of its five. A return's job keeps one pair if it splits, plus
-the pairs held for its new halves, and gives back the rest of what was held for its own half.
-Because the amounts are computed at T = 2, the kept amount never exceeds what was committed, so
-stage 5 never refuses a job and never waits for a pair.
+    L(c + 1) = min(LANES - 1, max(0, floor((U - 5 L(c)) / 5)))
+
+The descriptors placed in cycles c and c + 1 are then covered, although neither placement is
+counted yet, and the changes still to be counted only add pairs.
+
+**Give-back.** At stage 5 a descriptor's job keeps one pair if it splits, plus need(m) for each half
+of m pipelines, and gives back the rest of its five. A return's job that splits takes its own pair
+and the needs of its new halves out of the need(m) of its own half, which they add up to exactly. A
+return that completes its half without splitting, dropped or not, gives back need(m). Because the
+amounts are computed at T = 2, the kept amount never exceeds what was committed, so stage 5 never
+refuses a job and a split always has a committed free pair, although it can wait for a grant.
 
 **Grants.** A split job is granted a free pair at stage 5, and the pair leaves both the free set and
 the committed count. The bitmap bank of a handle is ``{pair[0], half}``, so at most one even and one
 odd pair are granted in a cycle, and then the four banks take one residue write each. The return
 lane takes the first grant of the cycle and the descriptor lanes take what remains, in lane order.
-When a descriptor lane finds no grant left, that lane and every lane after it, the return lane
-included, wait at stage 5 for one cycle, and the earlier stages are held with them. A pair that is
-freed in a cycle can be granted from the next cycle on.
+The first grant of a cycle takes the even and the odd pair in turn, from one cycle with a grant to
+the next, and a second grant takes the other parity, so that both context queues drain at the same
+rate. A parity is not granted while the context write queue of its bank is full (see Memories). When
+a descriptor lane finds no grant left, that lane and every later lane, the return lane included,
+wait at stage 5, and the pipeline stands still. A lane keeps a grant that it has taken while it
+waits.
 
-**Pending bits.** Both bits of a pair are set as its split creates the halves, only the bit of a
-non-empty half. They are checked and cleared at stage 5 only, by the return lane. A pair is free
-when both of its bits are clear. The context entry of a pair keeps the halves as created, and is
-never updated by returns.
+The allocator chooses the next free pair of each parity a cycle ahead, from the registered pending
+bits. A pair that a return frees at stage 5 in cycle c can therefore be granted from cycle c + 3
+on.
 
-**Stale marking.** When a pair is granted, every return that has read that pair's handle state but
-has not passed its stage-5 check is marked stale. That covers the return lane's stages 2 to 4 and a
-return held at stage 5 behind a descriptor lane that could not be granted. A return in stage 1 has
-not read yet and is not marked. The checks of a return at stage 5 use the pending bits as they
-stood at the start of the cycle.
+**Pending bits.** Both bits of a pair are set at its grant, the bit of half 1 only when half 1 is
+non-empty. The return lane reads the bit of its return at stage 4, and a return that completes its
+half clears the bit at stage 5. The flop is cleared in the next cycle, and the stage-4 check and
+the other half of the pair see the clear through a bypass. A pair is free when both of its bits
+are clear. The context entry of a pair keeps the halves as created, and returns never update it.
 
-**Return checks.** The return lane checks a return at stage 5 against the causes of the Interface
-document (section Handles and returns), with the priority given there: not pending, stale,
-pointer mismatch, malformed, does not shrink. A return that passes is planned like a new job from
-its residue, with the return's pointer and class and the stored generation. It then clears its
-half's pending bit and, when the other bit is clear too, frees the pair.
+**Stale marking.** When a pair is granted, every return on the return lane at stage 2 or 3, or held
+at stage 4, whose handle names that pair is marked stale. These returns have read the pair's state
+before the grant. A return at stage 1 reads after the grant and is not marked. A return that leaves
+stage 4 in the cycle of the grant is not marked either, because its check was made from pending
+bits that showed the pair free.
+
+**Return checks.** The return lane checks a return at stage 4 and registers the result for stage 5.
+The check of the cycle in which the return leaves stage 4 is the one that counts. It takes the
+pending bit as it stood at the start of that cycle, with the completion of the return at stage 5 in
+the same cycle applied. The causes are those of the Interface document (section Handles and
+returns), with the priority given there: not pending, stale, pointer mismatch, malformed, does not
+shrink. A return that passes is planned like a new job from its residue, with the return's pointer
+and class and the stored generation. At stage 5 it clears its half's pending bit and, when the
+other bit is clear too, frees the pair. A dropped return finishes at stage 5 without waiting. A
+return that passed holds a live half whose pair cannot be granted while it waits, so no check is
+repeated at stage 5.
 
 **Dropped returns.** A drop for not pending, stale or pointer mismatch changes no allocator state,
 because the return is not the one that the live half expects and the genuine return can still
 arrive. A drop for malformed or does not shrink happens only to a return of a live, current half
-with the right pointer. Such a return clears its pending bit, releases the pairs held for its
-half, and frees the pair if the other half is done, so no drop loses a pair. Every drop increments
-RET_DROP and loads LAST_DROP with the handle and the cause.
+with the right pointer. Such a return clears its pending bit, gives back need(m), and frees the pair
+if the other half is done, so no drop loses a pair. Every drop increments RET_DROP and loads
+LAST_DROP with the handle and the cause.
+
+**Checks against a new tree.** A return that reads its pair after a grant is checked against the new
+tree. Only the pointer tells the trees apart. A duplicate whose pair went to a tree with the same
+pointer, for example a later split of the same packet, therefore passes as the return of the new
+tree's half, sends that half's copies, and the genuine return of that half is later dropped as not
+pending.
 
 **Unreachable drops.** Residues are written only by stage 5, always non-empty and within the limit
 of their generation (7, 3 and 1 pipelines in generations 1 to 3), and a generation-3 job never
@@ -231,34 +273,45 @@ Memories
      - 8
      - Bank group[2:0], row group[10:3].
      - One access per bank.
-     - 3 reads on different banks.
+     - 2 reads on different banks.
    * - Residue bitmaps
      - fakeregfile_128x64 (1R1W)
      - 8
      - Four banks of 128 handles, bank ``{pair[0], half}``, row pair[7:1]. Each bank is two macros,
        bits 63:0 and 127:64.
      - One read and one write per bank.
-     - 1 read, 1 write.
+     - 2/3 read, 2/3 write.
    * - Residue context
      - fakeram7_256x34 (1RW)
      - 2
      - One entry per pair, bank pair[0], row pair[7:1]. Rows 128 to 255 are unused.
      - One access per bank.
-     - 1 read, 0.5 write.
+     - 2/3 read, 1/3 write.
 
-The demand is that of the workload at full rate, with 2.5 new descriptors of fanout 2, 0.5 of
-fanout 6 and one return of fanout 2 per cycle at T = 2. A group lookup reads its bank at stage 2. A
-register write or read of a group waits until its bank has no lookup in the cycle and then takes
-the bank for one cycle, and no lookup is placed on a bank with an access pending, so a lookup reads
-the whole old or the whole new bitmap.
+The demand is that of the workload at full rate with three lanes, per cycle 5/3 new descriptors of
+fanout 2, 1/3 of fanout 6 and 2/3 of a return of fanout 2, at T = 2. A group lookup reads its bank
+at stage 2.
+
+A register write or read of a group takes its bank in the first core cycle of the request. The
+arbiter places no descriptor on that bank in that cycle. A stage-2 lookup on the bank is held for
+the cycle, which stands the pipeline still and is followed by a re-read, and a stage-3 lookup whose
+bank read coincides with the access reads its bank again before it moves. An access that meets a
+lookup on its bank therefore holds the lookup pipeline for one or two cycles. Every lookup reads the
+whole old or the whole new bitmap, and a lookup placed after the access reads the new one.
 
 A context entry holds the pointer (19 bits), group (11), generation (2) and the halves as created
 (2), 34 bits, shared by both halves of a pair. A per-handle entry would need one read and one write
-per bank every cycle, which a single-port bank cannot give. A grant writes the context of its pair,
-and with one even and one odd grant per cycle each bank takes at most one write. The write waits in
-a queue of two per bank while the bank is read by the return lane. A return that reads a pair whose
-write is still queued takes the queued data. When a bank's queue is full, the arbiter places no
-return whose pair is in that bank, so the write goes ahead in the next cycle.
+per bank every cycle, which a single-port bank cannot give. The checks and the plan use the pointer
+and the generation. The group is copied into the context of a return's split, and the halves are
+kept so that an entry can be inspected in the full format. No port depends on either field.
+
+A grant writes the context of its pair, and with one even and one odd grant per cycle each bank
+takes at most one write. The write waits in a queue of four entries per bank while the bank is read
+by the return lane. A return reads the context with its bitmap at stage 2, except in a re-read
+cycle, and the read of the cycle in which it leaves stage 2 is kept in a register until it leaves
+stage 3, so a held return never reads its bank again. A read of a pair whose write is still queued
+takes the newest queued entry. A grant of a parity waits while the queue of that bank is full, and
+the arbiter never holds back returns for it.
 
 A copy that carries a handle leaves stage 5 only after the residue of that handle has been
 written. A read of a row in the cycle of its write returns the old value, which no return can
@@ -279,33 +332,36 @@ ordering rule of the Interface document (section Ordering). The rule is stated p
 not across interfaces, because the arbiter may place a return ahead of a descriptor accepted
 earlier, and because the copies of a split leave in a later generation.
 
-The lanes and the tracker are connected as follows. ``reserve_take`` marks the lanes that reserve
-in the cycle, a prefix of the lanes in lane order. ``reserve_mask`` gives each lane's 16
-pipelines. ``reserve_slot`` returns, for lane l and pipeline j, the tail of queue j plus the number
-of earlier reserving lanes that also name j, modulo the depth. ``slot_release`` reports a head that
-moved to its output register, which frees its slot. The crossbar carries up to two copies a lane a
-cycle with their pipeline and slot, and every queue has one write port per lane.
+The lanes and the tracker are connected as follows. ``reserve_mask`` gives each lane's 16
+pipelines, and a lane shows its mask only while its job still has to reserve. ``reserve_take``
+marks the lanes that reserve in the cycle, which are a prefix, in lane order, of the lanes with a
+mask. ``reserve_slot`` returns, for lane l and pipeline j, the tail of queue j plus the number of
+earlier lanes whose mask names j, modulo the depth, so the slots do not wait for
+``reserve_take``, which only advances the tails and the free counts. ``slot_release`` reports a
+head that moved to its output register, which frees its slot. The crossbar carries up to two
+copies a lane a cycle with their pipeline and slot, and every queue has one write port per lane.
 
 Each egress queue has 8 slots. The tracker's hold is registered. It is raised for cycle c + 1 when
-some queue, after the reservations and releases of cycle c, has fewer free slots than the number of
-jobs entering stage 5 in cycle c + 1 whose folded mask names that pipeline. Releases of cycle c + 1
-are not counted, so no queue can overflow. While the hold is high, no lane reserves and the lanes
-and the arbiter wait. The simpler rule, which holds whenever a queue has fewer than LANES free
-slots, is safe too, but it holds the workload in about 3% of its cycles and falls below the
-throughput limit (see Throughput).
+some queue, after the reservations and releases of cycle c, has fewer than LANES free slots,
+because every lane can reserve a slot in it in cycle c + 1. No queue can therefore overflow. While
+the hold is high, no lane reserves, and a job with copies at stage 5 stands the pipeline still. The
+hold is also high while the tracker is in reset.
 
 Stalls and backpressure
 -----------------------
 
-The block stalls in four places, and none of them loses or reorders anything.
+The block stalls in the following places, and none of them loses or reorders anything. Every stall
+of the lookup pipeline holds all lanes and is followed by a re-read (see Pipeline).
 
 * An ingress queue that cannot place its head keeps its descriptors, and its ready falls when it
   is full.
-* A descriptor waits at intake while the uncommitted free pairs do not cover five. Returns never
-  wait for pairs, and returns are what frees pairs, so the block cannot deadlock on pairs. With the
-  return port stalled, at most 51 trees of fanout 16 can hold pairs, and intake stops until
-  returns resume.
-* Stage 5 waits for one cycle when the descriptor lanes need more grants than remain in the cycle.
+* A descriptor waits at intake while the admission limit is 0. Returns never wait for
+  commitments, and returns are what frees pairs, so the block cannot deadlock on pairs. With the
+  return port stalled, 51 trees of fanout 16 hold pairs, and intake stops until returns resume.
+* Stage 5 waits when the descriptor lanes need more grants than remain in the cycle, or when the
+  context queue of a needed parity is full.
+* Stage 5 waits for a cycle behind a job of three or four copies.
+* A group register access holds the pipeline when it meets a lookup on its bank.
 * The reserve hold stops all lanes while an egress queue is short of slots. One egress pipeline
   held not ready therefore stops the whole block after a few cycles. The recirculation path must
   not make an egress pipeline's ready depend on ``ret_ready``, or the two can wait on each other.
@@ -321,7 +377,9 @@ acknowledge level with the response data held. ``mcs_regs`` synchronizes the ack
 its acknowledge when it sees the request low. ``mcs_regs`` takes no new access until it sees the
 acknowledge low. The held data are only sampled while the synchronized request is high, which is
 the qualification that makes the crossing safe. Every path between the domains is bounded to one
-core period.
+core period. ``mcs_regs`` takes a new access only while the output of its reset synchronizer is
+high, so a request is never raised while ``reg_rst_n`` is low, and one held through the release
+is raised once the units of the register domain leave reset.
 
 All configuration and every counter live in ``mcs_control`` in the core domain, so one copy of each
 exists and core events are counted in the cycle they happen. Up to five malformed events, four
@@ -344,13 +402,17 @@ pointers, pending bits, configuration). Payload registers and the macros are not
 The reset behaviour at the ports is given in the Interface document (section Resets). A core reset
 alone empties every queue and pipeline, frees every pair and restores the configuration and
 counters, while the register domain keeps any request level that it holds. The request is then
-performed again after the reset. GROUP_DATA0 to GROUP_DATA3 are not reset, so that a GROUP_CMD write
-repeated in this way writes the same bitmap. A register reset alone drops the request level. The core
-then lowers its acknowledge, performs nothing more, and keeps every register. ``mcs_regs`` takes a
-new access after reset only once it sees the acknowledge low, which is what delays, but never loses,
-an access that starts in the first cycle after ``reg_rst_n`` rises. On the core side, the ready
-flops rise in the cycle after the units leave reset, within 8 cycles of ``rst_n`` rising, and a
-descriptor offered earlier simply waits.
+performed again after the reset. GROUP_DATA0 to GROUP_DATA3 are not reset, so that a GROUP_CMD
+write repeated in this way writes the same bitmap. ``mcs_control`` clears its acknowledge a few
+core cycles after ``rst_n`` asserts. An acknowledge that ``mcs_regs`` has already synchronized by
+then completes the access with the response taken before the reset, because the crossing cannot
+take it back. The ready flops rise in the cycle after the units leave reset, within 8 cycles of
+``rst_n`` rising, and a descriptor offered earlier simply waits.
+
+A register reset alone drops the request level. The core then lowers its acknowledge, performs
+nothing more, and keeps every register. ``mcs_regs`` takes a new access after reset only once it
+sees the acknowledge low, which is what delays, but never loses, an access that starts in the
+first cycle after ``reg_rst_n`` rises.
 
 Scan and test mode
 ------------------
@@ -365,59 +427,62 @@ gated flops shift. In the shift mode both clocks run at 10 ns.
 Sizing
 ------
 
-LANES is the sizing parameter, 4 by default, and 3 must also build. A rough count at 4 lanes gives
-about 11,000 flops and between 45,000 and 60,000 cells, most of them in the 16 egress queues with
-their LANES write ports and in the 128-bit read buses. The first synthesis counts the cells at both
-settings, and LANES is set to the one that comes nearest to 50,000. Its record in runs/ gives the
-counts.
+LANES is the sizing parameter, and the design sets it to 3. The first synthesis counted the cells
+at both accepted settings (runs synth_lanes4 and synth_lanes3): 72,585 at four lanes against
+61,708 at three, or 62,818 against 53,350 without the buffers that ABC inserts. Three lanes come
+nearest to 50,000 either way. Two thirds of the cells are in the 16 egress queues and the lanes.
+The queue storage does not depend on LANES, so the flops fall by only 6% from four lanes to three.
 
-With four lanes the workload carries three descriptors and one return a cycle at full rate, eight
-copies, and the limit is 95% of that, 7,600 copies per 1000 cycles. With three lanes, two
-descriptors a cycle feed only two thirds of a return a cycle, because one descriptor in six makes
-two returns. The workload can then carry at most 5,333 copies per 1000 cycles, and the limit is
-restated as 95% of that, 5,067, rather than 95% of two copies a lane.
+With three lanes, two descriptors a cycle feed two thirds of a return a cycle, because one
+descriptor in six makes two returns. Every job of the workload sends two copies, so the workload
+can carry at most 2 × (2 + 2/3) copies a cycle, 5,333 per 1000 cycles. The throughput limit is 95%
+of that, 5,067, rather than 95% of two copies a lane. The specification's locked goal of 7,600
+copies per 1000 cycles is the four-lane figure, and it stays open in signoff/pending.
 
 Throughput
 ----------
 
 The reference model (``model/mcs_model.py``) runs the workload at the level of jobs and copies with
 a cycle-approximate arbiter. It models the two-entry ingress queues with their registered ready, the
-bank rule, pair admission, the return lane, the grant rule, stale marking, the reserve hold and the
-egress queues, with every egress ready and returns sent back 24 cycles after their copy leaves. It
-leaves out the context write queues and register accesses. The figure is the copies delivered in
-20,000 cycles after 2,000 cycles of warm-up.
+bank rule, the admission limit, the return lane, grants with their alternating parity and the
+delay before a freed pair can be granted, the return checks at stage 4 with stale marking, the
+reserve hold, the re-read after a stall, and the egress queues, with every egress ready and returns
+sent back 24 cycles after their copy leaves. It leaves out the context write queues and register
+accesses. The figure is the copies delivered in 20,000 cycles after 2,000 cycles of warm-up. Its
+defaults are the design's settings, three lanes and the hold by free slots, and its figure is
+produced by::
+
+    python3 model/mcs_model.py
+
+which is the same run as ``python3 model/mcs_model.py --lanes 3 --hold lanes``. The arbiter then
+places 2.00 descriptors and 0.67 returns a cycle. The hold is raised, and the pipeline re-reads, in
+0.03% of the cycles, and stage 5 never waits for a grant. With ``--hold mask`` the model holds only
+when a queue cannot take the copies of the jobs that reach stage 5 next, which gives 5,340 and
+shows that the simpler registered hold costs nothing measurable at three lanes. The model figure is
+slightly above the ceiling because the backlog built up in the warm-up drains during the window.
+
+The testbench measures the figures that sign the block off, in its workload and latency runs
+(``make sim``, runs ``test=workload`` and ``test=latency``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
-   * - Configuration
-     - Copies per 1000 cycles
+   * - Figure
+     - Model
+     - Testbench
      - Limit
-   * - Four lanes, hold by the masks of the next jobs
-     - 7,753
-     - 7,600
-   * - Four lanes, hold whenever fewer than LANES slots are free
-     - 7,508
-     - 7,600
-   * - Three lanes, hold by the masks of the next jobs
-     - 5,340
-     - 5,067
+   * - Workload, copies per 1000 cycles
+     - 5,338
+     - 5,357
+     - at least 5,067
+   * - First copy, cycles (new descriptor, return)
+     - 7, 8
+     - 8, worst of both
+     - at most 9
 
-The figures were produced by::
-
-    python3 model/mcs_model.py
-    python3 model/mcs_model.py --hold lanes
-    python3 model/mcs_model.py --lanes 3
-
-With four lanes and the mask hold, the arbiter places 2.90 descriptors and 0.97 returns a cycle. The
-return lane is idle in 2.2% of the cycles, stage 5 waits for grants in 0.5% and the hold is raised
-in 0.03%. Most of the loss against eight copies a cycle is bank conflicts among the heads of the
-ingress queues. The three-lane figure is slightly above the ceiling because the backlog built up in
-the warm-up drains during the window. The tests in ``model/test_model.py`` check the model against
-the hand-worked cases of this document (``python3 -m pytest model``).
-
-The testbench measures the figure that signs the block off, in its workload run.
+The tests in ``model/test_model.py`` check the model against the hand-worked cases of this
+document (``python3 -m pytest model``).
 
 Protocol models
 ---------------
@@ -430,7 +495,10 @@ Floorplan and clocking
 ----------------------
 
 Data flows from west to east. Descriptors enter at the west edge and copies leave at the east edge,
-where the return loop also comes back in.
+where the return loop also comes back in. The die is 196.074 by 254.880 um (run synth_lanes3) and
+the core is inset by 2.16 um on every side (see Sizes and margins). The macro and pin placement sets
+the regions below. They are not fenced, and the placer puts each unit near the macros and pins that
+it connects to.
 
 .. list-table::
    :header-rows: 1
@@ -440,38 +508,64 @@ where the return loop also comes back in.
      - Contents
    * - West band, 20 um
      - Ingress queues and the arbiter, next to the ingress pins.
-   * - West column, 25 um
-     - Residue store. From north to south, bitmap banks 0 and 1, the two context macros 12 um apart
-       from them, and bitmap banks 2 and 3, centred on the core height. The low and high macros of
-       each bank face each other across the column, pins inward.
+   * - Residue column, 25 um
+     - From north to south, bitmap banks 0 and 1, the two context macros 12 um below them, and
+       bitmap banks 2 and 3 another 12 um below, the column centred on the core height. The low
+       macro of each bitmap bank and context bank 0 are mirrored (MY) on the west side, and the
+       high macros and context bank 1 are unrotated (R0) on the east side, so their pins face each
+       other across the column (8.28 um apart for the bitmap macros, 7.14 um for the context
+       macros).
    * - South and north rows
      - Group table banks 0 to 3 on the south edge and 4 to 7 on the north edge, flush with the core
-       edge. Each row is two pairs, and each pair faces across a 12 um channel, the western macro
-       mirrored (MY) and the eastern one unrotated (R0), with the backs of the two pairs abutted.
-   * - Centre band
+       edge and starting 5.4 um east of the residue column. Each row is two pairs. In each pair the
+       western macro is mirrored (MY) and the eastern one unrotated (R0), so their pins face each
+       other across a 12 um channel, and the backs of the two pairs abut.
+   * - Centre band, 82.56 um tall
      - Lanes, allocator and order tracker, between the two rows.
-   * - East band, 45 um
-     - Egress queues, output registers, the return register and the return queue.
-   * - South, centre
-     - Register port logic near its pins.
+   * - East band, 50.47 um
+     - Egress queues, output registers, the return register and the return queue, next to the egress
+       and return pins.
+   * - South-west corner
+     - Register port logic, near its pins.
 
-Every macro has its pins on one vertical edge, on M4, so each facing pair shares its channel for
-address and read data. A halo of 1.08 um (four rows) keeps cells off every macro, and soft
-blockages keep the placer out of the channels and 6 um beyond their mouths, where buffers may still
-go at repair.
+Every macro has its pins on one vertical edge, on M4, the west edge as drawn and the east edge when
+mirrored. Each facing pair therefore shares its channel for address and read data. Macro origins
+are placed on the 0.048 um M4 pitch, so the pins fall on routing tracks.
 
-**Pins.** The ingress ports are on the west edge in port order, ``ing0`` northmost. The egress ports
-are on the east edge, ``egr0`` northmost, with the return port between ``egr7`` and ``egr8``.
-``clk``, ``rst_n``, the register port and the scan ports are on the south edge, with ``clk`` at
-its middle. Pins on the west and east edges are on M4 and M6, and on the south edge on M5 and M7.
+**Keep-outs.** Every macro has a halo of 1.08 um (four rows) on each side, and no row enters it. A
+placement blockage covers the mouth of every channel, across the channel's width and 6 um to either
+side of the end of the macros: at the inner end of each table channel, facing the centre band, and
+at both ends of each residue stack (bitmap banks 0 and 1, the context macros, bitmap banks 2 and 3).
+The blockages keep cells out where the macro pin wires fan out. The channels themselves stay open,
+because timing repair buffers the macro pins, and only the channel rows are near enough to legalize
+those buffers.
 
-**Layers and power.** Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and
-M2 rails on every cell row, M5 straps over the macros that reach their M4 supply stripes, and a mesh
-of M8 and M9 straps joined to the rails and straps by via stacks. The supply pins are the M9 straps.
-The static drop must stay within 3% of the supply on each rail. The macros draw 4 mW for each
-256x128, 2 mW for each 128x64 and 1.5 mW for each 256x34, 51 mW together, and the cells draw what
-the power run finds from the workload activity. The strap widths and pitches are set in the power
-grid script, and the static drop run in runs/ confirms them.
+**Pins.** The 264 ingress pins are on the west edge on M4, 0.48 um apart and centred on the die
+height, in port order with ``ing0`` northmost and each port's valid, ready and descriptor bits
+together. The 738 egress and return pins are on the east edge, alternating between M4 and M6 and
+spread evenly from 3 um below the top of the core to 3 um above its bottom, with ``egr0``
+northmost and the return port between ``egr7`` and ``egr8``. On the south edge, ``scan_en``,
+``clk``, ``rst_n`` and ``test_mode`` are on M5 within 1.5 um of the middle, the 85 register port
+pins are on M5 between 3 and 40 um east of the core edge, and the 64 scan pins are on M7, spread
+over the whole edge. The chains are stitched in stripes from west to east, and the chain of the
+register port flops has its pins at the west end. The north edge has no pins, and every pin is on a
+routing track.
+
+**Layers and power.** Signals route on M2 to M7, M1 carries only cell pins and rails, and M8 and M9
+carry power only. The grid consists of:
+
+* M1 and M2 rails, 0.018 um wide, along every row,
+* M9 straps over the whole core, 1.6 um wide, with VDD and VSS 3.8 um apart and each net repeated
+  every 10.8 um, joined to the M2 rails by via stacks of two cuts, 0.114 um apart, so that a stack
+  closes few M3 to M7 tracks,
+* over each macro, M5 straps 0.12 um wide every 2.4 um across the macro's M4 supply stripes, joined
+  to M9 by M8 straps of the same size and pitch as the M9 straps.
+
+M8 is used only over the macros, because it runs along the rails, and M8 straps over the rows would
+cut off the via stacks of the other net. The supply pins are the M9 straps. The static drop must
+stay within 3% of the supply on each rail. The macros draw 4 mW for each 256x128, 2 mW for each
+128x64 and 1.5 mW for each 256x34, 51 mW together, and the cells draw what the power run finds from
+the workload activity. The drop has not been analysed yet, because no routed database exists.
 
 **Clock.** ``clk`` enters at the middle of the south edge. One tree serves every flop and the 26 macro
 clock pins (eight table macros, two context macros, and a read and a write clock for each of the
@@ -487,25 +581,25 @@ paths, up to 28% of the cells, and RVT serves for hold buffers and paths with sl
 Sizes and margins
 -----------------
 
-The die is 1.3 times as tall as it is wide, and the core follows from it by the core margin m on
-every side. The core is sized at 48% starting utilisation of cells and macros, which leaves room for
-the wire-bound crossbar and read buses.
+The die is 1.3 times as tall as it is wide, and the core is inset by 2.16 um on every side, eight
+rows of 0.27 um and 45 M4 tracks of 0.048 um, so that both the rows and the macro pin tracks start
+on the core edge. The core is sized at 48% starting utilisation of cells and macros, which leaves
+room for the wire-bound crossbar and read buses.
 
 The macros take 14,233 um²: eight 256x128 of 16.72 by 84 um (11,236 um²), eight 128x64 of 8.36 by
-33.6 um (2,247 um²) and two 256x34 of 8.93 by 42 um (750 um²). Before synthesis the cells are
-estimated at 11,000 scan flops of 0.365 um² (SDFHx1) and 39,000 other cells of about 0.10 um², which
-gives about 7,900 um². The core area is then (7,900 + 14,233) / 0.48 = 46,100 um². With m = 2 um,
-the die width W solves (W - 2m)(1.3 W - 2m) = 46,100, which gives a die of about 192 by 250 um and a
-core of about 188 by 246 um.
+33.6 um (2,247 um²) and two 256x34 of 8.93 by 42 um (750 um²). The first synthesis at three lanes
+(run synth_lanes3) gives 8,179 um² of cells, and the scan flops add 744 um². The core area is
+then (8,179 + 744 + 14,233) / 0.48 = 48,242 um², and the die width W solves
+(W - 4.32)(1.3 W - 4.32) = 48,242, so W = 196.5 um. The core height is then set to a whole number
+of 2.16 um steps, the one that comes nearest to 48%, and the width follows from the ratio on the
+0.054 um site grid. This gives a die of 196.074 by 254.880 um (ratio 1.2999) and a core of
+191.754 by 250.560 um at 48.2% utilisation.
 
 The bands fit that core. Across it, the west band (20 um), the residue column (25 um), a gap of
-5.4 um, the two table pairs (2 × (16.72 + 12 + 16.72) = 90.9 um) and the east band (45 um) take
-186 um of the 188. Along it, the two table rows take 168 um, which leaves a centre band of about
-74 um between the halos. The residue column is 4 × 33.6 + 42 + 2 × 12 = 200.4 um tall and fits the
-core height with 45 um to spare.
-
-The final die and core come from the cell area of the first synthesis, through the same
-calculation, and are given in its record in runs/.
+5.4 um and the two table pairs (2 × (16.72 + 12 + 16.72) = 90.88 um) leave 50.47 um for the east
+band. Along it, the two table rows take 168 um and leave a centre band of 82.56 um between the
+macros, 80.40 um between the halos. The residue column is 4 × 33.6 + 42 + 2 × 12 = 200.4 um tall,
+with 25.06 um to spare at each end.
 
 **Timing margins.** The core period is 1,111 ps with 35 ps of setup uncertainty. The macro read
 takes 240 ps of the bank read stage, which leaves the address distribution and the read bus to the

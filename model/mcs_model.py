@@ -121,6 +121,7 @@ class Job:
     word: int
     stale: bool = False
     live: bool = None
+    cause: int = None
 
     @property
     def pointer(self):
@@ -166,6 +167,7 @@ class Outcome:
 
 class Scheduler:
     def __init__(self):
+        self.free_delay = 0
         self.table = {}
         self.reset()
 
@@ -182,6 +184,7 @@ class Scheduler:
         self.copy_count = 0
         self.free = set(range(PAIRS))
         self.freeing = []
+        self.cooling = {}
         self.committed = 0
         self.pending = [[False, False] for _ in range(PAIRS)]
         self.held = {}
@@ -223,15 +226,19 @@ class Scheduler:
         self.committed += TREE_PAIRS
 
     def take_pair(self, parity=None):
-        candidates = [pair for pair in self.free if parity is None or pair % 2 == parity]
+        candidates = [pair for pair in self.free
+                      if (parity is None or pair % 2 == parity) and pair not in self.cooling]
         if not candidates:
             return None
         return min(candidates)
 
     def end_cycle(self):
+        self.cooling = {pair: left - 1 for pair, left in self.cooling.items() if left > 1}
         for pair in self.freeing:
             self.free.add(pair)
             self.context.pop(pair, None)
+            if self.free_delay:
+                self.cooling[pair] = self.free_delay
         self.freeing = []
 
     def complete_half(self, handle):
@@ -244,6 +251,8 @@ class Scheduler:
     # stage 5
 
     def return_check(self, job):
+        if job.cause is not None:
+            return job.cause
         pair, half = job.handle >> 1, job.handle & 1
         live = self.pending[pair][half] if job.live is None else job.live
         if not live:
@@ -397,9 +406,11 @@ class Slot:
 
 
 class CycleModel:
-    def __init__(self, core, lanes=4, depth=8, loop_delay=24, offer=None, egress_ready=None,
-                 return_open=None, return_depth=3, ingress_depth=2, hold_rule="mask"):
+    def __init__(self, core, lanes=3, depth=8, loop_delay=24, offer=None, egress_ready=None,
+                 return_open=None, return_depth=3, ingress_depth=2, hold_rule="lanes"):
         self.core = core
+        # a freed pair can be granted from the third step after the one that frees it
+        core.free_delay = 2
         self.return_depth = return_depth
         self.ingress_depth = ingress_depth
         self.hold_rule = hold_rule
@@ -419,16 +430,23 @@ class CycleModel:
         self.sequence = [0] * 5
         self.front = [[] for _ in range(4)]
         self.waiting = []
-        self.bundle = []
         self.queues = [deque() for _ in range(PIPELINES)]
         self.output = [None] * PIPELINES
         self.hold = False
+        self.advance = True
+        self.reread = False
+        self.busy = False
+        self.prefer_odd = False
+        self.limit = 0
+        self.last_uncommitted = core.uncommitted
+        self.granted = set()
+        self.wide_issue = False
         self.priority = 0
         self.transfers = []
         self.first_copy = {}
         self.drops = []
-        self.statistics = dict(hold_cycles=0, grant_stalls=0, idle_return_lane=0, bank_conflicts=0,
-                               pair_waits=0, descriptors=0, returns=0)
+        self.statistics = dict(hold_cycles=0, grant_stalls=0, reread_cycles=0, busy_cycles=0,
+                               idle_return_lane=0, bank_conflicts=0, pair_waits=0, descriptors=0, returns=0)
 
     # intake arbiter
 
@@ -436,7 +454,6 @@ class CycleModel:
         placed = []
         banks = set()
         lanes = self.lanes - 1
-        admitted = 0
         blocked = set()
         for depth in range(2):
             for step in range(4):
@@ -452,11 +469,10 @@ class CycleModel:
                     self.statistics["bank_conflicts"] += 1
                     blocked.add(port)
                     continue
-                if not self.core.admit(admitted + 1):
+                if len(placed) >= self.limit:
                     self.statistics["pair_waits"] += 1
                     blocked.add(port)
                     continue
-                admitted += 1
                 banks.add(job.group & 7)
                 placed.append((port, depth, job))
         self.priority = (self.priority + 1) % 4
@@ -475,52 +491,85 @@ class CycleModel:
             self.statistics["idle_return_lane"] += 1
         return bundle
 
+    def admission_limit(self):
+        # the counts lag a cycle, so the limit assumes that this step places its own limit in full
+        bound = self.last_uncommitted - TREE_PAIRS * self.limit
+        self.last_uncommitted = self.core.uncommitted
+        return min(self.lanes - 1, max(0, bound // TREE_PAIRS))
+
     # reserve stage
 
     def reserve(self, bundle):
-        grants = {0, 1}
         core = self.core
+        order = [1, 0] if self.prefer_odd else [0, 1]
+        grants = set(order)
         descriptors = [job for job in bundle if job.kind == "descriptor"]
         returns = [job for job in bundle if job.kind == "return"]
         pair_for = {}
+        needed = False
         for job in returns:
-            # pending bits as they stood at the start of the cycle
-            if job.live is None:
-                job.live = core.pending[job.handle >> 1][job.handle & 1]
             if core.needs_pair(job):
-                pair = core.take_pair()
-                grants.discard(pair % 2)
-                pair_for[id(job)] = pair
+                needed = True
+                choice = [parity for parity in order if core.take_pair(parity) is not None]
+                if choice:
+                    grants.discard(choice[0])
+                    pair_for[id(job)] = core.take_pair(choice[0])
         done = []
+        stalled = False
         for job in descriptors:
             pair = None
             if core.needs_pair(job):
-                choice = [parity for parity in sorted(grants) if core.take_pair(parity) is not None]
+                needed = True
+                choice = [parity for parity in order
+                          if parity in grants and core.take_pair(parity) is not None]
                 if not choice:
+                    stalled = True
                     break
                 grants.discard(choice[0])
                 pair = core.take_pair(choice[0])
             self._reserve_job(job, pair)
             done.append(job)
-        if len(done) < len(descriptors):
-            self.statistics["grant_stalls"] += 1
-            return [job for job in bundle if job not in done]
+        if needed:
+            self.prefer_odd = not self.prefer_odd
         for job in returns:
-            self._reserve_job(job, pair_for.get(id(job)))
-        return []
+            if not stalled and (id(job) in pair_for or not core.needs_pair(job)):
+                self._reserve_job(job, pair_for.get(id(job)))
+                done.append(job)
+        if len(done) < len(bundle):
+            self.statistics["grant_stalls"] += 1
+        return [job for job in bundle if job not in done]
 
     def _reserve_job(self, job, pair):
         outcome = self.core.reserve(job, pair)
         if outcome.pair is not None:
-            # a return held at stage 5 behind this lane has read the pair's old state too
-            for stage in self.front[1:] + [self.waiting, self.bundle]:
-                for other in stage:
-                    if other.kind == "return" and other.handle >> 1 == outcome.pair:
-                        other.stale = True
+            self.granted.add(outcome.pair)
         if outcome.drop:
             self.drops.append((job, outcome.drop))
+        if len(outcome.copies) > 2:
+            self.wide_issue = True
         for index, copy in enumerate(outcome.copies):
             self.queues[copy.pipeline].append(Slot(copy, job, self.cycle + 1 + index // 2))
+
+    # return checks at stage 4
+
+    def lookups(self):
+        return {id(job): self.core.pending[job.handle >> 1][job.handle & 1]
+                for job in self.front[3] if job.kind == "return"}
+
+    def check_returns(self, lookups):
+        # pending bits from the start of the step, with this step's completions applied
+        for job in self.front[3]:
+            if job.kind == "return":
+                pair, half = job.handle >> 1, job.handle & 1
+                job.live = lookups[id(job)] and self.core.pending[pair][half]
+                job.cause = None
+                job.cause = self.core.return_check(job)
+
+        # a grant marks the returns that have read the pair and not yet left stage 4
+        for stage in self.front[1:]:
+            for job in stage:
+                if job.kind == "return" and job.handle >> 1 in self.granted:
+                    job.stale = True
 
     # egress queues
 
@@ -561,24 +610,39 @@ class CycleModel:
         self.return_ready = len(self.returns) < self.return_depth
 
     def inject_return(self, word, cycle=None):
-        self.loop.append((self.cycle if cycle is None else cycle, word))
+        due = self.cycle if cycle is None else cycle
+        index = sum(1 for entry in self.loop if entry[0] <= due)
+        self.loop.insert(index, (due, word))
 
     def step(self):
         self.egress()
-        if self.hold:
+        self.granted = set()
+        self.wide_issue = False
+
+        # the pipeline moves as a whole, once stage 5 has cleared
+        if self.advance:
+            self.waiting = self.front[3]
+            self.front = [self.arbitrate()] + self.front[:3]
+        lookups = self.lookups()
+        if self.waiting and self.hold:
             self.statistics["hold_cycles"] += 1
+        elif self.waiting and self.busy:
+            self.statistics["busy_cycles"] += 1
         elif self.waiting:
-            self.bundle, self.waiting = self.waiting, []
-            self.waiting = self.reserve(self.bundle)
-        else:
-            self.bundle = self.front[3]
-            self.front = [[]] + self.front[:3]
-            self.front[0] = self.arbitrate()
-            self.waiting = self.reserve(self.bundle)
-        self.bundle = []
+            self.waiting = self.reserve(self.waiting)
         self.accept()
+        self.check_returns(lookups)
         self.core.end_cycle()
+
+        # a step that does not move reads the stage 2 jobs, so the next one
+        # reads the stage 3 jobs again and does not move either
+        self.advance = not self.waiting and not self.reread
+        if self.reread:
+            self.statistics["reread_cycles"] += 1
+        self.reread = not self.advance and not self.reread and bool(self.front[1]) and bool(self.front[2])
+        self.busy = self.wide_issue
         self.hold = self.next_hold()
+        self.limit = self.admission_limit()
         self.cycle += 1
 
     def next_hold(self):
@@ -615,7 +679,7 @@ def check_order(transfers):
     return True
 
 
-def workload(lanes=4, cycles=20000, warmup=2000, loop_delay=24, seed=1, hold_rule="mask"):
+def workload(lanes=3, cycles=20000, warmup=2000, loop_delay=24, seed=1, hold_rule="lanes"):
     generator = random.Random(seed)
     core = Scheduler()
     core.write_register(CONFIG, 2 | 1 << 8)
@@ -644,12 +708,12 @@ def workload(lanes=4, cycles=20000, warmup=2000, loop_delay=24, seed=1, hold_rul
 
 def main():
     parser = argparse.ArgumentParser(description="Barbacena-MCS reference model, sustained workload")
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=3)
     parser.add_argument("--cycles", type=int, default=20000)
     parser.add_argument("--warmup", type=int, default=2000)
     parser.add_argument("--loop-delay", type=int, default=24)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--hold", choices=("mask", "lanes"), default="mask")
+    parser.add_argument("--hold", choices=("lanes", "mask"), default="lanes")
     arguments = parser.parse_args()
     result = workload(arguments.lanes, arguments.cycles, arguments.warmup, arguments.loop_delay, arguments.seed,
                       arguments.hold)
@@ -661,6 +725,7 @@ def main():
     print(f"idle return lane        {result['idle_return_lane'] / cycles:.2%}")
     print(f"reserve holds           {result['hold_cycles'] / cycles:.2%}")
     print(f"grant stalls            {result['grant_stalls'] / cycles:.2%}")
+    print(f"re-read cycles          {result['reread_cycles'] / cycles:.2%}")
     print(f"order kept              {result['ordered']}")
     print(f"drops                   {result['drops']}")
     print(f"FIGURE copies_per_kcycle {result['copies_per_kcycle']:.0f}")

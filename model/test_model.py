@@ -172,19 +172,51 @@ def test_latency_on_an_idle_block():
     assert model.idle()
 
 
-@pytest.mark.parametrize("behind, cause", [(1, NOT_PENDING), (2, STALE), (3, STALE), (4, STALE),
-                                           (5, POINTER_MISMATCH)])
-def test_duplicate_while_the_pair_is_reused(behind, cause):
-    core = scheduler(2, {9: [0, 1, 2], 10: [3, 4, 5]})
-    offers = {(0, 1): descriptor_word(600, 9, 0, 7), (0, 52): descriptor_word(601, 10, 0, 7)}
+def reuse_pair_zero(pointer, behind):
+    # the first return frees pair 0, and the second of two splits placed together takes it again
+    core = scheduler(2, {9: [0, 1, 2], 10: [3, 4, 5], 11: [6, 7, 8]})
+    offers = {(0, 1): descriptor_word(600, 9, 0, 7), (0, 54): descriptor_word(601, 10, 0, 7),
+              (1, 54): descriptor_word(pointer, 11, 0, 7)}
     model = CycleModel(core, offer=lambda port, cycle: offers.pop((port, cycle), None), loop_delay=10 ** 6)
     model.inject_return(return_word(600, 0), 50)
     model.inject_return(return_word(600, 0), 50 + behind)
     model.run(80)
+    return core, model
+
+
+@pytest.mark.parametrize("behind, cause", [(3, NOT_PENDING), (4, NOT_PENDING), (5, STALE), (6, STALE),
+                                           (7, POINTER_MISMATCH)])
+def test_duplicate_while_the_pair_is_reused(behind, cause):
+    core, model = reuse_pair_zero(602, behind)
 
     assert [(job.sequence, drop) for job, drop in model.drops] == [(1, cause)]
     assert core.pending[0] == [True, False]
-    assert core.context[0].pointer == 601
+    assert core.context[0].pointer == 602
+
+
+def test_duplicate_served_by_a_later_tree_with_its_pointer():
+    core, model = reuse_pair_zero(600, 7)
+    assert not model.drops
+    assert core.pending[0] == [False, False]
+    assert [slot.copy.pipeline for _, slot in model.transfers if slot.job.kind == "return"] == [2, 8]
+
+    model.inject_return(return_word(600, 0))
+    model.run(20)
+    assert [drop for _, drop in model.drops] == [NOT_PENDING]
+    assert 0 in core.free
+
+
+def test_wide_job_holds_every_lane_two_cycles():
+    groups = {group: [2 * group, 2 * group + 1] for group in range(2, 8)}
+    core = scheduler(4, {1: [0, 1, 2, 3], **groups})
+    offers = {((group - 1) % 4, 9 + group): descriptor_word(group, group, 0, 7) for group in range(1, 8)}
+    model = CycleModel(core, offer=lambda port, cycle: offers.pop((port, cycle), None))
+    model.run(60)
+
+    first = sorted(model.first_copy.items(), key=lambda item: item[0][1] * 4 + item[0][0])
+    assert [cycles for _, cycles in first] == [7, 8, 9, 9, 9, 9, 9]
+    assert model.statistics["busy_cycles"] == 1
+    assert model.statistics["reread_cycles"] == 1
 
 
 def test_exhaustion_with_the_return_port_stalled():
@@ -209,6 +241,6 @@ def test_exhaustion_with_the_return_port_stalled():
 @pytest.mark.parametrize("seed", [1, 2])
 def test_workload_meets_the_throughput_limit(seed):
     result = workload(cycles=4000, warmup=1000, seed=seed)
-    assert result["copies_per_kcycle"] >= 7600
+    assert result["copies_per_kcycle"] >= 5067
     assert result["ordered"]
     assert result["drops"] == 0
