@@ -284,6 +284,7 @@ module mcs #(
   logic [15:0]              grant_pair;
   logic [2*LANES-1:0]       grant_lane;
   logic [8:0]               lookup_handle;
+  logic [8:0]               lookup_next_handle;
   logic                     lookup_pending;
   logic [1:0]               context_ready;
 
@@ -329,6 +330,7 @@ module mcs #(
     logic [8:0]  read_handle;
     logic [15:0] bank_busy;
     logic [8:0]  lane_lookup_handle;
+    logic [8:0]  lane_lookup_next_handle;
 
     if (l == RET) begin : g_return
       assign s1_valid = return_valid;
@@ -341,6 +343,7 @@ module mcs #(
       assign residue_read_valid = read_valid;
       assign residue_read_handle = read_handle;
       assign lookup_handle = lane_lookup_handle;
+      assign lookup_next_handle = lane_lookup_next_handle;
     end else begin : g_descriptor
       assign s1_valid = desc_valid[l];
       assign s1_pointer = desc_pointer[19*l +: 19];
@@ -357,55 +360,56 @@ module mcs #(
     mcs_lane #(
       .RETURN_LANE (l == RET)
     ) u_lane (
-      .clk             (clk),
-      .reset           (reset),
-      .test_enable     (scan_en),
-      .advance         (advance),
-      .read_held       (read_held),
-      .threshold       (threshold),
-      .prune_enable    (prune_enable),
-      .s1_valid        (s1_valid),
-      .s1_pointer      (s1_pointer),
-      .s1_group        (s1_group),
-      .s1_handle       (s1_handle),
-      .s1_class        (s1_class),
-      .s1_source       (s1_source),
-      .s1_malformed    (s1_malformed),
-      .stage3_valid    (stage3_valid[l]),
-      .read_valid      (read_valid),
-      .read_group      (read_group),
-      .read_handle     (read_handle),
-      .bank_busy       (bank_busy),
-      .table_data      (table_data),
-      .residue_data    (residue_data),
-      .context_data    (context_data),
-      .grant_valid     (grant_valid),
-      .grant_pair      (grant_pair),
-      .lookup_handle   (lane_lookup_handle),
-      .lookup_pending  (lookup_pending),
-      .work_pending    (work_pending[l]),
-      .work_nocopy     (work_nocopy[l]),
-      .work_needs_pair (work_needs_pair[l]),
-      .work_has_pair   (work_has_pair[l]),
-      .work_busy       (work_busy[l]),
-      .work_half1      (work_half1[l]),
-      .work_mask       (work_mask[16*l +: 16]),
-      .work_release    (work_release[3*l +: 3]),
-      .work_completes  (work_completes[l]),
-      .work_drop       (work_drop[l]),
-      .work_cause      (work_cause[3*l +: 3]),
-      .work_handle     (work_handle[9*l +: 9]),
-      .work_context    (work_context[34*l +: 34]),
-      .work_residue    (work_residue[256*l +: 256]),
-      .take            (take[l]),
-      .finish          (finish[l]),
-      .grant           (grant[l]),
-      .granted_pair    (granted_pair[8*l +: 8]),
-      .reserve_slot    (reserve_slot[48*l +: 48]),
-      .issue_valid     (issue_valid[2*l +: 2]),
-      .issue_pipeline  (issue_pipeline[8*l +: 8]),
-      .issue_slot      (issue_slot[6*l +: 6]),
-      .issue_copy      (issue_copy[80*l +: 80])
+      .clk                (clk),
+      .reset              (reset),
+      .test_enable        (scan_en),
+      .advance            (advance),
+      .read_held          (read_held),
+      .threshold          (threshold),
+      .prune_enable       (prune_enable),
+      .s1_valid           (s1_valid),
+      .s1_pointer         (s1_pointer),
+      .s1_group           (s1_group),
+      .s1_handle          (s1_handle),
+      .s1_class           (s1_class),
+      .s1_source          (s1_source),
+      .s1_malformed       (s1_malformed),
+      .stage3_valid       (stage3_valid[l]),
+      .read_valid         (read_valid),
+      .read_group         (read_group),
+      .read_handle        (read_handle),
+      .bank_busy          (bank_busy),
+      .table_data         (table_data),
+      .residue_data       (residue_data),
+      .context_data       (context_data),
+      .grant_valid        (grant_valid),
+      .grant_pair         (grant_pair),
+      .lookup_handle      (lane_lookup_handle),
+      .lookup_next_handle (lane_lookup_next_handle),
+      .lookup_pending     (lookup_pending),
+      .work_pending       (work_pending[l]),
+      .work_nocopy        (work_nocopy[l]),
+      .work_needs_pair    (work_needs_pair[l]),
+      .work_has_pair      (work_has_pair[l]),
+      .work_busy          (work_busy[l]),
+      .work_half1         (work_half1[l]),
+      .work_mask          (work_mask[16*l +: 16]),
+      .work_release       (work_release[3*l +: 3]),
+      .work_completes     (work_completes[l]),
+      .work_drop          (work_drop[l]),
+      .work_cause         (work_cause[3*l +: 3]),
+      .work_handle        (work_handle[9*l +: 9]),
+      .work_context       (work_context[34*l +: 34]),
+      .work_residue       (work_residue[256*l +: 256]),
+      .take               (take[l]),
+      .finish             (finish[l]),
+      .grant              (grant[l]),
+      .granted_pair       (granted_pair[8*l +: 8]),
+      .reserve_slot       (reserve_slot[48*l +: 48]),
+      .issue_valid        (issue_valid[2*l +: 2]),
+      .issue_pipeline     (issue_pipeline[8*l +: 8]),
+      .issue_slot         (issue_slot[6*l +: 6]),
+      .issue_copy         (issue_copy[80*l +: 80])
     );
   end
 
@@ -456,43 +460,44 @@ module mcs #(
   mcs_handle_alloc #(
     .LANES (LANES)
   ) u_handle_alloc (
-    .clk               (clk),
-    .reset             (reset),
-    .work_pending      (work_pending),
-    .work_nocopy       (work_nocopy),
-    .work_needs_pair   (work_needs_pair),
-    .work_has_pair     (work_has_pair),
-    .work_busy         (work_busy),
-    .work_half1        (work_half1),
-    .work_release      (work_release),
-    .work_completes    (work_completes[RET]),
-    .work_drop         (work_drop[RET]),
-    .work_cause        (work_cause[3*RET +: 3]),
-    .work_handle       (work_handle[9*RET +: 9]),
-    .reserve_hold      (reserve_hold),
-    .table_hold        (table_hold),
-    .table_reread      (table_reread),
-    .stage2_valid      (stage2_valid),
-    .stage3_valid      (stage3_valid),
-    .context_ready     (context_ready),
-    .lookup_handle     (lookup_handle),
-    .lookup_pending    (lookup_pending),
-    .placed            (placed),
-    .advance           (advance),
-    .read_held         (read_held),
-    .take              (take),
-    .finish            (finish),
-    .grant             (grant),
-    .granted_pair      (granted_pair),
-    .grant_valid       (grant_valid),
-    .grant_pair        (grant_pair),
-    .grant_lane        (grant_lane),
-    .admit_limit       (admit_limit),
-    .free_pairs        (free_pairs),
-    .uncommitted_pairs (uncommitted_pairs),
-    .drop_valid        (drop_valid),
-    .drop_handle       (drop_handle),
-    .drop_cause        (drop_cause)
+    .clk                (clk),
+    .reset              (reset),
+    .work_pending       (work_pending),
+    .work_nocopy        (work_nocopy),
+    .work_needs_pair    (work_needs_pair),
+    .work_has_pair      (work_has_pair),
+    .work_busy          (work_busy),
+    .work_half1         (work_half1),
+    .work_release       (work_release),
+    .work_completes     (work_completes[RET]),
+    .work_drop          (work_drop[RET]),
+    .work_cause         (work_cause[3*RET +: 3]),
+    .work_handle        (work_handle[9*RET +: 9]),
+    .reserve_hold       (reserve_hold),
+    .table_hold         (table_hold),
+    .table_reread       (table_reread),
+    .stage2_valid       (stage2_valid),
+    .stage3_valid       (stage3_valid),
+    .context_ready      (context_ready),
+    .lookup_handle      (lookup_handle),
+    .lookup_next_handle (lookup_next_handle),
+    .lookup_pending     (lookup_pending),
+    .placed             (placed),
+    .advance            (advance),
+    .read_held          (read_held),
+    .take               (take),
+    .finish             (finish),
+    .grant              (grant),
+    .granted_pair       (granted_pair),
+    .grant_valid        (grant_valid),
+    .grant_pair         (grant_pair),
+    .grant_lane         (grant_lane),
+    .admit_limit        (admit_limit),
+    .free_pairs         (free_pairs),
+    .uncommitted_pairs  (uncommitted_pairs),
+    .drop_valid         (drop_valid),
+    .drop_handle        (drop_handle),
+    .drop_cause         (drop_cause)
   );
 
   // egress side

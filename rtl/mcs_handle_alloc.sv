@@ -38,6 +38,7 @@ module mcs_handle_alloc #(
   input  logic [1:0]           context_ready,
 
   input  logic [8:0]           lookup_handle,
+  input  logic [8:0]           lookup_next_handle,
   output logic                 lookup_pending,
 
   input  logic [1:0]           placed,
@@ -110,7 +111,8 @@ module mcs_handle_alloc #(
 
   // next free pair of each parity
   // The candidate is found a cycle ahead from the registered bits, leaving
-  // out the current candidate in case this cycle grants it.
+  // out the current candidate in case this cycle grants it and the pair
+  // granted last cycle, whose bits are not yet set.
   logic       even_valid_q;
   logic [6:0] even_index_q;
   logic       odd_valid_q;
@@ -121,12 +123,14 @@ module mcs_handle_alloc #(
   logic [7:0] odd_next;
   logic       even_ready;
   logic       odd_ready;
+  logic [1:0] set_valid_q;
+  logic [6:0] set_even_q;
+  logic [6:0] set_odd_q;
+  logic [1:0] set_half1_q;
 
-  always_comb begin
-    even_exclude = '0;
-    odd_exclude = '0;
-    even_exclude[even_index_q] = even_valid_q;
-    odd_exclude[odd_index_q] = odd_valid_q;
+  for (genvar i = 0; i < 128; i++) begin : g_exclude
+    assign even_exclude[i] = (even_valid_q & (even_index_q == 7'(i))) | (set_valid_q[0] & (set_even_q == 7'(i)));
+    assign odd_exclude[i] = (odd_valid_q & (odd_index_q == 7'(i))) | (set_valid_q[1] & (set_odd_q == 7'(i)));
   end
 
   assign even_next = first_set(free_even & ~even_exclude);
@@ -200,11 +204,14 @@ module mcs_handle_alloc #(
   end
 
   // reservation in lane order
+  // A lane's grant is seen from its place and the ready parities, apart from
+  // the parity choice and the wide grant fanout.
+  logic [LANES-1:0] paired;
   logic [LANES-1:0] ready;
   logic [LANES-1:0] blocking;
-  logic [LANES-1:0] clear;
 
-  assign ready = ~work_busy & (~work_needs_pair | work_has_pair | grant) & {LANES{~reserve_hold}};
+  assign paired = (first & {LANES{even_ready | odd_ready}}) | (second & {LANES{even_ready & odd_ready}});
+  assign ready = ~work_busy & (~work_needs_pair | work_has_pair | paired) & {LANES{~reserve_hold}};
   assign blocking = work_pending & ~work_nocopy;
 
   always_comb begin
@@ -217,13 +224,32 @@ module mcs_handle_alloc #(
   end
 
   assign finish = work_pending & (work_nocopy | take);
-  assign clear = ~work_pending | finish;
+
+  // pipeline move
+  // The lanes all finish when every lane with copies is ready, and the lanes
+  // that need a pair all get one when the ready parities cover them. The
+  // move is decided from these counts, off the grant and take chains,
+  // because it reaches every stage register.
+  logic [2:0] needing;
+  logic       granted_all;
+  logic       moving;
+
+  always_comb begin
+    needing = '0;
+    for (int l = 0; l < LANES; l++) begin
+      needing = needing + 3'(need[l]);
+    end
+  end
+
+  assign granted_all = (needing == 3'd0) | ((needing == 3'd1) & (even_ready | odd_ready)) | ((needing == 3'd2) & even_ready & odd_ready);
+  assign moving = ~(|(blocking & work_busy)) & (~reserve_hold | ~(|blocking)) & granted_all;
+
   // bank reads of the held jobs
   // A cycle that does not move reads the stage 2 jobs, so the next one
   // reads the stage 3 jobs again and may not move.
   logic reread_q;
 
-  assign advance = (&clear) & ~table_hold & ~reread_q;
+  assign advance = moving & ~table_hold & ~reread_q;
   assign read_held = reread_q | ~(|stage2_valid);
 
   always_ff @(posedge clk) begin
@@ -235,9 +261,12 @@ module mcs_handle_alloc #(
   end
 
   // pending bits
-  // A completed half is cleared one cycle late, to keep the late finish off
-  // the 512 bit enables. Until then the registered clear is bypassed for
-  // the other half of a completing pair and for the stage 4 lookup.
+  // Grants and completed halves are written one cycle late, to keep the late
+  // grant and finish off the 512 bit enables. Until then the registered
+  // grant is bypassed for the candidate search and the stage 4 lookup, and
+  // the registered clear for the other half of a completing pair and the
+  // stage 4 lookup. A completing pair was granted long before, so its other
+  // half needs no grant bypass.
   logic       completing;
   logic [7:0] return_pair;
   logic       other_half;
@@ -259,9 +288,17 @@ module mcs_handle_alloc #(
   always_ff @(posedge clk) begin
     if (reset_q) begin
       clear_q <= 1'b0;
+      set_valid_q <= 2'd0;
     end else begin
       clear_q <= completing;
+      set_valid_q <= grant_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    set_even_q <= even_index_q;
+    set_odd_q <= odd_index_q;
+    set_half1_q <= {odd_half1, even_half1};
   end
 
   always_ff @(posedge clk) begin
@@ -281,24 +318,63 @@ module mcs_handle_alloc #(
       if (clear_q & clear_handle_q[0]) begin
         pending1_q[clear_handle_q[8:1]] <= 1'b0;
       end
-      if (grant_valid[0]) begin
-        pending0_q[{even_index_q, 1'b0}] <= 1'b1;
-        pending1_q[{even_index_q, 1'b0}] <= even_half1;
+      if (set_valid_q[0]) begin
+        pending0_q[{set_even_q, 1'b0}] <= 1'b1;
+        pending1_q[{set_even_q, 1'b0}] <= set_half1_q[0];
       end
-      if (grant_valid[1]) begin
-        pending0_q[{odd_index_q, 1'b1}] <= 1'b1;
-        pending1_q[{odd_index_q, 1'b1}] <= odd_half1;
+      if (set_valid_q[1]) begin
+        pending0_q[{set_odd_q, 1'b1}] <= 1'b1;
+        pending1_q[{set_odd_q, 1'b1}] <= set_half1_q[1];
       end
     end
   end
 
-  // stage 4 lookup, with the completions of this and the last cycle applied
-  logic lookup_bit;
-  logic lookup_clearing;
+  // stage 4 lookup
+  // The bit is read a cycle ahead, from the stage 3 handle for a moving
+  // pipeline and kept for a held one, with that cycle's writes applied, to
+  // keep the 512 to 1 select off the return checks.
+  logic [8:0] ahead_handle [2];
+  logic [1:0] ahead_bit;
+  logic [1:0] ahead_next;
+  logic       lookup_bit_q;
 
-  assign lookup_bit = lookup_handle[0] ? pending1_q[lookup_handle[8:1]] : pending0_q[lookup_handle[8:1]];
+  assign ahead_handle[0] = lookup_next_handle;
+  assign ahead_handle[1] = lookup_handle;
+  assign ahead_bit[0] = lookup_next_handle[0] ? pending1_q[lookup_next_handle[8:1]] : pending0_q[lookup_next_handle[8:1]];
+  assign ahead_bit[1] = lookup_bit_q;
+
+  for (genvar k = 0; k < 2; k++) begin : g_ahead
+    logic set_even;
+    logic set_odd;
+    logic set_value;
+    logic cleared;
+
+    assign set_even = set_valid_q[0] & (ahead_handle[k][8:1] == {set_even_q, 1'b0});
+    assign set_odd = set_valid_q[1] & (ahead_handle[k][8:1] == {set_odd_q, 1'b1});
+    assign set_value = ~ahead_handle[k][0] | (set_even ? set_half1_q[0] : set_half1_q[1]);
+    assign cleared = clear_q & (clear_handle_q == ahead_handle[k]);
+    assign ahead_next[k] = (set_even | set_odd) ? set_value : (ahead_bit[k] & ~cleared);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      lookup_bit_q <= 1'b0;
+    end else begin
+      lookup_bit_q <= advance ? ahead_next[0] : ahead_next[1];
+    end
+  end
+
+  // the last grants and the completions of this and the last cycle
+  logic lookup_setting;
+  logic lookup_clearing;
+  logic even_setting;
+  logic odd_setting;
+
+  assign even_setting = set_valid_q[0] & (lookup_handle[8:1] == {set_even_q, 1'b0}) & (~lookup_handle[0] | set_half1_q[0]);
+  assign odd_setting = set_valid_q[1] & (lookup_handle[8:1] == {set_odd_q, 1'b1}) & (~lookup_handle[0] | set_half1_q[1]);
+  assign lookup_setting = even_setting | odd_setting;
   assign lookup_clearing = (work_pending[RET] & work_completes & (work_handle == lookup_handle)) | (clear_q & (clear_handle_q == lookup_handle));
-  assign lookup_pending = lookup_bit & ~lookup_clearing;
+  assign lookup_pending = (lookup_bit_q | lookup_setting) & ~lookup_clearing;
 
   // pair counts, one cycle behind
   logic [2:0] release_q [LANES];

@@ -57,6 +57,7 @@ module mcs_intake #(
   logic [39:0] second [4];
   logic [3:0]  head_valid;
   logic [3:0]  second_valid;
+  logic [1:0]  taken [4];
   logic [1:0]  pop [4];
   logic [2:0]  head_bank_q [4];
   logic [2:0]  second_bank_q [4];
@@ -89,19 +90,27 @@ module mcs_intake #(
     // the arbiter does not wait for the read pointer select
     logic [1:0] left;
     logic [2:0] input_bank;
+    logic [2:0] head_bank_held;
+    logic [2:0] head_bank_moved;
+    logic [2:0] second_bank_held;
+    logic [2:0] second_bank_moved;
+    logic [1:0] count_held;
+    logic [1:0] count_moved;
 
-    assign left = count_q[p] - pop[p];
+    assign left = count_q[p] - taken[p];
     assign input_bank = ing_desc[64*p+19 +: 3];
 
+    // next state held and moving, picked by the late advance
+    assign head_bank_held = (count_q[p] == 2'd0) ? input_bank : head_bank_q[p];
+    assign head_bank_moved = (left == 2'd0) ? input_bank : ((taken[p] != 2'd0) ? second_bank_q[p] : head_bank_q[p]);
+    assign second_bank_held = (count_q[p] != 2'd2) ? input_bank : second_bank_q[p];
+    assign second_bank_moved = (left != 2'd2) ? input_bank : second_bank_q[p];
+    assign count_held = count_q[p] + {1'b0, push[p]};
+    assign count_moved = left + {1'b0, push[p]};
+
     always_ff @(posedge clk) begin
-      if (left == 2'd0) begin
-        head_bank_q[p] <= input_bank;
-      end else if (pop[p] != 2'd0) begin
-        head_bank_q[p] <= second_bank_q[p];
-      end
-      if (left != 2'd2) begin
-        second_bank_q[p] <= input_bank;
-      end
+      head_bank_q[p] <= advance ? head_bank_moved : head_bank_held;
+      second_bank_q[p] <= advance ? second_bank_moved : second_bank_held;
     end
 
     assign head[p] = read_q[p] ? entry[p][1] : entry[p][0];
@@ -116,10 +125,10 @@ module mcs_intake #(
         write_q[p] <= 1'b0;
         ready_q[p] <= 1'b0;
       end else begin
-        count_q[p] <= count_q[p] - pop[p] + {1'b0, push[p]};
+        count_q[p] <= advance ? count_moved : count_held;
         read_q[p] <= read_q[p] ^ pop[p][0];
         write_q[p] <= write_q[p] ^ push[p];
-        ready_q[p] <= (count_q[p] - pop[p] + {1'b0, push[p]}) != 2'd2;
+        ready_q[p] <= advance ? (count_moved != 2'd2) : (count_held != 2'd2);
       end
     end
   end
@@ -218,7 +227,8 @@ module mcs_intake #(
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_pop
-    assign pop[p] = advance ? (2'(head_take[p]) + 2'(second_take[p])) : 2'd0;
+    assign taken[p] = 2'(head_take[p]) + 2'(second_take[p]);
+    assign pop[p] = advance ? taken[p] : 2'd0;
   end
 
   always_ff @(posedge clk) begin

@@ -30,6 +30,7 @@ module mcs_lane #(
   input  logic [15:0]   grant_pair,
 
   output logic [8:0]    lookup_handle,
+  output logic [8:0]    lookup_next_handle,
   input  logic          lookup_pending,
 
   output logic          work_pending,
@@ -281,6 +282,7 @@ module mcs_lane #(
   logic [2:0] limited;
 
   assign lookup_handle = s3_handle_q;
+  assign lookup_next_handle = s2_handle_q;
   assign stored_match = s3_pointer_q == s3_stored_pointer_q;
 
   always_comb begin
@@ -499,8 +501,10 @@ module mcs_lane #(
   end
 
   // copy: pointer [18:0], class [21:19], ports [29:22], carries [30], handle [39:31]
+  // The clock runs for a take or for the held copies, and a busy lane never
+  // takes, so the registered busy flag selects instead of the late take.
   always_ff @(posedge issue_clk) begin
-    if (take) begin
+    if (~left_valid_q) begin
       issue_pipeline_q[0] <= r5_pipeline_q[0];
       issue_pipeline_q[1] <= r5_pipeline_q[1];
       issue_slot_q[0] <= slot[0];

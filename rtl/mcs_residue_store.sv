@@ -141,11 +141,13 @@ module mcs_residue_store #(
       end
     end
 
-    // the ready flag is kept as a flop, off the grant and reserve path
-    logic [2:0] count_next;
+    // the ready flag is a flop, and the late push only selects counts made without it
+    logic [2:0] count_kept;
+    logic [2:0] count_pushed;
     logic       ready_q;
 
-    assign count_next = count_q + 3'(push) - 3'(write_enable);
+    assign count_kept = count_q - 3'(write_enable);
+    assign count_pushed = count_kept + 3'd1;
 
     always_ff @(posedge clk) begin
       if (reset_q) begin
@@ -154,10 +156,10 @@ module mcs_residue_store #(
         tail_q <= 2'd0;
         ready_q <= 1'b1;
       end else begin
-        count_q <= count_next;
+        count_q <= push ? count_pushed : count_kept;
         head_q <= head_q + 2'(write_enable);
         tail_q <= tail_q + 2'(push);
-        ready_q <= count_next != 3'd4;
+        ready_q <= push ? (count_pushed != 3'd4) : (count_kept != 3'd4);
       end
     end
 
