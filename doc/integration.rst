@@ -125,10 +125,25 @@ with ``clk``. The two flops of each reset synchronizer are the only flops outsid
 Recirculation path
 ------------------
 
-Every copy whose carries bit is set must come back exactly once on the return port, as a return
-with the copy's pointer, handle and class unchanged and every reserved bit zero. Copies without the
-carries bit must not come back. The delay round the loop may be any number of cycles and need not
-be fixed.
+Every copy whose carries bit is set must come back on the return port, as a return with the copy's
+pointer, handle and class unchanged and every reserved bit zero. Copies without the carries bit
+must not come back. The delay round the loop may be any number of cycles and need not be fixed.
+
+The block rests on two assumptions about the path. The first is that the path never loses a return
+and never duplicates one on its own. A lost return is not detected. Its half stays live, the
+pipelines of that half get no copy, and its pair and the pairs held for the half stay taken until
+``rst_n``, so that every lost return leaves fewer pairs for new traffic. A duplicate is dropped and
+counted in RET_DROP while its pair is free or belongs to another packet. When its pair has been
+granted again to a later split of the same packet, however, the duplicate passes as the return of
+that split's half. The half's copies then leave at the time of the duplicate, which can break the
+order of the flow, and the genuine return is later dropped as not pending.
+
+The second is that a buffer pointer is not reused for a new packet while a duplicate of a return
+that carries it can still arrive. Otherwise a duplicate whose pair has been granted to the new
+packet passes as the return of the new packet's half, because the block tells trees apart by the
+pointer alone. It sends that half's copies with the duplicate's class, and the new packet's own
+return of that half is later dropped as not pending. The Interface document (section Where requests
+meet) gives every outcome of a duplicate.
 
 The path must return copies in the order in which they left, for the order of each flow to hold
 across recirculation. The block then keeps the copies of one flow (one group, class and source

@@ -197,6 +197,11 @@ return that completes its half without splitting, dropped or not, gives back nee
 amounts are computed at T = 2, the kept amount never exceeds what was committed, so stage 5 never
 refuses a job and a split always has a committed free pair, although it can wait for a grant.
 
+Once the changes of a cycle are applied, the committed count equals five for every placed
+descriptor that has not reserved, plus need(m) for every live half made by a job that has
+reserved, less one for every pair granted to a job that has not reserved yet. It never exceeds
+the free pairs.
+
 **Grants.** A split job is granted a free pair at stage 5, and the pair leaves both the free set and
 the committed count. The bitmap bank of a handle is ``{pair[0], half}``, so at most one even and one
 odd pair are granted in a cycle, and then the four banks take one residue write each. The return
@@ -205,8 +210,17 @@ The first grant of a cycle takes the even and the odd pair in turn, from one cyc
 the next, and a second grant takes the other parity, so that both context queues drain at the same
 rate. A parity is not granted while the context write queue of its bank is full (see Memories). When
 a descriptor lane finds no grant left, that lane and every later lane, the return lane included,
-wait at stage 5, and the pipeline stands still. A lane keeps a grant that it has taken while it
-waits.
+wait at stage 5, and the pipeline stands still.
+
+A lane keeps a grant that it has taken while it waits. Grants are made even in a cycle in which the
+reserve hold or a job of three or four copies holds the stage. Giving a grant up while the stage
+stands still would deadlock the block. With every odd pair live and only even pairs free, a
+splitting return and a splitting descriptor that reach stage 5 together find one grant between them.
+The return lane takes it and the descriptor waits. If the return gave its pair back, the next cycle
+would make the same grants, and because only the return lane frees pairs, nothing would ever change.
+With the grant kept, the descriptor is granted the next even pair in the following cycle. At full
+size the state needs at least six free even pairs, one committed to the return's half and five to
+the descriptor.
 
 The allocator chooses the next free pair of each parity a cycle ahead, from the registered pending
 bits. A pair that a return frees at stage 5 in cycle c can therefore be granted from cycle c + 3
@@ -214,9 +228,12 @@ on.
 
 **Pending bits.** Both bits of a pair are set at its grant, the bit of half 1 only when half 1 is
 non-empty. The return lane reads the bit of its return at stage 4, and a return that completes its
-half clears the bit at stage 5. The flop is cleared in the next cycle, and the stage-4 check and
-the other half of the pair see the clear through a bypass. A pair is free when both of its bits
-are clear. The context entry of a pair keeps the halves as created, and returns never update it.
+half clears the bit at stage 5. The set and the clear are both registered and reach the flops a
+cycle later, which keeps the late grant and completion off the enables of the 512 flops. Until then
+the search for the next free pair and the stage-4 check see the set through a bypass, and the
+stage-4 check and the other half of the pair see the clear in the same way. A pair is free when both
+of its bits are clear. The context entry of a pair keeps the halves as created, and returns never
+update it.
 
 **Stale marking.** When a pair is granted, every return on the return lane at stage 2 or 3, or held
 at stage 4, whose handle names that pair is marked stale. These returns have read the pair's state
@@ -242,11 +259,19 @@ with the right pointer. Such a return clears its pending bit, gives back need(m)
 if the other half is done, so no drop loses a pair. Every drop increments RET_DROP and loads
 LAST_DROP with the handle and the cause.
 
+**Lost and repeated returns.** Returns may come back in any order and after any delay. A lost return
+is not detected. Its half stays live, the pipelines of its residue get no copy, and its pair and
+the commitment of the half stay taken until ``rst_n``. A repeated return is dropped while its half
+is not live, but it can pass its checks against a new tree, as described below. The block
+therefore relies on a recirculation path that never loses a return and does not duplicate one on
+its own (see the Integration document, section Recirculation path).
+
 **Checks against a new tree.** A return that reads its pair after a grant is checked against the new
 tree. Only the pointer tells the trees apart. A duplicate whose pair went to a tree with the same
 pointer, for example a later split of the same packet, therefore passes as the return of the new
 tree's half, sends that half's copies, and the genuine return of that half is later dropped as not
-pending.
+pending. For the same reason a buffer pointer must not be reused for a new packet while a
+duplicate of a return that carries it can still arrive.
 
 **Unreachable drops.** Residues are written only by stage 5, always non-empty and within the limit
 of their generation (7, 3 and 1 pipelines in generations 1 to 3), and a generation-3 job never
@@ -325,8 +350,9 @@ Ordering and the egress side
 
 At stage 5 the order tracker reserves one slot in the queue of every pipeline that a lane's job
 sends a copy to, for all lanes in one cycle and in lane order. The copies are written into their
-slots at stage 6, two per lane per cycle, in any order. A queue delivers its head only once the
-head slot is filled. Copies to one egress pipeline therefore leave in the order of their jobs at
+slots at stage 6, two per lane per cycle, in any order. A queue moves its head slot into the
+output register only when the slot was filled at the start of the cycle, and the slot is free from
+then on. Copies to one egress pipeline therefore leave in the order of their jobs at
 stage 5, which is acceptance order within each interface, across every class. This gives the
 ordering rule of the Interface document (section Ordering). The rule is stated per interface and
 not across interfaces, because the arbiter may place a return ahead of a descriptor accepted
@@ -342,10 +368,11 @@ head that moved to its output register, which frees its slot. The crossbar carri
 copies a lane a cycle with their pipeline and slot, and every queue has one write port per lane.
 
 Each egress queue has 8 slots. The tracker's hold is registered. It is raised for cycle c + 1 when
-some queue, after the reservations and releases of cycle c, has fewer than LANES free slots,
-because every lane can reserve a slot in it in cycle c + 1. No queue can therefore overflow. While
-the hold is high, no lane reserves, and a job with copies at stage 5 stands the pipeline still. The
-hold is also high while the tracker is in reset.
+some queue, after the reservations and releases of cycle c, has fewer than LANES free slots, because
+every lane can reserve a slot in it in cycle c + 1. No queue can therefore overflow. The depth must
+exceed LANES before reservations of two cycles can share a queue, which 8 slots do at three lanes.
+While the hold is high, no lane reserves, and a job with copies at stage 5 stands the pipeline
+still. The hold is also high while the tracker is in reset.
 
 Stalls and backpressure
 -----------------------
@@ -444,13 +471,13 @@ Throughput
 
 The reference model (``model/mcs_model.py``) runs the workload at the level of jobs and copies with
 a cycle-approximate arbiter. It models the two-entry ingress queues with their registered ready, the
-bank rule, the admission limit, the return lane, grants with their alternating parity and the
-delay before a freed pair can be granted, the return checks at stage 4 with stale marking, the
-reserve hold, the re-read after a stall, and the egress queues, with every egress ready and returns
-sent back 24 cycles after their copy leaves. It leaves out the context write queues and register
-accesses. The figure is the copies delivered in 20,000 cycles after 2,000 cycles of warm-up. Its
-defaults are the design's settings, three lanes and the hold by free slots, and its figure is
-produced by::
+bank rule, the admission limit, the return lane, grants with their alternating parity, kept while a
+job waits, and the delay before a freed pair can be granted, the return checks at stage 4 with stale
+marking, the reserve hold, the re-read after a stall, and the egress queues, with every egress ready
+and returns sent back 24 cycles after their copy leaves. It leaves out the context write queues and
+register accesses. The figure is the copies delivered in 20,000 cycles after 2,000 cycles of
+warm-up. Its defaults are the design's settings, three lanes and the hold by free slots, and its
+figure is produced by::
 
     python3 model/mcs_model.py
 

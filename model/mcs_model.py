@@ -122,6 +122,7 @@ class Job:
     stale: bool = False
     live: bool = None
     cause: int = None
+    pair: int = None
 
     @property
     def pointer(self):
@@ -282,12 +283,35 @@ class Scheduler:
         bitmap, _ = self.job_bitmap(job)
         return plan_fanout(fold(bitmap), self.threshold).splits
 
-    def reserve(self, job, pair=None):
+    def needs_grant(self, job):
+        return job.pair is None and self.needs_pair(job)
+
+    def grant(self, job, pair):
+        # the pair leaves the free set and the commitment here, and the job keeps it until it reserves
+        assert pair in self.free
+        bitmap, generation = self.job_bitmap(job)
+        plan = plan_fanout(fold(bitmap), self.threshold)
+        self.free.discard(pair)
+        self.committed -= 1
+        halves = 0
+        for half, pipelines in enumerate(plan.halves):
+            if not pipelines:
+                continue
+            handle = pair << 1 | half
+            self.residue[handle] = keep_pipelines(bitmap, pipelines)
+            self.pending[pair][half] = True
+            self.held[handle] = pairs_needed(len(pipelines))
+            halves |= 1 << half
+        group = job.group if job.kind == "descriptor" else self.context[job.handle >> 1].group
+        self.context[pair] = Context(job.pointer, group, generation + 1, halves)
+        job.pair = pair
+
+    def reserve(self, job):
         if job.kind == "return":
             cause = self.return_check(job)
             if cause:
                 return self._drop(job, cause)
-        bitmap, generation = self.job_bitmap(job)
+        bitmap, _ = self.job_bitmap(job)
         plan = plan_fanout(fold(bitmap), self.threshold)
         outcome = Outcome(plan=plan)
         if job.kind == "descriptor":
@@ -295,23 +319,12 @@ class Scheduler:
         else:
             budget = self.held[job.handle]
         if plan.splits:
-            assert pair is not None and pair in self.free
-            self.free.discard(pair)
-            self.committed -= 1
+            assert job.pair is not None and job.pair not in self.free
             budget -= 1
-            halves = 0
             for half, pipelines in enumerate(plan.halves):
-                if not pipelines:
-                    continue
-                handle = pair << 1 | half
-                self.residue[handle] = keep_pipelines(bitmap, pipelines)
-                self.pending[pair][half] = True
-                self.held[handle] = pairs_needed(len(pipelines))
-                budget -= self.held[handle]
-                halves |= 1 << half
-            self.context[pair] = Context(job.pointer, job.group if job.kind == "descriptor" else
-                                         self.context[job.handle >> 1].group, generation + 1, halves)
-            outcome.pair = pair
+                if pipelines:
+                    budget -= self.held[job.pair << 1 | half]
+            outcome.pair = job.pair
         assert budget >= 0
         self.committed -= budget
         for index, pipeline in enumerate(plan.served):
@@ -338,14 +351,17 @@ class Scheduler:
             return Outcome(drop=MALFORMED)
         self.commit()
         job = Job("descriptor", interface, 0, 0, word)
-        outcome = self.reserve(job, self.take_pair() if self.needs_pair(job) else None)
-        self.end_cycle()
-        return outcome
+        return self._run(job)
 
     def run_return(self, word, stale=False):
         self.count_return(word)
         job = Job("return", RETURN_INTERFACE, 0, 0, word, stale)
-        outcome = self.reserve(job, self.take_pair() if self.needs_pair(job) else None)
+        return self._run(job)
+
+    def _run(self, job):
+        if self.needs_pair(job):
+            self.grant(job, self.take_pair())
+        outcome = self.reserve(job)
         self.end_cycle()
         return outcome
 
@@ -499,50 +515,46 @@ class CycleModel:
 
     # reserve stage
 
-    def reserve(self, bundle):
+    def grant(self, bundle):
+        # grants are made while the stage is held too, the return lane first
         core = self.core
         order = [1, 0] if self.prefer_odd else [0, 1]
-        grants = set(order)
+        parities = set(order)
+        returns = [job for job in bundle if job.kind == "return"]
+        descriptors = [job for job in bundle if job.kind == "descriptor"]
+        needing = [job for job in returns + descriptors if core.needs_grant(job)]
+        if needing:
+            self.prefer_odd = not self.prefer_odd
+        for job in needing:
+            choice = [parity for parity in order if parity in parities and core.take_pair(parity) is not None]
+            if not choice:
+                break
+            parities.discard(choice[0])
+            core.grant(job, core.take_pair(choice[0]))
+            self.granted.add(job.pair)
+
+    def reserve(self, bundle):
+        core = self.core
         descriptors = [job for job in bundle if job.kind == "descriptor"]
         returns = [job for job in bundle if job.kind == "return"]
-        pair_for = {}
-        needed = False
-        for job in returns:
-            if core.needs_pair(job):
-                needed = True
-                choice = [parity for parity in order if core.take_pair(parity) is not None]
-                if choice:
-                    grants.discard(choice[0])
-                    pair_for[id(job)] = core.take_pair(choice[0])
         done = []
         stalled = False
         for job in descriptors:
-            pair = None
-            if core.needs_pair(job):
-                needed = True
-                choice = [parity for parity in order
-                          if parity in grants and core.take_pair(parity) is not None]
-                if not choice:
-                    stalled = True
-                    break
-                grants.discard(choice[0])
-                pair = core.take_pair(choice[0])
-            self._reserve_job(job, pair)
+            if core.needs_grant(job):
+                stalled = True
+                break
+            self._reserve_job(job)
             done.append(job)
-        if needed:
-            self.prefer_odd = not self.prefer_odd
         for job in returns:
-            if not stalled and (id(job) in pair_for or not core.needs_pair(job)):
-                self._reserve_job(job, pair_for.get(id(job)))
+            if not stalled and not core.needs_grant(job):
+                self._reserve_job(job)
                 done.append(job)
         if len(done) < len(bundle):
             self.statistics["grant_stalls"] += 1
         return [job for job in bundle if job not in done]
 
-    def _reserve_job(self, job, pair):
-        outcome = self.core.reserve(job, pair)
-        if outcome.pair is not None:
-            self.granted.add(outcome.pair)
+    def _reserve_job(self, job):
+        outcome = self.core.reserve(job)
         if outcome.drop:
             self.drops.append((job, outcome.drop))
         if len(outcome.copies) > 2:
@@ -624,6 +636,8 @@ class CycleModel:
             self.waiting = self.front[3]
             self.front = [self.arbitrate()] + self.front[:3]
         lookups = self.lookups()
+        if self.waiting:
+            self.grant(self.waiting)
         if self.waiting and self.hold:
             self.statistics["hold_cycles"] += 1
         elif self.waiting and self.busy:

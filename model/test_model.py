@@ -2,8 +2,8 @@ import pytest
 
 from mcs_model import (
     CONFIG, LAST_DROP, MALFORMED, MALFORMED_COUNT, NO_SHRINK, NOT_PENDING, PAIRS_STATUS, POINTER_MISMATCH,
-    RET_DROP, STALE, CycleModel, Scheduler, bitmap_of_pipelines, check_order, descriptor_word,
-    pairs_needed, return_word, workload,
+    RET_DROP, RETURN_INTERFACE, STALE, CycleModel, Job, Scheduler, bitmap_of_pipelines, check_order,
+    descriptor_word, pairs_needed, return_word, workload,
 )
 
 IDLE_PAIRS = 256 | 256 << 16
@@ -236,6 +236,55 @@ def test_exhaustion_with_the_return_port_stalled():
     assert not model.drops
     assert core.read_register(PAIRS_STATUS) == IDLE_PAIRS
     assert check_order(model.transfers)
+
+
+def place_tree(core, word, pair):
+    core.count_descriptor(word)
+    core.commit()
+    job = Job("descriptor", 0, 0, 0, word)
+    core.grant(job, pair)
+    core.reserve(job)
+    core.end_cycle()
+
+
+def test_kept_grant_with_every_free_pair_even():
+    # The return lane takes the only parity left, so a descriptor that needs a pair in the same
+    # cycle must wait. If the stage gave the return's grant up while it stands still, the same
+    # grant would be made every cycle and nothing would move again.
+    core = scheduler(2, {4: range(4), 7: range(7), 16: range(16)})
+    live = list(range(1, 256, 2)) + list(range(12, 256, 2))
+    pointers = {pair: 1000 + pair for pair in live}
+    for pair in live:
+        place_tree(core, descriptor_word(pointers[pair], 7 if pair == 1 else 4, 0, 7), pair)
+    assert sorted(core.free) == [0, 2, 4, 6, 8, 10]
+    assert core.uncommitted == 5
+
+    # The return of a half of 3 pipelines and a descriptor of 16 reach stage 5 in cycle 27. With
+    # five uncommitted pairs the admission limit lets a descriptor in only every other cycle.
+    offers = {(0, 22): descriptor_word(5, 16, 0, 7)}
+    model = CycleModel(core, offer=lambda port, cycle: offers.pop((port, cycle), None), loop_delay=10)
+    model.inject_return(return_word(pointers[1], 1 << 1), 21)
+    model.run(60)
+
+    assert model.statistics["grant_stalls"] == 1
+    assert model.first_copy.get((0, 0)) == 8
+    assert model.first_copy.get((RETURN_INTERFACE, 0)) == 9
+    granted = {(slot.job.interface, slot.copy.handle >> 1) for _, slot in model.transfers
+               if slot.copy.carries and slot.job.sequence == 0}
+    assert len({pair for _, pair in granted}) == 2 and all(pair % 2 == 0 for _, pair in granted)
+
+    # the rest of the live halves come back and everything drains
+    for pair in live:
+        for half in range(1 if pair == 1 else 0, 2):
+            model.inject_return(return_word(pointers[pair], pair << 1 | half))
+    model.run(1000)
+    assert model.idle()
+    assert not model.drops
+    assert core.read_register(PAIRS_STATUS) == IDLE_PAIRS
+    assert check_order(model.transfers)
+    copies = [slot.copy for _, slot in model.transfers]
+    assert sorted(copy.pipeline for copy in copies if copy.pointer == 5) == list(range(16))
+    assert sorted(copy.pipeline for copy in copies if copy.pointer == pointers[1]) == [2, 3, 4, 5, 6]
 
 
 @pytest.mark.parametrize("seed", [1, 2])
