@@ -1,0 +1,70 @@
+export PLATFORM = asap7
+export DESIGN_NAME = mcs
+export DESIGN_NICKNAME = mcs
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+
+# sources
+DESIGN_JSON := $(PROJECT_ROOT)/design.json
+JSON_LIST = $(shell $(or $(PYTHON_EXE),python3) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1) 2>/dev/null)
+ifneq ($(wildcard $(DESIGN_JSON)),)
+  DESIGN_FILES := $(call JSON_LIST,files)
+  DESIGN_INCLUDES := $(call JSON_LIST,inc)
+endif
+ifneq ($(strip $(DESIGN_FILES)),)
+  export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
+else
+  export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+endif
+export VERILOG_INCLUDE_DIRS = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_INCLUDES))
+export SYNTH_HDL_FRONTEND = slang
+LANES ?= 3
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+
+# constraints
+FUNC_SDC := $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_FILE = $(if $(wildcard $(FUNC_SDC)),$(FUNC_SDC),$(PROJECT_ROOT)/build/flow/private.sdc)
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+# scan_en stays free in the flow, so shift paths get hold repair
+export SCAN_ENABLE_FREE = 1
+
+# libraries and macros
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+MACRO_CELLS = fakeram_256x128 fakeregfile_128x64 fakeram7_256x34
+export ADDITIONAL_LEFS = $(foreach cell,$(MACRO_CELLS),$(KIT_DIR)/lef/$(cell).lef)
+export ADDITIONAL_LIBS = $(foreach cell,$(MACRO_CELLS),$(KIT_DIR)/lib/NLDM/$(cell).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# the macros have a typical view only, loaded at both corners and derated in the SDC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+
+# floorplan
+-include $(WORK_HOME)/die.mk
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+# rows stop four rows short of every macro
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.08 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# scan swap before the grid, stitch once cells have a place
+export POST_FLOORPLAN_TCL = $(wildcard $(PROJECT_ROOT)/flow/scan_swap.tcl)
+export POST_GLOBAL_PLACE_TCL = $(wildcard $(PROJECT_ROOT)/flow/scan_stitch.tcl)
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 10
