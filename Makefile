@@ -13,6 +13,7 @@ all: place
 -include flow/checks.mk
 -include flow/own_checks.mk
 -include flow/ci.mk
+-include flow/cts.mk
 
 clean:
 	rm -rf $(BUILD)/*
