@@ -202,6 +202,8 @@ module mcs_tb;
   int malformed_return_permille = 0;
   int mismatch_permille = 0;
   int swap_permille = 0;
+  bit park_odd = 1'b0;
+  return_item parked [$];
 
   // port state between edges
   bit [3:0] ingress_taken = '0;
@@ -277,12 +279,14 @@ module mcs_tb;
     end
     if (random_permille() < malformed_return_permille)
       item.descriptor = with_reserved_bit(item.descriptor);
-    if (random_permille() < duplicate_permille && board.settled_tree(copy[18:0])) begin
+    if (random_permille() < duplicate_permille && (board.early_service || board.settled_tree(copy[18:0]))) begin
       return_item again = item;
-      again.due = cycle + $urandom_range(1, 8);
+      again.due = cycle + ($urandom_range(1) ? $urandom_range(1, 4) : $urandom_range(1) ? $urandom_range(5, 12) : $urandom_range(13, 40));
       return_inserts.push_back(again);
     end
-    if (!copy[31] && random_permille() < swap_permille) begin
+    if (park_odd && copy[32])
+      parked.push_back(item);
+    else if (!copy[31] && random_permille() < swap_permille) begin
       item.due = cycle + $urandom_range(1, 3);
       return_inserts.push_back(item);
     end
@@ -517,9 +521,8 @@ module mcs_tb;
         fail($sformatf("LAST_DROP read %h with reserved bits set", value));
       else if (settled && value[31] != board.last_drop_valid)
         fail($sformatf("LAST_DROP read %h, expected valid %b", value, board.last_drop_valid));
-      else if (settled && board.last_drop_valid && (value[8:0] != board.last_drop_handle || !board.last_drop_causes[value[18:16]]))
-        fail($sformatf("LAST_DROP read handle %h cause %0d, expected handle %h causes %b",
-                       value[8:0], value[18:16], board.last_drop_handle, board.last_drop_causes));
+      else if (settled && board.last_drop_valid && !board.last_drop_fits(value[8:0], value[18:16]))
+        fail($sformatf("LAST_DROP read handle %h cause %0d, expected%s", value[8:0], value[18:16], board.last_drop_text()));
       else if (settled && !board.last_drop_valid && value != '0)
         fail($sformatf("LAST_DROP read %h remaining any drop", value));
     end
@@ -738,6 +741,7 @@ module mcs_tb;
         return;
       end
     end
+    board.settle_all();
     wait_cycles(60);
   endtask
 
@@ -1003,6 +1007,65 @@ module mcs_tb;
     $display("exhaust: %0d narrow trees started, PAIRS %h", board.splits_seen - trees, value);
     return_hold = 1'b0;
     wait_cycles(300);
+    drain();
+    odd_pairs_held();
+  endtask
+
+  // With every odd pair live, a splitting return and a splitting descriptor that reach stage 5
+  // together both need an even pair, and only one is granted a cycle.
+  task automatic odd_pairs_held();
+    int four = group_number(8);
+    int eight = group_number(9);
+    int sixteen = group_number(10);
+    bit [127:0] odd = '0;
+    int ready = 0;
+    longint start;
+    program_group(four, bitmap_of(16'h000F));
+    program_group(eight, bitmap_of(16'h00FF));
+    program_group(sixteen, '1);
+    traffic_groups = '{four, four, four, four, four, four, four, eight};
+    board.flow_check = 1'b0;
+    park_odd = 1'b1;
+    start_traffic(1000, 0);
+    start = cycle;
+    while (odd != '1 || ready < 4) begin
+      @(posedge clk);
+      odd = '0;
+      ready = 0;
+      foreach (parked[k]) begin
+        odd[parked[k].descriptor[27:21]] = 1'b1;
+        ready += !parked[k].descriptor[19] && board.residue_size(parked[k].descriptor[27:19]) == 3;
+      end
+      if (cycle - start > 20000) begin
+        fail("the odd pairs did not all become live");
+        break;
+      end
+    end
+    traffic_on = 1'b0;
+    while (cycle - last_busy < 40)
+      @(posedge clk);
+    reg_read_check(PAIRS);
+
+    for (int offset = 0; offset < 4; offset++) begin
+      longint launch = cycle + 3;
+      foreach (parked[k])
+        if (!parked[k].descriptor[19] && board.residue_size(parked[k].descriptor[27:19]) == 3) begin
+          return_item item = parked[k];
+          item.due = launch;
+          return_fifo.push_back(item);
+          parked.delete(k);
+          break;
+        end
+      offer(0, descriptor_for(sixteen), launch + offset);
+      do
+        @(posedge clk);
+      while (cycle - last_busy < 40);
+    end
+    $display("exhaust: every odd pair live, %0d returns held back", parked.size());
+    park_odd = 1'b0;
+    foreach (parked[k])
+      return_fifo.push_back(parked[k]);
+    parked.delete();
   endtask
 
   // threshold writes in mid-traffic, ignored values included
@@ -1050,10 +1113,91 @@ module mcs_tb;
       fail("no pair had both halves returned on consecutive cycles");
   endtask
 
+  // A return and its duplicate timed against new grants of their pair. The allocator keeps the
+  // next pair of each parity a cycle ahead, so four descriptors are offered to reach the freed pair.
+  task automatic duplicate_cases();
+    int three = group_number(40);
+    int four = group_number(41);
+    int delays [9] = '{1, 2, 3, 4, 6, 7, 8, 9, 10};
+    int again = 0;
+    int served = 0;
+    program_group(three, bitmap_of(16'h0007));
+    program_group(four, bitmap_of(16'h000F));
+    foreach (delays[k])
+      for (int offset = 0; offset <= 4; offset++) begin
+        return_item duplicate;
+        bit [63:0] later [4];
+        longint launch;
+        int pair;
+        return_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+        offer(2, descriptor_for(three));
+        while (return_fifo.size() == 0)
+          @(posedge clk);
+        launch = cycle + 3;
+        pair = return_fifo[0].descriptor[27:20];
+        return_fifo[0].due = launch;
+        duplicate = return_fifo[0];
+        duplicate.due = launch + delays[k];
+        return_fifo.push_back(duplicate);
+        return_release_cycle = launch;
+        foreach (later[m]) begin
+          later[m] = descriptor_for(three);
+          offer(m, later[m], launch + 4 + offset + m);
+        end
+        wait_idle();
+        foreach (later[m])
+          if (board.granted_pair(later[m][18:0]) == pair) begin
+            again++;
+            break;
+          end
+      end
+
+    // a duplicate that meets its pointer used again on its pair is served as the new half
+    for (int attempt = 0; attempt < 8 && served == 0; attempt++) begin
+      return_item duplicate;
+      bit [63:0] first = descriptor_for(four);
+      bit [63:0] second = descriptor_for(four);
+      int pair;
+      int waiting;
+      second[18:0] = first[18:0];
+      return_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      offer(2, first);
+      while (return_fifo.size() < 2)
+        @(posedge clk);
+      duplicate = return_fifo[1];
+      pair = duplicate.descriptor[27:20];
+      return_release_cycle = cycle;
+      wait_idle();
+      return_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      for (int m = 0; m < attempt % 4; m++)
+        offer(m, descriptor_for(three), cycle + 1 + m);
+      offer(3, second, cycle + 1 + attempt % 4);
+      do begin
+        @(posedge clk);
+        waiting = 0;
+        foreach (return_fifo[k])
+          waiting += return_fifo[k].descriptor[18:0] == first[18:0];
+      end while (waiting < 2);
+      if (board.granted_pair(second[18:0]) == pair) begin
+        duplicate.due = cycle;
+        return_fifo.push_front(duplicate);
+        served = 1;
+      end
+      return_release_cycle = cycle;
+      wait_idle();
+    end
+    $display("duplicates: pair granted again in %0d of 45 timed cases, pointer used again on its pair %0d times",
+             again, served);
+    return_release_cycle = 0;
+  endtask
+
   // duplicates, early and stale returns while pairs are reused
   task automatic run_duplicates();
     return_item seen [$];
     set_config(2, 1'b1);
+    board.early_service = 1'b1;
+    board.flow_check = 1'b0;
+    duplicate_cases();
     add_groups('{3, 4, 5, 6, 8, 16});
     start_traffic(300, 1);
     duplicate_permille = 500;
@@ -1073,17 +1217,41 @@ module mcs_tb;
         stale.due = cycle;
         early.due = cycle;
         early.descriptor[18:0] = new_pointer();
-        if (board.settled_tree(stale.descriptor[18:0]))
-          return_fifo.push_back(stale);
+        return_fifo.push_back(stale);
         return_fifo.push_back(early);
       end
     end
-    $display("duplicates: %0d returns dropped, %0d served", board.drop_events, board.returns_served);
+    drain();
+    $display("duplicates: %0d returns dropped, %0d served, %0d duplicates that may have served a later half of their packet",
+             board.drop_events, board.returns_served, board.early_served);
   endtask
 
   // malformed and mismatched returns of live halves, malformed descriptors
   task automatic run_drops();
+    int seven = group_number(44);
+    int four = group_number(45);
     set_config(2, 1'b1);
+
+    // malformed returns of live halves: half 0 of seven pipelines, half 0 of four, both halves
+    program_group(seven, bitmap_of(16'h007F));
+    program_group(four, bitmap_of(16'h000F));
+    for (int variant = 0; variant < 3; variant++) begin
+      return_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      offer(2, descriptor_for(variant == 1 ? four : seven));
+      while (return_fifo.size() < 2)
+        @(posedge clk);
+      return_fifo[0].descriptor[28] = 1'b1;
+      if (variant == 2)
+        return_fifo[1].descriptor[28] = 1'b1;
+      return_release_cycle = cycle;
+      wait_idle();
+      wait_cycles(50);
+      reg_read_check(PAIRS);
+      reg_read_check(LAST_DROP);
+      reg_read_check(MALFORMED);
+      reg_read_check(RET_DROP);
+    end
+
     add_groups('{3, 4, 5, 6, 7, 8, 10, 16});
     start_traffic(300, 1);
     malformed_permille = 30;
@@ -1449,13 +1617,29 @@ module mcs_tb;
       end
     join
 
-    // every queue filled to its depth in turn
+    // Every queue filled to its depth three times. At T = 4 the first group is served whole and
+    // names the held pipeline, and the second sends the held pipeline in its halves, so the last
+    // free slots are often taken in cycles where every lane reserves there.
+    set_config(4, 1'b1);
+    traffic_groups = '{group_number(60), group_number(60), group_number(60), group_number(61)};
     for (int j = 0; j < 16; j++) begin
-      ready_stall = '0;
-      ready_stall[j] = 1'b1;
-      wait_cycles(90);
+      bit [15:0] served = spread_mask(j, 1) | spread_mask(j + 5, 1) | spread_mask(j + 9, 1) | spread_mask(j + 13, 1);
+      bit [15:0] halves = 16'h0003;
+      for (int k = 0; halves == 16'h0003 || count_ones(halves) < 6; k++)
+        if ((j + k) % 16 >= 2)
+          halves[(j + k) % 16] = 1'b1;
+      traffic_on = 1'b0;
+      program_group(group_number(60), bitmap_of(served));
+      program_group(group_number(61), bitmap_of(halves));
+      traffic_on = 1'b1;
+      repeat (3) begin
+        ready_stall = '0;
+        ready_stall[j] = 1'b1;
+        wait_cycles(40);
+        ready_stall = '0;
+        wait_cycles(15);
+      end
     end
-    ready_stall = '0;
     foreach (ready_permille[j])
       ready_permille[j] = $urandom_range(250, 1000);
     wait_cycles(600);
@@ -1537,7 +1721,7 @@ module mcs_tb;
     if (test_name == "random")
       reg_phase = 0.5 + $urandom_range(9000) / 1000.0 + 0.000_7 * $urandom_range(3);
     board = new;
-    watchdog_ns = test_name == "workload" ? 60000.0 : 40000.0;
+    watchdog_ns = (test_name == "workload" ? 60000.0 : 40000.0) * (clk_period > 1.111 ? clk_period / 1.111 : 1.0);
     clocks_ready = 1'b1;
     power_up(test_name == "random" && seed[0]);
 

@@ -135,6 +135,7 @@ package mcs_tb_pkg;
     world worlds [$];
     bit open = 1'b0;
     int live_halves = 0;
+    int early_handles [$];
 
     // a world is complete when every job in it has sent all its copies
     function bit complete();
@@ -160,13 +161,25 @@ package mcs_tb_pkg;
     fanout_plan plans [$];
     bit [15:0] arrived [$];
     int carrier [int];
+    int served_early [int];
 
     function world clone();
       world copy = new;
       copy.plans = plans;
       copy.arrived = arrived;
       copy.carrier = carrier;
+      copy.served_early = served_early;
       return copy;
+    endfunction
+
+    // a half served early by a duplicate must later be carried under the duplicate's handle
+    function bit allows_carrier(int job_index, int handle);
+      if (served_early.exists(handle) && served_early[handle] != job_index)
+        return 1'b0;
+      foreach (served_early[other])
+        if (served_early[other] == job_index && (other & 1) == (handle & 1) && other != handle)
+          return 1'b0;
+      return 1'b1;
     endfunction
 
     function bit complete();
@@ -209,7 +222,6 @@ package mcs_tb_pkg;
 
   class half_record;
     packet owner;
-    int half = 0;
     bit done = 1'b0;
   endclass
 
@@ -248,8 +260,15 @@ package mcs_tb_pkg;
     longint drop_events = 0;
 
     bit last_drop_valid = 1'b0;
-    int last_drop_handle = 0;
-    bit [7:0] last_drop_causes = '0;
+    int last_drop_handles [$];
+    bit [7:0] last_drop_causes [$];
+
+    // a duplicate of a half whose packet can still split may be served as a later half of that packet
+    bit early_service = 1'b0;
+    int pending_duplicates [int];
+    longint pending_serial [int];
+    bit confirmed_early [int];
+    longint drop_serial = 0;
 
     // latency of jobs on an idle block
     bit measure_latency = 1'b0;
@@ -259,7 +278,7 @@ package mcs_tb_pkg;
     longint jobs_seen = 0;
     longint returns_served = 0;
     longint splits_seen = 0;
-    longint ambiguous_copies = 0;
+    longint early_served = 0;
 
     function new();
       threshold_options = '{4};
@@ -410,6 +429,9 @@ package mcs_tb_pkg;
       halves.delete();
       pair_halves.delete();
       flow_position.delete();
+      pending_duplicates.delete();
+      pending_serial.delete();
+      confirmed_early.delete();
       open_halves = 0;
       foreach (last_position[s, j])
         last_position[s][j] = -1;
@@ -450,8 +472,9 @@ package mcs_tb_pkg;
         malformed_events++;
         return;
       end
-      if (packets.exists(int'(descriptor[18:0]))) begin
-        fail($sformatf("bench reused pointer %h", descriptor[18:0]));
+      if (packets.exists(int'(descriptor[18:0])) && (packets[int'(descriptor[18:0])].open
+                                                      || packets[int'(descriptor[18:0])].live_halves != 0)) begin
+        fail($sformatf("bench reused pointer %h of a packet in flight", descriptor[18:0]));
         return;
       end
       if (!group_table.exists(group)) begin
@@ -477,10 +500,136 @@ package mcs_tb_pkg;
     endfunction
 
     function void expect_drop(int handle, bit [7:0] causes);
+      drop_serial++;
       drop_events++;
       last_drop_valid = 1'b1;
-      last_drop_handle = handle;
-      last_drop_causes = causes;
+      last_drop_handles = '{handle};
+      last_drop_causes = '{causes};
+    endfunction
+
+    function bit last_drop_fits(int handle, int cause);
+      foreach (last_drop_handles[k])
+        if (last_drop_handles[k] == handle && last_drop_causes[k][cause])
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function string last_drop_text();
+      string text = "";
+      foreach (last_drop_handles[k])
+        text = {text, $sformatf(" handle %h causes %b", last_drop_handles[k], last_drop_causes[k])};
+      return text;
+    endfunction
+
+    // the readings in which a duplicate that met no new split was dropped, and one more for each
+    // split job of its packet that could have been granted the duplicate's pair for that half
+    function bit serve_early(int pointer, int handle, bit [2:0] class_id);
+      packet owner = packets[pointer];
+      int half = handle & 1;
+      world grown [$];
+      job created;
+      bit possible = 1'b0;
+      foreach (owner.worlds[w])
+        foreach (owner.worlds[w].plans[k])
+          if (could_take(owner.worlds[w], k, handle))
+            possible = 1'b1;
+      if (!possible)
+        return 1'b0;
+      created = new_job(owner, RETURN_INTERFACE, class_id, 0);
+      created.handle = handle;
+      foreach (owner.worlds[w]) begin
+        world reading = owner.worlds[w];
+        world dropped = reading.clone();
+        dropped.plans.push_back(make_plan('0, 2));
+        dropped.arrived.push_back('0);
+        grown.push_back(dropped);
+        foreach (reading.plans[k])
+          if (could_take(reading, k, handle))
+            foreach (created.thresholds[t]) begin
+              world served = reading.clone();
+              served.plans.push_back(make_plan(reading.plans[k].residue[half], created.thresholds[t]));
+              served.arrived.push_back('0);
+              served.served_early[handle] = k;
+              grown.push_back(served);
+              created.generation = owner.jobs[k].generation + 1;
+            end
+      end
+      owner.worlds = grown;
+      update_open(owner);
+      return 1'b1;
+    endfunction
+
+    // a duplicate that no reading still serves was dropped when it came
+    function void settle_duplicates(packet owner);
+      int keep [$];
+      foreach (owner.early_handles[k]) begin
+        int handle = owner.early_handles[k];
+        int key = owner.pointer * 512 + handle;
+        bit served = 1'b0;
+        if (!pending_duplicates.exists(key))
+          continue;
+        foreach (owner.worlds[w])
+          if (owner.worlds[w].served_early.exists(handle))
+            served = 1'b1;
+        if (served) begin
+          keep.push_back(handle);
+          continue;
+        end
+        drop_events += pending_duplicates[key];
+        last_drop_valid = 1'b1;
+        if (pending_serial[key] == drop_serial) begin
+          last_drop_handles.push_back(handle);
+          last_drop_causes.push_back(8'b0001_1100);
+        end
+        pending_duplicates.delete(key);
+        pending_serial.delete(key);
+        confirmed_early.delete(key);
+      end
+      owner.early_handles = keep;
+    endfunction
+
+    // once the block has drained, only complete readings remain possible
+    function void settle_all();
+      foreach (packets[p]) begin
+        packet owner = packets[p];
+        world kept [$];
+        if (owner.open)
+          continue;
+        if (owner.early_handles.size() != 0) begin
+          foreach (owner.worlds[w])
+            if (owner.worlds[w].complete())
+              kept.push_back(owner.worlds[w]);
+          owner.worlds = kept;
+          settle_duplicates(owner);
+        end
+      end
+    endfunction
+
+    function bit could_take(world reading, int job_index, int handle);
+      if (reading.plans[job_index].halves <= (handle & 1) || reading.served_early.exists(handle))
+        return 1'b0;
+      foreach (reading.carrier[other])
+        if (reading.carrier[other] == job_index && (other & 1) == (handle & 1))
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // a grant of a live half's pair shows that a duplicate served the half early
+    function bit served_by_duplicate(int handle);
+      packet owner = halves[handle].owner;
+      world kept [$];
+      if (!pending_duplicates.exists(owner.pointer * 512 + handle))
+        return 1'b0;
+      foreach (owner.worlds[w])
+        if (owner.worlds[w].served_early.exists(handle))
+          kept.push_back(owner.worlds[w]);
+      if (kept.size() == 0)
+        return 1'b0;
+      owner.worlds = kept;
+      confirmed_early[owner.pointer * 512 + handle] = 1'b1;
+      release_half(handle);
+      update_open(owner);
+      return 1'b1;
     endfunction
 
     function void release_half(int handle);
@@ -502,12 +651,40 @@ package mcs_tb_pkg;
       packet owner;
       job created;
       world grown [$];
+      int key = pointer * 512 + handle;
+      bit live = halves.exists(handle) && !halves[handle].done;
+      bit either = pending_duplicates.exists(key);
       return_events++;
       interface_position[RETURN_INTERFACE]++;
       if (malformed)
         malformed_events++;
-      if (!halves.exists(handle) || halves[handle].done) begin
-        expect_drop(handle, 8'b0001_1100);
+
+      // the genuine return of a half that earlier duplicates may have served: of all of them
+      // exactly one is served
+      if (either && (confirmed_early.exists(key) || live && halves[handle].owner.pointer == pointer)) begin
+        drop_events += pending_duplicates[key];
+        pending_duplicates.delete(key);
+        pending_serial.delete(key);
+        confirmed_early.delete(key);
+        last_drop_valid = 1'b1;
+        last_drop_handles.push_back(handle);
+        last_drop_causes.push_back(8'b0001_1100);
+        if (!live || halves[handle].owner.pointer != pointer) begin
+          if (packets.exists(pointer))
+            forget_early(packets[pointer], handle);
+          return;
+        end
+      end
+      else if (!live) begin
+        if (early_service && packets.exists(pointer) && packets[pointer].open
+            && serve_early(pointer, handle, descriptor[32:30])) begin
+          if (!either)
+            packets[pointer].early_handles.push_back(handle);
+          pending_duplicates[key] = either ? pending_duplicates[key] + 1 : 1;
+          pending_serial[key] = drop_serial;
+        end
+        else
+          expect_drop(handle, 8'b0001_1100);
         return;
       end
       owner = halves[handle].owner;
@@ -529,6 +706,13 @@ package mcs_tb_pkg;
         bitmap_t residue;
         if (!reading.carrier.exists(handle))
           continue;
+        if (reading.served_early.exists(handle)) begin
+          world next = reading.clone();
+          next.plans.push_back(make_plan('0, 2));
+          next.arrived.push_back('0);
+          grown.push_back(next);
+          continue;
+        end
         parent = reading.carrier[handle];
         residue = reading.plans[parent].residue[handle & 1];
         created.generation = owner.jobs[parent].generation + 1;
@@ -544,7 +728,20 @@ package mcs_tb_pkg;
       owner.worlds = grown;
       if (grown.size() == 0)
         fail($sformatf("return of handle %h for pointer %h matches no reading of its tree", handle, pointer));
+      if (either)
+        forget_early(owner, handle);
       update_open(owner);
+    endfunction
+
+    // once the genuine return has come, later duplicates of the handle start afresh
+    function void forget_early(packet owner, int handle);
+      bit possible = 1'b0;
+      foreach (owner.worlds[w])
+        if (owner.worlds[w].served_early.exists(handle)) begin
+          owner.worlds[w].served_early.delete(handle);
+          possible = 1'b1;
+        end
+      early_served += possible;
     endfunction
 
     function bit plan_accepts(fanout_plan plan, int pipeline, bit [39:0] copy);
@@ -579,7 +776,7 @@ package mcs_tb_pkg;
         world reading = owner.worlds[w];
         foreach (reading.plans[k])
           if (!reading.arrived[k][pipeline] && owner.jobs[k].class_id == copy[21:19]
-              && plan_accepts(reading.plans[k], pipeline, copy)) begin
+              && plan_accepts(reading.plans[k], pipeline, copy) && (!copy[30] || reading.allows_carrier(k, handle))) begin
             reading.arrived[k][pipeline] = 1'b1;
             if (copy[30])
               reading.carrier[handle] = k;
@@ -594,8 +791,6 @@ package mcs_tb_pkg;
         return;
       end
       owner.worlds = kept;
-      if (chosen < 0)
-        ambiguous_copies++;
 
       // order per flow
       if (flow_check) begin
@@ -613,11 +808,10 @@ package mcs_tb_pkg;
       end
 
       if (copy[30]) begin
-        if (halves.exists(handle) && !halves[handle].done)
+        if (halves.exists(handle) && !halves[handle].done && !served_by_duplicate(handle))
           fail($sformatf("egr%0d handle %h is carried while still live", pipeline, handle));
         halves[handle] = new;
         halves[handle].owner = owner;
-        halves[handle].half = handle & 1;
         owner.live_halves++;
         open_halves++;
       end
@@ -632,6 +826,8 @@ package mcs_tb_pkg;
           foreach (owner.worlds[w])
             if (owner.worlds[w].arrived[k] != '0)
               owner.jobs[k].arrived_any = 1'b1;
+      if (owner.early_handles.size() != 0)
+        settle_duplicates(owner);
       update_open(owner);
     endfunction
 
@@ -664,6 +860,9 @@ package mcs_tb_pkg;
         int pair = copy[39:32];
         if (made.pair < 0) begin
           int count = 2;
+          for (int half = 0; half < 2; half++)
+            if (pair_halves.exists(pair) && halves.exists(2 * pair + half) && !halves[2 * pair + half].done)
+              void'(served_by_duplicate(2 * pair + half));
           if (pair_halves.exists(pair))
             fail($sformatf("egr%0d handle %h granted while pair %0d is live", pipeline, copy[39:31], pair));
           made.pair = pair;
@@ -705,6 +904,27 @@ package mcs_tb_pkg;
           if (k > 0 || count_ones(fold(owner.worlds[w].plans[k].bitmap)) > 6)
             return 1'b0;
       return 1'b1;
+    endfunction
+
+    // the pair that the first job of a packet was granted, or -1
+    function int granted_pair(int pointer);
+      if (!packets.exists(pointer) || packets[pointer].worlds.size() == 0)
+        return -1;
+      foreach (packets[pointer].worlds[0].carrier[handle])
+        if (packets[pointer].worlds[0].carrier[handle] == 0)
+          return handle >> 1;
+      return -1;
+    endfunction
+
+    // pipelines in the residue of a live half
+    function int residue_size(int handle);
+      world reading;
+      if (!halves.exists(handle) || halves[handle].done)
+        return 0;
+      reading = halves[handle].owner.worlds[0];
+      if (!reading.carrier.exists(handle))
+        return 0;
+      return count_ones(fold(reading.plans[reading.carrier[handle]].residue[handle & 1]));
     endfunction
 
     function void report_open(int limit);
