@@ -17,7 +17,7 @@ the rows, and the egress queues in the east band.
 
 ## Targets and results
 
-Figures are from commit `COMMIT` and the runs named, recorded in [runs/](runs/runs.csv).
+Placement figures are from commit 3485b6c (run `place_lanes3`, repeated there with identical figures), bench figures from commit 35d1211 (`make sim`), and the clock tree trial from run `cts_trial`. Every run is in [runs/runs.csv](runs/runs.csv), with a record for each run that decided something.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,7 +31,8 @@ Figures are from commit `COMMIT` and the runs named, recorded in [runs/](runs/ru
 | SLVT share | at most 28% | 26.9% placed | `place_lanes3` |
 | outline | 1.3 tall to 1 wide, 48% start | 196.074 x 254.880 um die, 47.2% placed | `place_lanes3` |
 | scan | chains of at most 500 flops | 32 chains of at most 343 flops | `place_lanes3` |
-| clock insertion and skew | 350 ps, 80 ps | no clock tree yet | |
+| clock insertion and skew | 350 ps, 80 ps | 1064 ps and 469 ps in the first trial: missed | `cts_trial` |
+| hold after the clock tree | no violation | -245 ps, repair not finished | `cts_trial` |
 | static IR drop | 3% per rail | not run yet | |
 | setup and hold, all modes and corners | no violation | not run yet (needs the routed design) | |
 
@@ -41,11 +42,12 @@ Closed: the specification, interface and review table; two Murphi models of the 
 of the reserve pipeline; the Python reference model; the RTL of every unit at full size; the
 self-checking testbench (12 runs, all passing); constraints for the `func` and `shift` modes; the
 flow through placement with a designed floorplan, pin placement, power grid, scan swap and
-stitching; the project's own checks (four-state reset check, SLVT share, clock tree, scan flush,
+stitching; mutants (26 of 30 and 15 of 20 in control logic caught, against 26 and 14); the project's own checks (four-state reset check, SLVT share, clock tree, scan flush,
 floorplan and scan targets), each seen to fail on its bad input.
 
-Open, listed in [signoff/pending](signoff/pending): the clock tree, routing, GDS and every check
-that needs them; mutants (the bench catches 25 of 30 of one draw, against 26); and the locked
+Open, listed in [signoff/pending](signoff/pending): the clock tree (the first trial misses insertion,
+skew and hold, see [runs/cts_trial.rst](runs/cts_trial.rst)), routing, GDS and every check that
+needs them; and the locked
 throughput goal of 7,600 copies per 1000 cycles, which is the four-lane figure. The sizing rule set
 three lanes at the first synthesis, whose ceiling on the plan's workload is 5,333, so that goal
 cannot be met as stated. The design is not signed off.
