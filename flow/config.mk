@@ -68,3 +68,29 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+# The flow's tree builder is given the two port nets only, after
+# flow/clock_tree.tcl has built the tree below them.
+export CLOCK_LEAF_SIZE ?= 16
+export CLOCK_LEAF_GATE ?= ICGx4_ASAP7_75t_L
+export CLOCK_LEAF_BUFFER ?= BUFx6f_ASAP7_75t_L
+export CLOCK_MACRO_BUFFER ?= BUFx12f_ASAP7_75t_L
+export CLOCK_TREE_LEVELS_clk ?= 128 BUFx8_ASAP7_75t_L 32 BUFx12f_ASAP7_75t_L 8 BUFx16f_ASAP7_75t_L
+export CLOCK_TREE_ROOT ?= BUFx24_ASAP7_75t_L
+export CLOCK_TREE_PORT_BUFFER ?= BUFx16f_ASAP7_75t_L
+export CLOCK_LEAF_SLEW ?= 75
+export CLOCK_LEAF_GATE_SIZES ?= ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+export CLOCK_BALANCE_SIZES ?= BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_BALANCE_STEP ?= 8
+export CLOCK_BALANCE_ROUNDS ?= 12
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree.tcl
+export POST_CTS_TCL ?= $(PROJECT_ROOT)/flow/post_cts.tcl
+export CLOCK_TREE_SDC = $(FUNC_SDC)
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_REPORT_METRICS = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -clk_nets {clk reg_clk}
+
+# routing and final
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_rc.tcl

@@ -1,7 +1,6 @@
 BUILD ?= build
 OWN_CHECKS := $(BUILD)/checks/own
 OWN_RESULTS ?= $(BUILD)/flow/results/asap7/mcs/base
-SYNTH_NETLIST ?= $(OWN_RESULTS)/1_2_yosys.v
 CTS_ODB ?= $(OWN_RESULTS)/4_cts.odb
 FINAL_ODB ?= $(OWN_RESULTS)/6_final.odb
 
@@ -12,14 +11,20 @@ own-checks: xcheck xcheck-netlist slvt-share clock-tree scan-flush
 xcheck:
 	python3 scripts/xcheck.py --out $(OWN_CHECKS)/xcheck
 
+# the final netlist, which carries the scan chains
 xcheck-netlist:
-	python3 scripts/xcheck.py --netlist $(SYNTH_NETLIST) --out $(OWN_CHECKS)/xcheck_netlist
+	python3 scripts/xcheck.py --netlist $(FINAL_ODB) --out $(OWN_CHECKS)/xcheck_netlist
 
 slvt-share:
 	python3 scripts/slvt_share.py $(FINAL_ODB)
 
+# both clocks run, and the target fails if either misses
 clock-tree:
-	python3 scripts/clock_tree.py --odb $(CTS_ODB) --out $(OWN_CHECKS)/clock_tree
+	@status=0; \
+	for clock in clk reg_clk; do \
+	  python3 scripts/clock_tree.py --odb $(CTS_ODB) --clock $$clock --out $(OWN_CHECKS)/clock_tree_$$clock || status=1; \
+	done; \
+	exit $$status
 
 # the chain map is read from beside the database
 scan-flush:

@@ -28,3 +28,16 @@ place-report:
 	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report
 	$(PYTHON) scripts/place_picture.py $(FLOW_BUILD)/reports/asap7/mcs/base/place_picture.tsv $(FLOW_BUILD)/place.png
+
+.PHONY: cts route final
+
+cts: place
+	@$(call STALE,$(RESULTS)/4_1_cts.odb,flow/clock_tree.tcl flow/post_cts.tcl)
+	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) cts
+
+route: cts
+	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) route
+
+final: route
+	@$(call STALE,$(RESULTS)/6_1_fill.odb,flow/final_rc.tcl)
+	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) finish

@@ -79,34 +79,175 @@ namespace eval scan_stitch {
     return ""
   }
 
-  # the one flop that a data output feeds, through buffers and inverters, scan
-  # inputs aside
-  proc sink_flop {net} {
-    for {set step 0} {$step < 4} {incr step} {
-      if {$net in {"" NULL}} {
-        return ""
-      }
-      set sinks {}
-      foreach iterm [loads $net] {
-        if {[[$iterm getMTerm] getName] ne "SI"} {
-          lappend sinks $iterm
+  # values are 0, 1 or X, and a net without one is X
+  variable value
+  variable pending
+  variable queue {}
+  variable functions_of [dict create]
+  variable unknown_flop
+
+  proc level {net} {
+    variable value
+    if {$net ni {"" NULL} && [info exists value($net)]} {
+      return $value($net)
+    }
+    return X
+  }
+
+  proc invert {level} {
+    return [string map {0 1 1 0} $level]
+  }
+
+  # the liberty function of each output of a combinational master, as a proc
+  proc functions {master} {
+    variable functions_of
+    if {[dict exists $functions_of $master]} {
+      return [dict get $functions_of $master]
+    }
+    set found {}
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$cell ne "" && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} {
+      foreach port [get_lib_pins -of_objects $cell] {
+        set text [$port function]
+        if {[sta::liberty_port_direction $port] ne "output" || $text eq ""} {
+          continue
         }
+        set pins [lsort -unique [regexp -all -inline {[A-Za-z_]\w*} $text]]
+        set body [string map {* && + ||} [regsub -all {[A-Za-z_]\w*} $text {$&}]]
+        set name ::scan_stitch::f_${master}_[get_name $port]
+        proc $name $pins "expr {$body}"
+        lappend found [list [get_name $port] $name $pins]
       }
-      if {[llength $sinks] != 1 || [llength [$net getBTerms]]} {
-        return ""
+    }
+    dict set functions_of $master $found
+    return $found
+  }
+
+  # Every combination of the X inputs is tried, and the result is X when
+  # any of them can change it.
+  proc apply {function levels} {
+    set bits {}
+    set unknown_at {}
+    set index 0
+    foreach level $levels {
+      if {$level eq "X"} {
+        lappend unknown_at $index
+        lappend bits 0
+      } else {
+        lappend bits $level
       }
-      set iterm [lindex $sinks 0]
+      incr index
+    }
+    set first ""
+    for {set unknown 0} {$unknown < (1 << [llength $unknown_at])} {incr unknown} {
+      set bit 0
+      foreach at $unknown_at {
+        lset bits $at [expr {($unknown >> $bit) & 1}]
+        incr bit
+      }
+      set result [$function {*}$bits]
+      if {$first eq ""} {
+        set first $result
+      } elseif {$result != $first} {
+        return X
+      }
+    }
+    return $first
+  }
+
+  proc set_level {net level} {
+    variable value
+    variable pending
+    variable queue
+    if {$net in {"" NULL} || [level $net] eq $level} {
+      return
+    }
+    set value($net) $level
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![info exists pending($inst)]
+          && [llength [functions [[$inst getMaster] getName]]]} {
+        set pending($inst) 1
+        lappend queue $inst
+      }
+    }
+  }
+
+  proc settle {} {
+    variable pending
+    variable queue
+    for {set next 0} {$next < [llength $queue]} {incr next} {
+      if {$next > 20000000} {
+        utl::error FLW 932 "scan_stitch: logic values do not settle, a loop is likely"
+      }
+      set inst [lindex $queue $next]
+      unset pending($inst)
+      foreach output [functions [[$inst getMaster] getName]] {
+        lassign $output pin function pins
+        set levels {}
+        foreach input $pins {
+          lappend levels [level [pin_net $inst $input]]
+        }
+        set_level [pin_net $inst $pin] [apply $function $levels]
+      }
+    }
+    set queue {}
+  }
+
+  # clock gates between a clock pin and its port
+  proc clock_gates {net} {
+    set gates {}
+    for {set step 0} {$step < 64 && $net ni {"" NULL}} {incr step} {
+      set iterm [driver $net]
+      if {$iterm eq ""} {
+        break
+      }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
-        return $inst
+      if {[string match ICG* $master]} {
+        lappend gates $inst
+        set net [pin_net $inst CLK]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set net [pin_net $inst A]
+      } else {
+        break
       }
-      if {![regexp {^(BUF|INV|HB)} $master]} {
-        return ""
-      }
-      set net [pin_net $inst Y]
     }
-    return ""
+    return $gates
+  }
+
+  # one clock edge for every flop at once, in functional mode (SE low)
+  proc step {flops} {
+    variable unknown_flop
+    set updates {}
+    foreach flop $flops {
+      lassign $flop inst gates
+      set present [invert [level [pin_net $inst QN]]]
+      set next [level [pin_net $inst D]]
+      foreach gate $gates {
+        set open [apply ::tcl::mathop::| [list [level [pin_net $gate ENA]] [level [pin_net $gate SE]]]]
+        if {$open eq "0" || ($open eq "X" && $present eq $next)} {
+          set next $present
+        } elseif {$open eq "X"} {
+          set next X
+        }
+      }
+      foreach {pin forced} {RESETN 0 SETN 1} {
+        if {[$inst findITerm $pin] ne "NULL" && [level [pin_net $inst $pin]] ne "1"} {
+          set next [expr {[level [pin_net $inst $pin]] eq "0" ? $forced : "X"}]
+        }
+      }
+      if {"X" in [list $present $next]} {
+        set unknown_flop($inst) 1
+      }
+      if {$next ne $present} {
+        lappend updates $inst $next
+      }
+    }
+    foreach {inst next} $updates {
+      set_level [pin_net $inst QN] [invert $next]
+    }
+    return [expr {[llength $updates] / 2}]
   }
 
   # removes ties and buffers that drive nothing any more
@@ -225,34 +366,108 @@ foreach {clock count} [list clk $core_chains reg_clk 1] {
   }
 }
 
-# A synchronizer's first stage moves right in front of its second stage, so
-# that it feeds that flop alone and never ends a chain.
+# flops known after reset
+# The last flop of a chain also drives scan_out in functional mode, so it
+# must be known from the end of reset on. It must have a synchronous reset,
+# which keeps the $_SDFF name from synthesis, and stay known through a 0, 1
+# and X run of the idle design from the cells' liberty functions: reset held
+# until the flops settle, then released for 64 cycles, macro outputs X. The
+# run rejects reset flops that load unknown data right after reset.
+set sequential {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    lappend sequential [list $inst [scan_stitch::clock_gates [scan_stitch::pin_net $inst CLK]]]
+  } elseif {[llength [scan_stitch::functions [[$inst getMaster] getName]]]} {
+    set scan_stitch::pending($inst) 1
+    lappend scan_stitch::queue $inst
+  }
+}
+if {[llength $scan_stitch::queue] == 0} {
+  utl::error FLW 928 "scan_stitch: no cell has a liberty function, so values cannot be evaluated"
+}
+foreach {phase reset_level cycles} {reset 0 32 release 1 64} {
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] eq "INPUT"} {
+      scan_stitch::set_level [$port getNet] [expr {[regexp {rst_n$} [$port getName]] ? $reset_level : 0}]
+    }
+  }
+  scan_stitch::settle
+  array unset scan_stitch::unknown_flop
+  for {set cycle 1} {$cycle <= $cycles} {incr cycle} {
+    set changed [scan_stitch::step $sequential]
+    scan_stitch::settle
+    if {$changed == 0} {
+      break
+    }
+  }
+}
+set known_flops 0
+foreach entry $flops {
+  set inst [lindex $entry 0]
+  if {[string match {*$_SDFF*} [$inst getName]] && ![info exists scan_stitch::unknown_flop($inst)]} {
+    set known_flop($inst) 1
+    incr known_flops
+  }
+}
+utl::info FLW 927 "scan_stitch: $known_flops of [llength $flops] scan flops have a reset and stay known when idle"
+
+# synchronizer first stages
 foreach entry $flops {
   set stage [lindex $entry 0]
   set source [scan_stitch::source_flop [scan_stitch::pin_net $stage D]]
-  if {$source eq ""} {
+  if {$source ne "" && [scan_stitch::clock_root [scan_stitch::pin_net $source CLK]] ne
+      [scan_stitch::clock_root [scan_stitch::pin_net $stage CLK]]} {
+    set first_stage($stage) 1
+  }
+}
+
+# chain ends
+# A chain that ends on another flop, or on a synchronizer's first stage,
+# moves the nearest known flop of its clock to its end, from its own order
+# or from inside another chain.
+set chain_total [llength $chains]
+for {set chain 0} {$chain < $chain_total} {incr chain} {
+  lassign [lindex $chains $chain] chain_clock($chain) chain_order($chain)
+  foreach inst $chain_order($chain) {
+    set chain_of($inst) $chain
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+for {set chain 0} {$chain < $chain_total} {incr chain} {
+  set last [lindex $chain_order($chain) end]
+  if {[info exists known_flop($last)] && ![info exists first_stage($last)]} {
+    set fixed($last) 1
     continue
   }
-  set clock [scan_stitch::clock_root [scan_stitch::pin_net $stage CLK]]
-  if {[scan_stitch::clock_root [scan_stitch::pin_net $source CLK]] eq $clock} {
-    continue
-  }
-  set next [scan_stitch::sink_flop [scan_stitch::pin_net $stage QN]]
-  if {$next eq "" || [scan_stitch::clock_root [scan_stitch::pin_net $next CLK]] ne $clock} {
-    continue
-  }
-  set moved {}
-  foreach chain $chains {
-    lassign $chain chain_clock order
-    set order [lsearch -all -inline -not -exact $order $stage]
-    set at [lsearch -exact $order $next]
-    if {$at >= 0} {
-      set order [linsert $order $at $stage]
+  lassign [$last getLocation] x y
+  set best ""
+  set best_distance inf
+  foreach entry [dict get $clocks $chain_clock($chain)] {
+    lassign $entry inst flop_x flop_y
+    if {![info exists known_flop($inst)] || [info exists first_stage($inst)] || [info exists fixed($inst)]
+        || $inst eq [lindex $chain_order($chain_of($inst)) end]} {
+      continue
     }
-    lappend moved [list $chain_clock $order]
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
   }
-  set chains $moved
-  utl::info FLW 923 "scan_stitch: [$stage getName] shifts into [$next getName]"
+  if {$best eq ""} {
+    utl::error FLW 930 "scan_stitch: no known flop of $chain_clock($chain) is left to end a chain"
+  }
+  set owner $chain_of($best)
+  set chain_order($owner) [lsearch -all -inline -not -exact $chain_order($owner) $best]
+  lappend chain_order($chain) $best
+  set chain_of($best) $chain
+  set fixed($best) 1
+  utl::info FLW 931 "scan_stitch: [$best getName] ends a chain in place of [$last getName],\
+    [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+}
+set chains {}
+for {set chain 0} {$chain < $chain_total} {incr chain} {
+  lappend chains [list $chain_clock($chain) $chain_order($chain)]
 }
 
 # core chains take the scan ports from west to east, the register chain the last
@@ -319,6 +534,6 @@ foreach chain $chains {
   }
   set out_net [scan_stitch::port_net $out_port]
   scan_stitch::add_buffer $previous $out_net $out_port
-  utl::info FLW 926 "scan_stitch: chain $index, $clock, [llength $order] flops"
+  utl::info FLW 926 "scan_stitch: chain $index, $clock, [llength $order] flops, last [[lindex $order end] getName]"
 }
 close $map

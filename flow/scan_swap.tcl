@@ -16,7 +16,10 @@ set plain {}
 set kept 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^DFFHQNx[123]_ASAP7_75t_(L|R|SL)$} $master]} {
+  if {[regexp {u_reset_sync[./](meta_q|sync_q)} [$inst getName]]} {
+    # reset synchronizers stay off the chains
+    incr kept
+  } elseif {[regexp {^DFFHQNx[123]_ASAP7_75t_(L|R|SL)$} $master]} {
     lappend plain $inst
   } elseif {[regexp {^(DFFASRHQNx1|SDFHx[1-4])_} $master]} {
     incr kept
@@ -67,4 +70,4 @@ foreach inst $plain {
   [$scan findITerm SI] connect [dict get $pins QN]
 }
 
-utl::info FLW 914 "scan_swap: [llength $plain] flops swapped for scan flops, $kept asynchronous or scan flops kept"
+utl::info FLW 914 "scan_swap: [llength $plain] flops swapped for scan flops, $kept synchronizer or scan flops kept"

@@ -9,12 +9,16 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-INSERTION_LIMIT_PS = 350.0
-SKEW_LIMIT_PS = 80.0
-MACRO_CLOCK_PINS = {"clk": 10, "rclk": 8, "wclk": 8}
+# insertion delay and skew limits in ps, which the specification sets for the core clock only
+LIMITS_PS = {"clk": (350.0, 80.0)}
+# macro clock pins that each clock must reach, by pin name
+MACRO_CLOCK_PINS = {"clk": {"clk": 10, "rclk": 8, "wclk": 8}, "reg_clk": {}}
+KINDS = ("register", "macro", "other", "unclocked")
 
 # Arrivals are the late ones of the rising edge, with the SDC's derates.
 # Scan ports are left out of the port paths, since scan_en reaches every flop.
+# Sinks are traced from each clock's port through buffers, inverters and
+# clock gates, so that no pin of another clock's tree is counted.
 ARRIVALS_TCL = """
 foreach library {%(libraries)s} {
   read_liberty $library
@@ -51,21 +55,62 @@ foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat
   dict set on_port_path [get_full_name $cell] 1
 }
 
+# fan-out of each clock port
 set table [open %(table)s w]
 puts $table "kind\\tpin\\tarrival_ps\\tport_register"
-foreach pin [all_registers -clock_pins -clock %(clock)s] {
-  set cell [get_cells -of_objects $pin]
-  if {[lsearch {%(macros)s} [get_property $cell ref_name]] < 0} {
-    puts $table "register\\t[get_full_name $pin]\\t[get_property $pin arrival_max_rise]\\t[dict exists $on_port_path [get_full_name $cell]]"
+set reached [dict create]
+foreach clock [all_clocks] {
+  set nets {}
+  foreach source [get_property $clock sources] {
+    set port [[ord::get_db_block] findBTerm [get_full_name $source]]
+    lappend nets [get_nets [[$port getNet] getName]]
+  }
+  set seen [dict create]
+  for {set next 0} {$next < [llength $nets]} {incr next} {
+    foreach pin [get_pins -quiet -of_objects [lindex $nets $next] -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set reference [get_property $cell ref_name]
+      set library_cell [get_lib_cells -quiet -of_objects $cell]
+      if {[lsearch {%(macros)s} $reference] >= 0} {
+        set kind macro
+      } elseif {[get_property $pin is_register_clock]} {
+        set kind register
+      } elseif {$library_cell ne "" && ([get_property $library_cell is_buffer]
+                || [get_property $library_cell is_inverter] || [string match ICG* $reference])} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          set net [get_nets -quiet -of_objects $output]
+          if {$net ni {"" NULL} && ![dict exists $seen [get_full_name $net]]} {
+            dict set seen [get_full_name $net] 1
+            lappend nets $net
+          }
+        }
+        continue
+      } else {
+        set kind other
+      }
+      dict set reached [get_full_name $pin] 1
+      if {[get_name $clock] eq "%(clock)s"} {
+        set port_register [expr {$kind eq "register" && [dict exists $on_port_path [get_full_name $cell]]}]
+        puts $table "$kind\\t[get_full_name $pin]\\t[get_property $pin arrival_max_rise]\\t$port_register"
+      }
+    }
   }
 }
+
+# clock pins that no clock reaches
+set clock_pins [all_registers -clock_pins]
 foreach macro {%(macros)s} {
   foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $macro"] {
     foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
       if {[lsearch {%(macro_pins)s} [get_property $pin lib_pin_name]] >= 0} {
-        puts $table "macro\\t[get_full_name $pin]\\t[get_property $pin arrival_max_rise]\\t0"
+        lappend clock_pins $pin
       }
     }
+  }
+}
+foreach pin $clock_pins {
+  if {![dict exists $reached [get_full_name $pin]]} {
+    puts $table "unclocked\\t[get_full_name $pin]\\t0\\t0"
   }
 }
 close $table
@@ -89,7 +134,8 @@ def measure(args, table, folder):
     script.write_text(ARRIVALS_TCL % {
         "libraries": settings["SLOW_LIB_FILES"], "database": Path(args.odb).resolve(), "built": not args.ideal,
         "sdc": args.sdc or settings["SDC_FILE"], "rc": settings["SET_RC_TCL"], "spef": args.spef or "",
-        "clock": args.clock, "macros": " ".join(macros), "macro_pins": " ".join(MACRO_CLOCK_PINS), "table": table})
+        "clock": args.clock, "macros": " ".join(macros), "table": table,
+        "macro_pins": " ".join(sorted({pin for pins in MACRO_CLOCK_PINS.values() for pin in pins}))})
     print(f"read database: {args.odb}, {'ideal' if args.ideal else 'propagated'} clocks, "
           f"{'parasitics from ' + args.spef if args.spef else 'placement parasitics'}")
     print(f"read constraints: {args.sdc or settings['SDC_FILE']}, slow corner: {len(settings['SLOW_LIB_FILES'].split())} Liberty files")
@@ -132,37 +178,53 @@ def main():
     sinks = []
     for number, row in enumerate(rows[1:], 2):
         fields = row.split("\t")
-        if len(fields) != 4 or fields[0] not in ("register", "macro") or fields[3] not in ("0", "1") \
+        if len(fields) != 4 or fields[0] not in KINDS or fields[3] not in ("0", "1") \
                 or not re.fullmatch(r"-?\d+(\.\d+)?", fields[2]):
             sys.exit(f"FAIL unparsed line {number} of {table}: {row}")
         sinks.append((fields[0], fields[1], float(fields[2]), fields[3] == "1"))
-    registers = [sink for sink in sinks if sink[0] == "register"]
-    macro_pins = {name: sum(sink[1].endswith("/" + name) for sink in sinks if sink[0] == "macro") for name in MACRO_CLOCK_PINS}
-    print(f"read arrivals: {table}, {len(registers)} register clock pins, {len(sinks) - len(registers)} macro clock pins")
+    found = {kind: [sink for sink in sinks if sink[0] == kind] for kind in KINDS}
+    print(f"read arrivals: {table}, clock {args.clock}: {len(found['register'])} register clock pins, "
+          f"{len(found['macro'])} macro clock pins, {len(found['other'])} other loads; "
+          f"{len(found['unclocked'])} clock pins on no clock")
 
-    # results
-    if not registers:
+    # sinks
+    expected = MACRO_CLOCK_PINS.get(args.clock, {})
+    counted = {name: 0 for name in expected}
+    for sink in found["macro"]:
+        name = sink[1].rsplit("/", 1)[-1]
+        counted[name] = counted.get(name, 0) + 1
+    right = bool(found["register"]) and counted == expected and not found["other"] and not found["unclocked"]
+    failures = int(not right)
+    print(f"{'PASS' if right else 'FAIL'} sinks: {len(found['register'])} registers, macro pins "
+          f"{', '.join(f'{name} {count} of {expected.get(name, 0)}' for name, count in counted.items()) or 'none, as expected'}")
+    for sink in (found["other"] + found["unclocked"])[:20]:
+        print(f"  {sink[0]}: {sink[1]}")
+    if not found["register"]:
         sys.exit("FAIL no register clock pin found")
-    found = macro_pins == MACRO_CLOCK_PINS
-    failures = int(not found)
-    print(f"{'PASS' if found else 'FAIL'} sinks: {len(registers)} registers, macro pins "
-          f"{', '.join(f'{name} {count} of {MACRO_CLOCK_PINS[name]}' for name, count in macro_pins.items())}")
-    arrivals = [sink[2] for sink in sinks]
+
+    # insertion and skew over every register and macro clock pin
+    clocked = found["register"] + found["macro"]
     for kind in ("register", "macro"):
-        group = [sink[2] for sink in sinks if sink[0] == kind]
+        group = [sink[2] for sink in found[kind]]
         if group:
             print(f"{kind} arrivals: {min(group):.1f} to {max(group):.1f} ps")
+    arrivals = [sink[2] for sink in clocked]
     insertion = max(arrivals)
     skew = max(arrivals) - min(arrivals)
-    failures += insertion > INSERTION_LIMIT_PS
-    print(f"{'PASS' if insertion <= INSERTION_LIMIT_PS else 'FAIL'} insertion delay {insertion:.1f} ps (limit {INSERTION_LIMIT_PS:.0f} ps)")
-    failures += skew > SKEW_LIMIT_PS
-    print(f"{'PASS' if skew <= SKEW_LIMIT_PS else 'FAIL'} skew {skew:.1f} ps over {len(sinks)} sinks (limit {SKEW_LIMIT_PS:.0f} ps)")
-    port = [sink[2] for sink in registers if sink[3]]
+    if args.clock in LIMITS_PS:
+        insertion_limit, skew_limit = LIMITS_PS[args.clock]
+        failures += insertion > insertion_limit
+        print(f"{'PASS' if insertion <= insertion_limit else 'FAIL'} insertion delay {insertion:.1f} ps (limit {insertion_limit:.0f} ps)")
+        failures += skew > skew_limit
+        print(f"{'PASS' if skew <= skew_limit else 'FAIL'} skew {skew:.1f} ps over {len(clocked)} sinks (limit {skew_limit:.0f} ps)")
+    else:
+        print(f"insertion delay {insertion:.1f} ps, skew {skew:.1f} ps over {len(clocked)} sinks (no limit on {args.clock})")
+    port = [sink[2] for sink in found["register"] if sink[3]]
     if port:
         mean = sum(port) / len(port)
         low, high = (round(value - mean, 1) + 0.0 for value in (min(port), max(port)))
-        print(f"port registers: {len(port)}, mean {mean:.1f} ps, from {low:+.1f} to {high:+.1f} ps of it")
+        print(f"port registers: {len(port)}, mean {mean:.1f} ps, from {low:+.1f} to {high:+.1f} ps of it, "
+              f"spread {max(port) - min(port):.1f} ps")
     else:
         print("port registers: none found")
     print(f"{'FAIL' if failures else 'PASS'} clock tree: {failures} misses")

@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 from slvt_share import read_netlist
-from xcheck import ROOT, kit_library
+from xcheck import ROOT, kit_library, write_netlist
 
 EXTRA_SHIFTS = 64
 OUTPUT = re.compile(r"OUT (\d+) ([01xz]+)$")
@@ -84,13 +84,7 @@ def main():
 
     netlist = Path(args.netlist).resolve()
     if netlist.suffix == ".odb":
-        script = out / "write_netlist.tcl"
-        script.write_text(f"read_db {netlist}\nwrite_verilog {out / 'netlist.v'}\n")
-        written = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", str(script)], capture_output=True, text=True)
-        if written.returncode or not (out / "netlist.v").is_file():
-            sys.exit(f"FAIL openroad could not write the netlist of {netlist}: {written.stderr[-2000:]}")
-        print(f"read database: {netlist}")
-        netlist = out / "netlist.v"
+        netlist = write_netlist(netlist, out)
     modules, top = read_netlist(netlist)
     chains = read_map(map_path)
 
@@ -104,8 +98,18 @@ def main():
         if index >= port_names.get("scan_in", 0) or chain["clock"] not in port_names:
             sys.exit(f"FAIL chain {index} has no scan_in bit or clock port {chain['clock']}")
 
-    # random pattern, one column a chain
+    # every scan flop in exactly one chain, and a chain on every scan port
     width = port_names["scan_in"]
+    stitched = [flop for chain in chains.values() for flop in chain["flops"]]
+    unstitched = sorted({name for name, kind in masters.items() if kind.startswith("SDFH")} - set(stitched))
+    repeated = len(stitched) - len(set(stitched))
+    if unstitched or repeated or len(chains) != width:
+        sys.exit(f"FAIL {len(unstitched)} scan flops in no chain ({' '.join(unstitched[:3])}), "
+                 f"{repeated} in more than one place, {len(chains)} chains for {width} scan ports")
+    print(f"chains: {len(chains)} of {width} scan ports, {len(stitched)} scan flops, "
+          f"longest {max(len(chain['flops']) for chain in chains.values())}")
+
+    # random pattern, one column a chain
     shifts = max(len(chain["flops"]) for chain in chains.values()) + EXTRA_SHIFTS
     generator = random.Random(1)
     pattern = [[generator.randint(0, 1) for _ in range(width)] for _ in range(shifts)]

@@ -34,6 +34,18 @@ def kit_library(folder):
     return library
 
 
+def write_netlist(database, folder):
+    script = Path(folder) / "write_netlist.tcl"
+    netlist = Path(folder) / "netlist.v"
+    script.write_text(f"read_db {Path(database).resolve()}\nwrite_verilog {netlist}\n")
+    written = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", str(script)],
+                             capture_output=True, text=True)
+    if written.returncode or not netlist.is_file():
+        sys.exit(f"FAIL openroad could not write the netlist of {database}: {written.stderr[-2000:]}")
+    print(f"read database: {database}, netlist written to {netlist}")
+    return netlist
+
+
 def apply_patch(patch, folder, files):
     targets = re.findall(r"^\+\+\+ b/(\S+)", Path(patch).read_text(), flags=re.M)
     if not targets:
@@ -54,7 +66,7 @@ def apply_patch(patch, folder, files):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", help="gate netlist instead of the RTL")
+    parser.add_argument("--netlist", help="gate netlist (.v) or database (.odb) instead of the RTL")
     parser.add_argument("--patch", help="patch applied to copies of RTL files")
     parser.add_argument("--out", default="build/checks/own/xcheck")
     args = parser.parse_args()
@@ -67,8 +79,11 @@ def main():
     if args.netlist:
         if args.patch or not Path(args.netlist).is_file():
             sys.exit(f"FAIL netlist {args.netlist} is missing, or given with a patch")
-        files = [str(Path(args.netlist).resolve())]
-        print(f"read netlist: {args.netlist}")
+        if args.netlist.endswith(".odb"):
+            files = [str(write_netlist(args.netlist, out))]
+        else:
+            files = [str(Path(args.netlist).resolve())]
+            print(f"read netlist: {args.netlist}")
     else:
         files = design["files"]
         print(f"read design.json: {len(files)} RTL files, top {design['top']}")
