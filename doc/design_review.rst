@@ -5,7 +5,8 @@ The plan of Barbacena-MCS was reviewed before design work began, by working conc
 it and recomputing its budgets. Each finding below gives the case that fails, its severity, the fix
 now in the specification, and the test or run that covers it. Bench runs are named by their
 ``+test`` argument. Rows 14 to 17 record decisions taken after the plan review, and row 18 a fault
-that a review of the RTL found.
+that a review of the RTL found. Rows 19 to 23 come from a second review of the plan, whose cases
+were then run against the design as built.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +151,55 @@ that a review of the RTL found.
      - ``mcs_regs`` starts an access only while the output of its reset synchronizer is high.
      - ``test=reg_reset``, which raises ``reg_req`` inside a register reset, once dropped there and
        once held through the release.
+   * - 19
+     - At T = 2 with every group of fanout 6, four copies with handles leave a cycle and one return
+       comes back, so the loop grows to hundreds of handles. A path with room for 64 fills, holds
+       back the next copy with a handle, and that egress queue fills. Every lane stops, the return
+       lane too, ``ret_ready`` stays low and the path never drains.
+     - serious
+     - The path must hold the returns of every live handle without lowering an egress ready. At
+       most 506 are live: the trees before the latest one hold at most 251 pairs of two halves,
+       and one tree has at most four halves live. The testbench's path has a finite room, holds
+       back copies with handles when full, and fails above 506.
+     - Every run (returns in the path against 506), ``test=exhaust`` (504 returns held, and a path
+       of 64 that stops the block), the reference model test of live handles.
+   * - 20
+     - Ports 0 to 2 accept A, B and D on group bank 3 at one edge, and port 3 accepts C on bank 5
+       at the next. The arbiter places A, then B and C, then D. C and D have one class and one
+       egress pipeline, so C leaves before D, against the ordering requirement.
+     - serious
+     - An entry is not placed while an older entry of its class waits at another port. Returns
+       keep no order against new descriptors, since they must never wait for them. The workload
+       falls from 5,357 to 5,279 copies per 1000 cycles, against the limit of 5,067.
+     - ``test=latency`` (the case at every phase of the rotation and every port), the class order
+       check of every run, the reference model test.
+   * - 21
+     - Group index 100 and four data words are written, ``rst_n`` alone is pulsed, and the
+       GROUP_CMD write is issued during or just after the reset. If the reset cleared the index and
+       the words, the command would write zeros to group 0.
+     - serious
+     - None needed. The GROUP_CMD write carries its group index, and GROUP_DATA0 to GROUP_DATA3
+       are not reset, so the command writes the words to the group it names.
+     - ``test=core_reset`` (the command while ``rst_n`` is low and just after, groups 0 and 100
+       read back).
+   * - 22
+     - At the release the port forcing lets go a cycle before the ingress queue leaves reset. A
+       ready derived from the queue's fill level would then be high, and a descriptor taken at
+       that edge would be discarded.
+     - serious
+     - None needed. Every ready, valid and acknowledge output is a flop reset with its unit, so a
+       port opens only at the first edge after the unit behind it has left reset.
+     - ``test=core_reset`` (every port offers through the release, and every job must finish).
+   * - 23
+     - ``rst_n`` falls alone while ``egr5_valid`` and ``egr5_ready`` are high. The synchronizer
+       cleared at once and lowered ``egr5_valid`` anywhere in the cycle, into an egress pipeline
+       that samples it on ``clk``, so its write enable and pointer can disagree. The path starts
+       at an asynchronous input and is bounded only by a maximum delay, so timing sign-off cannot
+       see it. The ingress readies and ``reg_ack`` had the same fault.
+     - serious
+     - The handshakes are gated by two plain flops that sample the reset pin, so they move only
+       on clock edges, and the units enter reset after the ports close. A transfer at the two
+       edges before then counts as one just before the reset. The register port still starts no
+       access once ``reg_rst_n`` is low, through its asynchronously cleared pair.
+     - Every run (no handshake output moves between edges of its clock), ``test=core_reset``,
+       ``test=reg_reset``, the four-state simulation.

@@ -36,10 +36,13 @@ forwarded clock.
 Resets
 ------
 
-``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active low and asserted
-asynchronously, and each is released through a synchronizer in its own domain. At power-up both
-must be asserted with both clocks running for at least 8 cycles of each clock. They can be released
-in either order.
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active low and may change
+at any time. Each is sampled by a two-flop synchronizer in its own domain, so the port handshakes
+follow either edge of a reset two clock edges later and change only just after a rising edge of
+their clock, during a reset as at any other time. At power-up both must be asserted
+with both clocks running for at least 8 cycles of each clock, and the handshake outputs are unknown
+until the second rising edge of their clock. The neighbours must ignore them until then. The
+resets can be released in either order.
 
 The group table is not reset. After power-up every group in use must be written through the
 register port before traffic starts, and after that a core reset keeps the table.
@@ -120,7 +123,8 @@ The block has 32 scan chains, with ``scan_in[31:0]`` and ``scan_out[31:0]``, no 
 450 flops. ``scan_en`` selects shift and is the test enable of every clock gate. ``test_mode`` takes
 each reset straight from its pin. Both must be held low in functional operation. Each chain holds
 flops of one clock only, so the chains on ``reg_clk`` must be shifted with ``reg_clk`` and the others
-with ``clk``. The two flops of each reset synchronizer are the only flops outside the chains.
+with ``clk``. The two flops of the register port's reset synchronizer that ``reg_rst_n`` clears
+are the only flops outside the chains.
 
 Recirculation path
 ------------------
@@ -148,8 +152,12 @@ meet) gives every outcome of a duplicate.
 The path must return copies in the order in which they left, for the order of each flow to hold
 across recirculation. The block then keeps the copies of one flow (one group, class and source
 port) in order at each egress pipeline, as long as neither the group nor the threshold is written
-while they are in flight. Copies from different ingress ports, and from the return port, have no
-order between them.
+while they are in flight. New descriptors of one class also keep their acceptance order across the
+four ingress ports. Returned jobs have no order against new descriptors.
+
+The path must be able to hold the returns of every live handle, 506 as derived in the Interface
+document (section Handles and returns), without lowering the ready of any egress pipeline. A path
+with less room can fill while ``ret_ready`` is low, and it then stops the block for good.
 
 The path may hold ``ret_valid`` low for as long as it needs. The block never waits for a return to
 make progress with new descriptors, except that it stops taking descriptors while the pairs that

@@ -33,7 +33,7 @@ and the return port between ``egr7`` and ``egr8``.
      - in
      - 1
      - south
-     - Core reset, active low, asserted asynchronously.
+     - Core reset, active low, synchronized to ``clk`` on both edges.
    * - ``ing0_valid`` .. ``ing3_valid``
      - in
      - 1
@@ -88,7 +88,7 @@ and the return port between ``egr7`` and ``egr8``.
      - in
      - 1
      - south
-     - Register port reset, active low, asserted asynchronously.
+     - Register port reset, active low, synchronized to ``reg_clk`` on both edges (see Resets).
    * - ``reg_req``
      - in
      - 1
@@ -149,7 +149,7 @@ Handshakes
 A valid/ready port transfers on a rising edge of ``clk`` at which both signals are high. A
 source may raise valid at any time and may lower it again without a transfer. Once
 ``egr<j>_valid`` is high, the block holds it and ``egr<j>_copy`` unchanged until the transfer,
-except that ``rst_n`` lowers the valid at once. After the transfer, ``egr<j>_copy`` keeps the
+except that a core reset lowers it (see Resets). After the transfer, ``egr<j>_copy`` keeps the
 copy that was taken until the next copy is offered. Every ready, valid and acknowledge output comes
 from a flop, so there is no combinational path from an input port to an output port.
 
@@ -311,6 +311,16 @@ reach cause 5. It can be reached only by a corrupted residue store.
 A descriptor with a reserved bit set is counted and discarded. It sends no copy and commits no
 pair.
 
+At most 506 handles are live at once, so the recirculation path never holds more than 506 returns
+that it must deliver. A descriptor enters a lane only while five free pairs are uncommitted, so
+all the trees that entered before the latest one hold at most 251 pairs, with at most two live
+halves each. One tree never has more than four halves live at once (a fanout of 16 at T = 2,
+once both of its halves of seven pipelines have returned), which gives 2 x 251 + 4 = 506. Trees
+of four pipelines at T = 2 alone reach 504, two halves on each of 252 pairs. A path that holds
+fewer can fill, and then it must hold back a copy that carries a handle. That egress queue fills,
+the reservation of copies stops for every lane, the return lane included, and ``ret_ready``
+stays low, so neither side can move again.
+
 Latency and throughput
 ----------------------
 
@@ -343,9 +353,12 @@ Ordering
 --------
 
 For each egress pipeline, the copies made by jobs from one interface (one ingress port, or the
-return port) leave in the order in which those jobs were accepted at that interface. The order
-between jobs of different interfaces is chosen by the block. A returned job is a job of its own,
-ordered by the acceptance of its return.
+return port) leave in the order in which those jobs were accepted at that interface. The copies
+made by new descriptors of one class also leave in the order in which the descriptors were
+accepted over all four ingress ports. Two descriptors accepted at the same edge on different ports
+may leave in either order, and so may descriptors of different classes. A returned job is a job
+of its own, ordered by the acceptance of its return among the returns. The order between returned
+jobs and new descriptors is chosen by the block.
 
 Packets of one flow (one group, class and source port) therefore keep their order at each egress
 pipeline, provided that the recirculation path keeps order and that neither the group's bitmap
@@ -471,9 +484,9 @@ the acknowledge" means accepted at a ``clk`` edge before the rising ``reg_clk`` 
    * - Case
      - Outcome
    * - Two lookups on one group bank (groups equal in bits 2:0) in one cycle
-     - Only one of them reads the bank in a cycle and the other waits a cycle. Which one goes
-       first is free between interfaces. Within one ingress port the older descriptor goes first.
-       Both see the table's contents.
+     - Only one of them reads the bank in a cycle and the other waits a cycle. The older
+       descriptor goes first when both come from one ingress port or have the same class, and
+       otherwise either may. Both see the table's contents.
    * - A group write against a lookup of that group
      - Each lookup sees the whole old bitmap or the whole new one. A descriptor accepted after the
        acknowledge of the GROUP_CMD write sees the new bitmap. For one accepted before it, either
@@ -518,17 +531,20 @@ the acknowledge" means accepted at a ``clk`` edge before the rising ``reg_clk`` 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own clock
-domain. ``rst_n`` must stay low for at least 8 ``clk`` cycles with ``clk`` running, and
-``reg_rst_n`` for at least 8 ``reg_clk`` cycles with ``reg_clk`` running. At power-up both are
-asserted. They can be released in either order.
+Either reset may be asserted and released at any time. Each is sampled by two flops on the rising
+edges of its own clock, and the handshake outputs follow a change from the second edge after it.
+``rst_n`` must stay low for at least 8 ``clk`` cycles with ``clk`` running, and ``reg_rst_n`` for
+at least 8 ``reg_clk`` cycles with ``reg_clk`` running. At power-up both are asserted, and the
+handshake outputs are unknown until the second rising edge of their clock with the reset low. The
+resets can be released in either order. Every handshake output changes only just after a rising
+edge of its clock, during a reset as at any other time.
 
-While ``rst_n`` is low, every ``ing<i>_ready``, ``ret_ready`` and ``egr<j>_valid`` is low from the
-moment it is asserted, so no valid/ready port transfers. A reset of the core alone does the
-following:
+A transfer can still take place at the first two rising edges of ``clk`` after ``rst_n`` falls.
+From the third edge on, every ``ing<i>_ready``, ``ret_ready`` and ``egr<j>_valid`` is low while
+``rst_n`` is low, so no valid/ready port transfers. A reset of the core alone does the following:
 
-* Descriptors, returns and copies in the block are discarded, including a copy that is being
-  offered at an egress port.
+* Descriptors, returns and copies in the block are discarded, including those accepted at the two
+  edges after ``rst_n`` falls and a copy that is being offered at an egress port.
 * The threshold returns to 4 and pruning to enabled, every register takes the reset value in the
   register table, and all 256 pairs are free and uncommitted. GROUP_DATA0 to GROUP_DATA3 keep
   their contents.
@@ -538,8 +554,9 @@ following:
   before the reset, because the crossing cannot take the acknowledge back. An access whose
   acknowledge has not been raised waits, and completes after ``rst_n`` is released, against the
   state after the reset. Its command is then performed, even if it had already been performed
-  before the reset. A CONFIG write takes effect with its own data, and a GROUP_CMD write writes the
-  same bitmap again. An access that starts while ``rst_n`` is low waits in the same way.
+  before the reset. A CONFIG write takes effect with its own data, and a GROUP_CMD write, which
+  carries its group index, writes the same bitmap to the same group again. An access that starts
+  while ``rst_n`` is low waits in the same way.
 * Copies that left before the reset still carry handles of the old trees. Their returns find the
   pairs free and are dropped as not pending, unless a pair has been granted again, in which case
   they are checked against the new tree like any return. The recirculation path should therefore
@@ -549,8 +566,10 @@ After ``rst_n`` rises, the ready outputs rise within 8 ``clk`` cycles. A descrip
 offered in the first cycle after the release is held off by its ready and accepted once ready is
 high. It is never lost, provided its valid stays high.
 
-While ``reg_rst_n`` is low, ``reg_ack`` is low. A reset of the register port alone does the
-following:
+No access starts or completes once ``reg_rst_n`` is low. An acknowledge that was already high
+when ``reg_rst_n`` fell stays high until the next rising edge of ``reg_clk``, so that access
+completes, and after that edge ``reg_ack`` is low while ``reg_rst_n`` is low. A reset of the
+register port alone does the following:
 
 * The core, its configuration, counters and group table are unchanged, and traffic goes on.
 * An access in progress is abandoned without an acknowledge. A write in progress has been

@@ -119,10 +119,19 @@ the following hold:
 * a descriptor lane is free,
 * no other descriptor placed in the cycle uses its group bank,
 * no group register access takes that bank in the cycle,
+* no descriptor of the same class, accepted at an earlier edge on another port, is still queued,
 * fewer descriptors than the cycle's admission limit (see Handles and returns) have been placed.
 
 When the head of a port cannot be placed, nothing else from that port is placed in the cycle, so
 each port keeps its order.
+
+The class rule keeps the descriptors of one class in acceptance order across the ports, since a
+descriptor that waits for its bank could otherwise be passed by one of its class that a later edge
+brought to another port. Each of the eight queue entries keeps a flag for every entry of the other
+ports that held a descriptor of its class when it was accepted, and the flag clears when that
+entry leaves its queue. Entries accepted at the same edge do not hold each other. The flags are
+registered, so an entry follows an older one of its class by at least a cycle, and the oldest
+entry of each class is never held, so the rule cannot deadlock.
 
 A descriptor with a reserved bit set is counted at acceptance and discarded from its queue
 without taking a lane or a pair.
@@ -353,10 +362,11 @@ sends a copy to, for all lanes in one cycle and in lane order. The copies are wr
 slots at stage 6, two per lane per cycle, in any order. A queue moves its head slot into the
 output register only when the slot was filled at the start of the cycle, and the slot is free from
 then on. Copies to one egress pipeline therefore leave in the order of their jobs at
-stage 5, which is acceptance order within each interface, across every class. This gives the
-ordering rule of the Interface document (section Ordering). The rule is stated per interface and
-not across interfaces, because the arbiter may place a return ahead of a descriptor accepted
-earlier, and because the copies of a split leave in a later generation.
+stage 5. That is acceptance order within each interface, and for the new descriptors of one class
+it is acceptance order over all four ingress ports (see Intake and arbitration). This gives the
+ordering rule of the Interface document (section Ordering). Returns are ordered only among
+themselves. The return lane never waits for a descriptor, because returns are what free pairs, and
+the copies of a split leave a generation later in any case.
 
 The lanes and the tracker are connected as follows. ``reserve_mask`` gives each lane's 16
 pipelines, and a lane shows its mask only while its job still has to reserve. ``reserve_take``
@@ -391,7 +401,9 @@ of the lookup pipeline holds all lanes and is followed by a re-read (see Pipelin
 * A group register access holds the pipeline when it meets a lookup on its bank.
 * The reserve hold stops all lanes while an egress queue is short of slots. One egress pipeline
   held not ready therefore stops the whole block after a few cycles. The recirculation path must
-  not make an egress pipeline's ready depend on ``ret_ready``, or the two can wait on each other.
+  not make an egress pipeline's ready depend on ``ret_ready``, or the two can wait on each other,
+  which is why it must have room for the return of every live handle (Interface document, section
+  Handles and returns).
 
 Register port and control
 -------------------------
@@ -404,9 +416,10 @@ acknowledge level with the response data held. ``mcs_regs`` synchronizes the ack
 its acknowledge when it sees the request low. ``mcs_regs`` takes no new access until it sees the
 acknowledge low. The held data are only sampled while the synchronized request is high, which is
 the qualification that makes the crossing safe. Every path between the domains is bounded to one
-core period. ``mcs_regs`` takes a new access only while the output of its reset synchronizer is
-high, so a request is never raised while ``reg_rst_n`` is low, and one held through the release
-is raised once the units of the register domain leave reset.
+core period. ``mcs_regs`` starts and completes an access only while ``accept_enable`` of its reset
+synchronizer is high (see Clocks and resets), so a request is never raised while ``reg_rst_n`` is
+low, and one held through the release is raised once the units of the register domain leave
+reset.
 
 All configuration and every counter live in ``mcs_control`` in the core domain, so one copy of each
 exists and core events are counted in the cycle they happen. Up to five malformed events, four
@@ -417,14 +430,28 @@ core reset does no harm beyond what the Interface document (section Resets) desc
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.111 ns and ``reg_clk`` at 10 ns, asynchronous to it. Each reset is asserted
-asynchronously and released by ``mcs_reset_sync`` in its own domain, two flops that the reset clears
-asynchronously. Their output, ``port_enable``, forces the domain's handshake outputs low directly
-(every ingress and return ready and every egress valid for ``clk``, ``reg_ack`` for ``reg_clk``),
-so no port transfers while any flop behind it is still in reset. A registered copy, ``reset``, goes
-to every unit, and every unit adds exactly one more register stage before its flops, so all units
-of a domain leave reset in the same cycle. Only control state is reset (valid bits, counters,
-pointers, pending bits, configuration). Payload registers and the macros are not reset.
+``clk`` runs at 1.111 ns and ``reg_clk`` at 10 ns, asynchronous to it. ``mcs_reset_sync`` brings
+each reset into its own domain through two flops that sample the pin, so that its assertion and its
+release are both seen on clock edges, two edges after the pin changes. Their output,
+``port_enable``, gates the domain's handshake outputs (every ingress and return ready and every
+egress valid for ``clk``, ``reg_ack`` for ``reg_clk``). Being a flop output, it moves the
+handshakes only just after a clock edge, so a neighbour that keeps running through the reset
+samples them like any other registered output. A transfer at the two edges before ``port_enable``
+falls meets units that are not yet in reset, and is treated like one just before the reset.
+
+``mcs_reset_sync`` also has a pair of flops that the pin clears at once and releases on the second
+edge, whose output is ``accept_enable``. ``mcs_regs`` starts and completes accesses only while it
+is high, so that a request raised after ``reg_rst_n`` falls never reaches the core. It drives no
+port. The core takes new work only through its ready outputs and leaves it unconnected, so
+synthesis removes the pair there.
+
+A registered copy, ``reset``, goes to every unit, and every unit adds exactly one more register
+stage before its flops, so all units of a domain enter reset two cycles after the ports close and
+leave it in the same cycle, two cycles after ``port_enable`` rises. The ready, valid and
+acknowledge flops are control state of their units, so a port opens at the first edge after the
+units behind it have left reset, and no port transfers while any flop behind it is in reset. Only
+control state is reset (valid bits, counters, pointers, pending bits, configuration). Payload
+registers and the macros are not reset.
 
 The reset behaviour at the ports is given in the Interface document (section Resets). A core reset
 alone empties every queue and pipeline, frees every pair and restores the configuration and
@@ -444,12 +471,13 @@ first cycle after ``reg_rst_n`` rises.
 Scan and test mode
 ------------------
 
-Every flop is a scan flop except the two flops of each reset synchronizer. Scan flops in ASAP7 have
-no asynchronous reset, which is why every other flop uses the synchronous reset above. The flops
-are stitched after placement into 32 chains of at most 450 flops each, and a chain holds flops of
-one clock only. With ``test_mode`` high, each synchronizer output is replaced by its reset pin so
-that the tester controls every reset. ``scan_en`` is the test enable of every clock gate, so all
-gated flops shift. In the shift mode both clocks run at 10 ns.
+Every flop is a scan flop except the pair of the register port's reset synchronizer that the pin
+clears. Scan flops in ASAP7 have no asynchronous reset, which is why every other flop uses the
+synchronous reset above. The flops are stitched after placement into 32 chains of at most 450
+flops each, and a chain holds flops of one clock only. With ``test_mode`` high, each synchronizer
+output is replaced by its reset pin so that the tester controls every reset. ``scan_en`` is the
+test enable of every clock gate, so all gated flops shift. In the shift mode both clocks run at
+10 ns.
 
 Sizing
 ------
@@ -471,22 +499,22 @@ Throughput
 
 The reference model (``model/mcs_model.py``) runs the workload at the level of jobs and copies with
 a cycle-approximate arbiter. It models the two-entry ingress queues with their registered ready, the
-bank rule, the admission limit, the return lane, grants with their alternating parity, kept while a
-job waits, and the delay before a freed pair can be granted, the return checks at stage 4 with stale
-marking, the reserve hold, the re-read after a stall, and the egress queues, with every egress ready
-and returns sent back 24 cycles after their copy leaves. It leaves out the context write queues and
-register accesses. The figure is the copies delivered in 20,000 cycles after 2,000 cycles of
-warm-up. Its defaults are the design's settings, three lanes and the hold by free slots, and its
+bank rule, the class rule, the admission limit, the return lane, grants with their alternating
+parity, kept while a job waits, and the delay before a freed pair can be granted, the return checks
+at stage 4 with stale marking, the reserve hold, the re-read after a stall, and the egress queues,
+with every egress ready and returns sent back 24 cycles after their copy leaves. It leaves out the
+context write queues and register accesses. The figure is the copies delivered in 20,000 cycles
+after 2,000 cycles of warm-up. Its defaults are the design's settings, three lanes and the hold by free slots, and its
 figure is produced by::
 
     python3 model/mcs_model.py
 
 which is the same run as ``python3 model/mcs_model.py --lanes 3 --hold lanes``. The arbiter then
-places 2.00 descriptors and 0.67 returns a cycle. The hold is raised, and the pipeline re-reads, in
-0.03% of the cycles, and stage 5 never waits for a grant. With ``--hold mask`` the model holds only
-when a queue cannot take the copies of the jobs that reach stage 5 next, which gives 5,340 and
-shows that the simpler registered hold costs nothing measurable at three lanes. The model figure is
-slightly above the ceiling because the backlog built up in the warm-up drains during the window.
+places 1.98 descriptors and 0.67 returns a cycle. The class rule holds back 0.35 queue entries a
+cycle and costs about 1% of the copies (5,338 without it). The hold is raised, and the pipeline
+re-reads, in 0.01% of the cycles, and stage 5 never waits for a grant. With ``--hold mask`` the
+model holds only when a queue cannot take the copies of the jobs that reach stage 5 next, which
+gives 5,283 and shows that the simpler registered hold costs nothing measurable at three lanes.
 
 The testbench measures the figures that sign the block off, in its workload and latency runs
 (``make sim``, runs ``test=workload`` and ``test=latency``).
@@ -500,8 +528,8 @@ The testbench measures the figures that sign the block off, in its workload and 
      - Testbench
      - Limit
    * - Workload, copies per 1000 cycles
-     - 5,338
-     - 5,357
+     - 5,282
+     - 5,279
      - at least 5,067
    * - First copy, cycles (new descriptor, return)
      - 7, 8

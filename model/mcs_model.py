@@ -423,10 +423,11 @@ class Slot:
 
 class CycleModel:
     def __init__(self, core, lanes=3, depth=8, loop_delay=24, offer=None, egress_ready=None,
-                 return_open=None, return_depth=3, ingress_depth=2, hold_rule="lanes"):
+                 return_open=None, return_depth=3, ingress_depth=2, hold_rule="lanes", loop_capacity=None):
         self.core = core
         # a freed pair can be granted from the third step after the one that frees it
         core.free_delay = 2
+        self.loop_capacity = loop_capacity
         self.return_depth = return_depth
         self.ingress_depth = ingress_depth
         self.hold_rule = hold_rule
@@ -462,9 +463,16 @@ class CycleModel:
         self.first_copy = {}
         self.drops = []
         self.statistics = dict(hold_cycles=0, grant_stalls=0, reread_cycles=0, busy_cycles=0,
-                               idle_return_lane=0, bank_conflicts=0, pair_waits=0, descriptors=0, returns=0)
+                               idle_return_lane=0, bank_conflicts=0, pair_waits=0, class_waits=0, descriptors=0,
+                               returns=0, loop_holds=0)
+        self.pending_peak = 0
 
     # intake arbiter
+
+    def older_of_class(self, port, job):
+        # an entry waits while an older entry of another port with its class is queued
+        return any(other.accepted < job.accepted and other.traffic_class == job.traffic_class
+                   for other_port in range(4) if other_port != port for other in self.ingress[other_port])
 
     def arbitrate(self):
         placed = []
@@ -479,6 +487,10 @@ class CycleModel:
                     continue
                 job = queue[depth]
                 if len(placed) == lanes:
+                    blocked.add(port)
+                    continue
+                if self.older_of_class(port, job):
+                    self.statistics["class_waits"] += 1
                     blocked.add(port)
                     continue
                 if job.group & 7 in banks:
@@ -588,7 +600,10 @@ class CycleModel:
     def egress(self):
         for pipeline in range(PIPELINES):
             slot = self.output[pipeline]
-            if slot is not None and self.egress_ready(pipeline, self.cycle):
+            if (slot is not None and slot.copy.carries and self.loop_capacity is not None
+                    and len(self.loop) >= self.loop_capacity):
+                self.statistics["loop_holds"] += 1
+            elif slot is not None and self.egress_ready(pipeline, self.cycle):
                 self.core.count_copy()
                 self.transfers.append((self.cycle, slot))
                 key = (slot.job.interface, slot.job.sequence)
@@ -647,6 +662,7 @@ class CycleModel:
         self.accept()
         self.check_returns(lookups)
         self.core.end_cycle()
+        self.pending_peak = max(self.pending_peak, sum(map(sum, self.core.pending)))
 
         # a step that does not move reads the stage 2 jobs, so the next one
         # reads the stage 3 jobs again and does not move either
@@ -685,11 +701,19 @@ class CycleModel:
 
 def check_order(transfers):
     last = {}
+    accepted = {}
     for _, slot in transfers:
         key = (slot.copy.pipeline, slot.job.interface)
         if last.get(key, -1) >= slot.job.sequence:
             return False
         last[key] = slot.job.sequence
+
+        # new descriptors of one class, over all ingress ports, by acceptance cycle
+        if slot.job.kind == "descriptor":
+            key = (slot.copy.pipeline, slot.job.traffic_class)
+            if accepted.get(key, -1) > slot.job.accepted:
+                return False
+            accepted[key] = slot.job.accepted
     return True
 
 
@@ -740,6 +764,7 @@ def main():
     print(f"reserve holds           {result['hold_cycles'] / cycles:.2%}")
     print(f"grant stalls            {result['grant_stalls'] / cycles:.2%}")
     print(f"re-read cycles          {result['reread_cycles'] / cycles:.2%}")
+    print(f"class waits per cycle   {result['class_waits'] / cycles:.3f}")
     print(f"order kept              {result['ordered']}")
     print(f"drops                   {result['drops']}")
     print(f"FIGURE copies_per_kcycle {result['copies_per_kcycle']:.0f}")

@@ -293,3 +293,34 @@ def test_workload_meets_the_throughput_limit(seed):
     assert result["copies_per_kcycle"] >= 5067
     assert result["ordered"]
     assert result["drops"] == 0
+
+
+def test_one_class_keeps_acceptance_order_across_ports():
+    # A, B and D share bank 3 and are accepted together, C on bank 5 a cycle later. C and D have
+    # one class and one pipeline, so C must leave after D whichever port the rotation favours.
+    core = scheduler(4, {3: [1], 11: [2], 19: [5], 5: [5]})
+    for start in range(4):
+        offers = {(0, 10): descriptor_word(100, 3, 1, 7), (1, 10): descriptor_word(101, 11, 2, 7),
+                  (2, 10): descriptor_word(102, 19, 6, 7), (3, 11): descriptor_word(103, 5, 6, 7)}
+        model = CycleModel(core, offer=lambda port, cycle: offers.pop((port, cycle), None))
+        model.priority = start
+        model.run(60)
+        to_five = [slot.copy.pointer for _, slot in model.transfers if slot.copy.pipeline == 5]
+        assert to_five == [102, 103]
+        assert check_order(model.transfers)
+
+
+def test_live_handles_with_the_return_port_closed():
+    # trees of four pipelines hold one pair and two live halves each
+    core = scheduler(2, {group: [group % 4, 4 + group % 4, 8 + group % 4, 12 + group % 4]
+                         for group in range(2048)})
+    pointers = iter(range(1 << 19))
+
+    def offer(port, cycle):
+        return descriptor_word(next(pointers), (cycle * 4 + port) % 2048, 0, 7)
+
+    model = CycleModel(core, offer=offer, return_open=lambda cycle: False, loop_capacity=506)
+    model.run(1500)
+    assert model.pending_peak == 504
+    assert len(model.loop) == 504
+    assert model.statistics["loop_holds"] == 0

@@ -90,12 +90,15 @@ module mcs #(
   logic reset;
   logic port_enable;
 
+  // the core takes new work only through its ready outputs, so it needs no
+  // enable that falls before them
   mcs_reset_sync u_reset_sync (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .reset       (reset),
-    .port_enable (port_enable)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .reset         (reset),
+    .port_enable   (port_enable),
+    .accept_enable ()
   );
 
   // port vectors

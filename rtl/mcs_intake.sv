@@ -135,6 +135,48 @@ module mcs_intake #(
 
   assign ing_ready = ready_q & {4{port_enable}};
 
+  // order of one class across ports
+  // An entry is not placed while an older entry of another port with the same
+  // class is still queued, so that the lanes see each class in acceptance
+  // order. Entries accepted in the same cycle do not hold each other.
+  logic [7:0] entry_held;
+  logic [7:0] entry_pushed;
+  logic [7:0] entry_popped;
+  logic [2:0] entry_class [8];
+  logic [7:0] older_q [8];
+  logic [7:0] entry_blocked;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int e = 0; e < 2; e++) begin
+        entry_held[2*p+e] = (count_q[p] == 2'd2) | ((count_q[p] == 2'd1) & (read_q[p] == 1'(e)));
+        entry_pushed[2*p+e] = push[p] & (write_q[p] == 1'(e));
+        entry_popped[2*p+e] = (pop[p] == 2'd2) | ((pop[p] == 2'd1) & (read_q[p] == 1'(e)));
+        entry_class[2*p+e] = entry[p][e][32:30];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      for (int m = 0; m < 8; m++) begin
+        if (m / 2 == k / 2) begin
+          older_q[k][m] <= 1'b0;
+        end else if (entry_pushed[k]) begin
+          older_q[k][m] <= entry_held[m] & ~entry_popped[m] & (entry_class[m] == ing_desc[64*(k/2)+30 +: 3]);
+        end else begin
+          older_q[k][m] <= older_q[k][m] & ~entry_popped[m];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      entry_blocked[k] = |older_q[k];
+    end
+  end
+
   // arbiter
   // Heads go first in rotating port order, then at most one second entry.
   // A second entry needs its own head placed, so with at most three
@@ -170,8 +212,8 @@ module mcs_intake #(
     for (int p = 0; p < 4; p++) begin
       head_bank[p] = head_bank_q[p];
       second_bank[p] = second_bank_q[p];
-      head_able[p] = head_valid[p] & ~blocked_banks[head_bank[p]];
-      second_able[p] = second_valid[p] & ~blocked_banks[second_bank[p]];
+      head_able[p] = head_valid[p] & ~blocked_banks[head_bank[p]] & ~entry_blocked[2*p + int'(read_q[p])];
+      second_able[p] = second_valid[p] & ~blocked_banks[second_bank[p]] & ~entry_blocked[2*p + int'(!read_q[p])];
     end
   end
 

@@ -19,6 +19,7 @@ module mcs_regs (
 
   logic        reset;
   logic        port_enable;
+  logic        accept_enable;
   logic        reset_q;
   logic        acknowledge_sync;
   logic        request_q;
@@ -36,11 +37,12 @@ module mcs_regs (
 
   // reset and crossing
   mcs_reset_sync u_reset_sync (
-    .clk         (reg_clk),
-    .rst_n       (reg_rst_n),
-    .test_mode   (test_mode),
-    .reset       (reset),
-    .port_enable (port_enable)
+    .clk           (reg_clk),
+    .rst_n         (reg_rst_n),
+    .test_mode     (test_mode),
+    .reset         (reset),
+    .port_enable   (port_enable),
+    .accept_enable (accept_enable)
   );
 
   always_ff @(posedge reg_clk) begin
@@ -55,10 +57,11 @@ module mcs_regs (
 
   // handshake
   assign capture = reg_req & !request_q & !ack_q;
-  // reset_q lags port_enable by two cycles, so neither a new access nor an
-  // acknowledge is taken while port_enable is low
-  assign start = capture & !acknowledge_sync & port_enable;
-  assign finish = request_q & acknowledge_sync & port_enable;
+  // Accesses start and finish only while accept_enable is high. It falls as
+  // soon as reg_rst_n does, two cycles before port_enable, so a request
+  // raised inside the reset never reaches the core.
+  assign start = capture & !acknowledge_sync & accept_enable;
+  assign finish = request_q & acknowledge_sync & accept_enable;
   assign response_capture = request_q & acknowledge_sync;
 
   always_ff @(posedge reg_clk) begin

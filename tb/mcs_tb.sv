@@ -176,6 +176,7 @@ module mcs_tb;
   typedef struct {
     bit [63:0] descriptor;
     longint due;
+    bit genuine;
   } return_item;
 
   bit traffic_on = 1'b0;
@@ -205,6 +206,13 @@ module mcs_tb;
   bit park_odd = 1'b0;
   return_item parked [$];
 
+  // returns that the path holds for copies it took, against the capacity that the block needs
+  localparam int LOOP_BOUND = 506;
+  int loop_capacity = LOOP_BOUND;
+  int loop_count = 0;
+  int loop_peak = 0;
+  longint loop_full_cycles = 0;
+
   // port state between edges
   bit [3:0] ingress_taken = '0;
   bit return_taken = 1'b0;
@@ -217,6 +225,9 @@ module mcs_tb;
   longint last_busy = 0;
   longint last_accept [5] = '{default: 0};
   longint reset_assert_cycle = 0;
+  int reset_edges = 0;
+  bit powering_up = 1'b0;
+  int reg_reset_edges = 0;
   longint history [5][$];
   longint copies_total = 0;
 
@@ -272,6 +283,7 @@ module mcs_tb;
     item.descriptor[27:19] = copy[39:31];
     item.descriptor[32:30] = copy[21:19];
     item.due = cycle + loop_delay;
+    item.genuine = 1'b0;
     if (random_permille() < mismatch_permille) begin
       return_item wrong = item;
       wrong.descriptor[18:0] = new_pointer();
@@ -284,6 +296,12 @@ module mcs_tb;
       again.due = cycle + ($urandom_range(1) ? $urandom_range(1, 4) : $urandom_range(1) ? $urandom_range(5, 12) : $urandom_range(13, 40));
       return_inserts.push_back(again);
     end
+    item.genuine = 1'b1;
+    loop_count++;
+    if (loop_count > loop_peak)
+      loop_peak = loop_count;
+    if (loop_count > LOOP_BOUND)
+      fail($sformatf("%0d returns in the recirculation path, over the %0d that the block can have pending", loop_count, LOOP_BOUND));
     if (park_odd && copy[32])
       parked.push_back(item);
     else if (!copy[31] && random_permille() < swap_permille) begin
@@ -295,9 +313,18 @@ module mcs_tb;
   endfunction
 
   function automatic void sample_core();
+    bit discard = 1'b0;
     ingress_taken = '0;
     return_taken = 1'b0;
-    if (!rst_n) begin
+
+    // the ports close at the second edge after rst_n falls, and the logic behind them resets later
+    if (!rst_n && reset_edges < 2) begin
+      reset_edges++;
+      if (powering_up)
+        return;
+      discard = reset_edges == 2;
+    end
+    else if (!rst_n) begin
       if (ing_ready != '0 || ret_ready || egr_valid != '0)
         fail($sformatf("handshake high while rst_n is low: ing_ready %b ret_ready %b egr_valid %h", ing_ready, ret_ready, egr_valid));
       egress_waiting = '0;
@@ -351,6 +378,28 @@ module mcs_tb;
     end
     if (ingress_taken != '0 || return_taken || egr_valid != '0)
       last_busy = cycle;
+    if (discard)
+      board.core_reset();
+  endfunction
+
+  // a full path takes no copy that carries a handle
+  function automatic void hold_for_loop();
+    int room = loop_capacity - loop_count;
+    bit held = 1'b0;
+    for (int j = 0; j < 16; j++)
+      if (rst_n && egr_valid[j] && egr_copy[j][30] && next_egr_ready[j]) begin
+        if (room > 0)
+          room--;
+        else begin
+          next_egr_ready[j] = 1'b0;
+          held = 1'b1;
+        end
+      end
+    if (held) begin
+      loop_full_cycles++;
+      if (loop_capacity >= LOOP_BOUND)
+        fail($sformatf("recirculation path of %0d returns full, holding egress", loop_capacity));
+    end
   endfunction
 
   function automatic void plan_inputs();
@@ -375,8 +424,11 @@ module mcs_tb;
     end
 
     // returns
-    if (return_taken)
-      void'(return_fifo.pop_front());
+    if (return_taken) begin
+      return_item taken = return_fifo.pop_front();
+      if (taken.genuine)
+        loop_count--;
+    end
     for (int k = 0; k < return_inserts.size(); k++)
       if (return_inserts[k].due <= cycle) begin
         return_item item = return_inserts[k];
@@ -405,6 +457,7 @@ module mcs_tb;
     history[DROPS].push_back(board.drop_events);
     plan_inputs();
     #(drive_delay);
+    hold_for_loop();
     ing_valid <= next_ing_valid;
     for (int i = 0; i < 4; i++)
       ing_desc[i] <= next_ing_desc[i];
@@ -413,6 +466,24 @@ module mcs_tb;
     egr_ready <= next_egr_ready;
   end
 
+  // handshake outputs move only on rising edges of their clock
+  realtime clk_edge_time = 0;
+  realtime reg_edge_time = 0;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(posedge reg_clk)
+    reg_edge_time = $realtime;
+
+  always @(ing_ready or ret_ready or egr_valid)
+    if (clocks_ready && !test_mode && $realtime != clk_edge_time)
+      fail($sformatf("core handshake moved between clk edges: ing_ready %b ret_ready %b egr_valid %h", ing_ready, ret_ready, egr_valid));
+
+  always @(reg_ack)
+    if (clocks_ready && !test_mode && $realtime != reg_edge_time)
+      fail($sformatf("reg_ack moved to %b between reg_clk edges", reg_ack));
+
   // register port protocol
   bit reg_ack_before = 1'b0;
   bit [31:0] read_data_kept = '0;
@@ -420,11 +491,16 @@ module mcs_tb;
   int read_data_settle = 0;
 
   always @(posedge reg_clk) begin
-    if (!reg_rst_n && reg_ack)
+    // an acknowledge already high when reg_rst_n falls is still seen at the next edge
+    if (!reg_rst_n && reg_reset_edges < 1)
+      reg_reset_edges++;
+    else if (!reg_rst_n && reg_ack)
       fail("reg_ack high while reg_rst_n is low");
+    if (reg_rst_n)
+      reg_reset_edges = 0;
     if (reg_ack && reg_ack_before)
       fail("reg_ack high for more than one reg_clk cycle");
-    if (reg_ack && !reg_req)
+    if (reg_ack && !reg_req && reg_rst_n)
       fail("reg_ack without a request");
     if (reg_ack && reg_write && reg_rdata != '0)
       fail($sformatf("reg_rdata %h with the acknowledge of a write", reg_rdata));
@@ -663,19 +739,18 @@ module mcs_tb;
   // resets
   task automatic core_reset_assert();
     rst_n = 1'b0;
+    reset_edges = 0;
     reset_assert_cycle = cycle;
-    board.core_reset();
     group_index = 0;
     for (int k = 0; k < 5; k++) begin
       clear_start[k] = cycle;
       clear_settled[k] = 1'b1;
     end
-    #(0.02);
-    if (ing_ready != '0 || ret_ready || egr_valid != '0)
-      fail("handshake outputs not low at once on rst_n");
   endtask
 
   task automatic core_reset_release();
+    if (reset_edges < 2)
+      fail("rst_n released before two clk edges");
     rst_n = 1'b1;
     for (int k = 0; k < 5; k++)
       clear_finish[k] = cycle + 1;
@@ -957,6 +1032,42 @@ module mcs_tb;
              board.worst_descriptor_latency, board.worst_return_latency, board.jobs_seen);
     if (board.worst_latency > 9 || board.worst_latency < 0)
       fail($sformatf("first copy after %0d cycles, over the specification's 9", board.worst_latency));
+    board.measure_latency = 1'b0;
+    class_order_across_ports();
+  endtask
+
+  // Three descriptors on one bank are accepted at one edge and a fourth on another bank an edge
+  // later, with the same class and pipeline as the last of the three to be placed. Every phase of
+  // the arbiter's rotation and every pair of ports is tried, and the order check on the copies
+  // catches the later descriptor leaving first.
+  task automatic class_order_across_ports();
+    int crowded [3] = '{group_number(51), group_number(59), group_number(67)};
+    int other = group_number(53);
+    int cases = 0;
+    program_group(crowded[0], bitmap_of(16'h0002));
+    program_group(crowded[1], bitmap_of(16'h0004));
+    program_group(crowded[2], bitmap_of(16'h0020));
+    program_group(other, bitmap_of(16'h0020));
+    for (int phase = 0; phase < 4; phase++)
+      for (int late = 0; late < 4; late++) begin
+        longint launch = cycle - cycle % 4 + 8 + phase;
+        int k = 0;
+        bit [63:0] early;
+        bit [63:0] follower = descriptor_for(other);
+        follower[32:30] = 3'd2;
+        for (int port = 0; port < 4; port++)
+          if (port != late) begin
+            early = descriptor_for(crowded[k++]);
+            early[32:30] = 3'd2;
+            offer(port, early, launch);
+          end
+        offer(late, follower, launch + 1);
+        wait_idle();
+        if (last_accept[late] != last_accept[(late + 1) % 4] + 1 || last_accept[(late + 1) % 4] != last_accept[(late + 2) % 4])
+          fail($sformatf("class order case %0d: descriptors not accepted on consecutive edges", cases));
+        cases++;
+      end
+    $display("latency: %0d cases of one class crossing ports", cases);
   endtask
 
   // fanout-16 trees with the return port held, then released
@@ -1008,7 +1119,64 @@ module mcs_tb;
     return_hold = 1'b0;
     wait_cycles(300);
     drain();
+    loop_capacity_cases();
     odd_pairs_held();
+  endtask
+
+  // Trees of four pipelines hold one pair and two halves each, so with the return port held the
+  // path fills to two returns for each of 252 pairs, within its stated capacity. A path of 64
+  // returns instead fills under fanout-6 traffic, holds an egress pipeline and stops the block.
+  task automatic loop_capacity_cases();
+    longint trees;
+    longint still;
+    traffic_groups.delete();
+    for (int k = 0; k < 4; k++) begin
+      int group = group_number(k + 12);
+      program_group(group, bitmap_of(spread_mask(4 * k + 2, 4)));
+      traffic_groups.push_back(group);
+    end
+    return_hold = 1'b1;
+    trees = board.splits_seen;
+    start_traffic(1000, 0);
+    foreach (last_accept[i])
+      last_accept[i] = cycle;
+    do
+      @(posedge clk);
+    while (cycle - last_accept[0] < 300 || cycle - last_accept[1] < 300 || cycle - last_accept[2] < 300
+           || cycle - last_accept[3] < 300);
+    if (board.splits_seen - trees != 252 || loop_count != 504)
+      fail($sformatf("%0d trees of four and %0d returns in the path with the return port held, expected 252 and 504",
+                     board.splits_seen - trees, loop_count));
+    $display("exhaust: %0d returns in the path, capacity %0d", loop_count, LOOP_BOUND);
+    return_hold = 1'b0;
+    wait_cycles(300);
+    drain();
+
+    traffic_groups.delete();
+    for (int k = 0; k < 4; k++) begin
+      int group = group_number(k + 16);
+      program_group(group, bitmap_of(spread_mask(4 * k, 6)));
+      traffic_groups.push_back(group);
+    end
+    loop_capacity = 64;
+    loop_full_cycles = 0;
+    start_traffic(1000, 0);
+    foreach (last_accept[i])
+      last_accept[i] = cycle;
+    still = cycle;
+    while (cycle - still < 300 && cycle < still + 5000) begin
+      @(posedge clk);
+      foreach (last_accept[i])
+        if (last_accept[i] > still)
+          still = last_accept[i];
+    end
+    if (cycle - still < 300 || loop_count != 64 || !ret_valid || ret_ready || loop_full_cycles == 0)
+      fail($sformatf("a path of 64 returns did not stop the block: %0d in the path, ret_valid %b ret_ready %b",
+                     loop_count, ret_valid, ret_ready));
+    $display("exhaust: a path of 64 returns stopped the block for %0d cycles", cycle - still);
+    traffic_on = 1'b0;
+    loop_capacity = LOOP_BOUND;
+    drain();
   endtask
 
   // With every odd pair live, a splitting return and a splitting descriptor that reach stage 5
@@ -1493,6 +1661,75 @@ module mcs_tb;
       fail("DESC_COUNT read right after a core reset was lost");
     reg_read_check(PAIRS);
     wait_cycles(300);
+
+    group_write_across_reset();
+    offers_across_release();
+  endtask
+
+  // Data words written before a core reset and a GROUP_CMD write issued while rst_n is low, and
+  // again in the first cycle after the release: the named group takes the words, and group 0,
+  // which a cleared index would name, keeps its bitmap.
+  task automatic group_write_across_reset();
+    bitmap_t kept = bitmap_of(16'h8001);
+    bitmap_t target = bitmap_of(16'h0660);
+    int group = group_number(100);
+    bit [31:0] value;
+    traffic_on = 1'b0;
+    wait_idle();
+    program_group(0, kept);
+    for (int k = 0; k < 4; k++)
+      reg_write_word(GROUP_DATA0 + 16'(4 * k), target[32*k +: 32]);
+    for (int round = 0; round < 2; round++) begin
+      fork
+        core_reset_pulse(12);
+        begin
+          if (round == 0)
+            wait (!rst_n);
+          else
+            wait (rst_n);
+          reg_write_word(GROUP_CMD, 32'h8000_0000 | group);
+        end
+      join
+      reg_read_word(GROUP_CMD, value);
+      for (int g = 0; g < 2; g++) begin
+        bitmap_t expected = g == 0 ? kept : target;
+        reg_write_word(GROUP_CMD, 32'h4000_0000 | (g == 0 ? 0 : group));
+        for (int k = 0; k < 4; k++) begin
+          reg_read_word(GROUP_DATA0 + 16'(4 * k), value);
+          if (value != expected[32*k +: 32])
+            fail($sformatf("group %0d word %0d read %h after a write across a core reset, expected %h",
+                           g == 0 ? 0 : group, k, value, expected[32*k +: 32]));
+        end
+        for (int k = 0; k < 4; k++)
+          reg_write_word(GROUP_DATA0 + 16'(4 * k), target[32*k +: 32]);
+      end
+      target = bitmap_of(16'h1818);
+      for (int k = 0; k < 4; k++)
+        reg_write_word(GROUP_DATA0 + 16'(4 * k), target[32*k +: 32]);
+    end
+    offer(1, descriptor_for(0));
+    offer(2, descriptor_for(group));
+    wait_idle();
+  endtask
+
+  // Every ingress port holds valid through the release, so the first transfer must meet units that
+  // have left reset, and the scoreboard expects every accepted job to finish.
+  task automatic offers_across_release();
+    int group = group_number(100);
+    traffic_on = 1'b0;
+    wait_idle();
+    for (int round = 0; round < 3; round++) begin
+      @(posedge clk);
+      #(clk_period * 0.37);
+      core_reset_assert();
+      repeat (4) @(posedge clk);
+      for (int port = 0; port < 4; port++)
+        offer(port, descriptor_for(port == 0 ? 0 : group));
+      repeat (6 + round) @(posedge clk);
+      #(clk_period * (0.2 + 0.3 * round));
+      core_reset_release();
+      wait_idle();
+    end
   endtask
 
   task automatic run_reg_reset();
@@ -1577,6 +1814,13 @@ module mcs_tb;
     for (int k = 0; k < 4; k++)
       reg_read_check(GROUP_DATA0 + 16'(4 * k));
     wait_cycles(200);
+
+    // test mode takes each reset from its pin, and accesses go on as before
+    test_mode = 1'b1;
+    reg_write_word(CONFIG, 32'h0000_0102);
+    reg_read_check(CONFIG);
+    test_mode = 1'b0;
+    wait_cycles(50);
   endtask
 
   task automatic run_backpressure();
@@ -1688,11 +1932,14 @@ module mcs_tb;
   task automatic power_up(bit register_first);
     #(0.2);
     reg_rst_n = 1'b0;
+    powering_up = 1'b1;
+    board.core_reset();
     core_reset_assert();
     fork
       begin
         repeat (register_first ? 110 : 12) @(posedge clk);
         #(clk_period * 0.41);
+        powering_up = 1'b0;
         core_reset_release();
       end
       begin
@@ -1742,6 +1989,7 @@ module mcs_tb;
     endcase
     final_checks();
 
+    note_figure("returns_in_path_peak", loop_peak);
     note_figure("cycles", cycle);
     if (error_count == 0)
       $display("BENCH PASS");

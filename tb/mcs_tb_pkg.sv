@@ -236,6 +236,7 @@ package mcs_tb_pkg;
 
     longint interface_position [5] = '{default: 0};
     longint last_position [5][16];
+    longint last_class_accept [8][16];
     longint flow_position [int];
     bit flow_check = 1'b1;
 
@@ -285,6 +286,8 @@ package mcs_tb_pkg;
       prune_options = '{1};
       foreach (last_position[s, j])
         last_position[s][j] = -1;
+      foreach (last_class_accept[c, j])
+        last_class_accept[c][j] = -1;
     endfunction
 
     function int outstanding();
@@ -435,6 +438,8 @@ package mcs_tb_pkg;
       open_halves = 0;
       foreach (last_position[s, j])
         last_position[s][j] = -1;
+      foreach (last_class_accept[c, j])
+        last_class_accept[c][j] = -1;
       threshold = 4;
       prune_enable = 1'b1;
       threshold_options = '{4};
@@ -854,6 +859,16 @@ package mcs_tb_pkg;
                        made.position, last_position[made.interface_index][pipeline]));
       else
         last_position[made.interface_index][pipeline] = made.position;
+
+      // order per class and pipeline over all ingress ports, by acceptance cycle
+      if (made.interface_index != RETURN_INTERFACE) begin
+        if (made.accept_cycle < last_class_accept[made.class_id][pipeline])
+          fail($sformatf("egr%0d copy of pointer %h (ing%0d, class %0d, accepted at cycle %0d) after a copy of that class accepted at cycle %0d",
+                         pipeline, copy[18:0], made.interface_index, made.class_id, made.accept_cycle,
+                         last_class_accept[made.class_id][pipeline]));
+        else
+          last_class_accept[made.class_id][pipeline] = made.accept_cycle;
+      end
 
       // the pair of a split
       if (copy[30]) begin
