@@ -14,6 +14,7 @@ all: place
 -include flow/own_checks.mk
 -include flow/ci.mk
 -include flow/cts.mk
+-include flow/signoff.mk
 
 clean:
 	rm -rf $(BUILD)/*

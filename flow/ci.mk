@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 8
 ci: ci-function check-floorplan-selftest ci-early check-floorplan
 
 ci-function:
-	signoff run signoff/mcs.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_function
+	signoff run signoff/mcs.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_function
 
 # the flow through global placement, then its constraints and taps
 ci-early: place
