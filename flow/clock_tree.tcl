@@ -255,7 +255,7 @@ for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
       if {$group_latest > $middle_value + $balance_step} {
         incr resized [next_size $inst $buffer_sizes 1]
       }
-    } elseif {$group_latest < $top - 2 * $balance_step} {
+    } elseif {$::env(CLOCK_BALANCE_DOWNSIZE) && $group_latest < $top - 2 * $balance_step} {
       incr resized [next_size $inst $buffer_sizes -1]
     }
   }
@@ -266,3 +266,14 @@ for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
 detailed_placement
 global_connect
 unset_propagated_clock [all_clocks]
+
+# wide wires above the lowest levels
+# The nets from the pin down to the third level span tens of microns each,
+# so they get double width and spacing to halve their resistance.
+create_ndr -name clock_wide -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net [$block getNets] {
+  if {[regexp {^clock_clk_(port|root|\d+_\d+)_clock$} [$net getName]] &&
+      ![regexp {^clock_clk_[12]_} [$net getName]]} {
+    assign_ndr -ndr clock_wide -net [$net getName]
+  }
+}

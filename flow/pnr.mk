@@ -2,11 +2,6 @@ FLOW_MACROS = fakeram_256x128 fakeregfile_128x64 fakeram7_256x34
 FLOW_STAT = $(FLOW_BUILD)/reports/asap7/mcs/base/synth_stat.txt
 RESULTS = $(call FLOW_RESULTS,$(FLOW_BUILD))
 
-# ORFS dates only its own inputs, so these are checked here
-STALE = for input in $(2); do \
-	  if [ -e $$input ] && [ -e $(1) ] && [ $$input -nt $(1) ]; then echo "$$input changed, $(notdir $(1)) is redone"; rm -f $(1); break; fi; \
-	done
-
 .PHONY: floorplan place place-report
 
 # written only when the figures change, so that an unchanged netlist keeps the floorplan
@@ -15,12 +10,13 @@ $(FLOW_BUILD)/die.mk: $(RESULTS)/1_synth.odb scripts/die_size.py
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; cat $@; fi
 
 floorplan: synth $(FLOW_BUILD)/die.mk
-	@$(call STALE,$(RESULTS)/2_1_floorplan.odb,$(FLOW_BUILD)/die.mk flow/scan_swap.tcl)
+	@$(call STALE,$(RESULTS)/2_1_floorplan.odb,$(FLOORPLAN_INPUTS))
 	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) floorplan
+	@$(call STAMP,$(RESULTS)/2_1_floorplan.odb,$(FLOORPLAN_INPUTS))
 
 place: floorplan
-	@$(call STALE,$(RESULTS)/3_3_place_gp.odb,flow/scan_stitch.tcl)
 	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) place
+	@$(call STAMP,$(RESULTS)/3_3_place_gp.odb,$(PLACE_INPUTS))
 	$(MAKE) --no-print-directory place-report
 
 # worst paths, congestion and the picture of the placed design
@@ -32,12 +28,12 @@ place-report:
 .PHONY: cts route final
 
 cts: place
-	@$(call STALE,$(RESULTS)/4_1_cts.odb,flow/clock_tree.tcl flow/post_cts.tcl)
 	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) cts
+	@$(call STAMP,$(RESULTS)/4_1_cts.odb,$(CTS_INPUTS))
 
 route: cts
 	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) route
 
 final: route
-	@$(call STALE,$(RESULTS)/6_1_fill.odb,flow/final_rc.tcl)
 	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) finish
+	@$(call STAMP,$(RESULTS)/6_1_fill.odb,$(FINAL_INPUTS))
