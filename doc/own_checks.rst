@@ -36,9 +36,11 @@ cannot be parsed, or a tool stops with an error. A check that cannot run therefo
      - Every chain
      - ``scan-flush``
 
-Make variables choose the inputs. ``SYNTH_NETLIST`` defaults to the synthesized netlist,
-``CTS_ODB`` to the database after clock tree synthesis, and ``FINAL_ODB`` to the routed database,
-all in the flow's results folder.
+Make variables choose the inputs. ``FINAL_ODB`` defaults to the routed database in the flow's
+results folder. The clock tree is measured on ``CLOCK_ODB``, by default the same database, with
+the parasitics that the flow extracted from it (``CLOCK_SPEF``, 6_final.spef beside it). The
+four-state simulation of a netlist reads ``FINAL_ODB``, since only a database after placement
+has its scan chains stitched.
 
 Four-state simulation
 ---------------------
@@ -61,7 +63,7 @@ copy transferred, so that a block that does nothing cannot pass.
 .. code-block:: sh
 
    make xcheck
-   make xcheck-netlist SYNTH_NETLIST=build/flow/results/asap7/mcs/base/1_2_yosys.v
+   make xcheck-netlist FINAL_ODB=build/flow/results/asap7/mcs/base/6_final.odb
 
 The option ``--patch FILE`` applies a patch to copies of the RTL files that it names, under
 build/, and simulates those copies in their place.
@@ -85,10 +87,13 @@ Clock tree
 clock_tree.py runs OpenROAD on a database after clock tree synthesis. It reads the slow corner's
 Liberty files and the SDC that flow/config.mk gives the flow, sets ``clock_tree_built`` before
 reading the SDC and propagates every clock. Parasitics are estimated from the placement unless a
-SPEF file is given with ``--spef``. The sinks are the clock pins of every register on ``clk``,
-through the clock gates, and the 26 clock pins of the macros (``clk`` of the eight fakeram_256x128
-and the two fakeram7_256x34, ``rclk`` and ``wclk`` of the eight fakeregfile_128x64). The script
-fails unless it finds exactly these 26.
+SPEF file is given with ``--spef``. The sinks of a clock are found by tracing from its port
+through buffers, inverters and clock gates: the clock pins of every register, and for ``clk`` the
+26 clock pins of the macros (``clk`` of the eight fakeram_256x128 and the two fakeram7_256x34,
+``rclk`` and ``wclk`` of the eight fakeregfile_128x64). The script fails on any other load of the
+tree, on a register or macro clock pin that no clock reaches, and unless ``clk`` reaches exactly
+these 26 macro pins and ``reg_clk`` none. ``make clock-tree`` measures both clocks; the limits
+below apply to ``clk``, and the figures of ``reg_clk`` are printed without a limit.
 
 The arrival at each sink is the late arrival of the rising edge, with the derates of the SDC.
 Insertion delay is the largest arrival and skew the difference between the largest and the
@@ -115,7 +120,7 @@ gates into the unbuffered nets, so the figures of such a run say nothing about t
 
 .. code-block:: sh
 
-   make clock-tree CTS_ODB=build/flow/results/asap7/mcs/base/4_cts.odb
+   make clock-tree CLOCK_ODB=build/flow/results/asap7/mcs/base/4_cts.odb CLOCK_SPEF=
 
 Scan shift
 ----------
@@ -130,7 +135,8 @@ Both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high and both resets
 random pattern is shifted into every ``scan_in`` bit for the length of the longest chain plus 64
 cycles. For each chain, the script finds the delay and inversion at which its ``scan_out`` bit
 repeats the pattern over at least 64 cycles, and passes the chain only when that delay is exactly
-the chain's length and the inversion is that of its stages.
+the chain's length and the inversion is that of its stages. It also fails unless every scan flop
+of the netlist is in exactly one chain and every ``scan_in`` bit has a chain.
 
 .. code-block:: sh
 

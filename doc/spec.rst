@@ -471,8 +471,9 @@ first cycle after ``reg_rst_n`` rises.
 Scan and test mode
 ------------------
 
-Every flop is a scan flop except the pair of the register port's reset synchronizer that the pin
-clears. Scan flops in ASAP7 have no asynchronous reset, which is why every other flop uses the
+Every flop is a scan flop except the reset synchronizers: the two flops that sample each reset
+pin, and the register port's pair that its pin clears. They stay off the chains so that no chain
+ends on a synchronizer's first stage and the tester's shift never disturbs a reset. Scan flops in ASAP7 have no asynchronous reset, which is why every other flop uses the
 synchronous reset above. The flops are stitched after placement into 32 chains of at most 450
 flops each, and a chain holds flops of one clock only. With ``test_mode`` high, each synchronizer
 output is replaced by its reset pin so that the tester controls every reset. ``scan_en`` is the
@@ -550,7 +551,7 @@ Floorplan and clocking
 ----------------------
 
 Data flows from west to east. Descriptors enter at the west edge and copies leave at the east edge,
-where the return loop also comes back in. The die is 196.074 by 254.880 um (run synth_lanes3) and
+where the return loop also comes back in. The die is 197.748 by 257.040 um (from the synthesis of the frozen RTL) and
 the core is inset by 2.16 um on every side (see Sizes and margins). The macro and pin placement sets
 the regions below. They are not fenced, and the placer puts each unit near the macros and pins that
 it connects to.
@@ -577,7 +578,7 @@ it connects to.
        other across a 12 um channel, and the backs of the two pairs abut.
    * - Centre band, 82.56 um tall
      - Lanes, allocator and order tracker, between the two rows.
-   * - East band, 50.47 um
+   * - East band, 52.15 um
      - Egress queues, output registers, the return register and the return queue, next to the egress
        and return pins.
    * - South-west corner
@@ -610,8 +611,8 @@ routing track.
 carry power only. The grid consists of:
 
 * M1 and M2 rails, 0.018 um wide, along every row,
-* M9 straps over the whole core, 1.6 um wide, with VDD and VSS 3.8 um apart and each net repeated
-  every 10.8 um, joined to the M2 rails by via stacks of two cuts, 0.114 um apart, so that a stack
+* M9 straps over the whole core, 0.8 um wide, with VDD and VSS 1.36 um apart and each net repeated
+  every 4.32 um, joined to the M2 rails by via stacks of two cuts, 0.114 um apart, so that a stack
   closes few M3 to M7 tracks,
 * over each macro, M5 straps 0.12 um wide every 2.4 um across the macro's M4 supply stripes, joined
   to M9 by M8 straps of the same size and pitch as the M9 straps.
@@ -642,19 +643,19 @@ on the core edge. The core is sized at 48% starting utilisation of cells and mac
 room for the wire-bound crossbar and read buses.
 
 The macros take 14,233 um²: eight 256x128 of 16.72 by 84 um (11,236 um²), eight 128x64 of 8.36 by
-33.6 um (2,247 um²) and two 256x34 of 8.93 by 42 um (750 um²). The first synthesis at three lanes
-(run synth_lanes3) gives 8,179 um² of cells, and the scan flops add 744 um². The core area is
-then (8,179 + 744 + 14,233) / 0.48 = 48,242 um², and the die width W solves
-(W - 4.32)(1.3 W - 4.32) = 48,242, so W = 196.5 um. The core height is then set to a whole number
-of 2.16 um steps, the one that comes nearest to 48%, and the width follows from the ratio on the
-0.054 um site grid. This gives a die of 196.074 by 254.880 um (ratio 1.2999) and a core of
-191.754 by 250.560 um at 48.2% utilisation.
+33.6 um (2,247 um²) and two 256x34 of 8.93 by 42 um (750 um²). The synthesis of the frozen RTL
+gives 8,371 um² of cells with 10,515 flops, and the scan flops add 767 um². The core area is then
+(8,371 + 767 + 14,233) / 0.48 = 48,690 um², and the die width W solves
+(W - 4.32)(1.3 W - 4.32) = 48,690. The core height is then set to a whole number of 2.16 um
+steps, the one that comes nearest to 48%, and the width follows from the ratio on the 0.054 um
+site grid. This gives a die of 197.748 by 257.040 um (ratio 1.2998) and a core of 193.428 by
+252.720 um at 47.8% utilisation. scripts/die_size.py does this sum from the synthesis report.
 
 The bands fit that core. Across it, the west band (20 um), the residue column (25 um), a gap of
-5.4 um and the two table pairs (2 × (16.72 + 12 + 16.72) = 90.88 um) leave 50.47 um for the east
-band. Along it, the two table rows take 168 um and leave a centre band of 82.56 um between the
-macros, 80.40 um between the halos. The residue column is 4 × 33.6 + 42 + 2 × 12 = 200.4 um tall,
-with 25.06 um to spare at each end.
+5.4 um and the two table pairs (2 × (16.72 + 12 + 16.72) = 90.88 um) leave 52.15 um for the east
+band. Along it, the two table rows take 168 um and leave a centre band of 84.72 um between the
+macros, 82.56 um between the halos. The residue column is 4 × 33.6 + 42 + 2 × 12 = 200.4 um tall,
+with 26.16 um to spare at each end.
 
 **Timing margins.** The core period is 1,111 ps with 35 ps of setup uncertainty. The macro read
 takes 240 ps of the bank read stage, which leaves the address distribution and the read bus to the

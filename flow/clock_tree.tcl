@@ -14,6 +14,7 @@ set_wire_rc -clock -layer M5
 # every flop late and left 469 ps of skew.
 set leaf_size $::env(CLOCK_LEAF_SIZE)
 set block [ord::get_db_block]
+set leaf_span [expr {$::env(CLOCK_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]
 set db [ord::get_db]
 set gate_master [$db findMaster $::env(CLOCK_LEAF_GATE)]
 set buffer_master [$db findMaster $::env(CLOCK_LEAF_BUFFER)]
@@ -50,6 +51,30 @@ proc bisect {sinks parts} {
   return [concat \
     [bisect [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
     [bisect [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
+}
+
+# leaf groups also split while their sinks span more than the leaf span, since
+# a leaf wire that long gives its far flops too much slew
+proc leaf_groups {sinks leaf_size span} {
+  set groups {}
+  foreach group [bisect $sinks [expr {max(1, ([llength $sinks] + $leaf_size - 1) / $leaf_size)}]] {
+    set xs {}
+    set ys {}
+    foreach sink $group {
+      lappend xs [lindex $sink 1]
+      lappend ys [lindex $sink 2]
+    }
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$extent > $span && [llength $group] > 1} {
+      foreach half [bisect $group 2] {
+        lappend groups {*}[leaf_groups $half $leaf_size $span]
+      }
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
 }
 
 proc middle {sinks} {
@@ -115,8 +140,7 @@ foreach clock_name {clk reg_clk} {
         lappend sinks [sink_point $iterm]
       }
     }
-    set parts [expr {max(1, ([llength $sinks] + $leaf_size - 1) / $leaf_size)}]
-    set groups [bisect $sinks $parts]
+    set groups [leaf_groups $sinks $leaf_size $leaf_span]
     set enable [[$gate findITerm ENA] getNet]
     set test_enable [[$gate findITerm SE] getNet]
     $gate swapMaster $gate_master
@@ -130,7 +154,7 @@ foreach clock_name {clk reg_clk} {
   }
 
   # ungated flops
-  set groups [bisect $flops [expr {max(1, ([llength $flops] + $leaf_size - 1) / $leaf_size)}]]
+  set groups [leaf_groups $flops $leaf_size $leaf_span]
   foreach group $groups {
     new_leaf $block $buffer_master clock_leaf_$leaf_count $root $group [middle $group]
     incr leaf_count

@@ -1,7 +1,6 @@
 BUILD ?= build
 OWN_CHECKS := $(BUILD)/checks/own
 OWN_RESULTS ?= $(BUILD)/flow/results/asap7/mcs/base
-CTS_ODB ?= $(OWN_RESULTS)/4_cts.odb
 FINAL_ODB ?= $(OWN_RESULTS)/6_final.odb
 
 .PHONY: own-checks xcheck xcheck-netlist slvt-share clock-tree scan-flush own-checks-selftest
@@ -18,11 +17,15 @@ xcheck-netlist:
 slvt-share:
 	python3 scripts/slvt_share.py $(FINAL_ODB)
 
-# both clocks run, and the target fails if either misses
+# both clocks run on the routed database with its extracted parasitics, and
+# the target fails if either misses
+CLOCK_ODB ?= $(FINAL_ODB)
+CLOCK_SPEF ?= $(wildcard $(OWN_RESULTS)/6_final.spef)
 clock-tree:
 	@status=0; \
 	for clock in clk reg_clk; do \
-	  python3 scripts/clock_tree.py --odb $(CTS_ODB) --clock $$clock --out $(OWN_CHECKS)/clock_tree_$$clock || status=1; \
+	  python3 scripts/clock_tree.py --odb $(CLOCK_ODB) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) --clock $$clock \
+	    --out $(OWN_CHECKS)/clock_tree_$$clock || status=1; \
 	done; \
 	exit $$status
 

@@ -291,10 +291,15 @@ def follow(netlist, net, depth=6):
     return scan, ports
 
 
+RESET_SYNC = re.compile(r"u_reset_sync[./](sample_q|enable_q|clear_meta_q|clear_sync_q)")
+
+
 def check_scan(block, floorplan, settings):
     netlist = Netlist(block)
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
-    plain = [inst.getName() for inst in block.getInsts() if re.match(r"DFF(?!ASRHQN)", inst.getMaster().getName())]
+    # the reset synchronizers are the only flops kept off the chains
+    plain = [inst.getName() for inst in block.getInsts()
+             if re.match(r"DFF", inst.getMaster().getName()) and not RESET_SYNC.search(inst.getName())]
     seen, problems, lengths = set(), [], []
     inputs = sorted((bterm for bterm in block.getBTerms() if re.match(r"scan_in\[\d+\]$", bterm.getName())),
                     key=lambda bterm: int(re.search(r"\d+", bterm.getName()).group()))
