@@ -291,13 +291,14 @@ detailed_placement
 global_connect
 unset_propagated_clock [all_clocks]
 
-# wide wires above the lowest levels
+# spaced wires above the lowest levels
 # The nets from the pin down to the third level span tens of microns each,
-# so they get double width and spacing to halve their resistance.
-create_ndr -name clock_wide -width {M4:M7 *2} -spacing {M4:M7 *2}
+# so they get double spacing against coupling. Double width as well left
+# "Rect Only" violations at every jog of those nets after detailed routing.
+create_ndr -name clock_spaced -spacing {M4:M7 *2}
 foreach net [$block getNets] {
   if {[regexp {^clock_clk_(port|root|\d+_\d+)_clock$} [$net getName]] &&
       ![regexp {^clock_clk_[12]_} [$net getName]]} {
-    assign_ndr -ndr clock_wide -net [$net getName]
+    assign_ndr -ndr clock_spaced -net [$net getName]
   }
 }

@@ -9,3 +9,13 @@ place_lanes3_mouths_hard,2026-12-20,uncommitted,detailed placement (check failed
 place_lanes3_cut,2026-12-20,uncommitted,placement,81.1,0,-6.0,0,,8891,59074,"LANES=3, hard mouth blockages with rows cut; keep-outs clean (0 logic in channels or halos); global-route RC WNS -11.2, TNS -19; 27.4% SLVT; VDD not connected: rows in a residue channel met no VDD strap (M9 at 10.8 um a net) and pdngen added floating M9 pieces"
 place_lanes3,2026-12-20,3485b6c,placement,64.7,0,-6.8,0,,8860,58581,"LANES=3 baseline, repeated on this commit with identical figures: hard mouth blockages with rows cut, M9 at 4.32 um a net, column and table halos abutted; global-route RC WNS 36.3, TNS 0; supplies connected; keep-outs clean; 47.2% util, 26.9% SLVT"
 cts_trial,2026-12-20,dad8289,clock tree (setup repair only),5.1,0,-245.0,,,9310,60948,"LANES=3 on place_lanes3; BUFx12/8/4 LVT, clock RC on M5, macros on own BUFx12 from the register tree; insertion 1064 ps, skew 469 ps at SS (clock_tree.py); builder split 189 clock gates from 1306 flops and put 10 delay buffers (175 ps FF) ahead of the register tree; 7,722 hold endpoints, hold repair stopped at -218.7 ps; not routed"
+cts_a,2026-12-20,uncommitted,clock tree (no repair),,,,,,,,"place_lanes3; leaf clock gates (ICGx2, 20 flops) and the flow's tree builder on the port nets; arrivals 397 to 660 ps at SS with the platform's clock RC"
+cts_c,2026-12-20,uncommitted,clock tree (no repair),,,,,,,,"place_lanes3; own levels of 64, 16, 4 above the leaves, no pin buffer; arrivals 380 to 494 ps (platform RC)"
+cts_d,2026-12-20,uncommitted,clock tree (no repair),,,,,,,,"place_lanes3; levels 128, 32, 8, ICGx4 leaves of 16 flops, BUFx16f at the pin; arrivals 299 to 377 ps (M5 RC)"
+cts_r,2026-12-20,d2fd5a5,global route,0.019,0,10.0,0,,,,"place_lanes3 with cts_d's tree balanced down to BUFx2, repaired at both corners; 5,276 hold buffers after the tree and 401 after global route; arrivals 331 to 406 ps at global route; 21.8% routing usage"
+cts_v3,2026-12-20,uncommitted,clock tree (no repair),,,,,,,,"place_lanes3; root split two ways, BUFx24 at the pin, no downsizing; arrivals 314 to 397 ps at global route"
+cts_v4,2026-12-20,uncommitted,clock tree (no repair),,,,,,,,"cts_v3 balanced down to BUFx4; arrivals 335 to 399 ps at global route"
+cts_v5,2026-12-20,uncommitted,clock tree (no repair),,,,,,,,"place_lanes3; one level of 32 BUFx24 above the leaves; arrivals 306 to 399 ps at global route"
+place_frozen,2026-12-20,bb5888d,placement,22.3,0,-0.3,0,,8923,58954,"frozen RTL (class order flags, reset handshakes on clock edges); global-route RC WNS 19.2, TNS 0; 47.4% util, 26.7% SLVT; 10,394 scan flops in 32 chains of 87 to 334, all ending on reset flops"
+route_ndr_wide,2026-12-20,13093e7,detailed route (stopped),0.181,0,10.0,0,36,,,"place_frozen with the two-way root split and double-width, double-spacing NDR on the upper clock nets; global route 0 overflow, 22.0% usage, 4,955 + 225 hold buffers; detailed route stuck at 36 Rect Only violations, all on the NDR clock nets (M4 to M6), stopped at iteration 17; arrivals 312 to 382 ps at global route"
+route_span_wide,2026-12-20,e3a1b43,detailed route (stopped),2.238,0,10.0,0,,,,"as route_ndr_wide with leaf groups limited to 40 um and leaves upsized above 60 ps; 4,621 + 270 hold buffers; arrivals 313 to 358 ps at SS and 240 to 280 ps at TT at global route, clock pin slew at most 45 ps at TT; stopped in detailed route since its NDR carried the same double width"
