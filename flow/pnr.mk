@@ -4,6 +4,8 @@ RESULTS = $(call FLOW_RESULTS,$(FLOW_BUILD))
 
 .PHONY: floorplan place place-report
 
+PLACE_PICTURE = $(FLOW_BUILD)/reports/asap7/mcs/base/place.png
+
 # written only when the figures change, so that an unchanged netlist keeps the floorplan
 $(FLOW_BUILD)/die.mk: $(RESULTS)/1_synth.odb scripts/die_size.py
 	$(PYTHON) scripts/die_size.py $(FLOW_STAT) $(FLOW_HOME)/platforms/asap7 --macros $(FLOW_MACROS) > $@.new
@@ -17,13 +19,14 @@ floorplan: synth $(FLOW_BUILD)/die.mk
 place: floorplan
 	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) place
 	@$(call STAMP,$(RESULTS)/3_3_place_gp.odb,$(PLACE_INPUTS))
-	$(MAKE) --no-print-directory place-report
+	@if [ ! -e $(PLACE_PICTURE) ] || [ $(RESULTS)/3_place.odb -nt $(PLACE_PICTURE) ]; then \
+	  $(MAKE) --no-print-directory place-report; fi
 
 # worst paths, congestion and the picture of the placed design
 place-report:
 	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report
-	$(PYTHON) scripts/place_picture.py $(FLOW_BUILD)/reports/asap7/mcs/base/place_picture.tsv $(FLOW_BUILD)/place.png
+	$(PYTHON) scripts/place_picture.py $(FLOW_BUILD)/reports/asap7/mcs/base/place_picture.tsv $(PLACE_PICTURE)
 
 .PHONY: cts route final
 
@@ -37,3 +40,23 @@ route: cts
 final: route
 	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) finish
 	@$(call STAMP,$(RESULTS)/6_1_fill.odb,$(FINAL_INPUTS))
+
+# closure round on the routed database, in a flow variant of its own
+CLOSURE_RESULTS = $(FLOW_BUILD)/results/asap7/mcs/closure
+CLOSURE_ORFS = $(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) FLOW_VARIANT=closure \
+	CLOSURE_SPEF_SLOW=$(abspath $(RESULTS))/6_final.spef CLOSURE_SPEF_FAST=$(abspath $(RESULTS))/6_final.spef \
+	CLOSURE_CLOCK_TARGET=340 CLOSURE_HOLD_MARGIN=5
+
+.PHONY: closure
+
+closure: final
+	@$(call STALE,$(CLOSURE_RESULTS)/6_1_fill.odb,$(CLOSURE_INPUTS))
+	@if [ ! -e $(CLOSURE_RESULTS)/6_1_fill.odb ] || [ $(RESULTS)/6_final.odb -nt $(CLOSURE_RESULTS)/6_1_fill.odb ]; then \
+	  mkdir -p $(CLOSURE_RESULTS) && \
+	  cp $(RESULTS)/6_1_fill.odb $(CLOSURE_RESULTS)/5_closure_in.odb && \
+	  cp $(RESULTS)/6_1_fill.sdc $(CLOSURE_RESULTS)/5_closure_in.sdc && \
+	  cp $(RESULTS)/scan_chains.tsv $(CLOSURE_RESULTS)/ && \
+	  $(CLOSURE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=5_4_closure; fi
+	@test -e $(CLOSURE_RESULTS)/6_1_fill.odb
+	@$(call STAMP,$(CLOSURE_RESULTS)/6_1_fill.odb,$(CLOSURE_INPUTS))
+	$(CLOSURE_ORFS) do-6_report do-gds

@@ -29,6 +29,7 @@ FLOORPLAN_INPUTS = $(FLOW_BUILD)/die.mk $(FLOW_SDC) flow/scan_swap.tcl flow/floo
 PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl
 FINAL_INPUTS = flow/final_rc.tcl
+CLOSURE_INPUTS = flow/closure.tcl flow/final_rc.tcl
 
 # the flow reads the SDC from the synthesis results, and only its clock period
 # reaches the netlist, which the config fixes
@@ -41,6 +42,7 @@ flow-inputs:
 	@$(call STALE,$(FLOW_OUT)/3_3_place_gp.odb,$(PLACE_INPUTS))
 	@$(call STALE,$(FLOW_OUT)/4_1_cts.odb,$(CTS_INPUTS))
 	@$(call STALE,$(FLOW_OUT)/6_1_fill.odb,$(FINAL_INPUTS))
+	@$(call STALE,$(FLOW_BUILD)/results/asap7/mcs/closure/6_1_fill.odb,$(CLOSURE_INPUTS))
 	@find $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects -type f -printf '%T@ %p\n' 2>/dev/null | \
 	  sort -n | cut -d' ' -f2- | xargs -r touch
 

@@ -2,12 +2,14 @@ include = "signoff/mcs.limits.toml"
 design = "design.json"
 patience = 3
 
+# the final views come from the closure round on the routed database
 [vars]
-results = "build/flow/results/asap7/mcs/base"
-odb = "build/flow/results/asap7/mcs/base/6_final.odb"
+base = "build/flow/results/asap7/mcs/base"
+results = "build/flow/results/asap7/mcs/closure"
+odb = "build/flow/results/asap7/mcs/closure/6_final.odb"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb = "$odb"
 gds = "$results/6_final.gds"
 

@@ -1,0 +1,102 @@
+# Closure round on the routed database. It reads the sign-off extraction of
+# the routed design, repairs what the sign-off run found (slew, hold, the
+# latest clock groups), legalizes the changed cells and routes only the nets
+# that they touch. The result is written as 6_1_fill.odb of the closure
+# variant, from which the flow writes the final views again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_closure_in.odb 5_closure_in.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $::env(PLATFORM_DIR)/fastroute.tcl]} {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+read_spef -corner slow $::env(CLOSURE_SPEF_SLOW)
+read_spef -corner fast $::env(CLOSURE_SPEF_FAST)
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+report_worst_slack -max
+report_worst_slack -min
+
+remove_fillers
+global_route -start_incremental
+
+# latest clock groups
+# A group whose latest flop is later than the target gets a stronger buffer
+# above its leaves, which moves its flops earlier and narrows the tree.
+set clock_target $::env(CLOSURE_CLOCK_TARGET)
+set sizes $::env(CLOCK_BALANCE_SIZES)
+set upsized 0
+foreach group [get_cells clock_clk_1_*] {
+  set latest 0
+  set output [get_pins -of_objects $group -filter "direction == output"]
+  foreach leaf_pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set leaf [get_cells -of_objects $leaf_pin]
+    set leaf_output [get_pins -of_objects $leaf -filter "direction == output"]
+    foreach sink [get_pins -of_objects [get_nets -of_objects $leaf_output] -filter "direction == input"] {
+      set latest [expr {max($latest, [get_property $sink arrival_max_rise])}]
+    }
+  }
+  if {$latest > $clock_target} {
+    set inst [sta::sta_to_db_inst $group]
+    set index [lsearch $sizes [[$inst getMaster] getName]]
+    if {$index >= 0 && $index + 2 < [llength $sizes]} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 2}]]]
+      incr upsized
+    }
+  }
+}
+puts "closure: $upsized buffers above late clock groups upsized"
+
+# slew, capacitance and hold at both corners
+repair_design -verbose
+repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -verbose
+
+# legalize the changed cells only
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "closure: [llength $changed] cells added or resized"
+
+# reroute the nets of changed cells
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+puts "closure: wires of $rerouted net pins destroyed"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -droute_end_iter 64 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
