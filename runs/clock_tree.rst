@@ -11,8 +11,8 @@ database and stop before timing repair, except ``cts_r``.
 Structure
 ---------
 
-Every sink reaches the tree through one leaf driver of at most 16 sinks,
-placed at the middle of its sinks. A gated group is served by clones of its
+Every sink reaches the tree through one leaf driver of at most 16 sinks
+spanning at most 40 um, placed at the middle of its sinks. A gated group is served by clones of its
 clock gate (ICGx4), so the gates stay at leaf level as the plan asks, ungated
 flops by BUFx12f buffers, and each macro clock pin by a BUFx12f of its own
 beside the pin. Above the 755 leaf drivers the script builds levels of 128,
@@ -80,3 +80,32 @@ corners. Setup needed 16 resizes, and hold 5,276 buffers (1.6% of area),
 nearly all on scan-in pins, since chains are stitched by place and cross
 leaf groups. After global routing, with no overflow (21.8% of the M2 to M7
 resources), repair left setup at +0.02 ps and added 401 hold buffers.
+
+Routed
+------
+
+The runs ``route_spaced`` and ``route_closure_1`` (``runs/route.rst``) use
+this tree with leaf groups limited to 40 um and leaves upsized above 60 ps of
+estimated slew, which took the global-route arrivals from 312 to 382 ps down
+to 313 to 358 ps and the worst clock pin slew at TT from 85 to 45 ps. On the
+extracted routed design ``make clock-tree`` measured:
+
+=================================== ================ ================ ==========
+figure                              route_spaced     route_closure_1  limit
+=================================== ================ ================ ==========
+clk register arrivals, SS           292.1 to 354.4   292.1 to 353.7
+clk macro arrivals, SS              310.4 to 337.5   310.4 to 337.6
+clk insertion delay                 354.4 ps         353.7 ps         350 ps
+clk skew, 10,335 sinks              62.4 ps          61.6 ps          80 ps
+port registers about their mean     -29.0 to +26.1   -26.1 to +16.5
+reg_clk insertion and skew          115.9, 23.5 ps   115.9, 23.5 ps
+=================================== ================ ================ ==========
+
+The sign-off run's clocks check passed on both (clock pin slew and port
+registers at every corner). The insertion delay misses by 3.7 ps. The
+latest flop of ``route_closure_1`` is clocked through seven stages, of which
+the third-level buffer takes 61 to 71 ps because it drives four branches
+across a quarter of the die; a repeater on those branches, or a root nearer
+the middle of the sinks, is the next step. The three structures tried (the
+flow's builder, levels over leaf drivers, and the two-way root with spans
+limited) gave 1064, about 400 and 354 ps.

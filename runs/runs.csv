@@ -19,3 +19,6 @@ cts_v5,2026-12-20,uncommitted,clock tree (no repair),,,,,,,,"place_lanes3; one l
 place_frozen,2026-12-20,bb5888d,placement,22.3,0,-0.3,0,,8923,58954,"frozen RTL (class order flags, reset handshakes on clock edges); global-route RC WNS 19.2, TNS 0; 47.4% util, 26.7% SLVT; 10,394 scan flops in 32 chains of 87 to 334, all ending on reset flops"
 route_ndr_wide,2026-12-20,13093e7,detailed route (stopped),0.181,0,10.0,0,36,,,"place_frozen with the two-way root split and double-width, double-spacing NDR on the upper clock nets; global route 0 overflow, 22.0% usage, 4,955 + 225 hold buffers; detailed route stuck at 36 Rect Only violations, all on the NDR clock nets (M4 to M6), stopped at iteration 17; arrivals 312 to 382 ps at global route"
 route_span_wide,2026-12-20,e3a1b43,detailed route (stopped),2.238,0,10.0,0,,,,"as route_ndr_wide with leaf groups limited to 40 um and leaves upsized above 60 ps; 4,621 + 270 hold buffers; arrivals 313 to 358 ps at SS and 240 to 280 ps at TT at global route, clock pin slew at most 45 ps at TT; stopped in detailed route since its NDR carried the same double width"
+route_spaced,2026-12-20,101e9fa,final (GDS),24.6,0,-5.1,0,35,9562.6,65418,"whole sign-off: setup +24.6 ps SS, hold -5.1 ps FF (16 scan-in endpoints), 12 pins over slew at SS, IR drop 34.2% VDD and 62.0% VSS, 35 M6.W.2 markers at the macro via stacks, everything else passed; detailed route clean; 4,621 + 381 hold buffers; clk 292 to 354 ps (skew 62.4) on the extracted design; 24.2% SLVT; power 136.4 mW"
+route_closure_1,2026-12-20,7611e1e,closure round (GDS),24.7,0,-1.7,0,35,9568.6,65453,"closure on route_spaced with the flow's extraction: 30 upper clock buffers upsized, 1 slew fix, 34 hold buffers; sign-off OPEN: hold -1.7 ps in shift at SS (3 scan-in ports), 11 pins over slew at SS, IR and DRC as before; 23 checks passed; clk 353.7 ps insertion, 61.6 ps skew"
+route_closure_2,2026-12-20,uncommitted,closure round (crashed),,,,,,,,"closure with the vias given the platform's resistance, late leaves upsized and a hold pass in the shift mode: 553 cells changed, 699 net pins rerouted; the incremental global route left two pins of the output net egr13_copy[39] without guides, and detailed routing stopped (checkConnectivity break, then a segmentation fault); round 1 kept"
