@@ -625,10 +625,14 @@ the workload activity. The drop has not been analysed yet, because no routed dat
 
 **Clock.** ``clk`` enters at the middle of the south edge. One tree serves every flop and the 26 macro
 clock pins (eight table macros, two context macros, and a read and a write clock for each of the
-eight register files). The macro clock pins join the tree after the register tree is built, and
-insertion is balanced over all of them. Insertion must stay within 350 ps and skew within 80 ps, to
-balance with the pipelines on both sides. Clock gates sit at the leaves, one for each group of 16 or
-more flops with one enable. ``reg_clk`` has a small tree of its own near the south pins.
+eight register files). Insertion must stay within 350 ps and skew within 80 ps, to balance with the
+pipelines on both sides. Clock gates sit at the leaves, one for each group of 16 or more flops with
+one enable in the RTL. After placement the flow clones each gate so that every leaf gate drives at
+most 16 flops within 40 um, puts ungated flops on leaf buffers of the same size, and gives each
+macro clock pin a leaf buffer of its own beside the pin. The tree above is then built over all leaf
+drivers at once (levels of 128, 32, 8 and 2 buffers, a root at the middle of the sinks and a buffer
+at the pin), so insertion is balanced over flops and macros alike. ``reg_clk`` has a small tree of
+its own near the south pins.
 
 **Vt.** Flops and clock gates are LVT, the first Vt named in the kit, so that the kit update's ban of
 SLVT sequential cells does not touch them. Logic starts LVT. SLVT may replace it on setup-critical
