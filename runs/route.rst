@@ -135,8 +135,13 @@ guides, and detailed routing stopped::
   Error: egr13_copy[39] 2 pin not visited #guides = 25
   Error: checkConnectivity break, net egr13_copy[39]
 
-The round's buffer on that port net is the likely cause. Round 1 was kept,
-and its figures are the ones above.
+The round had put a buffer on that port net, so a third attempt held every
+port net from repair. It changed 549 cells, and the incremental global route
+then left 12,000 pins without guides, with broken nets such as
+``return_event`` and ``scan_in[17]`` in detailed routing. The incremental
+route copes with the 74 pins of round 1 but not with some 700, so a larger
+round needs the changed nets routed from scratch. Round 1 was kept, and its
+figures are the ones above.
 
 Grid
 ----

@@ -22,3 +22,4 @@ route_span_wide,2026-12-20,e3a1b43,detailed route (stopped),2.238,0,10.0,0,,,,"a
 route_spaced,2026-12-20,101e9fa,final (GDS),24.6,0,-5.1,0,35,9562.6,65418,"whole sign-off: setup +24.6 ps SS, hold -5.1 ps FF (16 scan-in endpoints), 12 pins over slew at SS, IR drop 34.2% VDD and 62.0% VSS, 35 M6.W.2 markers at the macro via stacks, everything else passed; detailed route clean; 4,621 + 381 hold buffers; clk 292 to 354 ps (skew 62.4) on the extracted design; 24.2% SLVT; power 136.4 mW"
 route_closure_1,2026-12-20,7611e1e,closure round (GDS),24.7,0,-1.7,0,35,9568.6,65453,"closure on route_spaced with the flow's extraction: 30 upper clock buffers upsized, 1 slew fix, 34 hold buffers; sign-off OPEN: hold -1.7 ps in shift at SS (3 scan-in ports), 11 pins over slew at SS, IR and DRC as before; 23 checks passed; clk 353.7 ps insertion, 61.6 ps skew"
 route_closure_2,2026-12-20,uncommitted,closure round (crashed),,,,,,,,"closure with the vias given the platform's resistance, late leaves upsized and a hold pass in the shift mode: 553 cells changed, 699 net pins rerouted; the incremental global route left two pins of the output net egr13_copy[39] without guides, and detailed routing stopped (checkConnectivity break, then a segmentation fault); round 1 kept"
+route_closure_2b,2026-12-20,uncommitted,closure round (stopped),,,,,,,,"route_closure_2 with every port net held from repair: 549 cells changed, 691 net pins rerouted; the incremental global route left 12,000 pins without guides and detailed routing reported broken nets (net1007, return_event, scan_in[17]); stopped, round 1 kept"
