@@ -343,11 +343,12 @@ cycles. It is measured on an idle block with every egress ready high.
      - 9
 
 The sustained throughput is measured with every ingress port offered a descriptor in every cycle,
-uniformly random groups of which one in six has a fanout of 6 pipelines and the rest a fanout of
-2, T = 2, every egress ready high, and a recirculation path that returns every copy that carries a
-handle after a fixed delay, in order. With three lanes, the design's setting, the workload cannot
-carry more than 5,333 copies per 1000 cycles, and the block must deliver at least 5,067. With four
-lanes it must deliver at least 7,600.
+uniformly random groups of which one in 2 × (LANES - 1) has a fanout of 6 pipelines and the rest a
+fanout of 2, T = 2, every egress ready high, and a recirculation path that returns every copy that
+carries a handle after a fixed delay, in order. At full rate every lane is then busy. With three
+lanes, the design's setting, one group in four is wide, the workload carries two descriptors and
+one return a cycle, six copies, and the block must deliver at least 5,700 copies per 1000 cycles.
+With four lanes one group in six is wide, and the block must deliver at least 7,600.
 
 Ordering
 --------

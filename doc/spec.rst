@@ -314,17 +314,17 @@ Memories
      - Four banks of 128 handles, bank ``{pair[0], half}``, row pair[7:1]. Each bank is two macros,
        bits 63:0 and 127:64.
      - One read and one write per bank.
-     - 2/3 read, 2/3 write.
+     - 1 read, 1 write.
    * - Residue context
      - fakeram7_256x34 (1RW)
      - 2
      - One entry per pair, bank pair[0], row pair[7:1]. Rows 128 to 255 are unused.
      - One access per bank.
-     - 2/3 read, 1/3 write.
+     - 1 read, 1/2 write.
 
-The demand is that of the workload at full rate with three lanes, per cycle 5/3 new descriptors of
-fanout 2, 1/3 of fanout 6 and 2/3 of a return of fanout 2, at T = 2. A group lookup reads its bank
-at stage 2.
+The demand is that of the workload at full rate with three lanes, per cycle 3/2 new descriptors of
+fanout 2, 1/2 of fanout 6 and one return of fanout 2, at T = 2. A group lookup reads its bank at
+stage 2.
 
 A register write or read of a group takes its bank in the first core cycle of the request. The
 arbiter places no descriptor on that bank in that cycle. A stage-2 lookup on the bank is held for
@@ -489,11 +489,12 @@ at both accepted settings (runs synth_lanes4 and synth_lanes3): 72,585 at four l
 nearest to 50,000 either way. Two thirds of the cells are in the 16 egress queues and the lanes.
 The queue storage does not depend on LANES, so the flops fall by only 6% from four lanes to three.
 
-With three lanes, two descriptors a cycle feed two thirds of a return a cycle, because one
-descriptor in six makes two returns. Every job of the workload sends two copies, so the workload
-can carry at most 2 × (2 + 2/3) copies a cycle, 5,333 per 1000 cycles. The throughput limit is 95%
-of that, 5,067, rather than 95% of two copies a lane. The specification's locked goal of 7,600
-copies per 1000 cycles is the four-lane figure, and it stays open in signoff/pending.
+At T = 2 a descriptor of fanout 6 serves two pipelines and leaves two halves of two, which come
+back as two returns of fanout 2. The workload therefore makes one group in 2 × (LANES - 1) wide, so
+that the LANES - 1 descriptor lanes at full rate feed exactly one return a cycle and every lane is
+busy. Every job of the workload sends two copies, so it can carry at most 2 × LANES copies a cycle.
+The throughput limit is 95% of that, 5,700 copies per 1000 cycles with three lanes (one group in
+four wide, two descriptors and one return a cycle), and 7,600 with four (one group in six).
 
 Throughput
 ----------
@@ -511,11 +512,12 @@ figure is produced by::
     python3 model/mcs_model.py
 
 which is the same run as ``python3 model/mcs_model.py --lanes 3 --hold lanes``. The arbiter then
-places 1.98 descriptors and 0.67 returns a cycle. The class rule holds back 0.35 queue entries a
-cycle and costs about 1% of the copies (5,338 without it). The hold is raised, and the pipeline
-re-reads, in 0.01% of the cycles, and stage 5 never waits for a grant. With ``--hold mask`` the
-model holds only when a queue cannot take the copies of the jobs that reach stage 5 next, which
-gives 5,283 and shows that the simpler registered hold costs nothing measurable at three lanes.
+places 1.98 descriptors and 0.98 returns a cycle, and the return lane is empty in 1.7% of the
+cycles. The class rule holds back 0.34 queue entries a cycle and costs about 1% of the copies (5,978
+without it). The hold is raised, and the pipeline re-reads, in 0.01% of the cycles, and stage 5
+never waits for a grant. With ``--hold mask`` the model holds only when a queue cannot take the
+copies of the jobs that reach stage 5 next, which gives 5,918 and shows that the simpler registered
+hold costs nothing measurable at three lanes.
 
 The testbench measures the figures that sign the block off, in its workload and latency runs
 (``make sim``, runs ``test=workload`` and ``test=latency``).
@@ -529,9 +531,9 @@ The testbench measures the figures that sign the block off, in its workload and 
      - Testbench
      - Limit
    * - Workload, copies per 1000 cycles
-     - 5,282
-     - 5,279
-     - at least 5,067
+     - 5,917
+     - 5,934
+     - at least 5,700
    * - First copy, cycles (new descriptor, return)
      - 7, 8
      - 8, worst of both

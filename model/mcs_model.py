@@ -721,7 +721,8 @@ def workload(lanes=3, cycles=20000, warmup=2000, loop_delay=24, seed=1, hold_rul
     generator = random.Random(seed)
     core = Scheduler()
     core.write_register(CONFIG, 2 | 1 << 8)
-    wide = set(generator.sample(range(2048), round(2048 / 6)))
+    # one group in 2 * (lanes - 1) is wide, so that at full rate the returns fill the return lane
+    wide = set(generator.sample(range(2048), round(2048 / (2 * (lanes - 1)))))
     for group in range(2048):
         fanout = 6 if group in wide else 2
         core.write_group(group, bitmap_of_pipelines(generator.sample(range(PIPELINES), fanout)))

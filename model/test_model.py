@@ -290,7 +290,8 @@ def test_kept_grant_with_every_free_pair_even():
 @pytest.mark.parametrize("seed", [1, 2])
 def test_workload_meets_the_throughput_limit(seed):
     result = workload(cycles=4000, warmup=1000, seed=seed)
-    assert result["copies_per_kcycle"] >= 5067
+    assert result["copies_per_kcycle"] >= 5700
+    assert result["returns"] >= 0.95 * 4000
     assert result["ordered"]
     assert result["drops"] == 0
 

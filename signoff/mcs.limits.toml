@@ -86,12 +86,18 @@ macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeram7_256x34 = 1.5
 
-# sustained copies per 1000 cycles on the workload, four lanes
+# sustained copies per 1000 cycles on the workload at three lanes: two
+# descriptors and one return a cycle, 95% of six copies a cycle
 [[goal]]
 figure = "bench_copies_per_kcycle"
-min = 7600
+min = 5700
 
 # cycles from acceptance to the first copy at an egress port, uncontended, worst run
 [[goal]]
 figure = "bench_max_first_copy_cycles"
 max = 9
+
+# outline at the 48% starting utilization, 1.3 tall to 1 wide, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 51000

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
-module mcs_tb;
+// LANES must match the block as built, because the bench sets no parameter of the block
+module mcs_tb #(parameter int LANES = 3);
   import mcs_tb_pkg::*;
 
   localparam bit [15:0] CONFIG = 16'h0000;
@@ -920,10 +921,11 @@ module mcs_tb;
     traffic_on = 1'b1;
   endtask
 
-  // the plan's mix: one group in six of fanout 6, the rest of fanout 2, at T = 2
+  // one group in 2 * (LANES - 1) of fanout 6, the rest of fanout 2, at T = 2
   task automatic run_workload();
     bit [15:0] wide [12];
     bit [1:0] matchings [3][2][2] = '{'{'{0, 1}, '{2, 3}}, '{'{0, 2}, '{1, 3}}, '{'{0, 3}, '{1, 2}}};
+    int narrow_matchings = 6 * (2 * LANES - 3);
     int index = 0;
     longint start_copies;
     longint start_cycle;
@@ -932,8 +934,9 @@ module mcs_tb;
     set_config(2, 1'b1);
 
     // narrow groups use one bitmap word each, so most need a single data write
+    // each matching gives two groups, 12 * (2 * LANES - 3) in all against the twelve wide ones
     for (int word = 0; word < 4; word++)
-      for (int m = 0; m < (word < 2 ? 7 : 8); m++)
+      for (int m = 0; m < (narrow_matchings + word) / 4; m++)
         for (int pair = 0; pair < 2; pair++) begin
           bit [15:0] mask = '0;
           int group = group_number(index++);
@@ -981,9 +984,9 @@ module mcs_tb;
       if ($urandom_range(3) == 0)
         program_group(group, bitmap);
     end
-    if (per_kcycle < 7600)
-      $display("note: %0d copies per 1000 cycles, against the specification's 7600 with four lanes and 5067 with three",
-               per_kcycle);
+    if (per_kcycle < 1900 * LANES)
+      $display("note: %0d copies per 1000 cycles, against the specification's %0d with %0d lanes",
+               per_kcycle, 1900 * LANES, LANES);
   endtask
 
   // latency on an idle block, one job at a time
