@@ -5,6 +5,10 @@ OPENROAD_PYTHON = openroad -python -exit
 
 check-floorplan:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PLACED_ODB) --config flow/config.mk
+	$(OPENROAD_PYTHON) scripts/power_sources.py $(PLACED_ODB) --toml signoff/mcs.toml
+	@if $(OPENROAD_PYTHON) scripts/power_sources.py $(PLACED_ODB) --toml tests/cases/power_sources_bad.toml; then \
+	  echo "power_sources.py passed sources off the bump model"; exit 1; fi; \
+	echo "power_sources.py fails sources off the bump model, as it must"
 
 # A square die with pins on the wrong edges, an unpaired macro, a plain flop
 # and a signal pin on M9 must fail every check.

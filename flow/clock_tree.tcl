@@ -229,6 +229,7 @@ set_propagated_clock [all_clocks]
 set slew_limit $::env(CLOCK_LEAF_SLEW)
 set gate_sizes $::env(CLOCK_LEAF_GATE_SIZES)
 set buffer_sizes $::env(CLOCK_BALANCE_SIZES)
+set leaf_buffer_sizes $::env(CLOCK_LEAF_BUFFER_SIZES)
 set balance_step $::env(CLOCK_BALANCE_STEP)
 
 proc loads {cell} {
@@ -261,7 +262,7 @@ for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
         set worst_slew [expr {max($worst_slew, [get_property $sink slew_max_rise])}]
       }
       if {$worst_slew > $slew_limit} {
-        set sizes [expr {[string match ICG* [get_property $leaf ref_name]] ? $gate_sizes : $buffer_sizes}]
+        set sizes [expr {[string match ICG* [get_property $leaf ref_name]] ? $gate_sizes : $leaf_buffer_sizes}]
         incr upsized [next_size [sta::sta_to_db_inst $leaf] $sizes 1]
       }
     }

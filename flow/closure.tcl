@@ -6,6 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_closure_in.odb 5_closure_in.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(VIA_RC_TCL)
 if {[file exists $::env(PLATFORM_DIR)/fastroute.tcl]} {
   source $::env(PLATFORM_DIR)/fastroute.tcl
 }
@@ -57,6 +58,8 @@ puts "closure: $upsized buffers above late clock groups upsized"
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -verbose
+source $::env(SHIFT_MODE_TCL)
+repair_shift_hold spef $::env(CLOSURE_HOLD_MARGIN)
 
 # legalize the changed cells only
 set changed {}
@@ -77,18 +80,33 @@ foreach inst [$block getInsts] {
 puts "closure: [llength $changed] cells added or resized"
 
 # reroute the nets of changed cells
+# The incremental global route left pins without guides once a round
+# changed some hundreds of cells, so a larger round routes every signal net
+# again on the same placement.
 set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+if {[llength $changed] <= $::env(CLOSURE_INCREMENTAL_LIMIT)} {
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  puts "closure: wires of $rerouted net pins destroyed"
+  global_route -end_incremental
+} else {
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
   }
+  puts "closure: every signal net routed again, $rerouted wires destroyed"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/closure_congestion.rpt
 }
-puts "closure: wires of $rerouted net pins destroyed"
-global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -droute_end_iter 64 -verbose 1
 
 filler_placement $::env(FILL_CELLS)

@@ -67,7 +67,11 @@ export POST_GLOBAL_PLACE_TCL = $(wildcard $(PROJECT_ROOT)/flow/scan_stitch.tcl)
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 10
+# Margins cover the spread between the flow's estimates and the extracted
+# design that the routed runs measured, up to 15 ps of hold.
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 
 # clock tree
 # The flow's tree builder is given the two port nets only, after
@@ -77,22 +81,31 @@ export CLOCK_LEAF_SPAN ?= 40
 export CLOCK_LEAF_GATE ?= ICGx4_ASAP7_75t_L
 export CLOCK_LEAF_BUFFER ?= BUFx12f_ASAP7_75t_L
 export CLOCK_MACRO_BUFFER ?= BUFx12f_ASAP7_75t_L
-export CLOCK_TREE_LEVELS_clk ?= 128 BUFx12f_ASAP7_75t_L 32 BUFx16f_ASAP7_75t_L 8 BUFx24_ASAP7_75t_L 2 BUFx24_ASAP7_75t_L
-export CLOCK_TREE_ROOT ?= BUFx24_ASAP7_75t_L
-export CLOCK_TREE_PORT_BUFFER ?= BUFx24_ASAP7_75t_L
 export CLOCK_LEAF_SLEW ?= 60
 export CLOCK_LEAF_GATE_SIZES ?= ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
-export CLOCK_BALANCE_SIZES ?= BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_LEAF_BUFFER_SIZES ?= BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# The levels above the leaves are SLVT, which takes about a fifth off each
+# stage. The leaves stay LVT, so that gated and ungated groups match and no
+# clock gate is SLVT.
+export CLOCK_TREE_LEVELS_clk ?= 128 BUFx12f_ASAP7_75t_SL 32 BUFx16f_ASAP7_75t_SL 8 BUFx24_ASAP7_75t_SL 2 BUFx24_ASAP7_75t_SL
+export CLOCK_TREE_ROOT ?= BUFx24_ASAP7_75t_SL
+export CLOCK_TREE_PORT_BUFFER ?= BUFx24_ASAP7_75t_SL
+export CLOCK_BALANCE_SIZES ?= BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CLOCK_BALANCE_STEP ?= 8
 export CLOCK_BALANCE_ROUNDS ?= 10
 export CLOCK_BALANCE_DOWNSIZE ?= 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree.tcl
 export POST_CTS_TCL ?= $(PROJECT_ROOT)/flow/post_cts.tcl
 export CLOCK_TREE_SDC = $(FUNC_SDC)
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/shift.sdc
+export SHIFT_MODE_TCL = $(PROJECT_ROOT)/flow/shift_mode.tcl
+export SCAN_RESTITCH_TCL = $(PROJECT_ROOT)/flow/scan_restitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -clk_nets {clk reg_clk}
 
 # routing and final
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_rc.tcl
+export VIA_RC_TCL = $(PROJECT_ROOT)/flow/via_rc.tcl

@@ -10,7 +10,7 @@ CTS_ORFS = $(ORFS) WORK_HOME=$(abspath $(CTS_BUILD)) LANES=$(LANES) POST_CTS_TCL
 
 cts-trial:
 	mkdir -p $(CTS_RESULTS)
-	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(RESULTS)/scan_chains.tsv $(CTS_RESULTS)/
+	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(RESULTS)/scan_chains.tsv $(RESULTS)/scan_ends.tsv $(CTS_RESULTS)/
 	cp $(FLOW_BUILD)/die.mk $(CTS_BUILD)/
 	$(CTS_ORFS) do-cts
 

@@ -11,13 +11,26 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # each net has a strap every 4.32 um so that the narrowest rows, about 5 um
 # between the context macros, still meet both nets, since rows that meet one
 # net only are left floating (PSM-0069)
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.36 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.16 -spacing 1.0 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 
 # a stack as wide as the strap would close the M3 to M7 tracks under it, so
 # each stack has two cuts, 0.114 um apart to keep the V6 and V8 cuts spaced as
 # the deck wants
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -max_rows 1 -cut_pitch 0.114
+
+# M8 spreads each net between the M9 straps, so that a strap with no bump of
+# its own is fed through M8 rather than the M2 rails. Every M8 strap lies over
+# a rail of its own net, since the M2 to M9 stacks of the other net pass
+# through it. The straps are a grid of their own, because stacks within one
+# grid stop at any strap of the other net in their way.
+define_pdn_grid -name spread -voltage_domains CORE
+foreach {net offsets} {VSS {0 0.54 1.08 1.62} VDD {2.43 2.97 3.51}} {
+  foreach offset $offsets {
+    add_pdn_stripe -grid spread -layer M8 -width 0.24 -pitch 4.32 -offset $offset -nets $net
+  }
+}
+add_pdn_connect -grid spread -layers {M8 M9} -cut_pitch 0.114
 
 # macros: M5 straps across the M4 supply pins, stacked up to the M8 straps
 set macro_cells {}
@@ -32,8 +45,6 @@ define_pdn_grid -name macros -macro -cells [lsort -unique $macro_cells] -halo $h
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 
-# M8 runs along the rails, where its straps would cut off the other net's
-# stacks, so it joins the macro straps to M9 over the macros only
-add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
+# the macro straps join the core's M8 straps, with two cuts a stack so that
+# the M6 pads stay within the width rule
 add_pdn_connect -grid macros -layers {M5 M8} -max_columns 2 -cut_pitch 0.114
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114

@@ -421,6 +421,17 @@ foreach entry $flops {
   }
 }
 
+# flops that may end a chain, kept for the stitch by leaf group after the tree
+set ends [open $::env(RESULTS_DIR)/scan_ends.tsv w]
+puts $ends "instance"
+foreach entry $flops {
+  set inst [lindex $entry 0]
+  if {[info exists known_flop($inst)] && ![info exists first_stage($inst)]} {
+    puts $ends [$inst getName]
+  }
+}
+close $ends
+
 # chain ends
 # A chain that ends on another flop, or on a synchronizer's first stage,
 # moves the nearest known flop of its clock to its end, from its own order

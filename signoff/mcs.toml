@@ -91,52 +91,170 @@ stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"
 
 # static drop at the workload's sustained window
-# The chip's bumps are taken as a 16 um pad for each rail every 50 um, the VSS
-# array offset by 25 um in both axes from the VDD array, and each source is an
-# M9 strap under a pad. These coordinates follow the die and the strap pitch of
-# the power grid, so they must be redone when either moves.
+# The sources stand for the chip's bumps, as doc/integration.rst states them
+# under "Supply": a 16 um pad of each rail every 50 um, the VSS array offset
+# by 25 um from the VDD array in both axes, and a source on each M9 strap of
+# the pad's net under the pad. scripts/power_sources.py writes them from the
+# grid of the floorplan, and the floorplan check compares them with it.
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+# begin of sources written by scripts/power_sources.py
 sources.VDD = [
-  ["M9", 18.28, 28.52], ["M9", 22.60, 28.52], ["M9", 26.92, 28.52], ["M9", 31.24, 28.52],
-  ["M9", 70.12, 28.52], ["M9", 74.44, 28.52], ["M9", 78.76, 28.52],
-  ["M9", 117.64, 28.52], ["M9", 121.96, 28.52], ["M9", 126.28, 28.52], ["M9", 130.60, 28.52],
-  ["M9", 169.48, 28.52], ["M9", 173.80, 28.52], ["M9", 178.12, 28.52],
-  ["M9", 18.28, 78.52], ["M9", 22.60, 78.52], ["M9", 26.92, 78.52], ["M9", 31.24, 78.52],
-  ["M9", 70.12, 78.52], ["M9", 74.44, 78.52], ["M9", 78.76, 78.52],
-  ["M9", 117.64, 78.52], ["M9", 121.96, 78.52], ["M9", 126.28, 78.52], ["M9", 130.60, 78.52],
-  ["M9", 169.48, 78.52], ["M9", 173.80, 78.52], ["M9", 178.12, 78.52],
-  ["M9", 18.28, 128.52], ["M9", 22.60, 128.52], ["M9", 26.92, 128.52], ["M9", 31.24, 128.52],
-  ["M9", 70.12, 128.52], ["M9", 74.44, 128.52], ["M9", 78.76, 128.52],
-  ["M9", 117.64, 128.52], ["M9", 121.96, 128.52], ["M9", 126.28, 128.52], ["M9", 130.60, 128.52],
-  ["M9", 169.48, 128.52], ["M9", 173.80, 128.52], ["M9", 178.12, 128.52],
-  ["M9", 18.28, 178.52], ["M9", 22.60, 178.52], ["M9", 26.92, 178.52], ["M9", 31.24, 178.52],
-  ["M9", 70.12, 178.52], ["M9", 74.44, 178.52], ["M9", 78.76, 178.52],
-  ["M9", 117.64, 178.52], ["M9", 121.96, 178.52], ["M9", 126.28, 178.52], ["M9", 130.60, 178.52],
-  ["M9", 169.48, 178.52], ["M9", 173.80, 178.52], ["M9", 178.12, 178.52],
-  ["M9", 18.28, 228.52], ["M9", 22.60, 228.52], ["M9", 26.92, 228.52], ["M9", 31.24, 228.52],
-  ["M9", 70.12, 228.52], ["M9", 74.44, 228.52], ["M9", 78.76, 228.52],
-  ["M9", 117.64, 228.52], ["M9", 121.96, 228.52], ["M9", 126.28, 228.52], ["M9", 130.60, 228.52],
-  ["M9", 169.48, 228.52], ["M9", 173.80, 228.52], ["M9", 178.12, 228.52],
+  ["M9", 18.280, 25.000],
+  ["M9", 22.600, 25.000],
+  ["M9", 26.920, 25.000],
+  ["M9", 31.240, 25.000],
+  ["M9", 70.120, 25.000],
+  ["M9", 74.440, 25.000],
+  ["M9", 78.760, 25.000],
+  ["M9", 117.640, 25.000],
+  ["M9", 121.960, 25.000],
+  ["M9", 126.280, 25.000],
+  ["M9", 130.600, 25.000],
+  ["M9", 169.480, 25.000],
+  ["M9", 173.800, 25.000],
+  ["M9", 178.120, 25.000],
+  ["M9", 182.440, 25.000],
+  ["M9", 18.280, 75.000],
+  ["M9", 22.600, 75.000],
+  ["M9", 26.920, 75.000],
+  ["M9", 31.240, 75.000],
+  ["M9", 70.120, 75.000],
+  ["M9", 74.440, 75.000],
+  ["M9", 78.760, 75.000],
+  ["M9", 117.640, 75.000],
+  ["M9", 121.960, 75.000],
+  ["M9", 126.280, 75.000],
+  ["M9", 130.600, 75.000],
+  ["M9", 169.480, 75.000],
+  ["M9", 173.800, 75.000],
+  ["M9", 178.120, 75.000],
+  ["M9", 182.440, 75.000],
+  ["M9", 18.280, 125.000],
+  ["M9", 22.600, 125.000],
+  ["M9", 26.920, 125.000],
+  ["M9", 31.240, 125.000],
+  ["M9", 70.120, 125.000],
+  ["M9", 74.440, 125.000],
+  ["M9", 78.760, 125.000],
+  ["M9", 117.640, 125.000],
+  ["M9", 121.960, 125.000],
+  ["M9", 126.280, 125.000],
+  ["M9", 130.600, 125.000],
+  ["M9", 169.480, 125.000],
+  ["M9", 173.800, 125.000],
+  ["M9", 178.120, 125.000],
+  ["M9", 182.440, 125.000],
+  ["M9", 18.280, 175.000],
+  ["M9", 22.600, 175.000],
+  ["M9", 26.920, 175.000],
+  ["M9", 31.240, 175.000],
+  ["M9", 70.120, 175.000],
+  ["M9", 74.440, 175.000],
+  ["M9", 78.760, 175.000],
+  ["M9", 117.640, 175.000],
+  ["M9", 121.960, 175.000],
+  ["M9", 126.280, 175.000],
+  ["M9", 130.600, 175.000],
+  ["M9", 169.480, 175.000],
+  ["M9", 173.800, 175.000],
+  ["M9", 178.120, 175.000],
+  ["M9", 182.440, 175.000],
+  ["M9", 18.280, 225.000],
+  ["M9", 22.600, 225.000],
+  ["M9", 26.920, 225.000],
+  ["M9", 31.240, 225.000],
+  ["M9", 70.120, 225.000],
+  ["M9", 74.440, 225.000],
+  ["M9", 78.760, 225.000],
+  ["M9", 117.640, 225.000],
+  ["M9", 121.960, 225.000],
+  ["M9", 126.280, 225.000],
+  ["M9", 130.600, 225.000],
+  ["M9", 169.480, 225.000],
+  ["M9", 173.800, 225.000],
+  ["M9", 178.120, 225.000],
+  ["M9", 182.440, 225.000],
 ]
 sources.VSS = [
-  ["M9", 42.04, 3.52], ["M9", 46.36, 3.52], ["M9", 50.68, 3.52], ["M9", 55.00, 3.52],
-  ["M9", 93.88, 3.52], ["M9", 98.20, 3.52], ["M9", 102.52, 3.52],
-  ["M9", 141.40, 3.52], ["M9", 145.72, 3.52], ["M9", 150.04, 3.52], ["M9", 154.36, 3.52],
-  ["M9", 42.04, 53.52], ["M9", 46.36, 53.52], ["M9", 50.68, 53.52], ["M9", 55.00, 53.52],
-  ["M9", 93.88, 53.52], ["M9", 98.20, 53.52], ["M9", 102.52, 53.52],
-  ["M9", 141.40, 53.52], ["M9", 145.72, 53.52], ["M9", 150.04, 53.52], ["M9", 154.36, 53.52],
-  ["M9", 42.04, 103.52], ["M9", 46.36, 103.52], ["M9", 50.68, 103.52], ["M9", 55.00, 103.52],
-  ["M9", 93.88, 103.52], ["M9", 98.20, 103.52], ["M9", 102.52, 103.52],
-  ["M9", 141.40, 103.52], ["M9", 145.72, 103.52], ["M9", 150.04, 103.52], ["M9", 154.36, 103.52],
-  ["M9", 42.04, 153.52], ["M9", 46.36, 153.52], ["M9", 50.68, 153.52], ["M9", 55.00, 153.52],
-  ["M9", 93.88, 153.52], ["M9", 98.20, 153.52], ["M9", 102.52, 153.52],
-  ["M9", 141.40, 153.52], ["M9", 145.72, 153.52], ["M9", 150.04, 153.52], ["M9", 154.36, 153.52],
-  ["M9", 42.04, 203.52], ["M9", 46.36, 203.52], ["M9", 50.68, 203.52], ["M9", 55.00, 203.52],
-  ["M9", 93.88, 203.52], ["M9", 98.20, 203.52], ["M9", 102.52, 203.52],
-  ["M9", 141.40, 203.52], ["M9", 145.72, 203.52], ["M9", 150.04, 203.52], ["M9", 154.36, 203.52],
-  ["M9", 42.04, 253.52], ["M9", 46.36, 253.52], ["M9", 50.68, 253.52], ["M9", 55.00, 253.52],
-  ["M9", 93.88, 253.52], ["M9", 98.20, 253.52], ["M9", 102.52, 253.52],
-  ["M9", 141.40, 253.52], ["M9", 145.72, 253.52], ["M9", 150.04, 253.52], ["M9", 154.36, 253.52],
+  ["M9", 3.160, 3.120],
+  ["M9", 7.480, 3.120],
+  ["M9", 42.040, 3.120],
+  ["M9", 46.360, 3.120],
+  ["M9", 145.720, 3.120],
+  ["M9", 150.040, 3.120],
+  ["M9", 154.360, 3.120],
+  ["M9", 50.680, 3.151],
+  ["M9", 55.000, 3.151],
+  ["M9", 93.880, 3.151],
+  ["M9", 98.200, 3.151],
+  ["M9", 102.520, 3.151],
+  ["M9", 106.840, 3.151],
+  ["M9", 3.160, 50.000],
+  ["M9", 7.480, 50.000],
+  ["M9", 42.040, 50.000],
+  ["M9", 46.360, 50.000],
+  ["M9", 50.680, 50.000],
+  ["M9", 55.000, 50.000],
+  ["M9", 93.880, 50.000],
+  ["M9", 98.200, 50.000],
+  ["M9", 102.520, 50.000],
+  ["M9", 106.840, 50.000],
+  ["M9", 145.720, 50.000],
+  ["M9", 150.040, 50.000],
+  ["M9", 154.360, 50.000],
+  ["M9", 3.160, 100.000],
+  ["M9", 7.480, 100.000],
+  ["M9", 42.040, 100.000],
+  ["M9", 46.360, 100.000],
+  ["M9", 50.680, 100.000],
+  ["M9", 55.000, 100.000],
+  ["M9", 93.880, 100.000],
+  ["M9", 98.200, 100.000],
+  ["M9", 102.520, 100.000],
+  ["M9", 106.840, 100.000],
+  ["M9", 145.720, 100.000],
+  ["M9", 150.040, 100.000],
+  ["M9", 154.360, 100.000],
+  ["M9", 3.160, 150.000],
+  ["M9", 7.480, 150.000],
+  ["M9", 42.040, 150.000],
+  ["M9", 46.360, 150.000],
+  ["M9", 50.680, 150.000],
+  ["M9", 55.000, 150.000],
+  ["M9", 93.880, 150.000],
+  ["M9", 98.200, 150.000],
+  ["M9", 102.520, 150.000],
+  ["M9", 106.840, 150.000],
+  ["M9", 145.720, 150.000],
+  ["M9", 150.040, 150.000],
+  ["M9", 154.360, 150.000],
+  ["M9", 3.160, 200.000],
+  ["M9", 7.480, 200.000],
+  ["M9", 42.040, 200.000],
+  ["M9", 46.360, 200.000],
+  ["M9", 50.680, 200.000],
+  ["M9", 55.000, 200.000],
+  ["M9", 93.880, 200.000],
+  ["M9", 98.200, 200.000],
+  ["M9", 102.520, 200.000],
+  ["M9", 106.840, 200.000],
+  ["M9", 145.720, 200.000],
+  ["M9", 150.040, 200.000],
+  ["M9", 154.360, 200.000],
+  ["M9", 3.160, 250.000],
+  ["M9", 7.480, 250.000],
+  ["M9", 42.040, 250.000],
+  ["M9", 46.360, 250.000],
+  ["M9", 50.680, 250.000],
+  ["M9", 55.000, 250.000],
+  ["M9", 93.880, 250.000],
+  ["M9", 98.200, 250.000],
+  ["M9", 102.520, 250.000],
+  ["M9", 106.840, 250.000],
+  ["M9", 145.720, 250.000],
+  ["M9", 150.040, 250.000],
+  ["M9", 154.360, 250.000],
 ]
+# end of sources written by scripts/power_sources.py
