@@ -15,6 +15,8 @@ all: place
 -include flow/ci.mk
 -include flow/cts.mk
 -include flow/signoff.mk
+-include flow/eco.mk
+-include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*

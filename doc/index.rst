@@ -14,6 +14,8 @@ standard cells and 18 SRAM macros.
    spec
    interface
    integration
+   flow
+   eco
    protocol_models
    design_review
    own_checks

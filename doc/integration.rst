@@ -8,6 +8,61 @@ edge, and takes returns from the recirculation path on the east edge. It is a ha
 own power grid on M8 and M9. The signals at its ports are defined in the Interface document, and
 this document gives what chip integration needs around them.
 
+Views
+-----
+
+``make handoff`` writes the views of one routed database into build/handoff. The delivered block is
+the ECO level ``mcs_eco``, which has the same ports, outline, pins and macro placement as the frozen
+``mcs``, so its database is the one handed off. The LEF, the Liberty models and the pin order are
+also committed in handoff/, and sign-off compares the committed files with the ones just built.
+The first line of the LEF, the Liberty models, the pin order and the constraints names the database
+that they were written from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - File
+     - Kept
+     - Contents and use
+   * - ``mcs.gds``
+     - built
+     - The routed layout, for the chip's GDS merge. The kit gives the memory macros no layout, so
+       their cells are empty and take the chip's own layout of the memories.
+   * - ``mcs.lef``
+     - committed
+     - The abstract for placement and routing at the chip level: size, pins, and every layer from
+       M1 to M9 obstructed over the area that the block's shapes take. The supply pins are the M9
+       straps and the M8 straps.
+   * - ``mcs_ss.lib``, ``mcs_tt.lib``, ``mcs_ff.lib``
+     - committed
+     - Timing models at SS, TT and FF, each written with that corner alone and from constraints
+       without a driving cell, so that no arc includes the delay of a port driver. Each carries the
+       block's clock latency on ``clk`` and ``reg_clk`` as its clock tree path. The models leave out
+       the derates of the constraints, the 5% for variation and the further 10% on the memories,
+       so the chip must apply its own derate to the block's arcs.
+   * - ``mcs_pins.tsv``
+     - committed
+     - Every signal pin with its direction, edge, place along the edge, layer and position in um.
+       West and east pins count from the north end, south pins from the west end.
+   * - ``mcs.v``
+     - built
+     - The routed netlist with the scan chains, without fill and tap cells, for flat timing and
+       simulation.
+   * - ``mcs_ss.spef``, ``mcs_tt.spef``, ``mcs_ff.spef``
+     - built
+     - Parasitics of the routed block at each corner, to time ``mcs.v`` in place.
+   * - ``mcs.sdc``
+     - built
+     - The functional constraints for the block's integration. They read on their own, with every
+       port budget and exception and its reason, and name the register that stands for each
+       clock's mean arrival. make fails unless they resolve to exactly the constraints that the
+       block was signed off with.
+
+The shift mode is timed by the block's own shift constraints, which are not part of the hand-off.
+The instances that the ECO changed, with their timing before and after, come with the views, as
+described in Kit update by ECO.
+
 Clocks
 ------
 
@@ -30,8 +85,12 @@ Clocks
 
 The block's clock tree has an insertion delay of at most 350 ps from the ``clk`` pin to its flops
 and macros, with at most 80 ps of skew, so that it balances with the pipelines on both sides. The
-figures measured on the routed block are in its timing run in runs/. No port runs on a divided or
-forwarded clock.
+chip's tree must clock the neighbours' port flops at the mean arrival of ``clk`` at the block's
+registers, against which every port budget is counted. On the routed block of run route_closure_1,
+recorded in runs/, ``clk`` reaches the registers 292.1 to 353.7 ps after the pin at SS, and
+``reg_clk`` has an insertion delay of 115.9 ps with 23.5 ps of skew. The timing models give the
+latency of the delivered block at each corner as the clock tree path of each clock. No port runs
+on a divided or forwarded clock.
 
 Resets
 ------
@@ -39,13 +98,20 @@ Resets
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active low and may change
 at any time. Each is sampled by a two-flop synchronizer in its own domain, so the port handshakes
 follow either edge of a reset two clock edges later and change only just after a rising edge of
-their clock, during a reset as at any other time. At power-up both must be asserted
-with both clocks running for at least 8 cycles of each clock, and the handshake outputs are unknown
-until the second rising edge of their clock. The neighbours must ignore them until then. The
-resets can be released in either order.
+their clock, during a reset as at any other time. At power-up the handshake outputs are unknown
+until the second rising edge of their clock with the reset low, and the neighbours must ignore
+them until then.
 
-The group table is not reset. After power-up every group in use must be written through the
-register port before traffic starts, and after that a core reset keeps the table.
+The chip brings the block up in this order:
+
+#. Both clocks run, and ``test_mode`` and ``scan_en`` are low.
+#. ``rst_n`` and ``reg_rst_n`` are asserted together for at least 8 cycles of each clock.
+#. Both are released, in either order. The ready outputs rise within 8 ``clk`` cycles of the
+   release of ``rst_n``.
+#. Every group in use is written through the register port, because the group table is not reset.
+#. Traffic starts.
+
+A later core reset keeps the group table.
 
 A core reset alone discards every descriptor, return and copy inside the block and frees every pair.
 Copies that left before the reset may still come back as returns, which are then dropped and
@@ -56,9 +122,12 @@ is given in the Interface document, section Resets.
 Port budgets
 ------------
 
-Port delays are counted from the mean arrival of ``clk`` at the block's port registers, with a
-BUFx4 driver and a 10 fF load on every port. The block's side of each budget is what remains of
-the period after the outside delay and the setup uncertainty.
+Port delays are counted from the mean arrival of each clock at the block's registers, with a BUFx4
+driver and a 10 fF load on every port. The block's side of each budget is what remains of the
+period after the outside delay and the setup uncertainty. The minimum outside delay is zero, so
+the block meets hold against a neighbour's flop right at the pin. The integration constraints
+state these budgets against one named register whose clock arrival is nearest the mean at every
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +158,10 @@ the period after the outside delay and the setup uncertainty.
      - 5.7 ns
      - Register port flops near the south pins, on ``reg_clk``.
 
-In the shift mode every port has an outside delay of 4 ns on the 10 ns clocks.
+Each reset pin is bounded to one core period from the edge of its own clock at the pin, with no
+hold check, because it may change at any time. The register handshake between ``reg_clk`` and
+``clk`` is bounded the same way. The scan ports carry nothing in functional operation and are not
+timed in it. In the shift mode every port has an outside delay of 4 ns on the 10 ns clocks.
 
 Pins
 ----
@@ -113,8 +185,8 @@ Pins
      - ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` at the middle and the register port at the
        west end, on M5. Scan pins over the whole edge, on M7.
 
-The pin order of the delivered block is written with its LEF, and the abstract is the reference for
-the exact positions.
+The pin order file lists every pin in order along its edge, and the abstract is the reference for
+the exact shapes.
 
 Scan
 ----
@@ -169,6 +241,19 @@ wait on each other forever.
 Power
 -----
 
+The block's supply pins are its M9 straps, which run north to south over the whole core, and the M8
+straps below them, which run east to west. The chip feeds the M9 straps from its bumps.
+
+The supply model of the block takes the chip's bumps as a 16 um pad for each rail every 50 um in
+both axes. Counted from the die's lower left corner, the VDD pads are centred at (25 + 50i,
+25 + 50j) um and the VSS pads at (50i, 50j) um, so that the VSS array is offset by 25 um in both
+axes. Each pad lands on the block's M9 straps of its own net under it. The straps are 1.16 um wide,
+with a VDD and a VSS strap in every 4.32 um, so that a pad covers three or four straps of its net.
+The M8 straps (0.24 um, three VDD and four VSS in every 4.32 um) carry the current between M9 straps
+that no pad covers. The sign-off configuration's supply sources are the points on these straps at
+each pad's centre (1 um inside a strap's end where a pad on the die's edge overhangs it), written by scripts/power_sources.py from the grid and checked against it by the
+floorplan check, so they follow the die and the strap pitch.
+
 The static drop of the block must stay within 3% of the supply on each rail, measured from the
 block's M9 supply straps to every cell and macro pin. The drop of the chip's grid up to those straps
 adds to it, so the chip must keep its own share within what remains of the chip-level budget. The
@@ -198,32 +283,3 @@ testbench's workload, recorded in runs/.
 
 The macros have typical views only, so their power and timing, and every figure built on them, are
 estimates.
-
-Deliverables
-------------
-
-The Makefile builds every view from a clean checkout with the installed tools. The delivered block
-is the ECO level ``mcs_eco``, which has the same ports, outline, pins and macro placement as the
-frozen ``mcs``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - View
-     - Contents
-   * - GDS
-     - The routed block, macros included by reference.
-   * - LEF
-     - The abstract, with pins, obstructions on M1 to M7 and the M9 supply straps.
-   * - Liberty
-     - Timing model of the block at the slow and fast corners, with the macro arcs derated by 10%.
-   * - Netlist
-     - The routed Verilog netlist, with scan stitched.
-   * - SPEF
-     - Parasitics of the routed block at each extraction corner.
-   * - SDC
-     - The constraints of the functional and shift modes, as the block was timed.
-
-A note of the instances that the ECO changed, with timing before and after, comes with the views,
-and the flow scripts that built them are part of the repository.

@@ -6,6 +6,7 @@ OPENROAD_PYTHON = openroad -python -exit
 check-floorplan:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PLACED_ODB) --config flow/config.mk
 	$(OPENROAD_PYTHON) scripts/power_sources.py $(PLACED_ODB) --toml signoff/mcs.toml
+	$(OPENROAD_PYTHON) scripts/power_sources.py $(PLACED_ODB) --toml signoff/mcs_eco.toml
 	@if $(OPENROAD_PYTHON) scripts/power_sources.py $(PLACED_ODB) --toml tests/cases/power_sources_bad.toml; then \
 	  echo "power_sources.py passed sources off the bump model"; exit 1; fi; \
 	echo "power_sources.py fails sources off the bump model, as it must"

@@ -7,6 +7,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_closure_in.odb 5_closure_in.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(VIA_RC_TCL)
+# a session of the flow's run target sets no dont_use of its own
+set_dont_use $::env(DONT_USE_CELLS)
 if {[file exists $::env(PLATFORM_DIR)/fastroute.tcl]} {
   source $::env(PLATFORM_DIR)/fastroute.tcl
 }
@@ -55,9 +57,9 @@ foreach group [get_cells clock_clk_1_*] {
 puts "closure: $upsized buffers above late clock groups upsized"
 
 # slew, capacitance and hold at both corners
-repair_design -verbose
+repair_design -slew_margin $::env(CLOSURE_SLEW_MARGIN) -cap_margin $::env(CLOSURE_SLEW_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN) -verbose
 source $::env(SHIFT_MODE_TCL)
 repair_shift_hold spef $::env(CLOSURE_HOLD_MARGIN)
 
@@ -83,6 +85,19 @@ puts "closure: [llength $changed] cells added or resized"
 # The incremental global route left pins without guides once a round
 # changed some hundreds of cells, so a larger round routes every signal net
 # again on the same placement.
+proc route_everything {block} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "closure: every signal net routed again, $destroyed wires destroyed"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/closure_congestion.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
 set rerouted 0
 if {[llength $changed] <= $::env(CLOSURE_INCREMENTAL_LIMIT)} {
   foreach inst $changed {
@@ -95,19 +110,38 @@ if {[llength $changed] <= $::env(CLOSURE_INCREMENTAL_LIMIT)} {
     }
   }
   puts "closure: wires of $rerouted net pins destroyed"
+  # The router can stop on scan enable pins of cells that the round did not
+  # touch (DRT-1231, no access point), so those nets are routed again too.
   global_route -end_incremental
-} else {
-  global_route -end_incremental
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+  if {[catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -droute_end_iter 64 -verbose 1
+  } message]} {
+    puts "closure: the incremental route stopped ($message)"
+    set enable_nets 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SE"} {
+          odb::dbWire_destroy [$net getWire]
+          incr enable_nets
+          break
+        }
+      }
+    }
+    puts "closure: wires of $enable_nets scan enable nets destroyed"
+    if {[catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -droute_end_iter 64 -verbose 1
+    } message]} {
+      puts "closure: the incremental route stopped again ($message)"
+      route_everything $block
     }
   }
-  puts "closure: every signal net routed again, $rerouted wires destroyed"
-  global_route -congestion_report_file $::env(REPORTS_DIR)/closure_congestion.rpt
+} else {
+  global_route -end_incremental
+  route_everything $block
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -droute_end_iter 64 -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect

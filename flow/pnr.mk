@@ -19,8 +19,8 @@ floorplan: synth $(FLOW_BUILD)/die.mk
 place: floorplan
 	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) place
 	@$(call STAMP,$(RESULTS)/3_3_place_gp.odb,$(PLACE_INPUTS))
-	@if [ ! -e $(PLACE_PICTURE) ] || [ $(RESULTS)/3_place.odb -nt $(PLACE_PICTURE) ]; then \
-	  $(MAKE) --no-print-directory place-report; fi
+	@if [ ! -e $(PLACE_PICTURE) ] || [ "$$(cat $(PLACE_PICTURE).inputs 2>/dev/null)" != "$$(sha1sum < $(RESULTS)/3_place.odb)" ]; then \
+	  $(MAKE) --no-print-directory place-report && sha1sum < $(RESULTS)/3_place.odb > $(PLACE_PICTURE).inputs; fi
 
 # worst paths, congestion and the picture of the placed design
 place-report:
@@ -41,22 +41,44 @@ final: route
 	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) finish
 	@$(call STAMP,$(RESULTS)/6_1_fill.odb,$(FINAL_INPUTS))
 
-# closure round on the routed database, in a flow variant of its own
+# Closure rounds on the routed database, each in a flow variant of its own
+# and each on the extraction of the database before it. The second round
+# repairs with margins against the sign-off extraction, which read setup
+# and slew some picoseconds worse than the flow's on the first round.
 CLOSURE_RESULTS = $(FLOW_BUILD)/results/asap7/mcs/closure
-CLOSURE_ORFS = $(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) FLOW_VARIANT=closure \
-	CLOSURE_SPEF_SLOW=$(abspath $(RESULTS))/6_final.spef CLOSURE_SPEF_FAST=$(abspath $(RESULTS))/6_final.spef \
-	CLOSURE_CLOCK_TARGET=330 CLOSURE_HOLD_MARGIN=5 CLOSURE_INCREMENTAL_LIMIT=150
+CLOSURE2_RESULTS = $(FLOW_BUILD)/results/asap7/mcs/closure2
+CLOSURE_ROUND1 = CLOSURE_CLOCK_TARGET=330 CLOSURE_HOLD_MARGIN=5 CLOSURE_SETUP_MARGIN=0 CLOSURE_SLEW_MARGIN=0 \
+	CLOSURE_INCREMENTAL_LIMIT=400
+CLOSURE_ROUND2 = CLOSURE_CLOCK_TARGET=1000 CLOSURE_HOLD_MARGIN=5 CLOSURE_SETUP_MARGIN=15 CLOSURE_SLEW_MARGIN=25 \
+	CLOSURE_INCREMENTAL_LIMIT=400
+closure_orfs = $(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) FLOW_VARIANT=$(1) \
+	CLOSURE_SPEF_SLOW=$(abspath $(2))/6_final.spef CLOSURE_SPEF_FAST=$(abspath $(2))/6_final.spef $(3)
 
-.PHONY: closure
+# $(1) variant, $(2) results read, $(3) results written, $(4) settings
+define closure_round
+	@$(call STALE,$(3)/6_1_fill.odb,$(CLOSURE_INPUTS))
+	@if [ ! -e $(3)/6_1_fill.odb ] || [ $(2)/6_final.odb -nt $(3)/6_1_fill.odb ]; then \
+	  mkdir -p $(3) && \
+	  cp $(2)/6_1_fill.odb $(3)/5_closure_in.odb && \
+	  cp $(2)/6_1_fill.sdc $(3)/5_closure_in.sdc && \
+	  cp $(2)/scan_chains.tsv $(3)/ && \
+	  $(call closure_orfs,$(1),$(2),$(4)) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=5_4_closure; fi
+	@test -e $(3)/6_1_fill.odb
+	@$(call STAMP,$(3)/6_1_fill.odb,$(CLOSURE_INPUTS))
+	@if [ ! -e $(3)/6_final.gds ] || [ $(3)/6_1_fill.odb -nt $(3)/6_final.gds ]; then \
+	  $(call closure_orfs,$(1),$(2),$(4)) do-6_report do-gds; fi
+endef
 
-closure: final
-	@$(call STALE,$(CLOSURE_RESULTS)/6_1_fill.odb,$(CLOSURE_INPUTS))
-	@if [ ! -e $(CLOSURE_RESULTS)/6_1_fill.odb ] || [ $(RESULTS)/6_final.odb -nt $(CLOSURE_RESULTS)/6_1_fill.odb ]; then \
-	  mkdir -p $(CLOSURE_RESULTS) && \
-	  cp $(RESULTS)/6_1_fill.odb $(CLOSURE_RESULTS)/5_closure_in.odb && \
-	  cp $(RESULTS)/6_1_fill.sdc $(CLOSURE_RESULTS)/5_closure_in.sdc && \
-	  cp $(RESULTS)/scan_chains.tsv $(CLOSURE_RESULTS)/ && \
-	  $(CLOSURE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=5_4_closure; fi
-	@test -e $(CLOSURE_RESULTS)/6_1_fill.odb
-	@$(call STAMP,$(CLOSURE_RESULTS)/6_1_fill.odb,$(CLOSURE_INPUTS))
-	$(CLOSURE_ORFS) do-6_report do-gds
+.PHONY: closure closure1
+
+closure1: final
+	$(call closure_round,closure,$(RESULTS),$(CLOSURE_RESULTS),$(CLOSURE_ROUND1))
+
+closure: closure1
+	$(call closure_round,closure2,$(CLOSURE_RESULTS),$(CLOSURE2_RESULTS),$(CLOSURE_ROUND2))
+
+# latest clock path, stage by stage
+.PHONY: clock-report
+
+clock-report:
+	$(call closure_orfs,closure2,$(CLOSURE_RESULTS),) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report

@@ -23,3 +23,6 @@ route_spaced,2026-12-20,101e9fa,final (GDS),24.6,0,-5.1,0,35,9562.6,65418,"whole
 route_closure_1,2026-12-20,7611e1e,closure round (GDS),24.7,0,-1.7,0,35,9568.6,65453,"closure on route_spaced with the flow's extraction: 30 upper clock buffers upsized, 1 slew fix, 34 hold buffers; sign-off OPEN: hold -1.7 ps in shift at SS (3 scan-in ports), 11 pins over slew at SS, IR and DRC as before; 23 checks passed; clk 353.7 ps insertion, 61.6 ps skew"
 route_closure_2,2026-12-20,uncommitted,closure round (crashed),,,,,,,,"closure with the vias given the platform's resistance, late leaves upsized and a hold pass in the shift mode: 553 cells changed, 699 net pins rerouted; the incremental global route left two pins of the output net egr13_copy[39] without guides, and detailed routing stopped (checkConnectivity break, then a segmentation fault); round 1 kept"
 route_closure_2b,2026-12-20,uncommitted,closure round (stopped),,,,,,,,"route_closure_2 with every port net held from repair: 549 cells changed, 691 net pins rerouted; the incremental global route left 12,000 pins without guides and detailed routing reported broken nets (net1007, return_event, scan_in[17]); stopped, round 1 kept"
+place_grid,2026-12-20,8452262,placement,3.5,0,-0.2,0,,8924,58931,"frozen RTL on the grid with M8 across the core (M9 1.16 um, M8 0.24 um on own-net rails), slew and capacitance margins 15; global-route RC WNS -13.1; 47.4% util, 26.8% SLVT"
+route_grid,2026-12-20,8452262,detailed route,-17.1,0,10.8,0,0,,,"place_grid; SLVT levels above the leaves, chains stitched again by leaf group after the tree (7,973 -> 832 leaf crossings), hold margin 15 and a shift-mode hold pass after the tree and after global route; 1,547 + 3 hold buffers after the tree, 120 + 4 after global route; global route 0 overflow, 22.91%; slack at global route after the shift pass -17.1 setup / +10.8 hold; detailed route 0 violations after 1 h 13 min at 12 threads; extracted: setup -12.25, hold -4.40 (flow session)"
+route_grid_closure_a,2026-12-20,uncommitted,closure round (stopped),,,,,,,,"route_grid: 7 cells changed (setup 3, slew 2, hold 2 + 1 in shift); the incremental detailed route stopped on DRT-1231 (no access point on the SE pins of two untouched flops); the fallback routing every signal net again was stopped, to try the scan enable nets first"

@@ -1,0 +1,135 @@
+Flow
+====
+
+Barbacena-MCS is built from its RTL to GDS by OpenROAD-flow-scripts (ORFS), driven by the project's
+Makefile. The Makefile holds no recipes of its own beyond ``clean``. It includes one make file for
+each part of the work, and these call the ORFS Makefile with ``flow/config.mk`` as the design
+configuration. The ORFS stages read the project's Tcl files through the hooks that the
+configuration names, so every step that is special to this block is a project file in flow/ and
+the rest is stock ORFS. Build results go to build/, one folder for each flow or check.
+
+Configuration
+-------------
+
+``flow/config.mk`` is read by every ORFS call. It takes the source list from design.json, sets
+``LANES``, the functional constraints (constraints/func.sdc), the three Vt libraries with LVT
+first, both corners (SS and FF, with the macros' typical views at each) and the three macro types.
+It then sets, stage by stage, the hooks listed below, the placement density and margins, the
+clock tree's leaf and level settings and the routing layers (M2 to M7). ``flow/synth.mk`` defines
+``ORFS``, the call of the ORFS Makefile that every other make file uses, with the cells that the
+flow must not use and the thread count (``FLOW_CORES``).
+
+Stages
+------
+
+Every stage writes into build/flow/results/asap7/mcs/base. ``flow/synth.mk`` keeps each stage by
+the content of its inputs rather than by file dates: the first result of a stage stores a digest
+of the project files that it reads, and a stage whose digest differs is removed and redone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Target
+     - Files
+     - Work
+   * - ``make synth``
+     - ``synth.mk``
+     - Yosys synthesis with the slang front end, hierarchical, without ABC. A lane count other
+       than the last one starts again from the RTL. ``make synth-count`` also synthesizes the
+       other lane count and compares the two.
+   * - ``make floorplan``
+     - ``pnr.mk``, ``floorplan.tcl``, ``pins.tcl``, ``scan_swap.tcl``, ``pdn.tcl``
+     - scripts/die_size.py sizes the die from the synthesis report. ``floorplan.tcl`` places the
+       18 macros in the table rows and the residue column, adds their halos, blocks the channel
+       mouths and cuts the rows under them. ``pins.tcl`` places every pin by edge and order.
+       ``scan_swap.tcl`` replaces each plain flop by its scan twin, and ``pdn.tcl`` builds the
+       M1 and M2 rails, the M8 and M9 straps and the macro grids.
+   * - ``make place``
+     - ``pnr.mk``, ``scan_stitch.tcl``, ``place_report.tcl``
+     - Global and detailed placement. After global placement ``scan_stitch.tcl`` stitches the
+       chains in stripes from west to east and writes the chain map. ``place_report.tcl``
+       reports timing, congestion, utilization and supply connection, and draws the picture.
+   * - ``make cts``
+     - ``clock_tree.tcl``, ``post_cts.tcl``, ``scan_restitch.tcl``, ``shift_mode.tcl``
+     - ``clock_tree.tcl`` builds the tree over leaf drivers and balances it, and the flow's tree
+       builder then sees only the two port nets. ``post_cts.tcl`` reads the constraints again
+       with the tree, restitches the chains by leaf group (``scan_restitch.tcl``) and repairs
+       setup and hold, then hold in the shift mode (``shift_mode.tcl``).
+   * - ``make route``
+     - ``post_grt.tcl``
+     - Global and detailed routing, with a shift-mode hold repair on global-route parasitics.
+   * - ``make final``
+     - ``final_rc.tcl``, ``via_rc.tcl``
+     - Fill, the final database, netlist, extraction and GDS. ``via_rc.tcl`` gives the vias, M8
+       and M9 the resistance that the technology LEF leaves out.
+   * - ``make closure``
+     - ``closure.tcl``
+     - One repair round on the routed database, in the flow variant ``closure``, with the
+       extracted parasitics of the base run. It changes the latest clock groups, slew, hold and
+       setup, legalizes and reroutes only what changed (or every signal net after a large round),
+       and the flow then writes the final views of the variant.
+
+``make cts-trial`` (``cts.mk``) builds a trial tree on a copy of the placed database in a folder
+of its own, and ``make cts-trial-check`` measures it.
+
+Checks and sign-off
+-------------------
+
+``flow/checks.mk`` holds the placed design and the settings to the floorplan and scan targets
+(``make check-floorplan``), checks that the sign-off configuration's supply sources follow the bump
+model on that design, and shows each script failing on a bad case
+(``make check-floorplan-selftest`` for the floorplan). ``flow/ci.mk`` is what CI runs: the function groups of sign-off, that self-test,
+and sign-off's early run on the placed database with the floorplan check. ``flow/own_checks.mk``
+runs the project's own checks on the final database (four-state simulation, SLVT share, clock
+tree, scan flush) and their self-tests. ``flow/signoff.mk`` gives ``make signoff``: the closure
+round, the whole sign-off run and the own checks.
+
+ECO
+---
+
+``flow/eco.mk`` takes the kit update on the frozen block. ``make kit`` writes the updated Liberty,
+RC and extraction rules and the list of banned cells into build/kit. ``make eco`` copies the
+closure variant's routed database into build/eco and runs the scripts in eco/ in the flow variant
+``eco``, with the updated kit in place of the stock one, then writes the final views.
+``make eco-checks``, ``make eco-table`` and ``make eco-selftest`` run the ECO's own checks, its
+table of changed cells and their self-tests, as Kit update by ECO describes.
+
+Hand-off
+--------
+
+``make handoff`` (``flow/handoff.mk``) writes the integration views of one routed database into
+build/handoff. The database is ``HANDOFF_ODB``, by default the closure variant's
+``6_final.odb``, and the GDS and the parasitics at each corner (``HANDOFF_GDS``,
+``HANDOFF_SPEF_SS``, ``HANDOFF_SPEF_TT``, ``HANDOFF_SPEF_FF``) default to the flow's files beside
+it. The delivered block is the ECO level, whose views are made with
+``HANDOFF_ODB=build/eco/results/asap7/mcs/eco/6_final.odb``. Each view is written in an OpenROAD
+session of its own, in the flow's environment. Every session first reads ``flow/handoff_load.tcl``,
+which loads the libraries of the session's corners and the database, and reads the parasitics of
+each corner where the session times the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Work
+   * - ``handoff_abstract.tcl``
+     - The LEF abstract (``write_abstract_lef``, every occupied layer obstructed) with the supply
+       pins on the M9 straps and on the M8 straps, and the Verilog netlist without fill and tap
+       cells.
+   * - ``handoff_sdc.tcl``
+     - Reads the functional constraints on the extracted block at SS, TT and FF, as sign-off
+       does, and writes the integration constraints, in which the register that stands for each
+       clock's mean arrival is named, so that they need no file of the sign-off installation. It also writes the
+       same constraints without the driving cell, for the timing models.
+   * - ``handoff_sdc_check.tcl``
+     - Reads the integration constraints alone and fails unless they resolve to exactly the
+       functional constraints.
+   * - ``handoff_model.tcl``
+     - The Liberty timing model of one corner, in a session with that corner alone.
+
+scripts/pin_order.py writes the pin order from the database. ``make handoff-update`` copies the
+LEF, the three Liberty files and the pin order into handoff/, where they are committed, and
+``make handoff-selftest`` shows the constraint comparison failing against a changed copy of the
+functional constraints (tests/cases/handoff_func_changed.sdc).
