@@ -61,7 +61,7 @@ ECO stage
 
 The rebuilt gate's output cell keeps the old instance name, and its other cells and nets are named ``<instance>_eco_<n>``. Every step writes the cells that it changed to ``eco_changes.tsv``, with the step as the reason, and the names of the rebuilt gates and their new cells go to ``eco_rebuilt.txt``.
 
-The incremental router broke in this design once a round changed some hundreds of cells. The ECO therefore stops after placement when more than 150 cells changed, and it fails when the incremental route leaves violations. In both cases make runs ``eco/eco_reroute.tcl``, which routes every signal net again on the ECO's placement. The flow then writes the final database, netlist, parasitics and GDS (``do-6_report do-gds``) into ``build/eco/results/asap7/mcs/eco``.
+The incremental router broke in this design once a round changed some hundreds of cells. The ECO therefore stops after placement when more than 400 cells changed. When the incremental detailed route stops on a pin without an access point (DRT-1231, seen on scan enable pins of untouched cells), the scan enable nets are routed again as well, and the ECO fails when the route still stops or leaves violations. In both cases make runs ``eco/eco_reroute.tcl``, which routes every signal net again on the ECO's placement. The flow then writes the final database, netlist, parasitics and GDS (``do-6_report do-gds``) into ``build/eco/results/asap7/mcs/eco``.
 
 Sign-off and own checks
 -----------------------
@@ -83,3 +83,11 @@ Sign-off and own checks
      - each of the three scripts above fails on its bad case in ``tests/cases``
 
 The table times both databases with the updated Liberty and extraction rules, so that it shows what the ECO did against the kit update rather than the update itself.
+
+Status
+------
+
+The ECO has not yet been taken to a routed database of ``mcs``. A trial on the first closure
+round of run ``route_grid`` found no banned instance, changed 13 cells for slew and setup with the
+raised capacitance, and its incremental detailed route was stopped at 1,392,415 violations, for a
+cause not yet found (``runs/route_grid.rst``).

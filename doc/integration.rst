@@ -86,9 +86,10 @@ Clocks
 The block's clock tree has an insertion delay of at most 350 ps from the ``clk`` pin to its flops
 and macros, with at most 80 ps of skew, so that it balances with the pipelines on both sides. The
 chip's tree must clock the neighbours' port flops at the mean arrival of ``clk`` at the block's
-registers, against which every port budget is counted. On the routed block of run route_closure_1,
-recorded in runs/, ``clk`` reaches the registers 292.1 to 353.7 ps after the pin at SS, and
-``reg_clk`` has an insertion delay of 115.9 ps with 23.5 ps of skew. The timing models give the
+registers, against which every port budget is counted. On the routed block of run
+route_grid_closure_1, recorded in runs/, ``clk`` reaches its sinks at most 311.2 ps after the pin at
+SS with 49.7 ps of skew, and its 1,443 port registers at a mean of 288.5 ps; ``reg_clk`` has an
+insertion delay of 112.3 ps with 27.4 ps of skew. The timing models give the
 latency of the delivered block at each corner as the clock tree path of each clock. No port runs
 on a divided or forwarded clock.
 

@@ -93,8 +93,20 @@ stopped on two cells that it had not touched::
 
 The round fell back to routing every signal net again, which was stopped (``route_grid_closure_a``
 in runs.csv). ``flow/closure.tcl`` now destroys the wires of the 300 scan enable nets as well and
-routes again, which finished with 0 violations in 40 minutes. The sign-off run on that round
-(``route_grid_closure_1``) passed every check but two:
+routes again, which finished with 0 violations in 40 minutes. The whole sign-off run on that round
+(``route_grid_closure_1``, figures in runs/signoff.csv) passed 24 checks. The static drop is now
+1.97% on VDD and 1.67% on VSS at the workload's window (``route_closure_1``: 34.2% and 62.0%), and
+the 35 M6.W.2 markers are gone. Three checks stay open:
+
+- drc: the new M8 to M9 via arrays break a rule that the old grid never met::
+
+    fail rule/V8.S.1-2: 14202 of 'Min. spacing between V8 : 57.nm' at (98.14, 153.93) ...
+    fail rule/V8.W.1: 12 of 'Exact width of a V8 instance' at (20.36, 2.18) ...
+
+  The arrays at 0.114 um pitch leave less than 57 nm between cuts, and the VSS M8 strap on the
+  core's lower edge (y = 2.16 um) takes clipped cuts. A wider ``-cut_pitch`` on the M8 to M9
+  connection and the edge strap moved into the core are the fix. Both change the floorplan
+  stage, so every stage after it runs again.
 
 - slack: setup -7.8 ps at SS in ``func``, 6 of 23,270 endpoints, the worst into the enable of a lane
   clock gate. The flow read +1.1 ps before the scan enable nets were routed again, and -7.85 ps on
@@ -102,7 +114,17 @@ routes again, which finished with 0 violations in 40 minutes. The sign-off run o
 - electrical: three pins of ``u_residue_store`` at 351 to 357 ps of slew at SS against 320 ps.
 
 The second round (``route_grid_closure_2``) starts from the first round's database and extraction
-with a setup margin of 15 ps and slew and capacitance margins of 25%.
+with a setup margin of 15 ps and slew and capacitance margins of 25%. Its own extraction read
+-7.85 ps of setup at the start, the sign-off figure within 0.01 ps. It changed 92 cells (79 slew
+buffers, 12 resized for setup, one hold buffer) and reached +19.7 ps. Its incremental detailed
+route stopped once more, in the second pass::
+
+  [ERROR DRT-1231] Pin g_lane\[1\].u_lane/left_slot_q\[0\]\[4\]$_DFF_P_/SE does not have access point
+
+and it was routing the 288 scan enable nets again when the session ended. It has no sign-off
+run. Pins without access points on flops that no round touched point at the pin access of the
+incremental router rather than at the changes, so the next step is to leave every scan enable
+net unrouted before the incremental route starts.
 
 Not done in this run
 --------------------

@@ -26,3 +26,6 @@ route_closure_2b,2026-12-20,uncommitted,closure round (stopped),,,,,,,,"route_cl
 place_grid,2026-12-20,8452262,placement,3.5,0,-0.2,0,,8924,58931,"frozen RTL on the grid with M8 across the core (M9 1.16 um, M8 0.24 um on own-net rails), slew and capacitance margins 15; global-route RC WNS -13.1; 47.4% util, 26.8% SLVT"
 route_grid,2026-12-20,8452262,detailed route,-17.1,0,10.8,0,0,,,"place_grid; SLVT levels above the leaves, chains stitched again by leaf group after the tree (7,973 -> 832 leaf crossings), hold margin 15 and a shift-mode hold pass after the tree and after global route; 1,547 + 3 hold buffers after the tree, 120 + 4 after global route; global route 0 overflow, 22.91%; slack at global route after the shift pass -17.1 setup / +10.8 hold; detailed route 0 violations after 1 h 13 min at 12 threads; extracted: setup -12.25, hold -4.40 (flow session)"
 route_grid_closure_a,2026-12-20,uncommitted,closure round (stopped),,,,,,,,"route_grid: 7 cells changed (setup 3, slew 2, hold 2 + 1 in shift); the incremental detailed route stopped on DRT-1231 (no access point on the SE pins of two untouched flops); the fallback routing every signal net again was stopped, to try the scan enable nets first"
+route_grid_closure_1,2026-12-20,fd3e25e,closure round (GDS),-7.8,-0.032,0,0,14214,,62142,"route_grid with the flow's extraction, no margins: 7 cells changed; incremental detailed route stopped on DRT-1231 (SE pins of two untouched flops), the 300 scan enable nets routed again, 0 violations; whole sign-off: SIGNOFF FAIL, 24 passed, ir passes at 1.97% VDD / 1.67% VSS (the pending row to remove), open drc (14,202 V8.S.1-2 and 12 V8.W.1 at the new M8-M9 vias), slack (setup -7.8 ps SS func, 6 endpoints), electrical (3 pins 351-357 ps at SS); own checks pass: clk insertion 311.2 ps, skew 49.7 ps, SLVT 25.7%, scan flush 32/32, four-state RTL and netlist"
+eco_trial_1,2026-12-20,fd3e25e,ECO detailed route (stopped),-41.1,,,,,,,"make eco on route_grid_closure_1 with the kit update: 0 banned instances, 13 cells changed (5 slew, 8 setup against -41.1 ps with 10% more M1-M7 capacitance); incremental detailed route at 1,392,415 violations at 30% of the first pass, stopped; cause not found"
+route_grid_closure_2,2026-12-20,fd3e25e,closure round (stopped),19.7,,,,,,,"route_grid_closure_1 with setup margin 15 ps and slew and capacitance margins 25%: setup -7.85 ps on the flow's extraction at the start (sign-off -7.848), 92 cells changed (79 slew buffers, 12 resized, 1 hold buffer), +19.7 ps after repair; incremental detailed route stopped on DRT-1231 (SE pin of g_lane[1].u_lane/left_slot_q[0][4]) in its second pass, the 288 scan enable nets were being routed again when the session ended"
