@@ -110,33 +110,29 @@ if {[llength $changed] <= $::env(CLOSURE_INCREMENTAL_LIMIT)} {
     }
   }
   puts "closure: wires of $rerouted net pins destroyed"
-  # The router can stop on scan enable pins of cells that the round did not
-  # touch (DRT-1231, no access point), so those nets are routed again too.
   global_route -end_incremental
+  # Every incremental route of this design stopped on scan enable pins of
+  # cells that the round did not touch (DRT-1231, no access point) until
+  # those nets were routed again, so they are routed again from the start.
+  set enable_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SE"} {
+        odb::dbWire_destroy [$net getWire]
+        incr enable_nets
+        break
+      }
+    }
+  }
+  puts "closure: wires of $enable_nets scan enable nets destroyed"
   if {[catch {
     detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -droute_end_iter 64 -verbose 1
   } message]} {
     puts "closure: the incremental route stopped ($message)"
-    set enable_nets 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SE"} {
-          odb::dbWire_destroy [$net getWire]
-          incr enable_nets
-          break
-        }
-      }
-    }
-    puts "closure: wires of $enable_nets scan enable nets destroyed"
-    if {[catch {
-      detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -droute_end_iter 64 -verbose 1
-    } message]} {
-      puts "closure: the incremental route stopped again ($message)"
-      route_everything $block
-    }
+    route_everything $block
   }
 } else {
   global_route -end_incremental

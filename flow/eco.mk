@@ -1,6 +1,6 @@
 KIT ?= $(BUILD)/kit
 ECO_BUILD ?= $(BUILD)/eco
-ECO_START ?= $(FLOW_BUILD)/results/asap7/mcs/closure2
+ECO_START ?= $(FLOW_BUILD)/results/asap7/mcs/closure
 ECO_RESULTS = $(ECO_BUILD)/results/asap7/mcs/eco
 ECO_LOGS = $(ECO_BUILD)/logs/asap7/mcs/eco
 ECO_CHECKS = $(BUILD)/checks/eco

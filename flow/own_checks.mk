@@ -1,6 +1,6 @@
 BUILD ?= build
 OWN_CHECKS := $(BUILD)/checks/own
-OWN_RESULTS ?= $(BUILD)/flow/results/asap7/mcs/closure2
+OWN_RESULTS ?= $(BUILD)/flow/results/asap7/mcs/closure
 FINAL_ODB ?= $(OWN_RESULTS)/6_final.odb
 
 .PHONY: own-checks xcheck xcheck-netlist slvt-share clock-tree scan-flush own-checks-selftest

@@ -24,13 +24,18 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -max_rows 1 -cut_pitch
 # a rail of its own net, since the M2 to M9 stacks of the other net pass
 # through it. The straps are a grid of their own, because stacks within one
 # grid stop at any strap of the other net in their way.
+# The straps need no connection of their own to M9: every crossing of an M8
+# strap with an M9 strap of its net already holds a stack of the core grid,
+# whose M8 pad lies inside the strap. A via array of this grid at the same
+# crossing put its V8 cuts 17 nm from the stack's (V8.S.1-2, 57 nm), so none
+# is made. The lowest VSS strap of each pitch starts one pitch up, since one
+# on the core's lower edge is clipped and its cuts with it (V8.W.1).
 define_pdn_grid -name spread -voltage_domains CORE
-foreach {net offsets} {VSS {0 0.54 1.08 1.62} VDD {2.43 2.97 3.51}} {
+foreach {net offsets} {VSS {4.32 0.54 1.08 1.62} VDD {2.43 2.97 3.51}} {
   foreach offset $offsets {
     add_pdn_stripe -grid spread -layer M8 -width 0.24 -pitch 4.32 -offset $offset -nets $net
   }
 }
-add_pdn_connect -grid spread -layers {M8 M9} -cut_pitch 0.114
 
 # macros: M5 straps across the M4 supply pins, stacked up to the M8 straps
 set macro_cells {}

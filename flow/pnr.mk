@@ -41,15 +41,14 @@ final: route
 	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) finish
 	@$(call STAMP,$(RESULTS)/6_1_fill.odb,$(FINAL_INPUTS))
 
-# Closure rounds on the routed database, each in a flow variant of its own
-# and each on the extraction of the database before it. The second round
-# repairs with margins against the sign-off extraction, which read setup
-# and slew some picoseconds worse than the flow's on the first round.
+# Closure round on the routed database, in a flow variant of its own and on
+# the extraction of the routed database. It repairs with margins against the
+# sign-off extraction, which read setup and slew some picoseconds worse than
+# the flow's (run route_grid: a round without margins left -7.8 ps of setup
+# and three pins over the slew limit).
 CLOSURE_RESULTS = $(FLOW_BUILD)/results/asap7/mcs/closure
 CLOSURE2_RESULTS = $(FLOW_BUILD)/results/asap7/mcs/closure2
-CLOSURE_ROUND1 = CLOSURE_CLOCK_TARGET=330 CLOSURE_HOLD_MARGIN=5 CLOSURE_SETUP_MARGIN=0 CLOSURE_SLEW_MARGIN=0 \
-	CLOSURE_INCREMENTAL_LIMIT=400
-CLOSURE_ROUND2 = CLOSURE_CLOCK_TARGET=1000 CLOSURE_HOLD_MARGIN=5 CLOSURE_SETUP_MARGIN=15 CLOSURE_SLEW_MARGIN=25 \
+CLOSURE_ROUND = CLOSURE_CLOCK_TARGET=330 CLOSURE_HOLD_MARGIN=5 CLOSURE_SETUP_MARGIN=15 CLOSURE_SLEW_MARGIN=25 \
 	CLOSURE_INCREMENTAL_LIMIT=400
 closure_orfs = $(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) FLOW_VARIANT=$(1) \
 	CLOSURE_SPEF_SLOW=$(abspath $(2))/6_final.spef CLOSURE_SPEF_FAST=$(abspath $(2))/6_final.spef $(3)
@@ -69,16 +68,18 @@ define closure_round
 	  $(call closure_orfs,$(1),$(2),$(4)) do-6_report do-gds; fi
 endef
 
-.PHONY: closure closure1
+.PHONY: closure closure-again
 
-closure1: final
-	$(call closure_round,closure,$(RESULTS),$(CLOSURE_RESULTS),$(CLOSURE_ROUND1))
+# the round that sign-off reads
+closure: final
+	$(call closure_round,closure,$(RESULTS),$(CLOSURE_RESULTS),$(CLOSURE_ROUND))
 
-closure: closure1
-	$(call closure_round,closure2,$(CLOSURE_RESULTS),$(CLOSURE2_RESULTS),$(CLOSURE_ROUND2))
+# a further round on the first one's database, for study; sign-off does not read it
+closure-again: closure
+	$(call closure_round,closure2,$(CLOSURE_RESULTS),$(CLOSURE2_RESULTS),$(CLOSURE_ROUND))
 
 # latest clock path, stage by stage
 .PHONY: clock-report
 
 clock-report:
-	$(call closure_orfs,closure2,$(CLOSURE_RESULTS),) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
+	$(call closure_orfs,closure,$(RESULTS),) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report

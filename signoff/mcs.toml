@@ -5,8 +5,8 @@ patience = 3
 # the final views come from the second closure round on the routed database
 [vars]
 base = "build/flow/results/asap7/mcs/base"
-results = "build/flow/results/asap7/mcs/closure2"
-odb = "build/flow/results/asap7/mcs/closure2/6_final.odb"
+results = "build/flow/results/asap7/mcs/closure"
+odb = "build/flow/results/asap7/mcs/closure/6_final.odb"
 
 [files]
 synth = "$base/1_2_yosys.v"
