@@ -51,17 +51,17 @@ Each SLVT sequential master is replaced by its LVT twin, which has the same pins
 ECO stage
 ---------
 
-``make eco`` copies the frozen routed database (``6_1_fill.odb`` of the closure variant, with its SDC and chain map) into ``build/eco`` and runs ``eco/eco.tcl`` in the flow variant ``eco``. The session reads the kit update's Liberty, RC and extraction rules and runs these steps:
+``make eco`` copies the frozen routed database (``6_1_fill.odb`` of the closure variant, with its SDC and chain map) into ``build/eco``, extracts it with the updated rules in a session of its own (``eco/eco_extract.tcl``), and runs ``eco/eco.tcl`` in the flow variant ``eco``. The extraction has its own session because a detailed route in a session that had run the extractor showed 1,392,415 violations at 30% of its first pass (run ``eco_trial_1``), where the same ECO reading the SPEF from a file showed 1,524 there and routed to 0 violations in 67 minutes at four threads (run ``eco_trial_2``, on the first closure round of run ``route_grid``). The ECO session reads the kit update's Liberty, RC and extraction rules and runs these steps:
 
-#. extraction of the frozen database with the updated rules, read at both corners
+#. the SPEF of the frozen database with the updated rules, read at both corners
 #. every banned instance swapped to its replacement, and every xp33-only gate rebuilt where it stood
-#. slew and capacitance repair, setup repair and hold repair with the functional constraints (``scan_en`` free, as in the flow), then hold repair with the shift constraints
+#. slew and capacitance repair (25% margin), setup repair (15 ps margin) and hold repair (5 ps margin), the closure round's margins, with the functional constraints (``scan_en`` free, as in the flow), then hold repair with the shift constraints
 #. detailed placement of the changed cells only, the others locked (where that finds no room, the whole design is legalized and every moved cell counts as changed)
 #. incremental global route of the nets that touch a changed cell, then detailed route
 
 The rebuilt gate's output cell keeps the old instance name, and its other cells and nets are named ``<instance>_eco_<n>``. Every step writes the cells that it changed to ``eco_changes.tsv``, with the step as the reason, and the names of the rebuilt gates and their new cells go to ``eco_rebuilt.txt``.
 
-The incremental router broke in this design once a round changed some hundreds of cells. The ECO therefore stops after placement when more than 400 cells changed. When the incremental detailed route stops on a pin without an access point (DRT-1231, seen on scan enable pins of untouched cells), the scan enable nets are routed again as well, and the ECO fails when the route still stops or leaves violations. In both cases make runs ``eco/eco_reroute.tcl``, which routes every signal net again on the ECO's placement. The flow then writes the final database, netlist, parasitics and GDS (``do-6_report do-gds``) into ``build/eco/results/asap7/mcs/eco``.
+The incremental router broke in this design once a round changed some hundreds of cells. The ECO therefore stops after placement when more than 400 cells changed. Since every incremental detailed route of this design stopped on a pin without an access point (DRT-1231, on scan enable pins of untouched cells) until the scan enable nets were routed again, their wires are destroyed before it, and the ECO fails when the route still stops or leaves violations. In both cases make runs ``eco/eco_reroute.tcl``, which routes every signal net again on the ECO's placement. The flow then writes the final database, netlist, parasitics and GDS (``do-6_report do-gds``) into ``build/eco/results/asap7/mcs/eco``.
 
 Sign-off and own checks
 -----------------------

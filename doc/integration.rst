@@ -251,7 +251,8 @@ both axes. Counted from the die's lower left corner, the VDD pads are centred at
 axes. Each pad lands on the block's M9 straps of its own net under it. The straps are 1.16 um wide,
 with a VDD and a VSS strap in every 4.32 um, so that a pad covers three or four straps of its net.
 The M8 straps (0.24 um, three VDD and four VSS in every 4.32 um) carry the current between M9 straps
-that no pad covers. The sign-off configuration's supply sources are the points on these straps at
+that no pad covers; each joins the M9 straps of its net through the two-cut via stacks that stand at
+every crossing. The sign-off configuration's supply sources are the points on these straps at
 each pad's centre (1 um inside a strap's end where a pad on the die's edge overhangs it), written by scripts/power_sources.py from the grid and checked against it by the
 floorplan check, so they follow the die and the strap pitch.
 

@@ -610,20 +610,24 @@ register port flops has its pins at the west end. The north edge has no pins, an
 routing track.
 
 **Layers and power.** Signals route on M2 to M7, M1 carries only cell pins and rails, and M8 and M9
-carry power only. The grid consists of:
+carry power only. The grid (flow/pdn.tcl) consists of:
 
 * M1 and M2 rails, 0.018 um wide, along every row,
-* M9 straps over the whole core, 0.8 um wide, with VDD and VSS 1.36 um apart and each net repeated
-  every 4.32 um, joined to the M2 rails by via stacks of two cuts, 0.114 um apart, so that a stack
-  closes few M3 to M7 tracks,
+* M9 straps over the whole core, 1.16 um wide, with VDD and VSS 1.0 um apart and each net repeated
+  every 4.32 um, joined to the M2 rails of their net by via stacks of two cuts, 0.114 um apart, so
+  that a stack closes few M3 to M7 tracks,
+* M8 straps over the whole core, 0.24 um wide, each over a rail of its own net, four VSS and three
+  VDD in every 4.32 um, so that an M9 strap that no bump covers is fed through M8 rather than
+  through the M2 rails. Each crossing of an M8 strap with an M9 strap of its net holds one of the
+  stacks above, whose M8 pad lies inside the strap, and no other via,
 * over each macro, M5 straps 0.12 um wide every 2.4 um across the macro's M4 supply stripes, joined
-  to M9 by M8 straps of the same size and pitch as the M9 straps.
+  to the M8 straps above by stacks of two cuts.
 
-M8 is used only over the macros, because it runs along the rails, and M8 straps over the rows would
-cut off the via stacks of the other net. The supply pins are the M9 straps. The static drop must
-stay within 3% of the supply on each rail. The macros draw 4 mW for each 256x128, 2 mW for each
-128x64 and 1.5 mW for each 256x34, 51 mW together, and the cells draw what the power run finds from
-the workload activity. The drop has not been analysed yet, because no routed database exists.
+The supply pins are the M9 straps, and the supply model that the chip must meet is in the
+Integration document (Power). The static drop must stay within 3% of the supply on each rail. The
+macros draw 4 mW for each 256x128, 2 mW for each 128x64 and 1.5 mW for each 256x34, 51 mW
+together, and the cells draw what the power run finds from the workload activity; the drop of each
+run is in its record under runs/.
 
 **Clock.** ``clk`` enters at the middle of the south edge. One tree serves every flop and the 26 macro
 clock pins (eight table macros, two context macros, and a read and a write clock for each of the

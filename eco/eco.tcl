@@ -10,10 +10,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 
-# extraction with the kit update's rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_in.spef
+# extraction with the kit update's rules, written by eco_extract.tcl
 read_spef -corner slow $::env(RESULTS_DIR)/5_eco_in.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_eco_in.spef
 report_worst_slack -max
@@ -158,9 +155,11 @@ close $names
 puts "eco: [llength $swapped] banned cells swapped, [llength $rebuilt] rebuilt"
 
 # slew, capacitance, setup and hold at both corners
-repair_design -verbose
+# The margins are the closure round's, which covered the spread between
+# this session's estimates and sign-off's extraction on the frozen block.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 record_step "slew and capacitance"
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 record_step "setup"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 record_step "hold"
@@ -229,28 +228,23 @@ puts "eco: wires of $rerouted net pins destroyed"
 global_route -end_incremental
 file delete -force $::env(REPORTS_DIR)/eco_drc.rpt
 
-# The router can stop on scan enable pins of cells that the ECO did not
-# touch (DRT-1231, no access point), so those nets are routed again too.
-if {[catch {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-} message]} {
-  puts "eco: the incremental route stopped ($message)"
-  set enable_nets 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SE"} {
-        odb::dbWire_destroy [$net getWire]
-        incr enable_nets
-        break
-      }
+# Every incremental route of this design stopped on scan enable pins of
+# cells that the round did not touch (DRT-1231, no access point) until those
+# nets were routed again, so they are routed again from the start.
+set enable_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      odb::dbWire_destroy [$net getWire]
+      incr enable_nets
+      break
     }
   }
-  puts "eco: wires of $enable_nets scan enable nets destroyed"
-  file delete -force $::env(REPORTS_DIR)/eco_drc.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
+puts "eco: wires of $enable_nets scan enable nets destroyed"
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set ::eco_strict_route 1
 source $::env(ECO_DIR)/eco_finish.tcl

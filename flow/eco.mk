@@ -6,6 +6,8 @@ ECO_LOGS = $(ECO_BUILD)/logs/asap7/mcs/eco
 ECO_CHECKS = $(BUILD)/checks/eco
 ECO_CORES ?= 4
 ECO_HOLD_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 15
+ECO_SLEW_MARGIN ?= 25
 ECO_INCREMENTAL_LIMIT ?= 400
 KIT_FLAVOURS = LVT RVT SLVT
 
@@ -31,9 +33,9 @@ ECO_ORFS = $(ORFS) WORK_HOME=$(abspath $(ECO_BUILD)) LANES=$(LANES) FLOW_VARIANT
 	WC_NLDM_LIB_FILES='$(call kit_libs,SS)' TC_NLDM_LIB_FILES='$(call kit_libs,TT)' BC_NLDM_LIB_FILES='$(call kit_libs,FF)' \
 	LAYER_PARASITICS_FILE=$(abspath $(KIT))/setRC.tcl RCX_RULES=$(abspath $(KIT))/rcx_patterns.rules \
 	DONT_USE_CELLS='$(FLOW_DONT_USE) $(shell cat $(KIT)/dont_use.txt 2>/dev/null)' \
-	ECO_KIT=$(abspath $(KIT)) ECO_DIR=$(CURDIR)/eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INCREMENTAL_LIMIT=$(ECO_INCREMENTAL_LIMIT)
+	ECO_KIT=$(abspath $(KIT)) ECO_DIR=$(CURDIR)/eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_INCREMENTAL_LIMIT=$(ECO_INCREMENTAL_LIMIT)
 
-ECO_INPUTS = eco/eco.tcl eco/eco_finish.tcl eco/eco_reroute.tcl flow/shift_mode.tcl flow/via_rc.tcl
+ECO_INPUTS = eco/eco_extract.tcl eco/eco.tcl eco/eco_finish.tcl eco/eco_reroute.tcl flow/shift_mode.tcl flow/via_rc.tcl
 
 # a copy of the frozen routed database
 $(ECO_RESULTS)/5_eco_in.odb: $(ECO_START)/6_1_fill.odb
@@ -49,7 +51,8 @@ $(ECO_START)/6_1_fill.odb:
 # The incremental route is tried first. If it stops or leaves violations,
 # every signal net is routed again on the ECO's placement.
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/5_eco_in.odb $(KIT)/banned.tsv $(ECO_INPUTS)
-	rm -f $(ECO_RESULTS)/5_eco_placed.odb $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/5_eco_in.spef $(ECO_RESULTS)/5_eco_placed.odb $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract
 	-$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	@test -e $(ECO_RESULTS)/5_eco_placed.odb || { echo "eco: stopped before routing, see $(ECO_LOGS)/5_eco.log"; exit 1; }
 	@if [ ! -e $(ECO_RESULTS)/6_1_fill.odb ]; then \

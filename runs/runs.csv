@@ -29,3 +29,4 @@ route_grid_closure_a,2026-12-20,uncommitted,closure round (stopped),,,,,,,,"rout
 route_grid_closure_1,2026-12-20,fd3e25e,closure round (GDS),-7.8,-0.032,0,0,14214,,62142,"route_grid with the flow's extraction, no margins: 7 cells changed; incremental detailed route stopped on DRT-1231 (SE pins of two untouched flops), the 300 scan enable nets routed again, 0 violations; whole sign-off: SIGNOFF FAIL, 24 passed, ir passes at 1.97% VDD / 1.67% VSS (the pending row to remove), open drc (14,202 V8.S.1-2 and 12 V8.W.1 at the new M8-M9 vias), slack (setup -7.8 ps SS func, 6 endpoints), electrical (3 pins 351-357 ps at SS); own checks pass: clk insertion 311.2 ps, skew 49.7 ps, SLVT 25.7%, scan flush 32/32, four-state RTL and netlist"
 eco_trial_1,2026-12-20,fd3e25e,ECO detailed route (stopped),-41.1,,,,,,,"make eco on route_grid_closure_1 with the kit update: 0 banned instances, 13 cells changed (5 slew, 8 setup against -41.1 ps with 10% more M1-M7 capacitance); incremental detailed route at 1,392,415 violations at 30% of the first pass, stopped; cause not found"
 route_grid_closure_2,2026-12-20,fd3e25e,closure round (stopped),19.7,,,,,,,"route_grid_closure_1 with setup margin 15 ps and slew and capacitance margins 25%: setup -7.85 ps on the flow's extraction at the start (sign-off -7.848), 92 cells changed (79 slew buffers, 12 resized, 1 hold buffer), +19.7 ps after repair; incremental detailed route stopped on DRT-1231 (SE pin of g_lane[1].u_lane/left_slot_q[0][4]) in its second pass, the 288 scan enable nets were being routed again when the session ended"
+eco_trial_2,2026-12-20,uncommitted,ECO detailed route,3.9,,,,0,,,"make eco-route on route_grid_closure_1 (old grid) with the extraction in a session of its own and the scan enable nets routed again from the start: 0 banned instances, 13 cells changed (5 slew, 8 setup; -41.07 to +3.93 ps on the kit update's SPEF, hold +3.86 ps), 300 scan enable nets; incremental detailed route 6,091 violations after the first pass, 0 after the last (67 min at 4 threads); the session then stopped on a script edited while it ran, after writing the database; a trial only, since its start has the old grid"
