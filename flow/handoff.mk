@@ -80,3 +80,13 @@ handoff-selftest:
 	  echo "the hand-off constraints passed against changed functional constraints"; exit 1; \
 	fi; \
 	echo "the hand-off constraints fail against changed functional constraints, as they must"
+
+# the README's picture of the hand-off database: macros, pin faces, cell
+# area, signal pins and the M9 straps (flow/layout_picture.tcl draws no wire)
+.PHONY: layout-picture
+LAYOUT_PICTURE = runs/layout_eco.png
+layout-picture: $(HANDOFF_ODB)
+	@mkdir -p $(BUILD)/handoff
+	LAYOUT_PICTURE_ODB=$(HANDOFF_ODB) LAYOUT_PICTURE_TSV=$(BUILD)/handoff/layout_picture.tsv \
+	  openroad -no_init -exit flow/layout_picture.tcl > $(BUILD)/handoff/layout_picture.log
+	$(PYTHON) scripts/place_picture.py $(BUILD)/handoff/layout_picture.tsv $(LAYOUT_PICTURE)

@@ -2,7 +2,7 @@ include = "signoff/mcs.limits.toml"
 design = "design.json"
 patience = 3
 
-# the final views come from the second closure round on the routed database
+# the final views come from the closure round on the routed database
 [vars]
 base = "build/flow/results/asap7/mcs/base"
 results = "build/flow/results/asap7/mcs/closure"
