@@ -13,6 +13,14 @@ if {[file exists $::env(PLATFORM_DIR)/fastroute.tcl]} {
   source $::env(PLATFORM_DIR)/fastroute.tcl
 }
 
+# The grid is built again from flow/pdn.tcl. Signals route on M2 to M7 and
+# pdngen puts the grid below M8 back shape for shape (run route_grid2: 4,093,409
+# shapes below M8, none added or lost), so a change of the grid above M7
+# reaches a routed database without a new route.
+pdngen -ripup
+source $::env(PDN_TCL)
+pdngen
+
 set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 read_spef -corner slow $::env(CLOSURE_SPEF_SLOW)
@@ -58,6 +66,8 @@ puts "closure: $upsized buffers above late clock groups upsized"
 
 # slew, capacitance and hold at both corners
 repair_design -slew_margin $::env(CLOSURE_SLEW_MARGIN) -cap_margin $::env(CLOSURE_SLEW_MARGIN) -verbose
+source $::env(WIRE_SLEW_TCL)
+repair_wire_slew $::env(CLOSURE_SLEW_MARGIN) BUFx4f_ASAP7_75t_R closure_wire_slew
 repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN) -verbose
 source $::env(SHIFT_MODE_TCL)

@@ -28,7 +28,7 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -max_rows 1 -cut_pitch
 # strap with an M9 strap of its net already holds a stack of the core grid,
 # whose M8 pad lies inside the strap. A via array of this grid at the same
 # crossing put its V8 cuts 17 nm from the stack's (V8.S.1-2, 57 nm), so none
-# is made. The lowest VSS strap of each pitch starts one pitch up, since one
+# is made over the rows (over the macros see below). The lowest VSS strap of each pitch starts one pitch up, since one
 # on the core's lower edge is clipped and its cuts with it (V8.W.1).
 define_pdn_grid -name spread -voltage_domains CORE
 foreach {net offsets} {VSS {4.32 0.54 1.08 1.62} VDD {2.43 2.97 3.51}} {
@@ -53,3 +53,9 @@ add_pdn_connect -grid macros -layers {M4 M5}
 # the macro straps join the core's M8 straps, with two cuts a stack so that
 # the M6 pads stay within the width rule
 add_pdn_connect -grid macros -layers {M5 M8} -max_columns 2 -cut_pitch 0.114
+
+# Over the macros there are no rows and so no core stacks: there the macro
+# grid joins the M8 straps to the M9 straps. Without these arrays the macros'
+# current ran along the 0.24 um M8 straps to the nearest row, and sign-off
+# read 13.7% of drop on VDD and 41.2% on VSS (run route_grid2).
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114

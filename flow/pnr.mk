@@ -51,7 +51,7 @@ CLOSURE2_RESULTS = $(FLOW_BUILD)/results/asap7/mcs/closure2
 CLOSURE_ROUND = CLOSURE_CLOCK_TARGET=330 CLOSURE_HOLD_MARGIN=5 CLOSURE_SETUP_MARGIN=15 CLOSURE_SLEW_MARGIN=25 \
 	CLOSURE_INCREMENTAL_LIMIT=400
 closure_orfs = $(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) FLOW_VARIANT=$(1) \
-	CLOSURE_SPEF_SLOW=$(abspath $(2))/6_final.spef CLOSURE_SPEF_FAST=$(abspath $(2))/6_final.spef $(3)
+	WIRE_SLEW_TCL=$(CURDIR)/flow/wire_slew.tcl CLOSURE_SPEF_SLOW=$(abspath $(2))/6_final.spef CLOSURE_SPEF_FAST=$(abspath $(2))/6_final.spef $(3)
 
 # $(1) variant, $(2) results read, $(3) results written, $(4) settings
 define closure_round
