@@ -87,7 +87,18 @@ The table times both databases with the updated Liberty and extraction rules, so
 Status
 ------
 
-The ECO has not yet been taken to a routed database of ``mcs``. A trial on the first closure
-round of run ``route_grid`` found no banned instance, changed 13 cells for slew and setup with the
-raised capacitance, and its incremental detailed route was stopped at 1,392,415 violations, for a
-cause not yet found (``runs/route_grid.rst``).
+No ECO database of the signed-off frozen block exists yet, and ``mcs_eco`` has had no sign-off
+run. Three trials ran (``runs/runs.csv``):
+
+- ``eco_trial_1``, on the first closure round of run ``route_grid``: the incremental detailed
+  route reported 1,392,415 violations at 30% of its first pass, in a session that had run the
+  extractor; stopped.
+- ``eco_trial_2``, the same start with the extraction in a session of its own: 13 cells changed,
+  0 violations after the last pass (67 minutes at four threads).
+- ``eco_trial_3``, on the first closure round of run ``route_grid2``, a database whose grid
+  failed the drop limit: no banned instance (the flow uses no SLVT sequential cell and no xp33
+  cell), 77 cells changed (68 for slew and capacitance, 9 for setup), setup from -13.5 ps to
+  +16.1 ps and hold +5.8 ps on the flow's estimate with the updated rules, 0 routing violations
+  in 35 minutes at eight threads, to GDS. ``check_banned.py`` and ``check_frozen_layout.py``
+  passed on it (18 macros, 1,157 pins). The wire slew buffers of ``flow/wire_slew.tcl`` were not
+  yet part of the ECO in that trial.

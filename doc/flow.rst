@@ -64,11 +64,17 @@ of the project files that it reads, and a stage whose digest differs is removed 
      - Fill, the final database, netlist, extraction and GDS. ``via_rc.tcl`` gives the vias, M8
        and M9 the resistance that the technology LEF leaves out.
    * - ``make closure``
-     - ``closure.tcl``
+     - ``closure.tcl``, ``wire_slew.tcl``, ``pdn.tcl``
      - One repair round on the routed database, in the flow variant ``closure``, with the
-       extracted parasitics of the base run. It changes the latest clock groups, slew, hold and
-       setup, legalizes and reroutes only what changed (or every signal net after a large round),
-       and the flow then writes the final views of the variant.
+       extracted parasitics of the base run. It builds the grid again from ``pdn.tcl`` (the
+       shapes below M8 come back as they were, so a change above M7 needs no new route), changes
+       the latest clock groups, repairs slew and capacitance with a 25% margin, buffers the long
+       wires that are over that margin on the extraction (``wire_slew.tcl``, since
+       ``repair_design`` sees no wire on a net read from SPEF), then hold with 5 ps and setup
+       with 15 ps of margin in ``func`` and hold in ``shift``. It legalizes the changed cells
+       only, destroys the wires of their nets and of every scan enable net, and routes them (or
+       every signal net after a large round); the flow then writes the final views of the
+       variant. ``make closure-again`` runs a further round on it, which sign-off does not read.
 
 ``make cts-trial`` (``cts.mk``) builds a trial tree on a copy of the placed database in a folder
 of its own, and ``make cts-trial-check`` measures it.

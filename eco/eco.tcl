@@ -158,6 +158,8 @@ puts "eco: [llength $swapped] banned cells swapped, [llength $rebuilt] rebuilt"
 # The margins are the closure round's, which covered the spread between
 # this session's estimates and sign-off's extraction on the frozen block.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+source $::env(WIRE_SLEW_TCL)
+repair_wire_slew $::env(ECO_SLEW_MARGIN) BUFx4f_ASAP7_75t_R eco_wire_slew
 record_step "slew and capacitance"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 record_step "setup"

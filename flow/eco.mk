@@ -33,9 +33,9 @@ ECO_ORFS = $(ORFS) WORK_HOME=$(abspath $(ECO_BUILD)) LANES=$(LANES) FLOW_VARIANT
 	WC_NLDM_LIB_FILES='$(call kit_libs,SS)' TC_NLDM_LIB_FILES='$(call kit_libs,TT)' BC_NLDM_LIB_FILES='$(call kit_libs,FF)' \
 	LAYER_PARASITICS_FILE=$(abspath $(KIT))/setRC.tcl RCX_RULES=$(abspath $(KIT))/rcx_patterns.rules \
 	DONT_USE_CELLS='$(FLOW_DONT_USE) $(shell cat $(KIT)/dont_use.txt 2>/dev/null)' \
-	ECO_KIT=$(abspath $(KIT)) ECO_DIR=$(CURDIR)/eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_INCREMENTAL_LIMIT=$(ECO_INCREMENTAL_LIMIT)
+	ECO_KIT=$(abspath $(KIT)) ECO_DIR=$(CURDIR)/eco WIRE_SLEW_TCL=$(CURDIR)/flow/wire_slew.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_INCREMENTAL_LIMIT=$(ECO_INCREMENTAL_LIMIT)
 
-ECO_INPUTS = eco/eco_extract.tcl eco/eco.tcl eco/eco_finish.tcl eco/eco_reroute.tcl flow/shift_mode.tcl flow/via_rc.tcl
+ECO_INPUTS = eco/eco_extract.tcl eco/eco.tcl eco/eco_finish.tcl flow/wire_slew.tcl eco/eco_reroute.tcl flow/shift_mode.tcl flow/via_rc.tcl
 
 # a copy of the frozen routed database
 $(ECO_RESULTS)/5_eco_in.odb: $(ECO_START)/6_1_fill.odb

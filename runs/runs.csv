@@ -30,3 +30,8 @@ route_grid_closure_1,2026-12-20,fd3e25e,closure round (GDS),-7.8,-0.032,0,0,1421
 eco_trial_1,2026-12-20,fd3e25e,ECO detailed route (stopped),-41.1,,,,,,,"make eco on route_grid_closure_1 with the kit update: 0 banned instances, 13 cells changed (5 slew, 8 setup against -41.1 ps with 10% more M1-M7 capacitance); incremental detailed route at 1,392,415 violations at 30% of the first pass, stopped; cause not found"
 route_grid_closure_2,2026-12-20,fd3e25e,closure round (stopped),19.7,,,,,,,"route_grid_closure_1 with setup margin 15 ps and slew and capacitance margins 25%: setup -7.85 ps on the flow's extraction at the start (sign-off -7.848), 92 cells changed (79 slew buffers, 12 resized, 1 hold buffer), +19.7 ps after repair; incremental detailed route stopped on DRT-1231 (SE pin of g_lane[1].u_lane/left_slot_q[0][4]) in its second pass, the 288 scan enable nets were being routed again when the session ended"
 eco_trial_2,2026-12-20,uncommitted,ECO detailed route,3.9,,,,0,,,"make eco-route on route_grid_closure_1 (old grid) with the extraction in a session of its own and the scan enable nets routed again from the start: 0 banned instances, 13 cells changed (5 slew, 8 setup; -41.07 to +3.93 ps on the kit update's SPEF, hold +3.86 ps), 300 scan enable nets; incremental detailed route 6,091 violations after the first pass, 0 after the last (67 min at 4 threads); the session then stopped on a script edited while it ran, after writing the database; a trial only, since its start has the old grid"
+route_grid2,2026-12-20,10ff54e,flow to GDS,-12.1,,-6.2,0,,,,"floorplan to GDS with no spread-grid M8-M9 arrays and the lowest VSS M8 strap one pitch up; placement and tree as route_grid (wns +3.5 ps placed, 1,547 + 3 hold buffers, leaf crossings 7,973 to 832); global route 141 + 5 hold buffers, setup -18.4 ps, hold +11.9 ps; detailed route 36,641 to 0 violations in 1 h 9 min at 11 threads; the flow's extraction -12.1 ps setup, -6.2 ps hold"
+drc_base,2026-12-20,10ff54e,sign-off drc only,,,,,0,,,"signoff run --only drc on route_grid2's routed database: drc passes, no V8 marker; 81,512 markers in 19 rules that stock blocks break too"
+route_grid2_closure_1,2026-12-20,10ff54e,closure round (GDS),18.0,,5.4,0,,,,"route_grid2 with setup margin 15 ps, slew and capacitance margins 25%, scan enable nets routed again before the incremental route: 96 cells changed (85 slew buffers on 64 nets, 1 resized, 3 + 1 hold buffers, 6 resized for setup), 291 scan enable nets, 0 routing violations in 26 min at 14 threads; whole sign-off stopped after 27 checks: setup +18.0 ps and hold +5.4 ps met (slack fails only on its pending row), electrical 6 pins of u_residue_store at 328-358 ps (AO222x2 drivers of a register file's write data, 137 um of wire, not seen by repair_design), ir 13.72% VDD / 41.21% VSS (no M8-M9 joint over the macros); 22 other checks passed"
+ir_macro_arrays,2026-12-20,fc86971,IR by hand,,,,,,,,"route_grid2_closure_1's database with the grid built again in place by pdngen with M8-M9 arrays over the macros (4,093,409 shapes below M8 unchanged, 111,380 V8 cuts added, no V8 pair under 57 nm), sign-off's own IR scripts run by hand on it: 2.43% VDD, 2.90% VSS"
+eco_trial_3,2026-12-20,9460012,ECO to GDS,16.1,,5.8,,0,,,"make eco on route_grid2_closure_1 (a grid that fails ir): extraction in its own session, kit SPEF setup -13.5 ps hold +7.8 ps; 0 banned instances, 77 cells changed (68 slew and capacitance, 9 setup), +16.1 ps setup, +5.8 ps hold on the flow's estimate; 310 scan enable nets routed again, 0 violations in 35 min at 8 threads; check_banned.py and check_frozen_layout.py pass (18 macros, 1,157 pins); no sign-off run, a trial only"
