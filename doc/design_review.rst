@@ -104,8 +104,8 @@ were then run against the design as built.
        and a write clock.
      - minor
      - The tree, the insertion and the skew target cover all 26 pins.
-     - The clock tree check on the routed design (run route_grid_closure_1): all 26 pins are
-       reached, with an insertion delay of 311.2 ps and skew of 49.7 ps.
+     - The clock tree check on the routed design (run route_grid2_closure): all 26 pins are
+       reached, with an insertion delay of 313.4 ps and skew of 52.2 ps.
    * - 13
      - Applying the 1.3 ratio to the core makes the die ratio lower by any margin.
      - minor

@@ -87,9 +87,9 @@ The block's clock tree has an insertion delay of at most 350 ps from the ``clk``
 and macros, with at most 80 ps of skew, so that it balances with the pipelines on both sides. The
 chip's tree must clock the neighbours' port flops at the mean arrival of ``clk`` at the block's
 registers, against which every port budget is counted. On the routed block of run
-route_grid_closure_1, recorded in runs/, ``clk`` reaches its sinks at most 311.2 ps after the pin at
-SS with 49.7 ps of skew, and its 1,443 port registers at a mean of 288.5 ps; ``reg_clk`` has an
-insertion delay of 112.3 ps with 27.4 ps of skew. The timing models give the
+route_grid2_closure, recorded in runs/, ``clk`` reaches its sinks at most 313.4 ps after the pin at
+SS with 52.2 ps of skew, and its 1,443 port registers at a mean of 288.9 ps (27.7 ps earlier to
+17.8 ps later); ``reg_clk`` has an insertion delay of 114.3 ps with 29.9 ps of skew. The timing models give the
 latency of the delivered block at each corner as the clock tree path of each clock. No port runs
 on a divided or forwarded clock.
 

@@ -5,16 +5,16 @@ mcs,bench_first_copy_cycles,8
 mcs,bench_returns_in_path_peak,122
 mcs,bench_window_end_ns,14221
 mcs,bench_window_start_ns,8666
-mcs,cell_area_um2,9332.41
+mcs,cell_area_um2,9350.14
 mcs,core_area_um2,48883.1
 mcs,die_area_um2,50829.1
 mcs,excepted_endpoints,408
 mcs,exceptions,18
-mcs,hold_slack_ns,0.003195
+mcs,hold_slack_ns,0.005024
 mcs,max_delays_ns,1.111
 mcs,period_ns,1.111
-mcs,power_mw,138.181
-mcs,setup_slack_ns,-0.007848
+mcs,power_mw,138.168
+mcs,setup_slack_ns,0.016856
 mcs,synth_cells,62220
 mcs,timed_endpoints,47988
-mcs,wire_length_um,803056
+mcs,wire_length_um,804054
