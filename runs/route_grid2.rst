@@ -43,7 +43,7 @@ A map of the worst drop per 20 um square put the whole excess over the macro col
 macro there are no rows and so no stacks: the arrays that had been removed were the only joint
 between M8 and M9 there, and the macros' current now ran along the 0.24 um M8 straps to the
 nearest row. ``flow/pdn.tcl`` now gives the macro grid its own M8 to M9 connection, where no
-stack can stand. Sign-off's own IR script, run by hand on that database with the grid built
+stack can stand. Sign-off's own IR script, run directly on that database with the grid built
 again, read 2.43% on VDD and 2.90% on VSS (``ir_macro_arrays``), and the spacing script found no
 pair under 57 nm.
 
@@ -51,7 +51,7 @@ The grid of a routed database can be built again in place: signals route on M2 t
 ``pdngen -ripup`` and ``pdngen`` with the new ``pdn.tcl`` gave the same 4,093,409 special shapes
 below M8, none added or lost, and added 111,380 V8 cuts over the macros. The closure round now
 begins with that rebuild, so the fix reached this run's routed database without a new route.
-For this run the floorplan's input digest was stamped again by hand after the change to
+For this run the floorplan's input digest was stamped again outside make after the change to
 ``pdn.tcl``; a run from a clean checkout builds the same grid at the floorplan.
 
 Flow to GDS
@@ -87,8 +87,8 @@ load is seen. A placement estimate of the same net read 237 ps, under the 240 ps
 ``flow/wire_slew.tcl`` reads the extraction's slew at every signal driver and puts a buffer
 halfway to the loads' centre where it is over the limit less the margin (35 drivers on the
 routed database before repair, the six among them). ``insert_buffer`` stopped with a
-segmentation fault in ``makeNewInstName`` on this database, so the script makes the buffer by
-hand.
+segmentation fault in ``makeNewInstName`` on this database, so the script makes the buffer from
+odb calls.
 
 The second round (``route_grid2_closure``, the one that sign-off reads) runs from the same routed
 database with the grid rebuild and the wire buffers. It changed 115 cells: the same 85 slew
@@ -134,5 +134,5 @@ Not done in this run
 - The ECO level. ``make eco`` on this closure round was started after it and had not finished
   when this record was written; ``eco_trial_3`` ran the ECO to GDS on the first round's database.
 - The hand-off views, from the ECO block.
-- A run from a clean checkout since the change to ``pdn.tcl``: the floorplan digest was stamped by
-  hand, and the closure round's grid rebuild brought the change to the routed database.
+- A run from a clean checkout since the change to ``pdn.tcl``: the floorplan digest was stamped outside
+  make, and the closure round's grid rebuild brought the change to the routed database.

@@ -33,7 +33,7 @@ eco_trial_2,2026-12-20,uncommitted,ECO detailed route,3.9,,,,0,,,"make eco-route
 route_grid2,2026-12-20,10ff54e,flow to GDS,-12.1,,-6.2,0,,,,"floorplan to GDS with no spread-grid M8-M9 arrays and the lowest VSS M8 strap one pitch up; placement and tree as route_grid (wns +3.5 ps placed, 1,547 + 3 hold buffers, leaf crossings 7,973 to 832); global route 141 + 5 hold buffers, setup -18.4 ps, hold +11.9 ps; detailed route 36,641 to 0 violations in 1 h 9 min at 11 threads; the flow's extraction -12.1 ps setup, -6.2 ps hold"
 drc_base,2026-12-20,10ff54e,sign-off drc only,,,,,0,,,"signoff run --only drc on route_grid2's routed database: drc passes, no V8 marker; 81,512 markers in 19 rules that stock blocks break too"
 route_grid2_closure_1,2026-12-20,10ff54e,closure round (GDS),18.0,,5.4,0,,,,"route_grid2 with setup margin 15 ps, slew and capacitance margins 25%, scan enable nets routed again before the incremental route: 96 cells changed (85 slew buffers on 64 nets, 1 resized, 3 + 1 hold buffers, 6 resized for setup), 291 scan enable nets, 0 routing violations in 26 min at 14 threads; whole sign-off stopped after 27 checks: setup +18.0 ps and hold +5.4 ps met (slack fails only on its pending row), electrical 6 pins of u_residue_store at 328-358 ps (AO222x2 drivers of a register file's write data, 137 um of wire, not seen by repair_design), ir 13.72% VDD / 41.21% VSS (no M8-M9 joint over the macros); 22 other checks passed"
-ir_macro_arrays,2026-12-20,fc86971,IR by hand,,,,,,,,"route_grid2_closure_1's database with the grid built again in place by pdngen with M8-M9 arrays over the macros (4,093,409 shapes below M8 unchanged, 111,380 V8 cuts added, no V8 pair under 57 nm), sign-off's own IR scripts run by hand on it: 2.43% VDD, 2.90% VSS"
+ir_macro_arrays,2026-12-20,fc86971,IR outside the flow,,,,,,,,"route_grid2_closure_1's database with the grid built again in place by pdngen with M8-M9 arrays over the macros (4,093,409 shapes below M8 unchanged, 111,380 V8 cuts added, no V8 pair under 57 nm), sign-off's own IR scripts run directly on it: 2.43% VDD, 2.90% VSS"
 eco_trial_3,2026-12-20,9460012,ECO to GDS,16.1,,5.8,,0,,,"make eco on route_grid2_closure_1 (a grid that fails ir): extraction in its own session, kit SPEF setup -13.5 ps hold +7.8 ps; 0 banned instances, 77 cells changed (68 slew and capacitance, 9 setup), +16.1 ps setup, +5.8 ps hold on the flow's estimate; 310 scan enable nets routed again, 0 violations in 35 min at 8 threads; check_banned.py and check_frozen_layout.py pass (18 macros, 1,157 pins); no sign-off run, a trial only"
 route_grid2_closure,2026-12-20,fc86971,closure round (GDS),16.9,0,5.0,0,0,,62269,"route_grid2 with the grid rebuilt in place (M8-M9 arrays over the macros) and long-wire buffers: 115 cells changed (85 slew buffers, 1 resized, 19 wire buffers, 4 hold buffers, 6 setup resizes), 291 scan enable nets; detailed route 8,896 to 0 violations in 19 min at 14 threads; own checks: clk insertion 313.4 ps, skew 52.2 ps, port registers -27.7/+17.8 ps about 288.9 ps, reg_clk 114.3/29.9 ps, SLVT 25.7%, scan flush 32/32, xcheck RTL and netlist"
 signoff_grid2,2026-12-20,faf2d2a,whole sign-off,16.9,0,5.0,,0,,,"signoff run signoff/mcs.toml -j 9 --record on route_grid2_closure: SIGNOFF PASS, 28 passed; setup +16.9 ps SS func, hold +5.0 ps shift FF, slew 263.2 ps worst, ir 2.43% VDD / 2.90% VSS, drc 0 (81,761 stock markers), power 138.2 mW; an earlier run on the same round, stopped after 19 checks, had passed slack and electrical but failed them on their pending rows"

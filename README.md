@@ -78,7 +78,7 @@ Open, listed in [signoff/pending](signoff/pending):
 - Static drop: VSS reads 2.90% against the limit of 3% (the plan aimed at 2.5% to leave room for
   the kit update). Over the rows, each M8 strap joins M9 through the two cuts of a core stack at
   each crossing, since a second via set there broke the V8 spacing rule.
-- The floorplan stage's input digest was stamped by hand for this run after the grid change, and
+- The floorplan stage's input digest was stamped again outside make for this run after the grid change, and
   the closure round rebuilt the grid on the routed database (runs/route_grid2.rst). A run from a
   clean checkout builds the same grid at the floorplan; it has not been run since the change.
 
