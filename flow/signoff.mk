@@ -1,10 +1,32 @@
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff
+.PHONY: signoff signoff-mcs signoff-eco
 
-# the own checks run even when sign-off fails, and the target fails if either did
+# Both levels from the flow's own results: the frozen block `mcs` (flow to GDS
+# and the closure round), then the kit update by ECO on a copy of it and the
+# hand-off views, then `mcs_eco`. The sign-off run of `mcs` and the ECO run
+# side by side, since the ECO reads only the closure round's database. Every
+# part runs even when an earlier one fails, and the target fails if any did.
 signoff: closure
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	echo "signoff: mcs in the background, log $(BUILD)/signoff/full.log"; \
+	$(MAKE) --no-print-directory signoff-mcs > $(BUILD)/signoff/full.log 2>&1 & mcs=$$!; \
+	$(MAKE) --no-print-directory eco handoff || status=1; \
+	wait $$mcs || status=1; \
+	grep -E '^SIGNOFF|^(PASS|FAIL) ' $(BUILD)/signoff/full.log; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# the frozen block: the whole sign-off run with its record, then the own checks
+signoff-mcs: closure
 	@status=0; \
 	signoff run signoff/mcs.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+# the ECO block: the whole sign-off run with its record, then the ECO's own checks
+signoff-eco: eco handoff
+	@status=0; \
+	signoff run signoff/mcs_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/eco || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks || status=1; \
 	exit $$status

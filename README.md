@@ -98,7 +98,7 @@ Open, listed in [signoff/pending](signoff/pending):
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, under `build/flow/` |
 | `make closure` | the closure round on the routed database, under the flow's `closure` variant (`make closure-again` runs a further round, which sign-off does not read) |
 | `make clock-report` | the latest clock path at SS, stage by stage |
-| `make signoff` | the flow to GDS and the closure round, the whole sign-off run with `--record`, then the project's own checks |
+| `make signoff` | both levels: the flow to GDS and the closure round, the whole sign-off run of `mcs` with `--record` and the own checks, the ECO and the hand-off views, then the whole sign-off run of `mcs_eco` with `--record` and the ECO's own checks |
 | `make own-checks` | the project's own checks on the routed design |
 | `make kit`, `make eco`, `make eco-checks` | the kit update under `build/kit`, the ECO on a copy of the frozen database, and its own checks |
 | `make handoff` | the integration views of the ECO block under `build/handoff` (`make handoff-update` copies the committed ones) |
