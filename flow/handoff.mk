@@ -26,7 +26,10 @@ handoff-update: handoff
 
 # Each session runs in the flow's environment, for the kit's library lists,
 # with one folder of its own for the flow's logs.
+# The views are of the ECO block, so they are timed on the kit update's
+# Liberty (kit_libs of flow/eco.mk) and its extraction's parasitics.
 HANDOFF_RUN = $(ORFS) WORK_HOME=$(abspath $(HANDOFF_BUILD))/work LANES=$(LANES) NUM_CORES=$(HANDOFF_CORES) \
+	WC_NLDM_LIB_FILES='$(call kit_libs,SS)' TC_NLDM_LIB_FILES='$(call kit_libs,TT)' BC_NLDM_LIB_FILES='$(call kit_libs,FF)' \
 	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SOURCE=$(HANDOFF_ODB) HANDOFF_OUT=$(abspath $(HANDOFF_BUILD)) \
 	HANDOFF_FUNC_SDC=$(abspath $(HANDOFF_FUNC_SDC)) \
 	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(if $(HANDOFF_SPEF_$(corner)),$(abspath $(HANDOFF_SPEF_$(corner)))))
@@ -44,7 +47,7 @@ $(HANDOFF_BUILD)/mcs_pins.tsv: $(HANDOFF_ODB) scripts/pin_order.py
 # integration constraints
 # They are resolved against the extracted block at every corner, read back
 # alone, and must equal the functional constraints as sign-off reads them.
-$(HANDOFF_BUILD)/mcs.sdc $(HANDOFF_BUILD)/model.sdc &: $(HANDOFF_ODB) $(HANDOFF_SPEFS) $(HANDOFF_FUNC_SDC) flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl flow/handoff_load.tcl
+$(HANDOFF_BUILD)/mcs.sdc $(HANDOFF_BUILD)/model.sdc &: $(HANDOFF_ODB) $(KIT)/banned.tsv $(HANDOFF_SPEFS) $(HANDOFF_FUNC_SDC) flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl flow/handoff_load.tcl
 	mkdir -p $(HANDOFF_BUILD)
 	rm -f $(HANDOFF_BUILD)/mcs.sdc $(HANDOFF_BUILD)/model.sdc
 	$(HANDOFF_RUN) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc
@@ -53,7 +56,7 @@ $(HANDOFF_BUILD)/mcs.sdc $(HANDOFF_BUILD)/model.sdc &: $(HANDOFF_ODB) $(HANDOFF_
 
 # timing models, one session a corner
 define HANDOFF_CORNER_RULES
-$(HANDOFF_BUILD)/$(call HANDOFF_NAME,$(1)).lib: $(HANDOFF_BUILD)/model.sdc $(HANDOFF_SPEF_$(1)) flow/handoff_model.tcl flow/handoff_load.tcl
+$(HANDOFF_BUILD)/$(call HANDOFF_NAME,$(1)).lib: $(KIT)/banned.tsv $(HANDOFF_BUILD)/model.sdc $(HANDOFF_SPEF_$(1)) flow/handoff_model.tcl flow/handoff_load.tcl
 	$$(HANDOFF_RUN) HANDOFF_CORNERS=$(1) run RUN_SCRIPT=$(CURDIR)/flow/handoff_model.tcl RUN_LOG_NAME_STEM=handoff_model_$(1)
 
 $(HANDOFF_BUILD)/$(call HANDOFF_NAME,$(1)).spef: $(HANDOFF_SPEF_$(1))
