@@ -77,13 +77,16 @@ of the project files that it reads, and a stage whose digest differs is removed 
        variant. ``make closure-again`` runs a further round on it, which sign-off does not read.
 
 ``make cts-trial`` (``cts.mk``) builds a trial tree on a copy of the placed database in a folder
-of its own, and ``make cts-trial-check`` measures it.
+of its own, and ``make cts-trial-check`` measures it. ``make clock-report`` (``clock_report.tcl``)
+prints the latest clock path of the closure round at SS, stage by stage, with cell and wire delay,
+for the clock tree's run record. ``make synth-count`` runs ``scripts/synth_count.py`` over both lane
+counts' synthesis reports.
 
 Checks and sign-off
 -------------------
 
 ``flow/checks.mk`` holds the placed design and the settings to the floorplan and scan targets
-(``make check-floorplan``), checks that the sign-off configuration's supply sources follow the bump
+(``make check-floorplan``, ``scripts/check_floorplan.py``), checks that the sign-off configuration's supply sources follow the bump
 model on that design, and shows each script failing on a bad case
 (``make check-floorplan-selftest`` for the floorplan). ``flow/ci.mk`` is what CI runs: the function groups of sign-off, that self-test,
 and sign-off's early run on the placed database with the floorplan check. ``flow/own_checks.mk``
@@ -100,7 +103,10 @@ ECO
 ``flow/eco.mk`` takes the kit update on the frozen block. ``make kit`` writes the updated Liberty,
 RC and extraction rules and the list of banned cells into build/kit. ``make eco`` copies the
 closure variant's routed database into build/eco and runs the scripts in eco/ in the flow variant
-``eco``, with the updated kit in place of the stock one, then writes the final views.
+``eco``, with the updated kit in place of the stock one: ``eco_extract.tcl`` extracts the copy,
+``eco.tcl`` swaps, repairs, legalizes and routes the changed nets, ``eco_finish.tcl`` fails an
+incremental route that left violations (make then routes every signal net again with
+``eco_reroute.tcl``) and writes the filled database, and the flow then writes the final views.
 ``make eco-checks``, ``make eco-table`` and ``make eco-selftest`` run the ECO's own checks, its
 table of changed cells and their self-tests, as Kit update by ECO describes.
 
@@ -108,14 +114,14 @@ Hand-off
 --------
 
 ``make handoff`` (``flow/handoff.mk``) writes the integration views of one routed database into
-build/handoff. The database is ``HANDOFF_ODB``, by default the closure variant's
-``6_final.odb``, and the GDS and the parasitics at each corner (``HANDOFF_GDS``,
-``HANDOFF_SPEF_SS``, ``HANDOFF_SPEF_TT``, ``HANDOFF_SPEF_FF``) default to the flow's files beside
-it. The delivered block is the ECO level, whose views are made with
-``HANDOFF_ODB=build/eco/results/asap7/mcs/eco/6_final.odb``. Each view is written in an OpenROAD
-session of its own, in the flow's environment. Every session first reads ``flow/handoff_load.tcl``,
-which loads the libraries of the session's corners and the database, and reads the parasitics of
-each corner where the session times the block.
+build/handoff. The database is ``HANDOFF_ODB``, by default the ECO level's
+``build/eco/results/asap7/mcs/eco/6_final.odb``, the delivered block, and the GDS and the
+parasitics at each corner (``HANDOFF_GDS``, ``HANDOFF_SPEF_SS``, ``HANDOFF_SPEF_TT``,
+``HANDOFF_SPEF_FF``) default to the ECO's files beside it. The kit has one set of extraction rules
+for every corner, so the three parasitics files are one extraction. Each view is written in an
+OpenROAD session of its own, in the flow's environment with the kit update's Liberty files. Every
+session first reads ``flow/handoff_load.tcl``, which loads the libraries of the session's corners
+and the database, and reads the parasitics of each corner where the session times the block.
 
 .. list-table::
    :header-rows: 1
@@ -141,4 +147,6 @@ each corner where the session times the block.
 scripts/pin_order.py writes the pin order from the database. ``make handoff-update`` copies the
 LEF, the three Liberty files and the pin order into handoff/, where they are committed, and
 ``make handoff-selftest`` shows the constraint comparison failing against a changed copy of the
-functional constraints (tests/cases/handoff_func_changed.sdc).
+functional constraints (tests/cases/handoff_func_changed.sdc). ``make layout-picture`` draws the
+README's picture of the hand-off database: ``layout_picture.tcl`` writes the macros, pin faces,
+cell density, signal pins and M9 straps to a table, and ``scripts/place_picture.py`` draws it.
