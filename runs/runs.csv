@@ -37,3 +37,6 @@ ir_macro_arrays,2026-12-20,fc86971,IR outside the flow,,,,,,,,"route_grid2_closu
 eco_trial_3,2026-12-20,9460012,ECO to GDS,16.1,,5.8,,0,,,"make eco on route_grid2_closure_1 (a grid that fails ir): extraction in its own session, kit SPEF setup -13.5 ps hold +7.8 ps; 0 banned instances, 77 cells changed (68 slew and capacitance, 9 setup), +16.1 ps setup, +5.8 ps hold on the flow's estimate; 310 scan enable nets routed again, 0 violations in 35 min at 8 threads; check_banned.py and check_frozen_layout.py pass (18 macros, 1,157 pins); no sign-off run, a trial only"
 route_grid2_closure,2026-12-20,fc86971,closure round (GDS),16.9,0,5.0,0,0,,62269,"route_grid2 with the grid rebuilt in place (M8-M9 arrays over the macros) and long-wire buffers: 115 cells changed (85 slew buffers, 1 resized, 19 wire buffers, 4 hold buffers, 6 setup resizes), 291 scan enable nets; detailed route 8,896 to 0 violations in 19 min at 14 threads; own checks: clk insertion 313.4 ps, skew 52.2 ps, port registers -27.7/+17.8 ps about 288.9 ps, reg_clk 114.3/29.9 ps, SLVT 25.7%, scan flush 32/32, xcheck RTL and netlist"
 signoff_grid2,2026-12-20,faf2d2a,whole sign-off,16.9,0,5.0,,0,,,"signoff run signoff/mcs.toml -j 9 --record on route_grid2_closure: SIGNOFF PASS, 28 passed; setup +16.9 ps SS func, hold +5.0 ps shift FF, slew 263.2 ps worst, ir 2.43% VDD / 2.90% VSS, drc 0 (81,761 stock markers), power 138.2 mW; an earlier run on the same round, stopped after 19 checks, had passed slack and electrical but failed them on their pending rows"
+eco_grid2,2026-12-21,bd4c074,ECO to GDS,17.1,,5.8,,0,,62342,"make eco ECO_CORES=8 on route_grid2_closure (the signed-off mcs): kit SPEF setup -15.1 ps hold +8.0 ps; 0 banned instances, 82 cells changed (73 slew and capacitance incl. 4 long-wire buffers, 9 setup: 3 upsized, 6 Vt swaps); 310 scan enable nets routed again, 8,279 to 0 violations in 32 min at 8 threads; eco-checks pass: no banned instance, 18 macros and 1,157 pins as frozen, clk insertion 322.8 ps, skew 54.5 ps, SLVT 25.7%, scan flush 32/32, xcheck"
+handoff_grid2,2026-12-21,bd4c074,hand-off views,,,,,,,,"make -j 4 handoff on eco_grid2: LEF, Liberty at SS/TT/FF (one session each, no driving cell), pin order, netlist, SPEF, integration SDC read back alone and equal to the functional constraints; 7 min 25 s"
+signoff_eco_grid2,2026-12-21,bd4c074,whole sign-off,6.5,0,5.9,,0,,,"signoff run signoff/mcs_eco.toml -j 8 --record on eco_grid2: SIGNOFF PASS, 30 passed (antenna, levels, faults, record N/A); setup +6.5 ps SS func, hold +5.9 ps shift FF, slew 254.2 ps, ir 2.43% VDD / 2.90% VSS, drc 0 (81,847 stock markers), power 138.7 mW, frozen 0 changes, rebuilt 5 of 5; 70 min"

@@ -18,3 +18,22 @@ mcs,setup_slack_ns,0.016856
 mcs,synth_cells,62220
 mcs,timed_endpoints,47988
 mcs,wire_length_um,804054
+mcs_eco,bench_copies_per_kcycle,5934
+mcs_eco,bench_cycles,16423
+mcs_eco,bench_first_copy_cycles,8
+mcs_eco,bench_returns_in_path_peak,122
+mcs_eco,bench_window_end_ns,14221
+mcs_eco,bench_window_start_ns,8666
+mcs_eco,cell_area_um2,9359.98
+mcs_eco,core_area_um2,48883.1
+mcs_eco,die_area_um2,50829.1
+mcs_eco,excepted_endpoints,408
+mcs_eco,exceptions,18
+mcs_eco,hold_slack_ns,0.005874
+mcs_eco,max_delays_ns,1.111
+mcs_eco,period_ns,1.111
+mcs_eco,power_mw,138.699
+mcs_eco,setup_slack_ns,0.006467
+mcs_eco,synth_cells,62220
+mcs_eco,timed_endpoints,47988
+mcs_eco,wire_length_um,804128
