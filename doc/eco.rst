@@ -87,8 +87,15 @@ The table times both databases with the updated Liberty and extraction rules, so
 Status
 ------
 
-No ECO database of the signed-off frozen block exists yet, and ``mcs_eco`` has had no sign-off
-run. Three trials ran (``runs/runs.csv``):
+The ECO of the signed-off frozen block is run ``eco_grid2`` (``runs/eco.rst``), on the closure
+round ``route_grid2_closure`` of run ``route_grid2``: no banned instance was found (the flow uses
+no SLVT sequential cell and no xp33 cell), and 82 cells changed for slew, capacitance and setup.
+``make eco-checks`` passed on it, and its whole sign-off run (``signoff_eco_grid2``) gave SIGNOFF
+PASS for ``mcs_eco``. Since no gate was rebuilt, ``[frozen] except`` is empty, and the rebuild path
+of the ECO (the xp33-only gates and their equivalence) has not run on this block; the kit script's
+truth-table proof of each rebuild runs at every ``make kit``.
+
+Three trials came first (``runs/runs.csv``):
 
 - ``eco_trial_1``, on the first closure round of run ``route_grid``: the incremental detailed
   route reported 1,392,415 violations at 30% of its first pass, in a session that had run the
@@ -96,9 +103,5 @@ run. Three trials ran (``runs/runs.csv``):
 - ``eco_trial_2``, the same start with the extraction in a session of its own: 13 cells changed,
   0 violations after the last pass (67 minutes at four threads).
 - ``eco_trial_3``, on the first closure round of run ``route_grid2``, a database whose grid
-  failed the drop limit: no banned instance (the flow uses no SLVT sequential cell and no xp33
-  cell), 77 cells changed (68 for slew and capacitance, 9 for setup), setup from -13.5 ps to
-  +16.1 ps and hold +5.8 ps on the flow's estimate with the updated rules, 0 routing violations
-  in 35 minutes at eight threads, to GDS. ``check_banned.py`` and ``check_frozen_layout.py``
-  passed on it (18 macros, 1,157 pins). The wire slew buffers of ``flow/wire_slew.tcl`` were not
-  yet part of the ECO in that trial.
+  failed the drop limit: 77 cells changed, 0 routing violations in 35 minutes at eight threads,
+  to GDS, without the long-wire buffers.

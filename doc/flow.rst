@@ -94,7 +94,7 @@ runs the project's own checks on the final database (four-state simulation, SLVT
 tree, scan flush) and their self-tests. ``flow/signoff.mk`` gives ``make signoff``: the closure
 round, then the whole sign-off run of ``mcs`` with its own checks (``make signoff-mcs``) side by side
 with the ECO and the hand-off views, then the whole sign-off run of ``mcs_eco`` with the ECO's own
-checks (``make signoff-eco``). Thread counts are fixed (``FLOW_CORES`` 11, ``ECO_CORES`` 8), since the
+checks (``make signoff-eco``). Thread counts are fixed (``FLOW_CORES`` 11, ``CLOSURE_CORES`` 14, ``ECO_CORES`` 8), since the
 placer and the router give the same result again only at the same count.
 
 ECO

@@ -86,10 +86,12 @@ Clocks
 The block's clock tree has an insertion delay of at most 350 ps from the ``clk`` pin to its flops
 and macros, with at most 80 ps of skew, so that it balances with the pipelines on both sides. The
 chip's tree must clock the neighbours' port flops at the mean arrival of ``clk`` at the block's
-registers, against which every port budget is counted. On the routed block of run
-route_grid2_closure, recorded in runs/, ``clk`` reaches its sinks at most 313.4 ps after the pin at
-SS with 52.2 ps of skew, and its 1,443 port registers at a mean of 288.9 ps (27.7 ps earlier to
-17.8 ps later); ``reg_clk`` has an insertion delay of 114.3 ps with 29.9 ps of skew. The timing models give the
+registers, against which every port budget is counted. On the delivered ECO block (run
+eco_grid2, recorded in runs/, with the kit update's 10% more wire capacitance), ``clk`` reaches its
+sinks at most 322.8 ps after the pin at SS with 54.5 ps of skew, and its 1,443 port registers at a
+mean of 296.6 ps (28.2 ps earlier to 19.1 ps later); ``reg_clk`` has an insertion delay of
+116.7 ps with 31.5 ps of skew. The frozen block before the ECO (run route_grid2_closure) had
+313.4 ps, 52.2 ps and a mean of 288.9 ps. The timing models give the
 latency of the delivered block at each corner as the clock tree path of each clock. No port runs
 on a divided or forwarded clock.
 

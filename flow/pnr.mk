@@ -50,7 +50,11 @@ CLOSURE_RESULTS = $(FLOW_BUILD)/results/asap7/mcs/closure
 CLOSURE2_RESULTS = $(FLOW_BUILD)/results/asap7/mcs/closure2
 CLOSURE_ROUND = CLOSURE_CLOCK_TARGET=330 CLOSURE_HOLD_MARGIN=5 CLOSURE_SETUP_MARGIN=15 CLOSURE_SLEW_MARGIN=25 \
 	CLOSURE_INCREMENTAL_LIMIT=400
-closure_orfs = $(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) FLOW_VARIANT=$(1) \
+# The round's router runs at a thread count of its own, the one that gave the
+# signed-off round (run route_grid2_closure), since the router repeats its
+# result only at the same count.
+CLOSURE_CORES ?= 14
+closure_orfs = $(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) FLOW_VARIANT=$(1) NUM_CORES=$(CLOSURE_CORES) \
 	WIRE_SLEW_TCL=$(CURDIR)/flow/wire_slew.tcl CLOSURE_SPEF_SLOW=$(abspath $(2))/6_final.spef CLOSURE_SPEF_FAST=$(abspath $(2))/6_final.spef $(3)
 
 # $(1) variant, $(2) results read, $(3) results written, $(4) settings
