@@ -40,3 +40,7 @@ signoff_grid2,2026-12-20,faf2d2a,whole sign-off,16.9,0,5.0,,0,,,"signoff run sig
 eco_grid2,2026-12-21,bd4c074,ECO to GDS,17.1,,5.8,,0,,62342,"make eco ECO_CORES=8 on route_grid2_closure (the signed-off mcs): kit SPEF setup -15.1 ps hold +8.0 ps; 0 banned instances, 82 cells changed (73 slew and capacitance incl. 4 long-wire buffers, 9 setup: 3 upsized, 6 Vt swaps); 310 scan enable nets routed again, 8,279 to 0 violations in 32 min at 8 threads; eco-checks pass: no banned instance, 18 macros and 1,157 pins as frozen, clk insertion 322.8 ps, skew 54.5 ps, SLVT 25.7%, scan flush 32/32, xcheck"
 handoff_grid2,2026-12-21,bd4c074,hand-off views,,,,,,,,"make -j 4 handoff on eco_grid2: LEF, Liberty at SS/TT/FF (one session each, no driving cell), pin order, netlist, SPEF, integration SDC read back alone and equal to the functional constraints; 7 min 25 s"
 signoff_eco_grid2,2026-12-21,bd4c074,whole sign-off,6.5,0,5.9,,0,,,"signoff run signoff/mcs_eco.toml -j 8 --record on eco_grid2: SIGNOFF PASS, 30 passed (antenna, levels, faults, record N/A); setup +6.5 ps SS func, hold +5.9 ps shift FF, slew 254.2 ps, ir 2.43% VDD / 2.90% VSS, drc 0 (81,847 stock markers), power 138.7 mW, frozen 0 changes, rebuilt 5 of 5; 70 min"
+clean_build_1,2026-12-21,0c99da3,make signoff from a clean clone,,,,,,,,"git clone to an empty build, make signoff at FLOW_CORES 11: synthesis to global route equal to route_grid2 (placement HPWL 616,671.7 um, same tree and global-route reports; the database differs by the grid's M8-M9 arrays over the macros, built at the floorplan now); detailed route 36,641 / 9,067 / 8,216 violations after passes 0-2 as in route_grid2; killed by the kernel for memory (16.4 GB) at 1 h 36 min with two whole sign-off runs beside it"
+clean_build_2,2026-12-21,422d93c,make signoff resumed in the same clone,,,,,,,,"the same build resumed at detailed route with the closure round pinned at 14 threads; killed for memory again at 21 min (12.6 GB) beside the two release runs"
+release_mcs,2026-12-21,6323c1e,release sign-off,16.9,0,5.0,,0,,,"signoff run signoff/mcs.toml --release -j 7 on route_grid2_closure: SIGNOFF PASS, 29 passed (frozen, antenna, rebuilt, levels, faults N/A), record 21 of 21 within bounds of runs/signoff.csv; 87 min beside release_eco"
+release_eco,2026-12-21,6323c1e,release sign-off,6.5,0,5.9,,0,,,"signoff run signoff/mcs_eco.toml --release -j 7 on eco_grid2: SIGNOFF PASS, 31 passed (antenna, levels, faults N/A), rebuilt 5 of 5, frozen 5 of 5, record 21 of 21; 88 min beside release_mcs"

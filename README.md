@@ -9,55 +9,61 @@ a flat ASAP7 design at 900 MHz with three lookup lanes, about 62,000 standard ce
 and 18 SRAM macros. The specification is in [doc/](doc/index.rst), starting with
 [the interface](doc/interface.rst).
 
-![Routed design of run route_grid2_closure](runs/layout_mcs.png)
+![Routed ECO block, run eco_grid2](runs/layout_eco.png)
 
-The picture is the routed database of `mcs` from run `route_grid2_closure` (commit fc86971), as
-`make layout-picture` draws it: the group table in two rows of four macros (grey, north and south)
-with their pin faces in red, the residue store in the west column, cell density in blue (the
-lanes, allocator and tracker between the rows, the egress queues in the east band), the channel
-mouths kept free of cells (hatched), the M9 supply straps (VDD light red, VSS grey) and the signal
-pins in green: ingress on the west edge, egress and return on the east edge, clock, reset, register
-port and scan on the south edge. The ECO block has no routed database yet, so the picture is of the
-frozen block.
+The picture is the delivered block, the routed database of `mcs_eco` from run `eco_grid2` (commit
+bd4c074), as `make layout-picture` draws it: the group table in two rows of four macros (grey,
+north and south) with their pin faces in red, the residue store in the west column, cell density in
+blue (the lanes, allocator and tracker between the rows, the egress queues in the east band), the
+channel mouths kept free of cells (hatched), the M9 supply straps (VDD light red, VSS grey) and the
+signal pins in green: ingress on the west edge, egress and return on the east edge, clock, reset,
+register port and scan on the south edge. The frozen block before the ECO is drawn the same way in
+[runs/layout_mcs.png](runs/layout_mcs.png).
 
 ## Targets and results
 
 The RTL is frozen at commit bb5888d (62,220 cells at synthesis); from there on an RTL change needs
-a reason from a report, a review or a failing test. Layout figures are from run `route_grid2`: the
-flow to GDS at commit 10ff54e and its closure round `route_grid2_closure` at commit fc86971, whose
-whole sign-off run, `signoff run signoff/mcs.toml --record`, gave the figures in
-[runs/signoff.csv](runs/signoff.csv) (run `signoff_grid2`), and `make own-checks` on the same
-database. Every run is in [runs/runs.csv](runs/runs.csv), with a record of each run that decided
-something ([runs/route_grid2.rst](runs/route_grid2.rst), [runs/route_grid.rst](runs/route_grid.rst),
-[runs/clock_tree.rst](runs/clock_tree.rst), [runs/route.rst](runs/route.rst)).
+a reason from a report, a review or a failing test. The frozen block `mcs` is run `route_grid2`:
+the flow to GDS at commit 10ff54e and its closure round `route_grid2_closure` at commit fc86971,
+signed off by run `signoff_grid2` (`signoff run signoff/mcs.toml --record`). The delivered block
+`mcs_eco` is the kit update by ECO on that closure round, run `eco_grid2` at commit bd4c074, signed
+off by run `signoff_eco_grid2` (`signoff run signoff/mcs_eco.toml --record`). Both runs' figures are
+in [runs/signoff.csv](runs/signoff.csv); the own checks are `make own-checks` and `make eco-checks`
+on the same databases. The release runs (`signoff run --release`) at both levels are
+`release_mcs` and `release_eco` at commit 6323c1e. Every run is in [runs/runs.csv](runs/runs.csv), with a record of
+each run that decided something ([runs/release.rst](runs/release.rst), [runs/eco.rst](runs/eco.rst), [runs/route_grid2.rst](runs/route_grid2.rst),
+[runs/route_grid.rst](runs/route_grid.rst), [runs/clock_tree.rst](runs/clock_tree.rst),
+[runs/route.rst](runs/route.rst)).
 
-| target | limit | `mcs` measured | run |
+| target | limit | `mcs` (frozen) | `mcs_eco` (delivered) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 35 ps | met: worst +16.9 ps at SS in `func` | `signoff_grid2` |
-| hold, every mode and corner | no violation | met: worst +5.0 ps in `shift` at FF, +7.0 ps in `func` at FF | `signoff_grid2` |
-| slew at SS | 320 ps | met: worst 263.2 ps | `signoff_grid2` |
-| register port clock | 10 ns, asynchronous | met | `signoff_grid2` |
-| cells | about 50,000 (ceiling 100,000) | 62,220 synthesized, 62,269 standard cells routed (the SLVT check's count, 10,394 scan flops) | `route_grid2_closure` |
-| lanes | 3 to 4, nearest 50,000 cells | 3 (four lanes: 72,585 cells) | `synth_lanes3`, `synth_lanes4` |
-| throughput | at least 5,700 copies per 1000 cycles | 5,934 | bench, test=workload |
-| first copy latency | at most 9 cycles | 8 | bench, test=latency |
-| clock insertion, SS | 350 ps | 313.4 ps | `route_grid2_closure`, `make own-checks` |
-| clock skew, SS, 10,335 sinks | 80 ps | 52.2 ps | `route_grid2_closure`, `make own-checks` |
-| SLVT share | at most 28% | 25.7% | `route_grid2_closure`, `make own-checks` |
-| outline | at most 51,000 um2, 1.3 tall to 1 wide | 197.748 x 257.040 um (50,830 um2), 47.4% at placement | `route_grid2` |
-| scan | chains of at most 450 flops (limit 500) | 32 chains of 87 to 347 flops, all flushed | `route_grid2_closure`, `make own-checks` |
-| power, workload window at TT | no limit | 138.2 mW, an estimate since the macros have typical views only | `signoff_grid2` |
-| static IR drop | 3% per rail | 2.43% VDD, 2.90% VSS | `signoff_grid2` |
-| DRC | no class beyond a stock block's | 0 markers beyond the 19 rules that stock blocks break too | `signoff_grid2` |
-| `mcs_eco`: every target above with the kit update | same limits | not run: no ECO database of the signed-off block yet | - |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 35 ps | met: worst +16.9 ps in `func` | met: worst +6.5 ps in `func` |
+| hold, every mode and corner | no violation | met: worst +5.0 ps in `shift` at FF | met: worst +5.9 ps in `shift` at FF |
+| slew at SS | 320 ps | met: worst 263.2 ps | met: worst 254.2 ps |
+| register port clock | 10 ns, asynchronous | met | met |
+| cells | about 50,000 (ceiling 100,000) | 62,220 synthesized, 62,269 standard cells routed (10,394 scan flops) | 62,342 standard cells (82 changed by the ECO) |
+| lanes | 3 to 4, nearest 50,000 cells | 3 (four lanes: 72,585 cells, runs `synth_lanes3`, `synth_lanes4`) | 3 |
+| throughput | at least 5,700 copies per 1000 cycles | 5,934 (bench, test=workload) | 5,934 |
+| first copy latency | at most 9 cycles | 8 (bench, test=latency) | 8 |
+| clock insertion, SS | 350 ps | 313.4 ps | 322.8 ps |
+| clock skew, SS, 10,335 sinks | 80 ps | 52.2 ps | 54.5 ps |
+| SLVT share | at most 28% | 25.7% | 25.7% |
+| banned cells of the kit update | none | - | none (0 found, 0 left) |
+| outline | at most 51,000 um2, 1.3 tall to 1 wide | 197.748 x 257.040 um (50,830 um2) | the same, with pins and macros as frozen |
+| scan | chains of at most 450 flops (limit 500) | 32 chains of 87 to 347 flops, all flushed | all 32 flushed |
+| power, workload window at TT | no limit | 138.2 mW | 138.7 mW (estimates: the macros have typical views only) |
+| static IR drop | 3% per rail | 2.43% VDD, 2.90% VSS | 2.43% VDD, 2.90% VSS |
+| DRC | no class beyond a stock block's | 0 markers beyond the 19 rules that stock blocks break too | 0 markers beyond them |
+| sign-off | SIGNOFF PASS | PASS, 28 checks (`signoff_grid2`) | PASS, 30 checks (`signoff_eco_grid2`) |
+| release | SIGNOFF PASS with `--release` | PASS, 29 checks (`release_mcs`) | PASS, 31 checks (`release_eco`) |
 
 ## Closed and open
 
-`mcs` is signed off: `signoff run signoff/mcs.toml` gave SIGNOFF PASS on run `route_grid2_closure`
-(28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and every
-own check passed on the same database (`make own-checks`: clock insertion and skew, SLVT share,
-scan flush through all 32 chains, the four-state check of RTL and netlist). The ECO level
-`mcs_eco` is not signed off, so the block as a whole is not signed off.
+Both levels are signed off on what this checkout's flow built in the working build: SIGNOFF PASS
+for `mcs` (run `signoff_grid2`) and for `mcs_eco` (run `signoff_eco_grid2`), with every own check
+passing on each database (`make own-checks`, `make eco-checks`), and `signoff run --release` gave SIGNOFF PASS at both levels (runs `release_mcs` and
+`release_eco`, [runs/release.rst](runs/release.rst)). Release 1.0 is not complete: `make
+signoff` from a clean checkout has not yet run to its end and repeated these databases (below).
 
 Closed: the specification, interface and review table; two Murphi models of the handle protocol and
 of the reserve pipeline; the Python reference model; the RTL of every unit at full size, frozen at
@@ -65,22 +71,26 @@ bb5888d; the self-checking testbench (12 runs), with coverage and mutants in CI;
 the `func` and `shift` modes; the flow from synthesis to GDS with a designed floorplan, pin
 placement, a power grid on M8 and M9 across the core, scan swap and stitching (again by leaf group
 after the tree), a clock tree built over leaf clock gates, and a closure round on the routed
-database. The kit update, the ECO stage, its own checks and the hand-off stage are written and
-tried (three ECO trials, the last to GDS on an earlier database of this run with 0 routing
-violations and no banned instance).
+database; the kit update, the ECO stage (82 cells changed, no banned instance found or left) and
+its own checks; the hand-off views, committed in [handoff/](handoff) and compared by sign-off.
 
-Open, listed in [signoff/pending](signoff/pending):
-- The kit-update ECO level `mcs_eco`: no ECO database of the block that sign-off passed, and no
-  sign-off run of `mcs_eco`. The ECO on this run's closure round was started after it and had not
-  finished when this revision was written.
-- The hand-off views and the release: `make handoff` is in place but has not been run on an ECO
-  block that passed, so no views are committed and `signoff run --release` has not been run.
-- Static drop: VSS reads 2.90% against the limit of 3% (the plan aimed at 2.5% to leave room for
-  the kit update). Over the rows, each M8 strap joins M9 through the two cuts of a core stack at
-  each crossing, since a second via set there broke the V8 spacing rule.
-- The floorplan stage's input digest was stamped again outside make for this run after the grid change, and
-  the closure round rebuilt the grid on the routed database (runs/route_grid2.rst). A run from a
-  clean checkout builds the same grid at the floorplan; it has not been run since the change.
+Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
+- `make signoff` from an empty build/ has not run to its end. The frozen block's routed database
+  came from stages run one by one, with the floorplan stage's input digest stamped again outside
+  make after the grid change and the grid rebuilt in place by the closure round
+  (runs/route_grid2.rst). A build from a clean clone at commit 0c99da3 gave the same placement (HPWL
+  616,671.7 um), the same tree and global-route reports as run `route_grid2` (its database differs
+  only by the grid's M8-M9 arrays over the macros, now built at the floorplan), and its detailed
+  route the same violation counts for its first three passes (36,641, 9,067 and 8,216), before it
+  was killed for memory by the release runs beside it; a second attempt was killed the same way. The closure round now runs at the
+  thread count of the signed-off round (14), so that a clean build can repeat it.
+- Static drop: VSS reads 2.90% against the limit of 3% at both levels (the plan aimed at 2.5% to
+  leave room). Over the rows, each M8 strap joins M9 through the two cuts of a core stack at each
+  crossing, since a second via set there broke the V8 spacing rule.
+- The ECO's swap and rebuild of banned cells did not run on this block, which has none; the rebuild
+  of each xp33-only function is proved only against its truth table by the kit script
+  ([runs/eco.rst](runs/eco.rst)).
+- Sign-off's drc ran the deck on 104 of the die's 520 windows, as the command chose them.
 
 ## Tools
 
@@ -100,9 +110,19 @@ Open, listed in [signoff/pending](signoff/pending):
 | `make clock-report` | the latest clock path at SS, stage by stage |
 | `make signoff` | both levels: the flow to GDS and the closure round, the whole sign-off run of `mcs` with `--record` and the own checks, the ECO and the hand-off views, then the whole sign-off run of `mcs_eco` with `--record` and the ECO's own checks |
 | `make own-checks` | the project's own checks on the routed design |
+| `make signoff-mcs`, `make signoff-eco` | one level's whole sign-off run with `--record` and its own checks, on what is built |
 | `make kit`, `make eco`, `make eco-checks` | the kit update under `build/kit`, the ECO on a copy of the frozen database, and its own checks |
+| `make eco-table` | the table of the cells that the ECO changed, with their slack before and after ([runs/eco_changes.rst](runs/eco_changes.rst)) |
 | `make handoff` | the integration views of the ECO block under `build/handoff` (`make handoff-update` copies the committed ones) |
 | `make layout-picture` | the picture of a routed database (`HANDOFF_ODB`, by default the ECO's) |
+
+To rebuild and hand off: `make signoff` from a clean checkout builds both levels to GDS and signs
+them off, then `make handoff` has written the views of the ECO block into `build/handoff` (GDS,
+LEF, Liberty at SS, TT and FF, pin order, netlist, SPEF at each corner and the integration SDC).
+The LEF, Liberty and pin order are committed in [handoff/](handoff), and sign-off fails when the
+rebuilt ones differ; [doc/integration.rst](doc/integration.rst) says how the views are used. The
+flow holds its thread counts fixed (11 for the flow, 14 for the closure round, 8 for the ECO),
+since the router gives the same result again only at the same count.
 
 `build/` may be a link to a folder elsewhere; `make` rebuilds every result from the committed
 files, and a stage is redone only when the content of its inputs changes.
