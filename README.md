@@ -78,12 +78,13 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 - `make signoff` from an empty build/ has not run to its end. The frozen block's routed database
   came from stages run one by one, with the floorplan stage's input digest stamped again outside
   make after the grid change and the grid rebuilt in place by the closure round
-  (runs/route_grid2.rst). A build from a clean clone at commit 0c99da3 gave the same placement (HPWL
-  616,671.7 um), the same tree and global-route reports as run `route_grid2` (its database differs
-  only by the grid's M8-M9 arrays over the macros, now built at the floorplan), and its detailed
-  route the same violation counts for its first three passes (36,641, 9,067 and 8,216), before it
-  was killed for memory by the release runs beside it; a second attempt was killed the same way. The closure round now runs at the
-  thread count of the signed-off round (14), so that a clean build can repeat it.
+  (runs/route_grid2.rst). A build from a clean clone (commits 0c99da3 to 422d93c, run
+  `clean_build_3`, after two attempts killed for memory by runs beside them) repeated run
+  `route_grid2` as far as it was compared: the same detailed-route violation counts pass by pass (36,641 to 0), and a
+  final database whose components and signal nets in DEF equal those of `route_grid2` (the grid
+  differs only by the M8-M9 arrays over the macros, now built at the floorplan). Its closure round, at 14 threads, printed the same repair lines (115 cells) as
+  `route_grid2_closure` and the same 8,896 violations after the first routing pass. Its
+  sign-off runs, the ECO and the hand-off had not finished when this revision was written.
 - Static drop: VSS reads 2.90% against the limit of 3% at both levels (the plan aimed at 2.5% to
   leave room). Over the rows, each M8 strap joins M9 through the two cuts of a core stack at each
   crossing, since a second via set there broke the V8 spacing rule.
