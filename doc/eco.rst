@@ -79,8 +79,10 @@ Sign-off and own checks
      - no banned instance remains (``scripts/check_banned.py``), the 18 macros keep origin and orientation and the pins keep shapes and edges (``scripts/check_frozen_layout.py``), and the clock tree, SLVT share, scan flush and four-state checks on the ECO's views
    * - ``make eco-table``
      - ``runs/eco_changes.rst``: each changed cell with its old and new master, the reason, and the worst setup and hold slack through it before and after the ECO, by mode and corner (``scripts/eco_table.py``)
+   * - ``make eco-swap``
+     - the ECO's swap and rebuild code (the sections of ``eco/eco.tcl`` between its first lines and its repair), cut out unchanged and run in OpenROAD on two cases of one instance of every banned master, each signal pin on a port of its own (``scripts/eco_swap_case.tcl``): no banned master left, each instance changed as ``banned.tsv`` and ``rebuild.tsv`` say and listed for ``[frozen] except``, the xp33 case proved equal before and after by Yosys's SAT solver over the Liberty functions of every cell, and each SLVT sequential master compared with its replacement group by group in Liberty (ff, latch, statetable, and the functions, directions and clock-gate roles of the pins) (``scripts/eco_swap_check.py``; in CI)
    * - ``make eco-selftest``
-     - each of the three scripts above fails on its bad case in ``tests/cases``
+     - each of the four scripts above fails on its bad case in ``tests/cases`` (for ``eco-swap``, ``tests/cases/eco_swap_bad``: an AOI333 rebuilt with a buffer in place of the inverter, and a rising-edge flop replaced by a falling-edge one; in CI)
 
 The table times both databases with the updated Liberty and extraction rules, so that it shows what the ECO did against the kit update rather than the update itself.
 
@@ -91,9 +93,13 @@ The ECO of the signed-off frozen block is run ``eco_grid2`` (``runs/eco.rst``), 
 round ``route_grid2_closure`` of run ``route_grid2``: no banned instance was found (the flow uses
 no SLVT sequential cell and no xp33 cell), and 82 cells changed for slew, capacitance and setup.
 ``make eco-checks`` passed on it, and its whole sign-off run (``signoff_eco_grid2``) gave SIGNOFF
-PASS for ``mcs_eco``. Since no gate was rebuilt, ``[frozen] except`` is empty, and the rebuild path
-of the ECO (the xp33-only gates and their equivalence) has not run on this block; the kit script's
-truth-table proof of each rebuild runs at every ``make kit``.
+PASS for ``mcs_eco``. Since no gate was rebuilt, ``[frozen] except`` is empty, and the swap and
+rebuild path of the ECO has not run on this block. It runs in ``make eco-swap`` on a case of all
+132 banned masters: 36 xp33 masters swapped and 54 rebuilt, 42 SLVT sequential masters swapped,
+none left, the xp33 case equal before and after by SAT (546 ports), and each sequential
+replacement equal in Liberty; the kit script's truth-table proof of each recipe runs at every
+``make kit`` as well. What that case does not show is the repair, legalization and routing of
+rebuilt gates on a placed block.
 
 Three trials came first (``runs/runs.csv``):
 

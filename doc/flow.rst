@@ -88,7 +88,7 @@ Checks and sign-off
 ``flow/checks.mk`` holds the placed design and the settings to the floorplan and scan targets
 (``make check-floorplan``, ``scripts/check_floorplan.py``), checks that the sign-off configuration's supply sources follow the bump
 model on that design, and shows each script failing on a bad case
-(``make check-floorplan-selftest`` for the floorplan). ``flow/ci.mk`` is what CI runs: the function groups of sign-off, that self-test,
+(``make check-floorplan-selftest`` for the floorplan). ``flow/ci.mk`` is what CI runs: the function groups of sign-off, that self-test, the ECO's self-tests and swap case (``make eco-selftest eco-swap``),
 and sign-off's early run on the placed database with the floorplan check. ``flow/own_checks.mk``
 runs the project's own checks on the final database (four-state simulation, SLVT share, clock
 tree, scan flush) and their self-tests. ``flow/signoff.mk`` gives ``make signoff``: the closure
@@ -108,7 +108,9 @@ closure variant's routed database into build/eco and runs the scripts in eco/ in
 incremental route that left violations (make then routes every signal net again with
 ``eco_reroute.tcl``) and writes the filled database, and the flow then writes the final views.
 ``make eco-checks``, ``make eco-table`` and ``make eco-selftest`` run the ECO's own checks, its
-table of changed cells and their self-tests, as Kit update by ECO describes.
+table of changed cells and their self-tests, as Kit update by ECO describes. ``make eco-swap`` runs
+the swap and rebuild sections of ``eco.tcl``, cut out unchanged by ``scripts/eco_swap_check.py``, on
+a case of every banned master built by ``scripts/eco_swap_case.tcl``, and checks the result.
 
 Hand-off
 --------

@@ -2,7 +2,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: ci ci-function ci-early ci-early-eco
 
-ci: ci-function check-floorplan-selftest ci-early ci-early-eco check-floorplan
+ci: ci-function check-floorplan-selftest eco-selftest eco-swap ci-early ci-early-eco check-floorplan
 
 ci-function:
 	signoff run signoff/mcs.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_function

@@ -11,7 +11,7 @@ ECO_SLEW_MARGIN ?= 25
 ECO_INCREMENTAL_LIMIT ?= 400
 KIT_FLAVOURS = LVT RVT SLVT
 
-.PHONY: kit eco eco-route eco-checks eco-table eco-selftest
+.PHONY: kit eco eco-route eco-checks eco-table eco-selftest eco-swap
 
 # kit update
 kit: $(KIT)/banned.tsv
@@ -81,12 +81,19 @@ eco-table: $(ECO_RESULTS)/6_final.odb
 	  --before $(ECO_START)/6_final.odb --after $(ECO_RESULTS)/6_final.odb --kit $(KIT) \
 	  --work $(ECO_CHECKS)/table --jobs $(ECO_CORES) --out runs/eco_changes.rst
 
+# The ECO's swap and rebuild code on a case of every banned master: none
+# left, each as the kit update's tables say, equal before and after. The
+# frozen block has none, so this is where that code runs.
+eco-swap: $(KIT)/banned.tsv
+	$(PYTHON) scripts/eco_swap_check.py --kit $(KIT) --work $(ECO_CHECKS)/swap
+
 # each own check must fail on its bad case
 eco-selftest: $(KIT)/banned.tsv
 	@mkdir -p $(ECO_CHECKS)
 	@failed=0; \
 	for case in "check_banned.py tests/cases/eco_banned.v --banned $(KIT)/banned.tsv|FAIL banned" \
 	  "check_frozen_layout.py tests/cases/eco_layout_frozen.def tests/cases/eco_layout_moved.def|FAIL macro" \
+	  "eco_swap_check.py --kit tests/cases/eco_swap_bad --work $(ECO_CHECKS)/swap_bad|FAIL eco swap" \
 	  "eco_table.py --changes tests/cases/eco_changes_unknown.tsv --before tests/cases/eco_layout_frozen.def --after tests/cases/eco_layout_frozen.def --kit $(KIT) --work $(ECO_CHECKS)/table_bad --out $(ECO_CHECKS)/table_bad.rst|FAIL instance"; do \
 	  command=$${case%|*}; expect=$${case##*|}; name=$${command%% *}; \
 	  $(PYTHON) scripts/$$command > $(ECO_CHECKS)/selftest_$$name.log 2>&1; status=$$?; \

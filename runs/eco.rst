@@ -89,9 +89,12 @@ Not run or not checked
 ----------------------
 
 - The swap and the rebuild of banned instances did not run on this block, since it has none. The
-  rebuild of each xp33-only function is proved only by ``scripts/kit_update.py`` against the truth
-  table of the original cell, at every ``make kit``; no netlist with a rebuilt gate has been
-  through the ECO, the ``[frozen]`` check or the equivalence of sign-off.
+  ECO's own swap and rebuild code runs in ``make eco-swap`` on a case of one instance of each of
+  the 132 banned masters (run ``eco_swap_1``: 36 xp33 masters swapped, 54 rebuilt into 123 cells,
+  42 SLVT sequential masters swapped, none left, the xp33 case proved equal by SAT, the sequential
+  replacements equal in Liberty), and ``scripts/kit_update.py`` proves each recipe against the
+  truth table of the original cell at every ``make kit``. No placed block with a rebuilt gate has
+  been through the ECO's repair and routing, the ``[frozen]`` check or sign-off's equivalence.
 - Sign-off's drc ran the deck on 104 of the die's 520 windows, as it chose them.
 - The difference between sign-off's slack and the project's own session, above, was not traced
   beyond the reconvergence credit.

@@ -88,9 +88,11 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 - Static drop: VSS reads 2.90% against the limit of 3% at both levels (the plan aimed at 2.5% to
   leave room). Over the rows, each M8 strap joins M9 through the two cuts of a core stack at each
   crossing, since a second via set there broke the V8 spacing rule.
-- The ECO's swap and rebuild of banned cells did not run on this block, which has none; the rebuild
-  of each xp33-only function is proved only against its truth table by the kit script
-  ([runs/eco.rst](runs/eco.rst)).
+- The ECO's swap and rebuild of banned cells did not run on this block, which has none. That code
+  runs in `make eco-swap` (in CI) on a case of one instance of each of the 132 banned masters:
+  none left, the xp33 case proved equal before and after by SAT, the sequential replacements equal
+  in Liberty (run `eco_swap_1`). No placed block with a rebuilt gate has been through the ECO's
+  repair and routing or sign-off's equivalence ([runs/eco.rst](runs/eco.rst)).
 - Sign-off's drc ran the deck on 104 of the die's 520 windows, as the command chose them.
 
 ## Tools
@@ -103,7 +105,7 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through placement, the early sign-off runs of `mcs` and `mcs_eco`, and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through placement, the early sign-off runs of `mcs` and `mcs_eco`, the floorplan check, and the ECO's swap case and self-tests |
 | `make sim` | builds the testbench and runs its 12 runs (`make sim TEST=workload` for one) |
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, under `build/flow/` |
@@ -113,6 +115,7 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 | `make own-checks` | the project's own checks on the routed design |
 | `make signoff-mcs`, `make signoff-eco` | one level's whole sign-off run with `--record` and its own checks, on what is built |
 | `make kit`, `make eco`, `make eco-checks` | the kit update under `build/kit`, the ECO on a copy of the frozen database, and its own checks |
+| `make eco-swap`, `make eco-selftest` | the ECO's swap and rebuild code on a case of every banned master, and each ECO check on its bad case (both in CI) |
 | `make eco-table` | the table of the cells that the ECO changed, with their slack before and after ([runs/eco_changes.rst](runs/eco_changes.rst)) |
 | `make handoff` | the integration views of the ECO block under `build/handoff` (`make handoff-update` copies the committed ones) |
 | `make layout-picture` | the picture of a routed database (`HANDOFF_ODB`, by default the ECO's) |
