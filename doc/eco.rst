@@ -82,7 +82,7 @@ Sign-off and own checks
    * - ``make eco-swap``
      - the ECO's swap and rebuild code (the sections of ``eco/eco.tcl`` between its first lines and its repair), cut out unchanged and run in OpenROAD on two cases of one instance of every banned master, each signal pin on a port of its own (``scripts/eco_swap_case.tcl``): no banned master left, each instance changed as ``banned.tsv`` and ``rebuild.tsv`` say and listed for ``[frozen] except``, the xp33 case proved equal before and after by Yosys's SAT solver over the Liberty functions of every cell, and each SLVT sequential master compared with its replacement group by group in Liberty (ff, latch, statetable, and the functions, directions and clock-gate roles of the pins) (``scripts/eco_swap_check.py``; in CI)
    * - ``make eco-selftest``
-     - each of the four scripts above fails on its bad case in ``tests/cases`` (for ``eco-swap``, ``tests/cases/eco_swap_bad``: an AOI333 rebuilt with a buffer in place of the inverter, and a rising-edge flop replaced by a falling-edge one; in CI)
+     - each of the four scripts above, and ``scripts/drc_windows.py`` of ``make drc-seeds``, fails on its bad case in ``tests/cases`` (for ``eco-swap``, ``tests/cases/eco_swap_bad``: an AOI333 rebuilt with a buffer in place of the inverter, and a rising-edge flop replaced by a falling-edge one; in CI)
 
 The table times both databases with the updated Liberty and extraction rules, so that it shows what the ECO did against the kit update rather than the update itself.
 

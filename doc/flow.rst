@@ -152,3 +152,14 @@ LEF, the three Liberty files and the pin order into handoff/, where they are com
 functional constraints (tests/cases/handoff_func_changed.sdc). ``make layout-picture`` draws the
 README's picture of the hand-off database: ``layout_picture.tcl`` writes the macros, pin faces,
 cell density, signal pins and M9 straps to a table, and ``scripts/place_picture.py`` draws it.
+
+Review runs
+-----------
+
+Sign-off's drc runs the deck on a draw of the die's 10 um windows (104 of 520 here), and
+``--seed`` draws others. ``make drc-seeds`` runs the draws ``DRC_SEEDS`` (1 2 3) of drc alone on the
+ECO block's GDS and ``scripts/drc_windows.py`` counts the distinct windows that they and the whole
+sign-off run of ``mcs_eco`` covered, knowing a window by the boxes of its layers in the window
+files that sign-off writes; ``make eco-selftest`` shows it failing on a run folder with no window
+(tests/cases/drc_windows_bad).
+

@@ -1,6 +1,6 @@
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff signoff-mcs signoff-eco
+.PHONY: signoff signoff-mcs signoff-eco drc-seeds
 
 # Both levels from the flow's own results: the frozen block `mcs` (flow to GDS
 # and the closure round), then the kit update by ECO on a copy of it and the
@@ -29,4 +29,16 @@ signoff-eco: eco handoff
 	@status=0; \
 	signoff run signoff/mcs_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/eco || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks || status=1; \
+	exit $$status
+
+# Sign-off's drc runs the deck on a draw of the die's windows; each --seed
+# draws others. This runs further draws on the ECO block's GDS and counts the
+# windows that all of them, with the whole sign-off run's, have covered.
+DRC_SEEDS ?= 1 2 3
+drc-seeds: eco
+	@status=0; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/mcs_eco.toml --only drc --seed $$seed -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/drc_eco_seed$$seed || status=1; \
+	done; \
+	$(PYTHON) scripts/drc_windows.py $(BUILD)/signoff/eco $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_eco_seed$(seed)) || status=1; \
 	exit $$status

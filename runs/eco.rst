@@ -95,6 +95,8 @@ Not run or not checked
   replacements equal in Liberty), and ``scripts/kit_update.py`` proves each recipe against the
   truth table of the original cell at every ``make kit``. No placed block with a rebuilt gate has
   been through the ECO's repair and routing, the ``[frozen]`` check or sign-off's equivalence.
-- Sign-off's drc ran the deck on 104 of the die's 520 windows, as it chose them.
+- Sign-off's drc ran the deck on 104 of the die's 520 windows, as it chose them. Three further
+  draws (``make drc-seeds``, runs ``drc_eco_seed1`` to ``drc_eco_seed3``) passed and brought the
+  windows checked to 220 of 520 (42.3%); the rest are unchecked.
 - The difference between sign-off's slack and the project's own session, above, was not traced
   beyond the reconvergence credit.

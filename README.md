@@ -90,7 +90,11 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
   none left, the xp33 case proved equal before and after by SAT, the sequential replacements equal
   in Liberty (run `eco_swap_1`). No placed block with a rebuilt gate has been through the ECO's
   repair and routing or sign-off's equivalence ([runs/eco.rst](runs/eco.rst)).
-- Sign-off's drc ran the deck on 104 of the die's 520 windows, as the command chose them.
+- Sign-off's drc runs the deck on a draw of 104 of the die's 520 windows. Three further draws on
+  the ECO block's GDS (`make drc-seeds`, runs `drc_eco_seed1` to `3`, `--seed` 1 to 3) passed with
+  no marker beyond the stock rules; with the sign-off run's draw they covered 220 of the 520 windows
+  (42.3%, counted by `scripts/drc_windows.py`). The other 300 windows have not been checked by the
+  deck, and the frozen block's GDS only in its sign-off draw.
 
 ## Tools
 
@@ -113,6 +117,7 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 | `make signoff-mcs`, `make signoff-eco` | one level's whole sign-off run with `--record` and its own checks, on what is built |
 | `make kit`, `make eco`, `make eco-checks` | the kit update under `build/kit`, the ECO on a copy of the frozen database, and its own checks |
 | `make eco-swap`, `make eco-selftest` | the ECO's swap and rebuild code on a case of every banned master, and each ECO check on its bad case (both in CI) |
+| `make drc-seeds` | further draws of sign-off's drc windows on the ECO block (`--seed` 1 to 3) and the count of windows covered |
 | `make eco-table` | the table of the cells that the ECO changed, with their slack before and after ([runs/eco_changes.rst](runs/eco_changes.rst)) |
 | `make handoff` | the integration views of the ECO block under `build/handoff` (`make handoff-update` copies the committed ones) |
 | `make layout-picture` | the picture of a routed database (`HANDOFF_ODB`, by default the ECO's) |
