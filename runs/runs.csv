@@ -47,6 +47,6 @@ release_eco,2026-12-21,6323c1e,release sign-off,6.5,0,5.9,,0,,,"signoff run sign
 clean_build_3,2026-12-21,422d93c,make signoff resumed in the same clone,,,,0,,,,"the clean clone's build resumed at detailed route with nothing beside it but CI: violations 36,641 / 9,067 / 8,216 / 468 / 15 / 2 / 2 / 0 as route_grid2, 1 h 7 min at 11 threads; 6_final.def COMPONENTS and NETS sections byte-equal to route_grid2's (the grid differs by the macro M8-M9 arrays, built at the floorplan since fc86971); closure round at 14 threads: the same repair lines as route_grid2_closure (115 cells) and 8,896 violations after the first pass; stopped with the session before the end of the closure's route, so no sign-off run, ECO or hand-off from it"
 eco_swap_1,2026-12-21,9200164,ECO swap and rebuild on a case,,,,,,,,"make eco-swap: the swap and rebuild sections of eco/eco.tcl run on one instance of each of the 132 banned masters; xp33: 36 swapped, 54 rebuilt into 123 cells, none left, netlist after equal to the one before by Yosys SAT over the Liberty functions (546 ports); SLVT sequential: 42 swapped to their LVT twins, none left, each equal to its replacement in Liberty (ff, latch, statetable, pin functions and clock-gate roles); 14 s. Its bad case (AOI333 rebuilt with a buffer, a rising-edge flop replaced by a falling-edge one) fails both checks"
 clean_build_4,2026-12-21,5701235,make signoff resumed in the same clone,,,,,0,,,"the clean clone at 5701235 resumed at the closure round: closure lines and violations 8,896 / 878 / 533 / 26 / 9 / 9 / 0 as route_grid2_closure (52 min at 14 threads); mcs SIGNOFF PASS (27 passed, lock N/A from the clone folder), 106 figures equal to signoff_grid2 save RTL simulation time (setup +16.9 ps, hold +5.0 ps), runs/signoff.csv unchanged by --record, own checks pass; ECO eco_changes.tsv and netlist byte-equal to eco_grid2, DEF components, pins, nets and special nets equal; hand-off views rebuilt equal to the committed ones; mcs_eco SIGNOFF PASS (29 passed, rebuilt 5 of 5, frozen 5 of 5), 111 figures equal to signoff_eco_grid2 save RTL simulation time (setup +6.5 ps, hold +5.9 ps), ECO own checks pass; 06:59 to 10:10, no make error (runs/clean_build.rst)"
-drc_eco_seed1,2026-12-21,33d2d56,sign-off drc only,,,,,0,,,"signoff run signoff/mcs_eco.toml --only drc --seed 1 -j 6 on eco_grid2: drc passes, 104 windows, 54 not in the sign-off run's draw; 82,291 markers in 18 stock rules; 1,503 s"
-drc_eco_seed2,2026-12-21,33d2d56,sign-off drc only,,,,,0,,,"signoff run signoff/mcs_eco.toml --only drc --seed 2 -j 6 on eco_grid2: drc passes, 104 windows, 39 not in the draws before; 81,540 markers in 18 stock rules; 1,625 s"
-drc_eco_seed3,2026-12-21,33d2d56,sign-off drc only,,,,,0,,,"signoff run signoff/mcs_eco.toml --only drc --seed 3 -j 8 on eco_grid2: drc passes, 104 windows, 23 not in the draws before; 82,780 markers in 19 stock rules; 1,295 s; with signoff_eco_grid2 and seeds 1-2, 220 of the die's 520 windows checked (scripts/drc_windows.py)"
+drc_eco_seed1,2026-12-21,482f802,sign-off drc only,,,,,0,,,"signoff run signoff/mcs_eco.toml --only drc --seed 1 -j 6 on eco_grid2: drc passes, 104 windows, 54 not in the sign-off run's draw; 82,291 markers in 18 stock rules; 1,503 s"
+drc_eco_seed2,2026-12-21,482f802,sign-off drc only,,,,,0,,,"signoff run signoff/mcs_eco.toml --only drc --seed 2 -j 6 on eco_grid2: drc passes, 104 windows, 39 not in the draws before; 81,540 markers in 18 stock rules; 1,625 s"
+drc_eco_seed3,2026-12-21,482f802,sign-off drc only,,,,,0,,,"signoff run signoff/mcs_eco.toml --only drc --seed 3 -j 8 on eco_grid2: drc passes, 104 windows, 23 not in the draws before; 82,780 markers in 19 stock rules; 1,295 s; with signoff_eco_grid2 and seeds 1-2, 220 of the die's 520 windows checked (scripts/drc_windows.py)"
