@@ -94,7 +94,7 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
   the ECO block's GDS (`make drc-seeds`, runs `drc_eco_seed1` to `3`, `--seed` 1 to 3) passed with
   no marker beyond the stock rules; with the sign-off run's draw they covered 220 of the 520 windows
   (42.3%, counted by `scripts/drc_windows.py`). The other 300 windows have not been checked by the
-  deck, and the frozen block's GDS only in its sign-off draw.
+  deck, and the frozen block's GDS was checked only in its sign-off draw.
 
 ## Tools
 
