@@ -134,7 +134,7 @@ Not done in this run
 - The ECO level. ``make eco`` on this closure round was started after it and had not finished
   when this record was written; ``eco_trial_3`` ran the ECO to GDS on the first round's database.
   It ran later as ``eco_grid2`` (runs/eco.rst).
-- The hand-off views, from the ECO block (written later from ``eco_grid2``, runs/release.rst).
+- The hand-off views, from the ECO block (written later from ``eco_grid2``, runs/eco.rst).
 - A run from a clean checkout since the change to ``pdn.tcl``: the floorplan digest was stamped outside
   make, and the closure round's grid rebuild brought the change to the routed database. Later, run
   ``clean_build_4`` (runs/clean_build.rst) built this run and its closure round again from an empty
