@@ -1,6 +1,8 @@
 export TMPDIR := /tmp
 BUILD := build
-LANES ?= 3
+# the design file of the level that the flow targets build; the four-lane
+# derivative's targets (flow/l4.mk) give their own
+DESIGN_FILE ?= design.json
 
 .PHONY: all sim model synth floorplan place signoff ci clean
 
@@ -17,6 +19,7 @@ all: place
 -include flow/signoff.mk
 -include flow/eco.mk
 -include flow/handoff.mk
+-include flow/l4.mk
 
 clean:
 	rm -rf $(BUILD)/*

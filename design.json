@@ -20,6 +20,7 @@
     "rtl/mcs.sv"
   ],
   "inc": [],
+  "defines": {"MCS_LANES": 3},
   "clocks": [
     {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
     {"port": "reg_clk", "period_ns": 10, "target_ns": 10}
@@ -30,6 +31,7 @@
     "top": "mcs_tb",
     "files": ["tb/mcs_tb_pkg.sv", "tb/mcs_tb.sv"],
     "inc": [],
+    "defines": {"MCS_LANES": 3},
     "data": [],
     "seconds": 2.5,
     "plusargs": [

@@ -6,21 +6,22 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
 # sources
-DESIGN_JSON := $(PROJECT_ROOT)/design.json
-JSON_LIST = $(shell $(or $(PYTHON_EXE),python3) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1) 2>/dev/null)
-ifneq ($(wildcard $(DESIGN_JSON)),)
-  DESIGN_FILES := $(call JSON_LIST,files)
-  DESIGN_INCLUDES := $(call JSON_LIST,inc)
+# The level's design file is the one source of its files and defines, the
+# lane count among them, so the flow has no default of its own.
+ifeq ($(strip $(DESIGN_FILE)),)
+  $(error DESIGN_FILE names no design file of a level)
 endif
-ifneq ($(strip $(DESIGN_FILES)),)
-  export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
-else
-  export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+DESIGN_JSON := $(PROJECT_ROOT)/$(DESIGN_FILE)
+JSON_READ := $(or $(PYTHON_EXE),python3) -c 'import json, sys; design = json.load(open(sys.argv[1])); print(eval(sys.argv[2]))' $(DESIGN_JSON)
+DESIGN_FILES := $(shell $(JSON_READ) '" ".join(design["files"] or [])')
+DESIGN_INCLUDES := $(shell $(JSON_READ) '" ".join(design["inc"] or [])')
+ifeq ($(strip $(DESIGN_FILES)),)
+  $(error $(DESIGN_FILE) lists no RTL file)
 endif
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
 export VERILOG_INCLUDE_DIRS = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_INCLUDES))
+export VERILOG_DEFINES := $(shell $(JSON_READ) '" ".join(f"-D{name}={value}" for name, value in (design.get("defines") or {}).items())')
 export SYNTH_HDL_FRONTEND = slang
-LANES ?= 3
-export VERILOG_TOP_PARAMS = LANES $(LANES)
 
 # constraints
 FUNC_SDC := $(PROJECT_ROOT)/constraints/func.sdc
@@ -50,8 +51,23 @@ export SYNTH_HIERARCHICAL = 1
 # floorplan
 -include $(WORK_HOME)/die.mk
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+# bands and gaps of flow/floorplan.tcl, um
+export FLOORPLAN_WEST_BAND = 20.0
+export FLOORPLAN_RESIDUE_WIDTH = 25.0
+export FLOORPLAN_TABLE_CHANNEL = 12.0
+export FLOORPLAN_CONTEXT_GAP = 12.0
+export FLOORPLAN_MOUTH = 6.0
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+# straps of flow/pdn.tcl, um: each net's M9 straps and M8 straps repeat at
+# PDN_PITCH, at the offsets given
+export PDN_PITCH = 4.32
+export PDN_M9_WIDTH = 1.16
+export PDN_M9_SPACING = 1.0
+export PDN_M9_OFFSET = 1.0
+export PDN_M8_WIDTH = 0.24
+export PDN_M8_VSS_OFFSETS = 4.32 0.54 1.08 1.62
+export PDN_M8_VDD_OFFSETS = 2.43 2.97 3.51
 # rows stop four rows short of every macro
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

@@ -4,7 +4,7 @@ CTS_POST ?= $(CURDIR)/flow/post_cts.tcl
 CTS_EXTRA ?=
 
 # a tree trial on the placed database as it stands, in a folder of its own
-CTS_ORFS = $(ORFS) WORK_HOME=$(abspath $(CTS_BUILD)) LANES=$(LANES) POST_CTS_TCL=$(CTS_POST) $(CTS_EXTRA)
+CTS_ORFS = $(ORFS) WORK_HOME=$(abspath $(CTS_BUILD)) POST_CTS_TCL=$(CTS_POST) $(CTS_EXTRA)
 
 .PHONY: cts-trial cts-trial-check
 

@@ -9,7 +9,6 @@ ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 15
 ECO_SLEW_MARGIN ?= 25
 ECO_INCREMENTAL_LIMIT ?= 400
-KIT_FLAVOURS = LVT RVT SLVT
 
 .PHONY: kit eco eco-route eco-checks eco-table eco-selftest eco-swap
 
@@ -21,18 +20,10 @@ $(KIT)/banned.tsv: scripts/kit_update.py
 	@$(PYTHON) scripts/kit_update.py --out $(KIT) --flavours $(KIT_FLAVOURS) > $(KIT)/kit_update.log 2>&1; \
 	status=$$?; cat $(KIT)/kit_update.log; if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 
-# the updated Liberty files keep the kit's names
-kit_libs = $(foreach vt,$(KIT_FLAVOURS),$(addprefix $(abspath $(KIT))/lib/asap7sc7p5t_, \
-	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
-	SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
-
 # The ECO runs in a flow variant of its own, on the kit update's Liberty,
 # RC and extraction rules. Its dont_use list is the flow's and the banned
 # masters.
-ECO_ORFS = $(ORFS) WORK_HOME=$(abspath $(ECO_BUILD)) LANES=$(LANES) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) \
-	WC_NLDM_LIB_FILES='$(call kit_libs,SS)' TC_NLDM_LIB_FILES='$(call kit_libs,TT)' BC_NLDM_LIB_FILES='$(call kit_libs,FF)' \
-	LAYER_PARASITICS_FILE=$(abspath $(KIT))/setRC.tcl RCX_RULES=$(abspath $(KIT))/rcx_patterns.rules \
-	DONT_USE_CELLS='$(FLOW_DONT_USE) $(shell cat $(KIT)/dont_use.txt 2>/dev/null)' \
+ECO_ORFS = $(ORFS) WORK_HOME=$(abspath $(ECO_BUILD)) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) $(call kit_orfs_args,$(KIT)) \
 	ECO_KIT=$(abspath $(KIT)) ECO_DIR=$(CURDIR)/eco WIRE_SLEW_TCL=$(CURDIR)/flow/wire_slew.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_INCREMENTAL_LIMIT=$(ECO_INCREMENTAL_LIMIT)
 
 ECO_INPUTS = eco/eco_extract.tcl eco/eco.tcl eco/eco_finish.tcl flow/wire_slew.tcl eco/eco_reroute.tcl flow/shift_mode.tcl flow/via_rc.tcl

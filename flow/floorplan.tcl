@@ -39,14 +39,14 @@ proc box_of {name} {
 }
 
 # columns from the west edge
-set west_band 20.0
+set west_band $::env(FLOORPLAN_WEST_BAND)
 set residue_x [expr {$core_x0 + $west_band}]
-set residue_width 25.0
+set residue_width $::env(FLOORPLAN_RESIDUE_WIDTH)
 set halo $::env(MACRO_ROWS_HALO_X)
 # the halos of the column and the table rows meet, so no strip of rows too
 # narrow for the supply straps is left between them
 set table_x [expr {$residue_x + $residue_width + 2 * $halo}]
-set table_channel 12.0
+set table_channel $::env(FLOORPLAN_TABLE_CHANNEL)
 
 # group table, banks 0 to 3 on the south edge and 4 to 7 on the north edge,
 # each pair facing across its channel with pins inward, backs abutted
@@ -77,7 +77,7 @@ set bitmap [macros_of fakeregfile_128x64]
 set context [macros_of fakeram7_256x34]
 lassign [macro_size fakeregfile_128x64] bitmap_w bitmap_h
 lassign [macro_size fakeram7_256x34] context_w context_h
-set context_gap 12.0
+set context_gap $::env(FLOORPLAN_CONTEXT_GAP)
 set column_height [expr {4 * $bitmap_h + $context_h + 2 * $context_gap}]
 set y [expr {($core_y0 + $core_y1 + $column_height) / 2.0}]
 set residue_stacks {}
@@ -117,7 +117,7 @@ foreach inst [$block getInsts] {
 # blockages keep every cell out of the channel mouths, where the pin wires fan
 # out, and leave the channels open because repair puts buffers over the macros
 # and only the channel rows are near enough to legalize them
-set mouth 6.0
+set mouth $::env(FLOORPLAN_MOUTH)
 set mouths {}
 foreach channel $table_channels {
   lassign $channel left right row

@@ -27,9 +27,9 @@ handoff-update: handoff
 # Each session runs in the flow's environment, for the kit's library lists,
 # with one folder of its own for the flow's logs.
 # The views are of the ECO block, so they are timed on the kit update's
-# Liberty (kit_libs of flow/eco.mk) and its extraction's parasitics.
-HANDOFF_RUN = $(ORFS) WORK_HOME=$(abspath $(HANDOFF_BUILD))/work LANES=$(LANES) NUM_CORES=$(HANDOFF_CORES) \
-	WC_NLDM_LIB_FILES='$(call kit_libs,SS)' TC_NLDM_LIB_FILES='$(call kit_libs,TT)' BC_NLDM_LIB_FILES='$(call kit_libs,FF)' \
+# Liberty (kit_libs of flow/synth.mk) and its extraction's parasitics.
+HANDOFF_RUN = $(ORFS) WORK_HOME=$(abspath $(HANDOFF_BUILD))/work NUM_CORES=$(HANDOFF_CORES) \
+	WC_NLDM_LIB_FILES='$(call kit_libs,$(KIT),SS)' TC_NLDM_LIB_FILES='$(call kit_libs,$(KIT),TT)' BC_NLDM_LIB_FILES='$(call kit_libs,$(KIT),FF)' \
 	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_SOURCE=$(HANDOFF_ODB) HANDOFF_OUT=$(abspath $(HANDOFF_BUILD)) \
 	HANDOFF_FUNC_SDC=$(abspath $(HANDOFF_FUNC_SDC)) \
 	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(if $(HANDOFF_SPEF_$(corner)),$(abspath $(HANDOFF_SPEF_$(corner)))))

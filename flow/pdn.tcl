@@ -11,7 +11,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # each net has a strap every 4.32 um so that the narrowest rows, about 5 um
 # between the context macros, still meet both nets, since rows that meet one
 # net only are left floating (PSM-0069)
-add_pdn_stripe -grid core -layer M9 -width 1.16 -spacing 1.0 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -spacing $::env(PDN_M9_SPACING) \
+  -pitch $::env(PDN_PITCH) -offset $::env(PDN_M9_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
 
 # a stack as wide as the strap would close the M3 to M7 tracks under it, so
@@ -31,9 +32,9 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -max_rows 1 -cut_pitch
 # is made over the rows (over the macros see below). The lowest VSS strap of each pitch starts one pitch up, since one
 # on the core's lower edge is clipped and its cuts with it (V8.W.1).
 define_pdn_grid -name spread -voltage_domains CORE
-foreach {net offsets} {VSS {4.32 0.54 1.08 1.62} VDD {2.43 2.97 3.51}} {
+foreach {net offsets} [list VSS $::env(PDN_M8_VSS_OFFSETS) VDD $::env(PDN_M8_VDD_OFFSETS)] {
   foreach offset $offsets {
-    add_pdn_stripe -grid spread -layer M8 -width 0.24 -pitch 4.32 -offset $offset -nets $net
+    add_pdn_stripe -grid spread -layer M8 -width $::env(PDN_M8_WIDTH) -pitch $::env(PDN_PITCH) -offset $offset -nets $net
   }
 }
 

@@ -13,32 +13,32 @@ $(FLOW_BUILD)/die.mk: $(RESULTS)/1_synth.odb scripts/die_size.py
 
 floorplan: synth $(FLOW_BUILD)/die.mk
 	@$(call STALE,$(RESULTS)/2_1_floorplan.odb,$(FLOORPLAN_INPUTS))
-	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) floorplan
+	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) floorplan
 	@$(call STAMP,$(RESULTS)/2_1_floorplan.odb,$(FLOORPLAN_INPUTS))
 
 place: floorplan
-	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) place
+	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) place
 	@$(call STAMP,$(RESULTS)/3_3_place_gp.odb,$(PLACE_INPUTS))
 	@if [ ! -e $(PLACE_PICTURE) ] || [ "$$(cat $(PLACE_PICTURE).inputs 2>/dev/null)" != "$$(sha1sum < $(RESULTS)/3_place.odb)" ]; then \
 	  $(MAKE) --no-print-directory place-report && sha1sum < $(RESULTS)/3_place.odb > $(PLACE_PICTURE).inputs; fi
 
 # worst paths, congestion and the picture of the placed design
 place-report:
-	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) run \
+	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report
 	$(PYTHON) scripts/place_picture.py $(FLOW_BUILD)/reports/asap7/mcs/base/place_picture.tsv $(PLACE_PICTURE)
 
 .PHONY: cts route final
 
 cts: place
-	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) cts
+	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) cts
 	@$(call STAMP,$(RESULTS)/4_1_cts.odb,$(CTS_INPUTS))
 
 route: cts
-	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) route
+	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) route
 
 final: route
-	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) finish
+	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) finish
 	@$(call STAMP,$(RESULTS)/6_1_fill.odb,$(FINAL_INPUTS))
 
 # Closure round on the routed database, in a flow variant of its own and on
@@ -54,7 +54,7 @@ CLOSURE_ROUND = CLOSURE_CLOCK_TARGET=330 CLOSURE_HOLD_MARGIN=5 CLOSURE_SETUP_MAR
 # signed-off round (run route_grid2_closure), since the router repeats its
 # result only at the same count.
 CLOSURE_CORES ?= 14
-closure_orfs = $(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) FLOW_VARIANT=$(1) NUM_CORES=$(CLOSURE_CORES) \
+closure_orfs = $(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) FLOW_VARIANT=$(1) NUM_CORES=$(CLOSURE_CORES) \
 	WIRE_SLEW_TCL=$(CURDIR)/flow/wire_slew.tcl CLOSURE_SPEF_SLOW=$(abspath $(2))/6_final.spef CLOSURE_SPEF_FAST=$(abspath $(2))/6_final.spef $(3)
 
 # $(1) variant, $(2) results read, $(3) results written, $(4) settings

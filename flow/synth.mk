@@ -1,4 +1,4 @@
-FLOW_BUILD := $(BUILD)/flow
+FLOW_BUILD ?= $(BUILD)/flow
 FLOW_RESULTS = $(1)/results/asap7/mcs/base
 FLOW_SDC = $(firstword $(wildcard constraints/func.sdc) $(FLOW_BUILD)/private.sdc)
 PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -7,10 +7,23 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 # added because it has no scan twin
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# The kit update's Liberty keeps the kit's file names. A flow on the kit
+# update reads these Liberty files, its RC and extraction rules, and adds its
+# banned masters to the dont_use list.
+KIT_FLAVOURS = LVT RVT SLVT
+kit_libs = $(foreach vt,$(KIT_FLAVOURS),$(addprefix $(abspath $(1))/lib/asap7sc7p5t_, \
+	AO_$(vt)_$(2)_nldm_211120.lib.gz INVBUF_$(vt)_$(2)_nldm_220122.lib.gz OA_$(vt)_$(2)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(2)_nldm_220123.lib SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz))
+kit_orfs_args = WC_NLDM_LIB_FILES='$(call kit_libs,$(1),SS)' TC_NLDM_LIB_FILES='$(call kit_libs,$(1),TT)' \
+	BC_NLDM_LIB_FILES='$(call kit_libs,$(1),FF)' \
+	LAYER_PARASITICS_FILE=$(abspath $(1))/setRC.tcl RCX_RULES=$(abspath $(1))/rcx_patterns.rules \
+	DONT_USE_CELLS='$(FLOW_DONT_USE) $(shell cat $(1)/dont_use.txt 2>/dev/null)'
+
+# FLOW_KIT names the kit update's folder for a level built on it
 FLOW_CORES ?= 11
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_CORES) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_FILE=$(DESIGN_FILE) NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(if $(FLOW_KIT),$(call kit_orfs_args,$(FLOW_KIT))) $(FLOW_ARGS)
 
 .PHONY: synth synth-count flow-inputs
 
@@ -24,7 +37,7 @@ STALE = if [ -e $(1) ] && [ "$$(cat $(1).inputs 2>/dev/null)" != "$$($(call DIGE
 	  echo "inputs of $(notdir $(1)) changed, it is redone"; rm -f $(1); fi
 STAMP = if [ -e $(1) ]; then $(call DIGEST,,$(2)) > $(1).inputs; fi
 FLOW_OUT = $(call FLOW_RESULTS,$(FLOW_BUILD))
-SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) design.json
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(DESIGN_FILE)
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/die.mk $(FLOW_SDC) flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/shift_mode.tcl \
@@ -47,16 +60,12 @@ flow-inputs:
 	@find $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects -type f -printf '%T@ %p\n' 2>/dev/null | \
 	  sort -n | cut -d' ' -f2- | xargs -r touch
 
-# a lane count other than the last one synthesized starts again from the RTL
+# the netlist must have the lane count of the level's design file
 synth: flow-inputs
-	@if [ -f $(FLOW_BUILD)/lanes ] && [ "$$(cat $(FLOW_BUILD)/lanes)" != "$(LANES)" ]; then \
-	  rm -f $(FLOW_OUT)/1_1_yosys_canonicalize.rtlil; fi
-	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) LANES=$(LANES) synth
-	@echo $(LANES) > $(FLOW_BUILD)/lanes
+	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) synth
 	@$(call STAMP,$(FLOW_OUT)/1_1_yosys_canonicalize.rtlil,$(SYNTH_INPUTS))
+	$(PYTHON) scripts/check_lanes.py $(FLOW_OUT)/1_2_yosys.v --design $(DESIGN_FILE)
 
-OTHER_LANES = $(if $(filter 3,$(LANES)),4,3)
-
-synth-count: synth
-	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)_lanes$(OTHER_LANES)) LANES=$(OTHER_LANES) synth
-	$(PYTHON) scripts/synth_count.py $(LANES)=$(FLOW_BUILD) $(OTHER_LANES)=$(FLOW_BUILD)_lanes$(OTHER_LANES)
+# cells at both sizes, from each level's synthesis
+synth-count: synth synth-l4
+	$(PYTHON) scripts/synth_count.py $(DESIGN_FILE)=$(FLOW_BUILD) $(L4_DESIGN_FILE)=$(L4_BUILD)

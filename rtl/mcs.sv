@@ -1,5 +1,9 @@
+`ifndef MCS_LANES
+`define MCS_LANES 3
+`endif
+
 module mcs #(
-  parameter int LANES = 3
+  parameter int LANES = `MCS_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,

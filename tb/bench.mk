@@ -1,21 +1,25 @@
-BENCH_BUILD := $(BUILD)/bench
+BENCH_BUILD ?= $(BUILD)/bench
 BENCH_PERIOD := 1.111
 BENCH_FILES := tb/mcs_tb_pkg.sv tb/mcs_tb.sv
-BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || echo rtl/*.sv)
+BENCH_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
+# the design file's defines, the lane count among them, for the block and the bench
+BENCH_DEFINES := $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  defines = {**(design.get("defines") or {}), **(design["bench"].get("defines") or {})}; \
+  print(" ".join(f"-D{name}={value}" for name, value in defines.items()))' $(DESIGN_FILE))
 BENCH_MODELS ?= $(wildcard macros/*.v) $(BENCH_BUILD)/icg_model.v
 BENCH_PROGRAM := $(BENCH_BUILD)/obj/Vmcs_tb
 
-# one line per run, "name plusargs", from the bench's plusargs in design.json
+# one line per run, "name plusargs", from the bench's plusargs in the design file
 BENCH_LIST = python3 -c 'import json, sys; \
-  runs = json.load(open("design.json"))["bench"]["plusargs"]; \
-  [print(run.split()[0].split("=")[1], run) for run in runs if not sys.argv[1:] or run.split()[0] == "+test=" + sys.argv[1]]'
+  runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+  [print(run.split()[0].split("=")[1], run) for run in runs if not sys.argv[2:] or run.split()[0] == "+test=" + sys.argv[2]]' $(DESIGN_FILE)
 
 .PHONY: sim bench-build bench-sources
 
 # the program is rebuilt when the list of sources changes
 $(BENCH_BUILD)/sources.txt: bench-sources
 	@mkdir -p $(BENCH_BUILD)
-	@echo $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) | cmp -s - $@ || echo $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $@
+	@echo $(BENCH_DEFINES) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) | cmp -s - $@ || echo $(BENCH_DEFINES) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $@
 
 sim: $(BENCH_PROGRAM)
 	@$(BENCH_LIST) $(TEST) | while read -r run args; do \
@@ -43,6 +47,6 @@ $(BENCH_BUILD)/icg_model.v:
 $(BENCH_PROGRAM): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_BUILD)/sources.txt
 	@mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-	  --x-initial unique --x-assign unique --top-module mcs_tb --Mdir $(BENCH_BUILD)/obj -o Vmcs_tb \
+	  --x-initial unique --x-assign unique $(BENCH_DEFINES) --top-module mcs_tb --Mdir $(BENCH_BUILD)/obj -o Vmcs_tb \
 	  -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || (grep -m 5 '%Error' $(BENCH_BUILD)/build.log; exit 1)

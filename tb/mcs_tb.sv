@@ -1,7 +1,11 @@
 `timescale 1ns/1ps
 
-// LANES must match the block as built, because the bench sets no parameter of the block
-module mcs_tb #(parameter int LANES = 3);
+// the bench sets no parameter of the block, so both take their lane count from MCS_LANES
+`ifndef MCS_LANES
+`define MCS_LANES 3
+`endif
+
+module mcs_tb #(parameter int LANES = `MCS_LANES);
   import mcs_tb_pkg::*;
 
   localparam bit [15:0] CONFIG = 16'h0000;
