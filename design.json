@@ -1,6 +1,7 @@
 {
   "top": "mcs",
   "files": [
+    "rtl/mcs_defines.sv",
     "rtl/mcs_sync.sv",
     "rtl/mcs_reset_sync.sv",
     "rtl/mcs_clock_gate.sv",

@@ -1,7 +1,3 @@
-`ifndef MCS_LANES
-`define MCS_LANES 3
-`endif
-
 module mcs #(
   parameter int LANES = `MCS_LANES
 ) (
