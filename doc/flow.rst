@@ -11,13 +11,21 @@ the rest is stock ORFS. Build results go to build/, one folder for each flow or 
 Configuration
 -------------
 
-``flow/config.mk`` is read by every ORFS call. It takes the source list from design.json, sets
-``LANES``, the functional constraints (constraints/func.sdc), the three Vt libraries with LVT
+``flow/config.mk`` is read by every ORFS call. It takes the source list and the defines from the
+level's design file (``DESIGN_FILE``: design.json for ``mcs``, design_l4.json for ``mcs_l4``), sets
+the functional constraints (constraints/func.sdc), the three Vt libraries with LVT
 first, both corners (SS and FF, with the macros' typical views at each) and the three macro types.
 It then sets, stage by stage, the hooks listed below, the placement density and margins, the
 clock tree's leaf and level settings and the routing layers (M2 to M7). ``flow/synth.mk`` defines
 ``ORFS``, the call of the ORFS Makefile that every other make file uses, with the cells that the
 flow must not use and the thread count (``FLOW_CORES``).
+
+The lane count has one source for each level, the ``MCS_LANES`` define of its design file, which
+reaches synthesis as a Verilog define and is part of the synthesis digest. rtl/mcs_defines.sv sets
+it to 3 where no build gives it, for the bench and the RTL alike. After synthesis
+scripts/check_lanes.py counts the lanes of the netlist (the ``g_lane[N]`` blocks of the top) and
+fails when they differ from the design file's, and CI runs it once on the three-lane netlist against
+design_l4.json, where it must fail.
 
 Stages
 ------
@@ -35,9 +43,8 @@ of the project files that it reads, and a stage whose digest differs is removed 
      - Work
    * - ``make synth``
      - ``synth.mk``
-     - Yosys synthesis with the slang front end, hierarchical, without ABC. A lane count other
-       than the last one starts again from the RTL. ``make synth-count`` also synthesizes the
-       other lane count and compares the two.
+     - Yosys synthesis with the slang front end, hierarchical, without ABC, and the lane check.
+       ``make synth-count`` also synthesizes the four-lane derivative and compares the two.
    * - ``make floorplan``
      - ``pnr.mk``, ``floorplan.tcl``, ``pins.tcl``, ``scan_swap.tcl``, ``pdn.tcl``
      - scripts/die_size.py sizes the die from the synthesis report. ``floorplan.tcl`` places the

@@ -133,6 +133,17 @@ entry leaves its queue. Entries accepted at the same edge do not hold each other
 registered, so an entry follows an older one of its class by at least a cycle, and the oldest
 entry of each class is never held, so the rule cannot deadlock.
 
+At four lanes the arbiter takes the heads by age instead, oldest first, with the heads of one edge
+in the rotating port order, and fills the lanes in that order. A head may then follow an older head
+of its class that is placed in the same cycle, because the older one takes an earlier lane and the
+lanes are in acceptance order. Each entry keeps a second set of flags for every entry of the other
+ports that was queued when it was accepted, whatever the class, and these give the age order. The
+placement of each head depends on the heads before it, so the arbiter settles one head of the order
+in each of four rounds of logic. A second entry goes to the last lane used, so it follows heads
+only, and the second entry chosen is the one whose head comes first. The age order wins back the
+cycles that the class rule costs at four lanes (see Throughput). At three lanes the class rule
+costs about 1% and the arbiter keeps the rotating order.
+
 A descriptor with a reserved bit set is counted at acceptance and discarded from its queue
 without taking a lane or a pair.
 
@@ -377,12 +388,80 @@ earlier lanes whose mask names j, modulo the depth, so the slots do not wait for
 head that moved to its output register, which frees its slot. The crossbar carries up to two
 copies a lane a cycle with their pipeline and slot, and every queue has one write port per lane.
 
-Each egress queue has 8 slots. The tracker's hold is registered. It is raised for cycle c + 1 when
-some queue, after the reservations and releases of cycle c, has fewer than LANES free slots, because
-every lane can reserve a slot in it in cycle c + 1. No queue can therefore overflow. The depth must
-exceed LANES before reservations of two cycles can share a queue, which 8 slots do at three lanes.
-While the hold is high, no lane reserves, and a job with copies at stage 5 stands the pipeline
-still. The hold is also high while the tracker is in reset.
+Each egress queue has 8 slots at both sizes. While the tracker's hold is high, no lane reserves,
+and a job with copies at stage 5 stands the pipeline still. The rule that raises the hold depends
+on LANES, and under either rule no queue can overflow.
+
+At three lanes the hold is registered. It is raised for cycle c + 1 when some queue, after the
+reservations and releases of cycle c, has fewer than LANES free slots, because every lane can
+reserve a slot in it in cycle c + 1. The depth must exceed LANES before reservations of two cycles
+can share a queue, which 8 slots do at three lanes. The hold is also high while the tracker is in
+reset.
+
+At four lanes each queue takes half a claim a cycle on the workload, so a queue with fewer than four
+free slots is common, and the registered rule would stand the pipeline still in about 2% of the
+cycles, each time with a re-read behind it. The hold is therefore formed in the cycle itself from
+the masks at stage 5. It is high when, for some queue, the lanes whose masks name that queue
+outnumber its free slots. Both terms come straight from flops. The free count includes the releases
+of earlier cycles, and a release in the current cycle counts from the next one, because
+``slot_release`` comes late from the egress ready. The stage then stops only when the jobs at it
+cannot all reserve. The count and compare sit ahead of the reserve loop, so the derivative's
+placement must close them with it.
+
+The rule and the depth were chosen from the reference model on the workload (see Throughput) at
+four lanes, with ``python3 model/mcs_model.py --lanes 4 --arbiter rotation --hold RULE --depth N``,
+before the age order of the arbiter (see Intake and arbitration) was added. Rule ``lanes`` is
+the registered rule, and rule ``copies`` holds when the copies of the jobs at stage 5 exceed the
+free slots of a queue, which is the four-lane rule. Every slot beyond 8 adds 42 flops to each of
+the 16 queues (40 bits of payload, a filled flag and a head bit). Depths of 9 to 15 also add a bit
+to every tail and to the four slot registers of every lane, 32 flops in all, and would need the
+tails and slot numbers to wrap at the depth. The four-lane synthesis has 11,203 flops at depth 8
+with the registered rule, and the scan chains hold at most 32 × 450 = 14,400.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 25 20 20
+
+   * - Rule
+     - Depth
+     - Copies per 1000 cycles
+     - Holds per 1000 cycles
+     - Flops
+   * - ``lanes``
+     - 8
+     - 7,082
+     - 21.8
+     - 11,203
+   * - ``lanes``
+     - 9
+     - 7,323
+     - 2.9
+     - 11,907
+   * - ``lanes``
+     - 10
+     - 7,355
+     - 0.6
+     - 12,579
+   * - ``lanes``
+     - 11
+     - 7,359
+     - 0.1
+     - 13,251
+   * - ``lanes``
+     - 12
+     - 7,368
+     - 0
+     - 13,923
+   * - ``copies``
+     - 8
+     - 7,363
+     - 0.1
+     - 11,202
+
+The registered rule loses 3.8% of the copies at depth 8, and it takes 12 slots and 2,720 more flops
+to win them back. The four-lane rule wins them back at depth 8 for one flop fewer, so the
+derivative keeps 8 slots and takes that rule. Deeper queues gain nothing under it (7,368 at depth
+10 and at 12).
 
 Stalls and backpressure
 -----------------------
@@ -399,11 +478,12 @@ of the lookup pipeline holds all lanes and is followed by a re-read (see Pipelin
   context queue of a needed parity is full.
 * Stage 5 waits for a cycle behind a job of three or four copies.
 * A group register access holds the pipeline when it meets a lookup on its bank.
-* The reserve hold stops all lanes while an egress queue is short of slots. One egress pipeline
-  held not ready therefore stops the whole block after a few cycles. The recirculation path must
-  not make an egress pipeline's ready depend on ``ret_ready``, or the two can wait on each other,
-  which is why it must have room for the return of every live handle (Interface document, section
-  Handles and returns).
+* The reserve hold stops all lanes while an egress queue is short of slots, which at four lanes
+  means short of the copies waiting at stage 5 (see Ordering and the egress side). One egress
+  pipeline held not ready therefore stops the whole block after a few cycles. The recirculation
+  path must not make an egress pipeline's ready depend on ``ret_ready``, or the two can wait on
+  each other, which is why it must have room for the return of every live handle (Interface
+  document, section Handles and returns).
 
 Register port and control
 -------------------------
@@ -516,8 +596,9 @@ places 1.98 descriptors and 0.98 returns a cycle, and the return lane is empty i
 cycles. The class rule holds back 0.34 queue entries a cycle and costs about 1% of the copies (5,978
 without it). The hold is raised, and the pipeline re-reads, in 0.01% of the cycles, and stage 5
 never waits for a grant. With ``--hold mask`` the model holds only when a queue cannot take the
-copies of the jobs that reach stage 5 next, which gives 5,918 and shows that the simpler registered
-hold costs nothing measurable at three lanes.
+folded masks of the jobs that reach stage 5 next, which gives 5,918 and shows that the simpler
+registered hold costs nothing measurable at three lanes. ``--hold copies`` counts only the copies
+of those jobs, and ``--depth`` sets the slots of each egress queue (8 by default).
 
 The testbench measures the figures that sign the block off, in its workload and latency runs
 (``make sim``, runs ``test=workload`` and ``test=latency``).
@@ -538,6 +619,40 @@ The testbench measures the figures that sign the block off, in its workload and 
      - 7, 8
      - 8, worst of both
      - at most 9
+
+At four lanes the model runs with ``python3 model/mcs_model.py --lanes 4``, which takes the
+block's hold rule and arbiter at that size (see Intake and arbitration, and Ordering and the egress
+side), and the testbench with ``make sim-l4``, whose workload and latency runs give the figures
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure at four lanes
+     - Model
+     - Testbench
+     - Limit
+   * - Workload, copies per 1000 cycles
+     - 7,675
+     - 7,649
+     - at least 7,600
+   * - First copy, cycles (new descriptor, return)
+     - 7, 8
+     - 8, worst of both
+     - at most 9
+
+With the rotating arbiter and the four-lane hold rule the workload gave 7,363 in the model and
+7,385 in the testbench, short of its limit, and the loss was at intake. The arbiter placed 2.76
+descriptors and 0.93 returns a cycle of the three and one that the lanes can take, while the hold,
+the grant waits and the re-reads behind them took less than 1% of the cycles. The class rule held
+back 0.53 queue entries a cycle and bank conflicts 0.46. Without the class rule the model gives
+7,719. Letting an entry follow an older one of its class placed in the same cycle gave 7,509,
+taking the entries by age 7,465, and both together, as the arbiter now does at four lanes, 7,675,
+with 2.87 descriptors and 0.96 returns placed a cycle and the class rule holding back 0.08 entries.
+Neither the hold rule nor the queue depth could recover the loss. The limit is met by a margin of
+0.6% in the testbench, and seeds 1 to 5 of the model give 7,634 to 7,685, so a change that costs
+the workload a few cycles in a thousand must be checked against it.
 
 The tests in ``model/test_model.py`` check the model against the hand-worked cases of this
 document (``python3 -m pytest model``).

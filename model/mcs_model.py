@@ -423,14 +423,16 @@ class Slot:
 
 class CycleModel:
     def __init__(self, core, lanes=3, depth=8, loop_delay=24, offer=None, egress_ready=None,
-                 return_open=None, return_depth=3, ingress_depth=2, hold_rule="lanes", loop_capacity=None):
+                 return_open=None, return_depth=3, ingress_depth=2, hold_rule=None, arbiter=None, loop_capacity=None):
         self.core = core
         # a freed pair can be granted from the third step after the one that frees it
         core.free_delay = 2
         self.loop_capacity = loop_capacity
         self.return_depth = return_depth
         self.ingress_depth = ingress_depth
-        self.hold_rule = hold_rule
+        # the block chooses both rules by its lane count
+        self.hold_rule = hold_rule or ("copies" if lanes > 3 else "lanes")
+        self.arbiter = arbiter or ("age" if lanes > 3 else "rotation")
         self.lanes = lanes
         self.depth = depth
         self.loop_delay = loop_delay
@@ -466,43 +468,62 @@ class CycleModel:
                                idle_return_lane=0, bank_conflicts=0, pair_waits=0, class_waits=0, descriptors=0,
                                returns=0, loop_holds=0)
         self.pending_peak = 0
+        self.queue_peak = 0
 
     # intake arbiter
 
-    def older_of_class(self, port, job):
-        # an entry waits while an older entry of another port with its class is queued
+    def older_of_class(self, port, job, placed=()):
+        # an entry waits while an older entry of another port with its class is queued and not
+        # placed ahead of it in this cycle
         return any(other.accepted < job.accepted and other.traffic_class == job.traffic_class
+                   and all(other is not entry for _, _, entry in placed)
                    for other_port in range(4) if other_port != port for other in self.ingress[other_port])
+
+    def candidates(self):
+        # Rotation order takes the heads in rotating port order and lets no entry follow an
+        # older one of its class in the same cycle. Age order takes the heads oldest first,
+        # ties in rotating order, and a head may follow an older head of its class placed in
+        # the same cycle. Second entries come after the heads, in the order of their heads.
+        entries = []
+        for depth in range(2):
+            for step in range(4):
+                port = (self.priority + step) % 4
+                queue = self.ingress[port]
+                if len(queue) > depth and queue[depth].accepted < self.cycle:
+                    entries.append((depth, step, port, queue[depth]))
+        if self.arbiter == "age":
+            heads = sorted((entry for entry in entries if entry[0] == 0), key=lambda entry: (entry[3].accepted, entry[1]))
+            order = {entry[2]: rank for rank, entry in enumerate(heads)}
+            seconds = sorted((entry for entry in entries if entry[0] == 1), key=lambda entry: order[entry[2]])
+            entries = heads + seconds
+        return entries
 
     def arbitrate(self):
         placed = []
         banks = set()
         lanes = self.lanes - 1
         blocked = set()
-        for depth in range(2):
-            for step in range(4):
-                port = (self.priority + step) % 4
-                queue = self.ingress[port]
-                if port in blocked or len(queue) <= depth or queue[depth].accepted >= self.cycle:
-                    continue
-                job = queue[depth]
-                if len(placed) == lanes:
-                    blocked.add(port)
-                    continue
-                if self.older_of_class(port, job):
-                    self.statistics["class_waits"] += 1
-                    blocked.add(port)
-                    continue
-                if job.group & 7 in banks:
-                    self.statistics["bank_conflicts"] += 1
-                    blocked.add(port)
-                    continue
-                if len(placed) >= self.limit:
-                    self.statistics["pair_waits"] += 1
-                    blocked.add(port)
-                    continue
-                banks.add(job.group & 7)
-                placed.append((port, depth, job))
+        for depth, _, port, job in self.candidates():
+            if port in blocked:
+                continue
+            if len(placed) == lanes:
+                blocked.add(port)
+                continue
+            follow = [entry for entry in placed if entry[1] == 0] if self.arbiter == "age" else []
+            if self.older_of_class(port, job, follow):
+                self.statistics["class_waits"] += 1
+                blocked.add(port)
+                continue
+            if job.group & 7 in banks:
+                self.statistics["bank_conflicts"] += 1
+                blocked.add(port)
+                continue
+            if len(placed) >= self.limit:
+                self.statistics["pair_waits"] += 1
+                blocked.add(port)
+                continue
+            banks.add(job.group & 7)
+            placed.append((port, depth, job))
         self.priority = (self.priority + 1) % 4
         placed.sort(key=lambda entry: (entry[2].accepted, entry[0], entry[1]))
         for port, _, job in sorted(placed, key=lambda entry: -entry[1]):
@@ -663,6 +684,7 @@ class CycleModel:
         self.check_returns(lookups)
         self.core.end_cycle()
         self.pending_peak = max(self.pending_peak, sum(map(sum, self.core.pending)))
+        self.queue_peak = max(self.queue_peak, max(map(len, self.queues)))
 
         # a step that does not move reads the stage 2 jobs, so the next one
         # reads the stage 3 jobs again and does not move either
@@ -679,14 +701,21 @@ class CycleModel:
         if self.hold_rule == "lanes":
             return any(self.depth - len(queue) < self.lanes for queue in self.queues)
 
-        # folded masks of the jobs that reach the reserve stage next cycle
+        # masks of the jobs that reach the reserve stage next cycle, folded or as copies
         demand = [0] * PIPELINES
         for job in self.waiting or self.front[3]:
             if job.kind == "descriptor":
                 bitmap, _ = self.core.job_bitmap(job)
+            elif self.hold_rule == "copies" and job.cause:
+                continue
             else:
                 bitmap = self.core.residue.get(job.handle, 0)
-            for pipeline in pipelines_of(fold(bitmap)):
+            mask = fold(bitmap)
+            if self.hold_rule == "copies":
+                pipelines = plan_fanout(mask, self.core.threshold).served
+            else:
+                pipelines = pipelines_of(mask)
+            for pipeline in pipelines:
                 demand[pipeline] += 1
         return any(len(queue) + demand[pipeline] > self.depth for pipeline, queue in enumerate(self.queues))
 
@@ -717,7 +746,7 @@ def check_order(transfers):
     return True
 
 
-def workload(lanes=3, cycles=20000, warmup=2000, loop_delay=24, seed=1, hold_rule="lanes"):
+def workload(lanes=3, cycles=20000, warmup=2000, loop_delay=24, seed=1, hold_rule=None, depth=8, arbiter=None):
     generator = random.Random(seed)
     core = Scheduler()
     core.write_register(CONFIG, 2 | 1 << 8)
@@ -732,7 +761,8 @@ def workload(lanes=3, cycles=20000, warmup=2000, loop_delay=24, seed=1, hold_rul
         return descriptor_word(generator.randrange(1 << 19), generator.randrange(2048),
                                generator.randrange(8), 8 * (4 * port + generator.randrange(4)) + 7)
 
-    model = CycleModel(core, lanes=lanes, loop_delay=loop_delay, offer=offer, hold_rule=hold_rule)
+    model = CycleModel(core, lanes=lanes, depth=depth, loop_delay=loop_delay, offer=offer, hold_rule=hold_rule,
+                       arbiter=arbiter)
     model.run(warmup)
     start = core.copy_count
     before = dict(model.statistics)
@@ -742,6 +772,9 @@ def workload(lanes=3, cycles=20000, warmup=2000, loop_delay=24, seed=1, hold_rul
     statistics["copies_per_kcycle"] = 1000 * copies / cycles
     statistics["ordered"] = check_order(model.transfers)
     statistics["drops"] = len(model.drops)
+    statistics["queue_peak"] = model.queue_peak
+    statistics["hold_rule"] = model.hold_rule
+    statistics["arbiter"] = model.arbiter
     return statistics
 
 
@@ -752,13 +785,15 @@ def main():
     parser.add_argument("--warmup", type=int, default=2000)
     parser.add_argument("--loop-delay", type=int, default=24)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--hold", choices=("lanes", "mask"), default="lanes")
+    parser.add_argument("--hold", choices=("lanes", "mask", "copies"), help="default: the block's, by lanes")
+    parser.add_argument("--arbiter", choices=("rotation", "age"), help="default: the block's, by lanes")
+    parser.add_argument("--depth", type=int, default=8)
     arguments = parser.parse_args()
     result = workload(arguments.lanes, arguments.cycles, arguments.warmup, arguments.loop_delay, arguments.seed,
-                      arguments.hold)
+                      arguments.hold, arguments.depth, arguments.arbiter)
     cycles = arguments.cycles
     print(f"lanes {arguments.lanes}, {cycles} cycles after {arguments.warmup}, loop delay {arguments.loop_delay}, "
-          f"hold rule {arguments.hold}")
+          f"hold rule {result['hold_rule']}, arbiter {result['arbiter']}, depth {arguments.depth}")
     print(f"descriptors per cycle   {result['descriptors'] / cycles:.3f}")
     print(f"returns per cycle       {result['returns'] / cycles:.3f}")
     print(f"idle return lane        {result['idle_return_lane'] / cycles:.2%}")

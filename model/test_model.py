@@ -162,10 +162,12 @@ def test_malformed_descriptor_is_discarded():
     assert core.read_register(PAIRS_STATUS) == IDLE_PAIRS
 
 
-def test_latency_on_an_idle_block():
+@pytest.mark.parametrize("lanes, hold_rule", [(3, "lanes"), (4, "copies")])
+def test_latency_on_an_idle_block(lanes, hold_rule):
     core = scheduler(2, {9: [0, 1, 2]})
     offers = {(0, 10): descriptor_word(3, 9, 0, 7)}
-    model = CycleModel(core, offer=lambda port, cycle: offers.pop((port, cycle), None), loop_delay=5)
+    model = CycleModel(core, lanes=lanes, hold_rule=hold_rule,
+                       offer=lambda port, cycle: offers.pop((port, cycle), None), loop_delay=5)
     model.run(80)
 
     assert model.first_copy == {(0, 0): 7, (4, 0): 8}
@@ -287,23 +289,33 @@ def test_kept_grant_with_every_free_pair_even():
     assert sorted(copy.pipeline for copy in copies if copy.pointer == pointers[1]) == [2, 3, 4, 5, 6]
 
 
+@pytest.mark.parametrize("lanes, cycles, limit, return_share", [(3, 4000, 5700, 0.95), (4, 10000, 7600, 0.93)])
 @pytest.mark.parametrize("seed", [1, 2])
-def test_workload_meets_the_throughput_limit(seed):
-    result = workload(cycles=4000, warmup=1000, seed=seed)
-    assert result["copies_per_kcycle"] >= 5700
-    assert result["returns"] >= 0.95 * 4000
+def test_workload_meets_the_throughput_limit(lanes, cycles, limit, return_share, seed):
+    result = workload(lanes=lanes, cycles=cycles, warmup=1000, seed=seed)
+    assert result["copies_per_kcycle"] >= limit
+    assert result["returns"] >= return_share * cycles
     assert result["ordered"]
     assert result["drops"] == 0
 
 
-def test_one_class_keeps_acceptance_order_across_ports():
+@pytest.mark.parametrize("depth", [4, 8])
+def test_four_lane_hold_by_copies_never_overfills_a_queue(depth):
+    result = workload(lanes=4, cycles=3000, warmup=500, hold_rule="copies", depth=depth)
+    assert result["queue_peak"] <= depth
+    assert result["ordered"]
+    assert result["drops"] == 0
+
+
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_one_class_keeps_acceptance_order_across_ports(lanes):
     # A, B and D share bank 3 and are accepted together, C on bank 5 a cycle later. C and D have
     # one class and one pipeline, so C must leave after D whichever port the rotation favours.
     core = scheduler(4, {3: [1], 11: [2], 19: [5], 5: [5]})
     for start in range(4):
         offers = {(0, 10): descriptor_word(100, 3, 1, 7), (1, 10): descriptor_word(101, 11, 2, 7),
                   (2, 10): descriptor_word(102, 19, 6, 7), (3, 11): descriptor_word(103, 5, 6, 7)}
-        model = CycleModel(core, offer=lambda port, cycle: offers.pop((port, cycle), None))
+        model = CycleModel(core, lanes=lanes, offer=lambda port, cycle: offers.pop((port, cycle), None))
         model.priority = start
         model.run(60)
         to_five = [slot.copy.pointer for _, slot in model.transfers if slot.copy.pipeline == 5]
@@ -325,3 +337,31 @@ def test_live_handles_with_the_return_port_closed():
     assert model.pending_peak == 504
     assert len(model.loop) == 504
     assert model.statistics["loop_holds"] == 0
+
+
+def test_four_lane_head_follows_an_older_head_of_its_class():
+    # X on port 1 and A on port 2 share bank 1 and are accepted together, B on port 0 a cycle
+    # later, with A's class and bank 2. Where X wins the bank, A waits a cycle and is then
+    # placed beside B. In age order B follows A in that cycle on the next lane, while the
+    # rotation order holds B for a cycle whatever the port priority.
+    gaps = {"rotation": set(), "age": set()}
+    for arbiter in gaps:
+        for start in range(4):
+            core = scheduler(4, {1: [4], 9: [6], 2: [4]})
+            offers = {(1, 10): descriptor_word(199, 9, 5, 7), (2, 10): descriptor_word(200, 1, 3, 7),
+                      (0, 11): descriptor_word(201, 2, 3, 7)}
+            model = CycleModel(core, lanes=4, arbiter=arbiter,
+                               offer=lambda port, cycle: offers.pop((port, cycle), None))
+            model.priority = start
+            placed = {}
+            for _ in range(40):
+                queued = {job.pointer for queue in model.ingress for job in queue}
+                model.step()
+                for pointer in queued - {job.pointer for queue in model.ingress for job in queue}:
+                    placed[pointer] = model.cycle
+            to_four = [slot.copy.pointer for _, slot in model.transfers if slot.copy.pipeline == 4]
+            assert to_four == [200, 201]
+            assert check_order(model.transfers)
+            gaps[arbiter].add(placed[201] - placed[200])
+    assert gaps["rotation"] == {1}
+    assert 0 in gaps["age"]

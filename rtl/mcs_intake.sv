@@ -170,15 +170,15 @@ module mcs_intake #(
       end
     end
   end
-
+  if (LANES < 4) begin : g_class_strict
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       entry_blocked[k] = |older_q[k];
     end
   end
-
+  end
   // arbiter
-  // Heads go first in rotating port order, then at most one second entry.
+  // Heads go first, in rotating port order or by age, then one second entry.
   // A second entry needs its own head placed, so with at most three
   // descriptor lanes two second entries never fit in one cycle, and the
   // second pass is a plain priority pick.
@@ -199,7 +199,7 @@ module mcs_intake #(
   logic       second_fits;
   logic [3:0] second_take;
   logic [39:0] second_entry;
-
+  if (LANES < 4) begin : g_rotation
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       for (int p = 0; p < 4; p++) begin
@@ -207,7 +207,7 @@ module mcs_intake #(
       end
     end
   end
-
+  end
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       head_bank[p] = head_bank_q[p];
@@ -468,5 +468,78 @@ module mcs_intake #(
   assign malformed_events = malformed_events_q;
   assign descriptor_events = descriptor_events_q;
   assign return_event = return_event_q;
+
+  // age order, at four lanes
+  // The heads are taken oldest first, ties in rotating port order, and a
+  // head may follow an older head of its class that is placed in the same
+  // cycle, since it then gets a later lane. Each round settles one more head
+  // in that order, so four rounds settle all four.
+  if (LANES > 3) begin : g_age_order
+    logic [7:0] queued_before_q [8];
+    logic [2:0] head_entry [4];
+    logic [3:0] rotation_earlier [4];
+    logic [3:0] head_won;
+    logic [7:0] placed_ahead;
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 8; k++) begin
+        for (int m = 0; m < 8; m++) begin
+          if (m / 2 == k / 2) begin
+            queued_before_q[k][m] <= 1'b0;
+          end else if (entry_pushed[k]) begin
+            queued_before_q[k][m] <= entry_held[m] & ~entry_popped[m];
+          end else begin
+            queued_before_q[k][m] <= queued_before_q[k][m] & ~entry_popped[m];
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      for (int p = 0; p < 4; p++) begin
+        head_entry[p] = 3'(2 * p) + 3'(read_q[p]);
+      end
+      for (int q = 0; q < 4; q++) begin
+        for (int p = 0; p < 4; p++) begin
+          rotation_earlier[q][p] = 2'(q - start_q) < 2'(p - start_q);
+          earlier[q][p] = (q != p) & (queued_before_q[head_entry[p]][head_entry[q]]
+            | (~queued_before_q[head_entry[q]][head_entry[p]] & rotation_earlier[q][p]));
+        end
+      end
+    end
+
+    always_comb begin
+      logic [3:0] able;
+      logic [7:0] ahead;
+
+      head_won = '0;
+      for (int round = 0; round < 4; round++) begin
+        for (int m = 0; m < 8; m++) begin
+          ahead[m] = head_won[m / 2] & (head_entry[m / 2] == 3'(m));
+        end
+        for (int p = 0; p < 4; p++) begin
+          able[p] = head_valid[p] & ~blocked_banks[head_bank_q[p]] & ~|(older_q[head_entry[p]] & ~ahead);
+        end
+        for (int p = 0; p < 4; p++) begin
+          head_won[p] = able[p];
+          for (int q = 0; q < 4; q++) begin
+            if (earlier[q][p] & able[q] & (head_bank_q[q] == head_bank_q[p])) begin
+              head_won[p] = 1'b0;
+            end
+          end
+        end
+      end
+    end
+
+    // a second entry goes after every head, so it follows heads only
+    always_comb begin
+      for (int m = 0; m < 8; m++) begin
+        placed_ahead[m] = head_won[m / 2] & (head_entry[m / 2] == 3'(m));
+      end
+      for (int k = 0; k < 8; k++) begin
+        entry_blocked[k] = |(older_q[k] & ~placed_ahead);
+      end
+    end
+  end
 
 endmodule

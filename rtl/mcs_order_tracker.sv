@@ -99,7 +99,7 @@ module mcs_order_tracker #(
       end
     end
   end
-
+  if (LANES < 4) begin : registered_hold
   always_ff @(posedge clk) begin
     if (reset_q) begin
       reserve_hold <= 1'b1;
@@ -107,6 +107,22 @@ module mcs_order_tracker #(
     else begin
       reserve_hold <= hold_next;
     end
+  end
+  end
+  // The registered rule keeps the lines and columns that it had before this
+  // branch, because the three-lane netlist carries them as source attributes.
+  else begin : claim_hold
+    logic [PIPELINES-1:0] over;
+
+    // At four lanes a queue below LANES free slots is common, so the stage
+    // holds only when the copies waiting at it do not fit. The compare is
+    // made from registered terms alone, and a release of this cycle counts
+    // from the next.
+    for (genvar j = 0; j < PIPELINES; j++) begin : queue
+      assign over[j] = COUNT_BITS'(pipeline[j].ahead[LANES]) > pipeline[j].free_now;
+    end
+
+    assign reserve_hold = |over;
   end
 
 endmodule
