@@ -38,7 +38,10 @@ STALE = if [ -e $(1) ] && [ "$$(cat $(1).inputs 2>/dev/null)" != "$$($(call DIGE
 STAMP = if [ -e $(1) ]; then $(call DIGEST,,$(2)) > $(1).inputs; fi
 FLOW_OUT = $(call FLOW_RESULTS,$(FLOW_BUILD))
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(DESIGN_FILE)
-FLOORPLAN_INPUTS = $(FLOW_BUILD)/die.mk $(FLOW_SDC) flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
+# the level's own flow settings, kept in a file so that they reach the digest
+FLOW_ARGS_FILE = $(FLOW_BUILD)/flow_args.txt
+FLOORPLAN_INPUTS = $(FLOW_BUILD)/die.mk $(FLOW_SDC) flow/config.mk $(FLOW_ARGS_FILE) flow/scan_swap.tcl flow/floorplan.tcl \
+	flow/pins.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/shift_mode.tcl \
 	flow/post_grt.tcl constraints/shift.sdc
@@ -49,6 +52,7 @@ CLOSURE_INPUTS = flow/closure.tcl flow/wire_slew.tcl flow/pdn.tcl flow/final_rc.
 # reaches the netlist, which the config fixes
 flow-inputs:
 	@mkdir -p $(FLOW_OUT)
+	@printf '%s\n' $(FLOW_ARGS) | cmp -s - $(FLOW_ARGS_FILE) || printf '%s\n' $(FLOW_ARGS) > $(FLOW_ARGS_FILE)
 	@if [ -f $(FLOW_OUT)/1_synth.sdc ] && ! cmp -s $(FLOW_SDC) $(FLOW_OUT)/1_synth.sdc; then \
 	  cp $(FLOW_SDC) $(FLOW_OUT)/1_2_yosys.sdc; cp $(FLOW_SDC) $(FLOW_OUT)/1_synth.sdc; fi
 	@$(call STALE,$(FLOW_OUT)/1_1_yosys_canonicalize.rtlil,$(SYNTH_INPUTS))

@@ -204,15 +204,18 @@ sources.VSS = [
   ["M9", 7.480, 3.120],
   ["M9", 42.040, 3.120],
   ["M9", 46.360, 3.120],
-  ["M9", 145.720, 3.120],
-  ["M9", 150.040, 3.120],
   ["M9", 154.360, 3.120],
+  ["M9", 193.240, 3.120],
+  ["M9", 197.560, 3.120],
+  ["M9", 201.880, 3.120],
   ["M9", 50.680, 3.151],
   ["M9", 55.000, 3.151],
   ["M9", 93.880, 3.151],
   ["M9", 98.200, 3.151],
   ["M9", 102.520, 3.151],
   ["M9", 106.840, 3.151],
+  ["M9", 145.720, 3.151],
+  ["M9", 150.040, 3.151],
   ["M9", 3.160, 50.000],
   ["M9", 7.480, 50.000],
   ["M9", 42.040, 50.000],
@@ -226,6 +229,9 @@ sources.VSS = [
   ["M9", 145.720, 50.000],
   ["M9", 150.040, 50.000],
   ["M9", 154.360, 50.000],
+  ["M9", 193.240, 50.000],
+  ["M9", 197.560, 50.000],
+  ["M9", 201.880, 50.000],
   ["M9", 3.160, 100.000],
   ["M9", 7.480, 100.000],
   ["M9", 42.040, 100.000],
@@ -239,6 +245,9 @@ sources.VSS = [
   ["M9", 145.720, 100.000],
   ["M9", 150.040, 100.000],
   ["M9", 154.360, 100.000],
+  ["M9", 193.240, 100.000],
+  ["M9", 197.560, 100.000],
+  ["M9", 201.880, 100.000],
   ["M9", 3.160, 150.000],
   ["M9", 7.480, 150.000],
   ["M9", 42.040, 150.000],
@@ -252,6 +261,9 @@ sources.VSS = [
   ["M9", 145.720, 150.000],
   ["M9", 150.040, 150.000],
   ["M9", 154.360, 150.000],
+  ["M9", 193.240, 150.000],
+  ["M9", 197.560, 150.000],
+  ["M9", 201.880, 150.000],
   ["M9", 3.160, 200.000],
   ["M9", 7.480, 200.000],
   ["M9", 42.040, 200.000],
@@ -265,6 +277,9 @@ sources.VSS = [
   ["M9", 145.720, 200.000],
   ["M9", 150.040, 200.000],
   ["M9", 154.360, 200.000],
+  ["M9", 193.240, 200.000],
+  ["M9", 197.560, 200.000],
+  ["M9", 201.880, 200.000],
   ["M9", 3.160, 250.000],
   ["M9", 7.480, 250.000],
   ["M9", 42.040, 250.000],
@@ -278,5 +293,8 @@ sources.VSS = [
   ["M9", 145.720, 250.000],
   ["M9", 150.040, 250.000],
   ["M9", 154.360, 250.000],
+  ["M9", 193.240, 250.000],
+  ["M9", 197.560, 250.000],
+  ["M9", 201.880, 250.000],
 ]
 # end of sources written by scripts/power_sources.py

@@ -1,0 +1,224 @@
+Run place_l4: the four-lane floorplan, grid and placement
+==========================================================
+
+This run takes the four-lane derivative ``mcs_l4`` from its synthesis through placement on a
+floorplan of its own, on the kit update (banned masters on the dont_use list, 10% more M1 to M7
+capacitance in the placement RC). It was built by ``make place-l4`` at 7 threads in a fresh
+checkout of commit f17c328 with this run's files added, so that the RTL is the committed one,
+with the settings that flow/l4.mk now gives in ``L4_FLOW_ARGS``::
+
+  FLOORPLAN_RESIDUE_WIDTH=26.0 FLOORPLAN_TABLE_CHANNEL=16.0 PDN_M8_WIDTH=0.40
+
+The released topology is kept: residue store in the west column, group table in north and south
+rows of four macros, lanes, allocator and tracker in the centre band, egress queues in the east
+band, pins on the released edges in the released order, the same halos and channel-mouth
+blockages, and 32 scan chains.
+
+.. image:: place_l4.png
+
+Die
+---
+
+The synthesis gives 75,425 standard cells and 9,931 um² of cell area with 11,201 flops, whose scan
+twins add 817 um². With 14,233 um² of macros at 48%, scripts/die_size.py gives a die of
+204.39 x 265.68 um (54,302 um², ratio 1.2999) and a core of 200.07 x 261.36 um, 47.8% utilized.
+The released die is 197.748 x 257.040 um (50,830 um²).
+
+Bands
+-----
+
+The area of each unit was taken from the hierarchical synthesis report, with the scan twins
+added (0.073 um² a flop), and set against the free area of the band that the unit sits in. The
+centre band is the table rows' width by the height between the two rows' halos (261.36 - 168 -
+2.16 = 91.2 um), the residue logic sits in the channels of the residue column, and the east band
+takes what is left of the core width. The bands are those of the four-lane core, under the
+released settings and under the chosen ones.
+
+============================= ============ ============ ============== ==============
+band                          units,       units,       band, released band, chosen
+                              released     four lanes   settings       settings
+============================= ============ ============ ============== ==============
+centre                        3,686 um²    4,710 um²    8,288 um²      9,018 um²
+east                          4,061 um²    4,539 um²    16,212 um²     13,860 um²
+residue channels              482 um²      558 um²      1,032 um²      1,208 um²
+west, under the ingress pins  526 um²      557 um²      2,525 um²      2,525 um²
+============================= ============ ============ ============== ==============
+
+The centre units are the lanes, the allocator, the tracker, the crossbar and the group table's
+logic, the east units the egress queues, the residue units the residue store's logic and the west
+unit the intake.
+
+At the placer's target density of 0.60, the centre units need 7,850 um². The released settings
+would leave the centre band 6% over that need, against 22% in the released block, while the east
+band would have twice what its queues need. The table channels are therefore widened from 12 to
+16 um, which shares the core width so that the centre band and the east band both grow 6% denser
+than in the released block: the centre band has 15% to spare at 0.60 (52% dense against 49%), and
+the east band is 53.03 um wide (33% dense against 31%). The residue column is widened from 25 to 26 um, which
+brings the residue channels back to the released block's 46% density (7.12 um channels between
+the bitmap macros, 5.98 um between the context macros). The west band stays at 20 um, since the
+intake grew by 6% and the band under the ingress pins is 22% dense. The context gap (12 um) and
+the mouth blockages (6 um) are as released.
+
+Grid
+----
+
+Sign-off's ``power`` and ``ir`` checks do not run on a placed database::
+
+  ERROR power        0 of 1 items passed, 437 s
+          error run: extraction found no routed net; see build/signoff/l4_power/parasitics/SS.log
+
+Before it stops, that run has simulated the workload on the placed netlist and written its
+activity (the bench read 7,059 copies per 1000 cycles there, against the 7,600 that the
+specification asks at four lanes). The drop at placement is therefore an own analysis,
+``make drop-l4`` (flow/drop_place.tcl): OpenROAD's ``analyze_power_grid`` on the placed
+database at TT, each cell's power from the timer with that workload activity, each macro at the
+power of the limits (4, 2 and 1.5 mW), M8 and M9 at sign-off's 0.01 kohm/um and the vias at the
+platform's values, and each net fed only at the points of the ``[power]`` sources of
+signoff/mcs_l4.toml, which scripts/power_sources.py wrote from this grid. The bump model is the
+Integration document's, unchanged. The cells draw about 18 mW at placement and the macros 51 mW.
+
+The first placement (``place_l4_a``) was used to compare grids, each built again on a copy of
+its database with ``pdngen`` and analysed the same way:
+
+============================================================ ========= =========
+grid                                                         VDD       VSS
+============================================================ ========= =========
+released: M9 1.16 um at 4.32 um, M8 0.24 um (4 VSS, 3 VDD)   2.91%     6.04%
+M8 0.40 um                                                   2.75%     3.85%
+M8 0.22 um over every rail                                   open      not run
+M9 1.97 um at 5.94 um, M8 0.40 um (5 VSS, 5 VDD)             3.03%     4.91%
+M9 0.98 um at 3.24 um, M8 0.40 um (3 VSS, 2 VDD)             3.46%     not run
+============================================================ ========= =========
+
+The excess on VSS lay over the residue column and the table rows. Of the 96 VSS source points,
+40 land over macros (12 of the 75 VDD points), because the VSS bumps at x = 50, 100 and 150 um
+fall on the table macros while the VDD bumps at x = 75 and 125 um fall in the table channels.
+Over a macro there are no rows, so that current reaches the rows along the M8 straps. Widening
+them to 0.40 um, which leaves 0.05 um to the other net's via stacks between them, took VSS from
+6.04% to 3.85%. A wider M9 pitch or a narrower M9 gives fewer or weaker straps under each bump,
+and both were worse. M8 over every rail left the macros' M4 VDD pins unconnected (PSM-0069).
+
+On the database of this run, with the M8 straps at 0.40 um, the drop reads:
+
+========================= ======= =======
+figure                    VDD     VSS
+========================= ======= =======
+worst static drop         2.60%   3.74%
+worst, mV                 18.2    26.2
+========================= ======= =======
+
+VDD is 0.1 points over the 2.5% that was aimed at and VSS 1.2 points over it, so the aim is not
+met. The worst VSS lies in the west half of the centre band, where the lanes are densest, midway
+between the VSS bumps at (50, 100), (100, 100), (50, 150) and (100, 150) um, and over the
+residue column. None of the settings tried closes it. The candidates left change the grid's
+structure, such as more M8 to M9 connection over the table macros, for which flow/pdn.tcl has no
+setting, and were not tried.
+
+.. image:: place_l4_drop_vss.png
+
+The map shows the worst drop on VSS in each 4 um square (pale under 0.5%, then steps of 0.5%,
+darkest over 2.5%), the macros in grey and the VSS source points in blue.
+
+The placement power leaves out the clock tree and the hold buffers. With the cells scaled to
+92 mW, about what the released block's cells drew at sign-off, the same analysis read 5.51% on
+VDD and 8.10% on VSS with the M8 straps at 0.40 um (5.74% and 8.63% on the released grid). The
+released block read 2.43% and 2.90% at sign-off with 138 mW, so this analysis is not calibrated
+to sign-off's and its figures serve to compare grids. The drop that counts is sign-off's on the
+routed database.
+
+Placement
+---------
+
+Timing is read at SS on the raised wire capacitance, with ideal clocks, the scan flops and the
+RTL's clock gates in place, 5% derates (10% on the macros) and 35 ps of setup uncertainty, first
+on placement parasitics and then on a global route (``place_report.tcl``). Only the resizer's
+slew and capacitance repair has run. The first placement is the grid comparison run, whose
+netlist took an uncommitted order tracker change that arrived while it ran.
+
+=================================== ============================ ============================
+figure                              place_l4_a                   place_l4
+=================================== ============================ ============================
+RTL                                 f17c328 and the tracker      f17c328
+                                    change
+grid                                released                     M8 0.40 um
+cells at synthesis                  73,584                       75,425
+cells after placement               69,521                       70,702
+cell area                           10,327 um²                   10,431 um²
+scan flops, chains                  11,028                       11,029, 32 of 87 to 354
+utilization (cells and macros)      47.0%                        47.2%
+SLVT share                          24.7%                        25.1%
+WNS / TNS, placement parasitics     +62.6 ps / 0                 +50.2 ps / 0
+WNS / TNS, global-route parasitics  +6.7 ps / 0                  -54.0 ps / -3,007 ps
+global-route overflow               0 (23.05% of resources)      0 (23.74% of resources)
+=================================== ============================ ============================
+
+The worst paths of this run start at the staged group index of a register group write in
+``u_control`` and end at lane 0's descriptor entry in the intake. They run through the group
+table's check of the bank that the pending write holds, into the intake's arbiter::
+
+  Startpoint: u_control/group_index[2]$_SDFFE_PP0P_
+  Endpoint: u_intake/desc_entry_q[0][38]$_DFF_P_
+     1   14.0  137.4   84.8  379.8 v u_intake/_3388_/Y (INVx1_ASAP7_75t_L)
+    34   25.7  124.7   99.5 1000.2 v u_intake/place11180/Y (BUFx2_ASAP7_75t_L)
+                             -54.0   slack (VIOLATED)
+
+It reads +50.2 ps on placement parasitics and -54.0 ps on the global route, just inside the
+-55 ps (5% of the period) that was set for placement. An INVx1 drives 14 fF across the west
+band and a BUFx2 drives 34 loads, which timing repair after the clock tree is expected to resize.
+On the global route 107 endpoints miss, all of them in the intake's lane entries (102 descriptor bits,
+3 valid flags and 2 placed flags), and all 20 worst paths start at the group index.
+
+The reserve loop, from the context ready flags of the residue store through the allocator's
+take count to each lane's issue gate, has slack to spare on this RTL. The worst path into an
+issue gate starts at a lane's stage-5 valid flag and runs through the allocator's take chain::
+
+  Startpoint: g_lane[3].u_lane/r5_valid_q$_SDFFE_PP0P_
+  Endpoint: g_lane[1].u_lane/u_issue_gate.u_cell
+                             362.5   slack (MET)
+
+====== ================== ================== ================== ==================
+lane   worst into the      from the ready     worst into the     from the ready
+       issue gate,         flag, placement    issue gate,        flag, global
+       placement                              global route       route
+====== ================== ================== ================== ==================
+0      +419.2 ps           +497.1 ps          +384.4 ps          +471.5 ps
+1      +362.5 ps           +459.4 ps          +331.0 ps          +436.1 ps
+2      +390.0 ps           +485.1 ps          +355.5 ps          +458.9 ps
+3      +363.1 ps           +469.0 ps          +331.1 ps          +446.7 ps
+====== ================== ================== ================== ==================
+
+The worst enable of any lane clock gate on placement parasitics is lane 3's stage gate at
++309.7 ps. These checks take an ideal clock at the gate. After the tree the gate's clock arrives
+before that of the flops that launch into it, which takes from this slack, so the figures do not
+yet say whether the loop needs the parallel prefix. ``make loop-report-l4`` writes them (flow/loop_report.tcl).
+
+Checks
+------
+
+``signoff run signoff/mcs_l4.toml --early`` on the placed database (``-j 4``) ended ``SIGNOFF
+PARTIAL`` with lock, placement (taps), exceptions, constrained and sdc passing and nothing
+failing. ``make check-floorplan-l4`` holds the placed database to the floorplan and scan targets
+with the derivative's settings (build/flow_l4/settings.mk, flow/config.mk with ``L4_FLOW_ARGS``
+after it) and the sources of signoff/mcs_l4.toml to the bump model::
+
+  PASS aspect: die 204.39 x 265.68 um, height over width 1.2999
+  PASS utilization: cells and macros cover 47.6% of the core at the floorplan
+  PASS keep-outs: 18 macros, 0 without a 1.08 um halo [], 10 channel blockages, cells inside 0 halos [] and 0 channels []
+  PASS pin-sides: 1155 ports, 0 misplaced []
+  PASS macro-orientation: 18 macros in 9 MY/R0 pairs facing across channels, 0 problems []
+  PASS scan-chains: 32 chains of 87 to 354 flops, 11029 of 11029 scan flops stitched []
+  PASS routing-layers: signals up to M7, supplies ['VDD', 'VSS'] on M8/M9, 0 problems []
+  PASS power sources in signoff/mcs_l4.toml match the bump model on the grid: VDD 75, VSS 96 points
+
+Not checked
+-----------
+
+- Sign-off's drop. It needs a routed database, and the own analysis reads well above what
+  sign-off read on the released block, so neither the 2.5% aim nor the 3% limit is shown here.
+- Hold, which is not meaningful before the clock tree, and the clock tree itself.
+- The RTL of commit 77fba9a, which changes the four-lane egress hold and intake arbiter. This
+  placement is of f17c328. The first placement took an earlier form of the hold change, so its
+  figures are not those of either commit.
+- Routing, DRC of the wider M8 straps (M8.S.6 to M8.S.8 are rules that stock blocks break too; no
+  other M8 or V8 rule is expected to change, but the deck has not run), and the throughput at four
+  lanes, which the bench reads below the specification's 7,600 on this RTL.
