@@ -6,7 +6,8 @@ it and recomputing its budgets. Each finding below gives the case that fails, it
 now in the specification, and the test or run that covers it. Bench runs are named by their
 ``+test`` argument. Rows 14 to 17 record decisions taken after the plan review, and row 18 a fault
 that a review of the RTL found. Rows 19 to 23 come from a second review of the plan, whose cases
-were then run against the design as built.
+were then run against the design as built. Rows 24 to 28 come from a review of the four-lane
+derivative ``mcs_l4`` against the requirements, the plan and the released block.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +206,53 @@ were then run against the design as built.
        access once ``reg_rst_n`` is low, through its asynchronously cleared pair.
      - Every run (no handshake output moves between edges of its clock), ``test=core_reset``,
        ``test=reg_reset``, the four-state simulation.
+   * - 24
+     - Every job of the workload sends two copies, so each egress queue takes Bin(LANES, 1/8)
+       claims a cycle, 0.5 at four lanes, and the hold below LANES free slots stands the
+       pipeline still about a hundred times as often as at three lanes. With bank conflicts, the
+       class rule and the return lane, the four-lane workload falls short of 7,600. Depth 16 adds
+       about 5,000 flops and overfills the scan chains.
+     - serious
+     - At four lanes the hold is raised only when the copies at stage 5 outnumber a queue's free
+       slots, at the depth of 8, and the intake arbiter takes the heads by age and lets a head
+       follow older heads of its class placed in the same cycle. The model went from 7,082 to
+       7,680 copies per 1000 cycles. Both rules are chosen by LANES, so the three-lane block is
+       unchanged.
+     - The reference model at four lanes under each rule and depth (specification, Ordering and
+       the egress side, and Throughput), its tests of the four-lane rules, and ``test=workload``
+       of the four-lane bench (7,710 against 7,600).
+   * - 25
+     - A derivative left out of every clean-checkout target would be released from a working build
+       only.
+     - serious
+     - ``make signoff-l4`` builds and judges ``mcs_l4`` from a clean checkout in one invocation,
+       and CI runs its bench, coverage, mutants and early run beside the released levels.
+     - CI (``make ci``). The clean-checkout run of ``make signoff-l4`` to SIGNOFF PASS is still to
+       come, with the derivative's routing and closure.
+   * - 26
+     - The flow passed LANES to synthesis as a top parameter from make (default 3), over any
+       default from a define, and its digest read design.json only, so a derivative build from
+       design_l4.json synthesized three lanes, and only equivalence after routing would fail.
+     - serious
+     - The ``MCS_LANES`` define of each level's design file is the one source of its lane count.
+       It reaches synthesis as a define and is part of the synthesis digest, no make default
+       sets it, and the flow fails when the netlist's lane count differs from the design file's.
+     - scripts/check_lanes.py after every synthesis, its bad case in CI (the three-lane netlist
+       against design_l4.json), and the three-lane netlist byte-equal to the release's.
+   * - 27
+     - The released limiting path, from the context ready flag through the allocator's take count
+       to a lane's issue gate, gains a lane and a third descriptor lane in the grant count. It
+       read -9.1 ps at placement in the first four-lane trial, before the wire capacitance rose.
+     - minor
+     - A parallel prefix for the take count and the grants, if the derivative's placement needs
+       it.
+     - The placed timing of ``mcs_l4`` at SS on the raised capacitance, with this loop's slack
+       (runs/place_l4.rst).
+   * - 28
+     - The bump pitch and offsets of the Integration document are what the chip provides, so
+       reworking them for the derivative would change what the switch sees.
+     - minor
+     - The supply model stays, and only the grid is reworked, from the four-lane workload power.
+     - The power sources of signoff/mcs_l4.toml held to the bump model by the floorplan check,
+       the drop at placement (runs/place_l4.rst), and sign-off's drop of ``mcs_l4`` after routing.
+

@@ -96,7 +96,8 @@ Checks and sign-off
 (``make check-floorplan``, ``scripts/check_floorplan.py``), checks that the sign-off configuration's supply sources follow the bump
 model on that design, and shows each script failing on a bad case
 (``make check-floorplan-selftest`` for the floorplan). ``flow/ci.mk`` is what CI runs: the function groups of sign-off, that self-test, the ECO's self-tests and swap case (``make eco-selftest eco-swap``),
-and sign-off's early run on the placed database with the floorplan check. ``flow/own_checks.mk``
+the lane check's bad case, and sign-off's early run on the placed database with the floorplan
+check, for the released levels and for the four-lane derivative. ``flow/own_checks.mk``
 runs the project's own checks on the final database (four-state simulation, SLVT share, clock
 tree, scan flush) and their self-tests. ``flow/signoff.mk`` gives ``make signoff``: the closure
 round, then the whole sign-off run of ``mcs`` with its own checks (``make signoff-mcs``) side by side
@@ -159,6 +160,24 @@ LEF, the three Liberty files and the pin order into handoff/, where they are com
 functional constraints (tests/cases/handoff_func_changed.sdc). ``make layout-picture`` draws the
 README's picture of the hand-off database: ``layout_picture.tcl`` writes the macros, pin faces,
 cell density, signal pins and M9 straps to a table, and ``scripts/place_picture.py`` draws it.
+
+Four-lane derivative
+--------------------
+
+``flow/l4.mk`` builds ``mcs_l4`` with the same make files, in folders of its own: the flow in
+build/flow_l4 from design_l4.json, on the kit update from synthesis on (``FLOW_KIT``: its Liberty
+files, its RC and extraction rules, and its banned masters on the dont_use list), at a thread count
+of its own (``L4_CORES``, 7) so that it can run beside the released levels. ``L4_FLOW_ARGS`` holds
+the settings in which the derivative differs from the released block, the floorplan bands and the
+M8 strap width, and the floorplan's digest covers them. ``make sim-l4``, ``make synth-l4``, ``make
+floorplan-l4``, ``make place-l4`` and ``make place-report-l4`` run the bench and the flow stages,
+``make loop-report-l4`` reports the reserve loop at each lane (``loop_report.tcl``), ``make
+check-floorplan-l4`` holds the placement to the floorplan and scan targets with the derivative's
+settings, and ``make drop-l4`` runs the static drop analysis at placement (``make drop-place`` of
+``flow/checks.mk``, with ``drop_place.tcl`` and scripts/drop_map.py). ``make signoff-l4`` builds the
+derivative through placement and runs sign-off's early run on it, and will take it to a whole
+sign-off run once its routing and closure are in place. ``make ci`` runs the released levels' part
+and the derivative's part side by side, each at 7 flow threads and 4 sign-off threads.
 
 Review runs
 -----------

@@ -134,15 +134,18 @@ registered, so an entry follows an older one of its class by at least a cycle, a
 entry of each class is never held, so the rule cannot deadlock.
 
 At four lanes the arbiter takes the heads by age instead, oldest first, with the heads of one edge
-in the rotating port order, and fills the lanes in that order. A head may then follow an older head
-of its class that is placed in the same cycle, because the older one takes an earlier lane and the
-lanes are in acceptance order. Each entry keeps a second set of flags for every entry of the other
-ports that was queued when it was accepted, whatever the class, and these give the age order. The
-placement of each head depends on the heads before it, so the arbiter settles one head of the order
-in each of four rounds of logic. A second entry goes to the last lane used, so it follows heads
-only, and the second entry chosen is the one whose head comes first. The age order wins back the
-cycles that the class rule costs at four lanes (see Throughput). At three lanes the class rule
-costs about 1% and the arbiter keeps the rotating order.
+in the rotating port order, and fills the lanes in that order. Each entry keeps a second set of
+flags for every entry of the other ports that was queued when it was accepted, whatever the class,
+and these give the age order. The heads are settled in two rounds. The first applies the class
+rule above, and the first head of each bank in age order wins it. In the second, a head that is
+held back only by older heads of its class may follow them in the same cycle, when every one of
+them won a bank in the first round and its own bank is free of every head that the first round let
+through. Among such heads the first of each bank in age order wins it. A head that follows takes a
+later lane than the heads that it follows, and it cannot take their banks, so they stay placed. A
+head never follows one that itself follows. A second entry goes to the last lane used, so it
+follows heads only, and the second entry chosen is the one whose head comes first. The age order
+wins back the cycles that the class rule costs at four lanes (see Throughput). At three lanes the
+class rule costs about 1% and the arbiter keeps the rotating order.
 
 A descriptor with a reserved bit set is counted at acceptance and discarded from its queue
 without taking a lane or a pair.
@@ -634,8 +637,8 @@ below.
      - Testbench
      - Limit
    * - Workload, copies per 1000 cycles
-     - 7,675
-     - 7,649
+     - 7,680
+     - 7,710
      - at least 7,600
    * - First copy, cycles (new descriptor, return)
      - 7, 8
@@ -647,12 +650,13 @@ With the rotating arbiter and the four-lane hold rule the workload gave 7,363 in
 descriptors and 0.93 returns a cycle of the three and one that the lanes can take, while the hold,
 the grant waits and the re-reads behind them took less than 1% of the cycles. The class rule held
 back 0.53 queue entries a cycle and bank conflicts 0.46. Without the class rule the model gives
-7,719. Letting an entry follow an older one of its class placed in the same cycle gave 7,509,
-taking the entries by age 7,465, and both together, as the arbiter now does at four lanes, 7,675,
-with 2.87 descriptors and 0.96 returns placed a cycle and the class rule holding back 0.08 entries.
-Neither the hold rule nor the queue depth could recover the loss. The limit is met by a margin of
-0.6% in the testbench, and seeds 1 to 5 of the model give 7,634 to 7,685, so a change that costs
-the workload a few cycles in a thousand must be checked against it.
+7,719. Letting an entry follow an older one of its class placed in the same cycle gave 7,509, and
+taking the entries by age 7,465. Both together gave 7,675 when each head was settled in a round of
+its own, four rounds in all, which placed at -206 ps of slack at SS, and 7,680 with the two rounds
+that the arbiter now has, with 2.88 descriptors placed a cycle. Neither the hold rule nor the queue
+depth could recover the loss. The limit is met by a margin of 1.4% in the testbench, and seeds 1 to
+3 of the model give 7,666 to 7,687, so a change that costs the workload a few cycles in a thousand
+must be checked against it.
 
 The tests in ``model/test_model.py`` check the model against the hand-worked cases of this
 document (``python3 -m pytest model``).

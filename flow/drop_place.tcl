@@ -4,7 +4,11 @@ foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
 read_sdc $::env(RESULTS_DIR)/3_place.sdc
-source $::env(LAYER_PARASITICS_FILE)
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 
 # M8 and M9 take sign-off's resistance, which the platform leaves at zero

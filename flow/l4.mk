@@ -19,7 +19,7 @@ L4_SETTINGS = $(L4_BUILD)/settings.mk
 L4 = $(MAKE) --no-print-directory DESIGN_FILE=$(L4_DESIGN_FILE) FLOW_BUILD=$(L4_BUILD) FLOW_KIT=$(KIT) \
 	FLOW_CORES=$(L4_CORES) FLOW_ARGS='$(L4_FLOW_ARGS)' BENCH_BUILD=$(BUILD)/bench_l4 PLACED_ODB=$(L4_PLACED_ODB)
 
-.PHONY: sim-l4 synth-l4 l4-settings floorplan-l4 place-l4 place-report-l4 loop-report-l4 l4-loop-report drop-l4 l4-drop check-floorplan-l4 ci-function-l4 ci-early-l4 signoff-l4
+.PHONY: sim-l4 synth-l4 l4-settings floorplan-l4 place-l4 place-report-l4 loop-report-l4 l4-loop-report drop-l4 check-floorplan-l4 ci-function-l4 ci-early-l4 signoff-l4
 
 sim-l4:
 	$(L4) sim
@@ -50,22 +50,9 @@ l4-loop-report:
 	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) run RUN_SCRIPT=$(CURDIR)/flow/loop_report.tcl RUN_LOG_NAME_STEM=loop_report
 	@cat $(FLOW_BUILD)/reports/asap7/mcs/base/place_loop.txt
 
-# Static drop at placement. Sign-off's drop needs a routed database, so this
-# takes the workload activity that a sign-off power run wrote for the placed
-# database (DROP_ACTIVITY) and the sources of the sign-off configuration.
-DROP_ACTIVITY ?= $(BUILD)/signoff/l4_power/activity/activity.tcl
-L4_REPORTS = $(L4_BUILD)/reports/asap7/mcs/base
-
+# static drop of the placed derivative, on its own workload activity
 drop-l4: kit
-	$(L4) l4-drop DROP_ACTIVITY=$(abspath $(DROP_ACTIVITY))
-
-l4-drop:
-	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) run RUN_SCRIPT=$(CURDIR)/flow/drop_place.tcl RUN_LOG_NAME_STEM=drop_place \
-	  DROP_ACTIVITY=$(DROP_ACTIVITY) DROP_TOML=$(CURDIR)/signoff/mcs_l4.toml
-	@for net in VDD VSS; do \
-	  $(PYTHON) scripts/drop_map.py $(L4_REPORTS)/drop_$$net.csv $(L4_REPORTS)/place_picture.tsv $(L4_REPORTS)/drop_$$net.png \
-	    --net $$net --toml signoff/mcs_l4.toml || exit 1; \
-	done
+	$(L4) drop-place DROP_TOML=signoff/mcs_l4.toml
 
 check-floorplan-l4: place-l4
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(L4_PLACED_ODB) --config $(L4_SETTINGS)

@@ -479,51 +479,90 @@ class CycleModel:
                    and all(other is not entry for _, _, entry in placed)
                    for other_port in range(4) if other_port != port for other in self.ingress[other_port])
 
-    def candidates(self):
-        # Rotation order takes the heads in rotating port order and lets no entry follow an
-        # older one of its class in the same cycle. Age order takes the heads oldest first,
-        # ties in rotating order, and a head may follow an older head of its class placed in
-        # the same cycle. Second entries come after the heads, in the order of their heads.
-        entries = []
-        for depth in range(2):
-            for step in range(4):
-                port = (self.priority + step) % 4
-                queue = self.ingress[port]
-                if len(queue) > depth and queue[depth].accepted < self.cycle:
-                    entries.append((depth, step, port, queue[depth]))
-        if self.arbiter == "age":
-            heads = sorted((entry for entry in entries if entry[0] == 0), key=lambda entry: (entry[3].accepted, entry[1]))
-            order = {entry[2]: rank for rank, entry in enumerate(heads)}
-            seconds = sorted((entry for entry in entries if entry[0] == 1), key=lambda entry: order[entry[2]])
-            entries = heads + seconds
-        return entries
-
-    def arbitrate(self):
+    def place_by_rotation(self):
         placed = []
         banks = set()
         lanes = self.lanes - 1
         blocked = set()
-        for depth, _, port, job in self.candidates():
-            if port in blocked:
-                continue
-            if len(placed) == lanes:
-                blocked.add(port)
-                continue
-            follow = [entry for entry in placed if entry[1] == 0] if self.arbiter == "age" else []
-            if self.older_of_class(port, job, follow):
-                self.statistics["class_waits"] += 1
-                blocked.add(port)
-                continue
-            if job.group & 7 in banks:
-                self.statistics["bank_conflicts"] += 1
-                blocked.add(port)
-                continue
-            if len(placed) >= self.limit:
-                self.statistics["pair_waits"] += 1
-                blocked.add(port)
-                continue
-            banks.add(job.group & 7)
-            placed.append((port, depth, job))
+        for depth in range(2):
+            for step in range(4):
+                port = (self.priority + step) % 4
+                queue = self.ingress[port]
+                if port in blocked or len(queue) <= depth or queue[depth].accepted >= self.cycle:
+                    continue
+                job = queue[depth]
+                if len(placed) == lanes:
+                    blocked.add(port)
+                    continue
+                if self.older_of_class(port, job):
+                    self.statistics["class_waits"] += 1
+                    blocked.add(port)
+                    continue
+                if job.group & 7 in banks:
+                    self.statistics["bank_conflicts"] += 1
+                    blocked.add(port)
+                    continue
+                if len(placed) >= self.limit:
+                    self.statistics["pair_waits"] += 1
+                    blocked.add(port)
+                    continue
+                banks.add(job.group & 7)
+                placed.append((port, depth, job))
+        return placed
+
+    def place_by_age(self):
+        # The heads go oldest first, ties in rotating port order. The first round applies
+        # the class rule of three lanes. In the second a head that only older heads of its
+        # class hold back follows them, where all of them won a bank in the first round and
+        # its own bank is free of every head that the first round let through.
+        heads = []
+        seconds = {}
+        for step in range(4):
+            port = (self.priority + step) % 4
+            queue = self.ingress[port]
+            if queue and queue[0].accepted < self.cycle:
+                heads.append((queue[0].accepted, step, port, queue[0]))
+            if len(queue) > 1 and queue[1].accepted < self.cycle:
+                seconds[port] = queue[1]
+        heads.sort(key=lambda head: head[:2])
+        order = [(port, job) for _, _, port, job in heads]
+
+        def first_of_each_bank(entries):
+            chosen = []
+            for port, job in entries:
+                if all(job.group & 7 != other.group & 7 for _, other in chosen):
+                    chosen.append((port, job))
+                else:
+                    self.statistics["bank_conflicts"] += 1
+            return chosen
+
+        strict = [(port, job) for port, job in order if not self.older_of_class(port, job)]
+        strict_banks = {job.group & 7 for _, job in strict}
+        strict_won = first_of_each_bank(strict)
+        ahead = [(port, 0, job) for port, job in strict_won]
+        follow = [(port, job) for port, job in order if self.older_of_class(port, job)
+                  and not self.older_of_class(port, job, ahead) and job.group & 7 not in strict_banks]
+        won = first_of_each_bank(follow)
+        self.statistics["class_waits"] += len(order) - len(strict) - len(won)
+        winners = [entry for entry in order if entry in strict_won or entry in won]
+        limit = min(self.lanes - 1, self.limit)
+        self.statistics["pair_waits"] += max(0, len(winners) - limit)
+        placed = [(port, 0, job) for port, job in winners[:limit]]
+        if len(placed) == len(winners) and len(placed) < limit:
+            able_banks = strict_banks | {job.group & 7 for _, job in follow}
+            for port, _, _ in list(placed):
+                second = seconds.get(port)
+                if second is not None and second.group & 7 not in able_banks and \
+                        not self.older_of_class(port, second, placed):
+                    placed.append((port, 1, second))
+                    break
+        return placed
+
+    def arbitrate(self):
+        if self.arbiter == "age":
+            placed = self.place_by_age()
+        else:
+            placed = self.place_by_rotation()
         self.priority = (self.priority + 1) % 4
         placed.sort(key=lambda entry: (entry[2].accepted, entry[0], entry[1]))
         for port, _, job in sorted(placed, key=lambda entry: -entry[1]):

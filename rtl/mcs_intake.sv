@@ -216,7 +216,7 @@ module mcs_intake #(
       second_able[p] = second_valid[p] & ~blocked_banks[second_bank[p]] & ~entry_blocked[2*p + int'(!read_q[p])];
     end
   end
-
+  if (LANES < 4) begin : g_bank_rotation
   // first head of each bank wins
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -233,7 +233,7 @@ module mcs_intake #(
       second_eligible[p] = second_able[p] & head_win[p] & ~second_conflict[p];
     end
   end
-
+  end
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       second_pick[p] = second_eligible[p];
@@ -470,15 +470,22 @@ module mcs_intake #(
   assign return_event = return_event_q;
 
   // age order, at four lanes
-  // The heads are taken oldest first, ties in rotating port order, and a
-  // head may follow an older head of its class that is placed in the same
-  // cycle, since it then gets a later lane. Each round settles one more head
-  // in that order, so four rounds settle all four.
+  // The heads are taken oldest first, ties in rotating port order. A head
+  // that only older heads of its class hold back may follow them in the same
+  // cycle, on a later lane, where those heads win their banks under the
+  // class rule of three lanes and its own bank is left free by every head
+  // that rule lets through. The heads that it follows then keep their banks,
+  // so the decision takes two rounds of logic.
   if (LANES > 3) begin : g_age_order
     logic [7:0] queued_before_q [8];
     logic [2:0] head_entry [4];
     logic [3:0] rotation_earlier [4];
-    logic [3:0] head_won;
+    logic [3:0] strict_able;
+    logic [3:0] strict_won;
+    logic [7:0] strict_ahead;
+    logic [3:0] follow;
+    logic [3:0] follow_won;
+    logic [7:0] strict_banks;
     logic [7:0] placed_ahead;
 
     always_ff @(posedge clk) begin
@@ -508,24 +515,37 @@ module mcs_intake #(
       end
     end
 
+    // first round, the class rule of three lanes
     always_comb begin
-      logic [3:0] able;
-      logic [7:0] ahead;
+      strict_banks = '0;
+      for (int p = 0; p < 4; p++) begin
+        strict_able[p] = head_valid[p] & ~blocked_banks[head_bank_q[p]] & ~|older_q[head_entry[p]];
+        strict_banks[head_bank_q[p]] = strict_banks[head_bank_q[p]] | strict_able[p];
+      end
+      for (int p = 0; p < 4; p++) begin
+        strict_won[p] = strict_able[p];
+        for (int q = 0; q < 4; q++) begin
+          if (earlier[q][p] & strict_able[q] & (head_bank_q[q] == head_bank_q[p])) begin
+            strict_won[p] = 1'b0;
+          end
+        end
+      end
+      for (int m = 0; m < 8; m++) begin
+        strict_ahead[m] = strict_won[m / 2] & (head_entry[m / 2] == 3'(m));
+      end
+    end
 
-      head_won = '0;
-      for (int round = 0; round < 4; round++) begin
-        for (int m = 0; m < 8; m++) begin
-          ahead[m] = head_won[m / 2] & (head_entry[m / 2] == 3'(m));
-        end
-        for (int p = 0; p < 4; p++) begin
-          able[p] = head_valid[p] & ~blocked_banks[head_bank_q[p]] & ~|(older_q[head_entry[p]] & ~ahead);
-        end
-        for (int p = 0; p < 4; p++) begin
-          head_won[p] = able[p];
-          for (int q = 0; q < 4; q++) begin
-            if (earlier[q][p] & able[q] & (head_bank_q[q] == head_bank_q[p])) begin
-              head_won[p] = 1'b0;
-            end
+    // second round, heads that follow
+    always_comb begin
+      for (int p = 0; p < 4; p++) begin
+        follow[p] = head_valid[p] & ~blocked_banks[head_bank_q[p]] & ~strict_banks[head_bank_q[p]]
+          & |older_q[head_entry[p]] & ~|(older_q[head_entry[p]] & ~strict_ahead);
+      end
+      for (int p = 0; p < 4; p++) begin
+        follow_won[p] = follow[p];
+        for (int q = 0; q < 4; q++) begin
+          if (earlier[q][p] & follow[q] & (head_bank_q[q] == head_bank_q[p])) begin
+            follow_won[p] = 1'b0;
           end
         end
       end
@@ -534,10 +554,23 @@ module mcs_intake #(
     // a second entry goes after every head, so it follows heads only
     always_comb begin
       for (int m = 0; m < 8; m++) begin
-        placed_ahead[m] = head_won[m / 2] & (head_entry[m / 2] == 3'(m));
+        placed_ahead[m] = (strict_won[m / 2] | follow_won[m / 2]) & (head_entry[m / 2] == 3'(m));
       end
       for (int k = 0; k < 8; k++) begin
         entry_blocked[k] = |(older_q[k] & ~placed_ahead);
+      end
+    end
+
+    always_comb begin
+      for (int p = 0; p < 4; p++) begin
+        head_win[p] = strict_won[p] | follow_won[p];
+        second_conflict[p] = strict_banks[second_bank[p]];
+        for (int q = 0; q < 4; q++) begin
+          if (follow[q] & (head_bank_q[q] == second_bank[p])) begin
+            second_conflict[p] = 1'b1;
+          end
+        end
+        second_eligible[p] = second_able[p] & head_win[p] & ~second_conflict[p];
       end
     end
   end

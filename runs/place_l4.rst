@@ -1,13 +1,18 @@
 Run place_l4: the four-lane floorplan, grid and placement
 ==========================================================
 
-This run takes the four-lane derivative ``mcs_l4`` from its synthesis through placement on a
+This record takes the four-lane derivative ``mcs_l4`` from its synthesis through placement on a
 floorplan of its own, on the kit update (banned masters on the dont_use list, 10% more M1 to M7
-capacitance in the placement RC). It was built by ``make place-l4`` at 7 threads in a fresh
-checkout of commit f17c328 with this run's files added, so that the RTL is the committed one,
-with the settings that flow/l4.mk now gives in ``L4_FLOW_ARGS``::
+capacitance in the placement RC), with ``make place-l4`` at 7 threads and the settings that
+flow/l4.mk gives in ``L4_FLOW_ARGS``::
 
   FLOORPLAN_RESIDUE_WIDTH=26.0 FLOORPLAN_TABLE_CHANNEL=16.0 PDN_M8_WIDTH=0.40
+
+Three placements of the same floorplan decided it. ``place_l4`` (at f17c328, the RTL before the
+four-lane hold and arbiter) fixed the bands and the grid. ``place_l4_age4`` placed the first form
+of the age-order arbiter, with four rounds of logic, and missed by 206 ps. ``place_l4_b`` places the
+RTL as it now stands, with the two-round arbiter, and its figures are the derivative's figures at
+placement. The picture is of ``place_l4``; the floorplan of ``place_l4_b`` is the same.
 
 The released topology is kept: residue store in the west column, group table in north and south
 rows of four macros, lanes, allocator and tracker in the centre band, egress queues in the east
@@ -19,10 +24,11 @@ blockages, and 32 scan chains.
 Die
 ---
 
-The synthesis gives 75,425 standard cells and 9,931 um² of cell area with 11,201 flops, whose scan
-twins add 817 um². With 14,233 um² of macros at 48%, scripts/die_size.py gives a die of
-204.39 x 265.68 um (54,302 um², ratio 1.2999) and a core of 200.07 x 261.36 um, 47.8% utilized.
-The released die is 197.748 x 257.040 um (50,830 um²).
+The synthesis of ``place_l4`` gave 75,425 standard cells and 9,931 um² of cell area with 11,201
+flops, whose scan twins add 817 um². With 14,233 um² of macros at 48%, scripts/die_size.py gives a
+die of 204.39 x 265.68 um (54,302 um², ratio 1.2999) and a core of 200.07 x 261.36 um, 47.8%
+utilized. The synthesis of ``place_l4_b`` gives 74,701 cells, 9,860 um² and 11,248 flops (scan
+twins 820 um²), and the same die at 47.6%. The released die is 197.748 x 257.040 um (50,830 um²).
 
 Bands
 -----
@@ -135,62 +141,70 @@ on placement parasitics and then on a global route (``place_report.tcl``). Only 
 slew and capacitance repair has run. The first placement is the grid comparison run, whose
 netlist took an uncommitted order tracker change that arrived while it ran.
 
-=================================== ============================ ============================
-figure                              place_l4_a                   place_l4
-=================================== ============================ ============================
-RTL                                 f17c328 and the tracker      f17c328
-                                    change
-grid                                released                     M8 0.40 um
-cells at synthesis                  73,584                       75,425
-cells after placement               69,521                       70,702
-cell area                           10,327 um²                   10,431 um²
-scan flops, chains                  11,028                       11,029, 32 of 87 to 354
-utilization (cells and macros)      47.0%                        47.2%
-SLVT share                          24.7%                        25.1%
-WNS / TNS, placement parasitics     +62.6 ps / 0                 +50.2 ps / 0
-WNS / TNS, global-route parasitics  +6.7 ps / 0                  -54.0 ps / -3,007 ps
-global-route overflow               0 (23.05% of resources)      0 (23.74% of resources)
-=================================== ============================ ============================
+=================================== ===================== ===================== =====================
+figure                              place_l4_a            place_l4              place_l4_b
+=================================== ===================== ===================== =====================
+RTL                                 f17c328 and the       f17c328               the four-lane hold and
+                                    tracker change                              the two-round arbiter
+grid                                released              M8 0.40 um            M8 0.40 um
+cells at synthesis                  73,584                75,425                74,701
+cells after placement               69,521                70,702                70,695
+cell area                           10,327 um²            10,431 um²            10,435 um²
+scan flops, chains                  11,028                11,029, 32 of 87      11,076, 32 of 87
+                                                          to 354                to 356
+utilization (cells and macros)      47.0%                 47.2%                 47.2%
+SLVT share                          24.7%                 25.1%                 24.4%
+WNS / TNS, placement parasitics     +62.6 ps / 0          +50.2 ps / 0          -9.5 ps / -50 ps
+WNS / TNS, global-route parasitics  +6.7 ps / 0           -54.0 ps / -3,007 ps  -59.6 ps / -5,008 ps
+global-route overflow               0 (23.05%)            0 (23.74%)            0 (23.50%)
+=================================== ===================== ===================== =====================
 
-The worst paths of this run start at the staged group index of a register group write in
-``u_control`` and end at lane 0's descriptor entry in the intake. They run through the group
-table's check of the bank that the pending write holds, into the intake's arbiter::
+The worst paths of ``place_l4_b`` start at the staged group index of a register group write in
+``u_control`` and end at lane 0's descriptor entry in the intake, as in ``place_l4``. They run
+through the group table's check of the bank that the pending write holds, into the arbiter's two
+rounds and the lane select::
 
-  Startpoint: u_control/group_index[2]$_SDFFE_PP0P_
-  Endpoint: u_intake/desc_entry_q[0][38]$_DFF_P_
-     1   14.0  137.4   84.8  379.8 v u_intake/_3388_/Y (INVx1_ASAP7_75t_L)
-    34   25.7  124.7   99.5 1000.2 v u_intake/place11180/Y (BUFx2_ASAP7_75t_L)
-                             -54.0   slack (VIOLATED)
+  Startpoint: u_control/group_index[1]$_SDFFE_PP0P_
+  Endpoint: u_intake/desc_entry_q[0][92]$_DFF_P_
+     8    7.5   89.1   70.2  152.9 v u_control/_1986_/Y (INVx1_ASAP7_75t_R)
+    40   35.4   63.2   34.7  955.2 v u_intake/place11533/Y (BUFx6f_ASAP7_75t_L)
+     1    0.9   23.5  126.7 1081.9 v u_intake/_6414_/Y (AO222x2_ASAP7_75t_R)
+                             -59.6   slack (VIOLATED)
 
-It reads +50.2 ps on placement parasitics and -54.0 ps on the global route, just inside the
--55 ps (5% of the period) that was set for placement. An INVx1 drives 14 fF across the west
-band and a BUFx2 drives 34 loads, which timing repair after the clock tree is expected to resize.
-On the global route 107 endpoints miss, all of them in the intake's lane entries (102 descriptor bits,
-3 valid flags and 2 placed flags), and all 20 worst paths start at the group index.
+It reads -9.5 ps on placement parasitics, within the -55 ps (5% of the period) that was set for
+placement, and -59.6 ps on the global route, 4.6 ps beyond it. An INVx1 drives eight loads out of
+``u_control``, and one BUFx6f drives the 40 select pins of the lane entry, 126.7 ps into the
+first of them, which timing repair after the clock tree is expected to size and split. The first
+form of the arbiter, with a round of logic for each head (``place_l4_age4``), placed at -206.1 ps
+on placement parasitics and -252.8 ps on the global route on the same path, 261 endpoints, which
+is why the arbiter settles the heads in two rounds.
 
 The reserve loop, from the context ready flags of the residue store through the allocator's
-take count to each lane's issue gate, has slack to spare on this RTL. The worst path into an
-issue gate starts at a lane's stage-5 valid flag and runs through the allocator's take chain::
+take count to each lane's issue gate, has slack to spare. In ``place_l4_b`` the worst path into an
+issue gate starts at the return lane's stage-5 valid flag and runs through the order tracker's
+four-lane hold, the count of the copies at stage 5 against the free slots of each queue::
 
   Startpoint: g_lane[3].u_lane/r5_valid_q$_SDFFE_PP0P_
-  Endpoint: g_lane[1].u_lane/u_issue_gate.u_cell
-                             362.5   slack (MET)
+  Endpoint: g_lane[2].u_lane/u_issue_gate.u_cell
+                             147.5   slack (MET)
 
-====== ================== ================== ================== ==================
-lane   worst into the      from the ready     worst into the     from the ready
-       issue gate,         flag, placement    issue gate,        flag, global
-       placement                              global route       route
-====== ================== ================== ================== ==================
-0      +419.2 ps           +497.1 ps          +384.4 ps          +471.5 ps
-1      +362.5 ps           +459.4 ps          +331.0 ps          +436.1 ps
-2      +390.0 ps           +485.1 ps          +355.5 ps          +458.9 ps
-3      +363.1 ps           +469.0 ps          +331.1 ps          +446.7 ps
-====== ================== ================== ================== ==================
+====== ============== ============== ============== ============== ============== ==============
+lane   place_l4,      place_l4,      place_l4,      place_l4,      place_l4_b,    place_l4_b,
+       worst into     from the       worst into     from the       worst into     from the
+       the gate,      ready flag,    the gate,      ready flag,    the gate,      ready flag,
+       placement      placement      global route   global route   placement      placement
+====== ============== ============== ============== ============== ============== ==============
+0      +419.2 ps      +497.1 ps      +384.4 ps      +471.5 ps      +172.4 ps      +422.9 ps
+1      +362.5 ps      +459.4 ps      +331.0 ps      +436.1 ps      +159.5 ps      +410.0 ps
+2      +390.0 ps      +485.1 ps      +355.5 ps      +458.9 ps      +147.5 ps      +398.0 ps
+3      +363.1 ps      +469.0 ps      +331.1 ps      +446.7 ps      +198.7 ps      +421.8 ps
+====== ============== ============== ============== ============== ============== ==============
 
-The worst enable of any lane clock gate on placement parasitics is lane 3's stage gate at
-+309.7 ps. These checks take an ideal clock at the gate. After the tree the gate's clock arrives
-before that of the flops that launch into it, which takes from this slack, so the figures do not
-yet say whether the loop needs the parallel prefix. ``make loop-report-l4`` writes them (flow/loop_report.tcl).
+The loop from the ready flag keeps about 400 ps, and the hold's count and compare take about
+200 ps from the worst path into the gate. These checks take an ideal clock at the gate. After the
+tree the gate's clock arrives before that of the flops that launch into it, which takes from this
+slack, but no lane is near a miss, so the take count stays a ripple count and no parallel prefix
+is added at this step. ``make loop-report-l4`` writes them (flow/loop_report.tcl).
 
 Checks
 ------

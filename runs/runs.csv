@@ -50,3 +50,4 @@ clean_build_4,2026-12-21,5701235,make signoff resumed in the same clone,,,,,0,,,
 drc_eco_seed1,2026-12-21,482f802,sign-off drc only,,,,,0,,,"signoff run signoff/mcs_eco.toml --only drc --seed 1 -j 6 on eco_grid2: drc passes, 104 windows, 54 not in the sign-off run's draw; 82,291 markers in 18 stock rules; 1,503 s"
 drc_eco_seed2,2026-12-21,482f802,sign-off drc only,,,,,0,,,"signoff run signoff/mcs_eco.toml --only drc --seed 2 -j 6 on eco_grid2: drc passes, 104 windows, 39 not in the draws before; 81,540 markers in 18 stock rules; 1,625 s"
 drc_eco_seed3,2026-12-21,482f802,sign-off drc only,,,,,0,,,"signoff run signoff/mcs_eco.toml --only drc --seed 3 -j 8 on eco_grid2: drc passes, 104 windows, 23 not in the draws before; 82,780 markers in 19 stock rules; 1,295 s; with signoff_eco_grid2 and seeds 1-2, 220 of the die's 520 windows checked (scripts/drc_windows.py)"
+clean_build_5,2026-12-21,2742124,make signoff from a fresh clone in one invocation,6.5,,5.9,,0,,62342,"a fresh clone of 2742124 with no build/ and an empty HOME, on a machine with nothing else running: make signoff in one invocation, 2 h 32 min, exit 0; mcs SIGNOFF PASS (28 checks), mcs_eco SIGNOFF PASS (30 checks, lock 2 of 2), every own check passing, runs/signoff.csv unchanged by both --record runs; mcs_eco setup +6.5 ps, hold +5.9 ps, drop 2.90%, power 138.7 mW of which 116.6 mW in the macros"

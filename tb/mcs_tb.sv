@@ -1288,6 +1288,129 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
       fail("no pair had both halves returned on consecutive cycles");
   endtask
 
+  // A duplicate that meets a new grant of its pair at stages 5 down to 1, while a stalled egress
+  // pipeline holds the split that takes the pair. Two splits that reach stage 5 together take the
+  // next pair of both parities, so the trees come in twos. The first two stay live, the next two
+  // free their pairs again, and two more take the pairs chosen after those, which leaves the freed
+  // pairs next in line for the held splits.
+  task automatic stale_by_stage();
+    int left = group_number(48);
+    int right = group_number(49);
+    int fill = group_number(50);
+    int held_left = group_number(51);
+    int held_right = group_number(52);
+    int stalled = 12;
+    int fills = LANES < 4 ? 7 : 9;
+    program_group(left, bitmap_of(16'h0007));
+    program_group(right, bitmap_of(16'h0070));
+    program_group(fill, bitmap_of(16'h1000));
+    program_group(held_left, bitmap_of(16'h7000));
+    program_group(held_right, bitmap_of(16'hB000));
+
+    for (int offset = -1; offset <= 3; offset++) begin
+      return_item live [$];
+      return_item duplicate;
+      bit [63:0] first;
+      bit [63:0] held [2];
+      longint launch;
+      longint resume;
+      longint held_accept;
+      longint duplicate_accept;
+      int pair;
+      int stage;
+      int cause;
+
+      // two trees that stay live
+      return_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      offer(0, descriptor_for(left), cycle + 1);
+      offer(1, descriptor_for(right), cycle + 1);
+      while (return_fifo.size() < 2)
+        @(posedge clk);
+      live = return_fifo;
+      return_fifo.delete();
+
+      // two trees that free their pairs, with a duplicate of one return kept back
+      first = descriptor_for(left);
+      offer(0, first, cycle + 1);
+      offer(1, descriptor_for(right), cycle + 1);
+      while (return_fifo.size() < 2)
+        @(posedge clk);
+      foreach (return_fifo[k])
+        if (return_fifo[k].descriptor[18:0] == first[18:0])
+          duplicate = return_fifo[k];
+      duplicate.genuine = 1'b0;
+      return_release_cycle = cycle;
+      while (return_fifo.size() != 0)
+        @(posedge clk);
+      return_release_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      while (cycle - last_busy < 20)
+        @(posedge clk);
+
+      // two more live trees
+      offer(0, descriptor_for(left), cycle + 1);
+      offer(1, descriptor_for(right), cycle + 1);
+      while (return_fifo.size() < 2)
+        @(posedge clk);
+      foreach (return_fifo[k])
+        live.push_back(return_fifo[k]);
+      return_fifo.delete();
+      while (cycle - last_busy < 20)
+        @(posedge clk);
+
+      // The stalled pipeline keeps one copy in its output register and eight in its queue. At
+      // three lanes the hold rises below LANES free slots, and at four only when the copies at
+      // stage 5 do not fit, so the fills stop where a split with a copy to that queue is held.
+      ready_stall[stalled] = 1'b1;
+      for (int k = 0; k < fills; k++)
+        offer(0, descriptor_for(fill), cycle + 1 + k);
+
+      // the held splits, and the duplicate offset edges behind them
+      launch = cycle + fills + 5;
+      held[0] = descriptor_for(held_left);
+      held[1] = descriptor_for(held_right);
+      offer(0, held[0], launch);
+      offer(1, held[1], launch);
+      duplicate.due = launch + offset;
+      return_fifo.push_back(duplicate);
+      return_release_cycle = launch + offset;
+      resume = launch + 16;
+      while (cycle < resume) begin
+        @(posedge clk);
+        if (egr_valid[stalled + 1])
+          fail($sformatf("stale case at offset %0d: egr%0d offered a copy while the held splits should wait",
+                         offset, stalled + 1));
+      end
+      ready_stall[stalled] = 1'b0;
+      held_accept = last_accept[0];
+      duplicate_accept = last_accept[RETURN_INTERFACE];
+      if (last_accept[1] != held_accept)
+        fail($sformatf("stale case at offset %0d: the held splits were accepted at cycles %0d and %0d",
+                       offset, held_accept, last_accept[1]));
+
+      while (cycle - last_busy < 20)
+        @(posedge clk);
+      foreach (live[k]) begin
+        live[k].due = cycle;
+        return_fifo.push_back(live[k]);
+      end
+      return_release_cycle = 0;
+      wait_idle();
+      wait_cycles(50);
+
+      // stage of the duplicate at the grant
+      pair = duplicate.descriptor[27:20];
+      if (board.granted_pair(held[0][18:0]) != pair && board.granted_pair(held[1][18:0]) != pair)
+        fail($sformatf("stale case at offset %0d: the held splits took pairs %0d and %0d, not pair %0d",
+                       offset, board.granted_pair(held[0][18:0]), board.granted_pair(held[1][18:0]), pair));
+      stage = 4 - int'(duplicate_accept - held_accept);
+      cause = stage >= 5 ? CAUSE_NOT_PENDING : stage >= 2 ? CAUSE_STALE : CAUSE_POINTER;
+      board.narrow_last_drop(duplicate.descriptor[27:19], cause);
+      reg_read_check(LAST_DROP);
+      reg_read_check(RET_DROP);
+      $display("duplicates: duplicate at stage %0d when its pair was granted, drop cause %0d expected", stage, cause);
+    end
+  endtask
+
   // A return and its duplicate timed against new grants of their pair. The allocator keeps the
   // next pair of each parity a cycle ahead, so four descriptors are offered to reach the freed pair.
   task automatic duplicate_cases();
@@ -1372,6 +1495,7 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
     set_config(2, 1'b1);
     board.early_service = 1'b1;
     board.flow_check = 1'b0;
+    stale_by_stage();
     duplicate_cases();
     add_groups('{3, 4, 5, 6, 8, 16});
     start_traffic(300, 1);

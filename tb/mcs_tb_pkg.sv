@@ -519,6 +519,14 @@ package mcs_tb_pkg;
       return 1'b0;
     endfunction
 
+    // a directed case that knows where its return met a grant expects one cause
+    function void narrow_last_drop(int handle, int cause);
+      if (!last_drop_valid || !last_drop_fits(handle, cause))
+        fail($sformatf("drop of handle %h with cause %0d expected, against%s", handle, cause, last_drop_text()));
+      last_drop_handles = '{handle};
+      last_drop_causes = '{8'(1 << cause)};
+    endfunction
+
     function string last_drop_text();
       string text = "";
       foreach (last_drop_handles[k])

@@ -9,6 +9,10 @@ a flat ASAP7 design at 900 MHz with three lookup lanes, about 62,000 standard ce
 and 18 SRAM macros. The specification is in [doc/](doc/index.rst), starting with
 [the interface](doc/interface.rst).
 
+Release 1.0 is the three-lane block, `mcs`, and `mcs_eco` after the kit update, both signed off.
+The four-lane derivative `mcs_l4`, the same top with `MCS_LANES` = 4 on the updated kit, is in
+progress and not signed off: it is placed, and its routing, closure and sign-off are still to come.
+
 ![Routed ECO block, run eco_grid2](runs/layout_eco.png)
 
 The picture is the delivered block, the routed database of `mcs_eco` from run `eco_grid2` (commit
@@ -19,6 +23,22 @@ channel mouths kept free of cells (hatched), the M9 supply straps (VDD light red
 signal pins in green: ingress on the west edge, egress and return on the east edge, clock, reset,
 register port and scan on the south edge. The frozen block before the ECO is drawn the same way in
 [runs/layout_mcs.png](runs/layout_mcs.png).
+
+## Release 1.0
+
+Release 1.0 is commit 2742124. The release runs (`signoff run --release`, runs `release_mcs` and
+`release_eco` at 6323c1e) and the clean build (`clean_build_4` at 5701235) ran on the same inputs
+of every flow, ECO and hand-off stage, since the commits between them and 2742124 changed records,
+documents, the ECO's swap case and the drc draws only. `make signoff` from a fresh clone of
+2742124, in one invocation with no build/ and an empty `HOME` on an otherwise idle machine (run
+`clean_build_5`), finished in 2 h 32 min with exit 0: SIGNOFF PASS for `mcs` (28 checks) and
+`mcs_eco` (30 checks), every own check passing, and runs/signoff.csv unchanged by both `--record`
+runs. The figures below are those of the release's runs.
+
+Later work keeps release 1.0 buildable with its results unchanged. The lane count now comes from
+each level's design file, and the three-lane synthesized netlist is byte-equal to the release's
+(sha1 5ba027f3); how the later stages were shown unchanged is in
+[runs/released_unchanged.rst](runs/released_unchanged.rst).
 
 ## Targets and results
 
