@@ -1,23 +1,24 @@
 SIGNOFF_CORES ?= 8
 CI_LOGS = $(BUILD)/ci
 
-.PHONY: ci ci-released ci-l4 ci-function ci-early ci-early-eco check-lanes-selftest
+.PHONY: ci ci-flow ci-flow-l4 ci-function ci-early ci-early-eco check-lanes-selftest
 
-# The two sizes run side by side, each with its share of the cores, after the
-# kit update that both read. Each keeps its own log, printed at the end.
+# The function groups and the flow of each size run side by side, four parts
+# in all, after the kit update that both flows read. Each part keeps its own
+# log, and all four are printed at the end.
+CI_PARTS = ci-function ci-flow ci-function-l4 ci-flow-l4
 ci: kit
-	@mkdir -p $(CI_LOGS); status=0; \
-	$(MAKE) --no-print-directory -k ci-released FLOW_CORES=7 SIGNOFF_CORES=4 > $(CI_LOGS)/released.log 2>&1 & released=$$!; \
-	$(MAKE) --no-print-directory -k ci-l4 L4_CORES=7 SIGNOFF_CORES=4 > $(CI_LOGS)/l4.log 2>&1 & derivative=$$!; \
-	wait $$released || status=1; \
-	wait $$derivative || status=1; \
-	echo "=== released levels"; cat $(CI_LOGS)/released.log; \
-	echo "=== four-lane derivative"; cat $(CI_LOGS)/l4.log; \
+	@mkdir -p $(CI_LOGS); status=0; pids=""; \
+	for part in $(CI_PARTS); do \
+	  $(MAKE) --no-print-directory -k $$part FLOW_CORES=7 L4_CORES=7 SIGNOFF_CORES=4 > $(CI_LOGS)/$$part.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for part in $(CI_PARTS); do echo "=== $$part"; cat $(CI_LOGS)/$$part.log; done; \
 	exit $$status
 
-ci-released: ci-function check-floorplan-selftest eco-selftest eco-swap ci-early ci-early-eco check-floorplan check-lanes-selftest
+ci-flow: check-floorplan-selftest eco-selftest eco-swap ci-early ci-early-eco check-floorplan check-lanes-selftest
 
-ci-l4: ci-function-l4 ci-early-l4 check-floorplan-l4
+ci-flow-l4: ci-early-l4 check-floorplan-l4
 
 ci-function:
 	signoff run signoff/mcs.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_function

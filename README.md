@@ -77,6 +77,31 @@ each run that decided something ([runs/release.rst](runs/release.rst), [runs/eco
 | sign-off | SIGNOFF PASS | PASS, 28 checks (`signoff_grid2`) | PASS, 30 checks (`signoff_eco_grid2`) |
 | release | SIGNOFF PASS with `--release` | PASS, 29 checks (`release_mcs`) | PASS, 31 checks (`release_eco`) |
 
+## Four-lane derivative `mcs_l4`
+
+`mcs_l4` is the same top with `MCS_LANES` = 4 ([design_l4.json](design_l4.json)), built on the kit
+update from synthesis on, in build/flow_l4. It is placed on a floorplan of its own and judged by
+sign-off's early run; its clock tree, routing, closure and whole sign-off run are still to come, so
+it is not signed off. Its limits are [signoff/mcs_l4.limits.toml](signoff/mcs_l4.limits.toml), and
+its placement record is [runs/place_l4.rst](runs/place_l4.rst) (run `place_l4_b`, at commit
+59635d9).
+
+![Placed four-lane block, run place_l4](runs/place_l4.png)
+
+| target | limit | `mcs_l4` now |
+|---|---|---|
+| throughput | at least 7,600 copies per 1000 cycles | 7,710 (bench, test=workload); model 7,680 |
+| first copy latency | at most 9 cycles | 8 (bench, test=latency) |
+| cells | ceiling 100,000 | 74,701 synthesized (11,248 flops), 70,695 placed before the tree |
+| coverage, mutants | as released | L4_FUNCTION |
+| outline | 48% start, 1.3 tall to 1 wide | 204.39 x 265.68 um (54,302 um2), 47.6% |
+| placed timing at SS, raised capacitance | about 5% of the period (-55 ps) | -9.5 ps on placement parasitics, -59.6 ps on a global route |
+| reserve loop | met | +147.5 ps into the worst issue gate, ideal clock, no parallel prefix needed |
+| static drop at placement | aim 2.5% per rail | DROP_FIGURES |
+| SLVT share | at most 28% | 24.4% at placement |
+| scan | chains of at most 450 flops | 32 chains of 87 to 356 flops |
+| early run, floorplan check | pass | EARLY_FIGURES |
+
 ## Closed and open
 
 Both levels are signed off: SIGNOFF PASS for `mcs` (run `signoff_grid2`) and for `mcs_eco` (run
