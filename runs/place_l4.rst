@@ -12,7 +12,7 @@ Three placements of the same floorplan decided it. ``place_l4`` (at f17c328, the
 four-lane hold and arbiter) fixed the bands and the grid. ``place_l4_age4`` placed the first form
 of the age-order arbiter, with four rounds of logic, and missed by 206 ps. ``place_l4_b`` places the
 RTL as it now stands, with the two-round arbiter, and its figures are the derivative's figures at
-placement. The picture is of ``place_l4``; the floorplan of ``place_l4_b`` is the same.
+placement. The picture is of ``place_l4_b``.
 
 The released topology is kept: residue store in the west column, group table in north and south
 rows of four macros, lanes, allocator and tracker in the centre band, egress queues in the east
@@ -104,33 +104,40 @@ them to 0.40 um, which leaves 0.05 um to the other net's via stacks between them
 6.04% to 3.85%. A wider M9 pitch or a narrower M9 gives fewer or weaker straps under each bump,
 and both were worse. M8 over every rail left the macros' M4 VDD pins unconnected (PSM-0069).
 
-On the database of this run, with the M8 straps at 0.40 um, the drop reads:
+On the databases of ``place_l4`` and ``place_l4_b``, with the M8 straps at 0.40 um, the drop
+reads as follows (``make drop-l4``, each on the activity of its own RTL's workload):
 
-========================= ======= =======
-figure                    VDD     VSS
-========================= ======= =======
-worst static drop         2.60%   3.74%
-worst, mV                 18.2    26.2
-========================= ======= =======
+========================= ================= =================
+figure                    place_l4          place_l4_b
+========================= ================= =================
+cell power, macro power   18.0 mW, 51 mW    19.2 mW, 51 mW
+worst drop, VDD           2.60% (18.2 mV)   3.87% (27.1 mV)
+worst drop, VSS           3.74% (26.2 mV)   3.77% (26.4 mV)
+========================= ================= =================
 
-VDD is 0.1 points over the 2.5% that was aimed at and VSS 1.2 points over it, so the aim is not
-met. The worst VSS lies in the west half of the centre band, where the lanes are densest, midway
-between the VSS bumps at (50, 100), (100, 100), (50, 150) and (100, 150) um, and over the
-residue column. None of the settings tried closes it. The candidates left change the grid's
-structure, such as more M8 to M9 connection over the table macros, for which flow/pdn.tcl has no
-setting, and were not tried.
+The aim of 2.5% is not met on either rail. In ``place_l4_b`` the worst rail is VDD, in the centre
+band midway between the VDD bumps at (75, 75), (125, 75), (75, 125) and (125, 125) um, where the
+lanes are densest, and the worst VSS lies in the west half of the centre band and over the residue
+column, as in ``place_l4``. The four-lane workload runs faster on the final RTL (7,710 copies per
+1000 cycles, against 7,059 on f17c328), so the lanes draw more.
 
-.. image:: place_l4_drop_vss.png
+.. image:: place_l4_b_drop_vdd.png
 
-The map shows the worst drop on VSS in each 4 um square (pale under 0.5%, then steps of 0.5%,
-darkest over 2.5%), the macros in grey and the VSS source points in blue.
+The map shows the worst drop on VDD of ``place_l4_b`` in each 4 um square (pale under 0.5%, then
+steps of 0.5%, darkest over 2.5%), the macros in grey and the VDD source points in blue.
+``place_l4_drop_vss.png`` is the VSS map of ``place_l4``.
 
-The placement power leaves out the clock tree and the hold buffers. With the cells scaled to
-92 mW, about what the released block's cells drew at sign-off, the same analysis read 5.51% on
-VDD and 8.10% on VSS with the M8 straps at 0.40 um (5.74% and 8.63% on the released grid). The
-released block read 2.43% and 2.90% at sign-off with 138 mW, so this analysis is not calibrated
-to sign-off's and its figures serve to compare grids. The drop that counts is sign-off's on the
-routed database.
+The analysis is not sign-off's, so it was calibrated on the released block. ``make drop-place``
+on the released block's placement (run ``released_check``, the same placement as release 1.0,
+with its sources from signoff/mcs.toml) read 3.05% on VDD and 5.67% on VSS, with 15.2 mW of cells,
+where sign-off read 2.43% and 2.90% on the routed and closed block. Scaled by those ratios, the
+derivative's figures come to about 3.1% on VDD and 1.9% on VSS, which puts VDD over the 3% limit.
+The grid therefore needs more rework on VDD over the centre band before the first routing, such as
+M9 straps of each net closer together there or more M8 to M9 connection, for which flow/pdn.tcl has
+no setting yet. The placement power leaves out the clock tree and the hold buffers, and with the
+cells scaled to 92 mW, about what the released block's cells drew at sign-off, the same analysis
+read 5.51% on VDD and 8.10% on VSS on ``place_l4``. The drop that counts is sign-off's on the routed
+database.
 
 Placement
 ---------
@@ -209,30 +216,29 @@ is added at this step. ``make loop-report-l4`` writes them (flow/loop_report.tcl
 Checks
 ------
 
-``signoff run signoff/mcs_l4.toml --early`` on the placed database (``-j 4``) ended ``SIGNOFF
-PARTIAL`` with lock, placement (taps), exceptions, constrained and sdc passing and nothing
-failing. ``make check-floorplan-l4`` holds the placed database to the floorplan and scan targets
+``signoff run signoff/mcs_l4.toml --early`` on the placed database ended ``SIGNOFF PARTIAL`` with
+lock, placement (taps), exceptions, constrained and sdc passing and nothing failing, for
+``place_l4`` (``-j 4``) and for ``place_l4_b`` (``-j 2``, run ``l4_early_b``, 49,660 timed endpoints,
+18 exceptions). ``make check-floorplan-l4`` (here on ``place_l4_b``) holds the placed database to the floorplan and scan targets
 with the derivative's settings (build/flow_l4/settings.mk, flow/config.mk with ``L4_FLOW_ARGS``
 after it) and the sources of signoff/mcs_l4.toml to the bump model::
 
   PASS aspect: die 204.39 x 265.68 um, height over width 1.2999
-  PASS utilization: cells and macros cover 47.6% of the core at the floorplan
+  PASS utilization: cells and macros cover 47.5% of the core at the floorplan
   PASS keep-outs: 18 macros, 0 without a 1.08 um halo [], 10 channel blockages, cells inside 0 halos [] and 0 channels []
   PASS pin-sides: 1155 ports, 0 misplaced []
   PASS macro-orientation: 18 macros in 9 MY/R0 pairs facing across channels, 0 problems []
-  PASS scan-chains: 32 chains of 87 to 354 flops, 11029 of 11029 scan flops stitched []
+  PASS scan-chains: 32 chains of 87 to 356 flops, 11076 of 11076 scan flops stitched []
   PASS routing-layers: signals up to M7, supplies ['VDD', 'VSS'] on M8/M9, 0 problems []
   PASS power sources in signoff/mcs_l4.toml match the bump model on the grid: VDD 75, VSS 96 points
 
 Not checked
 -----------
 
-- Sign-off's drop. It needs a routed database, and the own analysis reads well above what
-  sign-off read on the released block, so neither the 2.5% aim nor the 3% limit is shown here.
+- Sign-off's drop. It needs a routed database. The own analysis misses the 2.5% aim on both rails,
+  and calibrated on the released block it puts VDD at about 3.1%, over the limit.
 - Hold, which is not meaningful before the clock tree, and the clock tree itself.
-- The RTL of commit 77fba9a, which changes the four-lane egress hold and intake arbiter. This
-  placement is of f17c328. The first placement took an earlier form of the hold change, so its
-  figures are not those of either commit.
-- Routing, DRC of the wider M8 straps (M8.S.6 to M8.S.8 are rules that stock blocks break too; no
-  other M8 or V8 rule is expected to change, but the deck has not run), and the throughput at four
-  lanes, which the bench reads below the specification's 7,600 on this RTL.
+- Routing, and DRC of the wider M8 straps (M8.S.6 to M8.S.8 are rules that stock blocks break too;
+  no other M8 or V8 rule is expected to change, but the deck has not run).
+- Placement timing repair: the flow repairs setup only after the tree, so the -59.6 ps on the
+  global route is before any sizing of the intake's select drivers.

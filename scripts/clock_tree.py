@@ -117,9 +117,10 @@ close $table
 """
 
 
-def flow_setting(names, folder):
+def flow_setting(names, folder, design):
     command = ["make", "--no-print-directory", f"--file={os.environ.get('FLOW_HOME', '/opt/orfs/flow')}/Makefile",
-               f"DESIGN_CONFIG={ROOT / 'flow/config.mk'}", f"WORK_HOME={folder}"] + [f"print-{name}" for name in names]
+               f"DESIGN_CONFIG={ROOT / 'flow/config.mk'}", f"DESIGN_FILE={design}", f"WORK_HOME={folder}"] + \
+        [f"print-{name}" for name in names]
     printed = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     settings = dict(re.findall(r"^(\w+): (.*)$", printed.stdout, flags=re.M))
     if printed.returncode or any(not settings.get(name) for name in names):
@@ -128,8 +129,8 @@ def flow_setting(names, folder):
 
 
 def measure(args, table, folder):
-    settings = flow_setting(["SLOW_LIB_FILES", "SDC_FILE", "SET_RC_TCL"], folder)
-    macros = json.loads((ROOT / "design.json").read_text())["macros"]
+    settings = flow_setting(["SLOW_LIB_FILES", "SDC_FILE", "SET_RC_TCL"], folder, args.design)
+    macros = json.loads((ROOT / args.design).read_text())["macros"]
     script = folder / "arrivals.tcl"
     script.write_text(ARRIVALS_TCL % {
         "libraries": settings["SLOW_LIB_FILES"], "database": Path(args.odb).resolve(), "built": not args.ideal,
@@ -155,6 +156,7 @@ def main():
     parser.add_argument("--sdc", help="constraints; default the flow's SDC_FILE")
     parser.add_argument("--spef", help="parasitics; default estimated from placement")
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--design", default="design.json", help="the level's design file")
     parser.add_argument("--ideal", action="store_true", help="leave clocks ideal (before a tree exists)")
     parser.add_argument("--out", default="build/checks/own/clock_tree")
     args = parser.parse_args()
