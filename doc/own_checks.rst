@@ -142,6 +142,26 @@ of the netlist is in exactly one chain and every ``scan_in`` bit has a chain.
 
    make scan-flush FINAL_ODB=build/flow/results/asap7/mcs/base/3_place.odb
 
+Lane count and drop at placement
+--------------------------------
+
+scripts/check_lanes.py counts the lanes of a synthesized netlist, the distinct ``g_lane[N]``
+blocks of the top, and compares them with the ``MCS_LANES`` define of the level's design file (3
+where the file gives none). The flow runs it after every synthesis, and ``make
+check-lanes-selftest`` runs it on the three-lane netlist against design_l4.json, where it must
+print ``FAIL lanes`` and exit with 1.
+
+``make drop-place`` (``make drop-l4`` for the derivative) estimates the static drop of a placed
+database, which sign-off's ``ir`` cannot judge before routing. A sign-off power run on the placed
+database writes the workload's activity and then stops at the extraction, which is expected.
+flow/drop_place.tcl gives each cell its power from the timer with that activity at TT, each macro
+the power of the limits, M8 and M9 sign-off's resistance, and feeds each net only at the sources
+of the sign-off configuration, and OpenROAD's ``analyze_power_grid`` reports the worst drop of each
+net. scripts/drop_map.py draws the worst drop in each 4 um square. The estimate leaves out the
+clock tree and the hold buffers and is not sign-off's: on the released block's placement it read
+3.05% on VDD and 5.67% on VSS where sign-off read 2.43% and 2.90% after routing, and it serves to
+compare grids.
+
 Self-test
 ---------
 

@@ -58,7 +58,8 @@ settings as release 1.0, and gave the same results:
      - the same
    * - ``mcs`` sign-off
      - SIGNOFF PASS (``signoff_grid2``)
-     - RESULT_MCS
+     - SIGNOFF PASS, 28 passed: setup +16.9 ps, hold +5.0 ps, power 138.17 mW, die 50,829 um2,
+       47,988 timed endpoints; runs/signoff.csv byte-equal after ``--record``
    * - ``mcs_eco`` sign-off
      - SIGNOFF PASS (``signoff_eco_grid2``)
      - RESULT_ECO

@@ -51,3 +51,30 @@ drc_eco_seed1,2026-12-21,482f802,sign-off drc only,,,,,0,,,"signoff run signoff/
 drc_eco_seed2,2026-12-21,482f802,sign-off drc only,,,,,0,,,"signoff run signoff/mcs_eco.toml --only drc --seed 2 -j 6 on eco_grid2: drc passes, 104 windows, 39 not in the draws before; 81,540 markers in 18 stock rules; 1,625 s"
 drc_eco_seed3,2026-12-21,482f802,sign-off drc only,,,,,0,,,"signoff run signoff/mcs_eco.toml --only drc --seed 3 -j 8 on eco_grid2: drc passes, 104 windows, 23 not in the draws before; 82,780 markers in 19 stock rules; 1,295 s; with signoff_eco_grid2 and seeds 1-2, 220 of the die's 520 windows checked (scripts/drc_windows.py)"
 clean_build_5,2026-12-21,2742124,make signoff from a fresh clone in one invocation,6.5,,5.9,,0,,62342,"a fresh clone of 2742124 with no build/ and an empty HOME, on a machine with nothing else running: make signoff in one invocation, 2 h 32 min, exit 0; mcs SIGNOFF PASS (28 checks), mcs_eco SIGNOFF PASS (30 checks, lock 2 of 2), every own check passing, runs/signoff.csv unchanged by both --record runs; mcs_eco setup +6.5 ps, hold +5.9 ps, drop 2.90%, power 138.7 mW of which 116.6 mW in the macros"
+place_l4_a,2026-12-21,f17c328 (uncommitted tracker change),placement,62.6,0,-0.2,0,,10327,69521,"mcs_l4 on the kit update; an uncommitted order tracker change (claim hold) reached synthesis during the run, so the netlist (73,584 cells) is not the one that sized the die (75,425 cells, 204.39 x 265.68 um); residue column 26 um, table channels 16 um, released grid; global-route RC WNS 6.7, TNS 0 (r5_valid -> tracker -> allocator -> intake count); 0 overflow, 23.05%; 47.0% util, 24.7% SLVT; used to compare grids"
+ir_l4_a,2026-12-21,f17c328 (uncommitted tracker change),sign-off power and ir (failed),,,,,,,,"signoff run signoff/mcs_l4.toml --only power,ir -D odb=3_place.odb of place_l4_a: both fail, extraction found no routed net; the workload ran on the placed netlist (7,385 copies per 1000 cycles) and its activity was kept for the own drop analysis"
+drop_l4_released_grid,2026-12-21,f17c328 (uncommitted tracker change),own drop analysis at placement,,,,,,,,"place_l4_a, grid as released (M9 1.16 at 4.32, M8 0.24, 4 VSS 3 VDD): VDD 2.91%, VSS 6.04% at 18.4 mW of cells and 51 mW of macros; worst VSS over the residue column and table rows; with cells scaled by 5 (92 mW) VDD 5.74%, VSS 8.63%"
+drop_l4_m8_full,2026-12-21,f17c328 (uncommitted tracker change),grid rebuild (failed),,,,,,,,"place_l4_a with M8 0.22 um over every rail: check_power_grid fails on VDD (PSM-0069), the macros' M4 VDD pins unconnected"
+drop_l4_m8_wide,2026-12-21,f17c328 (uncommitted tracker change),own drop analysis at placement,,,,,,,,"place_l4_a with M8 0.40 um: VDD 2.75%, VSS 3.85%; worst VSS in the centre band between the VSS bumps (70, 120 um); with cells scaled by 5 VDD 5.51%, VSS 8.10%; chosen"
+drop_l4_m9_wide,2026-12-21,f17c328 (uncommitted tracker change),own drop analysis at placement,,,,,,,,"place_l4_a with M9 1.97 um at 5.94 um and M8 0.40 um (5 VSS, 5 VDD): VDD 3.03%, VSS 4.91%; 50 and 72 source points against 75 and 96"
+drop_l4_m9_narrow,2026-12-21,f17c328 (uncommitted tracker change),own drop analysis at placement (stopped),,,,,,,,"place_l4_a with M9 0.98 um at 3.24 um and M8 0.40 um (3 VSS, 2 VDD): VDD 3.46%; VSS stopped once VDD was worse"
+place_l4,2026-12-21,f17c328,placement,50.2,0,-0.0,0,,10431,70702,"mcs_l4 from a fresh checkout of f17c328 with this run's files: make place-l4 at 7 threads; residue column 26 um, table channels 16 um, M8 straps 0.40 um; die 204.39 x 265.68 (75,425 cells at synthesis); global-route RC WNS -54.0, TNS -3007 (u_control group_index -> u_intake lane-0 descriptor entry, INVx1 on 14 fF and a BUFx2 on 34 loads); 0 overflow, 23.74%; 47.2% util, 25.1% SLVT; 32 chains of 87 to 354; reserve loop +362.5 ps worst into an issue gate on placement parasitics"
+power_l4,2026-12-21,f17c328,sign-off power (failed),,,,,,,,"signoff run signoff/mcs_l4.toml --only power -D odb=place_l4's 3_place.odb -j 4: fails, extraction found no routed net; its workload activity (7,059 copies per 1000 cycles) feeds make drop-l4"
+drop_l4,2026-12-21,f17c328,own drop analysis at placement,,,,,,,,"make drop-l4 on place_l4: VDD 2.60% (18.2 mV), VSS 3.74% (26.2 mV) at 18.0 mW of cells and 51 mW of macros; worst VSS in the west half of the centre band and over the residue column"
+early_l4,2026-12-21,f17c328,sign-off early,,,,,,,,"signoff run signoff/mcs_l4.toml --early place_l4's 3_place.odb -j 4: SIGNOFF PARTIAL, lock, placement, exceptions, constrained, sdc passed, none failed"
+check_floorplan_l4,2026-12-21,f17c328,floorplan check,,,,,,,,"make check-floorplan-l4 on place_l4: 7 of 7 passed (47.6% at the floorplan, 0 cells in halos or channels, 32 chains of 87 to 354), power sources match the bump model"
+synth_release_base,2026-12-21,2742124,synthesis,,,,,,8374,62220,"make synth in a clone of release 1.0: three-lane netlist sha1 5ba027f3, 1_synth.odb sha1 02b816eb, the reference for the released levels after the lane define"
+synth_define_a,2026-12-21,82f6876,synthesis,,,,,,8374,62220,"three lanes with the MCS_LANES default at the top of rtl/mcs.sv: same cells and the same 1_synth.odb, netlist differs from the release in 108 source attributes (line numbers) only; the default moved to rtl/mcs_defines.sv"
+synth_define,2026-12-21,f17c328,synthesis,,,,,,8374,62220,"three lanes with the default in rtl/mcs_defines.sv: netlist byte-equal to the release's (sha1 5ba027f3); lane check passes; four lanes on the kit update 75,425 cells, 11,201 flops"
+l4_function,2026-12-21,f17c328 (uncommitted copies hold),sign-off function at four lanes,,,,,,,,"signoff run signoff/mcs_l4.toml --only lock,design,bench,coverage,mutants: bench passes, workload 7,385 against 7,600 (goal not judged by --only), control mutants 13 of 20 (bar 14): FAIL"
+l4_function2,2026-12-21,77fba9a,sign-off function at four lanes,,,,,,,,"four-round age arbiter: bench 16 of 16, coverage pass, mutants 27 of 30 pass, control 13 of 20 FAIL (survivors 94 95 96 99 101 103 109; 96 and 109 the return lane's stale flags)"
+model_l4_hold,2026-12-21,77fba9a,reference model,,,,,,,,"python3 model/mcs_model.py --lanes 4 --arbiter rotation --hold lanes|copies --depth 8..12: lanes rule 7,082 (depth 8) to 7,368 (depth 12); copies rule 7,363 at depth 8; the loss at intake (2.76 descriptors a cycle, class waits 0.53, bank conflicts 0.46)"
+model_l4_arbiter,2026-12-21,59635d9,reference model,,,,,,,,"age order and follow: rotation 7,363, follow alone 7,509, age alone 7,465, both with four rounds 7,675, with two rounds 7,680 (seeds 1 to 3: 7,666 to 7,687); three lanes unchanged at 5,917"
+place_l4_age4,2026-12-21,77fba9a,placement,-206.1,-48959,-0.1,0,,,71342,"four-round age arbiter: 261 endpoints from u_control group_index through the group table's bank check and four rounds of arbitration into the intake lane entries; global route -252.8 ps; the arbiter was reduced to two rounds"
+l4_function3,2026-12-21,77fba9a (uncommitted bench case),sign-off function at both sizes,,,,,,,,"duplicates run checks the exact drop cause of a duplicate held through a grant of its pair: four lanes control mutants 15 of 20 (96 and 94 caught), three lanes 16 of 20; both SIGNOFF PARTIAL with nothing failed"
+place_l4_b,2026-12-21,59635d9,placement,-9.5,-50,-0.6,0,,10435,70695,"two-round age arbiter and four-lane hold: 74,701 cells at synthesis, 11,076 scan flops in 32 chains of 87 to 356, 47.2% utilization, 24.4% SLVT; global route -59.6 ps / -5,008 ps, 0 overflow (23.50%); reserve loop +147.5 ps worst into an issue gate, +398.0 ps from the ready flag"
+drop_l4_b,2026-12-21,59635d9,own drop analysis at placement,,,,,,,,"make drop-l4 on place_l4_b: VDD 3.87% (27.1 mV), VSS 3.77% (26.4 mV) at 19.2 mW of cells and 51 mW of macros; worst VDD in the centre band between the VDD bumps at x 75 and 125 um"
+drop_mcs_place,2026-12-21,f17c328,own drop analysis at placement,,,,,,,,"the same analysis on the released block's placement (released_check), sources of signoff/mcs.toml: VDD 3.05%, VSS 5.67% at 15.2 mW of cells, against sign-off's 2.43% and 2.90% on the routed block; the calibration of drop_l4_b"
+l4_early_b,2026-12-21,59635d9,sign-off early,,,,,,,,"signoff run signoff/mcs_l4.toml --early place_l4_b -j 2: SIGNOFF PARTIAL, lock, placement, exceptions, constrained, sdc passed, none failed; 49,660 timed endpoints"
+l4_function4,2026-12-21,59635d9,sign-off function at four lanes,,,,,,,,"signoff run signoff/mcs_l4.toml --only lock,design,bench,coverage,mutants -j 4: SIGNOFF PARTIAL, 5 passed; lines 99.5% (840 of 844), branches 98.9% (279 of 282), mutants 27 of 30, control 15 of 20; workload 7,710, first copy 8"
+mcs_function4,2026-12-21,59635d9,sign-off function at three lanes,,,,,,,,"signoff run signoff/mcs.toml --only lock,design,bench,coverage,mutants -j 3: SIGNOFF PARTIAL, 5 passed; lines 99.5% (814 of 818), branches 98.9% (277 of 280), mutants 26 of 30, control 16 of 20; workload 5,934, first copy 8"

@@ -93,43 +93,58 @@ its placement record is [runs/place_l4.rst](runs/place_l4.rst) (run `place_l4_b`
 | throughput | at least 7,600 copies per 1000 cycles | 7,710 (bench, test=workload); model 7,680 |
 | first copy latency | at most 9 cycles | 8 (bench, test=latency) |
 | cells | ceiling 100,000 | 74,701 synthesized (11,248 flops), 70,695 placed before the tree |
-| coverage, mutants | as released | L4_FUNCTION |
+| coverage, mutants | as released: 90% of lines and branches, 26 of 30 and 14 of 20 mutants | lines 99.5%, branches 98.9%, mutants 27 of 30 and 15 of 20 in control logic (run `l4_function4`) |
 | outline | 48% start, 1.3 tall to 1 wide | 204.39 x 265.68 um (54,302 um2), 47.6% |
 | placed timing at SS, raised capacitance | about 5% of the period (-55 ps) | -9.5 ps on placement parasitics, -59.6 ps on a global route |
 | reserve loop | met | +147.5 ps into the worst issue gate, ideal clock, no parallel prefix needed |
-| static drop at placement | aim 2.5% per rail | DROP_FIGURES |
+| static drop at placement | aim 2.5% per rail | missed: VDD 3.87%, VSS 3.77% (own analysis, `make drop-l4`) |
 | SLVT share | at most 28% | 24.4% at placement |
 | scan | chains of at most 450 flops | 32 chains of 87 to 356 flops |
-| early run, floorplan check | pass | EARLY_FIGURES |
+| early run, floorplan check | pass | SIGNOFF PARTIAL, 5 passed, none failed (run `l4_early_b`); floorplan check 8 of 8 |
 
 ## Closed and open
 
-Both levels are signed off: SIGNOFF PASS for `mcs` (run `signoff_grid2`) and for `mcs_eco` (run
+Release 1.0 is signed off: SIGNOFF PASS for `mcs` (run `signoff_grid2`) and for `mcs_eco` (run
 `signoff_eco_grid2`), with every own check passing on each database (`make own-checks`, `make
 eco-checks`), and `signoff run --release` gave SIGNOFF PASS at both levels (runs `release_mcs` and
-`release_eco`, [runs/release.rst](runs/release.rst)). `make signoff` from a clone with an empty
-build/ (run `clean_build_4` at commit 5701235, [runs/clean_build.rst](runs/clean_build.rst)) rebuilt
-both levels and gave SIGNOFF PASS at each, with every figure of both sign-off runs equal to the
-working build's save the RTL simulation's time, the ECO's changes and netlist byte-equal, and the
-hand-off views equal to the committed ones.
+`release_eco`, [runs/release.rst](runs/release.rst)). `make signoff` from a fresh clone of 2742124
+rebuilt both levels in one invocation and gave SIGNOFF PASS at each (run `clean_build_5`), as did
+the earlier resumed clean build (`clean_build_4`, [runs/clean_build.rst](runs/clean_build.rst)).
+After the lane define, `make signoff` in a fresh clone of f17c328 (run `released_check`,
+[runs/released_unchanged.rst](runs/released_unchanged.rst)) repeated the release stage by stage
+and gave RELEASED_CHECK.
 
-Closed: the specification, interface and review table; two Murphi models of the handle protocol and
-of the reserve pipeline; the Python reference model; the RTL of every unit at full size, frozen at
-bb5888d; the self-checking testbench (12 runs), with coverage and mutants in CI; constraints for
-the `func` and `shift` modes; the flow from synthesis to GDS with a designed floorplan, pin
-placement, a power grid on M8 and M9 across the core, scan swap and stitching (again by leaf group
-after the tree), a clock tree built over leaf clock gates, and a closure round on the routed
-database; the kit update, the ECO stage (82 cells changed, no banned instance found or left) and
-its own checks; the hand-off views, committed in [handoff/](handoff) and compared by sign-off.
+Closed for release 1.0: the specification, interface and review table; two Murphi models of the
+handle protocol and of the reserve pipeline; the Python reference model; the RTL of every unit at
+full size, frozen at bb5888d for three lanes; the self-checking testbench (12 runs), with coverage
+and mutants in CI; constraints for the `func` and `shift` modes; the flow from synthesis to GDS
+with a designed floorplan, pin placement, a power grid on M8 and M9 across the core, scan swap and
+stitching (again by leaf group after the tree), a clock tree built over leaf clock gates, and a
+closure round on the routed database; the kit update, the ECO stage (82 cells changed, no banned
+instance found or left) and its own checks; the hand-off views, committed in [handoff/](handoff)
+and compared by sign-off.
+
+Closed for `mcs_l4` in its first step: the lane count from each level's design file, with the
+netlist's lane check and its bad case in CI; the four-lane egress hold and intake arbiter, chosen
+by LANES, with the reference model's figures in the specification (Intake and arbitration,
+Ordering and the egress side, Throughput); the bench, coverage and mutants at four lanes; the
+derivative's flow on the kit update through placement, with its floorplan, grid settings, early
+run and floorplan check; review rows 24 to 28 in [doc/design_review.rst](doc/design_review.rst).
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
-- The clean build ran as four invocations of `make signoff` in one clone across commits 0c99da3
-  to 5701235 (two killed for memory by runs beside them, one stopped with a session), each taking
-  up where the last stopped; no single uninterrupted run from an empty build/ has been made (about
-  five hours by its stages' times). The release runs were not repeated on it.
-- Static drop: VSS reads 2.90% against the limit of 3% at both levels (the plan aimed at 2.5% to
-  leave room). Over the rows, each M8 strap joins M9 through the two cuts of a core stack at each
-  crossing, since a second via set there broke the V8 spacing rule.
+- `mcs_l4` is not signed off: its clock tree, routing, closure round, whole sign-off run, the
+  clean-checkout run of `make signoff-l4` (which now stops after the early run) and release 1.1
+  are still to come. Its die-area goal is not yet among its limits.
+- Static drop of `mcs_l4` at placement, an own analysis calibrated on the released block: VDD
+  3.87% and VSS 3.77% against the aim of 2.5% (about 3.1% and 1.9% at sign-off by the calibration,
+  VDD over the 3% limit). The grid needs more rework over the centre band before routing.
+- `mcs_l4`'s global-route timing at placement reads -59.6 ps, 4.6 ps beyond the 5% set for it
+  (-9.5 ps on placement parasitics), on the group index path into the intake arbiter, before any
+  setup repair.
+- The four-lane workload meets 7,600 by 1.4% (7,710), so later changes must be checked against it.
+- Static drop: VSS reads 2.90% against the limit of 3% at both released levels (the plan aimed at
+  2.5% to leave room). Over the rows, each M8 strap joins M9 through the two cuts of a core stack
+  at each crossing, since a second via set there broke the V8 spacing rule.
 - The ECO's swap and rebuild of banned cells did not run on this block, which has none. That code
   runs in `make eco-swap` (in CI) on a case of one instance of each of the 132 banned masters:
   none left, the xp33 case proved equal before and after by SAT, the sequential replacements equal
@@ -151,7 +166,7 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through placement, the early sign-off runs of `mcs` and `mcs_eco`, the floorplan check, and the ECO's swap case and self-tests |
+| `make ci` | the test command, in four parts side by side: bench, coverage and mutants through `signoff` at three and at four lanes; the flow through placement with the early sign-off runs of `mcs` and `mcs_eco`, the floorplan check, the lane check's bad case and the ECO's swap case and self-tests; the four-lane flow through placement with its early run and floorplan check |
 | `make sim` | builds the testbench and runs its 12 runs (`make sim TEST=workload` for one) |
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, under `build/flow/` |
@@ -166,6 +181,9 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 | `make eco-table` | the table of the cells that the ECO changed, with their slack before and after ([runs/eco_changes.rst](runs/eco_changes.rst)) |
 | `make handoff` | the integration views of the ECO block under `build/handoff` (`make handoff-update` copies the committed ones) |
 | `make layout-picture` | the picture of a routed database (`HANDOFF_ODB`, by default the ECO's) |
+| `make sim-l4`, `make synth-l4`, `make floorplan-l4`, `make place-l4` | the four-lane bench and flow stages, under `build/bench_l4` and `build/flow_l4` |
+| `make place-report-l4`, `make loop-report-l4`, `make drop-l4`, `make check-floorplan-l4` | the derivative's placement report, reserve loop slack, static drop at placement (`make drop-place` for the released block) and floorplan check |
+| `make signoff-l4` | the derivative from a clean checkout; in this step through placement and sign-off's early run |
 
 To rebuild and hand off: `make signoff` from a clean checkout builds both levels to GDS and signs
 them off, then `make handoff` has written the views of the ECO block into `build/handoff` (GDS,
