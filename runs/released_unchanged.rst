@@ -62,9 +62,18 @@ settings as release 1.0, and gave the same results:
        47,988 timed endpoints; runs/signoff.csv byte-equal after ``--record``
    * - ``mcs_eco`` sign-off
      - SIGNOFF PASS (``signoff_eco_grid2``)
-     - RESULT_ECO
+     - SIGNOFF PASS, 30 passed: setup +6.5 ps, hold +5.9 ps, power 138.7 mW, rebuilt 5 of 5
+       (the hand-off views equal the committed ones), frozen 5 of 5; runs/signoff.csv byte-equal
+       after ``--record``
 
-RESULT_NOTES
+The own checks passed on both databases as they did for the release (four-state check, SLVT 25.7%
+of 62,269 and of 62,342 cells, scan flush 32 of 32, no banned instance, macros and pins as
+frozen), save the clock tree check. At f17c328 it could not read the flow's settings, because
+flow/config.mk now stops without a design file, and so ``make signoff`` ended with exit 2 after 5 h
+28 min (15:45 to 21:14, beside the four-lane runs). The check was fixed to pass the level's design
+file (commit dcda460) and run again on the two rebuilt databases: 313.4 ps of insertion and 52.2 ps
+of skew for ``mcs``, 322.8 ps and 54.5 ps for ``mcs_eco``, as released. A whole ``make signoff``
+has not been repeated since that fix.
 
 Commits after f17c328 change inputs of the released flow only as follows: the four-lane RTL rules
 (three-lane netlist byte-equal, above), the floorplan digest's list of inputs (flow/config.mk and

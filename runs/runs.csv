@@ -78,3 +78,5 @@ drop_mcs_place,2026-12-21,f17c328,own drop analysis at placement,,,,,,,,"the sam
 l4_early_b,2026-12-21,59635d9,sign-off early,,,,,,,,"signoff run signoff/mcs_l4.toml --early place_l4_b -j 2: SIGNOFF PARTIAL, lock, placement, exceptions, constrained, sdc passed, none failed; 49,660 timed endpoints"
 l4_function4,2026-12-21,59635d9,sign-off function at four lanes,,,,,,,,"signoff run signoff/mcs_l4.toml --only lock,design,bench,coverage,mutants -j 4: SIGNOFF PARTIAL, 5 passed; lines 99.5% (840 of 844), branches 98.9% (279 of 282), mutants 27 of 30, control 15 of 20; workload 7,710, first copy 8"
 mcs_function4,2026-12-21,59635d9,sign-off function at three lanes,,,,,,,,"signoff run signoff/mcs.toml --only lock,design,bench,coverage,mutants -j 3: SIGNOFF PARTIAL, 5 passed; lines 99.5% (814 of 818), branches 98.9% (277 of 280), mutants 26 of 30, control 16 of 20; workload 5,934, first copy 8"
+released_check,2026-12-21,f17c328,make signoff from a fresh clone in one invocation,6.5,,5.9,0,0,,62342,"the released levels after the lane define, all stages rebuilt (runs/released_unchanged.rst): same die, HPWL 616,671.7 um, route 36,641 to 0, closure 115 cells, ECO 82 cells; mcs SIGNOFF PASS (28 checks, setup +16.9 ps, hold +5.0 ps), mcs_eco SIGNOFF PASS (30 checks, setup +6.5 ps, hold +5.9 ps, rebuilt 5 of 5, frozen 5 of 5), runs/signoff.csv unchanged; the own clock tree check failed on reading the flow settings (exit 2 after 5 h 28 min), fixed in dcda460 and passing on both rebuilt databases (313.4/52.2 and 322.8/54.5 ps)"
+ci_local,2026-12-21,767310b,.ci/run in a fresh clone,,,,,,,,"CI=true, empty HOME, four parts side by side: CI_EXIT=0 after 2,546 s; mcs and mcs_l4 function groups SIGNOFF PARTIAL with nothing failed, both flows through placement, early runs of mcs, mcs_eco and mcs_l4, floorplan checks of both sizes, lane check's bad case, ECO self-tests and swap case"

@@ -112,7 +112,10 @@ rebuilt both levels in one invocation and gave SIGNOFF PASS at each (run `clean_
 the earlier resumed clean build (`clean_build_4`, [runs/clean_build.rst](runs/clean_build.rst)).
 After the lane define, `make signoff` in a fresh clone of f17c328 (run `released_check`,
 [runs/released_unchanged.rst](runs/released_unchanged.rst)) repeated the release stage by stage
-and gave RELEASED_CHECK.
+and gave SIGNOFF PASS for `mcs` (28 checks) and `mcs_eco` (30 checks) with runs/signoff.csv
+unchanged by both `--record` runs. Its own clock tree check failed there on a fault of the flow
+settings' reading, fixed in dcda460 and passing since on both rebuilt databases with the release's
+figures; the whole target has not been run again since that fix.
 
 Closed for release 1.0: the specification, interface and review table; two Murphi models of the
 handle protocol and of the reserve pipeline; the Python reference model; the RTL of every unit at
