@@ -242,7 +242,8 @@ is set. Let n be the number of pipelines in the mask and T the threshold (2, 3 o
 * When n exceeds T, the job sends copies to the two lowest-numbered pipelines of the mask and
   splits the other n - 2 pipelines, in ascending order, into two halves. Half 0 takes the first
   ceil((n - 2)/2) of them and half 1 the rest, so half 1 is empty only when n is 3. The job is
-  granted a free pair. The residue of each non-empty half is the bitmap with every bit outside
+  granted a free pair, in the order that the Specification document gives (section Handles and
+  returns, Grants), and the pair number appears in the handle field at the egress ports. The residue of each non-empty half is the bitmap with every bit outside
   the half's pipelines cleared, and it is stored under ``{pair, half}``. The copy to the lower
   served pipeline carries ``{pair, 0}``. The copy to the higher one carries ``{pair, 1}`` when
   half 1 is non-empty, and no handle otherwise.

@@ -227,13 +227,57 @@ the free pairs.
 
 **Grants.** A split job is granted a free pair at stage 5, and the pair leaves both the free set and
 the committed count. The bitmap bank of a handle is ``{pair[0], half}``, so at most one even and one
-odd pair are granted in a cycle, and then the four banks take one residue write each. The return
-lane takes the first grant of the cycle and the descriptor lanes take what remains, in lane order.
-The first grant of a cycle takes the even and the odd pair in turn, from one cycle with a grant to
-the next, and a second grant takes the other parity, so that both context queues drain at the same
-rate. A parity is not granted while the context write queue of its bank is full (see Memories). When
-a descriptor lane finds no grant left, that lane and every later lane, the return lane included,
-wait at stage 5, and the pipeline stands still.
+odd pair are granted in a cycle, and then the four banks take one residue write each. The allocator
+offers one candidate pair of each parity in a cycle (see below). A parity is ready when it has a
+candidate and the context write queue of its bank is not full (see Memories).
+
+The lanes at stage 5 that need a pair and do not hold one yet are served in a fixed order, the
+return lane first and then the descriptor lanes from lane 0 up, which at four lanes ends with
+lane 2. The first lane in that order takes the first grant and the second lane the second grant.
+A third or fourth lane gets no grant in that cycle. A flag chooses the parity of the first grant.
+It is even after ``rst_n`` and flips at the end of every cycle in which a lane needs a pair, whether
+a grant is made or not, so that both context queues drain at the same rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Even ready
+     - Odd ready
+     - Flag
+     - First grant
+     - Second grant
+   * - yes
+     - yes
+     - even
+     - even
+     - odd
+   * - yes
+     - yes
+     - odd
+     - odd
+     - even
+   * - yes
+     - no
+     - either
+     - even
+     - none
+   * - no
+     - yes
+     - either
+     - odd
+     - none
+   * - no
+     - no
+     - either
+     - none
+     - none
+
+Two descriptor splits that reach stage 5 together, with no split on the return lane and both
+parities ready, therefore take the candidates of both parities, the lower-numbered lane the one of
+the flag's parity. When a lane finds no grant, that lane waits at stage 5 with every lane of a
+higher number, the return lane included, and the pipeline stands still. The lanes still without a
+pair are served in the next cycle in the same order, from the next candidates.
 
 A lane keeps a grant that it has taken while it waits. Grants are made even in a cycle in which the
 reserve hold or a job of three or four copies holds the stage. Giving a grant up while the stage
@@ -245,9 +289,17 @@ With the grant kept, the descriptor is granted the next even pair in the followi
 size the state needs at least six free even pairs, one committed to the return's half and five to
 the descriptor.
 
-The allocator chooses the next free pair of each parity a cycle ahead, from the registered pending
-bits. A pair that a return frees at stage 5 in cycle c can therefore be granted from cycle c + 3
-on.
+The candidate of each parity is held in a register and chosen a cycle ahead, from the registered
+pending bits. It is the lowest-numbered free pair of that parity, leaving out the current candidate
+and the pair of that parity granted in the cycle before, whose pending bits are not set yet. A new
+candidate is chosen only at the end of a cycle in which the candidate is granted or none is held.
+Otherwise the candidate stays, even when a lower-numbered pair of its parity is freed meanwhile.
+After ``rst_n`` the candidates are pairs 0 and 1, and while no pair is freed the even pairs are
+granted as 0, 2, 4 and so on and the odd pairs as 1, 3, 5 and so on. A freed pair joins no queue
+and is found again by its number. A pair that a return frees at stage 5 in cycle c is seen by the
+choices from cycle c + 2 on, and it becomes the candidate at the first of them in which it is the
+lowest free pair of its parity. It can therefore be granted from cycle c + 3 on, and only once the
+candidate held in cycle c + 2, if there is one, has been granted.
 
 **Pending bits.** Both bits of a pair are set at its grant, the bit of half 1 only when half 1 is
 non-empty. The return lane reads the bit of its return at stage 4, and a return that completes its

@@ -134,10 +134,17 @@ where sign-off read 2.43% and 2.90% on the routed and closed block. Scaled by th
 derivative's figures come to about 3.1% on VDD and 1.9% on VSS, which puts VDD over the 3% limit.
 The grid therefore needs more rework on VDD over the centre band before the first routing, such as
 M9 straps of each net closer together there or more M8 to M9 connection, for which flow/pdn.tcl has
-no setting yet. The placement power leaves out the clock tree and the hold buffers, and with the
-cells scaled to 92 mW, about what the released block's cells drew at sign-off, the same analysis
-read 5.51% on VDD and 8.10% on VSS on ``place_l4``. The drop that counts is sign-off's on the routed
-database.
+no setting yet. The placement power leaves out the clock tree and the hold buffers.
+
+At sign-off the released block's cells drew 22.1 mW, the 138.7 mW of ``mcs_eco`` less 116.6 mW in
+the macros' typical views (run ``clean_build_5``, the same in ``released_check``). The grid
+comparison also ran the analysis with the power of every cell multiplied by 5, on ``place_l4_a``
+with the M8 straps at 0.40 um (run ``drop_l4_m8_wide``). With 91.8 mW of cells and the macros at
+51 mW it read 5.51% on VDD and 8.10% on VSS, against 2.75% and 3.85% unscaled. Its total of
+142.8 mW is near sign-off's, but it puts about four times the released cells' power on the rows and
+less than half of sign-off's macro power on the macros. The scaled figures show only that the drop
+of this grid about doubles when its current doubles (69.4 to 142.8 mW). They are not a prediction
+of the sign-off drop, which counts on the routed database.
 
 Placement
 ---------

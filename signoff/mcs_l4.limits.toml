@@ -97,3 +97,9 @@ min = 7600
 [[goal]]
 figure = "bench_max_first_copy_cycles"
 max = 9
+
+# outline at the four-lane synthesis, 48% starting utilization, 1.3 tall to 1
+# wide (204.39 x 265.68 um), fixed at the derivative's RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 54500
