@@ -23,26 +23,28 @@ check-floorplan-selftest:
 	fi; \
 	echo "check_floorplan.py fails the bad case, as it must"
 
-# Static drop at placement, an own analysis, since sign-off's drop needs a
-# routed database. A sign-off power run on the placed database simulates the
+# Static drop before routing, an own analysis, since sign-off's drop needs a
+# routed database. A sign-off power run on the unrouted database simulates the
 # workload and writes its activity before it stops at the extraction, which
 # finds no routed net. flow/drop_place.tcl then takes each cell's power from
 # the timer with that activity, each macro's from the limits, and feeds each
 # net only at the sources of the sign-off configuration.
 DROP_TOML ?= signoff/mcs.toml
-DROP_NAME = $(basename $(notdir $(DROP_TOML)))
-DROP_ACTIVITY = $(BUILD)/signoff/$(DROP_NAME)_power_place/activity/activity.tcl
+# the placed database, or the one after the clock tree with the tree's power in
+DROP_STAGE ?= 3_place
+DROP_ODB = $(dir $(PLACED_ODB))$(DROP_STAGE).odb
+DROP_NAME = $(basename $(notdir $(DROP_TOML)))_$(DROP_STAGE)
+DROP_ACTIVITY = $(BUILD)/signoff/$(DROP_NAME)_power/activity/activity.tcl
 DROP_REPORTS = $(FLOW_BUILD)/reports/asap7/mcs/base
 
-power-place: $(PLACED_ODB)
-	-signoff run $(DROP_TOML) --only power -D odb=$(abspath $(PLACED_ODB)) -j 2 --out $(BUILD)/signoff/$(DROP_NAME)_power_place
+power-place: $(DROP_ODB)
+	-signoff run $(DROP_TOML) --only power -D odb=$(abspath $(DROP_ODB)) -j 2 --out $(BUILD)/signoff/$(DROP_NAME)_power
 	@test -s $(DROP_ACTIVITY) || { echo "the power run wrote no activity: $(DROP_ACTIVITY)"; exit 1; }
 
 drop-place: power-place
-	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) run RUN_SCRIPT=$(CURDIR)/flow/drop_place.tcl RUN_LOG_NAME_STEM=drop_place \
-	  DROP_ACTIVITY=$(abspath $(DROP_ACTIVITY)) DROP_TOML=$(CURDIR)/$(DROP_TOML)
+	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) run RUN_SCRIPT=$(CURDIR)/flow/drop_place.tcl RUN_LOG_NAME_STEM=drop_$(DROP_STAGE) \
+	  DROP_ACTIVITY=$(abspath $(DROP_ACTIVITY)) DROP_TOML=$(CURDIR)/$(DROP_TOML) DROP_STAGE=$(DROP_STAGE)
 	@for net in VDD VSS; do \
-	  $(PYTHON) scripts/drop_map.py $(DROP_REPORTS)/drop_$$net.csv $(DROP_REPORTS)/place_picture.tsv $(DROP_REPORTS)/drop_$$net.png \
-	    --net $$net --toml $(DROP_TOML) || exit 1; \
+	  $(PYTHON) scripts/drop_map.py $(DROP_REPORTS)/drop_$(DROP_STAGE)_$$net.csv $(DROP_REPORTS)/place_picture.tsv \
+	    $(DROP_REPORTS)/drop_$(DROP_STAGE)_$$net.png --net $$net --toml $(DROP_TOML) || exit 1; \
 	done
-

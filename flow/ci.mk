@@ -1,12 +1,12 @@
 SIGNOFF_CORES ?= 8
 CI_LOGS = $(BUILD)/ci
 
-.PHONY: ci ci-flow ci-flow-l4 ci-function ci-early ci-early-eco check-lanes-selftest
+.PHONY: ci ci-flow ci-flow-l4 ci-function ci-selftest ci-early ci-early-eco check-lanes-selftest
 
-# The function groups and the flow of each size run side by side, four parts
-# in all, after the kit update that both flows read. Each part keeps its own
-# log, and all four are printed at the end.
-CI_PARTS = ci-function ci-flow ci-function-l4 ci-flow-l4
+# The flow of each size, the function groups of each size and the self-tests
+# run side by side, five parts in all, after the kit update that both flows
+# read. Each part keeps its own log, and all are printed at the end.
+CI_PARTS = ci-flow ci-flow-l4 ci-function-l4 ci-function ci-selftest
 ci: kit
 	@mkdir -p $(CI_LOGS); status=0; pids=""; \
 	for part in $(CI_PARTS); do \
@@ -16,9 +16,22 @@ ci: kit
 	for part in $(CI_PARTS); do echo "=== $$part"; cat $(CI_LOGS)/$$part.log; done; \
 	exit $$status
 
-ci-flow: check-floorplan-selftest eco-selftest eco-swap ci-early ci-early-eco check-floorplan check-lanes-selftest
+# Each flow part places its level, then runs the checks of that placement
+# side by side. -o marks the placement as made, so that no check enters the
+# flow again while the others read its results. The placement report and
+# picture judge nothing, so CI leaves them out.
+CI_CHECKS = $(MAKE) --no-print-directory -k -j -O
 
-ci-flow-l4: ci-early-l4 check-floorplan-l4
+ci-flow:
+	$(MAKE) --no-print-directory place-database
+	$(CI_CHECKS) -o synth -o place ci-early ci-early-eco check-floorplan check-lanes-selftest
+
+ci-flow-l4: kit l4-settings
+	$(L4) place-database
+	$(CI_CHECKS) -o place-l4 ci-early-l4 check-floorplan-l4
+
+# the own checks' bad cases, which need no placement
+ci-selftest: check-floorplan-selftest eco-selftest eco-swap
 
 ci-function:
 	signoff run signoff/mcs.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_function

@@ -5,7 +5,12 @@
 # variant, from which the flow writes the final views again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_closure_in.odb 5_closure_in.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+# a level on the kit update takes its RC from there
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 source $::env(VIA_RC_TCL)
 # a session of the flow's run target sets no dont_use of its own
 set_dont_use $::env(DONT_USE_CELLS)

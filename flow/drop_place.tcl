@@ -1,9 +1,9 @@
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(DROP_STAGE).odb
 global_connect
 foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
-read_sdc $::env(RESULTS_DIR)/3_place.sdc
+read_sdc $::env(RESULTS_DIR)/$::env(DROP_STAGE).sdc
 if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
   source $::env(LAYER_PARASITICS_FILE)
 } else {
@@ -86,5 +86,5 @@ foreach net {VDD VSS} {
     odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
   }
   $bpin setPlacementStatus FIRM
-  analyze_power_grid -net $net -voltage_file $::env(REPORTS_DIR)/drop_$net.csv
+  analyze_power_grid -net $net -voltage_file $::env(REPORTS_DIR)/drop_$::env(DROP_STAGE)_$net.csv
 }

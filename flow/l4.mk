@@ -2,16 +2,21 @@ L4_DESIGN_FILE := design_l4.json
 L4_BUILD := $(BUILD)/flow_l4
 L4_RESULTS = $(call FLOW_RESULTS,$(L4_BUILD))
 L4_PLACED_ODB = $(L4_RESULTS)/3_place.odb
-# the derivative's flow runs at a thread count of its own, so that it can run
-# beside the released levels' and repeat its result
-L4_CORES ?= 7
+# The derivative's flow runs at a thread count of its own, the one that gave
+# its signed-off result, since the router repeats its result only at the same
+# count. CI places it at a count of its own.
+L4_CORES ?= 14
 # settings of the derivative's flow that differ from the released block's
 # The residue column and the table channels are widened for the fourth lane,
 # from the synthesized area of each band's units. The M8 straps are widened to
 # 0.40 um, the most that leaves 0.05 um to the other net's via stacks beside
 # them, since most VSS bumps land over the table macros and reach the rows
 # through M8 (runs/place_l4.rst).
-L4_FLOW_ARGS ?= FLOORPLAN_RESIDUE_WIDTH=26.0 FLOORPLAN_TABLE_CHANNEL=16.0 PDN_M8_WIDTH=0.40
+# The placer's target density is lowered from 0.60 to 0.55, at which the
+# centre units need 8,560 of the centre band's 9,020 um2, so that the lanes
+# spread over the whole band and draw less current where it is densest. At
+# 0.60 they left its north-east corner empty (runs/route_l4.rst).
+L4_FLOW_ARGS ?= FLOORPLAN_RESIDUE_WIDTH=26.0 FLOORPLAN_TABLE_CHANNEL=16.0 PDN_M8_WIDTH=0.40 PLACE_DENSITY=0.55
 L4_SETTINGS = $(L4_BUILD)/settings.mk
 
 # The derivative is the same top with its own design file, on the kit update
@@ -19,7 +24,9 @@ L4_SETTINGS = $(L4_BUILD)/settings.mk
 L4 = $(MAKE) --no-print-directory DESIGN_FILE=$(L4_DESIGN_FILE) FLOW_BUILD=$(L4_BUILD) FLOW_KIT=$(KIT) \
 	FLOW_CORES=$(L4_CORES) FLOW_ARGS='$(L4_FLOW_ARGS)' BENCH_BUILD=$(BUILD)/bench_l4 PLACED_ODB=$(L4_PLACED_ODB)
 
-.PHONY: sim-l4 synth-l4 l4-settings floorplan-l4 place-l4 place-report-l4 loop-report-l4 l4-loop-report drop-l4 check-floorplan-l4 ci-function-l4 ci-early-l4 signoff-l4
+.PHONY: sim-l4 synth-l4 l4-settings floorplan-l4 place-l4 place-report-l4 cts-l4 route-l4 closure-l4 loop-report-l4 \
+	l4-loop-report drop-l4 check-floorplan-l4 ci-function-l4 ci-early-l4 signoff-l4 signoff-l4-run l4-checks handoff-l4 \
+	handoff-update-l4 drc-seeds-l4
 
 sim-l4:
 	$(L4) sim
@@ -42,15 +49,29 @@ place-l4: kit l4-settings
 place-report-l4: kit
 	$(L4) place-report
 
-# reserve loop slack at each lane, on the placed design
+cts-l4: kit l4-settings
+	$(L4) cts
+
+route-l4: kit l4-settings
+	$(L4) route
+
+# the routed derivative's closure round, which sign-off reads
+closure-l4: kit l4-settings
+	$(L4) closure CLOSURE_CORES=$(L4_CORES)
+
+# reserve loop slack at each lane, after placement or, with
+# LOOP_STAGE=4_cts, on the built tree
+LOOP_STAGE ?= 3_place
 loop-report-l4: kit
 	$(L4) l4-loop-report
 
 l4-loop-report:
-	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) run RUN_SCRIPT=$(CURDIR)/flow/loop_report.tcl RUN_LOG_NAME_STEM=loop_report
-	@cat $(FLOW_BUILD)/reports/asap7/mcs/base/place_loop.txt
+	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) run RUN_SCRIPT=$(CURDIR)/flow/loop_report.tcl RUN_LOG_NAME_STEM=loop_$(LOOP_STAGE) \
+	  LOOP_STAGE=$(LOOP_STAGE)
+	@cat $(FLOW_BUILD)/reports/asap7/mcs/base/$(LOOP_STAGE)_loop.txt
 
-# static drop of the placed derivative, on its own workload activity
+# static drop of the derivative before routing, on its own workload activity
+# (DROP_STAGE=4_cts after the tree)
 drop-l4: kit
 	$(L4) drop-place DROP_TOML=signoff/mcs_l4.toml
 
@@ -64,6 +85,50 @@ ci-function-l4:
 ci-early-l4: place-l4
 	signoff run signoff/mcs_l4.toml --early $(L4_PLACED_ODB) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_early_l4
 
-# In this step the derivative is built through placement and judged by the
-# early run.
-signoff-l4: ci-early-l4
+# hand-off views of the derivative, as of the ECO block, from its closure round
+L4_CLOSURE = $(L4_BUILD)/results/asap7/mcs/closure
+L4_FINAL_ODB = $(L4_CLOSURE)/6_final.odb
+L4_HANDOFF = $(BUILD)/handoff_l4
+L4_CHECKS = $(BUILD)/checks/l4
+L4_HANDOFF_VARS = HANDOFF_ODB=$(L4_FINAL_ODB) HANDOFF_BUILD=$(L4_HANDOFF)
+L4_HANDOFF_VIEWS = mcs.lef mcs_ss.lib mcs_tt.lib mcs_ff.lib mcs_pins.tsv
+
+handoff-l4: closure-l4
+	$(MAKE) --no-print-directory handoff $(L4_HANDOFF_VARS)
+
+# the committed views of the derivative, beside the released ones
+handoff-update-l4: handoff-l4
+	mkdir -p handoff/l4
+	cp $(addprefix $(L4_HANDOFF)/,$(L4_HANDOFF_VIEWS)) handoff/l4/
+
+# the own checks on the derivative's final database: scan flush, four-state
+# simulation, clock tree, Vt share, floorplan and the kit update's banned masters
+l4-checks: closure-l4 check-floorplan-l4
+	@status=0; \
+	$(PYTHON) scripts/check_banned.py $(L4_FINAL_ODB) --banned $(KIT)/banned.tsv || status=1; \
+	$(MAKE) --no-print-directory -k own-checks OWN_RESULTS=$(L4_CLOSURE) OWN_CHECKS=$(L4_CHECKS) \
+	  OWN_DESIGN=$(L4_DESIGN_FILE) OWN_KIT=$(KIT) || status=1; \
+	exit $$status
+
+# further drc draws on the derivative's GDS
+drc-seeds-l4: closure-l4
+	@status=0; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/mcs_l4.toml --only drc --seed $$seed -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/drc_l4_seed$$seed || status=1; \
+	done; \
+	$(PYTHON) scripts/drc_windows.py $(BUILD)/signoff/l4 $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_l4_seed$(seed)) || status=1; \
+	exit $$status
+
+# The derivative from a clean checkout: the flow to GDS and its closure round,
+# the hand-off views, the whole sign-off run with its record, then the own
+# checks and the further drc draws. Every part runs even when an earlier one
+# fails, and the target fails if any did.
+signoff-l4: handoff-l4
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-l4-run || status=1; \
+	$(MAKE) --no-print-directory -k l4-checks || status=1; \
+	$(MAKE) --no-print-directory drc-seeds-l4 || status=1; \
+	exit $$status
+
+signoff-l4-run:
+	signoff run signoff/mcs_l4.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/l4

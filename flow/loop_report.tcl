@@ -1,6 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage $::env(LOOP_STAGE)
+load_design $stage.odb $stage.sdc
 set reports $::env(REPORTS_DIR)
+# after the tree the clocks are propagated
+if {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
 
 # the reserve loop, from the context ready flags through the allocator's take
 # count to each lane's issue gate
@@ -12,10 +17,10 @@ foreach cell [get_cells g_lane*u_lane/u_issue_gate.u_cell] {
   lappend gates [get_full_name $cell]
 }
 # per lane: the worst path into the issue gate, then the ready flag's path
-file delete $reports/place_loop.txt
+file delete $reports/${stage}_loop.txt
 foreach lane [lsort -dictionary $gates] {
-  report_checks -path_delay max -to [get_pins $lane/ENA] -format end -digits 1 >> $reports/place_loop.txt
-  report_checks -path_delay max -from $ready -through $take -to [get_pins $lane/ENA] -format end -digits 1 >> $reports/place_loop.txt
+  report_checks -path_delay max -to [get_pins $lane/ENA] -format end -digits 1 >> $reports/${stage}_loop.txt
+  report_checks -path_delay max -from $ready -through $take -to [get_pins $lane/ENA] -format end -digits 1 >> $reports/${stage}_loop.txt
 }
 report_checks -path_delay max -to [get_pins g_lane*u_lane/u_issue_gate.u_cell/ENA] \
-  -group_path_count 4 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/place_loop.rpt
+  -group_path_count 4 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${stage}_loop.rpt

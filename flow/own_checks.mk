@@ -2,17 +2,20 @@ BUILD ?= build
 OWN_CHECKS := $(BUILD)/checks/own
 OWN_RESULTS ?= $(BUILD)/flow/results/asap7/mcs/closure
 FINAL_ODB ?= $(OWN_RESULTS)/6_final.odb
+# a level's design file, and the kit update's folder for a level built on it
+OWN_DESIGN ?= design.json
+OWN_KIT ?=
 
 .PHONY: own-checks xcheck xcheck-netlist slvt-share clock-tree scan-flush own-checks-selftest
 
 own-checks: xcheck xcheck-netlist slvt-share clock-tree scan-flush
 
 xcheck:
-	python3 scripts/xcheck.py --out $(OWN_CHECKS)/xcheck
+	python3 scripts/xcheck.py --design $(OWN_DESIGN) --out $(OWN_CHECKS)/xcheck
 
 # the final netlist, which carries the scan chains
 xcheck-netlist:
-	python3 scripts/xcheck.py --netlist $(FINAL_ODB) --out $(OWN_CHECKS)/xcheck_netlist
+	python3 scripts/xcheck.py --design $(OWN_DESIGN) --netlist $(FINAL_ODB) --out $(OWN_CHECKS)/xcheck_netlist
 
 slvt-share:
 	python3 scripts/slvt_share.py $(FINAL_ODB)
@@ -25,6 +28,7 @@ clock-tree:
 	@status=0; \
 	for clock in clk reg_clk; do \
 	  python3 scripts/clock_tree.py --odb $(CLOCK_ODB) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) --clock $$clock \
+	    --design $(OWN_DESIGN) $(if $(OWN_KIT),--kit $(OWN_KIT)) \
 	    --out $(OWN_CHECKS)/clock_tree_$$clock || status=1; \
 	done; \
 	exit $$status

@@ -2,7 +2,7 @@ FLOW_MACROS = fakeram_256x128 fakeregfile_128x64 fakeram7_256x34
 FLOW_STAT = $(FLOW_BUILD)/reports/asap7/mcs/base/synth_stat.txt
 RESULTS = $(call FLOW_RESULTS,$(FLOW_BUILD))
 
-.PHONY: floorplan place place-report
+.PHONY: floorplan place place-database place-report
 
 PLACE_PICTURE = $(FLOW_BUILD)/reports/asap7/mcs/base/place.png
 
@@ -16,21 +16,26 @@ floorplan: synth $(FLOW_BUILD)/die.mk
 	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) floorplan
 	@$(call STAMP,$(RESULTS)/2_1_floorplan.odb,$(FLOORPLAN_INPUTS))
 
-place: floorplan
+place-database: floorplan
 	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) place
 	@$(call STAMP,$(RESULTS)/3_3_place_gp.odb,$(PLACE_INPUTS))
+
+# the report is redone only for a new placement
+place: place-database
 	@if [ ! -e $(PLACE_PICTURE) ] || [ "$$(cat $(PLACE_PICTURE).inputs 2>/dev/null)" != "$$(sha1sum < $(RESULTS)/3_place.odb)" ]; then \
-	  $(MAKE) --no-print-directory place-report && sha1sum < $(RESULTS)/3_place.odb > $(PLACE_PICTURE).inputs; fi
+	  $(MAKE) --no-print-directory place-report; fi
 
 # worst paths, congestion and the picture of the placed design
 place-report:
 	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report
 	$(PYTHON) scripts/place_picture.py $(FLOW_BUILD)/reports/asap7/mcs/base/place_picture.tsv $(PLACE_PICTURE)
+	@sha1sum < $(RESULTS)/3_place.odb > $(PLACE_PICTURE).inputs
 
 .PHONY: cts route final
 
-cts: place
+# the tree needs the placed database only, not its report
+cts: place-database
 	$(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) cts
 	@$(call STAMP,$(RESULTS)/4_1_cts.odb,$(CTS_INPUTS))
 

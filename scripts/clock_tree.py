@@ -129,7 +129,13 @@ def flow_setting(names, folder, design):
 
 
 def measure(args, table, folder):
-    settings = flow_setting(["SLOW_LIB_FILES", "SDC_FILE", "SET_RC_TCL"], folder, args.design)
+    settings = flow_setting(["SLOW_LIB_FILES", "SDC_FILE", "SET_RC_TCL", "ADDITIONAL_LIBS"], folder, args.design)
+    if args.kit:
+        # a level on the kit update is timed on its Liberty
+        libraries = sorted(str(path) for path in Path(args.kit).glob("lib/asap7sc7p5t_*_SS_nldm_*.lib*"))
+        if len(libraries) < 15:
+            sys.exit(f"FAIL the kit update under {args.kit} has {len(libraries)} slow Liberty files, not 15")
+        settings["SLOW_LIB_FILES"] = " ".join(libraries + settings["ADDITIONAL_LIBS"].split())
     macros = json.loads((ROOT / args.design).read_text())["macros"]
     script = folder / "arrivals.tcl"
     script.write_text(ARRIVALS_TCL % {
@@ -157,6 +163,7 @@ def main():
     parser.add_argument("--spef", help="parasitics; default estimated from placement")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--design", default="design.json", help="the level's design file")
+    parser.add_argument("--kit", help="folder of the kit update, for a level built on it")
     parser.add_argument("--ideal", action="store_true", help="leave clocks ideal (before a tree exists)")
     parser.add_argument("--out", default="build/checks/own/clock_tree")
     args = parser.parse_args()

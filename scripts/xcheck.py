@@ -69,13 +69,15 @@ def main():
     parser.add_argument("--netlist", help="gate netlist (.v) or database (.odb) instead of the RTL")
     parser.add_argument("--patch", help="patch applied to copies of RTL files")
     parser.add_argument("--out", default="build/checks/own/xcheck")
+    parser.add_argument("--design", default="design.json", help="the level's design file")
     args = parser.parse_args()
     out = (ROOT / args.out).resolve()
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
 
     # sources
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
+    defines = [f"-D{name}={value}" for name, value in (design.get("defines") or {}).items()]
     if args.netlist:
         if args.patch or not Path(args.netlist).is_file():
             sys.exit(f"FAIL netlist {args.netlist} is missing, or given with a patch")
@@ -86,7 +88,7 @@ def main():
             print(f"read netlist: {args.netlist}")
     else:
         files = design["files"]
-        print(f"read design.json: {len(files)} RTL files, top {design['top']}")
+        print(f"read {args.design}: {len(files)} RTL files, top {design['top']}, defines {' '.join(defines) or 'none'}")
         if args.patch:
             files = apply_patch(args.patch, out / "patched", files)
     macros = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "macros").glob("*.v"))
@@ -95,7 +97,7 @@ def main():
 
     # compile and run
     program = out / "xcheck.vvp"
-    command = ["iverilog", "-g2012", "-s", "xcheck_tb", "-o", str(program), "tb/xcheck_tb.sv"] + files + macros + [str(library)]
+    command = ["iverilog", "-g2012", "-s", "xcheck_tb", "-o", str(program)] + defines + ["tb/xcheck_tb.sv"] + files + macros + [str(library)]
     built = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     (out / "compile.log").write_text(" ".join(command) + "\n" + built.stdout + built.stderr)
     notes = [line for line in (built.stdout + built.stderr).splitlines() if line.strip()]

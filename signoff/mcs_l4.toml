@@ -2,8 +2,8 @@ include = "signoff/mcs_l4.limits.toml"
 design = "design_l4.json"
 patience = 3
 
-# the four-lane derivative, built on the kit update from synthesis on; its
-# final views will come from the closure round on the routed database
+# the four-lane derivative, built on the kit update from synthesis on, with
+# its final views from the closure round on the routed database
 [vars]
 base = "build/flow_l4/results/asap7/mcs/base"
 results = "build/flow_l4/results/asap7/mcs/closure"
@@ -34,6 +34,19 @@ name = "FF"
 role = "fast"
 lib = ["$kit/lib/asap7sc7p5t_*_FF_nldm_*.lib*"]
 rcx = "$kit/rcx_patterns.rules"
+
+# views that the hand-off commits, rebuilt by make handoff-l4
+[[rebuilt]]
+committed = "handoff/l4/mcs.lef"
+built = "build/handoff_l4/mcs.lef"
+
+[[rebuilt]]
+committed = "handoff/l4/mcs_*.lib"
+built = "build/handoff_l4/mcs_*.lib"
+
+[[rebuilt]]
+committed = "handoff/l4/mcs_pins.tsv"
+built = "build/handoff_l4/mcs_pins.tsv"
 
 # sign-off holds scan_en at 0 in func, whatever the flow exported
 [[mode]]
