@@ -11,12 +11,14 @@ L4_CORES ?= 14
 # from the synthesized area of each band's units. The M8 straps are widened to
 # 0.40 um, the most that leaves 0.05 um to the other net's via stacks beside
 # them, since most VSS bumps land over the table macros and reach the rows
-# through M8 (runs/place_l4.rst).
-# The placer's target density is lowered from 0.60 to 0.55, at which the
-# centre units need 8,560 of the centre band's 9,020 um2, so that the lanes
-# spread over the whole band and draw less current where it is densest. At
-# 0.60 they left its north-east corner empty (runs/route_l4.rst).
-L4_FLOW_ARGS ?= FLOORPLAN_RESIDUE_WIDTH=26.0 FLOORPLAN_TABLE_CHANNEL=16.0 PDN_M8_WIDTH=0.40 PLACE_DENSITY=0.55
+# through M8 (runs/place_l4.rst). The M9 straps start 0.1 um further west, so
+# that the VDD pad at x = 75 um covers four VDD straps rather than three and
+# feeds the centre band through four sources (runs/route_l4.rst).
+# The placer's target density is lowered from 0.60 to 0.55 (the placer raises
+# it to the utilization, 0.563), which spreads the centre band: a third fewer
+# of its 2 um bins are over 60% dense, so the lanes draw less current where
+# the drop is worst (runs/route_l4.rst).
+L4_FLOW_ARGS ?= FLOORPLAN_RESIDUE_WIDTH=26.0 FLOORPLAN_TABLE_CHANNEL=16.0 PDN_M8_WIDTH=0.40 PDN_M9_OFFSET=0.9 PLACE_DENSITY=0.55
 L4_SETTINGS = $(L4_BUILD)/settings.mk
 
 # The derivative is the same top with its own design file, on the kit update

@@ -136,178 +136,177 @@ from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 # begin of sources written by scripts/power_sources.py
 sources.VDD = [
-  ["M9", 18.280, 25.000],
-  ["M9", 22.600, 25.000],
-  ["M9", 26.920, 25.000],
-  ["M9", 31.240, 25.000],
-  ["M9", 70.120, 25.000],
-  ["M9", 74.440, 25.000],
-  ["M9", 78.760, 25.000],
-  ["M9", 117.640, 25.000],
-  ["M9", 121.960, 25.000],
-  ["M9", 126.280, 25.000],
-  ["M9", 130.600, 25.000],
-  ["M9", 169.480, 25.000],
-  ["M9", 173.800, 25.000],
-  ["M9", 178.120, 25.000],
-  ["M9", 182.440, 25.000],
-  ["M9", 18.280, 75.000],
-  ["M9", 22.600, 75.000],
-  ["M9", 26.920, 75.000],
-  ["M9", 31.240, 75.000],
-  ["M9", 70.120, 75.000],
-  ["M9", 74.440, 75.000],
-  ["M9", 78.760, 75.000],
-  ["M9", 117.640, 75.000],
-  ["M9", 121.960, 75.000],
-  ["M9", 126.280, 75.000],
-  ["M9", 130.600, 75.000],
-  ["M9", 169.480, 75.000],
-  ["M9", 173.800, 75.000],
-  ["M9", 178.120, 75.000],
-  ["M9", 182.440, 75.000],
-  ["M9", 18.280, 125.000],
-  ["M9", 22.600, 125.000],
-  ["M9", 26.920, 125.000],
-  ["M9", 31.240, 125.000],
-  ["M9", 70.120, 125.000],
-  ["M9", 74.440, 125.000],
-  ["M9", 78.760, 125.000],
-  ["M9", 117.640, 125.000],
-  ["M9", 121.960, 125.000],
-  ["M9", 126.280, 125.000],
-  ["M9", 130.600, 125.000],
-  ["M9", 169.480, 125.000],
-  ["M9", 173.800, 125.000],
-  ["M9", 178.120, 125.000],
-  ["M9", 182.440, 125.000],
-  ["M9", 18.280, 175.000],
-  ["M9", 22.600, 175.000],
-  ["M9", 26.920, 175.000],
-  ["M9", 31.240, 175.000],
-  ["M9", 70.120, 175.000],
-  ["M9", 74.440, 175.000],
-  ["M9", 78.760, 175.000],
-  ["M9", 117.640, 175.000],
-  ["M9", 121.960, 175.000],
-  ["M9", 126.280, 175.000],
-  ["M9", 130.600, 175.000],
-  ["M9", 169.480, 175.000],
-  ["M9", 173.800, 175.000],
-  ["M9", 178.120, 175.000],
-  ["M9", 182.440, 175.000],
-  ["M9", 18.280, 225.000],
-  ["M9", 22.600, 225.000],
-  ["M9", 26.920, 225.000],
-  ["M9", 31.240, 225.000],
-  ["M9", 70.120, 225.000],
-  ["M9", 74.440, 225.000],
-  ["M9", 78.760, 225.000],
-  ["M9", 117.640, 225.000],
-  ["M9", 121.960, 225.000],
-  ["M9", 126.280, 225.000],
-  ["M9", 130.600, 225.000],
-  ["M9", 169.480, 225.000],
-  ["M9", 173.800, 225.000],
-  ["M9", 178.120, 225.000],
-  ["M9", 182.440, 225.000],
+  ["M9", 18.180, 25.000],
+  ["M9", 22.500, 25.000],
+  ["M9", 26.820, 25.000],
+  ["M9", 31.140, 25.000],
+  ["M9", 70.020, 25.000],
+  ["M9", 74.340, 25.000],
+  ["M9", 78.660, 25.000],
+  ["M9", 82.980, 25.000],
+  ["M9", 117.540, 25.000],
+  ["M9", 121.860, 25.000],
+  ["M9", 126.180, 25.000],
+  ["M9", 130.500, 25.000],
+  ["M9", 169.380, 25.000],
+  ["M9", 173.700, 25.000],
+  ["M9", 178.020, 25.000],
+  ["M9", 182.340, 25.000],
+  ["M9", 18.180, 75.000],
+  ["M9", 22.500, 75.000],
+  ["M9", 26.820, 75.000],
+  ["M9", 31.140, 75.000],
+  ["M9", 70.020, 75.000],
+  ["M9", 74.340, 75.000],
+  ["M9", 78.660, 75.000],
+  ["M9", 82.980, 75.000],
+  ["M9", 117.540, 75.000],
+  ["M9", 121.860, 75.000],
+  ["M9", 126.180, 75.000],
+  ["M9", 130.500, 75.000],
+  ["M9", 169.380, 75.000],
+  ["M9", 173.700, 75.000],
+  ["M9", 178.020, 75.000],
+  ["M9", 182.340, 75.000],
+  ["M9", 18.180, 125.000],
+  ["M9", 22.500, 125.000],
+  ["M9", 26.820, 125.000],
+  ["M9", 31.140, 125.000],
+  ["M9", 70.020, 125.000],
+  ["M9", 74.340, 125.000],
+  ["M9", 78.660, 125.000],
+  ["M9", 82.980, 125.000],
+  ["M9", 117.540, 125.000],
+  ["M9", 121.860, 125.000],
+  ["M9", 126.180, 125.000],
+  ["M9", 130.500, 125.000],
+  ["M9", 169.380, 125.000],
+  ["M9", 173.700, 125.000],
+  ["M9", 178.020, 125.000],
+  ["M9", 182.340, 125.000],
+  ["M9", 18.180, 175.000],
+  ["M9", 22.500, 175.000],
+  ["M9", 26.820, 175.000],
+  ["M9", 31.140, 175.000],
+  ["M9", 70.020, 175.000],
+  ["M9", 74.340, 175.000],
+  ["M9", 78.660, 175.000],
+  ["M9", 82.980, 175.000],
+  ["M9", 117.540, 175.000],
+  ["M9", 121.860, 175.000],
+  ["M9", 126.180, 175.000],
+  ["M9", 130.500, 175.000],
+  ["M9", 169.380, 175.000],
+  ["M9", 173.700, 175.000],
+  ["M9", 178.020, 175.000],
+  ["M9", 182.340, 175.000],
+  ["M9", 18.180, 225.000],
+  ["M9", 22.500, 225.000],
+  ["M9", 26.820, 225.000],
+  ["M9", 31.140, 225.000],
+  ["M9", 70.020, 225.000],
+  ["M9", 74.340, 225.000],
+  ["M9", 78.660, 225.000],
+  ["M9", 82.980, 225.000],
+  ["M9", 117.540, 225.000],
+  ["M9", 121.860, 225.000],
+  ["M9", 126.180, 225.000],
+  ["M9", 130.500, 225.000],
+  ["M9", 169.380, 225.000],
+  ["M9", 173.700, 225.000],
+  ["M9", 178.020, 225.000],
+  ["M9", 182.340, 225.000],
 ]
 sources.VSS = [
-  ["M9", 3.160, 3.120],
-  ["M9", 7.480, 3.120],
-  ["M9", 42.040, 3.120],
-  ["M9", 46.360, 3.120],
-  ["M9", 154.360, 3.120],
-  ["M9", 193.240, 3.120],
-  ["M9", 197.560, 3.120],
-  ["M9", 201.880, 3.120],
-  ["M9", 50.680, 3.151],
-  ["M9", 55.000, 3.151],
-  ["M9", 93.880, 3.151],
-  ["M9", 98.200, 3.151],
-  ["M9", 102.520, 3.151],
-  ["M9", 106.840, 3.151],
-  ["M9", 145.720, 3.151],
-  ["M9", 150.040, 3.151],
-  ["M9", 3.160, 50.000],
-  ["M9", 7.480, 50.000],
-  ["M9", 42.040, 50.000],
-  ["M9", 46.360, 50.000],
-  ["M9", 50.680, 50.000],
-  ["M9", 55.000, 50.000],
-  ["M9", 93.880, 50.000],
-  ["M9", 98.200, 50.000],
-  ["M9", 102.520, 50.000],
-  ["M9", 106.840, 50.000],
-  ["M9", 145.720, 50.000],
-  ["M9", 150.040, 50.000],
-  ["M9", 154.360, 50.000],
-  ["M9", 193.240, 50.000],
-  ["M9", 197.560, 50.000],
-  ["M9", 201.880, 50.000],
-  ["M9", 3.160, 100.000],
-  ["M9", 7.480, 100.000],
-  ["M9", 42.040, 100.000],
-  ["M9", 46.360, 100.000],
-  ["M9", 50.680, 100.000],
-  ["M9", 55.000, 100.000],
-  ["M9", 93.880, 100.000],
-  ["M9", 98.200, 100.000],
-  ["M9", 102.520, 100.000],
-  ["M9", 106.840, 100.000],
-  ["M9", 145.720, 100.000],
-  ["M9", 150.040, 100.000],
-  ["M9", 154.360, 100.000],
-  ["M9", 193.240, 100.000],
-  ["M9", 197.560, 100.000],
-  ["M9", 201.880, 100.000],
-  ["M9", 3.160, 150.000],
-  ["M9", 7.480, 150.000],
-  ["M9", 42.040, 150.000],
-  ["M9", 46.360, 150.000],
-  ["M9", 50.680, 150.000],
-  ["M9", 55.000, 150.000],
-  ["M9", 93.880, 150.000],
-  ["M9", 98.200, 150.000],
-  ["M9", 102.520, 150.000],
-  ["M9", 106.840, 150.000],
-  ["M9", 145.720, 150.000],
-  ["M9", 150.040, 150.000],
-  ["M9", 154.360, 150.000],
-  ["M9", 193.240, 150.000],
-  ["M9", 197.560, 150.000],
-  ["M9", 201.880, 150.000],
-  ["M9", 3.160, 200.000],
-  ["M9", 7.480, 200.000],
-  ["M9", 42.040, 200.000],
-  ["M9", 46.360, 200.000],
-  ["M9", 50.680, 200.000],
-  ["M9", 55.000, 200.000],
-  ["M9", 93.880, 200.000],
-  ["M9", 98.200, 200.000],
-  ["M9", 102.520, 200.000],
-  ["M9", 106.840, 200.000],
-  ["M9", 145.720, 200.000],
-  ["M9", 150.040, 200.000],
-  ["M9", 154.360, 200.000],
-  ["M9", 193.240, 200.000],
-  ["M9", 197.560, 200.000],
-  ["M9", 201.880, 200.000],
-  ["M9", 3.160, 250.000],
-  ["M9", 7.480, 250.000],
-  ["M9", 42.040, 250.000],
-  ["M9", 46.360, 250.000],
-  ["M9", 50.680, 250.000],
-  ["M9", 55.000, 250.000],
-  ["M9", 93.880, 250.000],
-  ["M9", 98.200, 250.000],
-  ["M9", 102.520, 250.000],
-  ["M9", 106.840, 250.000],
-  ["M9", 145.720, 250.000],
-  ["M9", 150.040, 250.000],
-  ["M9", 154.360, 250.000],
-  ["M9", 193.240, 250.000],
-  ["M9", 197.560, 250.000],
-  ["M9", 201.880, 250.000],
+  ["M9", 3.060, 3.120],
+  ["M9", 7.380, 3.120],
+  ["M9", 46.260, 3.120],
+  ["M9", 154.260, 3.120],
+  ["M9", 193.140, 3.120],
+  ["M9", 197.460, 3.120],
+  ["M9", 201.780, 3.120],
+  ["M9", 50.580, 3.151],
+  ["M9", 54.900, 3.151],
+  ["M9", 93.780, 3.151],
+  ["M9", 98.100, 3.151],
+  ["M9", 102.420, 3.151],
+  ["M9", 106.740, 3.151],
+  ["M9", 145.620, 3.151],
+  ["M9", 149.940, 3.151],
+  ["M9", 3.060, 50.000],
+  ["M9", 7.380, 50.000],
+  ["M9", 46.260, 50.000],
+  ["M9", 50.580, 50.000],
+  ["M9", 54.900, 50.000],
+  ["M9", 93.780, 50.000],
+  ["M9", 98.100, 50.000],
+  ["M9", 102.420, 50.000],
+  ["M9", 106.740, 50.000],
+  ["M9", 145.620, 50.000],
+  ["M9", 149.940, 50.000],
+  ["M9", 154.260, 50.000],
+  ["M9", 193.140, 50.000],
+  ["M9", 197.460, 50.000],
+  ["M9", 201.780, 50.000],
+  ["M9", 3.060, 100.000],
+  ["M9", 7.380, 100.000],
+  ["M9", 46.260, 100.000],
+  ["M9", 50.580, 100.000],
+  ["M9", 54.900, 100.000],
+  ["M9", 93.780, 100.000],
+  ["M9", 98.100, 100.000],
+  ["M9", 102.420, 100.000],
+  ["M9", 106.740, 100.000],
+  ["M9", 145.620, 100.000],
+  ["M9", 149.940, 100.000],
+  ["M9", 154.260, 100.000],
+  ["M9", 193.140, 100.000],
+  ["M9", 197.460, 100.000],
+  ["M9", 201.780, 100.000],
+  ["M9", 3.060, 150.000],
+  ["M9", 7.380, 150.000],
+  ["M9", 46.260, 150.000],
+  ["M9", 50.580, 150.000],
+  ["M9", 54.900, 150.000],
+  ["M9", 93.780, 150.000],
+  ["M9", 98.100, 150.000],
+  ["M9", 102.420, 150.000],
+  ["M9", 106.740, 150.000],
+  ["M9", 145.620, 150.000],
+  ["M9", 149.940, 150.000],
+  ["M9", 154.260, 150.000],
+  ["M9", 193.140, 150.000],
+  ["M9", 197.460, 150.000],
+  ["M9", 201.780, 150.000],
+  ["M9", 3.060, 200.000],
+  ["M9", 7.380, 200.000],
+  ["M9", 46.260, 200.000],
+  ["M9", 50.580, 200.000],
+  ["M9", 54.900, 200.000],
+  ["M9", 93.780, 200.000],
+  ["M9", 98.100, 200.000],
+  ["M9", 102.420, 200.000],
+  ["M9", 106.740, 200.000],
+  ["M9", 145.620, 200.000],
+  ["M9", 149.940, 200.000],
+  ["M9", 154.260, 200.000],
+  ["M9", 193.140, 200.000],
+  ["M9", 197.460, 200.000],
+  ["M9", 201.780, 200.000],
+  ["M9", 3.060, 250.000],
+  ["M9", 7.380, 250.000],
+  ["M9", 46.260, 250.000],
+  ["M9", 50.580, 250.000],
+  ["M9", 54.900, 250.000],
+  ["M9", 93.780, 250.000],
+  ["M9", 98.100, 250.000],
+  ["M9", 102.420, 250.000],
+  ["M9", 106.740, 250.000],
+  ["M9", 145.620, 250.000],
+  ["M9", 149.940, 250.000],
+  ["M9", 154.260, 250.000],
+  ["M9", 193.140, 250.000],
+  ["M9", 197.460, 250.000],
+  ["M9", 201.780, 250.000],
 ]
 # end of sources written by scripts/power_sources.py
