@@ -16,11 +16,12 @@ set gates {}
 foreach cell [get_cells g_lane*u_lane/u_issue_gate.u_cell] {
   lappend gates [get_full_name $cell]
 }
-# per lane: the worst path into the issue gate, then the ready flag's path
+# per lane: the worst path into the issue gate, then the ready flag's path,
+# over the gate and its clones once the tree is built
 file delete $reports/${stage}_loop.txt
 foreach lane [lsort -dictionary $gates] {
-  report_checks -path_delay max -to [get_pins $lane/ENA] -format end -digits 1 >> $reports/${stage}_loop.txt
-  report_checks -path_delay max -from $ready -through $take -to [get_pins $lane/ENA] -format end -digits 1 >> $reports/${stage}_loop.txt
+  report_checks -path_delay max -to [get_pins $lane*/ENA] -format end -digits 1 >> $reports/${stage}_loop.txt
+  report_checks -path_delay max -from $ready -through $take -to [get_pins $lane*/ENA] -format end -digits 1 >> $reports/${stage}_loop.txt
 }
-report_checks -path_delay max -to [get_pins g_lane*u_lane/u_issue_gate.u_cell/ENA] \
+report_checks -path_delay max -to [get_pins g_lane*u_lane/u_issue_gate.u_cell*/ENA] \
   -group_path_count 4 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${stage}_loop.rpt
