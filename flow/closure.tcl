@@ -34,13 +34,19 @@ read_spef -corner fast $::env(CLOSURE_SPEF_FAST)
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 report_worst_slack -max
 report_worst_slack -min
 
 remove_fillers
 global_route -start_incremental
+
+# a level that needs it moves its macro clock buffers beside supply stacks
+if {[info exists ::env(CLOSURE_CLOCK_RAILS)] && $::env(CLOSURE_CLOCK_RAILS)} {
+  source $::env(CLOSURE_CLOCK_RAILS_TCL)
+  move_clock_buffers_to_stacks $block
+}
 
 # latest clock groups
 # A group whose latest flop is later than the target gets a stronger buffer
@@ -82,7 +88,7 @@ repair_shift_hold spef $::env(CLOSURE_HOLD_MARGIN)
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -94,7 +100,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "closure: [llength $changed] cells added or resized"
+puts "closure: [llength $changed] cells added, resized or moved"
 
 # reroute the nets of changed cells
 # The incremental global route left pins without guides once a round

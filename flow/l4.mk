@@ -57,9 +57,11 @@ cts-l4: kit l4-settings
 route-l4: kit l4-settings
 	$(L4) route
 
-# the routed derivative's closure round, which sign-off reads
+# The routed derivative's closure round, which sign-off reads. It also moves
+# the macro clock buffers beside supply stacks, since in the residue column's
+# channels two of them share a rail that one stack feeds (runs/route_l4.rst).
 closure-l4: kit l4-settings
-	$(L4) closure CLOSURE_CORES=$(L4_CORES)
+	$(L4) closure CLOSURE_CORES=$(L4_CORES) CLOSURE_EXTRA=CLOSURE_CLOCK_RAILS=1
 
 # reserve loop slack at each lane, after placement or, with
 # LOOP_STAGE=4_cts, on the built tree

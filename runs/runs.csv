@@ -80,3 +80,11 @@ l4_function4,2026-12-21,59635d9,sign-off function at four lanes,,,,,,,,"signoff 
 mcs_function4,2026-12-21,59635d9,sign-off function at three lanes,,,,,,,,"signoff run signoff/mcs.toml --only lock,design,bench,coverage,mutants -j 3: SIGNOFF PARTIAL, 5 passed; lines 99.5% (814 of 818), branches 98.9% (277 of 280), mutants 26 of 30, control 16 of 20; workload 5,934, first copy 8"
 released_check,2026-12-21,f17c328,make signoff from a fresh clone in one invocation,6.5,,5.9,0,0,,62342,"the released levels after the lane define, all stages rebuilt (runs/released_unchanged.rst): same die, HPWL 616,671.7 um, route 36,641 to 0, closure 115 cells, ECO 82 cells; mcs SIGNOFF PASS (28 checks, setup +16.9 ps, hold +5.0 ps), mcs_eco SIGNOFF PASS (30 checks, setup +6.5 ps, hold +5.9 ps, rebuilt 5 of 5, frozen 5 of 5), runs/signoff.csv unchanged; the own clock tree check failed on reading the flow settings (exit 2 after 5 h 28 min), fixed in dcda460 and passing on both rebuilt databases (313.4/52.2 and 322.8/54.5 ps)"
 ci_local,2026-12-21,767310b,.ci/run in a fresh clone,,,,,,,,"CI=true, empty HOME, four parts side by side: CI_EXIT=0 after 2,546 s; mcs and mcs_l4 function groups SIGNOFF PARTIAL with nothing failed, both flows through placement, early runs of mcs, mcs_eco and mcs_l4, floorplan checks of both sizes, lane check's bad case, ECO self-tests and swap case"
+grid_l4_trials,2026-12-21,0fde5f7,own drop analysis of grids on the placed place_l4_b,,,,,,,,"grids rebuilt with pdngen on copies of place_l4_b, same workload activity, worst and p99.9 of the supply pins: as placed (M9 from 1.0 um) VDD 3.87/2.90%, VSS p99.9 3.50%; M8 three VSS and four VDD straps VDD 3.84/2.87%, VSS 5.26%; M8 two VSS and five VDD VDD 3.82/2.85%, VSS 6.28%; M9 1.46 um at 0.70 um spacing (illegal, a bound) VDD 3.65/2.68%, VSS 2.04%; M9 from 0.9 um VDD 3.50/2.51%, VSS 4.33% (runs/route_l4.rst)"
+place_l4_c,2026-12-21,097d40e,placement and tree of mcs_l4 at density 0.55 with M9 from 1.0 um,,,,,,,,"stopped during the tree's repair (setup stalled at -39.6 ps on enables of clock gates) once the grid trials chose M9 from 0.9 um, which changes the floorplan"
+place_l4_d,2026-12-21,068e6e8,placement of mcs_l4 (M9 from 0.9 um, density 0.55),-59.7,-4780,-5.9,0,,10461,71115,"make cts-l4 at 14 threads; placer target raised to 0.563; WNS -109.5 ps on a global route; centre band bins over 60% dense 471 -> 324 against place_l4_b; the empty area south of the east channel's mouth remains (pull of the table nets, runs/route_l4.rst); floorplan check 8 of 8 and sources VDD 80, VSS 90"
+cts_l4_d,2026-12-21,068e6e8,clock tree and repair of mcs_l4,-18.8,,10.7,,,,,"192 gates and 582 clones, 124 leaf buffers, 26 macro buffers, levels 128/32/8/2; group latest 317.9 to 353.9 ps (tree builder's M5 estimate); repair -673.1 -> +0.1 ps on placement parasitics, -18.8 ps on the global-route estimate, hold +10.7 ps"
+loop_l4_cts,2026-12-21,0fde5f7,reserve loop after the tree (make loop-report-l4 LOOP_STAGE=4_cts),1.8,,,,,,,"over every clone of each lane's issue gate, placement parasitics at SS: worst into an issue gate +35.3/+26.5/+54.4/+1.8 ps at lanes 0 to 3, from the context ready flag +111.5/+102.7/+130.5/+78.0 ps"
+drop_l4_cts,2026-12-21,068e6e8,own drop analysis after the tree (make drop-l4 DROP_STAGE=4_cts),,,,,,,,"cells 25.9 mW with the tree; VDD worst 4.33% (p99.9 3.15%), VSS worst 5.03% (p99.9 4.43%); worst pins the macro clock buffers of bitmap bank 3 on a rail that one stack feeds, since M9 from 0.9 um leaves 204 rails in the residue channels with one stack (PDN-0195)"
+drop_mcs_cts,2026-12-21,068e6e8,own drop analysis of the released block after its tree (released_check database),,,,,,,,"the calibration after the tree: VDD worst 3.33% (p99.9 3.09%), VSS worst 5.85% (p99.9 5.80%) at 21.2 mW of cells, against sign-off's 2.43% and 2.90% on the routed block"
+ci_flow_l4_parts,2026-12-21,097d40e,make ci-flow-l4 and make ci-selftest of the new CI structure,,,,,,,,"on the placed derivative of this build: placement up to date, early run SIGNOFF PARTIAL 5 passed and floorplan check side by side, exit 0; self-tests all pass their bad cases, exit 0"
