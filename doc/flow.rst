@@ -167,17 +167,33 @@ Four-lane derivative
 ``flow/l4.mk`` builds ``mcs_l4`` with the same make files, in folders of its own: the flow in
 build/flow_l4 from design_l4.json, on the kit update from synthesis on (``FLOW_KIT``: its Liberty
 files, its RC and extraction rules, and its banned masters on the dont_use list), at a thread count
-of its own (``L4_CORES``, 7) so that it can run beside the released levels. ``L4_FLOW_ARGS`` holds
-the settings in which the derivative differs from the released block, the floorplan bands and the
-M8 strap width, and the floorplan's digest covers them. ``make sim-l4``, ``make synth-l4``, ``make
-floorplan-l4``, ``make place-l4`` and ``make place-report-l4`` run the bench and the flow stages,
-``make loop-report-l4`` reports the reserve loop at each lane (``loop_report.tcl``), ``make
+of its own (``L4_CORES``, 14), since the router repeats its result only at the same count.
+``L4_FLOW_ARGS`` holds the settings in which the derivative differs from the released block: the
+floorplan bands, the M8 strap width, the M9 straps' start (0.9 um, so that the VDD pad nearest the
+centre band covers four straps) and the placer's density (0.55). The floorplan's digest covers
+them. ``make sim-l4``, ``make synth-l4``, ``make floorplan-l4``, ``make place-l4``, ``make
+cts-l4``, ``make route-l4`` and ``make closure-l4`` run the bench and the flow stages, and
+``make place-report-l4`` the placement report. The derivative's closure round also moves each macro
+clock buffer beside a supply stack on a rail of its own (``closure_clock_rails.tcl``, set by
+``CLOSURE_CLOCK_RAILS``), since in the residue column's channels two buffers shared a rail that one
+stack fed. ``make loop-report-l4`` reports the reserve loop at each lane (``loop_report.tcl``,
+``LOOP_STAGE=4_cts`` on the built tree over every clone of the issue gates), ``make
 check-floorplan-l4`` holds the placement to the floorplan and scan targets with the derivative's
-settings, and ``make drop-l4`` runs the static drop analysis at placement (``make drop-place`` of
-``flow/checks.mk``, with ``drop_place.tcl`` and scripts/drop_map.py). ``make signoff-l4`` builds the
-derivative through placement and runs sign-off's early run on it, and will take it to a whole
-sign-off run once its routing and closure are in place. ``make ci`` runs the released levels' part
-and the derivative's part side by side, each at 7 flow threads and 4 sign-off threads.
+settings, and ``make drop-l4`` runs the static drop analysis before routing (``make drop-place`` of
+``flow/checks.mk``, with ``drop_place.tcl`` and scripts/drop_map.py; ``DROP_STAGE=4_cts`` after the
+tree, with the tree's power in). ``make handoff-l4`` writes the derivative's views under
+build/handoff_l4 from its closure round, and ``make handoff-update-l4`` copies the committed ones to
+handoff/l4. ``make l4-checks`` runs the own checks on its final database with its design file and
+the kit update's Liberty, and the banned-master check of the ECO, and ``make drc-seeds-l4`` the
+further drc draws on its GDS. ``make signoff-l4`` builds the derivative from a clean checkout in one
+invocation: the flow to GDS and the closure round, the hand-off views, the whole sign-off run with
+``--record``, the own checks and the drc draws.
+
+``make ci`` runs five parts side by side, each with its own log: the flow of each size through
+placement, then that placement's early run and floorplan check side by side (the released part
+also runs the ECO level's early run and the lane check's bad case), the function groups of each
+size, and the self-tests of the own checks. The flows run at 7 threads and the sign-off runs at 4.
+The placement reports are left out of CI, since they judge nothing.
 
 Review runs
 -----------

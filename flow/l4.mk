@@ -97,25 +97,33 @@ L4_CHECKS = $(BUILD)/checks/l4
 L4_HANDOFF_VARS = HANDOFF_ODB=$(L4_FINAL_ODB) HANDOFF_BUILD=$(L4_HANDOFF)
 L4_HANDOFF_VIEWS = mcs.lef mcs_ss.lib mcs_tt.lib mcs_ff.lib mcs_pins.tsv
 
+# The flow is entered once, by the closure round's target; the views, the
+# checks and the drc draws then read its database only, since a second entry
+# into the flow's targets dates its results again.
 handoff-l4: closure-l4
-	$(MAKE) --no-print-directory handoff $(L4_HANDOFF_VARS)
+	$(MAKE) --no-print-directory -j3 handoff $(L4_HANDOFF_VARS)
 
 # the committed views of the derivative, beside the released ones
-handoff-update-l4: handoff-l4
+handoff-update-l4:
+	@test -e $(L4_HANDOFF)/mcs.lef || { echo "no views under $(L4_HANDOFF): make handoff-l4 first"; exit 1; }
 	mkdir -p handoff/l4
 	cp $(addprefix $(L4_HANDOFF)/,$(L4_HANDOFF_VIEWS)) handoff/l4/
 
 # the own checks on the derivative's final database: scan flush, four-state
 # simulation, clock tree, Vt share, floorplan and the kit update's banned masters
-l4-checks: closure-l4 check-floorplan-l4
+l4-checks:
+	@test -e $(L4_FINAL_ODB) || { echo "no final database $(L4_FINAL_ODB): make closure-l4 first"; exit 1; }
 	@status=0; \
 	$(PYTHON) scripts/check_banned.py $(L4_FINAL_ODB) --banned $(KIT)/banned.tsv || status=1; \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(L4_PLACED_ODB) --config $(L4_SETTINGS) || status=1; \
+	$(OPENROAD_PYTHON) scripts/power_sources.py $(L4_PLACED_ODB) --toml signoff/mcs_l4.toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks OWN_RESULTS=$(L4_CLOSURE) OWN_CHECKS=$(L4_CHECKS) \
 	  OWN_DESIGN=$(L4_DESIGN_FILE) OWN_KIT=$(KIT) || status=1; \
 	exit $$status
 
 # further drc draws on the derivative's GDS
-drc-seeds-l4: closure-l4
+drc-seeds-l4:
+	@test -e $(L4_CLOSURE)/6_final.gds || { echo "no GDS under $(L4_CLOSURE): make closure-l4 first"; exit 1; }
 	@status=0; \
 	for seed in $(DRC_SEEDS); do \
 	  signoff run signoff/mcs_l4.toml --only drc --seed $$seed -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/drc_l4_seed$$seed || status=1; \

@@ -88,3 +88,6 @@ loop_l4_cts,2026-12-21,0fde5f7,reserve loop after the tree (make loop-report-l4 
 drop_l4_cts,2026-12-21,068e6e8,own drop analysis after the tree (make drop-l4 DROP_STAGE=4_cts),,,,,,,,"cells 25.9 mW with the tree; VDD worst 4.33% (p99.9 3.15%), VSS worst 5.03% (p99.9 4.43%); worst pins the macro clock buffers of bitmap bank 3 on a rail that one stack feeds, since M9 from 0.9 um leaves 204 rails in the residue channels with one stack (PDN-0195)"
 drop_mcs_cts,2026-12-21,068e6e8,own drop analysis of the released block after its tree (released_check database),,,,,,,,"the calibration after the tree: VDD worst 3.33% (p99.9 3.09%), VSS worst 5.85% (p99.9 5.80%) at 21.2 mW of cells, against sign-off's 2.43% and 2.90% on the routed block"
 ci_flow_l4_parts,2026-12-21,097d40e,make ci-flow-l4 and make ci-selftest of the new CI structure,,,,,,,,"on the placed derivative of this build: placement up to date, early run SIGNOFF PARTIAL 5 passed and floorplan check side by side, exit 0; self-tests all pass their bad cases, exit 0"
+route_l4_d,2026-12-21,9263138,global and detailed route of mcs_l4,-6.4,,15.5,0,0,,,"make route-l4 at 14 threads (cts_l4_d database): global route 0 overflow (25.9% of M2 to M7), repair on its parasitics -196.3 -> -6.4 ps with one endpoint left, hold +15.5 ps; detailed route 55,692/16,100/14,924/870/39/7/4/4/0 in 68 min, peak 20 GB"
+released_check_2,2026-12-21,097d40e,make signoff from a fresh clone (released levels),,,,,,,,"fresh clone, empty HOME, at nice 19 beside the derivative's flow; stopped at the released block's detailed route when memory ran short beside the derivative's closure round (16.4 and 22.8 GB); every stage before it equal to released_check: netlist sha1 5ba027f3, detailed placement HPWL 627,378.5 um, global route 933,817 um with setup -18.39 ps and hold +11.85 ps on its parasitics"
+l4_ir_base,2026-12-21,9263138,sign-off power and ir of mcs_l4 on the routed database before its closure round,,,,,,,,"signoff run signoff/mcs_l4.toml --only power,ir on base/6_final.odb: power 143.4 mW at TT (macros 116.7 mW), drop VDD 2.75% at clock_leaf_126 (a macro clock buffer of bitmap bank 3), VSS 2.37%; both under the 3% limit"

@@ -1,0 +1,207 @@
+Run route_l4: the four-lane derivative from its grid to sign-off
+================================================================
+
+This record takes ``mcs_l4`` from the placement of run ``place_l4_b`` (runs/place_l4.rst) through
+its grid rework, placement again, clock tree, routing, closure round and sign-off, with the flow
+of flow/l4.mk at 14 threads (``L4_CORES``). The RTL is that of 59635d9 throughout.
+
+Grid
+----
+
+The own drop analysis at placement (``make drop-l4``) read its worst VDD pin at 3.87% on
+``place_l4_b``, but that pin and the other worst ones are the lanes' stage gates. Before the tree a
+clock gate drives every flop that it gates, so its power sits in one cell, which the tree later
+spreads over its clones. The drop that 0.1% of the supply pins exceed (p99.9) follows the grid
+rather than those cells, and on the released block it came out close to sign-off's on VDD:
+
+========================================= =============== =============== ===============
+analysis (own, TT, workload activity)     VDD worst       VDD p99.9       VSS p99.9
+========================================= =============== =============== ===============
+released placement (run released_check)   3.05%           2.39%           5.12%
+released sign-off on the routed block     2.43%                           2.90%
+========================================= =============== =============== ===============
+
+Every grid below was built again with pdngen on a copy of the ``place_l4_b`` database and analysed
+on the same activity, with power sources written for it by scripts/power_sources.py where the M9
+straps moved:
+
+=============================================================== ========= ========= =========
+grid                                                            VDD worst VDD p99.9 VSS p99.9
+=============================================================== ========= ========= =========
+as placed: M9 1.16 um at 4.32 um from 1.0 um, M8 0.40 um,       3.87%     2.90%     3.50%
+four VSS and three VDD straps a pitch
+M8 three VSS and four VDD straps                                3.84%     2.87%     5.26%
+M8 two VSS and five VDD straps                                  3.82%     2.85%     6.28%
+M9 1.46 um at 0.70 um spacing (breaks the 1.0 um spacing of      3.65%     2.68%     2.04%
+M9 straps wider than 1 um, a bound only)
+M9 from 0.9 um                                                  3.50%     2.51%     4.33%
+=============================================================== ========= ========= =========
+
+More M8 on VDD does almost nothing for VDD and a great deal of harm to VSS, whose bumps over the
+table macros reach the rows only through M8. M9 is already at its widest for a pitch of 4.32 um
+(two straps of 1.16 um with 1.0 um between them), and even the illegal wider strap gains only 7%.
+What limits VDD is the feed from the bumps: each source point is a strap under a 16 um pad, and
+with the straps from 1.0 um the VDD pad at x = 75 um, nearest the centre band, covers three straps
+where the others cover four. Starting the M9 straps at 0.9 um puts a fourth VDD strap under that
+pad (VDD 75 to 80 source points) and takes one from the VSS pads at x = 50 um (VSS 96 to 90).
+Scaled by the released block's ratios of sign-off to own p99.9 (1.02 on VDD, 0.57 on VSS), the
+derivative comes to about 2.6% on VDD and 2.5% on VSS, against 3.0% and 2.0% with the straps
+from 1.0 um. ``PDN_M9_OFFSET=0.9`` is in ``L4_FLOW_ARGS``, and the sources of signoff/mcs_l4.toml
+were written from that grid (the floorplan check compares them with it).
+
+.. image:: place_l4_b_drop_vdd.png
+
+The map above is VDD on ``place_l4_b`` with the straps from 1.0 um (runs/place_l4.rst). The map
+below is VDD after the clock tree of this run, with the tree's power in.
+
+.. image:: route_l4_drop_vdd_cts.png
+
+Placement
+---------
+
+The floorplan, bands, macros, pins and chains are those of ``place_l4_b``. The grid from 0.9 um
+and a placer density of 0.55 change the floorplan's digest, so the derivative was placed again
+(``make cts-l4``, which places and builds the tree). The placer raises any target below the
+utilization to it, here 0.563 (19,158 um² of cells on 34,036 um² of free area), so the target
+came down from 0.60 to 0.563. That spread the centre band: of its 2 um bins, 324 are over 60%
+dense, against 471 in ``place_l4_b``, and the densest holds 89% against 94%. It also lengthened
+the wires, and timing at placement before any setup repair is worse:
+
+=================================== ====================== ======================
+figure                              ``place_l4_b`` (0.60)  this run (0.563)
+=================================== ====================== ======================
+cells after placement               70,695                 71,115
+WNS at SS, placement parasitics     -9.5 ps                -59.7 ps
+WNS at SS, global route             -59.6 ps               -109.5 ps
+hold at FF before repair            -0.6 ps                -5.9 ps
+utilization, SLVT                   47.2%, 24.4%           47.2%, 24.3%
+=================================== ====================== ======================
+
+The repair after the tree takes this back (below), so the density stays.
+
+The empty area in the centre band south of the east channel's mouth under the north row
+(review point 3) is still there: no standard cell lies in x = 104 to 132 um, y = 160 to 178 um.
+It has rows and tap cells, no blockage (the mouth's blockage stops at y = 173.5 um), no region and
+no halo beyond the macros' 1.08 um, and the placer's routability mode inflated only 0.3% of the
+cell area, so it is not kept empty by a rule. It is the pull of the pins. The cells on the nets of
+every table bank sit where the lanes merge the read data, at a median of x = 92 um and y = 155 um
+for each of the north banks 4 to 7, the east pair (banks 6 and 7, pins in the channel at x = 116 to
+132 um) included. The nets of the east pair run from the channel's mouth to that point, and every
+cell on them has its other pins further west, so the placer's filler cells take the area between.
+Lowering the target density does not move cells into it, as this run shows. Nothing on the chip
+needs it empty, but the lanes are not drawn there either; filling it would take a change of the
+floorplan (the east pair's pins facing the lanes), which this step did not make.
+
+Clock tree
+----------
+
+The tree is built as released (flow/clock_tree.tcl): 192 clock gates of ``clk`` and 582 clones,
+each driving at most 16 flops within 40 um, 1,438 ungated flops on 124 leaf buffers, 26 macro clock
+pins on buffers of their own, and four levels of 128, 32, 8 and 2 SLVT buffers above the 924 leaf
+drivers. After ten balance rounds the latest flop of each group lies between 317.9 and 353.9 ps
+on the tree builder's M5 wire estimate, against 312.2 to 339.6 ps on the released block.
+
+The repair after the tree took setup from -673.1 ps (the stage gates' enables, clocked at the gates'
+own, earlier, arrival) to +0.1 ps on placement parasitics, resizing 214 cells and adding 20
+buffers, with hold at +10.7 ps. On the global route, before the router, it read -196.3 ps and
+ended at -6.4 ps with one endpoint left (a lane 3 stage gate's enable), with 0 overflow (25.9% of
+M2 to M7 used).
+
+The reserve loop (finding 17) with propagated clocks after the tree, over every clone of each
+lane's issue gate (``make loop-report-l4 LOOP_STAGE=4_cts``, placement parasitics at SS):
+
+========= ============================== ===================================
+lane      worst path into the issue gate from the context ready flag
+========= ============================== ===================================
+0         +35.3 ps                       +111.5 ps
+1         +26.5 ps                       +102.7 ps
+2         +54.4 ps                       +130.5 ps
+3         +1.8 ps                        +78.0 ps
+========= ============================== ===================================
+
+The loop itself keeps 78 ps. The worst paths into the gates come from the lanes' own stage logic,
+and the gates' clones are clocked about 110 ps before the flops that they gate, which is what the
+ideal-clock figures of the placement record (+147.5 ps) did not include.
+
+The drop after the tree (``make drop-l4 DROP_STAGE=4_cts``) takes the tree's power in: the cells
+draw 25.9 mW against 19.2 mW at placement. The same analysis on the released block's tree (run
+``released_check``) gives the calibration at this stage:
+
+================================== ========= ========= ========= =========
+analysis after the tree            VDD worst VDD p99.9 VSS worst VSS p99.9
+================================== ========= ========= ========= =========
+released block                     3.33%     3.09%     5.85%     5.80%
+released sign-off, routed          2.43%               2.90%
+``mcs_l4``, this run               4.33%     3.15%     5.03%     4.43%
+================================== ========= ========= ========= =========
+
+By the released ratios the derivative comes to about 2.5% on VDD by p99.9 (3.2% by the worst
+pin) and 2.5% on VSS. Its worst VDD pins are the four macro clock buffers of bitmap bank 3, placed
+in two adjacent rows of the residue column's narrow channel at x = 31.8 and 37.6 um, y = 64.3 um,
+a spot that the released block does not have (its worst is in the centre band, as the derivative's
+p99.9 is).
+
+Routing
+-------
+
+``make route-l4`` (run ``route_l4_d``) routed the tree's database at 14 threads. The global route
+used 25.9% of M2 to M7 with no overflow:
+
+.. code-block:: text
+
+   M2   31.49%   M3   41.66%   M4   26.15%   M5   28.11%   M6    9.75%   M7   10.32%
+   Total wirelength: 1145190 um, routed nets: 76117
+
+The repair on the global route's parasitics took setup from -196.3 ps to -6.4 ps at SS, with one
+endpoint left (a lane 3 stage gate's enable), and hold to +15.5 ps, and found no antenna
+violation. The detailed route cleared 55,692 violations in eight passes (16,100, 14,924, 870, 39,
+7, 4, 4, 0) in 68 minutes, at a peak of 20 GB.
+
+The group index path of the review (review point 4: ``u_control/group_index`` through the table's
+bank check and the arbiter's two rounds into a lane-0 descriptor entry, -59.6 ps on the global
+route of ``place_l4_b``, before any setup repair) was closed by the repair after the tree, with no
+RTL change. On the final database (closure round, the flow's extraction at SS, ``func``) it reads
++13.8 ps. The INVx1 out of ``u_control`` is now an SLVT INVx1 driving one BUFx6f that feeds the
+eleven bank checks, and the entry's select net is split, so that the last buffer drives 19 loads:
+
+.. code-block:: text
+
+   u_control/group_index[1]$_SDFFE_PP0P_/QN  (SDFHx1)        368.6
+   u_control/_1986_/Y                        (INVx1 SL)      387.6   fanout 1
+   u_group_table/place15684/Y                (BUFx6f)        418.5   fanout 11
+   ...                                       (arbiter, two rounds)
+   u_intake/place11454/Y                     (BUFx5)        1282.2   fanout 19
+   u_intake/desc_entry_q[0][100]$_DFF_P_/D                  1323.0
+   required 1336.8, slack +13.8 ps
+
+The same session reads the worst setup path of the block at +0.1 ps (``u_intake/return_count_q[1]``),
+so the margin of the closure round (15 ps on its repair) was used up by the routing of its
+changes; sign-off's figure is below.
+
+Sign-off's power and drop on this routed database, before the closure round (run ``l4_ir_base``,
+``signoff run signoff/mcs_l4.toml --only power,ir``), read 143.4 mW at TT (116.7 mW in the macros'
+typical views, 26.8 mW in the cells) and a drop of 2.75% on VDD and 2.37% on VSS, both within the
+3% limit. The worst VDD pin was again a macro clock buffer of bitmap bank 3 (``clock_leaf_126``,
+19.3 mV).
+
+Closure round
+-------------
+
+``make closure-l4`` (run ``closure_l4_d``, 14 threads) read the routed database's extraction, on
+which setup stood at -32.7 ps and hold at +9.3 ps, and repaired with the released margins (setup
+15 ps, hold 5 ps, slew and capacitance 25 ps, clock target 330 ps):
+
+.. code-block:: text
+
+   closure: 26 macro clock buffers moved beside a supply stack
+   closure: 2 buffers above late clock groups upsized
+   [INFO RSZ-0038] Inserted 175 buffers in 141 nets.        (slew and capacitance)
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   setup: -29.2 ps on 103 endpoints -> +15.1 ps, 28 cells resized, 1 cloned, 13 pin swaps
+   closure: 275 cells added, resized or moved
+   closure: wires of 271 net pins destroyed
+   closure: wires of 342 scan enable nets destroyed
+   detailed route: 11,931 / 1,023 / 585 / 17 / 11 / 11 / 0
+
+The moved buffers are those of finding 18's rework above: each macro clock buffer now stands next
+to a stack, with no other macro clock buffer on its rails.
