@@ -50,6 +50,9 @@ CLOSURE_INPUTS = flow/closure.tcl flow/closure_clock_rails.tcl flow/wire_slew.tc
 
 # the flow reads the SDC from the synthesis results, and only its clock period
 # reaches the netlist, which the config fixes
+# The clock period file is dated first: synthesis depends on it, and a later
+# date on it made every stage run again once the derivative's flow was
+# entered a second time.
 flow-inputs:
 	@mkdir -p $(FLOW_OUT)
 	@printf '%s\n' $(FLOW_ARGS) | cmp -s - $(FLOW_ARGS_FILE) || printf '%s\n' $(FLOW_ARGS) > $(FLOW_ARGS_FILE)
@@ -61,8 +64,9 @@ flow-inputs:
 	@$(call STALE,$(FLOW_OUT)/4_1_cts.odb,$(CTS_INPUTS))
 	@$(call STALE,$(FLOW_OUT)/6_1_fill.odb,$(FINAL_INPUTS))
 	@$(call STALE,$(FLOW_BUILD)/results/asap7/mcs/closure/6_1_fill.odb,$(CLOSURE_INPUTS))
-	@find $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects -type f -printf '%T@ %p\n' 2>/dev/null | \
-	  sort -n | cut -d' ' -f2- | xargs -r touch
+	@{ find $(FLOW_OUT) -name clock_period.txt 2>/dev/null; \
+	  find $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects -type f ! -name clock_period.txt \
+	    -printf '%T@ %p\n' 2>/dev/null | sort -n | cut -d' ' -f2-; } | xargs -r touch
 
 # the netlist must have the lane count of the level's design file
 synth: flow-inputs

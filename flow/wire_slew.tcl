@@ -38,6 +38,7 @@ proc repair_wire_slew {margin buffer_cell prefix} {
     }
   }
   set count 0
+  set index 0
   foreach item $nets {
     lassign $item net driver loads slew
     set x 0
@@ -53,13 +54,17 @@ proc repair_wire_slew {margin buffer_cell prefix} {
     set mx [expr {($x + $dx) / 2.0 / $dbu}]
     set my [expr {($y + $dy) / 2.0 / $dbu}]
     # insert_buffer stops with a segmentation fault in makeNewInstName on
-    # this database, so the buffer is made by hand
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] ${prefix}_$count]
+    # this database, so the buffer is made by hand, under a name that an
+    # earlier round has not taken
+    while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] ${prefix}_$index]
     set module [[$driver getInst] getModule]
     if {$module ne "NULL" && $module ne [$block getTopModule]} {
       $module addInst $buffer
     }
-    set inner [odb::dbNet_create $block ${prefix}_net_$count]
+    set inner [odb::dbNet_create $block ${prefix}_net_$index]
     $driver disconnect
     $driver connect $inner
     [$buffer findITerm A] connect $inner
@@ -68,6 +73,7 @@ proc repair_wire_slew {margin buffer_cell prefix} {
     $buffer setPlacementStatus PLACED
     puts "wire slew: [[$driver getInst] getName] [format %.1f $slew] ps, buffer at ([format %.2f $mx], [format %.2f $my])"
     incr count
+    incr index
   }
   puts "wire slew: $count drivers over [format %.0f $limit] ps on the extraction buffered"
   return $count

@@ -205,3 +205,38 @@ which setup stood at -32.7 ps and hold at +9.3 ps, and repaired with the release
 
 The moved buffers are those of finding 18's rework above: each macro clock buffer now stands next
 to a stack, with no other macro clock buffer on its rails.
+
+Sign-off of the first round
+---------------------------
+
+``signoff run signoff/mcs_l4.toml -j 10 --record`` on the first round's database (run
+``signoff_l4_r1``, 35 minutes) gave SIGNOFF FAIL, with 28 checks passed and one failed:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         slew/func/SS  23 pins over; worst u_residue_store/_3510_/A2 0.3303 ns (at most 0.32)
+         slew/func/FF  25 pins over; worst u_residue_store/_3510_/A2 0.3395 ns (at most 0.32)
+   PASS  slack        setup/func/SS +0.1 ps, hold +5.3 ps (worst of every mode and corner)
+   PASS  ir           drop/VDD 2.3634 %, drop/VSS 2.3664 % (at most 3)
+   PASS  drc          ran 258 rules
+   PASS  equiv        11082 of 11082 registers' next states proved equal to the synthesised netlist
+   PASS  mutants      27 of 30 caught, control 15 of 20
+   PASS  goals        7710 copies per 1000 cycles, first copy 8, die area 54302 um2
+
+Every pin over the slew limit is an A2 input of the 93 AO22 cells on one net,
+``u_residue_store/net19227``, which the first round's slew repair made when it split a
+context-read select net: its BUFx16f drives 58 to 67 fF spread over 15 by 25 um. The round timed
+it on an estimate of wires not yet routed, and the routed net reads 10 ps over at SS. The
+closure round is therefore run twice for the derivative (``make closure-l4`` now runs
+``closure-again``), so that the second round repairs on the first one's extraction. The second
+round first stopped with a segmentation fault in ``dbModule::addInst``: the wire-slew repair gave
+its buffers the names of the first round's 42 (``closure_wire_slew_0`` and on), so the instance
+was never made. flow/wire_slew.tcl now skips names that are taken.
+
+The drop with the macro clock buffers moved is 2.36% on VDD, down from 2.75% before the round
+(run ``l4_ir_base``), with the worst VDD pin now a first-level clock buffer in the residue column
+(``clock_clk_1_1``, 16.5 mV), and 2.37% on VSS. Both rails are within the 2.5% aim by sign-off
+itself.
+
+.. image:: route_l4_drop_vdd_cts.png

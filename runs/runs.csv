@@ -91,3 +91,6 @@ ci_flow_l4_parts,2026-12-21,097d40e,make ci-flow-l4 and make ci-selftest of the 
 route_l4_d,2026-12-21,9263138,global and detailed route of mcs_l4,-6.4,,15.5,0,0,,,"make route-l4 at 14 threads (cts_l4_d database): global route 0 overflow (25.9% of M2 to M7), repair on its parasitics -196.3 -> -6.4 ps with one endpoint left, hold +15.5 ps; detailed route 55,692/16,100/14,924/870/39/7/4/4/0 in 68 min, peak 20 GB"
 released_check_2,2026-12-21,097d40e,make signoff from a fresh clone (released levels),,,,,,,,"fresh clone, empty HOME, at nice 19 beside the derivative's flow; stopped at the released block's detailed route when memory ran short beside the derivative's closure round (16.4 and 22.8 GB); every stage before it equal to released_check: netlist sha1 5ba027f3, detailed placement HPWL 627,378.5 um, global route 933,817 um with setup -18.39 ps and hold +11.85 ps on its parasitics"
 l4_ir_base,2026-12-21,9263138,sign-off power and ir of mcs_l4 on the routed database before its closure round,,,,,,,,"signoff run signoff/mcs_l4.toml --only power,ir on base/6_final.odb: power 143.4 mW at TT (macros 116.7 mW), drop VDD 2.75% at clock_leaf_126 (a macro clock buffer of bitmap bank 3), VSS 2.37%; both under the 3% limit"
+closure_l4_d,2026-12-21,9263138,first closure round of mcs_l4 (make closure-l4),15.1,,9.3,0,0,,,"on the routed database's extraction (setup -32.7 ps, hold +9.3 ps): 26 macro clock buffers moved beside supply stacks, 2 late clock groups upsized, 175 slew buffers, 42 wire-slew buffers, 1 hold buffer, setup -29.2 -> +15.1 ps on the repair's timing; 275 cells changed, 271 net pins and 342 scan enable nets routed again: 11,931/1,023/585/17/11/11/0"
+signoff_l4_r1,2026-12-21,5ec0a4e,whole sign-off run of mcs_l4 on the first closure round,0.1,,5.3,,0,10933.5,,"signoff run signoff/mcs_l4.toml -j 10 --record: SIGNOFF FAIL, 28 passed, electrical failed (23 pins over the 320 ps slew limit at SS, 25 at FF, all on one net of the round's slew repair, u_residue_store/net19227); setup +0.1 ps, hold +5.3 ps, drop VDD 2.36% VSS 2.37%, power 143.4 mW, drc pass, equiv pass, mutants 27/30 and 15/20, goals pass (die 54,302 um2); 35 min"
+closure_l4_e,2026-12-22,5ec0a4e + uncommitted,second closure round of mcs_l4 (closure-again on closure_l4_d),,,,,,,,"first attempt stopped with a segmentation fault in dbModule::addInst after its 8 slew buffers: the wire-slew repair reused the first round's buffer names; flow/wire_slew.tcl fixed to skip taken names and the round started again"
