@@ -227,8 +227,10 @@ derivative ``mcs_l4`` against the requirements, the plan and the released block.
      - serious
      - ``make signoff-l4`` builds and judges ``mcs_l4`` from a clean checkout in one invocation,
        and CI runs its bench, coverage, mutants and early run beside the released levels.
-     - CI (``make ci``). The clean-checkout run of ``make signoff-l4`` to SIGNOFF PASS is still to
-       come, with the derivative's routing and closure.
+     - CI (``make ci``), and ``make signoff-l4``, which now takes the derivative through its
+       routing, closure round, hand-off views, whole sign-off run with ``--record`` and own checks
+       (flow/l4.mk). Its run from a clean checkout in one invocation is still to come; the stages
+       ran in the working build (runs/route_l4.rst).
    * - 26
      - The flow passed LANES to synthesis as a top parameter from make (default 3), over any
        default from a define, and its digest read design.json only, so a derivative build from
@@ -247,12 +249,15 @@ derivative ``mcs_l4`` against the requirements, the plan and the released block.
      - A parallel prefix for the take count and the grants, if the derivative's placement needs
        it.
      - The placed timing of ``mcs_l4`` at SS on the raised capacitance, with this loop's slack
-       (runs/place_l4.rst).
+       (runs/place_l4.rst), and the loop again after the tree over every clone of the issue gates
+       (run ``loop_l4_cts``, runs/route_l4.rst): +78.0 ps from the context ready flag at the worst
+       lane, without a parallel prefix.
    * - 28
      - The bump pitch and offsets of the Integration document are what the chip provides, so
        reworking them for the derivative would change what the switch sees.
      - minor
      - The supply model stays, and only the grid is reworked, from the four-lane workload power.
      - The power sources of signoff/mcs_l4.toml held to the bump model by the floorplan check,
-       the drop at placement (runs/place_l4.rst), and sign-off's drop of ``mcs_l4`` after routing.
+       the drop at placement and after the tree (runs/place_l4.rst, runs/route_l4.rst), and
+       sign-off's drop of ``mcs_l4`` on the routed database (run ``signoff_l4_r1``: 2.36% on VDD and 2.37% on VSS after the first closure round).
 

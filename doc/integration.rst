@@ -287,3 +287,50 @@ testbench's workload, recorded in runs/.
 
 The macros have typical views only, so their power and timing, and every figure built on them, are
 estimates.
+
+Four-lane derivative
+--------------------
+
+``mcs_l4`` is the same block with four lookup lanes, built on the kit update. It has the same
+ports, pin names, pin edges and pin order as the delivered block, the same macros in the same
+arrangement, and the same supply model, on a larger outline. ``make handoff-l4`` writes its views
+from its closure round into build/handoff_l4, and the LEF, Liberty models and pin order are
+committed in handoff/l4, where sign-off compares them with the ones just built, as for the
+delivered block. The integration constraints, netlist, GDS and SPEF at each corner are built the
+same way and are not committed. The figures below are those of the derivative's first closure
+round (run signoff_l4_r1 and its own checks, recorded in runs/), whose views are the committed
+ones. The derivative is not signed off: that round missed the slew limit on one net, and the
+second round that sign-off now reads has not been signed off yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``mcs_eco``
+     - ``mcs_l4``
+   * - Outline
+     - 197.748 x 257.040 um
+     - 204.39 x 265.68 um
+   * - Cells at synthesis, flops
+     - 62,220, 10,394
+     - 74,701, 11,076 after placement
+   * - Signal pins
+     - 1,155, on the edges and in the order of the pin order file
+     - the same names, edges and order (handoff/l4/mcs_pins.tsv)
+   * - ``clk`` insertion delay at SS, skew
+     - 322.8 ps, 54.5 ps
+     - 335.3 ps, 61.6 ps; port registers at a mean of 301.0 ps (25.9 ps earlier to 20.0 ps later); ``reg_clk`` 100.2 ps, 19.4 ps
+   * - Power at the workload window, TT
+     - 138.7 mW
+     - 143.4 mW, of which 116.7 mW in the macros' typical views
+   * - Static drop, VDD and VSS
+     - 2.43%, 2.90%
+     - 2.36%, 2.37%
+
+The derivative's grid differs from the delivered block's in two places. Its M8 straps are
+0.40 um wide, and its M9 straps start 0.9 um from the core's west edge rather than 1.0 um, so that
+the VDD pad nearest the centre band covers four straps. A pad therefore lands on three or four
+straps of its net, as before, at other positions, and the sources of signoff/mcs_l4.toml are
+those points. The port budgets, clocks, resets, scan ports and recirculation rules of the
+sections above apply unchanged.

@@ -240,3 +240,37 @@ The drop with the macro clock buffers moved is 2.36% on VDD, down from 2.75% bef
 itself.
 
 .. image:: route_l4_drop_vdd_cts.png
+
+Own checks on the first round
+-----------------------------
+
+The own checks ran on the first round's final database (``make l4-checks``, run ``checks_l4_r1``)
+and all passed:
+
+.. code-block:: text
+
+   PASS no banned instance                                  (scripts/check_banned.py, kit update)
+   PASS xcheck: 0 misses over 54 control outputs            (RTL at four lanes, and the netlist)
+   PASS slvt share 23.7% of 74752 cells (limit 28%)
+   PASS insertion delay 335.3 ps (limit 350 ps)
+   PASS skew 61.6 ps over 11017 sinks (limit 80 ps)
+   port registers: 1490, mean 301.0 ps, from -25.9 to +20.0 ps of it
+   reg_clk: insertion delay 100.2 ps, skew 19.4 ps over 91 sinks
+   chains: 32 of 32 scan ports, 11076 scan flops, longest 366
+   PASS scan flush: 0 of 32 chains wrong
+   PASS floorplan check 8 of 8 and the power sources (on the placed database)
+
+Not done in this step
+---------------------
+
+The second closure round was started again after the name fix; its database, views and sign-off
+were not complete when the step ended, so ``mcs_l4`` is not signed off and runs/signoff.csv has no
+``mcs_l4`` rows (the first round's ``--record`` wrote them, and they were not kept, since that run
+failed). ``signoff run --release`` was not run. ``make drc-seeds-l4`` was not run. The stages of
+this record ran by make up to the first closure round; the views, the checks and both sign-off
+runs were started by hand with the commands of their make targets, after a second entry into the
+flow's targets began synthesis again (the clock period file, on which synthesis depends, had been
+dated after it; the flow now dates it first). That entry also rewrote the placed database's final
+report database (base/6_final.odb) in the working build before it was stopped; the closure rounds
+read the routed database and its extraction, which it did not touch. ``make signoff-l4`` has not
+run as a whole, nor from a clean checkout.

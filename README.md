@@ -10,8 +10,8 @@ and 18 SRAM macros. The specification is in [doc/](doc/index.rst), starting with
 [the interface](doc/interface.rst).
 
 Release 1.0 is the three-lane block, `mcs`, and `mcs_eco` after the kit update, both signed off.
-The four-lane derivative `mcs_l4`, the same top with `MCS_LANES` = 4 on the updated kit, is in
-progress and not signed off: it is placed, and its routing, closure and sign-off are still to come.
+The four-lane derivative `mcs_l4`, the same top with `MCS_LANES` = 4 on the updated kit, is routed
+and closed (run `route_l4`), but not signed off: its first closure round's sign-off failed on the slew of one net, and the second round that mends it has not been signed off in this step. Release 1.1 has not been made.
 
 ![Routed ECO block, run eco_grid2](runs/layout_eco.png)
 
@@ -80,27 +80,41 @@ each run that decided something ([runs/release.rst](runs/release.rst), [runs/eco
 ## Four-lane derivative `mcs_l4`
 
 `mcs_l4` is the same top with `MCS_LANES` = 4 ([design_l4.json](design_l4.json)), built on the kit
-update from synthesis on, in build/flow_l4. It is placed on a floorplan of its own and judged by
-sign-off's early run; its clock tree, routing, closure and whole sign-off run are still to come, so
-it is not signed off. Its limits are [signoff/mcs_l4.limits.toml](signoff/mcs_l4.limits.toml), and
-its placement record is [runs/place_l4.rst](runs/place_l4.rst) (run `place_l4_b`, at commit
-59635d9).
+update from synthesis on, in build/flow_l4. Its RTL is frozen at commit 59635d9: the three-lane
+netlist is byte-equal to the release's (sha1 5ba027f3), and a later RTL change needs a reason from
+a report, a review or a failing test. Its limits are
+[signoff/mcs_l4.limits.toml](signoff/mcs_l4.limits.toml). The placement record is
+[runs/place_l4.rst](runs/place_l4.rst) and the record from the grid to sign-off is
+[runs/route_l4.rst](runs/route_l4.rst) (run `route_l4`: grid and placement at 068e6e8, tree and
+route at 9263138, closure rounds `closure_l4_d` and `closure_l4_e` at 5ec0a4e).
 
-![Placed four-lane block, run place_l4](runs/place_l4.png)
+![Routed four-lane block, run route_l4](runs/layout_l4.png)
 
-| target | limit | `mcs_l4` now |
+The picture is the routed derivative after its first closure round, drawn as the released block's:
+the same macro rows and residue column on a larger die, the lanes between the table rows and the
+egress queues in the east band. The empty area south of the north row's east channel is explained in
+the record.
+
+| target | limit | `mcs_l4` |
 |---|---|---|
+| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 35 ps | met: worst +0.1 ps in `func` (first round) |
+| hold, every mode and corner | no violation | met: worst +5.3 ps (first round) |
+| slew at SS | 320 ps | first round missed: 330.3 ps at 23 pins of one net |
 | throughput | at least 7,600 copies per 1000 cycles | 7,710 (bench, test=workload); model 7,680 |
 | first copy latency | at most 9 cycles | 8 (bench, test=latency) |
-| cells | ceiling 100,000 | 74,701 synthesized (11,248 flops), 70,695 placed before the tree |
-| coverage, mutants | as released: 90% of lines and branches, 26 of 30 and 14 of 20 mutants | lines 99.5%, branches 98.9%, mutants 27 of 30 and 15 of 20 in control logic (run `l4_function4`) |
-| outline | 48% start, 1.3 tall to 1 wide | 204.39 x 265.68 um (54,302 um2), 47.6% |
-| placed timing at SS, raised capacitance | about 5% of the period (-55 ps) | -9.5 ps on placement parasitics, -59.6 ps on a global route |
-| reserve loop | met | +147.5 ps into the worst issue gate, ideal clock, no parallel prefix needed |
-| static drop at placement | aim 2.5% per rail | missed: VDD 3.87%, VSS 3.77% (own analysis, `make drop-l4`) |
-| SLVT share | at most 28% | 24.4% at placement |
-| scan | chains of at most 450 flops | 32 chains of 87 to 356 flops |
-| early run, floorplan check | pass | SIGNOFF PARTIAL, 5 passed, none failed (run `l4_early_b`); floorplan check 8 of 8 |
+| cells | ceiling 100,000 | 74,701 synthesized, 74,752 standard cells routed (11,076 scan flops) |
+| coverage, mutants | 90% of lines and branches, 85% and 70% of mutants | lines 99.5%, branches 98.9%, mutants 27 of 30, 15 of 20 in control logic |
+| outline | at most 54,500 um2, 1.3 tall to 1 wide | 204.39 x 265.68 um (54,302 um2), 47.5% at the floorplan |
+| clock insertion, SS | 350 ps | 335.3 ps (first round, own check on its extraction) |
+| clock skew, SS, 11,017 sinks | 80 ps | 61.6 ps (first round) |
+| SLVT share | at most 28% | 23.7% (first round) |
+| banned cells of the kit update | none | none (0 found) |
+| scan | chains of at most 450 flops | 32 chains, longest 366 flops, all flushed |
+| power, workload window at TT | no limit | 143.4 mW (first round) (estimates: the macros have typical views only) |
+| static IR drop | 3% per rail (aim 2.5%) | 2.36% VDD, 2.37% VSS (first round) |
+| DRC | no class beyond a stock block's | 0 markers beyond the 19 rules that stock blocks break too, on 114 of 567 windows (first round) |
+| sign-off | SIGNOFF PASS | first round FAIL on slew only, 28 checks passed (`signoff_l4_r1`) |
+| release | SIGNOFF PASS with `--release` | not run |
 
 ## Closed and open
 
@@ -127,23 +141,56 @@ closure round on the routed database; the kit update, the ECO stage (82 cells ch
 instance found or left) and its own checks; the hand-off views, committed in [handoff/](handoff)
 and compared by sign-off.
 
-Closed for `mcs_l4` in its first step: the lane count from each level's design file, with the
-netlist's lane check and its bad case in CI; the four-lane egress hold and intake arbiter, chosen
-by LANES, with the reference model's figures in the specification (Intake and arbitration,
-Ordering and the egress side, Throughput); the bench, coverage and mutants at four lanes; the
-derivative's flow on the kit update through placement, with its floorplan, grid settings, early
-run and floorplan check; review rows 24 to 28 in [doc/design_review.rst](doc/design_review.rst).
+Closed for `mcs_l4`: the lane count from each level's design file, with the netlist's lane check
+and its bad case in CI; the four-lane egress hold and intake arbiter, chosen by LANES, with the
+reference model's figures in the specification (Intake and arbitration, Ordering and the egress
+side, Throughput), and the allocator's grant order stated as the RTL makes it (Handles and
+returns); the bench, coverage and mutants at four lanes; the derivative's flow on the kit update
+to GDS, with its floorplan, a grid reworked for the centre band (M9 straps from 0.9 um), placement,
+the released tree, routing, closure rounds and hand-off views (committed in
+[handoff/l4](handoff/l4) and compared by its sign-off); its own checks on the final database
+(`make l4-checks`: four-state simulation of the RTL and the netlist, SLVT share, clock tree, scan
+flush of all 32 chains, banned masters, floorplan); review rows 24 to 28 in
+[doc/design_review.rst](doc/design_review.rst), with the runs that now cover them.
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
-- `mcs_l4` is not signed off: its clock tree, routing, closure round, whole sign-off run, the
-  clean-checkout run of `make signoff-l4` (which now stops after the early run) and release 1.1
-  are still to come. Its die-area goal is not yet among its limits.
-- Static drop of `mcs_l4` at placement, an own analysis calibrated on the released block: VDD
-  3.87% and VSS 3.77% against the aim of 2.5% (about 3.1% and 1.9% at sign-off by the calibration,
-  VDD over the 3% limit). The grid needs more rework over the centre band before routing.
-- `mcs_l4`'s global-route timing at placement reads -59.6 ps, 4.6 ps beyond the 5% set for it
-  (-9.5 ps on placement parasitics), on the group index path into the intake arbiter, before any
-  setup repair.
+- `mcs_l4` is not signed off. Its first closure round's sign-off (run `signoff_l4_r1`) failed
+  on slew alone: 23 pins of one net of that round's own slew repair read 330.3 ps at SS against
+  320, because the round timed the new net on estimated wires. `make closure-l4` now runs a second
+  round on the first one's extraction, which sign-off reads (`closure2`). The second round's database and sign-off were not complete when this step ended.
+- Release 1.1 has not been made: no `signoff run signoff/mcs_l4.toml --release`, and neither `make
+  signoff-l4` nor `make signoff` has run from a fresh clone of one commit. A fresh clone of
+  097d40e (run `released_check_2`) repeated the released block exactly through global route
+  (netlist, placement, tree and global route equal to `released_check`) and was stopped at its
+  detailed route for memory beside the derivative's closure round. The released levels' whole
+  `make signoff` has not run since dcda460.
+- The derivative's stages ran by make through the first closure round. Entering the flow's targets
+  again then started synthesis anew: the clock period file, on which synthesis depends, could be
+  dated after it. The flow now dates that file first, and the views, own checks and drc draws no
+  longer enter the flow's targets, but the second round, the views and the sign-off run of this
+  step ran by hand with the make targets' own commands, and `make signoff-l4` has not run as a
+  whole.
+- Setup of `mcs_l4` at SS is met by +0.1 ps on the first round (the closure round's 15 ps margin
+  was used up by the routing of its changes).
+- Changes of this step reach the released closure round and ECO: the closure round may move cells
+  and records moved cells among those it routes again, and the wire-slew repair skips buffer
+  names already taken. With the move off and a single round, the released levels take the same
+  path as before, but no run has shown their results unchanged since.
+- The empty area south of the north row's east channel (x = 104 to 132 um, y = 160 to 178 um) is
+  left: it is not kept empty by any rule, and the lanes are not drawn into it by their nets; a
+  placer density of 0.55 spread the centre band but did not fill it (runs/route_l4.rst).
+- `make drc-seeds-l4` has not run; the derivative's GDS was checked in the sign-off draw of 114 of
+  its 567 windows.
+- CI now runs in five parts (flow/ci.mk); the parts were run on this machine's builds (`make
+  ci-flow-l4`, `make ci-selftest`, and `make ci-flow` in the fresh clone), but a whole CI run has
+  not been timed since the change. From the stage times of the last whole run (2,546 s) the new
+  structure is estimated at about 35 minutes here, set by the four-lane flow through placement.
+- The reference model takes the lowest free pair when it grants, while the RTL's candidate of a
+  parity stays until granted; the pair numbers can differ between them, the throughput figures do
+  not depend on it.
+- The four-lane workload meets 7,600 by 1.4% (7,710), so later changes must be checked against it.
+  Four-lane control mutants 95, 99, 101, 103 and 109 survive (15 of 20, bar 14); the three-lane
+  mutants stand at 26 of 30, exactly at the 85% bar.
 - The four-lane workload meets 7,600 by 1.4% (7,710), so later changes must be checked against it.
 - Static drop: VSS reads 2.90% against the limit of 3% at both released levels (the plan aimed at
   2.5% to leave room). Over the rows, each M8 strap joins M9 through the two cuts of a core stack
@@ -169,7 +216,7 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in four parts side by side: bench, coverage and mutants through `signoff` at three and at four lanes; the flow through placement with the early sign-off runs of `mcs` and `mcs_eco`, the floorplan check, the lane check's bad case and the ECO's swap case and self-tests; the four-lane flow through placement with its early run and floorplan check |
+| `make ci` | the test command, in five parts side by side: the flow of each size through placement, then its early sign-off runs (`mcs` and `mcs_eco`, or `mcs_l4`) and floorplan check side by side, with the lane check's bad case in the released part; bench, coverage and mutants through `signoff` at three and at four lanes; the self-tests of the own checks and the ECO's swap case |
 | `make sim` | builds the testbench and runs its 12 runs (`make sim TEST=workload` for one) |
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, under `build/flow/` |
@@ -184,17 +231,20 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 | `make eco-table` | the table of the cells that the ECO changed, with their slack before and after ([runs/eco_changes.rst](runs/eco_changes.rst)) |
 | `make handoff` | the integration views of the ECO block under `build/handoff` (`make handoff-update` copies the committed ones) |
 | `make layout-picture` | the picture of a routed database (`HANDOFF_ODB`, by default the ECO's) |
-| `make sim-l4`, `make synth-l4`, `make floorplan-l4`, `make place-l4` | the four-lane bench and flow stages, under `build/bench_l4` and `build/flow_l4` |
-| `make place-report-l4`, `make loop-report-l4`, `make drop-l4`, `make check-floorplan-l4` | the derivative's placement report, reserve loop slack, static drop at placement (`make drop-place` for the released block) and floorplan check |
-| `make signoff-l4` | the derivative from a clean checkout; in this step through placement and sign-off's early run |
+| `make sim-l4`, `make synth-l4`, `make floorplan-l4`, `make place-l4`, `make cts-l4`, `make route-l4` | the four-lane bench and flow stages, under `build/bench_l4` and `build/flow_l4` |
+| `make closure-l4` | the derivative's two closure rounds (`closure` and `closure2`), the second of which sign-off reads |
+| `make place-report-l4`, `make loop-report-l4`, `make drop-l4`, `make check-floorplan-l4` | the derivative's placement report, reserve loop slack, static drop before routing (`DROP_STAGE=4_cts` and `LOOP_STAGE=4_cts` after the tree; `make drop-place` for the released block) and floorplan check |
+| `make handoff-l4`, `make handoff-update-l4` | the derivative's views under `build/handoff_l4`, and the copy of the committed ones to [handoff/l4](handoff/l4) |
+| `make l4-checks`, `make drc-seeds-l4` | the own checks on the derivative's final database, and further drc draws on its GDS |
+| `make signoff-l4` | the derivative from a clean checkout in one invocation: flow to GDS, closure rounds, hand-off views, the whole sign-off run with `--record`, own checks and drc draws |
 
 To rebuild and hand off: `make signoff` from a clean checkout builds both levels to GDS and signs
 them off, then `make handoff` has written the views of the ECO block into `build/handoff` (GDS,
 LEF, Liberty at SS, TT and FF, pin order, netlist, SPEF at each corner and the integration SDC).
 The LEF, Liberty and pin order are committed in [handoff/](handoff), and sign-off fails when the
 rebuilt ones differ; [doc/integration.rst](doc/integration.rst) says how the views are used. The
-flow holds its thread counts fixed (11 for the flow, 14 for the closure round, 8 for the ECO),
-since the router gives the same result again only at the same count.
+flow holds its thread counts fixed (11 for the flow, 14 for the closure round, 8 for the ECO, 14
+for the derivative), since the router gives the same result again only at the same count.
 
 `build/` may be a link to a folder elsewhere; `make` rebuilds every result from the committed
 files, and a stage is redone only when the content of its inputs changes.
