@@ -153,7 +153,8 @@ the released tree, routing, closure rounds and hand-off views (committed in
 flush of all 32 chains, banned masters, floorplan); review rows 24 to 28 in
 [doc/design_review.rst](doc/design_review.rst), with the runs that now cover them.
 
-Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
+Open (the list of open sign-off items, [signoff/pending](signoff/pending), holds the derivative's
+slew miss):
 - `mcs_l4` is not signed off. Its first closure round's sign-off (run `signoff_l4_r1`) failed
   on slew alone: 23 pins of one net of that round's own slew repair read 330.3 ps at SS against
   320, because the round timed the new net on estimated wires. `make closure-l4` now runs a second
