@@ -85,8 +85,9 @@ netlist is byte-equal to the release's (sha1 5ba027f3), and a later RTL change n
 a report, a review or a failing test. Its limits are
 [signoff/mcs_l4.limits.toml](signoff/mcs_l4.limits.toml). The placement record is
 [runs/place_l4.rst](runs/place_l4.rst) and the record from the grid to sign-off is
-[runs/route_l4.rst](runs/route_l4.rst) (run `route_l4`: grid and placement at 068e6e8, tree and
-route at 9263138, closure rounds `closure_l4_d` and `closure_l4_e` at 5ec0a4e).
+[runs/route_l4.rst](runs/route_l4.rst) (run `route_l4`: grid and placement at 068e6e8, tree, route
+and first closure round `closure_l4_d` at 9263138, its sign-off `signoff_l4_r1` at 5ec0a4e, the
+second round `closure_l4_e` at c428834). The figures below are the first round's.
 
 ![Routed four-lane block, run route_l4](runs/layout_l4.png)
 
