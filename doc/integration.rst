@@ -297,10 +297,9 @@ arrangement, and the same supply model, on a larger outline. ``make handoff-l4``
 from its closure round into build/handoff_l4, and the LEF, Liberty models and pin order are
 committed in handoff/l4, where sign-off compares them with the ones just built, as for the
 delivered block. The integration constraints, netlist, GDS and SPEF at each corner are built the
-same way and are not committed. The figures below are those of the derivative's first closure
-round (run signoff_l4_r1 and its own checks, recorded in runs/), whose views are the committed
-ones. The derivative is not signed off: that round missed the slew limit on one net, and the
-second round that sign-off now reads has not been signed off yet.
+same way and are not committed. The figures below are those of the derivative's closure round
+(run signoff_l4_r1 and its own checks, recorded in runs/), whose views are the committed ones.
+The derivative is not signed off: that round missed the slew limit on one net.
 
 .. list-table::
    :header-rows: 1

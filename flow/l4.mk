@@ -57,15 +57,11 @@ cts-l4: kit l4-settings
 route-l4: kit l4-settings
 	$(L4) route
 
-# The routed derivative's two closure rounds, the second of which sign-off
-# reads. The rounds also move the macro clock buffers beside supply stacks,
-# since in the residue column's channels two of them shared a rail that one
-# stack fed. The first round's slew buffers are timed on estimated wires
-# until they are routed, and sign-off read one of their nets 10 ps over the
-# slew limit, so a second round repairs on the first one's extraction
-# (runs/route_l4.rst).
+# The routed derivative's closure round, which sign-off reads. It also moves
+# the macro clock buffers beside supply stacks, since in the residue column's
+# channels two of them shared a rail that one stack fed (runs/route_l4.rst).
 closure-l4: kit l4-settings
-	$(L4) closure-again CLOSURE_CORES=$(L4_CORES) CLOSURE_EXTRA=CLOSURE_CLOCK_RAILS=1
+	$(L4) closure CLOSURE_CORES=$(L4_CORES) CLOSURE_EXTRA=CLOSURE_CLOCK_RAILS=1
 
 # reserve loop slack at each lane, after placement or, with
 # LOOP_STAGE=4_cts, on the built tree
@@ -94,7 +90,7 @@ ci-early-l4: place-l4
 	signoff run signoff/mcs_l4.toml --early $(L4_PLACED_ODB) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_early_l4
 
 # hand-off views of the derivative, as of the ECO block, from its closure round
-L4_CLOSURE = $(L4_BUILD)/results/asap7/mcs/closure2
+L4_CLOSURE = $(L4_BUILD)/results/asap7/mcs/closure
 L4_FINAL_ODB = $(L4_CLOSURE)/6_final.odb
 L4_HANDOFF = $(BUILD)/handoff_l4
 L4_CHECKS = $(BUILD)/checks/l4

@@ -84,8 +84,7 @@ endef
 closure: final
 	$(call closure_round,closure,$(RESULTS),$(CLOSURE_RESULTS),$(CLOSURE_ROUND))
 
-# a further round on the first one's database, which the derivative's sign-off
-# reads (the released levels' sign-off reads the first)
+# a further round on the first one's database, for study; sign-off does not read it
 closure-again: closure
 	$(call closure_round,closure2,$(CLOSURE_RESULTS),$(CLOSURE2_RESULTS),$(CLOSURE_ROUND))
 

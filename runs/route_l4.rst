@@ -225,14 +225,24 @@ Sign-off of the first round
    PASS  goals        7710 copies per 1000 cycles, first copy 8, die area 54302 um2
 
 Every pin over the slew limit is an A2 input of the 93 AO22 cells on one net,
-``u_residue_store/net19227``, which the first round's slew repair made when it split a
-context-read select net: its BUFx16f drives 58 to 67 fF spread over 15 by 25 um. The round timed
-it on an estimate of wires not yet routed, and the routed net reads 10 ps over at SS. The
-closure round is therefore run twice for the derivative (``make closure-l4`` now runs
-``closure-again``), so that the second round repairs on the first one's extraction. The second
-round first stopped with a segmentation fault in ``dbModule::addInst``: the wire-slew repair gave
-its buffers the names of the first round's 42 (``closure_wire_slew_0`` and on), so the instance
-was never made. flow/wire_slew.tcl now skips names that are taken.
+``u_residue_store/net19227``, which the round's slew repair made when it split a context-read
+select net: its BUFx16f drives 58 to 67 fF spread over 15 by 25 um. The round timed it on an
+estimate of wires not yet routed, and the routed net reads 10 ps over at SS.
+
+A second round on the first one's extraction (``make closure-again``, run ``closure_l4_e``) was
+tried. It first stopped with a segmentation fault in ``dbModule::addInst``: the wire-slew repair
+gave its buffers the names of the first round's 42 (``closure_wire_slew_0`` and on), so the
+instance was never made, and flow/wire_slew.tcl now skips names that are taken. Run again, it
+routed clean, but its sign-off (run ``signoff_l4_r2``, stopped once two checks had failed) read
+the same 23 pins over the slew limit and a new setup miss of -26.7 ps at SS, from
+``u_handle_alloc/odd_valid_q`` into the bitmap 0 low macro. Neither round sees the slew, because
+flow/wire_slew.tcl reads the extraction's slew at each driver, and this net's driver is within
+the limit while its far loads are not. The second round also moved the macro clock buffers again,
+by the offsets that the first round's legalization had left, and timed the moved macro clock on
+the first round's extraction. The derivative therefore keeps one closure round, which sign-off
+reads, and the slew miss stays open. Its fix is a repair that reads the slew at the loads of each
+net on the extraction and splits the loads of a net like this one by location, in the first round,
+so that no second round has to move the clock buffers again.
 
 The drop with the macro clock buffers moved is 2.36% on VDD, down from 2.75% before the round
 (run ``l4_ir_base``), with the worst VDD pin now a first-level clock buffer in the residue column
@@ -263,14 +273,15 @@ and all passed:
 Not done in this step
 ---------------------
 
-The second closure round was started again after the name fix; its database, views and sign-off
-were not complete when the step ended, so ``mcs_l4`` is not signed off and runs/signoff.csv has no
-``mcs_l4`` rows (the first round's ``--record`` wrote them, and they were not kept, since that run
-failed). ``signoff run --release`` was not run. ``make drc-seeds-l4`` was not run. The stages of
-this record ran by make up to the first closure round; the views, the checks and both sign-off
-runs were started by hand with the commands of their make targets, after a second entry into the
-flow's targets began synthesis again (the clock period file, on which synthesis depends, had been
-dated after it; the flow now dates it first). That entry also rewrote the placed database's final
-report database (base/6_final.odb) in the working build before it was stopped; the closure rounds
-read the routed database and its extraction, which it did not touch. ``make signoff-l4`` has not
-run as a whole, nor from a clean checkout.
+``mcs_l4`` is not signed off: the slew miss above stands in signoff/pending, and runs/signoff.csv
+has no ``mcs_l4`` rows (the first round's ``--record`` wrote them, and they were not kept, since
+that run failed). ``signoff run --release`` and ``make drc-seeds-l4`` were not run. The stages of
+this record ran by make up to the first closure round. The views, the checks, the second round and
+both sign-off runs were then started by hand with the commands of their make targets, after a
+second entry into the flow's targets began synthesis again (the clock period file, on which
+synthesis depends, had been dated after it; the flow now dates it first). That entry also rewrote
+the final report database of the routed block (base/6_final.odb) in the working build before it
+was stopped, and a later one removed the first round's 6_1_fill.odb there, since the closure
+round's inputs had changed; the closure round's 6_final database, GDS and extraction, which
+sign-off and the views read, were not touched. ``make signoff-l4`` has not run as a whole, nor
+from a clean checkout.

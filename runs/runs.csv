@@ -93,5 +93,6 @@ released_check_2,2026-12-21,097d40e,make signoff from a fresh clone (released le
 l4_ir_base,2026-12-21,9263138,sign-off power and ir of mcs_l4 on the routed database before its closure round,,,,,,,,"signoff run signoff/mcs_l4.toml --only power,ir on base/6_final.odb: power 143.4 mW at TT (macros 116.7 mW), drop VDD 2.75% at clock_leaf_126 (a macro clock buffer of bitmap bank 3), VSS 2.37%; both under the 3% limit"
 closure_l4_d,2026-12-21,9263138,first closure round of mcs_l4 (make closure-l4),15.1,,9.3,0,0,,,"on the routed database's extraction (setup -32.7 ps, hold +9.3 ps): 26 macro clock buffers moved beside supply stacks, 2 late clock groups upsized, 175 slew buffers, 42 wire-slew buffers, 1 hold buffer, setup -29.2 -> +15.1 ps on the repair's timing; 275 cells changed, 271 net pins and 342 scan enable nets routed again: 11,931/1,023/585/17/11/11/0"
 signoff_l4_r1,2026-12-21,5ec0a4e,whole sign-off run of mcs_l4 on the first closure round,0.1,,5.3,,0,10933.5,,"signoff run signoff/mcs_l4.toml -j 10 --record: SIGNOFF FAIL, 28 passed, electrical failed (23 pins over the 320 ps slew limit at SS, 25 at FF, all on one net of the round's slew repair, u_residue_store/net19227); setup +0.1 ps, hold +5.3 ps, drop VDD 2.36% VSS 2.37%, power 143.4 mW, drc pass, equiv pass, mutants 27/30 and 15/20, goals pass (die 54,302 um2); 35 min"
-closure_l4_e,2026-12-22,5ec0a4e + uncommitted,second closure round of mcs_l4 (closure-again on closure_l4_d),,,,,,,,"first attempt stopped with a segmentation fault in dbModule::addInst after its 8 slew buffers: the wire-slew repair reused the first round's buffer names; flow/wire_slew.tcl fixed to skip taken names and the round started again"
+closure_l4_e,2026-12-22,c428834,second closure round of mcs_l4 (closure-again on closure_l4_d),15.4,,8.1,0,0,,,"on the first round's extraction (setup +0.1 ps, hold +8.1 ps): the 26 macro clock buffers moved again by the round's legalization offsets, 8 slew buffers, 1 wire-slew buffer, setup 8 endpoints -> +15.4 ps on the repair's timing; 38 cells changed, 57 net pins and 370 scan enable nets routed again: 7,512/618/244/5/3/3/0; its first attempt had stopped with a segmentation fault in dbModule::addInst on the first round's wire-slew buffer names, fixed in flow/wire_slew.tcl"
 checks_l4_r1,2026-12-22,5ec0a4e,own checks on the first closure round of mcs_l4,,,,,,,74752,"banned masters none; four-state simulation of the RTL and the netlist 0 misses over 54 outputs; SLVT 23.7%; clk insertion 335.3 ps, skew 61.6 ps, port registers mean 301.0 ps; reg_clk 100.2 ps, 19.4 ps; 32 chains flushed, longest 366; floorplan check 8 of 8"
+signoff_l4_r2,2026-12-22,c428834,whole sign-off run of mcs_l4 on the second closure round (stopped),-26.7,,,,,,,"signoff run signoff/mcs_l4.toml -j 14 --record, stopped once two checks had failed, before it recorded: electrical the same 23 pins of u_residue_store/net19227 (330.3 ps at SS), which neither round's slew repair sees since the net's driver slew is within the limit and its far loads are not; slack -26.7 ps at SS in func from u_handle_alloc/odd_valid_q into the bitmap 0 low macro, whose clock buffer the second round moved again on the first round's extraction; own checks on that database passed (insertion 335.7 ps, skew 62.0 ps, SLVT 23.7%, 32 chains flushed)"

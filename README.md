@@ -11,7 +11,8 @@ and 18 SRAM macros. The specification is in [doc/](doc/index.rst), starting with
 
 Release 1.0 is the three-lane block, `mcs`, and `mcs_eco` after the kit update, both signed off.
 The four-lane derivative `mcs_l4`, the same top with `MCS_LANES` = 4 on the updated kit, is routed
-and closed (run `route_l4`), but not signed off: its first closure round's sign-off failed on the slew of one net, and the second round that mends it has not been signed off in this step. Release 1.1 has not been made.
+and closed (run `route_l4`), but not signed off: its sign-off failed on the slew of one net, which
+its closure round does not yet see. Release 1.1 has not been made.
 
 ![Routed ECO block, run eco_grid2](runs/layout_eco.png)
 
@@ -87,34 +88,35 @@ a report, a review or a failing test. Its limits are
 [runs/place_l4.rst](runs/place_l4.rst) and the record from the grid to sign-off is
 [runs/route_l4.rst](runs/route_l4.rst) (run `route_l4`: grid and placement at 068e6e8, tree, route
 and first closure round `closure_l4_d` at 9263138, its sign-off `signoff_l4_r1` at 5ec0a4e, the
-second round `closure_l4_e` at c428834). The figures below are the first round's.
+second round `closure_l4_e` at c428834, tried and not kept). The figures below are those of the
+round that sign-off reads.
 
 ![Routed four-lane block, run route_l4](runs/layout_l4.png)
 
-The picture is the routed derivative after its first closure round, drawn as the released block's:
+The picture is the routed derivative after its closure round, drawn as the released block's:
 the same macro rows and residue column on a larger die, the lanes between the table rows and the
 egress queues in the east band. The empty area south of the north row's east channel is explained in
 the record.
 
 | target | limit | `mcs_l4` |
 |---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 35 ps | met: worst +0.1 ps in `func` (first round) |
-| hold, every mode and corner | no violation | met: worst +5.3 ps (first round) |
-| slew at SS | 320 ps | first round missed: 330.3 ps at 23 pins of one net |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 35 ps | met: worst +0.1 ps in `func` |
+| hold, every mode and corner | no violation | met: worst +5.3 ps |
+| slew at SS | 320 ps | missed: 330.3 ps at 23 pins of one net |
 | throughput | at least 7,600 copies per 1000 cycles | 7,710 (bench, test=workload); model 7,680 |
 | first copy latency | at most 9 cycles | 8 (bench, test=latency) |
 | cells | ceiling 100,000 | 74,701 synthesized, 74,752 standard cells routed (11,076 scan flops) |
 | coverage, mutants | 90% of lines and branches, 85% and 70% of mutants | lines 99.5%, branches 98.9%, mutants 27 of 30, 15 of 20 in control logic |
 | outline | at most 54,500 um2, 1.3 tall to 1 wide | 204.39 x 265.68 um (54,302 um2), 47.5% at the floorplan |
-| clock insertion, SS | 350 ps | 335.3 ps (first round, own check on its extraction) |
-| clock skew, SS, 11,017 sinks | 80 ps | 61.6 ps (first round) |
-| SLVT share | at most 28% | 23.7% (first round) |
+| clock insertion, SS | 350 ps | 335.3 ps (own check on the extraction) |
+| clock skew, SS, 11,017 sinks | 80 ps | 61.6 ps |
+| SLVT share | at most 28% | 23.7% |
 | banned cells of the kit update | none | none (0 found) |
 | scan | chains of at most 450 flops | 32 chains, longest 366 flops, all flushed |
-| power, workload window at TT | no limit | 143.4 mW (first round) (estimates: the macros have typical views only) |
-| static IR drop | 3% per rail (aim 2.5%) | 2.36% VDD, 2.37% VSS (first round) |
-| DRC | no class beyond a stock block's | 0 markers beyond the 19 rules that stock blocks break too, on 114 of 567 windows (first round) |
-| sign-off | SIGNOFF PASS | first round FAIL on slew only, 28 checks passed (`signoff_l4_r1`) |
+| power, workload window at TT | no limit | 143.4 mW (estimates: the macros have typical views only) |
+| static IR drop | 3% per rail (aim 2.5%) | 2.36% VDD, 2.37% VSS |
+| DRC | no class beyond a stock block's | 0 markers beyond the 19 rules that stock blocks break too, on 114 of 567 windows |
+| sign-off | SIGNOFF PASS | FAIL on slew only, 28 checks passed (`signoff_l4_r1`) |
 | release | SIGNOFF PASS with `--release` | not run |
 
 ## Closed and open
@@ -148,7 +150,7 @@ reference model's figures in the specification (Intake and arbitration, Ordering
 side, Throughput), and the allocator's grant order stated as the RTL makes it (Handles and
 returns); the bench, coverage and mutants at four lanes; the derivative's flow on the kit update
 to GDS, with its floorplan, a grid reworked for the centre band (M9 straps from 0.9 um), placement,
-the released tree, routing, closure rounds and hand-off views (committed in
+the released tree, routing, a closure round and hand-off views (committed in
 [handoff/l4](handoff/l4) and compared by its sign-off); its own checks on the final database
 (`make l4-checks`: four-state simulation of the RTL and the netlist, SLVT share, clock tree, scan
 flush of all 32 chains, banned masters, floorplan); review rows 24 to 28 in
@@ -156,10 +158,13 @@ flush of all 32 chains, banned masters, floorplan); review rows 24 to 28 in
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), holds the derivative's
 slew miss):
-- `mcs_l4` is not signed off. Its first closure round's sign-off (run `signoff_l4_r1`) failed
-  on slew alone: 23 pins of one net of that round's own slew repair read 330.3 ps at SS against
-  320, because the round timed the new net on estimated wires. `make closure-l4` now runs a second
-  round on the first one's extraction, which sign-off reads (`closure2`). The second round's database and sign-off were not complete when this step ended.
+- `mcs_l4` is not signed off. Its closure round's sign-off (run `signoff_l4_r1`) failed on slew
+  alone: 23 pins of one net of that round's own slew repair read 330.3 ps at SS against 320. The
+  round's wire-slew repair reads the slew at each driver on the extraction, and this net's driver
+  is within the limit while its far loads are not. A second round on the first one's extraction
+  (`closure_l4_e`, sign-off `signoff_l4_r2`) did not see it either and missed setup by 26.7 ps at a
+  macro whose clock buffer it moved again, so the derivative keeps one round. The fix still to be
+  made is a repair on the slew at the loads that splits such a net by location, in the one round.
 - Release 1.1 has not been made: no `signoff run signoff/mcs_l4.toml --release`, and neither `make
   signoff-l4` nor `make signoff` has run from a fresh clone of one commit. A fresh clone of
   097d40e (run `released_check_2`) repeated the released block exactly through global route
@@ -169,10 +174,10 @@ slew miss):
 - The derivative's stages ran by make through the first closure round. Entering the flow's targets
   again then started synthesis anew: the clock period file, on which synthesis depends, could be
   dated after it. The flow now dates that file first, and the views, own checks and drc draws no
-  longer enter the flow's targets, but the second round, the views and the sign-off run of this
+  longer enter the flow's targets, but the views, the second round and the sign-off runs of this
   step ran by hand with the make targets' own commands, and `make signoff-l4` has not run as a
   whole.
-- Setup of `mcs_l4` at SS is met by +0.1 ps on the first round (the closure round's 15 ps margin
+- Setup of `mcs_l4` at SS is met by +0.1 ps (the closure round's 15 ps margin
   was used up by the routing of its changes).
 - Changes of this step reach the released closure round and ECO: the closure round may move cells
   and records moved cells among those it routes again, and the wire-slew repair skips buffer
@@ -234,11 +239,11 @@ slew miss):
 | `make handoff` | the integration views of the ECO block under `build/handoff` (`make handoff-update` copies the committed ones) |
 | `make layout-picture` | the picture of a routed database (`HANDOFF_ODB`, by default the ECO's) |
 | `make sim-l4`, `make synth-l4`, `make floorplan-l4`, `make place-l4`, `make cts-l4`, `make route-l4` | the four-lane bench and flow stages, under `build/bench_l4` and `build/flow_l4` |
-| `make closure-l4` | the derivative's two closure rounds (`closure` and `closure2`), the second of which sign-off reads |
+| `make closure-l4` | the derivative's closure round, which also moves its macro clock buffers beside supply stacks |
 | `make place-report-l4`, `make loop-report-l4`, `make drop-l4`, `make check-floorplan-l4` | the derivative's placement report, reserve loop slack, static drop before routing (`DROP_STAGE=4_cts` and `LOOP_STAGE=4_cts` after the tree; `make drop-place` for the released block) and floorplan check |
 | `make handoff-l4`, `make handoff-update-l4` | the derivative's views under `build/handoff_l4`, and the copy of the committed ones to [handoff/l4](handoff/l4) |
 | `make l4-checks`, `make drc-seeds-l4` | the own checks on the derivative's final database, and further drc draws on its GDS |
-| `make signoff-l4` | the derivative from a clean checkout in one invocation: flow to GDS, closure rounds, hand-off views, the whole sign-off run with `--record`, own checks and drc draws |
+| `make signoff-l4` | the derivative from a clean checkout in one invocation: flow to GDS, closure round, hand-off views, the whole sign-off run with `--record`, own checks and drc draws |
 
 To rebuild and hand off: `make signoff` from a clean checkout builds both levels to GDS and signs
 them off, then `make handoff` has written the views of the ECO block into `build/handoff` (GDS,
