@@ -75,6 +75,13 @@ foreach group [get_cells clock_clk_1_*] {
 }
 puts "closure: $upsized buffers above late clock groups upsized"
 
+# a level that needs it splits the loads of nets whose wire alone nears the
+# slew limit, before repair_design buffers them at their drivers
+if {[info exists ::env(CLOSURE_LOAD_SLEW)] && $::env(CLOSURE_LOAD_SLEW)} {
+  source $::env(LOAD_SLEW_TCL)
+  repair_load_slew $::env(CLOSURE_SLEW_MARGIN) BUFx6f_ASAP7_75t_R closure_load_slew 32 40
+}
+
 # slew, capacitance and hold at both corners
 repair_design -slew_margin $::env(CLOSURE_SLEW_MARGIN) -cap_margin $::env(CLOSURE_SLEW_MARGIN) -verbose
 source $::env(WIRE_SLEW_TCL)

@@ -26,7 +26,7 @@ L4_SETTINGS = $(L4_BUILD)/settings.mk
 L4 = $(MAKE) --no-print-directory DESIGN_FILE=$(L4_DESIGN_FILE) FLOW_BUILD=$(L4_BUILD) FLOW_KIT=$(KIT) \
 	FLOW_CORES=$(L4_CORES) FLOW_ARGS='$(L4_FLOW_ARGS)' BENCH_BUILD=$(BUILD)/bench_l4 PLACED_ODB=$(L4_PLACED_ODB)
 
-.PHONY: sim-l4 synth-l4 l4-settings floorplan-l4 place-l4 place-report-l4 cts-l4 route-l4 closure-l4 loop-report-l4 \
+.PHONY: vt-l4 sim-l4 synth-l4 l4-settings floorplan-l4 place-l4 place-report-l4 cts-l4 route-l4 closure-l4 loop-report-l4 \
 	l4-loop-report drop-l4 check-floorplan-l4 ci-function-l4 ci-early-l4 signoff-l4 signoff-l4-run l4-checks handoff-l4 \
 	handoff-update-l4 drc-seeds-l4
 
@@ -57,11 +57,39 @@ cts-l4: kit l4-settings
 route-l4: kit l4-settings
 	$(L4) route
 
-# The routed derivative's closure round, which sign-off reads. It also moves
-# the macro clock buffers beside supply stacks, since in the residue column's
-# channels two of them shared a rail that one stack fed (runs/route_l4.rst).
+# The routed derivative's closure round, on which its timing ECO runs. It
+# also moves the macro clock buffers beside supply stacks, since in the residue
+# column's channels two of them shared a rail that one stack fed (runs/route_l4.rst),
+# and splits the loads of nets whose wire alone nears the slew limit, since a
+# buffer at the driver of the residue store's 93-load select net left its far
+# loads at 330.3 ps (run signoff_l4_r1).
 closure-l4: kit l4-settings
-	$(L4) closure CLOSURE_CORES=$(L4_CORES) CLOSURE_EXTRA=CLOSURE_CLOCK_RAILS=1
+	$(L4) closure CLOSURE_CORES=$(L4_CORES) CLOSURE_EXTRA='CLOSURE_CLOCK_RAILS=1 CLOSURE_LOAD_SLEW=1'
+
+# Timing ECO on the closure round's database, by threshold voltage only
+# (flow/vt_round.tcl), in a flow variant of its own, which sign-off, the views
+# and the own checks of the derivative read: the closure round's 15 ps setup
+# margin was used up by the routing of its changes, and its database missed
+# setup by 0.82 ps at one endpoint (run closure_l4_f).
+VT_RESULTS = $(FLOW_BUILD)/results/asap7/mcs/vt
+VT_ROUND = VT_SETUP_MARGIN=10 VT_HOLD_MARGIN=5 VT_SWAP_TCL=$(CURDIR)/flow/vt_swap.tcl \
+	VT_SPEF=$(abspath $(CLOSURE_RESULTS))/6_final.spef
+.PHONY: vt-round
+vt-round:
+	@$(call STALE,$(VT_RESULTS)/6_1_fill.odb,$(VT_INPUTS))
+	@if [ ! -e $(VT_RESULTS)/6_1_fill.odb ] || [ $(CLOSURE_RESULTS)/6_final.odb -nt $(VT_RESULTS)/6_1_fill.odb ]; then \
+	  mkdir -p $(VT_RESULTS) && \
+	  cp $(CLOSURE_RESULTS)/6_1_fill.odb $(VT_RESULTS)/5_vt_in.odb && \
+	  cp $(CLOSURE_RESULTS)/6_1_fill.sdc $(VT_RESULTS)/5_vt_in.sdc && \
+	  cp $(CLOSURE_RESULTS)/scan_chains.tsv $(VT_RESULTS)/ && \
+	  $(call closure_orfs,vt,$(CLOSURE_RESULTS),$(VT_ROUND)) run RUN_SCRIPT=$(CURDIR)/flow/vt_round.tcl RUN_LOG_NAME_STEM=5_5_vt; fi
+	@test -e $(VT_RESULTS)/6_1_fill.odb
+	@$(call STAMP,$(VT_RESULTS)/6_1_fill.odb,$(VT_INPUTS))
+	@if [ ! -e $(VT_RESULTS)/6_final.gds ] || [ $(VT_RESULTS)/6_1_fill.odb -nt $(VT_RESULTS)/6_final.gds ]; then \
+	  $(call closure_orfs,vt,$(CLOSURE_RESULTS),$(VT_ROUND)) do-6_report do-gds; fi
+
+vt-l4: closure-l4
+	$(L4) vt-round
 
 # reserve loop slack at each lane, after placement or, with
 # LOOP_STAGE=4_cts, on the built tree
@@ -89,18 +117,19 @@ ci-function-l4:
 ci-early-l4: place-l4
 	signoff run signoff/mcs_l4.toml --early $(L4_PLACED_ODB) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_early_l4
 
-# hand-off views of the derivative, as of the ECO block, from its closure round
-L4_CLOSURE = $(L4_BUILD)/results/asap7/mcs/closure
+# hand-off views of the derivative, as of the ECO block, from its timing ECO
+# on the closure round
+L4_CLOSURE = $(L4_BUILD)/results/asap7/mcs/vt
 L4_FINAL_ODB = $(L4_CLOSURE)/6_final.odb
 L4_HANDOFF = $(BUILD)/handoff_l4
 L4_CHECKS = $(BUILD)/checks/l4
 L4_HANDOFF_VARS = HANDOFF_ODB=$(L4_FINAL_ODB) HANDOFF_BUILD=$(L4_HANDOFF)
 L4_HANDOFF_VIEWS = mcs.lef mcs_ss.lib mcs_tt.lib mcs_ff.lib mcs_pins.tsv
 
-# The flow is entered once, by the closure round's target; the views, the
+# The flow is entered once, by the timing ECO's target; the views, the
 # checks and the drc draws then read its database only, since a second entry
 # into the flow's targets dates its results again.
-handoff-l4: closure-l4
+handoff-l4: vt-l4
 	$(MAKE) --no-print-directory -j3 handoff $(L4_HANDOFF_VARS)
 
 # the committed views of the derivative, beside the released ones
@@ -112,7 +141,7 @@ handoff-update-l4:
 # the own checks on the derivative's final database: scan flush, four-state
 # simulation, clock tree, Vt share, floorplan and the kit update's banned masters
 l4-checks:
-	@test -e $(L4_FINAL_ODB) || { echo "no final database $(L4_FINAL_ODB): make closure-l4 first"; exit 1; }
+	@test -e $(L4_FINAL_ODB) || { echo "no final database $(L4_FINAL_ODB): make vt-l4 first"; exit 1; }
 	@status=0; \
 	$(PYTHON) scripts/check_banned.py $(L4_FINAL_ODB) --banned $(KIT)/banned.tsv || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(L4_PLACED_ODB) --config $(L4_SETTINGS) || status=1; \
@@ -123,7 +152,7 @@ l4-checks:
 
 # further drc draws on the derivative's GDS
 drc-seeds-l4:
-	@test -e $(L4_CLOSURE)/6_final.gds || { echo "no GDS under $(L4_CLOSURE): make closure-l4 first"; exit 1; }
+	@test -e $(L4_CLOSURE)/6_final.gds || { echo "no GDS under $(L4_CLOSURE): make vt-l4 first"; exit 1; }
 	@status=0; \
 	for seed in $(DRC_SEEDS); do \
 	  signoff run signoff/mcs_l4.toml --only drc --seed $$seed -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/drc_l4_seed$$seed || status=1; \
@@ -131,9 +160,9 @@ drc-seeds-l4:
 	$(PYTHON) scripts/drc_windows.py $(BUILD)/signoff/l4 $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_l4_seed$(seed)) || status=1; \
 	exit $$status
 
-# The derivative from a clean checkout: the flow to GDS and its closure round,
-# the hand-off views, the whole sign-off run with its record, then the own
-# checks and the further drc draws. Every part runs even when an earlier one
+# The derivative from a clean checkout: the flow to GDS, its closure round and
+# timing ECO, the hand-off views, the whole sign-off run with its record, then
+# the own checks and the further drc draws. Every part runs even when an earlier one
 # fails, and the target fails if any did.
 signoff-l4: handoff-l4
 	@status=0; \

@@ -61,7 +61,7 @@ CLOSURE_ROUND = CLOSURE_CLOCK_TARGET=330 CLOSURE_HOLD_MARGIN=5 CLOSURE_SETUP_MAR
 CLOSURE_CORES ?= 14
 closure_orfs = $(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) FLOW_VARIANT=$(1) NUM_CORES=$(CLOSURE_CORES) \
 	WIRE_SLEW_TCL=$(CURDIR)/flow/wire_slew.tcl CLOSURE_SPEF_SLOW=$(abspath $(2))/6_final.spef CLOSURE_SPEF_FAST=$(abspath $(2))/6_final.spef \
-	CLOSURE_CLOCK_RAILS_TCL=$(CURDIR)/flow/closure_clock_rails.tcl $(CLOSURE_EXTRA) $(3)
+	CLOSURE_CLOCK_RAILS_TCL=$(CURDIR)/flow/closure_clock_rails.tcl LOAD_SLEW_TCL=$(CURDIR)/flow/load_slew.tcl $(CLOSURE_EXTRA) $(3)
 
 # $(1) variant, $(2) results read, $(3) results written, $(4) settings
 define closure_round
