@@ -251,6 +251,80 @@ itself.
 
 .. image:: route_l4_drop_vdd_cts.png
 
+Closure round with the load-slew repair
+---------------------------------------
+
+The round that sign-off now reads (``make closure-l4``, run ``closure_l4_f``, 14 threads, commit
+of this step) is the first round with one repair added ahead of ``repair_design``
+(flow/load_slew.tcl, ``CLOSURE_LOAD_SLEW``, on for the derivative only). It reads the extraction's
+slew at every load pin of every signal net, and where the wire alone takes the far loads within
+the slew margin of the limit (sqrt(load^2 - driver^2) over 240 ps, the limit of 320 ps less the
+round's 25%), it splits the loads by location, at the median of the longer side of their box,
+into clusters of at most 32 pins and 40 um of half perimeter, each with a BUFx6f of its own at its
+centre, driven from the old net. The first round's miss came from the residue store's select net
+``u_residue_store/net12394``: a BUFx10 drove its 106 loads, at 110.0 ps at the driver and 292.1 ps
+at the far loads on the routed database's extraction. ``repair_design`` put 93 of the loads behind
+a BUFx16f beside the driver (``load_slew19228``), which leaves the wire to them as it was, and
+timed the new net without its wire: its placement estimate reads 99.9 ps at the far loads, where
+the routed net read 330.3 ps at sign-off (both on the first round's database). The wire's part,
+270.6 ps, is over the 240 ps, so the new repair splits this net before ``repair_design`` sees it.
+It found twelve such nets:
+
+.. code-block:: text
+
+   load slew: u_residue_store/net12354 driver 102.3 ps, loads 352.8 ps, wire 337.6 ps, 104 loads in 4
+   load slew: u_residue_store/net12394 driver 110.0 ps, loads 292.1 ps, wire 270.6 ps, 106 loads in 4
+   load slew: u_handle_alloc/net14826  driver 142.1 ps, loads 312.8 ps, wire 278.6 ps, 51 loads in 4
+   load slew: u_crossbar/net13213      driver 163.6 ps, loads 316.0 ps, wire 270.4 ps, 46 loads in 5
+   ...  (eight more, two of them the scan inputs of chains 13 and 14, one load each)
+   load slew: 12 nets whose wire is over 240 ps on the extraction split, 41 buffers
+
+The rest of the round is as before:
+
+.. code-block:: text
+
+   closure: 26 macro clock buffers moved beside a supply stack
+   closure: 2 buffers above late clock groups upsized
+   [INFO RSZ-0038] Inserted 163 buffers in 129 nets.        (slew and capacitance)
+   wire slew: 42 drivers over 240 ps on the extraction buffered
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   setup: -29.2 ps on 103 endpoints -> +15.1 ps, 28 cells resized, 1 cloned, 13 pin swaps
+   closure: 304 cells added, resized or moved
+   detailed route: 12,067 / 982 / 565 / 23 / 13 / 13 / 0, 21 min, peak 22.7 GB
+
+On the flow's extraction of the routed round no input pin reads over 280 ps at SS, and sign-off's
+electrical check passes (run ``signoff_l4_quick``, ``--only slack,electrical``). Setup, though,
+came out at -0.82 ps at SS, on the path of the first round's worst endpoint
+(``g_lane[1].u_lane/r5_valid_q`` to ``u_intake/return_count_q[1]``), with sign-off and the flow's
+extraction reading the same figure: the round's 15 ps of setup margin was again used up by the
+routing of its own changes, since its repairs time new nets without wires.
+
+Timing ECO
+----------
+
+The last setup miss is fixed on the routed database by threshold voltage alone (``make vt-l4``,
+run ``vt_l4``, flow/vt_round.tcl and flow/vt_swap.tcl): a cell of another threshold voltage has the
+same outline and pins in this kit, so nothing moves and no wire changes. The stage reads the
+closure round's database and the flow's extraction of it, takes the worst setup path under a
+10 ps margin, swaps its combinational cell with the largest stage delay one step faster (RVT to
+LVT, LVT to SLVT; flops, clock tree cells and clock gates keep theirs), undoes a swap that lowers
+the worst hold slack below 5 ps or below where it stood, and times the path again.
+``repair_timing -sequence vt_swap`` was tried for this first and stopped with a segmentation fault
+on this database.
+
+.. code-block:: text
+
+   worst slack max -0.82  (flow's extraction, SS)
+   vt swap: rebuffer17314 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL (endpoint u_intake/return_count_q[1] at -0.82 ps)
+   vt swap: u_order_tracker/_2869_ OR3x1_ASAP7_75t_R -> OR3x1_ASAP7_75t_L (endpoint g_lane[3] stage gate 137 at 7.32 ps)
+   vt swap: nothing left to swap on the path to g_lane[3].u_lane/u_stage_gate.u_cell_129/ENA at 7.38 ps
+   vt swap: 2 cells made faster, 0 swaps undone for hold
+   worst slack max 7.38
+
+The path that stops it is a lane 3 stage gate's enable, whose combinational cells are all SLVT
+already. The stage writes 6_1_fill.odb of its own flow variant (``vt``), from which the flow writes
+the final database, extraction and GDS that sign-off, the views and the own checks read.
+
 Own checks on the first round
 -----------------------------
 

@@ -82,7 +82,7 @@ released_check,2026-12-21,f17c328,make signoff from a fresh clone in one invocat
 ci_local,2026-12-21,767310b,.ci/run in a fresh clone,,,,,,,,"CI=true, empty HOME, four parts side by side: CI_EXIT=0 after 2,546 s; mcs and mcs_l4 function groups SIGNOFF PARTIAL with nothing failed, both flows through placement, early runs of mcs, mcs_eco and mcs_l4, floorplan checks of both sizes, lane check's bad case, ECO self-tests and swap case"
 grid_l4_trials,2026-12-21,0fde5f7,own drop analysis of grids on the placed place_l4_b,,,,,,,,"grids rebuilt with pdngen on copies of place_l4_b, same workload activity, worst and p99.9 of the supply pins: as placed (M9 from 1.0 um) VDD 3.87/2.90%, VSS p99.9 3.50%; M8 three VSS and four VDD straps VDD 3.84/2.87%, VSS 5.26%; M8 two VSS and five VDD VDD 3.82/2.85%, VSS 6.28%; M9 1.46 um at 0.70 um spacing (illegal, a bound) VDD 3.65/2.68%, VSS 2.04%; M9 from 0.9 um VDD 3.50/2.51%, VSS 4.33% (runs/route_l4.rst)"
 place_l4_c,2026-12-21,097d40e,placement and tree of mcs_l4 at density 0.55 with M9 from 1.0 um,,,,,,,,"stopped during the tree's repair (setup stalled at -39.6 ps on enables of clock gates) once the grid trials chose M9 from 0.9 um, which changes the floorplan"
-place_l4_d,2026-12-21,068e6e8,placement of mcs_l4 (M9 from 0.9 um, density 0.55),-59.7,-4780,-5.9,0,,10461,71115,"make cts-l4 at 14 threads; placer target raised to 0.563; WNS -109.5 ps on a global route; centre band bins over 60% dense 471 -> 324 against place_l4_b; the empty area south of the east channel's mouth remains (pull of the table nets, runs/route_l4.rst); floorplan check 8 of 8 and sources VDD 80, VSS 90"
+place_l4_d,2026-12-21,068e6e8,"placement of mcs_l4 (M9 from 0.9 um, density 0.55)",-59.7,-4780,-5.9,0,,10461,71115,"make cts-l4 at 14 threads; placer target raised to 0.563; WNS -109.5 ps on a global route; centre band bins over 60% dense 471 -> 324 against place_l4_b; the empty area south of the east channel's mouth remains (pull of the table nets, runs/route_l4.rst); floorplan check 8 of 8 and sources VDD 80, VSS 90"
 cts_l4_d,2026-12-21,068e6e8,clock tree and repair of mcs_l4,-18.8,,10.7,,,,,"192 gates and 582 clones, 124 leaf buffers, 26 macro buffers, levels 128/32/8/2; group latest 317.9 to 353.9 ps (tree builder's M5 estimate); repair -673.1 -> +0.1 ps on placement parasitics, -18.8 ps on the global-route estimate, hold +10.7 ps"
 loop_l4_cts,2026-12-21,0fde5f7,reserve loop after the tree (make loop-report-l4 LOOP_STAGE=4_cts),1.8,,,,,,,"over every clone of each lane's issue gate, placement parasitics at SS: worst into an issue gate +35.3/+26.5/+54.4/+1.8 ps at lanes 0 to 3, from the context ready flag +111.5/+102.7/+130.5/+78.0 ps"
 drop_l4_cts,2026-12-21,068e6e8,own drop analysis after the tree (make drop-l4 DROP_STAGE=4_cts),,,,,,,,"cells 25.9 mW with the tree; VDD worst 4.33% (p99.9 3.15%), VSS worst 5.03% (p99.9 4.43%); worst pins the macro clock buffers of bitmap bank 3 on a rail that one stack feeds, since M9 from 0.9 um leaves 204 rails in the residue channels with one stack (PDN-0195)"
@@ -96,3 +96,7 @@ signoff_l4_r1,2026-12-21,5ec0a4e,whole sign-off run of mcs_l4 on the first closu
 closure_l4_e,2026-12-22,c428834,second closure round of mcs_l4 (closure-again on closure_l4_d),15.4,,8.1,0,0,,,"on the first round's extraction (setup +0.1 ps, hold +8.1 ps): the 26 macro clock buffers moved again by the round's legalization offsets, 8 slew buffers, 1 wire-slew buffer, setup 8 endpoints -> +15.4 ps on the repair's timing; 38 cells changed, 57 net pins and 370 scan enable nets routed again: 7,512/618/244/5/3/3/0; its first attempt had stopped with a segmentation fault in dbModule::addInst on the first round's wire-slew buffer names, fixed in flow/wire_slew.tcl"
 checks_l4_r1,2026-12-22,5ec0a4e,own checks on the first closure round of mcs_l4,,,,,,,74752,"banned masters none; four-state simulation of the RTL and the netlist 0 misses over 54 outputs; SLVT 23.7%; clk insertion 335.3 ps, skew 61.6 ps, port registers mean 301.0 ps; reg_clk 100.2 ps, 19.4 ps; 32 chains flushed, longest 366; floorplan check 8 of 8"
 signoff_l4_r2,2026-12-22,c428834,whole sign-off run of mcs_l4 on the second closure round (stopped),-26.7,,,,,,,"signoff run signoff/mcs_l4.toml -j 14 --record, stopped once two checks had failed, before it recorded: electrical the same 23 pins of u_residue_store/net19227 (330.3 ps at SS), which neither round's slew repair sees since the net's driver slew is within the limit and its far loads are not; slack -26.7 ps at SS in func from u_handle_alloc/odd_valid_q into the bitmap 0 low macro, whose clock buffer the second round moved again on the first round's extraction; own checks on that database passed (insertion 335.7 ps, skew 62.0 ps, SLVT 23.7%, 32 chains flushed)"
+closure_l4_f,2026-12-22,cfc1d0b,closure round of mcs_l4 with the load-slew repair (make closure-l4),15.1,,10.8,0,0,,,"on the routed database's extraction (setup -32.7 ps, hold +9.3 ps; the routed block's final report was written again first): 26 macro clock buffers moved beside supply stacks, 2 late clock groups upsized, loads of 12 nets split by location (41 BUFx6f, the wire's part over 240 ps; u_residue_store/net12394 of signoff_l4_r1's miss among them), 163 slew buffers in 129 nets, 42 wire-slew buffers, 1 hold buffer, setup -29.2 -> +15.1 ps on the repair's timing; 304 cells changed; detailed route 12,067 / 982 / 565 / 23 / 13 / 13 / 0 in 21 min at 14 threads, peak 22.7 GB; on the flow's extraction of the result setup -0.82 ps at SS (u_intake/return_count_q[1]), no input pin over 280 ps"
+signoff_l4_quick,2026-12-22,cfc1d0b,sign-off slack and electrical of mcs_l4 on closure_l4_f,-0.8,,4.7,,,,,"signoff run signoff/mcs_l4.toml --only slack,electrical -j 4: electrical passes on every item but the pending row, which then had nothing under it (row removed); slack fails setup func SS by 0.822 ps at one endpoint (g_lane[1] r5_valid_q -> u_intake/return_count_q[1]), the same figure as the flow's extraction; hold +4.7 ps"
+vt_l4,2026-12-22,cfc1d0b,timing ECO of mcs_l4 by threshold voltage (make vt-l4),7.4,,8.9,,,,,"flow/vt_round.tcl on closure_l4_f's database and the flow's extraction of it: rebuffer17314 BUFx2 LVT -> SLVT, u_order_tracker/_2869_ OR3x1 RVT -> LVT, none undone for hold; setup -0.82 -> +7.38 ps at SS (stopped by a lane 3 stage gate's enable path, all SLVT already); no cell moved, no wire changed; final report and GDS of variant vt; repair_timing -sequence vt_swap had stopped with a segmentation fault on the same database"
+signoff_l4_g,2026-12-22,cfc1d0b,whole sign-off run of mcs_l4 on vt_l4 (stopped),,,,,,,,"make signoff-l4 in the working build: views rebuilt from vt_l4, then the sign-off run stopped by hand at 20 min, since rebuilt failed 0 of 5 (the committed views under handoff/l4 were still the first round's; make handoff-update-l4 then copied the new ones); lock, placement, size, structure, design, grid, equiv and crossings had passed; nothing recorded"

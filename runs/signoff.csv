@@ -37,3 +37,22 @@ mcs_eco,setup_slack_ns,0.006467
 mcs_eco,synth_cells,62220
 mcs_eco,timed_endpoints,47988
 mcs_eco,wire_length_um,804128
+mcs_l4,bench_copies_per_kcycle,7710
+mcs_l4,bench_cycles,19006
+mcs_l4,bench_first_copy_cycles,8
+mcs_l4,bench_returns_in_path_peak,89
+mcs_l4,bench_window_end_ns,17102
+mcs_l4,bench_window_start_ns,11547
+mcs_l4,cell_area_um2,10936.7
+mcs_l4,core_area_um2,52290.3
+mcs_l4,die_area_um2,54302.3
+mcs_l4,excepted_endpoints,408
+mcs_l4,exceptions,18
+mcs_l4,hold_slack_ns,0.004725
+mcs_l4,max_delays_ns,1.111
+mcs_l4,period_ns,1.111
+mcs_l4,power_mw,143.422
+mcs_l4,setup_slack_ns,0.007377
+mcs_l4,synth_cells,74701
+mcs_l4,timed_endpoints,50832
+mcs_l4,wire_length_um,982521

@@ -188,17 +188,17 @@ slew miss):
   placer density of 0.55 spread the centre band but did not fill it (runs/route_l4.rst).
 - `make drc-seeds-l4` has not run; the derivative's GDS was checked in the sign-off draw of 114 of
   its 567 windows.
-- CI now runs in five parts (flow/ci.mk); the parts were run on this machine's builds (`make
-  ci-flow-l4`, `make ci-selftest`, and `make ci-flow` in the fresh clone), but a whole CI run has
-  not been timed since the change. From the stage times of the last whole run (2,546 s) the new
-  structure is estimated at about 35 minutes here, set by the four-lane flow through placement.
+- CI runs in five parts side by side (flow/ci.mk). The whole CI run of commit 647c042 took
+  1,592 s (26.5 min, from 2,546 s before the parts), under the 60-minute ceiling but over the
+  requirements' aim of 20 minutes. By this machine's stage times its longest part is the
+  four-lane flow through placement with its early sign-off; the CI run's own part times are not
+  on record, and no check was left out to shorten it further.
 - The reference model takes the lowest free pair when it grants, while the RTL's candidate of a
   parity stays until granted; the pair numbers can differ between them, the throughput figures do
   not depend on it.
 - The four-lane workload meets 7,600 by 1.4% (7,710), so later changes must be checked against it.
   Four-lane control mutants 95, 99, 101, 103 and 109 survive (15 of 20, bar 14); the three-lane
   mutants stand at 26 of 30, exactly at the 85% bar.
-- The four-lane workload meets 7,600 by 1.4% (7,710), so later changes must be checked against it.
 - Static drop: VSS reads 2.90% against the limit of 3% at both released levels (the plan aimed at
   2.5% to leave room). Over the rows, each M8 strap joins M9 through the two cuts of a core stack
   at each crossing, since a second via set there broke the V8 spacing rule.
