@@ -227,10 +227,11 @@ derivative ``mcs_l4`` against the requirements, the plan and the released block.
      - serious
      - ``make signoff-l4`` builds and judges ``mcs_l4`` from a clean checkout in one invocation,
        and CI runs its bench, coverage, mutants and early run beside the released levels.
-     - CI (``make ci``), and ``make signoff-l4``, which now takes the derivative through its
-       routing, closure round, hand-off views, whole sign-off run with ``--record`` and own checks
-       (flow/l4.mk). Its run from a clean checkout in one invocation is still to come; the stages
-       ran in the working build (runs/route_l4.rst).
+     - CI (``make ci``), and ``make signoff-l4``, which takes the derivative through its
+       routing, closure round, timing ECO, hand-off views, whole sign-off run with ``--record``,
+       own checks and drc draws (flow/l4.mk), and ran as a whole in the working build on the
+       routed database (run ``signoff_l4_h``: SIGNOFF PASS, runs/route_l4.rst). Its run from a
+       clean checkout in one invocation is still to come.
    * - 26
      - The flow passed LANES to synthesis as a top parameter from make (default 3), over any
        default from a define, and its digest read design.json only, so a derivative build from
@@ -259,5 +260,6 @@ derivative ``mcs_l4`` against the requirements, the plan and the released block.
      - The supply model stays, and only the grid is reworked, from the four-lane workload power.
      - The power sources of signoff/mcs_l4.toml held to the bump model by the floorplan check,
        the drop at placement and after the tree (runs/place_l4.rst, runs/route_l4.rst), and
-       sign-off's drop of ``mcs_l4`` on the routed database (run ``signoff_l4_r1``: 2.36% on VDD and 2.37% on VSS after the first closure round).
+       sign-off's drop of ``mcs_l4`` on the routed database (run ``signoff_l4_h``, the signed-off
+       database: 2.35% on VDD and 2.37% on VSS).
 

@@ -255,7 +255,7 @@ Closure round with the load-slew repair
 ---------------------------------------
 
 The round that sign-off now reads (``make closure-l4``, run ``closure_l4_f``, 14 threads, commit
-of this step) is the first round with one repair added ahead of ``repair_design``
+cfc1d0b) is the first round with one repair added ahead of ``repair_design``
 (flow/load_slew.tcl, ``CLOSURE_LOAD_SLEW``, on for the derivative only). It reads the extraction's
 slew at every load pin of every signal net, and where the wire alone takes the far loads within
 the slew margin of the limit (sqrt(load^2 - driver^2) over 240 ps, the limit of 320 ps less the
@@ -325,6 +325,32 @@ The path that stops it is a lane 3 stage gate's enable, whose combinational cell
 already. The stage writes 6_1_fill.odb of its own flow variant (``vt``), from which the flow writes
 the final database, extraction and GDS that sign-off, the views and the own checks read.
 
+Sign-off
+--------
+
+``make signoff-l4`` in the working build (run ``signoff_l4_h``, commit 2bee0d8) wrote the views
+from the timing ECO's database, then ran ``signoff run signoff/mcs_l4.toml -j 8 --record`` (55
+minutes), which gave SIGNOFF PASS with 29 checks passed and frozen, antenna, levels, faults and
+record not applicable, and wrote the ``mcs_l4`` rows of runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  electrical   slew/func/SS 0 pins over; worst g_lane[1].u_lane/_05622_/A 0.2494 ns (at most 0.32)
+   PASS  slack        setup/func/SS +7.4 ps, g_lane[0].u_lane/r5_valid_q to g_lane[3] stage gate 129 ENA
+                      hold/shift/FF +4.7 ps, scan_in[17] to g_egress[12].u_queue/slot[5].payload[20] SI
+   PASS  ir           drop/VDD 2.3503 % at clock_clk_1_1, drop/VSS 2.3664 % at a bitmap 1 macro (at most 3)
+   PASS  power        143.4 mW on the run test=workload, mode func, corner TT
+   PASS  drc          ran 258 rules on 114 of the die's 567 windows; 90,724 markers in 19 stock rules
+   PASS  equiv        11082 of 11082 registers' next states proved equal to the synthesised netlist
+   PASS  rebuilt      5 of 5 (the views under handoff/l4)
+   PASS  mutants      27 of 30 caught, control 15 of 20
+   PASS  goals        7710 copies per 1000 cycles, first copy 8, die area 54302 um2
+   SIGNOFF PASS mcs_l4: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its first invocation (run ``signoff_l4_g``) was stopped by hand 20 minutes in, when ``rebuilt``
+failed on all five views: the views under handoff/l4 were still the first round's, and ``make
+handoff-update-l4`` had not been run. It recorded nothing.
+
 Own checks on the first round
 -----------------------------
 
@@ -344,18 +370,30 @@ and all passed:
    PASS scan flush: 0 of 32 chains wrong
    PASS floorplan check 8 of 8 and the power sources (on the placed database)
 
+Own checks on the signed-off database
+-------------------------------------
+
+``make l4-checks``, within ``make signoff-l4`` (run ``checks_l4_h``), on the timing ECO's final
+database, all passed:
+
+.. code-block:: text
+
+   PASS no banned instance                                  (scripts/check_banned.py, kit update)
+   PASS floorplan check 8 of 8 and the power sources (VDD 80, VSS 90 points, on the placed database)
+   PASS xcheck: 0 misses over 54 control outputs            (RTL at four lanes, and the netlist)
+   PASS slvt share 23.7% of 74781 cells (limit 28%)
+   PASS insertion delay 335.4 ps (limit 350 ps)
+   PASS skew 61.6 ps over 11017 sinks (limit 80 ps)
+   port registers: 1490, mean 301.0 ps, from -25.8 to +20.0 ps of it
+   reg_clk: insertion delay 100.2 ps, skew 19.4 ps over 91 sinks
+   chains: 32 of 32 scan ports, 11076 scan flops, longest 366
+   PASS scan flush: 0 of 32 chains wrong
+
 Not done in this step
 ---------------------
 
-``mcs_l4`` is not signed off: the slew miss above stands in signoff/pending, and runs/signoff.csv
-has no ``mcs_l4`` rows (the first round's ``--record`` wrote them, and they were not kept, since
-that run failed). ``signoff run --release`` and ``make drc-seeds-l4`` were not run. The stages of
-this record ran by make up to the first closure round. The views, the checks, the second round and
-both sign-off runs were then started by hand with the commands of their make targets, after a
-second entry into the flow's targets began synthesis again (the clock period file, on which
-synthesis depends, had been dated after it; the flow now dates it first). That entry also rewrote
-the final report database of the routed block (base/6_final.odb) in the working build before it
-was stopped, and a later one removed the first round's 6_1_fill.odb there, since the closure
-round's inputs had changed; the closure round's 6_final database, GDS and extraction, which
-sign-off and the views read, were not touched. ``make signoff-l4`` has not run as a whole, nor
-from a clean checkout.
+The steps below the sign-off run were not taken from a clean checkout: ``make signoff-l4``
+resumed on the routed database of the working build, and neither it nor ``make signoff`` of the
+released levels has run from a fresh clone of one commit. ``signoff run --release`` and ``make
+drc-seeds-l4`` are recorded in runs/runs.csv when they have run (``release_l4``,
+``drc_l4_seed1`` to ``3``).

@@ -10,9 +10,10 @@ and 18 SRAM macros. The specification is in [doc/](doc/index.rst), starting with
 [the interface](doc/interface.rst).
 
 Release 1.0 is the three-lane block, `mcs`, and `mcs_eco` after the kit update, both signed off.
-The four-lane derivative `mcs_l4`, the same top with `MCS_LANES` = 4 on the updated kit, is routed
-and closed (run `route_l4`), but not signed off: its sign-off failed on the slew of one net, which
-its closure round does not yet see. Release 1.1 has not been made.
+The four-lane derivative `mcs_l4`, the same top with `MCS_LANES` = 4 on the updated kit, is routed,
+closed and signed off in the working build: SIGNOFF PASS with 29 checks (run `signoff_l4_h`, `make
+signoff-l4`, commit 2bee0d8). Release 1.1 (release 1.0 unchanged plus `mcs_l4` signed off) is
+not yet made: the runs that it needs from a fresh clone of one commit are listed as open below.
 
 ![Routed ECO block, run eco_grid2](runs/layout_eco.png)
 
@@ -86,37 +87,39 @@ netlist is byte-equal to the release's (sha1 5ba027f3), and a later RTL change n
 a report, a review or a failing test. Its limits are
 [signoff/mcs_l4.limits.toml](signoff/mcs_l4.limits.toml). The placement record is
 [runs/place_l4.rst](runs/place_l4.rst) and the record from the grid to sign-off is
-[runs/route_l4.rst](runs/route_l4.rst) (run `route_l4`: grid and placement at 068e6e8, tree, route
-and first closure round `closure_l4_d` at 9263138, its sign-off `signoff_l4_r1` at 5ec0a4e, the
-second round `closure_l4_e` at c428834, tried and not kept). The figures below are those of the
-round that sign-off reads.
+[runs/route_l4.rst](runs/route_l4.rst) (run `route_l4`: grid and placement at 068e6e8, tree and
+route at 9263138; the first closure round `closure_l4_d` and its failed sign-off `signoff_l4_r1`,
+and a second round `closure_l4_e`, tried and not kept; the closure round with the load-slew repair
+`closure_l4_f` and the timing ECO `vt_l4` at cfc1d0b, signed off by `signoff_l4_h` at 2bee0d8 with
+its own checks `checks_l4_h`). The figures below are those of the timing ECO's database, which
+sign-off, the views and the own checks read.
 
 ![Routed four-lane block, run route_l4](runs/layout_l4.png)
 
-The picture is the routed derivative after its closure round, drawn as the released block's:
+The picture is the routed derivative after its timing ECO (run `vt_l4`), drawn as the released block's:
 the same macro rows and residue column on a larger die, the lanes between the table rows and the
 egress queues in the east band. The empty area south of the north row's east channel is explained in
 the record.
 
 | target | limit | `mcs_l4` |
 |---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 35 ps | met: worst +0.1 ps in `func` |
-| hold, every mode and corner | no violation | met: worst +5.3 ps |
-| slew at SS | 320 ps | missed: 330.3 ps at 23 pins of one net |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 35 ps | met: worst +7.4 ps in `func` |
+| hold, every mode and corner | no violation | met: worst +4.7 ps in `shift` at FF |
+| slew at SS | 320 ps | met: worst 249.4 ps |
 | throughput | at least 7,600 copies per 1000 cycles | 7,710 (bench, test=workload); model 7,680 |
 | first copy latency | at most 9 cycles | 8 (bench, test=latency) |
-| cells | ceiling 100,000 | 74,701 synthesized, 74,752 standard cells routed (11,076 scan flops) |
+| cells | ceiling 100,000 | 74,701 synthesized, 74,781 standard cells routed (11,076 scan flops) |
 | coverage, mutants | 90% of lines and branches, 85% and 70% of mutants | lines 99.5%, branches 98.9%, mutants 27 of 30, 15 of 20 in control logic |
 | outline | at most 54,500 um2, 1.3 tall to 1 wide | 204.39 x 265.68 um (54,302 um2), 47.5% at the floorplan |
-| clock insertion, SS | 350 ps | 335.3 ps (own check on the extraction) |
+| clock insertion, SS | 350 ps | 335.4 ps (own check on the extraction) |
 | clock skew, SS, 11,017 sinks | 80 ps | 61.6 ps |
 | SLVT share | at most 28% | 23.7% |
 | banned cells of the kit update | none | none (0 found) |
 | scan | chains of at most 450 flops | 32 chains, longest 366 flops, all flushed |
 | power, workload window at TT | no limit | 143.4 mW (estimates: the macros have typical views only) |
-| static IR drop | 3% per rail (aim 2.5%) | 2.36% VDD, 2.37% VSS |
-| DRC | no class beyond a stock block's | 0 markers beyond the 19 rules that stock blocks break too, on 114 of 567 windows |
-| sign-off | SIGNOFF PASS | FAIL on slew only, 28 checks passed (`signoff_l4_r1`) |
+| static IR drop | 3% per rail (aim 2.5%) | 2.35% VDD, 2.37% VSS |
+| DRC | no class beyond a stock block's | 0 markers beyond the 19 rules that stock blocks break too (90,724 markers in those), on 114 of 567 windows |
+| sign-off | SIGNOFF PASS | PASS, 29 checks (`signoff_l4_h`) |
 | release | SIGNOFF PASS with `--release` | not run |
 
 ## Closed and open
@@ -150,39 +153,34 @@ reference model's figures in the specification (Intake and arbitration, Ordering
 side, Throughput), and the allocator's grant order stated as the RTL makes it (Handles and
 returns); the bench, coverage and mutants at four lanes; the derivative's flow on the kit update
 to GDS, with its floorplan, a grid reworked for the centre band (M9 straps from 0.9 um), placement,
-the released tree, routing, a closure round and hand-off views (committed in
-[handoff/l4](handoff/l4) and compared by its sign-off); its own checks on the final database
+the released tree, routing, a closure round that splits the loads of nets whose wire alone nears
+the slew limit, a timing ECO by threshold voltage, and hand-off views (committed in
+[handoff/l4](handoff/l4) and compared by its sign-off); SIGNOFF PASS with `--record` (run
+`signoff_l4_h`, runs/signoff.csv gained its rows); its own checks on the final database
 (`make l4-checks`: four-state simulation of the RTL and the netlist, SLVT share, clock tree, scan
 flush of all 32 chains, banned masters, floorplan); review rows 24 to 28 in
 [doc/design_review.rst](doc/design_review.rst), with the runs that now cover them.
 
-Open (the list of open sign-off items, [signoff/pending](signoff/pending), holds the derivative's
-slew miss):
-- `mcs_l4` is not signed off. Its closure round's sign-off (run `signoff_l4_r1`) failed on slew
-  alone: 23 pins of one net of that round's own slew repair read 330.3 ps at SS against 320. The
-  round's wire-slew repair reads the slew at each driver on the extraction, and this net's driver
-  is within the limit while its far loads are not. A second round on the first one's extraction
-  (`closure_l4_e`, sign-off `signoff_l4_r2`) did not see it either and missed setup by 26.7 ps at a
-  macro whose clock buffer it moved again, so the derivative keeps one round. The fix still to be
-  made is a repair on the slew at the loads that splits such a net by location, in the one round.
-- Release 1.1 has not been made: no `signoff run signoff/mcs_l4.toml --release`, and neither `make
-  signoff-l4` nor `make signoff` has run from a fresh clone of one commit. A fresh clone of
-  097d40e (run `released_check_2`) repeated the released block exactly through global route
-  (netlist, placement, tree and global route equal to `released_check`) and was stopped at its
-  detailed route for memory beside the derivative's closure round. The released levels' whole
-  `make signoff` has not run since dcda460.
-- The derivative's stages ran by make through the first closure round. Entering the flow's targets
-  again then started synthesis anew: the clock period file, on which synthesis depends, could be
-  dated after it. The flow now dates that file first, and the views, own checks and drc draws no
-  longer enter the flow's targets, but the views, the second round and the sign-off runs of this
-  step ran by hand with the make targets' own commands, and `make signoff-l4` has not run as a
-  whole.
-- Setup of `mcs_l4` at SS is met by +0.1 ps (the closure round's 15 ps margin
-  was used up by the routing of its changes).
-- Changes of this step reach the released closure round and ECO: the closure round may move cells
-  and records moved cells among those it routes again, and the wire-slew repair skips buffer
-  names already taken. With the move off and a single round, the released levels take the same
-  path as before, but no run has shown their results unchanged since.
+Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
+- Release 1.1 has not been made. `signoff run signoff/mcs_l4.toml --release` is run `release_l4`
+  (runs/runs.csv). Neither `make signoff-l4` nor `make signoff` has run from
+  a fresh clone of one commit.
+- `make signoff-l4` ran as a whole in the working build (run `signoff_l4_h`), resumed on the
+  routed database of `route_l4`: it found synthesis to detailed route up to date, wrote the routed
+  block's final report and GDS again (their dates had been disturbed), and ran the closure round,
+  the timing ECO, the views, the sign-off run with `--record`, the own checks and the drc draws. It
+  was started twice: the first invocation (`signoff_l4_g`) was stopped when `rebuilt` failed on the
+  first round's committed views. Each entry into the flow's targets wrote the routed block's GDS
+  again (about a minute); the cause has not been traced.
+- The closure round's 15 ps setup margin was used up by the routing of its own changes, on the
+  derivative as on the first round (-0.82 ps on the routed round, run `closure_l4_f`), since its
+  repairs time new nets without wires; the timing ECO by threshold voltage (`make vt-l4`) brought
+  it to +7.4 ps with two cells, and stopped at a lane 3 stage gate's enable path whose cells are
+  all SLVT already. Hold is met by +4.7 ps (`shift` at FF).
+- The released levels' closure round and ECO read closure.tcl and wire_slew.tcl, which changed
+  after the release: moved cells are routed again, the wire-slew repair skips taken names, and
+  the load-slew repair exists but is off for them. With those paths off they take the same steps
+  as before; whether their results are unchanged is shown only by the fresh-clone run above.
 - The empty area south of the north row's east channel (x = 104 to 132 um, y = 160 to 178 um) is
   left: it is not kept empty by any rule, and the lanes are not drawn into it by their nets; a
   placer density of 0.55 spread the centre band but did not fill it (runs/route_l4.rst).
