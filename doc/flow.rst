@@ -176,17 +176,24 @@ cts-l4``, ``make route-l4`` and ``make closure-l4`` run the bench and the flow s
 ``make place-report-l4`` the placement report. The derivative's closure round also moves each macro
 clock buffer beside a supply stack on a rail of its own (``closure_clock_rails.tcl``, set by
 ``CLOSURE_CLOCK_RAILS``), since in the residue column's channels two buffers shared a rail that one
-stack fed. ``make loop-report-l4`` reports the reserve loop at each lane (``loop_report.tcl``,
+stack fed, and ahead of ``repair_design`` it splits the loads of each net whose wire alone takes its
+far loads within the slew margin of the limit, on the extraction, into clusters with a buffer each
+(``load_slew.tcl``, set by ``CLOSURE_LOAD_SLEW``), since a buffer at such a net's driver leaves its
+wire as it was. ``make vt-l4`` then runs a timing ECO on the closure round's database
+(``vt_round.tcl`` and ``vt_swap.tcl``, flow variant ``vt``): the worst setup paths under 10 ps on the
+flow's extraction have cells swapped one threshold step faster, a swap that lowers hold below 5 ps
+is undone, and no cell moves, so no wire changes; sign-off, the views and the own checks of the
+derivative read that variant. Both are off for the released levels. ``make loop-report-l4`` reports the reserve loop at each lane (``loop_report.tcl``,
 ``LOOP_STAGE=4_cts`` on the built tree over every clone of the issue gates), ``make
 check-floorplan-l4`` holds the placement to the floorplan and scan targets with the derivative's
 settings, and ``make drop-l4`` runs the static drop analysis before routing (``make drop-place`` of
 ``flow/checks.mk``, with ``drop_place.tcl`` and scripts/drop_map.py; ``DROP_STAGE=4_cts`` after the
 tree, with the tree's power in). ``make handoff-l4`` writes the derivative's views under
-build/handoff_l4 from its closure round, and ``make handoff-update-l4`` copies the committed ones to
+build/handoff_l4 from its timing ECO, and ``make handoff-update-l4`` copies the committed ones to
 handoff/l4. ``make l4-checks`` runs the own checks on its final database with its design file and
 the kit update's Liberty, and the banned-master check of the ECO, and ``make drc-seeds-l4`` the
 further drc draws on its GDS. ``make signoff-l4`` builds the derivative from a clean checkout in one
-invocation: the flow to GDS and the closure round, the hand-off views, the whole sign-off run with
+invocation: the flow to GDS, the closure round and the timing ECO, the hand-off views, the whole sign-off run with
 ``--record``, the own checks and the drc draws.
 
 ``make ci`` runs five parts side by side, each with its own log: the flow of each size through

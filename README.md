@@ -237,11 +237,11 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 | `make handoff` | the integration views of the ECO block under `build/handoff` (`make handoff-update` copies the committed ones) |
 | `make layout-picture` | the picture of a routed database (`HANDOFF_ODB`, by default the ECO's) |
 | `make sim-l4`, `make synth-l4`, `make floorplan-l4`, `make place-l4`, `make cts-l4`, `make route-l4` | the four-lane bench and flow stages, under `build/bench_l4` and `build/flow_l4` |
-| `make closure-l4` | the derivative's closure round, which also moves its macro clock buffers beside supply stacks |
+| `make closure-l4`, `make vt-l4` | the derivative's closure round, which also moves its macro clock buffers beside supply stacks and splits the loads of nets whose wire nears the slew limit, and its timing ECO by threshold voltage, which sign-off reads |
 | `make place-report-l4`, `make loop-report-l4`, `make drop-l4`, `make check-floorplan-l4` | the derivative's placement report, reserve loop slack, static drop before routing (`DROP_STAGE=4_cts` and `LOOP_STAGE=4_cts` after the tree; `make drop-place` for the released block) and floorplan check |
 | `make handoff-l4`, `make handoff-update-l4` | the derivative's views under `build/handoff_l4`, and the copy of the committed ones to [handoff/l4](handoff/l4) |
 | `make l4-checks`, `make drc-seeds-l4` | the own checks on the derivative's final database, and further drc draws on its GDS |
-| `make signoff-l4` | the derivative from a clean checkout in one invocation: flow to GDS, closure round, hand-off views, the whole sign-off run with `--record`, own checks and drc draws |
+| `make signoff-l4` | the derivative from a clean checkout in one invocation: flow to GDS, closure round, timing ECO, hand-off views, the whole sign-off run with `--record`, own checks and drc draws |
 
 To rebuild and hand off: `make signoff` from a clean checkout builds both levels to GDS and signs
 them off, then `make handoff` has written the views of the ECO block into `build/handoff` (GDS,
