@@ -102,3 +102,6 @@ vt_l4,2026-12-22,cfc1d0b,timing ECO of mcs_l4 by threshold voltage (make vt-l4),
 signoff_l4_g,2026-12-22,cfc1d0b,whole sign-off run of mcs_l4 on vt_l4 (stopped),,,,,,,,"make signoff-l4 in the working build: views rebuilt from vt_l4, then the sign-off run stopped by hand at 20 min, since rebuilt failed 0 of 5 (the committed views under handoff/l4 were still the first round's; make handoff-update-l4 then copied the new ones); lock, placement, size, structure, design, grid, equiv and crossings had passed; nothing recorded"
 signoff_l4_h,2026-12-22,2bee0d8,whole sign-off run of mcs_l4 on vt_l4 (make signoff-l4),7.4,0,4.7,,0,10937,74781,"make signoff-l4 in the working build, resumed on route_l4's routed database (synthesis to detailed route up to date; the routed block's final report and GDS written again, closure_l4_f and vt_l4 up to date; views rebuilt): signoff run signoff/mcs_l4.toml -j 8 --record, 55 min: SIGNOFF PASS, 29 passed (frozen, antenna, levels, faults, record N/A); setup +7.4 ps func SS (g_lane[0] r5_valid_q -> g_lane[3] stage gate 129 ENA), hold +4.7 ps shift FF, slew 249.4 ps, capacitance 13.4 fF, drop VDD 2.35% VSS 2.37%, power 143.4 mW, drc 0 beyond 90,724 stock markers on 114 of 567 windows, equiv 11,082 registers, rebuilt 5 of 5, mutants 27/30 and 15/20, goals 7,710 / 8 / 54,302 um2; runs/signoff.csv gained 19 mcs_l4 rows"
 checks_l4_h,2026-12-22,2bee0d8,own checks on the signed-off database of mcs_l4 (make l4-checks in make signoff-l4),,,,,,,74781,"banned masters none; floorplan check 8 of 8, power sources VDD 80 VSS 90; four-state simulation of the RTL and the netlist 0 misses over 54 outputs; SLVT 23.7%; clk insertion 335.4 ps, skew 61.6 ps, port registers mean 301.0 ps; reg_clk 100.2 ps, 19.4 ps; 32 chains flushed, longest 366"
+release_l4_a,2026-12-22,2bee0d8,signoff run signoff/mcs_l4.toml --release on vt_l4 (stopped),,,,,,,,"-j 6 in the working build: lock, placement and the function group had passed and coverage had passed at 1,102 s when the machine was shut down; no verdict, nothing recorded"
+drc_l4_seeds_a,2026-12-22,2bee0d8,make drc-seeds-l4 in make signoff-l4 (stopped),,,,,,,,"the drc draws after checks_l4_h in the working build: the machine was shut down during the first draw (--seed 1); no figure"
+released_check_3,2026-12-22,647c042,make signoff from a fresh clone (released levels; stopped),,,,,,,,"fresh clone, empty HOME, nice 19 beside the derivative's sign-off: the frozen block's flow had reached its final report after a detailed route of 4,534 s when the machine was shut down; no verdict"
