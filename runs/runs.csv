@@ -105,3 +105,8 @@ checks_l4_h,2026-12-22,2bee0d8,own checks on the signed-off database of mcs_l4 (
 release_l4_a,2026-12-22,2bee0d8,signoff run signoff/mcs_l4.toml --release on vt_l4 (stopped),,,,,,,,"-j 6 in the working build: lock, placement and the function group had passed and coverage had passed at 1,102 s when the machine was shut down; no verdict, nothing recorded"
 drc_l4_seeds_a,2026-12-22,2bee0d8,make drc-seeds-l4 in make signoff-l4 (stopped),,,,,,,,"the drc draws after checks_l4_h in the working build: the machine was shut down during the first draw (--seed 1); no figure"
 released_check_3,2026-12-22,647c042,make signoff from a fresh clone (released levels; stopped),,,,,,,,"fresh clone, empty HOME, nice 19 beside the derivative's sign-off: the frozen block's flow had reached its final report after a detailed route of 4,534 s when the machine was shut down; no verdict"
+fresh_released,2026-12-22,0007985,make signoff from a fresh clone in one invocation,6.5,,5.9,,0,,62342,"fresh clone of 0007985, no build/, empty HOME, beside fresh_l4: exit 0 after 2 h 39 min; mcs SIGNOFF PASS (28 checks, setup +16.9 ps, hold +5.0 ps, drop 2.90%, 138.2 mW), mcs_eco SIGNOFF PASS (30 checks, setup +6.5 ps, drop 2.90%, 138.7 mW), every own check passing (eco insertion 322.8 ps, skew 54.5 ps, SLVT 25.7%), runs/signoff.csv unchanged by both --record runs; the first whole run since the clock tree check's fix in dcda460"
+fresh_l4,2026-12-22,0007985,make signoff-l4 from a fresh clone in one invocation,7.2,0,5.2,0,0,10937,74781,"fresh clone of 0007985, no build/, empty HOME, beside fresh_released: exit 2 after 3 h 02 min; route as route_l4 (1,145,190 um global, same repair), closure round the same steps (12 nets and 41 buffers of load-slew repair, 304 cells) but its detailed route started from 8,761 violations (12,067 in the working build) and timing ECO -1.09 -> +7.16 ps; sign-off 28 passed, rebuilt failed on one entry of the committed SS view (ret_desc[3] setup constraint -108.73 against -109.90 ps), the committed views being the working build's; own checks all PASS (insertion 335.3 ps, skew 61.5 ps, SLVT 23.7%, 32 chains flushed, longest 366, xcheck 0, banned none, floorplan 8/8); drc draws seeds 1 to 3 PASS, 255 of 567 windows (45.0%); the cause of the working build's different closure route was not traced"
+signoff_l4_i,2026-12-22,9c60171,whole sign-off run of mcs_l4 on fresh_l4's build,7.2,0,5.2,,0,10937,74781,"signoff run signoff/mcs_l4.toml -j 7 --record in fresh_l4's clone moved to 9c60171 (views under handoff/l4 now fresh_l4's): SIGNOFF PASS, 29 passed; setup +7.2 ps func SS (g_lane[0] r5_valid_q -> g_lane[3] stage gate 129 ENA), hold +5.2 ps shift FF, slew 255.7 ps, drop VDD 2.36% VSS 2.37%, power 143.4 mW; runs/signoff.csv unchanged"
+release_l4,2026-12-22,9c60171,signoff run signoff/mcs_l4.toml --release on fresh_l4's build,7.2,0,5.2,,0,10937,74781,"-j 7 beside signoff_l4_i: SIGNOFF PASS, 30 passed (record 21 of 21), frozen, antenna, levels, faults not applicable; drc 1,634 s, mutants 1,794 s"
+fresh_l4_b,2026-12-22,9c60171,make signoff-l4 and make signoff from fresh clones (stopped),,,,,,,,"started at 14:16 and stopped after 4 min by hand, since the session could not see them end; no figure"
