@@ -230,8 +230,9 @@ derivative ``mcs_l4`` against the requirements, the plan and the released block.
      - CI (``make ci``), and ``make signoff-l4``, which takes the derivative through its
        routing, closure round, timing ECO, hand-off views, whole sign-off run with ``--record``,
        own checks and drc draws (flow/l4.mk), and ran as a whole in the working build on the
-       routed database (run ``signoff_l4_h``: SIGNOFF PASS, runs/route_l4.rst). Its run from a
-       clean checkout in one invocation is still to come.
+       routed database (run ``signoff_l4_h``: SIGNOFF PASS, runs/route_l4.rst). From a fresh clone of
+       0007985 in one invocation (run ``fresh_l4``) every check passed but ``rebuilt``, on one entry
+       of the working build's committed view; a whole run at a commit holding its own views is open.
    * - 26
      - The flow passed LANES to synthesis as a top parameter from make (default 3), over any
        default from a define, and its digest read design.json only, so a derivative build from
@@ -260,6 +261,6 @@ derivative ``mcs_l4`` against the requirements, the plan and the released block.
      - The supply model stays, and only the grid is reworked, from the four-lane workload power.
      - The power sources of signoff/mcs_l4.toml held to the bump model by the floorplan check,
        the drop at placement and after the tree (runs/place_l4.rst, runs/route_l4.rst), and
-       sign-off's drop of ``mcs_l4`` on the routed database (run ``signoff_l4_h``, the signed-off
-       database: 2.35% on VDD and 2.37% on VSS).
+       sign-off's drop of ``mcs_l4`` on the routed database (run ``signoff_l4_i`` on the fresh-clone
+       build ``fresh_l4``: 2.36% on VDD and 2.37% on VSS).
 

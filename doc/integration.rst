@@ -298,7 +298,7 @@ from its timing ECO on the closure round into build/handoff_l4, and the LEF, Lib
 committed in handoff/l4, where sign-off compares them with the ones just built, as for the
 delivered block. The integration constraints, netlist, GDS and SPEF at each corner are built the
 same way and are not committed. The figures below are those of the derivative's signed-off
-database (sign-off run signoff_l4_h and its own checks, recorded in runs/), whose views are the
+database (sign-off run signoff_l4_i on the fresh-clone build fresh_l4, and its own checks, recorded in runs/), whose views are the
 committed ones.
 
 .. list-table::
@@ -319,13 +319,13 @@ committed ones.
      - the same names, edges and order (handoff/l4/mcs_pins.tsv)
    * - ``clk`` insertion delay at SS, skew
      - 322.8 ps, 54.5 ps
-     - 335.4 ps, 61.6 ps; port registers at a mean of 301.0 ps (25.8 ps earlier to 20.0 ps later); ``reg_clk`` 100.2 ps, 19.4 ps
+     - 335.3 ps, 61.5 ps; port registers at a mean of 301.0 ps (25.8 ps earlier to 19.9 ps later); ``reg_clk`` 100.2 ps, 19.4 ps
    * - Power at the workload window, TT
      - 138.7 mW
      - 143.4 mW, of which 116.7 mW in the macros' typical views
    * - Static drop, VDD and VSS
      - 2.43%, 2.90%
-     - 2.35%, 2.37%
+     - 2.36%, 2.37%
 
 The derivative's grid differs from the delivered block's in two places. Its M8 straps are
 0.40 um wide, and its M9 straps start 0.9 um from the core's west edge rather than 1.0 um, so that

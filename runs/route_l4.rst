@@ -389,11 +389,35 @@ database, all passed:
    chains: 32 of 32 scan ports, 11076 scan flops, longest 366
    PASS scan flush: 0 of 32 chains wrong
 
-Not done in this step
----------------------
+Fresh clone
+-----------
 
-The steps below the sign-off run were not taken from a clean checkout: ``make signoff-l4``
-resumed on the routed database of the working build, and neither it nor ``make signoff`` of the
-released levels has run from a fresh clone of one commit. ``signoff run --release`` and ``make
-drc-seeds-l4`` are recorded in runs/runs.csv when they have run (``release_l4``,
-``drc_l4_seed1`` to ``3``).
+``make signoff-l4`` from a fresh clone of 0007985 with no build/ and an empty ``HOME`` (run
+``fresh_l4``, 3 h 02 min beside ``make signoff`` of the released levels in another clone) rebuilt
+the derivative: global route 1,145,190 um and its repair as above; the closure round took the same
+steps (12 nets and 41 buffers of load-slew repair, 163 buffers in 129 nets, 304 cells), but its
+detailed route began from 8,761 violations (8,761 / 661 / 403 / 16 / 13 / 13 / 0) against the
+working build's 12,067, and the timing ECO took setup from -1.09 to +7.16 ps. The cause of the
+working build's different start was not traced. Its sign-off run passed 28 checks and failed
+``rebuilt`` on one entry of the committed SS view (``ret_desc[3]`` setup constraint -108.73 against
+-109.90 ps), since the committed views were the working build's; the own checks all passed
+(insertion 335.3 ps, skew 61.5 ps, port registers mean 301.0 ps, SLVT 23.7% of 74,781 cells, 32
+chains flushed, longest 366, xcheck 0 misses, no banned instance, floorplan 8 of 8), and the drc
+draws (seeds 1 to 3) passed, covering 255 of the 567 windows with the sign-off draw (45.0%).
+
+With that build's views committed (9c60171), on the same build:
+
+.. code-block:: text
+
+   signoff_l4_i  signoff run signoff/mcs_l4.toml -j 7 --record   SIGNOFF PASS, 29 passed
+                 setup/func/SS +7.2 ps  g_lane[0] r5_valid_q to g_lane[3] stage gate 129 ENA
+                 hold/shift/FF +5.2 ps; slew 255.7 ps at g_lane[0] stage gate 277 SE
+                 drop VDD 2.36% VSS 2.37%; power 143.4 mW; runs/signoff.csv unchanged
+   release_l4    signoff run signoff/mcs_l4.toml -j 7 --release  SIGNOFF PASS, 30 passed
+
+Not done
+--------
+
+``make signoff-l4`` and ``make signoff`` have not both run from a fresh clone of one commit that
+holds the views the derivative rebuilds; the pair started at 9c60171 was stopped after 4 minutes
+(``fresh_l4_b``), since the session could not see it end.

@@ -11,9 +11,14 @@ and 18 SRAM macros. The specification is in [doc/](doc/index.rst), starting with
 
 Release 1.0 is the three-lane block, `mcs`, and `mcs_eco` after the kit update, both signed off.
 The four-lane derivative `mcs_l4`, the same top with `MCS_LANES` = 4 on the updated kit, is routed,
-closed and signed off in the working build: SIGNOFF PASS with 29 checks (run `signoff_l4_h`, `make
-signoff-l4`, commit 2bee0d8). Release 1.1 (release 1.0 unchanged plus `mcs_l4` signed off) is
-not yet made: the runs that it needs from a fresh clone of one commit are listed as open below.
+closed and signed off: `make signoff-l4` from a fresh clone of 0007985 (run `fresh_l4`) built it to
+GDS with every sign-off check but `rebuilt` passing and every own check passing; `rebuilt` failed
+only because the committed views were an earlier working build's. With the fresh build's views
+committed (9c60171), sign-off with `--record` (run `signoff_l4_i`, 29 checks) and with `--release`
+(run `release_l4`, 30 checks) gave SIGNOFF PASS on that build, with runs/signoff.csv unchanged.
+`make signoff` from a fresh clone of 0007985 (run `fresh_released`) gave SIGNOFF PASS for `mcs` and
+`mcs_eco`. Release 1.1 is not yet made: `make signoff-l4` has not yet run from a fresh clone of
+one commit that holds the views it rebuilds (open list below).
 
 ![Routed ECO block, run eco_grid2](runs/layout_eco.png)
 
@@ -91,36 +96,37 @@ a report, a review or a failing test. Its limits are
 route at 9263138; the first closure round `closure_l4_d` and its failed sign-off `signoff_l4_r1`,
 and a second round `closure_l4_e`, tried and not kept; the closure round with the load-slew repair
 `closure_l4_f` and the timing ECO `vt_l4` at cfc1d0b, signed off by `signoff_l4_h` at 2bee0d8 with
-its own checks `checks_l4_h`). The figures below are those of the timing ECO's database, which
-sign-off, the views and the own checks read.
+its own checks `checks_l4_h`; rebuilt from a fresh clone of 0007985 as run `fresh_l4`, signed
+off on that build by `signoff_l4_i` and `release_l4` at 9c60171). The figures below are those of
+`fresh_l4`'s timing ECO database, which sign-off, the views and the own checks read.
 
 ![Routed four-lane block, run route_l4](runs/layout_l4.png)
 
-The picture is the routed derivative after its timing ECO (run `vt_l4`), drawn as the released block's:
+The picture is the routed derivative after its timing ECO (run `fresh_l4`), drawn as the released block's:
 the same macro rows and residue column on a larger die, the lanes between the table rows and the
 egress queues in the east band. The empty area south of the north row's east channel is explained in
 the record.
 
 | target | limit | `mcs_l4` |
 |---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 35 ps | met: worst +7.4 ps in `func` |
-| hold, every mode and corner | no violation | met: worst +4.7 ps in `shift` at FF |
-| slew at SS | 320 ps | met: worst 249.4 ps |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 35 ps | met: worst +7.2 ps in `func` |
+| hold, every mode and corner | no violation | met: worst +5.2 ps in `shift` at FF |
+| slew at SS | 320 ps | met: worst 255.7 ps |
 | throughput | at least 7,600 copies per 1000 cycles | 7,710 (bench, test=workload); model 7,680 |
 | first copy latency | at most 9 cycles | 8 (bench, test=latency) |
 | cells | ceiling 100,000 | 74,701 synthesized, 74,781 standard cells routed (11,076 scan flops) |
 | coverage, mutants | 90% of lines and branches, 85% and 70% of mutants | lines 99.5%, branches 98.9%, mutants 27 of 30, 15 of 20 in control logic |
 | outline | at most 54,500 um2, 1.3 tall to 1 wide | 204.39 x 265.68 um (54,302 um2), 47.5% at the floorplan |
-| clock insertion, SS | 350 ps | 335.4 ps (own check on the extraction) |
-| clock skew, SS, 11,017 sinks | 80 ps | 61.6 ps |
+| clock insertion, SS | 350 ps | 335.3 ps (own check on the extraction) |
+| clock skew, SS, 11,017 sinks | 80 ps | 61.5 ps |
 | SLVT share | at most 28% | 23.7% |
 | banned cells of the kit update | none | none (0 found) |
 | scan | chains of at most 450 flops | 32 chains, longest 366 flops, all flushed |
 | power, workload window at TT | no limit | 143.4 mW (estimates: the macros have typical views only) |
-| static IR drop | 3% per rail (aim 2.5%) | 2.35% VDD, 2.37% VSS |
-| DRC | no class beyond a stock block's | 0 markers beyond the 19 rules that stock blocks break too (90,724 markers in those), on 114 of 567 windows |
-| sign-off | SIGNOFF PASS | PASS, 29 checks (`signoff_l4_h`) |
-| release | SIGNOFF PASS with `--release` | not run |
+| static IR drop | 3% per rail (aim 2.5%) | 2.36% VDD, 2.37% VSS |
+| DRC | no class beyond a stock block's | 0 markers beyond the 19 rules that stock blocks break too (91,282 markers in those), on 114 of 567 windows; with `make drc-seeds-l4` 255 of 567 (45.0%) |
+| sign-off | SIGNOFF PASS | PASS, 29 checks (`signoff_l4_i`, on the build of `fresh_l4`) |
+| release | SIGNOFF PASS with `--release` | PASS, 30 checks (`release_l4`, same build) |
 
 ## Closed and open
 
@@ -162,21 +168,22 @@ flush of all 32 chains, banned masters, floorplan); review rows 24 to 28 in
 [doc/design_review.rst](doc/design_review.rst), with the runs that now cover them.
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
-- Release 1.1 has not been made. `signoff run signoff/mcs_l4.toml --release` is run `release_l4`
-  (runs/runs.csv). Neither `make signoff-l4` nor `make signoff` has run from
-  a fresh clone of one commit.
-- `make signoff-l4` ran as a whole in the working build (run `signoff_l4_h`), resumed on the
-  routed database of `route_l4`: it found synthesis to detailed route up to date, wrote the routed
-  block's final report and GDS again (their dates had been disturbed), and ran the closure round,
-  the timing ECO, the views, the sign-off run with `--record`, the own checks and the drc draws. It
-  was started twice: the first invocation (`signoff_l4_g`) was stopped when `rebuilt` failed on the
-  first round's committed views. Each entry into the flow's targets wrote the routed block's GDS
-  again (about a minute); the cause has not been traced.
+- Release 1.1 has not been made. `make signoff-l4` from a fresh clone of 0007985 (run `fresh_l4`,
+  3 h 02 min) failed `rebuilt` on one entry of the committed SS view (a 1.2 ps setup constraint of
+  `ret_desc[3]`): the committed views came from the working build (run `signoff_l4_h`), whose
+  closure round had routed from a different start (12,067 violations against the fresh build's
+  8,761, same repairs; setup +7.4 against +7.2 ps). The cause was not traced. The fresh build's
+  views and figures are committed (9c60171), and sign-off and `--release` pass on that build, but a
+  fresh clone of one commit through both `make signoff-l4` and `make signoff` has still to run
+  (about 3 h side by side); one started at 9c60171 was stopped at 4 min (`fresh_l4_b`). That the
+  derivative's flow repeats from one fresh clone to another is so far shown only by this run.
+- The figures in the derivative's table are the fresh build's (`fresh_l4`, `signoff_l4_i`);
+  runs/route_l4.rst still quotes the working build's sign-off (`signoff_l4_h`) and checks.
 - The closure round's 15 ps setup margin was used up by the routing of its own changes, on the
   derivative as on the first round (-0.82 ps on the routed round, run `closure_l4_f`), since its
   repairs time new nets without wires; the timing ECO by threshold voltage (`make vt-l4`) brought
-  it to +7.4 ps with two cells, and stopped at a lane 3 stage gate's enable path whose cells are
-  all SLVT already. Hold is met by +4.7 ps (`shift` at FF).
+  it to +7.4 ps with two cells in the working build (+7.2 ps from -1.09 ps in `fresh_l4`), and stopped at a lane 3 stage gate's enable path whose cells are
+  all SLVT already. Hold is met by +5.2 ps (`shift` at FF).
 - The released levels' closure round and ECO read closure.tcl and wire_slew.tcl, which changed
   after the release: moved cells are routed again, the wire-slew repair skips taken names, and
   the load-slew repair exists but is off for them. With those paths off they take the same steps
@@ -184,8 +191,8 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 - The empty area south of the north row's east channel (x = 104 to 132 um, y = 160 to 178 um) is
   left: it is not kept empty by any rule, and the lanes are not drawn into it by their nets; a
   placer density of 0.55 spread the centre band but did not fill it (runs/route_l4.rst).
-- `make drc-seeds-l4` has not run; the derivative's GDS was checked in the sign-off draw of 114 of
-  its 567 windows.
+- The derivative's GDS was checked by the deck on 255 of its 567 windows (45.0%: the sign-off
+  draw and `make drc-seeds-l4`, seeds 1 to 3, in `fresh_l4`); the other 312 were not checked.
 - CI runs in five parts side by side (flow/ci.mk). The whole CI run of commit 647c042 took
   1,592 s (26.5 min, from 2,546 s before the parts), under the 60-minute ceiling but over the
   requirements' aim of 20 minutes. By this machine's stage times its longest part is the
