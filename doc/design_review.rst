@@ -232,7 +232,9 @@ derivative ``mcs_l4`` against the requirements, the plan and the released block.
        own checks and drc draws (flow/l4.mk), and ran as a whole in the working build on the
        routed database (run ``signoff_l4_h``: SIGNOFF PASS, runs/route_l4.rst). From a fresh clone of
        0007985 in one invocation (run ``fresh_l4``) every check passed but ``rebuilt``, on one entry
-       of the working build's committed view; a whole run at a commit holding its own views is open.
+       of the working build's committed view. From a fresh clone of 6a1afc9, which holds the fresh
+       build's views, in one invocation (run ``release11_l4``, release 1.1): SIGNOFF PASS with every
+       check, ``rebuilt`` included, every own check passing, and runs/signoff.csv unchanged.
    * - 26
      - The flow passed LANES to synthesis as a top parameter from make (default 3), over any
        default from a define, and its digest read design.json only, so a derivative build from

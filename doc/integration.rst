@@ -299,7 +299,8 @@ committed in handoff/l4, where sign-off compares them with the ones just built, 
 delivered block. The integration constraints, netlist, GDS and SPEF at each corner are built the
 same way and are not committed. The figures below are those of the derivative's signed-off
 database (sign-off run signoff_l4_i on the fresh-clone build fresh_l4, and its own checks, recorded in runs/), whose views are the
-committed ones.
+committed ones. The release 1.1 build from a fresh clone of 6a1afc9 (run release11_l4) gave the
+same figures and rebuilt views equal to the committed ones.
 
 .. list-table::
    :header-rows: 1

@@ -5,6 +5,10 @@ This record takes ``mcs_l4`` from the placement of run ``place_l4_b`` (runs/plac
 its grid rework, placement again, clock tree, routing, closure round and sign-off, with the flow
 of flow/l4.mk at 14 threads (``L4_CORES``). The RTL is that of 59635d9 throughout.
 
+The sections up to "Own checks on the signed-off database" are the working build's runs. The
+derivative's released figures are those of its fresh-clone builds, in "Fresh clone" and "Release
+1.1" at the end, which gave the same routed result twice.
+
 Grid
 ----
 
@@ -415,9 +419,44 @@ With that build's views committed (9c60171), on the same build:
                  drop VDD 2.36% VSS 2.37%; power 143.4 mW; runs/signoff.csv unchanged
    release_l4    signoff run signoff/mcs_l4.toml -j 7 --release  SIGNOFF PASS, 30 passed
 
-Not done
---------
+Release 1.1
+-----------
 
-``make signoff-l4`` and ``make signoff`` have not both run from a fresh clone of one commit that
-holds the views the derivative rebuilds; the pair started at 9c60171 was stopped after 4 minutes
-(``fresh_l4_b``), since the session could not see it end.
+Two fresh clones of 6a1afc9, with no build/ and an empty ``HOME``, ran side by side at nice 2:
+``make signoff-l4`` in one (run ``release11_l4``) and ``make signoff`` in the other (run
+``release11_released``). Both ended with exit 0 and left their checkouts unchanged (``git status``
+clean, so runs/signoff.csv was unchanged by every ``--record`` run):
+
+.. code-block:: text
+
+   release11_l4        make signoff-l4   exit 0   3 h 15 min 52 s   peak 22.8 GB
+     SIGNOFF PASS mcs_l4: 29 passed (rebuilt 5 of 5: LEF, Liberty at SS, TT, FF and pin order equal
+                          to the committed ones); not applicable: frozen, antenna, levels, faults, record
+     setup +7.155 ps, hold +5.154 ps, drop VDD 2.36% VSS 2.37%, power 143.42 mW, wire 982,544.7 um
+     own checks: insertion 335.3 ps, skew 61.5 ps over 11017 sinks, SLVT 23.7% of 74781 cells,
+                 32 chains flushed (longest 366), xcheck 0 misses, no banned instance,
+                 floorplan 8 of 8, power sources VDD 80, VSS 90 points
+     drc draws, seeds 1 to 3: PASS; with the sign-off draw 255 of 567 windows (45.0%)
+   release11_released  make signoff      exit 0   2 h 45 min 56 s   peak 20.3 GB
+     SIGNOFF PASS mcs: 28 passed     setup +16.9 ps, hold +5.0 ps, drop 2.90%, 138.17 mW
+     SIGNOFF PASS mcs_eco: 30 passed setup +6.5 ps,  hold +5.9 ps, drop 2.90%, 138.70 mW
+     own checks all passing (mcs_eco insertion 322.8 ps, skew 54.5 ps, SLVT 25.7%)
+
+The derivative's flow thus repeated from one fresh clone (``fresh_l4`` at 0007985) to another
+(``release11_l4`` at 6a1afc9, whose flow inputs are the same): the same slacks, power, drop and wire
+length, and views equal byte for byte. The closure round's detailed route began from 12,115
+violations here (12,115 / 1,014 / 555 / 23 / 13 / 13 / 0) where ``fresh_l4``'s log read 8,761, yet
+both ended on the same routed result, so the first iteration's count does not show a different
+start, and the working build's different closure route (982,521 um, +7.4 ps) is still not
+explained by it. Its cause was not traced; the released figures are the fresh builds'.
+
+The release runs in the same clones:
+
+.. code-block:: text
+
+   release11_rel_l4   signoff run signoff/mcs_l4.toml --release -j 7   SIGNOFF PASS, 30 passed, 27 min 38 s
+   release11_rel_eco  signoff run signoff/mcs_eco.toml --release -j 7  SIGNOFF PASS, 31 passed, 24 min 41 s
+   release11_rel_mcs  signoff run signoff/mcs.toml --release -j 7      SIGNOFF PASS, 29 passed, 23 min 44 s
+
+Each ``record`` check passed 21 of 21, and neither checkout changed. A pair started earlier at
+9c60171 had been stopped after 4 minutes (``fresh_l4_b``), since that session could not see it end.

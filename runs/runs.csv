@@ -110,3 +110,8 @@ fresh_l4,2026-12-22,0007985,make signoff-l4 from a fresh clone in one invocation
 signoff_l4_i,2026-12-22,9c60171,whole sign-off run of mcs_l4 on fresh_l4's build,7.2,0,5.2,,0,10937,74781,"signoff run signoff/mcs_l4.toml -j 7 --record in fresh_l4's clone moved to 9c60171 (views under handoff/l4 now fresh_l4's): SIGNOFF PASS, 29 passed; setup +7.2 ps func SS (g_lane[0] r5_valid_q -> g_lane[3] stage gate 129 ENA), hold +5.2 ps shift FF, slew 255.7 ps, drop VDD 2.36% VSS 2.37%, power 143.4 mW; runs/signoff.csv unchanged"
 release_l4,2026-12-22,9c60171,signoff run signoff/mcs_l4.toml --release on fresh_l4's build,7.2,0,5.2,,0,10937,74781,"-j 7 beside signoff_l4_i: SIGNOFF PASS, 30 passed (record 21 of 21), frozen, antenna, levels, faults not applicable; drc 1,634 s, mutants 1,794 s"
 fresh_l4_b,2026-12-22,9c60171,make signoff-l4 and make signoff from fresh clones (stopped),,,,,,,,"started at 14:16 and stopped after 4 min by hand, since the session could not see them end; no figure"
+release11_l4,2026-12-22,6a1afc9,make signoff-l4 from a fresh clone in one invocation (release 1.1),7.2,0,5.2,0,0,10937,74781,"fresh clone of 6a1afc9, no build/, empty HOME, nice 2, beside release11_released: exit 0 after 3 h 15 min 52 s, peak 22.8 GB; closure round's detailed route began from 12,115 violations (12,115 / 1,014 / 555 / 23 / 13 / 13 / 0) and ended at 982,544 um of wire, as fresh_l4's result; SIGNOFF PASS mcs_l4, 29 passed with --record (rebuilt 5 of 5: the views equal the committed ones), setup +7.155 ps, hold +5.154 ps, drop VDD 2.36% VSS 2.37%, power 143.42 mW; own checks all PASS (insertion 335.3 ps, skew 61.5 ps, port registers mean 301.0 ps -25.8/+19.9, SLVT 23.7% of 74,781, 32 chains flushed, longest 366, xcheck 0 misses, no banned instance, floorplan 8 of 8, sources VDD 80 VSS 90); drc draws seeds 1 to 3 PASS, 255 of 567 windows (45.0%); git status clean afterwards (runs/signoff.csv unchanged)"
+release11_released,2026-12-22,6a1afc9,make signoff from a fresh clone in one invocation (release 1.1),6.5,,5.9,,0,,62342,"second fresh clone of 6a1afc9, no build/, empty HOME, nice 2, beside release11_l4: exit 0 after 2 h 45 min 56 s, peak 20.3 GB; mcs SIGNOFF PASS (28 checks, setup +16.9 ps, hold +5.0 ps, drop 2.90%, 138.17 mW), mcs_eco SIGNOFF PASS (30 checks, setup +6.5 ps, hold +5.9 ps, drop 2.90%, 138.70 mW), every own check passing (mcs insertion 313.4 ps skew 52.2 ps, mcs_eco 322.8 ps 54.5 ps, SLVT 25.7%, 32 chains flushed); git status clean afterwards (runs/signoff.csv unchanged by both --record runs)"
+release11_rel_l4,2026-12-22,6a1afc9,signoff run signoff/mcs_l4.toml --release on release11_l4's build (release 1.1),7.2,0,5.2,,0,10937,74781,"-j 7, empty HOME, in release11_l4's clone after make signoff-l4 ended: SIGNOFF PASS, 30 passed (record 21 of 21), frozen, antenna, levels, faults not applicable; drc 1,512 s, mutants 1,654 s; 27 min 38 s; checkout unchanged"
+release11_rel_eco,2026-12-22,6a1afc9,signoff run signoff/mcs_eco.toml --release on release11_released's build,6.5,,5.9,,0,,62342,"-j 7, empty HOME, in release11_released's clone beside release11_rel_l4: SIGNOFF PASS, 31 passed (record 21 of 21), antenna, levels, faults not applicable; drc 1,390 s, mutants 1,466 s; 24 min 41 s; checkout unchanged"
+release11_rel_mcs,2026-12-22,6a1afc9,signoff run signoff/mcs.toml --release on release11_released's build,16.9,,5.0,,0,,62269,"-j 7, empty HOME, in release11_released's clone after release11_rel_eco: SIGNOFF PASS, 29 passed (record 21 of 21), frozen, antenna, rebuilt, levels, faults not applicable; drc 1,314 s, mutants 1,410 s; 23 min 44 s; checkout unchanged"

@@ -10,15 +10,13 @@ and 18 SRAM macros. The specification is in [doc/](doc/index.rst), starting with
 [the interface](doc/interface.rst).
 
 Release 1.0 is the three-lane block, `mcs`, and `mcs_eco` after the kit update, both signed off.
-The four-lane derivative `mcs_l4`, the same top with `MCS_LANES` = 4 on the updated kit, is routed,
-closed and signed off: `make signoff-l4` from a fresh clone of 0007985 (run `fresh_l4`) built it to
-GDS with every sign-off check but `rebuilt` passing and every own check passing; `rebuilt` failed
-only because the committed views were an earlier working build's. With the fresh build's views
-committed (9c60171), sign-off with `--record` (run `signoff_l4_i`, 29 checks) and with `--release`
-(run `release_l4`, 30 checks) gave SIGNOFF PASS on that build, with runs/signoff.csv unchanged.
-`make signoff` from a fresh clone of 0007985 (run `fresh_released`) gave SIGNOFF PASS for `mcs` and
-`mcs_eco`. Release 1.1 is not yet made: `make signoff-l4` has not yet run from a fresh clone of
-one commit that holds the views it rebuilds (open list below).
+Release 1.1 is release 1.0 unchanged plus the four-lane derivative `mcs_l4`, the same top with
+`MCS_LANES` = 4 on the updated kit, routed, closed and signed off. Release 1.1 is commit 6a1afc9:
+from two fresh clones of it with no build/ and an empty `HOME`, side by side, `make signoff-l4`
+(run `release11_l4`) and `make signoff` (run `release11_released`) each ended with exit 0, with
+SIGNOFF PASS at all three levels, every own check passing and runs/signoff.csv unchanged, and
+`signoff run --release` gave SIGNOFF PASS at each level in the same clones (runs
+`release11_rel_l4`, `release11_rel_eco`, `release11_rel_mcs`). The commits after 6a1afc9 change records and documents only.
 
 ![Routed ECO block, run eco_grid2](runs/layout_eco.png)
 
@@ -46,6 +44,23 @@ Later work keeps release 1.0 buildable with its results unchanged. The lane coun
 each level's design file, and the three-lane synthesized netlist is byte-equal to the release's
 (sha1 5ba027f3); how the later stages were shown unchanged is in
 [runs/released_unchanged.rst](runs/released_unchanged.rst).
+
+## Release 1.1
+
+Release 1.1 is commit 6a1afc9. Its runs, each from a fresh clone of that commit with no build/ and
+an empty `HOME`, the two builds side by side at nice 2 on 15 cores
+([runs/route_l4.rst](runs/route_l4.rst), section Release 1.1):
+
+| run | command | result |
+|---|---|---|
+| `release11_l4` | `make signoff-l4` | exit 0 in 3 h 16 min: SIGNOFF PASS `mcs_l4` (29 checks with `--record`, its committed views rebuilt equal), every own check passing, drc draws of seeds 1 to 3 passing |
+| `release11_released` | `make signoff` | exit 0 in 2 h 46 min: SIGNOFF PASS `mcs` (28 checks) and `mcs_eco` (30 checks), every own check passing |
+| `release11_rel_l4` | `signoff run signoff/mcs_l4.toml --release` | SIGNOFF PASS, 30 checks (record 21 of 21), 27 min 38 s at 7 threads after `release11_l4` |
+| `release11_rel_eco`, `release11_rel_mcs` | `signoff run --release` at the released levels | SIGNOFF PASS: `mcs_eco` 31 checks, `mcs` 29 checks (record 21 of 21 each), one after the other at 7 threads in `release11_released`'s clone |
+
+Neither clone's checkout changed (`git status` clean), so runs/signoff.csv was unchanged by all
+three `--record` runs. The figures of every level are those of release 1.0 and of the derivative's
+earlier fresh-clone build (`fresh_l4`), to the last digit that sign-off reports.
 
 ## Targets and results
 
@@ -97,8 +112,10 @@ route at 9263138; the first closure round `closure_l4_d` and its failed sign-off
 and a second round `closure_l4_e`, tried and not kept; the closure round with the load-slew repair
 `closure_l4_f` and the timing ECO `vt_l4` at cfc1d0b, signed off by `signoff_l4_h` at 2bee0d8 with
 its own checks `checks_l4_h`; rebuilt from a fresh clone of 0007985 as run `fresh_l4`, signed
-off on that build by `signoff_l4_i` and `release_l4` at 9c60171). The figures below are those of
-`fresh_l4`'s timing ECO database, which sign-off, the views and the own checks read.
+off on that build by `signoff_l4_i` and `release_l4` at 9c60171; rebuilt again from a fresh clone
+of 6a1afc9 for release 1.1 as run `release11_l4`, with the same result). The figures below are
+those of `release11_l4`'s timing ECO database, which sign-off, the views and the own checks read;
+`fresh_l4`'s were the same.
 
 ![Routed four-lane block, run route_l4](runs/layout_l4.png)
 
@@ -124,9 +141,9 @@ the record.
 | scan | chains of at most 450 flops | 32 chains, longest 366 flops, all flushed |
 | power, workload window at TT | no limit | 143.4 mW (estimates: the macros have typical views only) |
 | static IR drop | 3% per rail (aim 2.5%) | 2.36% VDD, 2.37% VSS |
-| DRC | no class beyond a stock block's | 0 markers beyond the 19 rules that stock blocks break too (91,282 markers in those), on 114 of 567 windows; with `make drc-seeds-l4` 255 of 567 (45.0%) |
-| sign-off | SIGNOFF PASS | PASS, 29 checks (`signoff_l4_i`, on the build of `fresh_l4`) |
-| release | SIGNOFF PASS with `--release` | PASS, 30 checks (`release_l4`, same build) |
+| DRC | no class beyond a stock block's | 0 markers beyond the 19 rules that stock blocks break too (91,282 markers in those), on 114 of 567 windows; with `make drc-seeds-l4` 255 of 567 (45.0%, `release11_l4`) |
+| sign-off | SIGNOFF PASS | PASS, 29 checks with `--record` (`release11_l4`, `make signoff-l4` from a fresh clone of 6a1afc9) |
+| release | SIGNOFF PASS with `--release` | PASS, 30 checks (`release11_rel_l4`, on `release11_l4`'s build) |
 
 ## Closed and open
 
@@ -141,7 +158,9 @@ After the lane define, `make signoff` in a fresh clone of f17c328 (run `released
 and gave SIGNOFF PASS for `mcs` (28 checks) and `mcs_eco` (30 checks) with runs/signoff.csv
 unchanged by both `--record` runs. Its own clock tree check failed there on a fault of the flow
 settings' reading, fixed in dcda460 and passing since on both rebuilt databases with the release's
-figures; the whole target has not been run again since that fix.
+figures. `make signoff` from fresh clones of 0007985 (run `fresh_released`) and of 6a1afc9 (run
+`release11_released`, release 1.1) gave SIGNOFF PASS for both levels with every own check passing,
+the release's figures and runs/signoff.csv unchanged.
 
 Closed for release 1.0: the specification, interface and review table; two Murphi models of the
 handle protocol and of the reserve pipeline; the Python reference model; the RTL of every unit at
@@ -162,23 +181,28 @@ to GDS, with its floorplan, a grid reworked for the centre band (M9 straps from 
 the released tree, routing, a closure round that splits the loads of nets whose wire alone nears
 the slew limit, a timing ECO by threshold voltage, and hand-off views (committed in
 [handoff/l4](handoff/l4) and compared by its sign-off); SIGNOFF PASS with `--record` (run
-`signoff_l4_h`, runs/signoff.csv gained its rows); its own checks on the final database
+`signoff_l4_h`, runs/signoff.csv gained its rows), and from a fresh clone of the release commit by
+`make signoff-l4` in one invocation (run `release11_l4`) with `--release` passing after it
+(run `release11_rel_l4`); its own checks on the final database
 (`make l4-checks`: four-state simulation of the RTL and the netlist, SLVT share, clock tree, scan
 flush of all 32 chains, banned masters, floorplan); review rows 24 to 28 in
 [doc/design_review.rst](doc/design_review.rst), with the runs that now cover them.
 
+CI: `make ci` runs in five parts side by side (flow/ci.mk). Its whole run took 1,009 s (16.8 min)
+on the landing of 6a1afc9, under the requirements' aim of 20 minutes; the run of 647c042 had taken
+1,592 s, and 2,546 s before the parts. By this machine's stage times its longest part is the
+four-lane flow through placement with its early sign-off; the CI run's own part times are not on
+record, and no check was left out to shorten it.
+
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
-- Release 1.1 has not been made. `make signoff-l4` from a fresh clone of 0007985 (run `fresh_l4`,
-  3 h 02 min) failed `rebuilt` on one entry of the committed SS view (a 1.2 ps setup constraint of
-  `ret_desc[3]`): the committed views came from the working build (run `signoff_l4_h`), whose
-  closure round had routed from a different start (12,067 violations against the fresh build's
-  8,761, same repairs; setup +7.4 against +7.2 ps). The cause was not traced. The fresh build's
-  views and figures are committed (9c60171), and sign-off and `--release` pass on that build, but a
-  fresh clone of one commit through both `make signoff-l4` and `make signoff` has still to run
-  (about 3 h side by side); one started at 9c60171 was stopped at 4 min (`fresh_l4_b`). That the
-  derivative's flow repeats from one fresh clone to another is so far shown only by this run.
-- The figures in the derivative's table are the fresh build's (`fresh_l4`, `signoff_l4_i`);
-  runs/route_l4.rst still quotes the working build's sign-off (`signoff_l4_h`) and checks.
+- The derivative's first working build (run `signoff_l4_h`) routed its closure round to a
+  different result (982,521 um of wire, setup +7.4 ps) from the two fresh-clone builds (`fresh_l4`
+  and `release11_l4`, both 982,545 um and +7.2 ps, views equal byte for byte), so its views failed
+  `rebuilt` in `fresh_l4` and were replaced by the fresh build's (9c60171). The cause was not
+  traced; the first detailed-route iteration's violation count differs between the two fresh
+  builds too (8,761 and 12,115) with the same end result, so it does not show the cause.
+- runs/route_l4.rst quotes the working build's sign-off (`signoff_l4_h`) and checks in its
+  earlier sections; the released figures are in its sections Fresh clone and Release 1.1.
 - The closure round's 15 ps setup margin was used up by the routing of its own changes, on the
   derivative as on the first round (-0.82 ps on the routed round, run `closure_l4_f`), since its
   repairs time new nets without wires; the timing ECO by threshold voltage (`make vt-l4`) brought
@@ -193,11 +217,6 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
   placer density of 0.55 spread the centre band but did not fill it (runs/route_l4.rst).
 - The derivative's GDS was checked by the deck on 255 of its 567 windows (45.0%: the sign-off
   draw and `make drc-seeds-l4`, seeds 1 to 3, in `fresh_l4`); the other 312 were not checked.
-- CI runs in five parts side by side (flow/ci.mk). The whole CI run of commit 647c042 took
-  1,592 s (26.5 min, from 2,546 s before the parts), under the 60-minute ceiling but over the
-  requirements' aim of 20 minutes. By this machine's stage times its longest part is the
-  four-lane flow through placement with its early sign-off; the CI run's own part times are not
-  on record, and no check was left out to shorten it further.
 - The reference model takes the lowest free pair when it grants, while the RTL's candidate of a
   parity stays until granted; the pair numbers can differ between them, the throughput figures do
   not depend on it.
