@@ -115,3 +115,4 @@ release11_released,2026-12-22,6a1afc9,make signoff from a fresh clone in one inv
 release11_rel_l4,2026-12-22,6a1afc9,signoff run signoff/mcs_l4.toml --release on release11_l4's build (release 1.1),7.2,0,5.2,,0,10937,74781,"-j 7, empty HOME, in release11_l4's clone after make signoff-l4 ended: SIGNOFF PASS, 30 passed (record 21 of 21), frozen, antenna, levels, faults not applicable; drc 1,512 s, mutants 1,654 s; 27 min 38 s; checkout unchanged"
 release11_rel_eco,2026-12-22,6a1afc9,signoff run signoff/mcs_eco.toml --release on release11_released's build,6.5,,5.9,,0,,62342,"-j 7, empty HOME, in release11_released's clone beside release11_rel_l4: SIGNOFF PASS, 31 passed (record 21 of 21), antenna, levels, faults not applicable; drc 1,390 s, mutants 1,466 s; 24 min 41 s; checkout unchanged"
 release11_rel_mcs,2026-12-22,6a1afc9,signoff run signoff/mcs.toml --release on release11_released's build,16.9,,5.0,,0,,62269,"-j 7, empty HOME, in release11_released's clone after release11_rel_eco: SIGNOFF PASS, 29 passed (record 21 of 21), frozen, antenna, rebuilt, levels, faults not applicable; drc 1,314 s, mutants 1,410 s; 23 min 44 s; checkout unchanged"
+ci_74d69b0,2026-12-22,74d69b0,.ci/run from a fresh clone,,,,,,,,"empty HOME, build/ a plain folder, machine otherwise idle: exit 0 in 17 min 28 s (1,048 s); the early sign-off runs of mcs, mcs_eco and mcs_l4 and the bench, coverage and mutant runs at three and four lanes as SIGNOFF PARTIAL with every run check passing, as make ci asks"

@@ -189,7 +189,9 @@ flush of all 32 chains, banned masters, floorplan); review rows 24 to 28 in
 [doc/design_review.rst](doc/design_review.rst), with the runs that now cover them.
 
 CI: `make ci` runs in five parts side by side (flow/ci.mk). Its whole run took 1,009 s (16.8 min)
-on the landing of 6a1afc9, under the requirements' aim of 20 minutes; the run of 647c042 had taken
+on the landing of 6a1afc9, and `.ci/run` in a fresh clone of 74d69b0 with an empty `HOME` on this
+otherwise idle machine took 1,048 s (17.5 min, run `ci_74d69b0`), under the requirements' aim of
+20 minutes; the run of 647c042 had taken
 1,592 s, and 2,546 s before the parts. By this machine's stage times its longest part is the
 four-lane flow through placement with its early sign-off; the CI run's own part times are not on
 record, and no check was left out to shorten it.
