@@ -24,8 +24,12 @@ proc rail_stacks {block net_name} {
   return $stacks
 }
 
+# The buffers are taken in the order of their names. Each one claims the
+# nearest free stack, so the order decides where each lands; an order of the
+# database's object handles, whose text holds the object's memory address,
+# changed from one session to the next with the address space layout.
 proc macro_clock_buffers {block} {
-  set buffers {}
+  set names {}
   foreach inst [$block getInsts] {
     if {![string match clock_leaf_* [$inst getName]]} {
       continue
@@ -36,12 +40,12 @@ proc macro_clock_buffers {block} {
       }
       foreach load [[$iterm getNet] getITerms] {
         if {[[[$load getInst] getMaster] isBlock]} {
-          lappend buffers $inst
+          lappend names [$inst getName]
         }
       }
     }
   }
-  return [lsort -unique $buffers]
+  return [lmap name [lsort -dictionary -unique $names] {$block findInst $name}]
 }
 
 proc move_clock_buffers_to_stacks {block} {
@@ -85,6 +89,7 @@ proc move_clock_buffers_to_stacks {block} {
     if {$new_x != $x || $row_y != $y} {
       $inst setLocation $new_x $row_y
       incr moved
+      puts "closure: [$inst getName] ([format %.3f [expr {double($x) / [$block getDbUnitsPerMicron]}]],[format %.3f [expr {double($y) / [$block getDbUnitsPerMicron]}]]) -> ([format %.3f [expr {double($new_x) / [$block getDbUnitsPerMicron]}]],[format %.3f [expr {double($row_y) / [$block getDbUnitsPerMicron]}]])"
     }
   }
   puts "closure: $moved macro clock buffers moved beside a supply stack"

@@ -26,7 +26,7 @@ L4_SETTINGS = $(L4_BUILD)/settings.mk
 L4 = $(MAKE) --no-print-directory DESIGN_FILE=$(L4_DESIGN_FILE) FLOW_BUILD=$(L4_BUILD) FLOW_KIT=$(KIT) \
 	FLOW_CORES=$(L4_CORES) FLOW_ARGS='$(L4_FLOW_ARGS)' BENCH_BUILD=$(BUILD)/bench_l4 PLACED_ODB=$(L4_PLACED_ODB)
 
-.PHONY: vt-l4 sim-l4 synth-l4 l4-settings floorplan-l4 place-l4 place-report-l4 cts-l4 route-l4 closure-l4 loop-report-l4 \
+.PHONY: vt-l4 sim-l4 synth-l4 l4-settings floorplan-l4 place-l4 place-report-l4 cts-l4 route-l4 final-l4 closure-l4 loop-report-l4 \
 	l4-loop-report drop-l4 check-floorplan-l4 ci-function-l4 ci-early-l4 signoff-l4 signoff-l4-run l4-checks handoff-l4 \
 	handoff-update-l4 drc-seeds-l4
 
@@ -56,6 +56,10 @@ cts-l4: kit l4-settings
 
 route-l4: kit l4-settings
 	$(L4) route
+
+# the routed derivative before its closure round: the round's input
+final-l4: kit l4-settings
+	$(L4) final
 
 # The routed derivative's closure round, on which its timing ECO runs. It
 # also moves the macro clock buffers beside supply stacks, since in the residue
