@@ -26,6 +26,14 @@ pdngen -ripup
 source $::env(PDN_TCL)
 pdngen
 
+# a level that asks for it writes the round's state after each step
+# (flow/closure_digest.tcl), for comparing two rounds from one input
+set digest [expr {[info exists ::env(CLOSURE_DIGEST)] && $::env(CLOSURE_DIGEST)}]
+if {$digest} {
+  source $::env(CLOSURE_DIGEST_TCL)
+  closure_digest 0 loaded
+}
+
 set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 read_spef -corner slow $::env(CLOSURE_SPEF_SLOW)
@@ -46,6 +54,9 @@ global_route -start_incremental
 if {[info exists ::env(CLOSURE_CLOCK_RAILS)] && $::env(CLOSURE_CLOCK_RAILS)} {
   source $::env(CLOSURE_CLOCK_RAILS_TCL)
   move_clock_buffers_to_stacks $block
+  if {$digest} {
+    closure_digest 1 clock_rails
+  }
 }
 
 # latest clock groups
@@ -74,22 +85,34 @@ foreach group [get_cells clock_clk_1_*] {
   }
 }
 puts "closure: $upsized buffers above late clock groups upsized"
+if {$digest} {
+  closure_digest 2 clock_upsize
+}
 
 # a level that needs it splits the loads of nets whose wire alone nears the
 # slew limit, before repair_design buffers them at their drivers
 if {[info exists ::env(CLOSURE_LOAD_SLEW)] && $::env(CLOSURE_LOAD_SLEW)} {
   source $::env(LOAD_SLEW_TCL)
   repair_load_slew $::env(CLOSURE_SLEW_MARGIN) BUFx6f_ASAP7_75t_R closure_load_slew 32 40
+  if {$digest} {
+    closure_digest 3 load_slew {cells nets}
+  }
 }
 
 # slew, capacitance and hold at both corners
 repair_design -slew_margin $::env(CLOSURE_SLEW_MARGIN) -cap_margin $::env(CLOSURE_SLEW_MARGIN) -verbose
 source $::env(WIRE_SLEW_TCL)
 repair_wire_slew $::env(CLOSURE_SLEW_MARGIN) BUFx4f_ASAP7_75t_R closure_wire_slew
+if {$digest} {
+  closure_digest 4 repair_design {cells nets}
+}
 repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN) -verbose
 source $::env(SHIFT_MODE_TCL)
 repair_shift_hold spef $::env(CLOSURE_HOLD_MARGIN)
+if {$digest} {
+  closure_digest 5 repair_timing {cells nets}
+}
 
 # legalize the changed cells only
 set changed {}
@@ -108,6 +131,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "closure: [llength $changed] cells added, resized or moved"
+if {$digest} {
+  closure_digest 6 legalized
+}
 
 # reroute the nets of changed cells
 # The incremental global route left pins without guides once a round
@@ -139,6 +165,9 @@ if {[llength $changed] <= $::env(CLOSURE_INCREMENTAL_LIMIT)} {
   }
   puts "closure: wires of $rerouted net pins destroyed"
   global_route -end_incremental
+  if {$digest} {
+    closure_digest 7 global_route {cells nets guides}
+  }
   # Every incremental route of this design stopped on scan enable pins of
   # cells that the round did not touch (DRT-1231, no access point) until
   # those nets were routed again, so they are routed again from the start.
@@ -156,6 +185,9 @@ if {[llength $changed] <= $::env(CLOSURE_INCREMENTAL_LIMIT)} {
     }
   }
   puts "closure: wires of $enable_nets scan enable nets destroyed"
+  if {$digest} {
+    closure_digest 8 route_input {nets}
+  }
   if {[catch {
     detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -droute_end_iter 64 -verbose 1
   } message]} {
@@ -167,6 +199,9 @@ if {[llength $changed] <= $::env(CLOSURE_INCREMENTAL_LIMIT)} {
   route_everything $block
 }
 
+if {$digest} {
+  closure_digest 9 detailed_route {def}
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

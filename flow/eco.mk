@@ -86,6 +86,7 @@ eco-selftest: $(KIT)/banned.tsv
 	  "check_frozen_layout.py tests/cases/eco_layout_frozen.def tests/cases/eco_layout_moved.def|FAIL macro" \
 	  "eco_swap_check.py --kit tests/cases/eco_swap_bad --work $(ECO_CHECKS)/swap_bad|FAIL eco swap" \
 	  "drc_windows.py tests/cases/drc_windows_bad|FAIL tests/cases/drc_windows_bad/drc holds no window" \
+	  "closure_compare.py tests/cases/closure_repeat_bad/first tests/cases/closure_repeat_bad/second|FAIL digest 01_clock_rails" \
 	  "eco_table.py --changes tests/cases/eco_changes_unknown.tsv --before tests/cases/eco_layout_frozen.def --after tests/cases/eco_layout_frozen.def --kit $(KIT) --work $(ECO_CHECKS)/table_bad --out $(ECO_CHECKS)/table_bad.rst|FAIL instance"; do \
 	  command=$${case%|*}; expect=$${case##*|}; name=$${command%% *}; \
 	  $(PYTHON) scripts/$$command > $(ECO_CHECKS)/selftest_$$name.log 2>&1; status=$$?; \

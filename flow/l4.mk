@@ -26,7 +26,7 @@ L4_SETTINGS = $(L4_BUILD)/settings.mk
 L4 = $(MAKE) --no-print-directory DESIGN_FILE=$(L4_DESIGN_FILE) FLOW_BUILD=$(L4_BUILD) FLOW_KIT=$(KIT) \
 	FLOW_CORES=$(L4_CORES) FLOW_ARGS='$(L4_FLOW_ARGS)' BENCH_BUILD=$(BUILD)/bench_l4 PLACED_ODB=$(L4_PLACED_ODB)
 
-.PHONY: vt-l4 sim-l4 synth-l4 l4-settings floorplan-l4 place-l4 place-report-l4 cts-l4 route-l4 final-l4 closure-l4 loop-report-l4 \
+.PHONY: vt-l4 sim-l4 synth-l4 l4-settings floorplan-l4 place-l4 place-report-l4 cts-l4 route-l4 final-l4 closure-l4 repeat-l4 loop-report-l4 \
 	l4-loop-report drop-l4 check-floorplan-l4 ci-function-l4 ci-early-l4 signoff-l4 signoff-l4-run l4-checks handoff-l4 \
 	handoff-update-l4 drc-seeds-l4
 
@@ -67,15 +67,19 @@ final-l4: kit l4-settings
 # and splits the loads of nets whose wire alone nears the slew limit, since a
 # buffer at the driver of the residue store's 93-load select net left its far
 # loads at 330.3 ps (run signoff_l4_r1).
+# The round writes its state after each step (flow/closure_digest.tcl), so
+# that the rounds of two builds can be compared step by step.
+L4_CLOSURE_EXTRA = CLOSURE_CLOCK_RAILS=1 CLOSURE_LOAD_SLEW=1 CLOSURE_DIGEST=1
 closure-l4: kit l4-settings
-	$(L4) closure CLOSURE_CORES=$(L4_CORES) CLOSURE_EXTRA='CLOSURE_CLOCK_RAILS=1 CLOSURE_LOAD_SLEW=1'
+	$(L4) closure CLOSURE_CORES=$(L4_CORES) CLOSURE_EXTRA='$(L4_CLOSURE_EXTRA)'
 
 # Timing ECO on the closure round's database, by threshold voltage only
 # (flow/vt_round.tcl), in a flow variant of its own, which sign-off, the views
 # and the own checks of the derivative read: the closure round's 15 ps setup
 # margin was used up by the routing of its changes, and its database missed
 # setup by 0.82 ps at one endpoint (run closure_l4_f).
-VT_RESULTS = $(FLOW_BUILD)/results/asap7/mcs/vt
+VT_VARIANT ?= vt
+VT_RESULTS = $(FLOW_BUILD)/results/asap7/mcs/$(VT_VARIANT)
 VT_ROUND = VT_SETUP_MARGIN=10 VT_HOLD_MARGIN=5 VT_SWAP_TCL=$(CURDIR)/flow/vt_swap.tcl \
 	VT_SPEF=$(abspath $(CLOSURE_RESULTS))/6_final.spef
 .PHONY: vt-round
@@ -86,14 +90,23 @@ vt-round:
 	  cp $(CLOSURE_RESULTS)/6_1_fill.odb $(VT_RESULTS)/5_vt_in.odb && \
 	  cp $(CLOSURE_RESULTS)/6_1_fill.sdc $(VT_RESULTS)/5_vt_in.sdc && \
 	  cp $(CLOSURE_RESULTS)/scan_chains.tsv $(VT_RESULTS)/ && \
-	  $(call closure_orfs,vt,$(CLOSURE_RESULTS),$(VT_ROUND)) run RUN_SCRIPT=$(CURDIR)/flow/vt_round.tcl RUN_LOG_NAME_STEM=5_5_vt; fi
+	  $(call closure_orfs,$(VT_VARIANT),$(CLOSURE_RESULTS),$(VT_ROUND)) run RUN_SCRIPT=$(CURDIR)/flow/vt_round.tcl RUN_LOG_NAME_STEM=5_5_vt; fi
 	@test -e $(VT_RESULTS)/6_1_fill.odb
 	@$(call STAMP,$(VT_RESULTS)/6_1_fill.odb,$(VT_INPUTS))
 	@if [ ! -e $(VT_RESULTS)/6_final.gds ] || [ $(VT_RESULTS)/6_1_fill.odb -nt $(VT_RESULTS)/6_final.gds ]; then \
-	  $(call closure_orfs,vt,$(CLOSURE_RESULTS),$(VT_ROUND)) do-6_report do-gds; fi
+	  $(call closure_orfs,$(VT_VARIANT),$(CLOSURE_RESULTS),$(VT_ROUND)) do-6_report do-gds; fi
 
 vt-l4: closure-l4
 	$(L4) vt-round
+
+# The repeat test: the closure round and the timing ECO again from the routed
+# input of this build, in variants closure_$(REPEAT) and vt_$(REPEAT), with the
+# round's state after each step; scripts/closure_compare.py compares two of
+# them, or one with the build's own round.
+repeat-l4: kit l4-settings
+	@test -e $(L4_RESULTS)/6_1_fill.odb || { echo "no routed input under $(L4_RESULTS): make final-l4 first"; exit 1; }
+	$(L4) repeat-round REPEAT=$(REPEAT) CLOSURE_CORES=$(L4_CORES) CLOSURE_EXTRA='$(L4_CLOSURE_EXTRA)'
+	$(L4) vt-round CLOSURE_RESULTS=$(abspath $(L4_BUILD))/results/asap7/mcs/closure_$(REPEAT) VT_VARIANT=vt_$(REPEAT)
 
 # reserve loop slack at each lane, after placement or, with
 # LOOP_STAGE=4_cts, on the built tree

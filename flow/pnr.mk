@@ -61,7 +61,8 @@ CLOSURE_ROUND = CLOSURE_CLOCK_TARGET=330 CLOSURE_HOLD_MARGIN=5 CLOSURE_SETUP_MAR
 CLOSURE_CORES ?= 14
 closure_orfs = $(ORFS) WORK_HOME=$(abspath $(FLOW_BUILD)) FLOW_VARIANT=$(1) NUM_CORES=$(CLOSURE_CORES) \
 	WIRE_SLEW_TCL=$(CURDIR)/flow/wire_slew.tcl CLOSURE_SPEF_SLOW=$(abspath $(2))/6_final.spef CLOSURE_SPEF_FAST=$(abspath $(2))/6_final.spef \
-	CLOSURE_CLOCK_RAILS_TCL=$(CURDIR)/flow/closure_clock_rails.tcl LOAD_SLEW_TCL=$(CURDIR)/flow/load_slew.tcl $(CLOSURE_EXTRA) $(3)
+	CLOSURE_CLOCK_RAILS_TCL=$(CURDIR)/flow/closure_clock_rails.tcl LOAD_SLEW_TCL=$(CURDIR)/flow/load_slew.tcl \
+	CLOSURE_DIGEST_TCL=$(CURDIR)/flow/closure_digest.tcl $(CLOSURE_EXTRA) $(3)
 
 # $(1) variant, $(2) results read, $(3) results written, $(4) settings
 define closure_round
@@ -78,7 +79,7 @@ define closure_round
 	  $(call closure_orfs,$(1),$(2),$(4)) do-6_report do-gds; fi
 endef
 
-.PHONY: closure closure-again
+.PHONY: closure closure-again repeat-round
 
 # the round that sign-off reads
 closure: final
@@ -87,6 +88,13 @@ closure: final
 # a further round on the first one's database, for study; sign-off does not read it
 closure-again: closure
 	$(call closure_round,closure2,$(CLOSURE_RESULTS),$(CLOSURE2_RESULTS),$(CLOSURE_ROUND))
+
+# The repeat test: the round again from the same routed input, in a variant
+# of its own (closure_$(REPEAT)), with its state written after each step
+# (flow/closure_digest.tcl); scripts/closure_compare.py compares two rounds.
+REPEAT ?= r1
+repeat-round:
+	$(call closure_round,closure_$(REPEAT),$(RESULTS),$(FLOW_BUILD)/results/asap7/mcs/closure_$(REPEAT),$(CLOSURE_ROUND) CLOSURE_DIGEST=1)
 
 # latest clock path, stage by stage
 .PHONY: clock-report

@@ -46,7 +46,7 @@ PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/shift_mode.tcl \
 	flow/post_grt.tcl constraints/shift.sdc
 FINAL_INPUTS = flow/final_rc.tcl flow/via_rc.tcl
-CLOSURE_INPUTS = flow/closure.tcl flow/closure_clock_rails.tcl flow/load_slew.tcl flow/wire_slew.tcl flow/pdn.tcl flow/final_rc.tcl flow/via_rc.tcl flow/shift_mode.tcl flow/pnr.mk
+CLOSURE_INPUTS = flow/closure.tcl flow/closure_digest.tcl flow/closure_clock_rails.tcl flow/load_slew.tcl flow/wire_slew.tcl flow/pdn.tcl flow/final_rc.tcl flow/via_rc.tcl flow/shift_mode.tcl flow/pnr.mk
 VT_INPUTS = flow/vt_round.tcl flow/vt_swap.tcl flow/via_rc.tcl flow/l4.mk
 
 # the flow reads the SDC from the synthesis results, and only its clock period

@@ -116,3 +116,4 @@ release11_rel_l4,2026-12-22,6a1afc9,signoff run signoff/mcs_l4.toml --release on
 release11_rel_eco,2026-12-22,6a1afc9,signoff run signoff/mcs_eco.toml --release on release11_released's build,6.5,,5.9,,0,,62342,"-j 7, empty HOME, in release11_released's clone beside release11_rel_l4: SIGNOFF PASS, 31 passed (record 21 of 21), antenna, levels, faults not applicable; drc 1,390 s, mutants 1,466 s; 24 min 41 s; checkout unchanged"
 release11_rel_mcs,2026-12-22,6a1afc9,signoff run signoff/mcs.toml --release on release11_released's build,16.9,,5.0,,0,,62269,"-j 7, empty HOME, in release11_released's clone after release11_rel_eco: SIGNOFF PASS, 29 passed (record 21 of 21), frozen, antenna, rebuilt, levels, faults not applicable; drc 1,314 s, mutants 1,410 s; 23 min 44 s; checkout unchanged"
 ci_74d69b0,2026-12-22,74d69b0,.ci/run from a fresh clone,,,,,,,,"empty HOME, build/ a plain folder, machine otherwise idle: exit 0 in 17 min 28 s (1,048 s); the early sign-off runs of mcs, mcs_eco and mcs_l4 and the bench, coverage and mutant runs at three and four lanes as SIGNOFF PARTIAL with every run check passing, as make ci asks"
+release11_l4_min,,6a1afc9,make signoff-l4 from a fresh clone in one invocation in a minimal environment (release 1.1 repeated),7.4,0,4.6,0,0,10937,74781,"third fresh clone of 6a1afc9, no build/, empty HOME, only PATH HOME FLOW_HOME PYTHON_EXE TERM set, nice 2, beside make signoff in a fourth clone (exit 0 in 2 h 59 min, peak 20.2 GB, SIGNOFF PASS mcs 28 and mcs_eco 30 with the release 1.0 figures); date of the run not recorded in its report: exit 2 after 2 h 54 min, peak 23.3 GB; base route as recorded (55,692 / 16,100 / 14,924 / 870 / 39 / 7 / 4 / 4 / 0) and the closure round's repairs as recorded (12 load-slew nets and 41 buffers, 163 buffers in 129 nets, 304 cells, 271 net pins and 342 scan enable nets unrouted), but its detailed route began from 12,037 violations (12,037 / 991 / 531 / 29 / 13 / 13 / 0), global route 983,192 um, timing ECO -0.63 to +7.39 ps with one swap; SIGNOFF FAIL mcs_l4, 28 passed, rebuilt failed (handoff/l4/mcs_ss.lib ret_desc[3] rise_constraint -109.89606 against the committed -108.72217); --record changed runs/signoff.csv: setup 0.007387 ns (committed 0.007155), hold 0.004617 ns (0.005154), wire 982,538 um (982,545); own checks all PASS (insertion 335.3 ps, skew 61.5 ps, SLVT 23.7% of 74,781, 32 chains flushed, xcheck 0 misses, no banned master, floorplan 8 of 8); drc draws PASS, 254 of 567 windows"

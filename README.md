@@ -17,6 +17,8 @@ from two fresh clones of it with no build/ and an empty `HOME`, side by side, `m
 SIGNOFF PASS at all three levels, every own check passing and runs/signoff.csv unchanged, and
 `signoff run --release` gave SIGNOFF PASS at each level in the same clones (runs
 `release11_rel_l4`, `release11_rel_eco`, `release11_rel_mcs`). The commits after 6a1afc9 change records and documents only.
+**Release 1.1 does not repeat:** a third fresh clone of 6a1afc9 (run `release11_l4_min`) routed
+the derivative's closure round to another result and failed `rebuilt` (section Release 1.1 below).
 
 ![Routed ECO block, run eco_grid2](runs/layout_eco.png)
 
@@ -46,6 +48,21 @@ each level's design file, and the three-lane synthesized netlist is byte-equal t
 [runs/released_unchanged.rst](runs/released_unchanged.rst).
 
 ## Release 1.1
+
+**Release 1.1 did not repeat in a later clean build, and its claim of SIGNOFF PASS for `mcs_l4`
+from a clean checkout does not hold.** A third fresh clone of 6a1afc9, built as a new user would
+(no build/, an empty `HOME`, only `PATH`, `HOME`, `FLOW_HOME`, `PYTHON_EXE` and `TERM` set, nice 2,
+beside `make signoff` in a fourth clone; run `release11_l4_min`), ended `make signoff-l4` with exit 2
+in 2 h 54 min: SIGNOFF FAIL `mcs_l4`, 28 passed, `rebuilt` failed on one entry of the SS view
+(`ret_desc[3]` setup constraint -109.896 against the committed -108.722 ps), and its `--record` run
+changed runs/signoff.csv (setup +7.387 ps against +7.155, hold +4.617 ps against +5.154, wire
+982,538 um against 982,545). Every step
+up to the closure round matched the records; the round's detailed route began from 12,037
+violations and routed to a third result. The same inputs have given three routed results in four
+builds: the working build's (982,521 um, +7.4 ps), `fresh_l4`'s and `release11_l4`'s (982,545 um,
++7.155 ps), and this one. So a clean build of 6a1afc9 passes or fails `rebuilt` by chance. The
+same build's `make signoff` (2 h 59 min, exit 0) gave SIGNOFF PASS for `mcs` and `mcs_eco` with
+the release 1.0 figures, as every clean build has.
 
 Release 1.1 is commit 6a1afc9. Its runs, each from a fresh clone of that commit with no build/ and
 an empty `HOME`, the two builds side by side at nice 2 on 15 cores
