@@ -460,3 +460,174 @@ The release runs in the same clones:
 
 Each ``record`` check passed 21 of 21, and neither checkout changed. A pair started earlier at
 9c60171 had been stopped after 4 minutes (``fresh_l4_b``), since that session could not see it end.
+
+Release 1.1 did not repeat
+--------------------------
+
+A third fresh clone of 6a1afc9 (run ``release11_l4_min``: no build/, an empty ``HOME``, only
+``PATH``, ``HOME``, ``FLOW_HOME``, ``PYTHON_EXE`` and ``TERM`` set, nice 2, beside ``make signoff``
+in a fourth clone) ended ``make signoff-l4`` with exit 2 after 2 h 54 min:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mcs_l4 (not signed off): 28 passed; failed: rebuilt
+   fail handoff/l4/mcs_ss.lib: 1 entries differ from build/handoff_l4/mcs_ss.lib:
+        mcs/bus/ret_desc[3]/timing/rise_constraint/values (-109.89606 against -108.72217)
+   --record changed runs/signoff.csv: setup 0.007387 ns (committed 0.007155),
+        hold 0.004617 ns (0.005154), wire 982,538 um (982,545)
+
+Synthesis, the base route (55,692 / 16,100 / 14,924 / 870 / 39 / 7 / 4 / 4 / 0) and the counts of
+the closure round's repairs (12 load-slew nets and 41 buffers, 163 buffers in 129 nets, 304 cells,
+271 net pins and 342 scan enable nets unrouted) were as recorded; the round's detailed route began
+from 12,037 violations and the timing ECO took setup from -0.63 to +7.39 ps with one swap. With the
+working build (982,521 um, +7.4 ps) and ``fresh_l4`` and ``release11_l4`` (982,545 um, +7.155 ps),
+the same inputs had given three routed results in four builds.
+
+The repeat test
+~~~~~~~~~~~~~~~
+
+The closure round now writes its state after each step where ``CLOSURE_DIGEST=1`` is set, which
+the derivative's settings do (flow/closure_digest.tcl): the cells (name, master, location,
+orientation, status) after loading, the clock rail step, the clock upsizing, the load-slew repair,
+``repair_design`` with the wire-slew repair, the timing repairs and the legalization; the signal
+nets (pins, and whether wired) after the repairs, after the incremental global route and at the
+detailed route's input; the global route's guides (``write_guides``); and the MD5 sum of the routed
+DEF. ``make repeat-l4 REPEAT=name`` runs the round and the timing ECO again from the build's routed
+input in variants ``closure_name`` and ``vt_name``, and scripts/closure_compare.py names the first
+step whose state differs between two rounds and compares the final database byte for byte, the
+netlist, the extraction (without its date line) and the GDS (with the time stamps of its headers
+zeroed). It fails on its bad case in ``make eco-selftest``.
+
+The derivative's routed input was built again at 3f523dc (``make final-l4``, run ``final_l4_r``,
+14 threads): the base route cleared 55,692 / 16,100 / 14,924 / 870 / 39 / 7 / 4 / 4 / 0 violations,
+as in every earlier build, and its 6_1_fill.odb has SHA-1 d90bf804. Two rounds from it at 14
+threads, ``closure_l4_r0`` (``make handoff-l4``) and ``closure_l4_r1`` (``make repeat-l4
+REPEAT=r1``), gave the same state at every step and the same final files:
+
+.. code-block:: text
+
+   scripts/closure_compare.py closure closure_r1
+   equal  digest 00_loaded ... 08_route_input, 07_global_route_guides, 09_detailed_route
+   equal  view 6_1_fill.odb aa0ad483042e940b4afe15e444da9498
+   equal  view 6_final.v 46a0ec5a804ad7da6ef4f3aa21a2b513
+   equal  view 6_final.spef 449aefe54e8cbe055e395cf350ebd2ab
+   equal  view 6_final.gds a674a8c5bb15eff30fb80f774398e36f
+   PASS rounds equal
+   scripts/closure_compare.py vt vt_r1
+   equal  view 6_final.odb 0d88f84aea44fcca631b5ef6af9682fa
+   equal  view 6_final.v c34121dba7d6c61d8f388c17532d355e
+   equal  view 6_final.spef 4273ab1305bd642b32038a712ed4fa10
+   equal  view 6_final.gds 2229c0c5e05e672a54da86bf0c609f36
+   PASS rounds equal
+
+So within one session's surroundings the round, its incremental global route and its detailed
+route at 14 threads repeat exactly; the first-iteration counts were the same in both (12,048 /
+999 / 558 / 23 / 13 / 13 / 0). The difference between builds came from something that the
+surroundings of the session change.
+
+Cause: the clock rail step took the buffers in the order of their handles' text
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's round first moves its 26 macro clock buffers beside supply stacks
+(flow/closure_clock_rails.tcl), each buffer claiming the nearest stack whose rails no earlier
+buffer holds, so the order in which they are taken decides where each lands. Up to 6a1afc9 the
+order was ``lsort -unique`` over the buffers' database handles. A handle's text holds the object's
+memory address, its low byte first (``_d032131461550000_p_odb__dbDatabase``), so the order followed
+the addresses at which the database was loaded. Those depend on the heap as the session found it:
+Tcl copies the process environment into its ``env`` array before the database is read, so the size
+of the environment shifts every object's address, and the randomized address space layout changes
+the rest.
+
+scripts/clock_rails_env.sh runs the step alone (scripts/clock_rails_order.tcl) on the routed input
+``d90bf804`` in 17 sessions whose environments differ only in the length of one padding variable,
+then in three sessions with the address space layout fixed (``setarch -R``), and prints MD5 sums of
+the order and of the moves (runs/clock_rails_env_6a1afc9.txt and runs/clock_rails_env_fixed.txt,
+written by it):
+
+.. code-block:: text
+
+   the step of 6a1afc9 (run clock_rails_env_old)
+   pad0   761a97eb   pad8   761a97eb   pad16  5994de0c   pad24  5994de0c   pad32  5994de0c
+   pad40  5994de0c   pad48  a2525027   pad56  a2525027   ...   pad104 a2525027
+   pad112 77c9eee1   pad120 77c9eee1   pad128 77c9eee1
+   fixed1 761a97eb   fixed2 761a97eb   fixed3 761a97eb
+   FAIL clock rails: 4 different moves in 20 sessions
+   the step in the order of the buffers' names (run clock_rails_env_new)
+   every session 4ef514b3
+   PASS clock rails: the same moves in all 20 sessions
+
+With the step of 6a1afc9 the same input gave four different placements of the macro clock buffers
+in 20 sessions, chosen by the size of the environment and, among sessions with the same
+environment, by the layout; with the layout fixed, one environment gave one result three times.
+Earlier sessions of the same probe, started from other shells, gave a fifth placement
+(``fdb7efc1``). Every later step of the round reads those locations, so each placement leads to its
+own legalization, route and timing ECO. This is consistent with the record, though the earlier
+builds' environments were not kept to replay: the minimal environment of ``release11_l4_min``
+differs in size from the launch environment of ``fresh_l4`` and ``release11_l4``, which were
+started by the same command and gave the same result, and the working build ran from an
+interactive shell with an environment of its own.
+
+The round itself shows the same. The round with the clock rail step of 6a1afc9 was started twice
+on the same input, from the same command with one padding variable of 0 and of 112 characters in
+its environment, and stopped after its clock upsizing step (runs ``closure_l4_old_pad0`` and
+``closure_l4_old_pad112``, ``make repeat-l4`` with the old step's file given as
+``CLOSURE_CLOCK_RAILS_TCL``). scripts/closure_compare.py names the clock rail step as the first
+that differs:
+
+.. code-block:: text
+
+   equal  digest 00_loaded
+   FAIL digest 01_clock_rails: 14 lines only in the first, 14 only in the second
+     first:  cell clock_leaf_126 BUFx12f_ASAP7_75t_L 32814 63450 R0 PLACED
+     first:  cell clock_leaf_127 BUFx12f_ASAP7_75t_L 32814 64530 MX PLACED
+     second: cell clock_leaf_126 BUFx12f_ASAP7_75t_L 32814 64260 R0 PLACED
+     second: cell clock_leaf_127 BUFx12f_ASAP7_75t_L 32814 64800 MX PLACED
+   FAIL digest 02_clock_upsize: 14 lines only in the first, 14 only in the second
+   first differing step: 01_clock_rails
+
+Fourteen of the 26 buffers landed on other rows on the strength of the environment alone.
+
+The three classes that the first look suggested were each tested:
+
+- Address-keyed iteration in the incremental global or detailed route: the guides and the routed
+  DEF were equal in two rounds from one input (above), and the round repeats in sessions of
+  different environments once the clock rail step is fixed (below); the only address-keyed order
+  found is the project's own.
+- Thread scheduling in the detailed route: the rounds at 14 threads repeat exactly once their input
+  is the same, so a run at one thread was not needed to separate it.
+- The environment: a cause, through the addresses, as above.
+
+The first-iteration counts quoted earlier (8,761 for ``fresh_l4``, 12,115 for ``release11_l4``,
+which ended on the same result) were probably two different lines of the same iteration: the
+detailed route prints a last progress line and then the iteration's total, 8,786 and 12,048 in
+``closure_l4_r1``. The logs of those builds are not kept, so this is an inference.
+
+Fix
+~~~
+
+flow/closure_clock_rails.tcl now takes the buffers in the order of their names (``lsort
+-dictionary -unique`` of names), and prints each move. No other handle of the database is sorted or
+iterated as a key in the flow's scripts (searched: ``lsort``, ``dict for``, ``array names`` and
+arrays indexed by handles in flow/ and eco/; the handle-keyed arrays of the scan stitch are only
+looked up). The name order places the 26 buffers in a way of its own (``4ef514b3``, none of the five), the
+same in every session; the released levels do not run this step (``CLOSURE_CLOCK_RAILS`` is set by the
+derivative's flow only).
+
+The round with the fix, on the input above (``closure_l4_r0``, identical in ``closure_l4_r1``):
+
+.. code-block:: text
+
+   closure: clock_leaf_126 (31.752,64.260) -> (32.814,64.260)      ... 26 buffers moved
+   closure: 2 buffers above late clock groups upsized
+   load slew: 12 nets whose wire is over 240 ps on the extraction split, 41 buffers
+   [INFO RSZ-0038] Inserted 163 buffers in 129 nets.
+   wire slew: 42 drivers over 240 ps on the extraction buffered
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   closure: 304 cells added, resized or moved
+   closure: wires of 271 net pins destroyed
+   closure: wires of 342 scan enable nets destroyed
+   detailed route: 12,048 / 999 / 558 / 23 / 13 / 13 / 0, 982,538 um
+   worst slack max -0.63 (flow's extraction, SS)
+   vt swap: rebuffer17314 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL
+   vt swap: u_order_tracker/_2869_ OR3x1_ASAP7_75t_R -> OR3x1_ASAP7_75t_L
+   vt swap: nothing left to swap on the path to g_lane[3].u_lane/u_stage_gate.u_cell_129/ENA at 7.57 ps
