@@ -234,7 +234,14 @@ derivative ``mcs_l4`` against the requirements, the plan and the released block.
        0007985 in one invocation (run ``fresh_l4``) every check passed but ``rebuilt``, on one entry
        of the working build's committed view. From a fresh clone of 6a1afc9, which holds the fresh
        build's views, in one invocation (run ``release11_l4``, release 1.1): SIGNOFF PASS with every
-       check, ``rebuilt`` included, every own check passing, and runs/signoff.csv unchanged.
+       check, ``rebuilt`` included, every own check passing, and runs/signoff.csv unchanged. A third
+       fresh clone of 6a1afc9 in a minimal environment (run ``release11_l4_min``) failed
+       ``rebuilt``: the closure round's clock rail step took the macro clock buffers in the order of
+       their object handles, whose text holds memory addresses, so the environment's size chose
+       where they landed (runs/route_l4.rst, section Release 1.1 did not repeat). The step now
+       takes them by name; two rounds from one input (``closure_l4_r0``, ``closure_l4_r1``) gave
+       byte-equal databases, and the views and sign-off figures are those of ``signoff_l4_j``.
+       The fresh-clone builds of release 1.1.1 have not run, so this row is open for them.
    * - 26
      - The flow passed LANES to synthesis as a top parameter from make (default 3), over any
        default from a define, and its digest read design.json only, so a derivative build from

@@ -631,3 +631,57 @@ The round with the fix, on the input above (``closure_l4_r0``, identical in ``cl
    vt swap: rebuffer17314 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL
    vt swap: u_order_tracker/_2869_ OR3x1_ASAP7_75t_R -> OR3x1_ASAP7_75t_L
    vt swap: nothing left to swap on the path to g_lane[3].u_lane/u_stage_gate.u_cell_129/ENA at 7.57 ps
+
+The released levels
+~~~~~~~~~~~~~~~~~~~
+
+The released levels do not run the clock rail step, and their round has repeated in every clean
+build. The same repeat test on them: ``make signoff`` from a fresh clone of 3f523dc (run
+``released_repeat``, exit 0 in 2 h 55 min, SIGNOFF PASS ``mcs`` with 28 checks and ``mcs_eco`` with
+30, every own check passing, runs/signoff.csv unchanged by both ``--record`` runs), then two more
+rounds of ``mcs`` from its routed input with the step digests on (``make repeat-round REPEAT=r1``
+and ``r2`` with ``FLOW_BUILD`` set to that build, runs ``released_round_r1`` and
+``released_round_r2``):
+
+.. code-block:: text
+
+   detailed route, each of the three rounds: 8,896 / 878 / 533 / 26 / 9 / 9 / 0
+   scripts/closure_compare.py closure_r1 closure_r2: every step equal, PASS rounds equal
+   scripts/closure_compare.py closure closure_r2 (the build's own round, without digests):
+   equal  view 6_1_fill.odb 005a98b94e529d2114611dedbc0c7c46
+   equal  view 6_final.v 654e15baf6f2d8f203231eff0464720f
+   equal  view 6_final.spef 94c5b0198d34e928ce6c0780edad4c09
+   equal  view 6_final.gds e071208c96b7c263d1dd5a3682cc306a
+
+The released round repeats, with and without the step digests, so release 1.0 needs no new
+release; its figures are unchanged.
+
+Sign-off with the fix
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-l4`` wrote the views from ``closure_l4_r0``'s timing ECO, ``make handoff-update-l4``
+copied them into handoff/l4 (the LEF and the pin order are unchanged; the three Liberty views
+differ in their timing values), and ``make signoff-l4`` on the same build (run ``signoff_l4_j``,
+commit 23f2434 with those views in the work tree, ``-j 8``, 39 minutes for the sign-off run) gave:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 (LEF, Liberty at SS, TT and FF, pin order equal to the rebuilt ones)
+   PASS  slack        setup/func/SS +7.572 ps, g_lane[0].u_lane/r5_valid_q to g_lane[3] stage gate 129 ENA
+                      hold/shift/FF +4.648 ps, scan_in[17] to g_egress[12].u_queue/slot[5].payload[20] SI
+   PASS  electrical   slew/func/SS 0 pins over; worst g_lane[1].u_lane/_05622_/A 0.2491 ns (at most 0.32)
+   PASS  ir           drop/VDD 2.3629 % at clock_clk_1_1, drop/VSS 2.3666 % at a bitmap 1 macro (at most 3)
+   PASS  power        143.4 mW (143.422) on the run test=workload, mode func, corner TT
+   PASS  equiv        11082 of 11082 registers' next states proved equal to the synthesised netlist
+   PASS  mutants      27 of 30 caught, control 15 of 20
+   PASS  goals        7710 copies per 1000 cycles, first copy 8, die area 54302 um2
+   SIGNOFF PASS mcs_l4: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its ``--record`` changed four ``mcs_l4`` rows of runs/signoff.csv: setup 0.007572 ns (was 0.007155),
+hold 0.004648 ns (0.005154), power 143.422 mW (143.423) and wire 982,539 um (982,545). The own
+checks (``make l4-checks`` within it) all passed: no banned instance, floorplan 7 of 7 and the
+power sources (VDD 80, VSS 90 points), xcheck 0 misses over 54 control outputs, SLVT 23.7% of
+74,781 cells, insertion delay 335.3 ps, skew 61.5 ps over 11,017 sinks, port registers mean
+301.0 ps (-25.8 to +19.9 ps of it), 32 chains flushed with the longest at 366 flops. Against the
+release 1.1 build the setup margin is 0.4 ps larger and the hold margin 0.5 ps smaller, both on the
+same endpoints as before.

@@ -48,11 +48,11 @@ mcs_l4,core_area_um2,52290.3
 mcs_l4,die_area_um2,54302.3
 mcs_l4,excepted_endpoints,408
 mcs_l4,exceptions,18
-mcs_l4,hold_slack_ns,0.005154
+mcs_l4,hold_slack_ns,0.004648
 mcs_l4,max_delays_ns,1.111
 mcs_l4,period_ns,1.111
-mcs_l4,power_mw,143.423
-mcs_l4,setup_slack_ns,0.007155
+mcs_l4,power_mw,143.422
+mcs_l4,setup_slack_ns,0.007572
 mcs_l4,synth_cells,74701
 mcs_l4,timed_endpoints,50832
-mcs_l4,wire_length_um,982545
+mcs_l4,wire_length_um,982539
