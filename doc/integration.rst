@@ -298,9 +298,12 @@ from its timing ECO on the closure round into build/handoff_l4, and the LEF, Lib
 committed in handoff/l4, where sign-off compares them with the ones just built, as for the
 delivered block. The integration constraints, netlist, GDS and SPEF at each corner are built the
 same way and are not committed. The figures below are those of the derivative's signed-off
-database (sign-off run signoff_l4_i on the fresh-clone build fresh_l4, and its own checks, recorded in runs/), whose views are the
-committed ones. The release 1.1 build from a fresh clone of 6a1afc9 (run release11_l4) gave the
-same figures and rebuilt views equal to the committed ones.
+database for release 1.1.1 (sign-off run signoff_l4_j on the closure round closure_l4_r0, and its
+own checks, recorded in runs/), whose views are the committed ones. Release 1.1's views (commit
+6a1afc9) came from a closure round whose result depended on the environment of the build, and a
+clean build could fail to rebuild them; release 1.1.1's views differ from them in the Liberty
+models' timing values only, and its closure round repeats byte for byte. Its fresh-clone builds
+have not run yet (README, Release 1.1.1).
 
 .. list-table::
    :header-rows: 1

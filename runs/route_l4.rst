@@ -5,9 +5,10 @@ This record takes ``mcs_l4`` from the placement of run ``place_l4_b`` (runs/plac
 its grid rework, placement again, clock tree, routing, closure round and sign-off, with the flow
 of flow/l4.mk at 14 threads (``L4_CORES``). The RTL is that of 59635d9 throughout.
 
-The sections up to "Own checks on the signed-off database" are the working build's runs. The
-derivative's released figures are those of its fresh-clone builds, in "Fresh clone" and "Release
-1.1" at the end, which gave the same routed result twice.
+The sections up to "Own checks on the signed-off database" are the working build's runs. Release
+1.1's figures were those of its fresh-clone builds, in "Fresh clone" and "Release 1.1", which gave
+the same routed result twice but not a third time. Why, and the fix, are in "Release 1.1 did not
+repeat"; release 1.1.1's figures are in its "Sign-off with the fix" subsection.
 
 Grid
 ----
@@ -685,3 +686,40 @@ power sources (VDD 80, VSS 90 points), xcheck 0 misses over 54 control outputs, 
 301.0 ps (-25.8 to +19.9 ps of it), 32 chains flushed with the longest at 366 flops. Against the
 release 1.1 build the setup margin is 0.4 ps larger and the hold margin 0.5 ps smaller, both on the
 same endpoints as before.
+
+A third round, from a clean checkout in the minimal environment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of 54f4f93 (whose flow inputs are those of f6bdccc, the release 1.1.1 commit) in
+/work/relA, with no build/, an empty ``HOME`` and only ``PATH``, ``HOME``, ``FLOW_HOME``,
+``PYTHON_EXE`` and ``TERM`` set, as ``release11_l4_min`` was built, ran ``make signoff-l4`` at nice
+2 beside the runs above (run ``release111_a``). Its base route cleared the same 55,692 / 16,100 /
+14,924 / 870 / 39 / 7 / 4 / 4 / 0 violations, its routed input is byte-equal to ``final_l4_r``'s
+(6_1_fill.odb SHA-1 d90bf804, and the same extraction apart from its date line), and its closure
+round and timing ECO equal ``closure_l4_r0``'s at every step and in every view:
+
+.. code-block:: text
+
+   scripts/closure_compare.py closure (final_l4_r's build) closure (release111_a)
+   equal  digest 00_loaded ... 09_detailed_route (eleven states)
+   equal  view 6_1_fill.odb aa0ad483042e940b4afe15e444da9498
+   equal  view 6_final.v 46a0ec5a804ad7da6ef4f3aa21a2b513
+   equal  view 6_final.spef 449aefe54e8cbe055e395cf350ebd2ab
+   equal  view 6_final.gds a674a8c5bb15eff30fb80f774398e36f
+   PASS rounds equal
+   scripts/closure_compare.py vt vt (the timing ECOs)
+   equal  view 6_final.odb 0d88f84aea44fcca631b5ef6af9682fa
+   equal  view 6_final.v c34121dba7d6c61d8f388c17532d355e
+   equal  view 6_final.spef 4273ab1305bd642b32038a712ed4fa10
+   equal  view 6_final.gds 2229c0c5e05e672a54da86bf0c609f36
+   PASS rounds equal
+
+So three closure rounds with their timing ECOs from the same input, two in one build and one in a
+clean checkout in another folder and a minimal environment, gave byte-equal final databases.
+The views that this clean build wrote (build/handoff_l4: LEF, Liberty at SS, TT and FF, pin order)
+are byte-equal to the ones committed in f6bdccc, which came from ``closure_l4_r0``. Its own
+``signoff run --record`` reads the views of its checkout, 54f4f93's (release 1.1's), so its
+``rebuilt`` cannot pass there; that run and the rest of the build were still going when this
+record was written and are not reported. Release 1.1.1's own fresh-clone builds (two of f6bdccc
+by ``make signoff-l4``, one in this minimal environment, ``make signoff`` of the same commit, and
+``--release`` at the three levels) have not run.

@@ -16,9 +16,15 @@ from two fresh clones of it with no build/ and an empty `HOME`, side by side, `m
 (run `release11_l4`) and `make signoff` (run `release11_released`) each ended with exit 0, with
 SIGNOFF PASS at all three levels, every own check passing and runs/signoff.csv unchanged, and
 `signoff run --release` gave SIGNOFF PASS at each level in the same clones (runs
-`release11_rel_l4`, `release11_rel_eco`, `release11_rel_mcs`). The commits after 6a1afc9 change records and documents only.
-**Release 1.1 does not repeat:** a third fresh clone of 6a1afc9 (run `release11_l4_min`) routed
-the derivative's closure round to another result and failed `rebuilt` (section Release 1.1 below).
+`release11_rel_l4`, `release11_rel_eco`, `release11_rel_mcs`).
+
+**Release 1.1 does not repeat and is withdrawn:** a third fresh clone of 6a1afc9 (run
+`release11_l4_min`) routed the derivative's closure round to another result and failed `rebuilt`,
+because one step of that round took its buffers in an order that the session's memory addresses
+decided (section Release 1.1 below). **Release 1.1.1** (commit f6bdccc) fixes that step and carries
+the derivative's views and figures from a build with the fix; the round now repeats byte for byte.
+Its own fresh-clone builds have not run yet, so `mcs_l4` is not yet shown signed off from a clean
+checkout (section Release 1.1.1).
 
 ![Routed ECO block, run eco_grid2](runs/layout_eco.png)
 
@@ -47,6 +53,33 @@ each level's design file, and the three-lane synthesized netlist is byte-equal t
 (sha1 5ba027f3); how the later stages were shown unchanged is in
 [runs/released_unchanged.rst](runs/released_unchanged.rst).
 
+## Release 1.1.1
+
+Release 1.1.1 is commit f6bdccc. It replaces release 1.1 for `mcs_l4`; release 1.0 is unchanged.
+The closure round's clock rail step now takes the buffers in the order of their names
+(flow/closure_clock_rails.tcl), and the round writes its state after each step for the derivative
+(flow/closure_digest.tcl), so that two rounds can be compared step by step
+(`scripts/closure_compare.py`, `make repeat-l4`). Its runs ([runs/route_l4.rst](runs/route_l4.rst),
+sections Release 1.1 did not repeat and after):
+
+| run | what | result |
+|---|---|---|
+| `clock_rails_env_new` | the new step alone, 20 sessions of different environments and address layouts | one order and one placement in all 20 (the old step: four placements, `clock_rails_env_old`) |
+| `final_l4_r` | the derivative's routed input, `make final-l4` at 3f523dc | base route as in every build (55,692 / 16,100 / ... / 0) |
+| `closure_l4_r0`, `closure_l4_r1` | two closure rounds and timing ECOs from that input at 14 threads | equal at every step (cells, nets, global route guides, routed DEF); final database, netlist, extraction and GDS equal byte for byte; setup -0.63 to +7.57 ps on the flow's extraction with two swaps |
+| `signoff_l4_j` | `make signoff-l4` on `closure_l4_r0`'s build with its views in handoff/l4 | SIGNOFF PASS `mcs_l4`, 29 checks (`rebuilt` 5 of 5), every own check passing; its `--record` wrote the `mcs_l4` rows of runs/signoff.csv |
+| `release111_a` | `make signoff-l4` from a fresh clone of 54f4f93 (flow inputs of f6bdccc) in the minimal environment, read up to its views | routed input, closure round and timing ECO byte-equal to `closure_l4_r0`'s; views byte-equal to f6bdccc's |
+| `released_repeat` | `make signoff` from a fresh clone of 3f523dc | exit 0 in 2 h 55 min, SIGNOFF PASS `mcs` (28) and `mcs_eco` (30), every own check passing, runs/signoff.csv unchanged |
+| `released_round_r1`, `released_round_r2` | two more closure rounds of `mcs` from that build's input | equal to each other at every step and to the build's own round in every view: the released round repeats |
+
+Not run yet for release 1.1.1: `make signoff-l4` from two fresh clones of f6bdccc (one in the
+minimal environment), `make signoff` from a fresh clone of it, and `signoff run --release` at the
+three levels. A fresh clone of 54f4f93, whose flow inputs are those of f6bdccc, was started in the
+minimal environment (run `release111_a`): its routed input, closure round (at every step) and
+timing ECO were byte-equal to `closure_l4_r0`'s, the third repeat, and the views it wrote are
+byte-equal to the committed ones of f6bdccc. Its sign-off reads the views of its own checkout
+(release 1.1's) and was not waited for. Until the runs above pass, release 1.1.1 is a candidate.
+
 ## Release 1.1
 
 **Release 1.1 did not repeat in a later clean build, and its claim of SIGNOFF PASS for `mcs_l4`
@@ -63,6 +96,18 @@ builds: the working build's (982,521 um, +7.4 ps), `fresh_l4`'s and `release11_l
 +7.155 ps), and this one. So a clean build of 6a1afc9 passes or fails `rebuilt` by chance. The
 same build's `make signoff` (2 h 59 min, exit 0) gave SIGNOFF PASS for `mcs` and `mcs_eco` with
 the release 1.0 figures, as every clean build has.
+
+The cause ([runs/route_l4.rst](runs/route_l4.rst), section Release 1.1 did not repeat): the
+derivative's closure round first moves its 26 macro clock buffers beside supply stacks, each
+claiming the nearest free stack, and took them in the order of `lsort` over their database
+handles, whose text holds each object's memory address. The addresses follow the size of the
+process environment, which Tcl copies onto the heap before the database is read, and the
+randomized address layout. On one routed input the old step placed the buffers in four different
+ways in 20 sessions that differed only in one environment variable's length (run
+`clock_rails_env_old`), and two closure rounds started from the same command in two environments
+first differed at that step (`closure_l4_old_pad0`, `closure_l4_old_pad112`). The builds of
+`fresh_l4` and `release11_l4` were launched by the same command, so they agreed; the minimal
+environment of `release11_l4_min` did not.
 
 Release 1.1 is commit 6a1afc9. Its runs, each from a fresh clone of that commit with no build/ and
 an empty `HOME`, the two builds side by side at nice 2 on 15 cores
@@ -130,9 +175,11 @@ and a second round `closure_l4_e`, tried and not kept; the closure round with th
 `closure_l4_f` and the timing ECO `vt_l4` at cfc1d0b, signed off by `signoff_l4_h` at 2bee0d8 with
 its own checks `checks_l4_h`; rebuilt from a fresh clone of 0007985 as run `fresh_l4`, signed
 off on that build by `signoff_l4_i` and `release_l4` at 9c60171; rebuilt again from a fresh clone
-of 6a1afc9 for release 1.1 as run `release11_l4`, with the same result). The figures below are
-those of `release11_l4`'s timing ECO database, which sign-off, the views and the own checks read;
-`fresh_l4`'s were the same.
+of 6a1afc9 for release 1.1 as run `release11_l4`, with the same result, and by `release11_l4_min`
+with another; for release 1.1.1 the closure round with the clock rail step in name order,
+`closure_l4_r0` and its repeat `closure_l4_r1`, signed off by `signoff_l4_j` at f6bdccc's views).
+The figures below are those of `signoff_l4_j` on `closure_l4_r0`'s timing ECO database, which
+sign-off, the views and the own checks read.
 
 ![Routed four-lane block, run route_l4](runs/layout_l4.png)
 
@@ -143,9 +190,9 @@ the record.
 
 | target | limit | `mcs_l4` |
 |---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 35 ps | met: worst +7.2 ps in `func` |
-| hold, every mode and corner | no violation | met: worst +5.2 ps in `shift` at FF |
-| slew at SS | 320 ps | met: worst 255.7 ps |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 35 ps | met: worst +7.6 ps in `func` |
+| hold, every mode and corner | no violation | met: worst +4.6 ps in `shift` at FF |
+| slew at SS | 320 ps | met: worst 249.1 ps |
 | throughput | at least 7,600 copies per 1000 cycles | 7,710 (bench, test=workload); model 7,680 |
 | first copy latency | at most 9 cycles | 8 (bench, test=latency) |
 | cells | ceiling 100,000 | 74,701 synthesized, 74,781 standard cells routed (11,076 scan flops) |
@@ -158,9 +205,9 @@ the record.
 | scan | chains of at most 450 flops | 32 chains, longest 366 flops, all flushed |
 | power, workload window at TT | no limit | 143.4 mW (estimates: the macros have typical views only) |
 | static IR drop | 3% per rail (aim 2.5%) | 2.36% VDD, 2.37% VSS |
-| DRC | no class beyond a stock block's | 0 markers beyond the 19 rules that stock blocks break too (91,282 markers in those), on 114 of 567 windows; with `make drc-seeds-l4` 255 of 567 (45.0%, `release11_l4`) |
-| sign-off | SIGNOFF PASS | PASS, 29 checks with `--record` (`release11_l4`, `make signoff-l4` from a fresh clone of 6a1afc9) |
-| release | SIGNOFF PASS with `--release` | PASS, 30 checks (`release11_rel_l4`, on `release11_l4`'s build) |
+| DRC | no class beyond a stock block's | 0 markers beyond the 19 rules that stock blocks break too (90,764 markers in those), on 114 of 567 windows; with `make drc-seeds-l4` 254 of 567 (44.8%, `signoff_l4_j`) |
+| sign-off | SIGNOFF PASS | PASS, 29 checks with `--record` (`signoff_l4_j`, `make signoff-l4` on the working build of release 1.1.1); not yet from a fresh clone of f6bdccc |
+| release | SIGNOFF PASS with `--release` | not run on release 1.1.1's build; PASS, 30 checks, on release 1.1's (`release11_rel_l4`) |
 
 ## Closed and open
 
@@ -197,10 +244,10 @@ returns); the bench, coverage and mutants at four lanes; the derivative's flow o
 to GDS, with its floorplan, a grid reworked for the centre band (M9 straps from 0.9 um), placement,
 the released tree, routing, a closure round that splits the loads of nets whose wire alone nears
 the slew limit, a timing ECO by threshold voltage, and hand-off views (committed in
-[handoff/l4](handoff/l4) and compared by its sign-off); SIGNOFF PASS with `--record` (run
-`signoff_l4_h`, runs/signoff.csv gained its rows), and from a fresh clone of the release commit by
-`make signoff-l4` in one invocation (run `release11_l4`) with `--release` passing after it
-(run `release11_rel_l4`); its own checks on the final database
+[handoff/l4](handoff/l4) and compared by its sign-off); SIGNOFF PASS with `--record` on the
+working build of release 1.1.1 (run `signoff_l4_j`, which wrote its rows of runs/signoff.csv); a
+closure round that repeats byte for byte from one input (`closure_l4_r0`, `closure_l4_r1`), with
+the cause of release 1.1's different results found and fixed; its own checks on the final database
 (`make l4-checks`: four-state simulation of the RTL and the netlist, SLVT share, clock tree, scan
 flush of all 32 chains, banned masters, floorplan); review rows 24 to 28 in
 [doc/design_review.rst](doc/design_review.rst), with the runs that now cover them.
@@ -214,28 +261,36 @@ four-lane flow through placement with its early sign-off; the CI run's own part 
 record, and no check was left out to shorten it.
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
-- The derivative's first working build (run `signoff_l4_h`) routed its closure round to a
-  different result (982,521 um of wire, setup +7.4 ps) from the two fresh-clone builds (`fresh_l4`
-  and `release11_l4`, both 982,545 um and +7.2 ps, views equal byte for byte), so its views failed
-  `rebuilt` in `fresh_l4` and were replaced by the fresh build's (9c60171). The cause was not
-  traced; the first detailed-route iteration's violation count differs between the two fresh
-  builds too (8,761 and 12,115) with the same end result, so it does not show the cause.
+- Release 1.1.1 is not yet shown from a clean checkout: `make signoff-l4` from two fresh clones
+  of f6bdccc (one in the minimal environment), `make signoff` from a fresh clone of it and
+  `signoff run --release` at the three levels have not run. Its figures are those of the working
+  build (`signoff_l4_j`), whose round repeated byte for byte (`closure_l4_r1`). Release 1.1
+  (6a1afc9) is withdrawn: its clean builds pass or fail `rebuilt` by the environment they run in.
+- The earlier different routed results are explained by the clock rail step's address order
+  (runs/route_l4.rst): shown on this session's routed input for the old step, not by replaying the
+  earlier builds, whose environments were not kept. The first-iteration counts once quoted for
+  `fresh_l4` and `release11_l4` (8,761 and 12,115) were probably the iteration's last progress line
+  and its total; their logs are gone.
 - runs/route_l4.rst quotes the working build's sign-off (`signoff_l4_h`) and checks in its
-  earlier sections; the released figures are in its sections Fresh clone and Release 1.1.
+  earlier sections; the released figures are in its later sections, the last being release
+  1.1.1's.
 - The closure round's 15 ps setup margin was used up by the routing of its own changes, on the
   derivative as on the first round (-0.82 ps on the routed round, run `closure_l4_f`), since its
   repairs time new nets without wires; the timing ECO by threshold voltage (`make vt-l4`) brought
-  it to +7.4 ps with two cells in the working build (+7.2 ps from -1.09 ps in `fresh_l4`), and stopped at a lane 3 stage gate's enable path whose cells are
-  all SLVT already. Hold is met by +5.2 ps (`shift` at FF).
+  it to +7.6 ps with two cells in release 1.1.1's build (`signoff_l4_j`; +7.2 ps in release 1.1),
+  and stopped at a lane 3 stage gate's enable path whose cells are all SLVT already. Hold is met
+  by +4.6 ps (`shift` at FF).
 - The released levels' closure round and ECO read closure.tcl and wire_slew.tcl, which changed
   after the release: moved cells are routed again, the wire-slew repair skips taken names, and
   the load-slew repair exists but is off for them. With those paths off they take the same steps
-  as before; whether their results are unchanged is shown only by the fresh-clone run above.
+  as before; their results are shown unchanged by the fresh-clone runs above and by
+  `released_repeat` (3f523dc), whose closure round two further rounds repeated byte for byte.
 - The empty area south of the north row's east channel (x = 104 to 132 um, y = 160 to 178 um) is
   left: it is not kept empty by any rule, and the lanes are not drawn into it by their nets; a
   placer density of 0.55 spread the centre band but did not fill it (runs/route_l4.rst).
-- The derivative's GDS was checked by the deck on 255 of its 567 windows (45.0%: the sign-off
-  draw and `make drc-seeds-l4`, seeds 1 to 3, in `fresh_l4`); the other 312 were not checked.
+- The derivative's GDS of release 1.1.1 was checked by the deck on 254 of its 567 windows (44.8%:
+  the sign-off draw and `make drc-seeds-l4`, seeds 1 to 3, all passing, in `signoff_l4_j`); the
+  other 313 were not checked.
 - The reference model takes the lowest free pair when it grants, while the RTL's candidate of a
   parity stays until granted; the pair numbers can differ between them, the throughput figures do
   not depend on it.
@@ -287,6 +342,10 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 | `make handoff-l4`, `make handoff-update-l4` | the derivative's views under `build/handoff_l4`, and the copy of the committed ones to [handoff/l4](handoff/l4) |
 | `make l4-checks`, `make drc-seeds-l4` | the own checks on the derivative's final database, and further drc draws on its GDS |
 | `make signoff-l4` | the derivative from a clean checkout in one invocation: flow to GDS, closure round, timing ECO, hand-off views, the whole sign-off run with `--record`, own checks and drc draws |
+| `make final-l4` | the derivative's routed database before its closure round, the round's input |
+| `make repeat-l4 REPEAT=name` | the repeat test: the derivative's closure round and timing ECO again from the build's routed input, in variants `closure_name` and `vt_name`, with the round's state written after each step (`make repeat-round REPEAT=name` does the round of the level that `FLOW_BUILD` holds) |
+| `scripts/closure_compare.py A B` | compares two rounds' results folders: names the first step whose state differs, then compares the final database, netlist, extraction and GDS; exit 0 only when all are equal |
+| `scripts/clock_rails_env.sh DB STEP OUT` | the clock rail step alone on a routed database in 20 sessions of different environments and address layouts; fails unless all make the same moves |
 
 To rebuild and hand off: `make signoff` from a clean checkout builds both levels to GDS and signs
 them off, then `make handoff` has written the views of the ECO block into `build/handoff` (GDS,
