@@ -719,7 +719,7 @@ clean checkout in another folder and a minimal environment, gave byte-equal fina
 The views that this clean build wrote (build/handoff_l4: LEF, Liberty at SS, TT and FF, pin order)
 are byte-equal to the ones committed in f6bdccc, which came from ``closure_l4_r0``. Its own
 ``signoff run --record`` reads the views of its checkout, 54f4f93's (release 1.1's), so its
-``rebuilt`` cannot pass there; that run and the rest of the build were still going when this
-record was written and are not reported. Release 1.1.1's own fresh-clone builds (two of f6bdccc
+``rebuilt`` cannot pass there; it was stopped by hand early in that run, and no sign-off figure
+of this build is reported. Release 1.1.1's own fresh-clone builds (two of f6bdccc
 by ``make signoff-l4``, one in this minimal environment, ``make signoff`` of the same commit, and
 ``--release`` at the three levels) have not run.

@@ -78,7 +78,7 @@ three levels. A fresh clone of 54f4f93, whose flow inputs are those of f6bdccc, 
 minimal environment (run `release111_a`): its routed input, closure round (at every step) and
 timing ECO were byte-equal to `closure_l4_r0`'s, the third repeat, and the views it wrote are
 byte-equal to the committed ones of f6bdccc. Its sign-off reads the views of its own checkout
-(release 1.1's) and was not waited for. Until the runs above pass, release 1.1.1 is a candidate.
+(release 1.1's), so it was stopped early in that run. Until the runs above pass, release 1.1.1 is a candidate.
 
 ## Release 1.1
 
@@ -253,9 +253,10 @@ flush of all 32 chains, banned masters, floorplan); review rows 24 to 28 in
 [doc/design_review.rst](doc/design_review.rst), with the runs that now cover them.
 
 CI: `make ci` runs in five parts side by side (flow/ci.mk). Its whole run took 1,009 s (16.8 min)
-on the landing of 6a1afc9, and `.ci/run` in a fresh clone of 74d69b0 with an empty `HOME` on this
-otherwise idle machine took 1,048 s (17.5 min, run `ci_74d69b0`), under the requirements' aim of
-20 minutes; the run of 647c042 had taken
+on the landing of 6a1afc9, `.ci/run` in a fresh clone of 74d69b0 with an empty `HOME` on this
+otherwise idle machine took 1,048 s (17.5 min, run `ci_74d69b0`), and in a fresh clone of 5d70c81
+993 s (16.6 min, run `ci_5d70c81`, with the repeat comparison's bad case in its self-tests), under
+the requirements' aim of 20 minutes; the run of 647c042 had taken
 1,592 s, and 2,546 s before the parts. By this machine's stage times its longest part is the
 four-lane flow through placement with its early sign-off; the CI run's own part times are not on
 record, and no check was left out to shorten it.
