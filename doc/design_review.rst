@@ -241,7 +241,10 @@ derivative ``mcs_l4`` against the requirements, the plan and the released block.
        where they landed (runs/route_l4.rst, section Release 1.1 did not repeat). The step now
        takes them by name; two rounds from one input (``closure_l4_r0``, ``closure_l4_r1``) gave
        byte-equal databases, and the views and sign-off figures are those of ``signoff_l4_j``.
-       The fresh-clone builds of release 1.1.1 have not run, so this row is open for them.
+       From a fresh clone of f6bdccc in the minimal environment (run ``release111_l4_min``):
+       SIGNOFF PASS, ``rebuilt`` 5 of 5, runs/signoff.csv unchanged. The second clone
+       (``release111_l4``) matched it through the views, but its sign-off run and the
+       ``--release`` runs stopped on a full disk, so this row is open for them.
    * - 26
      - The flow passed LANES to synthesis as a top parameter from make (default 3), over any
        default from a define, and its digest read design.json only, so a derivative build from

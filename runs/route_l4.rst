@@ -723,3 +723,33 @@ are byte-equal to the ones committed in f6bdccc, which came from ``closure_l4_r0
 of this build is reported. Release 1.1.1's own fresh-clone builds (two of f6bdccc
 by ``make signoff-l4``, one in this minimal environment, ``make signoff`` of the same commit, and
 ``--release`` at the three levels) have not run.
+
+Release 1.1.1 from fresh clones
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three fresh clones of f6bdccc with no build/ and an empty ``HOME``, at nice 2 on 15 cores:
+``make signoff-l4`` in the minimal environment (run ``release111_l4_min``), ``make signoff``
+(``release111_released``) started beside it, and ``make signoff-l4`` in this shell's environment
+(``release111_l4``) started 51 minutes later so that the derivative's two base routes did not
+overlap. Three detailed routes still overlapped at times; memory and swap peaked near 80 GB.
+
+- ``release111_l4_min``: exit 0 in 3 h 37 min, peak 20.3 GB. Base route 55,692 / ... / 0
+  (6_1_fill.odb SHA-1 d90bf804), closure round equal to ``closure_l4_r0``'s at every step and in
+  every view, timing ECO 6_final.odb MD5 0d88f84a, views byte-equal to the committed ones. SIGNOFF
+  PASS ``mcs_l4``, 29 checks, ``rebuilt`` 5 of 5, every own check passing, drc draws 254 of 567
+  windows, checkout unchanged. Every figure of the report equals ``signoff_l4_j``'s but two that are
+  not recorded: the mutant check set control mutant 109 aside by its rule and redrew (16 of 20,
+  against 15 of 20), and the tests named as catching each mutant differ.
+- ``release111_released``: exit 0 in 3 h 45 min, peak 20.0 GB, SIGNOFF PASS ``mcs`` (28) and
+  ``mcs_eco`` (30), every own check passing, checkout unchanged. The ECO ran twice: the background
+  sign-off of ``mcs`` entered the flow's stages again, whose first step re-dates every file of the
+  flow build, just after the foreground copied the closure round's database into the ECO, so the
+  copy was older than its source and ``make signoff-eco`` redid the ECO. The second ECO's views
+  rebuilt equal to the committed ones.
+- ``release111_l4``: base route, closure round and timing ECO byte-equal to the above
+  (``scripts/closure_compare.py`` PASS for both), views written. Its sign-off run, and the three
+  ``--release`` runs started in the other clones, stopped at about 10:09 on "No space left on
+  device": two extra swap files (44 GB) and three build folders had filled the disk. No verdict.
+
+Still to run: the second clone's sign-off (``make signoff-l4`` again from a fresh clone) and
+``signoff run --release`` at the three levels.

@@ -23,8 +23,11 @@ SIGNOFF PASS at all three levels, every own check passing and runs/signoff.csv u
 because one step of that round took its buffers in an order that the session's memory addresses
 decided (section Release 1.1 below). **Release 1.1.1** (commit f6bdccc) fixes that step and carries
 the derivative's views and figures from a build with the fix; the round now repeats byte for byte.
-Its own fresh-clone builds have not run yet, so `mcs_l4` is not yet shown signed off from a clean
-checkout (section Release 1.1.1).
+A fresh clone of f6bdccc in the minimal environment (run `release111_l4_min`) built and signed it
+off with exit 0 and SIGNOFF PASS, `rebuilt` 5 of 5, and a fresh clone's `make signoff` (run
+`release111_released`) gave SIGNOFF PASS at both released levels; the second `mcs_l4` clone and the
+`--release` runs were stopped by a full disk, so release 1.1.1 stays a candidate (section Release
+1.1.1).
 
 ![Routed ECO block, run eco_grid2](runs/layout_eco.png)
 
@@ -71,14 +74,33 @@ sections Release 1.1 did not repeat and after):
 | `release111_a` | `make signoff-l4` from a fresh clone of 54f4f93 (flow inputs of f6bdccc) in the minimal environment, read up to its views | routed input, closure round and timing ECO byte-equal to `closure_l4_r0`'s; views byte-equal to f6bdccc's |
 | `released_repeat` | `make signoff` from a fresh clone of 3f523dc | exit 0 in 2 h 55 min, SIGNOFF PASS `mcs` (28) and `mcs_eco` (30), every own check passing, runs/signoff.csv unchanged |
 | `released_round_r1`, `released_round_r2` | two more closure rounds of `mcs` from that build's input | equal to each other at every step and to the build's own round in every view: the released round repeats |
+| `release111_l4_min` | `make signoff-l4` from a fresh clone of f6bdccc, no build/, empty `HOME`, only `PATH`, `HOME`, `FLOW_HOME`, `PYTHON_EXE` and `TERM` set, nice 2, beside the two runs below | exit 0 in 3 h 37 min, peak 20.3 GB: SIGNOFF PASS `mcs_l4`, 29 checks, `rebuilt` 5 of 5, every own check passing, drc draws 254 of 567 windows; checkout unchanged (runs/signoff.csv unchanged); base route, closure round (every step) and timing ECO byte-equal to `closure_l4_r0`'s |
+| `release111_released` | `make signoff` from a fresh clone of f6bdccc, empty `HOME` | exit 0 in 3 h 45 min, peak 20.0 GB: SIGNOFF PASS `mcs` (28) and `mcs_eco` (30), every own check passing, checkout unchanged |
+| `release111_l4` | `make signoff-l4` from a second fresh clone of f6bdccc, empty `HOME`, this shell's environment | base route, closure round (every step), timing ECO and views byte-equal to the above; its sign-off run stopped on a full disk (no verdict) |
+| `release111_rel_l4`, `release111_rel_mcs`, `release111_rel_eco` | `signoff run --release` in those clones | stopped on the same full disk within six minutes (no verdict) |
 
-Not run yet for release 1.1.1: `make signoff-l4` from two fresh clones of f6bdccc (one in the
-minimal environment), `make signoff` from a fresh clone of it, and `signoff run --release` at the
-three levels. A fresh clone of 54f4f93, whose flow inputs are those of f6bdccc, was started in the
-minimal environment (run `release111_a`): its routed input, closure round (at every step) and
-timing ECO were byte-equal to `closure_l4_r0`'s, the third repeat, and the views it wrote are
-byte-equal to the committed ones of f6bdccc. Its sign-off reads the views of its own checkout
-(release 1.1's), so it was stopped early in that run. Until the runs above pass, release 1.1.1 is a candidate.
+The disk filled at about 10:09 on 2026-12-23 while `release111_l4` was in its sign-off run and the
+three `--release` runs had just begun: the machine's swap had been enlarged by two files (44 GB)
+to carry three builds' detailed routes side by side, and with three build folders that left too
+little room. Every run that was writing then stopped on "No space left on device"; none gave a
+verdict. So still to run for release 1.1.1: the sign-off run of a second fresh clone of f6bdccc
+(`make signoff-l4`, whose builds up to the views are already shown byte-equal) with figures equal
+to `release111_l4_min`'s, and `signoff run --release` at the three levels. Until they pass,
+release 1.1.1 is a candidate.
+
+Observed in `release111_l4_min` against `signoff_l4_j` (same design, same views): every figure of
+sign-off's report is equal but two that `--record` does not write. The mutant check's control
+draw set mutant 109 aside by its rule and drew another, which was caught (16 of 20, 80%), where
+`signoff_l4_j` kept 109 as a survivor (15 of 20, 75%); both pass the bar of 70%. The tests named
+as catching each mutant differ too (the first of the parallel runs to catch it). These are the
+sign-off command's own choices; the project's files and builds do not enter them.
+
+Seen in `release111_released`: `make signoff` ran the ECO twice. The background sign-off of `mcs`
+enters the flow's stages again, whose first step dates every file of the flow build anew
+(flow/synth.mk, flow-inputs), while the foreground copied the closure round's database into the
+ECO; the copy came out older than its source, and `make signoff-eco` redid the ECO (about 35
+minutes). The second ECO's views were rebuilt equal to the committed ones (`rebuilt` 5 of 5 in
+SIGNOFF PASS `mcs_eco`), so the result is unchanged; the race costs time only and is not fixed.
 
 ## Release 1.1
 
@@ -206,8 +228,8 @@ the record.
 | power, workload window at TT | no limit | 143.4 mW (estimates: the macros have typical views only) |
 | static IR drop | 3% per rail (aim 2.5%) | 2.36% VDD, 2.37% VSS |
 | DRC | no class beyond a stock block's | 0 markers beyond the 19 rules that stock blocks break too (90,764 markers in those), on 114 of 567 windows; with `make drc-seeds-l4` 254 of 567 (44.8%, `signoff_l4_j`) |
-| sign-off | SIGNOFF PASS | PASS, 29 checks with `--record` (`signoff_l4_j`, `make signoff-l4` on the working build of release 1.1.1); not yet from a fresh clone of f6bdccc |
-| release | SIGNOFF PASS with `--release` | not run on release 1.1.1's build; PASS, 30 checks, on release 1.1's (`release11_rel_l4`) |
+| sign-off | SIGNOFF PASS | PASS, 29 checks with `--record` (`signoff_l4_j`, `make signoff-l4` on the working build of release 1.1.1), and from a fresh clone of f6bdccc in the minimal environment (`release111_l4_min`, runs/signoff.csv unchanged); the second clone's sign-off run did not finish (`release111_l4`, full disk) |
+| release | SIGNOFF PASS with `--release` | not yet on release 1.1.1's build (`release111_rel_l4` stopped on a full disk); PASS, 30 checks, on release 1.1's (`release11_rel_l4`) |
 
 ## Closed and open
 
@@ -262,11 +284,17 @@ four-lane flow through placement with its early sign-off; the CI run's own part 
 record, and no check was left out to shorten it.
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
-- Release 1.1.1 is not yet shown from a clean checkout: `make signoff-l4` from two fresh clones
-  of f6bdccc (one in the minimal environment), `make signoff` from a fresh clone of it and
-  `signoff run --release` at the three levels have not run. Its figures are those of the working
-  build (`signoff_l4_j`), whose round repeated byte for byte (`closure_l4_r1`). Release 1.1
+- Release 1.1.1 is a candidate. From fresh clones of f6bdccc, `make signoff-l4` in the minimal
+  environment (`release111_l4_min`) and `make signoff` (`release111_released`) passed with
+  runs/signoff.csv unchanged; the second `make signoff-l4` clone (`release111_l4`) and the
+  `--release` runs at the three levels stopped on a full disk and must run again. Release 1.1
   (6a1afc9) is withdrawn: its clean builds pass or fail `rebuilt` by the environment they run in.
+- `make signoff` can redo the ECO once (about 35 minutes, same result) when the background
+  sign-off of `mcs` re-dates the flow build after the ECO's input was copied
+  (`release111_released`); not fixed.
+- Sign-off's mutant check set the derivative's control mutant 109 aside in `release111_l4_min`
+  and not in `signoff_l4_j` (80% against 75%, bar 70%); the figure is not recorded, and the
+  choice is the sign-off command's.
 - The earlier different routed results are explained by the clock rail step's address order
   (runs/route_l4.rst): shown on this session's routed input for the old step, not by replaying the
   earlier builds, whose environments were not kept. The first-iteration counts once quoted for
