@@ -81,7 +81,7 @@ Clocks
    * - ``reg_clk``
      - 10 ns
      - 10 ns
-     - Asynchronous to ``clk``. No phase or frequency relation is assumed.
+     - Asynchronous to ``clk``, at most 100 MHz.
 
 The block's clock tree has an insertion delay of at most 350 ps from the ``clk`` pin to its flops
 and macros, with at most 80 ps of skew, so that it balances with the pipelines on both sides. The
@@ -198,8 +198,8 @@ The block has 32 scan chains, with ``scan_in[31:0]`` and ``scan_out[31:0]``, no 
 450 flops. ``scan_en`` selects shift and is the test enable of every clock gate. ``test_mode`` takes
 each reset straight from its pin. Both must be held low in functional operation. Each chain holds
 flops of one clock only, so the chains on ``reg_clk`` must be shifted with ``reg_clk`` and the others
-with ``clk``. The two flops of the register port's reset synchronizer that ``reg_rst_n`` clears
-are the only flops outside the chains.
+with ``clk``. The reset synchronizers, the two flops that sample each reset pin and the register
+port's pair that ``reg_rst_n`` clears, are the only flops outside the chains.
 
 Recirculation path
 ------------------

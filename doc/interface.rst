@@ -159,9 +159,10 @@ queue is full. The ready of an ingress port can also fall while few free pairs a
 (see Handles and returns), and it rises again as returns complete. The return port never waits for
 pairs.
 
-An egress pipeline that holds its ready low stops the block after a few cycles. Its queue fills,
-the reservation of copies stops for every lane, and the ready of every ingress port and of the
-return port falls. Everything resumes when the ready rises again, with nothing lost.
+An egress pipeline that holds its ready low stops the block once the copies for it fill its
+queue. The reservation of copies then stops for every lane, and the readies of the ingress ports
+and of the return port fall as their queues fill. Everything resumes when the ready rises again,
+with nothing lost.
 
 Formats
 -------
@@ -344,7 +345,7 @@ cycles. It is measured on an idle block with every egress ready high.
      - 9
 
 The sustained throughput is measured with every ingress port offered a descriptor in every cycle,
-uniformly random groups of which one in 2 × (LANES - 1) has a fanout of 6 pipelines and the rest a
+uniformly random groups from a set that names every egress pipeline equally often, of which one in 2 × (LANES - 1) has a fanout of 6 pipelines and the rest a
 fanout of 2, T = 2, every egress ready high, and a recirculation path that returns every copy that
 carries a handle after a fixed delay, in order. At full rate every lane is then busy. With three
 lanes, the design's setting, one group in four is wide, the workload carries two descriptors and
@@ -374,7 +375,8 @@ An access starts when ``reg_req`` is high at a rising edge of ``reg_clk``. ``reg
 ``reg_addr`` and ``reg_wdata`` must be held with ``reg_req`` until the rising edge at which
 ``reg_ack`` is high. ``reg_ack`` is high for exactly one cycle and ``reg_rdata`` is valid in that
 cycle (0 for a write), and it keeps that value until the next acknowledge. ``reg_req`` may be
-low or high in the next cycle, and high starts a new access. While both clocks run and neither
+low or high in the next cycle, and high starts a new access. ``reg_clk`` may stop between
+accesses. While both clocks run and neither
 reset is asserted, ``reg_ack`` follows ``reg_req`` within 16 ``reg_clk`` cycles, and usually
 within 6.
 

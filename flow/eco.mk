@@ -97,3 +97,8 @@ eco-selftest: $(KIT)/banned.tsv
 	  fi; \
 	done; \
 	exit $$failed
+
+# worst setup slack at SS of the paths that the macros launch and capture
+.PHONY: macro-slack-eco
+macro-slack-eco:
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/macro_slack.tcl RUN_LOG_NAME_STEM=macro_slack

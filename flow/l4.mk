@@ -190,3 +190,8 @@ signoff-l4: handoff-l4
 
 signoff-l4-run:
 	signoff run signoff/mcs_l4.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/l4
+
+# worst setup slack at SS of the paths that the macros launch and capture
+.PHONY: macro-slack-l4
+macro-slack-l4: kit l4-settings
+	$(L4) macro-slack MACRO_SLACK_VARIANT=vt

@@ -101,3 +101,9 @@ repeat-round:
 
 clock-report:
 	$(call closure_orfs,closure,$(RESULTS),) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
+
+# worst setup slack at SS of the paths that the macros launch and capture
+.PHONY: macro-slack
+MACRO_SLACK_VARIANT ?= closure
+macro-slack:
+	$(call closure_orfs,$(MACRO_SLACK_VARIANT),$(RESULTS),) run RUN_SCRIPT=$(CURDIR)/flow/macro_slack.tcl RUN_LOG_NAME_STEM=macro_slack
