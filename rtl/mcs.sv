@@ -89,16 +89,15 @@ module mcs #(
   // core reset
   logic reset;
   logic port_enable;
+  logic accept_enable;
 
-  // the core takes new work only through its ready outputs, so it needs no
-  // enable that falls before them
   mcs_reset_sync u_reset_sync (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .reset         (reset),
     .port_enable   (port_enable),
-    .accept_enable ()
+    .accept_enable (accept_enable)
   );
 
   // port vectors
@@ -539,17 +538,18 @@ module mcs #(
       .LANES (LANES),
       .DEPTH (8)
     ) u_queue (
-      .clk          (clk),
-      .reset        (reset),
-      .test_enable  (scan_en),
-      .write_valid  (write_valid[LANES*j +: LANES]),
-      .write_slot   (write_slot[3*LANES*j +: 3*LANES]),
-      .write_copy   (write_copy[40*LANES*j +: 40*LANES]),
-      .slot_release (slot_release[j]),
-      .egress_valid (egr_valid[j]),
-      .egress_ready (egr_ready[j]),
-      .egress_copy  (egr_copy[j]),
-      .port_enable  (port_enable)
+      .clk           (clk),
+      .reset         (reset),
+      .test_enable   (scan_en),
+      .write_valid   (write_valid[LANES*j +: LANES]),
+      .write_slot    (write_slot[3*LANES*j +: 3*LANES]),
+      .write_copy    (write_copy[40*LANES*j +: 40*LANES]),
+      .slot_release  (slot_release[j]),
+      .egress_valid  (egr_valid[j]),
+      .egress_ready  (egr_ready[j]),
+      .egress_copy   (egr_copy[j]),
+      .port_enable   (port_enable),
+      .accept_enable (accept_enable)
     );
   end
 

@@ -14,7 +14,8 @@ module mcs_egress_queue #(
   output egress_valid,
   input egress_ready,
   output logic [COPY_BITS-1:0] egress_copy,
-  input port_enable
+  input port_enable,
+  input accept_enable
 );
 
   logic reset_q;
@@ -80,7 +81,10 @@ module mcs_egress_queue #(
 
   // egress_ready arrives late, so it only reaches the load enable, the head and the valid flop
   assign taken = output_valid & port_enable & egress_ready;
-  assign load = head_filled & ~reset_q & (~output_valid | taken);
+
+  // Load only while accept_enable is high. It falls with rst_n, two edges before port_enable, so
+  // every copy that reaches the output register is offered before the port closes.
+  assign load = head_filled & accept_enable & ~reset_q & (~output_valid | taken);
   assign slot_release = load;
 
   always_ff @(posedge clk) begin

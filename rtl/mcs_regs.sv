@@ -59,10 +59,11 @@ module mcs_regs (
   assign capture = reg_req & !request_q & !ack_q;
   // Accesses start and finish only while accept_enable is high. It falls as
   // soon as reg_rst_n does, two cycles before port_enable, so a request
-  // raised inside the reset never reaches the core.
+  // raised inside the reset never reaches the core, and read data is taken
+  // only for an acknowledge that reaches the port.
   assign start = capture & !acknowledge_sync & accept_enable;
   assign finish = request_q & acknowledge_sync & accept_enable;
-  assign response_capture = request_q & acknowledge_sync;
+  assign response_capture = finish;
 
   always_ff @(posedge reg_clk) begin
     if (reset_q) begin

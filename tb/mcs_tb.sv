@@ -527,6 +527,32 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
     reg_ack_before = reg_ack;
   end
 
+  // strict hold of the output data, through every reset
+  bit hold_watch = 1'b0;
+  bit [39:0] copy_seen [16] = '{default: '0};
+  bit [15:0] copy_seen_known = '0;
+  bit [31:0] read_data_seen = '0;
+  bit read_data_seen_known = 1'b0;
+
+  always @(negedge clk)
+    if (hold_watch)
+      for (int j = 0; j < 16; j++) begin
+        if (copy_seen_known[j] && egr_copy[j] != copy_seen[j] && !egr_valid[j])
+          fail($sformatf("egr%0d copy changed from %h to %h with egr%0d_valid low, rst_n %b",
+                         j, copy_seen[j], egr_copy[j], j, rst_n));
+        copy_seen[j] = egr_copy[j];
+        copy_seen_known[j] = 1'b1;
+      end
+
+  always @(negedge reg_clk)
+    if (hold_watch) begin
+      if (read_data_seen_known && reg_rdata != read_data_seen && !reg_ack)
+        fail($sformatf("reg_rdata changed from %h to %h with reg_ack low, reg_rst_n %b",
+                       read_data_seen, reg_rdata, reg_rst_n));
+      read_data_seen = reg_rdata;
+      read_data_seen_known = 1'b1;
+    end
+
   // register model
   bit [31:0] group_data [4] = '{default: '0};
   bit [3:0] group_data_known = '0;
@@ -2059,6 +2085,67 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
     duplicate_permille = 0;
   endtask
 
+  // Register resets swept over a read, then core resets swept around the transfers of a queue
+  // that holds five copies and around the arrival of one copy at an empty queue. Output data may
+  // change only when a new copy or acknowledge is offered.
+  task automatic run_reset_copy();
+    int pipelines [4] = '{0, 5, 10, 15};
+    int group = group_number(70);
+    bit [31:0] value;
+    bit acked;
+    set_config(4, 1'b1);
+    hold_watch = 1'b1;
+
+    // a read whose value differs from the last one read, with reg_rst_n falling at each of its edges
+    reg_write_word(GROUP_DATA0, 32'h5A5A_0001);
+    for (int offset = 0; offset < 10; offset++) begin
+      reg_read_check(CONFIG);
+      fork
+        reg_access(1'b0, GROUP_DATA0, '0, value, acked);
+        begin
+          wait (reg_req);
+          repeat (offset) @(posedge reg_clk);
+          register_reset_pulse(8);
+        end
+      join
+      wait_cycles(20);
+    end
+
+    foreach (pipelines[k]) begin
+      int p = pipelines[k];
+      program_group(group, bitmap_of(16'(1 << p)));
+
+      // a full queue drained from edge E, with the fall at E - 2 to E + 3
+      for (int offset = -2; offset <= 3; offset++) begin
+        ready_stall[p] = 1'b1;
+        for (int n = 0; n < 5; n++)
+          offer(n % 4, descriptor_for(group));
+        wait_cycles(40);
+        #(clk_period * 0.5);
+        ready_stall[p] = 1'b0;
+        repeat (offset + 2) @(posedge clk);
+        #(clk_period * 0.37);
+        core_reset_assert();
+        repeat (10) @(posedge clk);
+        #(clk_period * 0.41);
+        core_reset_release();
+        wait_idle();
+      end
+
+      // one copy reaching an empty queue before, at and after the ports close
+      for (int offset = 0; offset < 14; offset++) begin
+        offer(k, descriptor_for(group));
+        repeat (offset) @(posedge clk);
+        #(clk_period * 0.37);
+        core_reset_assert();
+        repeat (9) @(posedge clk);
+        #(clk_period * 0.41);
+        core_reset_release();
+        wait_idle();
+      end
+    end
+  endtask
+
   // power-up: both resets asserted, released in either order
   task automatic power_up(bit register_first);
     #(0.2);
@@ -2116,6 +2203,7 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
       "reg_reset": run_reg_reset();
       "backpressure": run_backpressure();
       "random": run_random();
+      "reset_copy": run_reset_copy();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     final_checks();
