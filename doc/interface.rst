@@ -149,8 +149,9 @@ Handshakes
 A valid/ready port transfers on a rising edge of ``clk`` at which both signals are high. A
 source may raise valid at any time and may lower it again without a transfer. Once
 ``egr<j>_valid`` is high, the block holds it and ``egr<j>_copy`` unchanged until the transfer,
-except that a core reset lowers it (see Resets). After the transfer, ``egr<j>_copy`` keeps the
-copy that was taken until the next copy is offered. Every ready, valid and acknowledge output comes
+except that a core reset lowers it (see Resets). ``egr<j>_copy`` changes only when a new
+copy is offered, so after a transfer, and after a core reset has lowered ``egr<j>_valid``, it keeps
+its value until the next copy is offered. Every ready, valid and acknowledge output comes
 from a flop, so there is no combinational path from an input port to an output port.
 
 A descriptor or return that has been accepted is never lost while ``rst_n`` stays high. A

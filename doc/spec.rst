@@ -575,10 +575,11 @@ samples them like any other registered output. A transfer at the two edges befor
 falls meets units that are not yet in reset, and is treated like one just before the reset.
 
 ``mcs_reset_sync`` also has a pair of flops that the pin clears at once and releases on the second
-edge, whose output is ``accept_enable``. ``mcs_regs`` starts and completes accesses only while it
-is high, so that a request raised after ``reg_rst_n`` falls never reaches the core. It drives no
-port. The core takes new work only through its ready outputs and leaves it unconnected, so
-synthesis removes the pair there.
+edge, whose output is ``accept_enable``. ``mcs_regs`` starts and completes accesses, and takes
+read data, only while it is high, so that a request raised after ``reg_rst_n`` falls never reaches
+the core and an abandoned access leaves ``reg_rdata`` as it was. The egress queues load their
+output registers only while the core's ``accept_enable`` is high, so every copy loaded is offered
+before ``port_enable`` falls. It drives no port.
 
 A registered copy, ``reset``, goes to every unit, and every unit adds exactly one more register
 stage before its flops, so all units of a domain enter reset two cycles after the ports close and
@@ -607,7 +608,7 @@ Scan and test mode
 ------------------
 
 Every flop is a scan flop except the reset synchronizers: the two flops that sample each reset
-pin, and the register port's pair that its pin clears. They stay off the chains so that no chain
+pin and the pair that each pin clears. They stay off the chains so that no chain
 ends on a synchronizer's first stage and the tester's shift never disturbs a reset. Scan flops in ASAP7 have no asynchronous reset, which is why every other flop uses the
 synchronous reset above. The flops are stitched after placement into 32 chains of at most 450
 flops each, and a chain holds flops of one clock only. With ``test_mode`` high, each synchronizer
