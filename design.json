@@ -47,7 +47,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=backpressure",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=reset_response",
+      "+test=reg_abandon"
     ]
   },
   "spec": "doc/spec.rst",

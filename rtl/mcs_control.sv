@@ -98,6 +98,7 @@ module mcs_control (
   state_t               state_q;
   logic                 request_sync;
   logic                 abandon_q;
+  logic                 sequence_reset;
   logic                 acknowledge_q;
   logic                 command_write_q;
   logic [15:0]          command_addr_q;
@@ -199,8 +200,12 @@ module mcs_control (
   // ended, and the next access may rise while that stale command runs
   assign confirmed = !abandon_q & request_sync;
 
+  // A core reset leaves an acknowledge that is already up until the request falls. The register
+  // side may then still be sampling response_data, so the command must not run again.
+  assign sequence_reset = reset_q & (state_q != ACKNOWLEDGE);
+
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (sequence_reset) begin
       state_q <= IDLE;
     end else begin
       case (state_q)
@@ -252,7 +257,7 @@ module mcs_control (
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (sequence_reset) begin
       acknowledge_q <= 1'b0;
     end else if (state_q == CONFIRM) begin
       acknowledge_q <= confirmed;

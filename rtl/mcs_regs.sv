@@ -31,7 +31,6 @@ module mcs_regs (
   logic        capture;
   logic        start;
   logic        finish;
-  logic        response_capture;
   logic        capture_clk;
   logic        response_clk;
 
@@ -59,10 +58,10 @@ module mcs_regs (
   assign capture = reg_req & !request_q & !ack_q;
   // Accesses start and finish only while accept_enable is high. It falls as
   // soon as reg_rst_n does, two cycles before port_enable, so a request
-  // raised inside the reset never reaches the core.
+  // raised inside the reset never reaches the core. The read data is loaded
+  // only as an access finishes, so an abandoned access leaves reg_rdata.
   assign start = capture & !acknowledge_sync & accept_enable;
   assign finish = request_q & acknowledge_sync & accept_enable;
-  assign response_capture = request_q & acknowledge_sync;
 
   always_ff @(posedge reg_clk) begin
     if (reset_q) begin
@@ -99,7 +98,7 @@ module mcs_regs (
   // read data
   mcs_clock_gate u_response_gate (
     .clk         (reg_clk),
-    .enable      (response_capture),
+    .enable      (finish),
     .test_enable (test_enable),
     .gated_clk   (response_clk)
   );

@@ -493,7 +493,6 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
   bit reg_ack_before = 1'b0;
   bit [31:0] read_data_kept = '0;
   bit read_data_known = 1'b0;
-  int read_data_settle = 0;
 
   always @(posedge reg_clk) begin
     // an acknowledge already high when reg_rst_n falls is still seen at the next edge
@@ -509,18 +508,10 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
       fail("reg_ack without a request");
     if (reg_ack && reg_write && reg_rdata != '0)
       fail($sformatf("reg_rdata %h with the acknowledge of a write", reg_rdata));
-    // the value is learnt again a few cycles after a register reset
-    if (!reg_rst_n) begin
-      read_data_known = 1'b0;
-      read_data_settle = 4;
-    end
-    else if (read_data_settle > 0) begin
-      read_data_known = 1'b0;
-      read_data_settle--;
-    end
-    else if (!reg_ack && read_data_known && reg_rdata != read_data_kept)
+    // the value holds until the next acknowledge, across register resets too
+    if (!reg_ack && read_data_known && reg_rdata != read_data_kept)
       fail($sformatf("reg_rdata changed from %h to %h between acknowledges", read_data_kept, reg_rdata));
-    if (reg_rst_n && (reg_ack || !read_data_known)) begin
+    if (reg_ack || !read_data_known || reg_rdata != read_data_kept) begin
       read_data_kept = reg_rdata;
       read_data_known = 1'b1;
     end
@@ -2059,6 +2050,136 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
     duplicate_permille = 0;
   endtask
 
+  // A read whose request rises just after a reg_clk edge, with rst_n falling a set time later. It is
+  // driven and checked at the ports alone, because either side of the reset is a correct outcome.
+  task automatic read_against_reset(bit [15:0] address, real fall_ns, int cycles_low, output bit [31:0] data,
+                                    output bit acked);
+    acked = 1'b0;
+    data = '0;
+    @(posedge reg_clk);
+    #(0.2);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    fork
+      begin
+        for (int waited = 0; waited < 60 && !acked; waited++) begin
+          @(posedge reg_clk);
+          if (reg_ack) begin
+            acked = 1'b1;
+            data = reg_rdata;
+          end
+        end
+        #(reg_offset);
+        reg_req = 1'b0;
+      end
+      begin
+        #(fall_ns - 0.2);
+        core_reset_assert();
+        repeat (cycles_low) @(posedge clk);
+        #(clk_period * 0.41);
+        core_reset_release();
+      end
+    join
+  endtask
+
+  // Whether the core had acknowledged is settled when rst_n falls, so each fall time must give the
+  // same value with rst_n low for 8 and for 40 cycles, either the one before the reset or the
+  // reset value. reg_clk is nine clk periods here, so both lengths meet the same phase.
+  task automatic run_reset_response();
+    int cycles_low [2] = '{8, 40};
+    bit [31:0] value [2];
+    bit acked;
+    int kept = 0;
+    int repeated = 0;
+    for (int step = 0; step < 64; step++) begin
+      real fall_ns = 0.5 + 0.625 * step;
+      for (int length = 0; length < 2; length++) begin
+        reg_write_word(CONFIG, 32'h0000_0003);
+        wait_cycles(10);
+        read_against_reset(CONFIG, fall_ns, cycles_low[length], value[length], acked);
+        if (!acked)
+          fail($sformatf("CONFIG read with rst_n falling %0.3f ns after the request was not acknowledged", fall_ns));
+        wait_cycles(10);
+      end
+      if (value[0] != value[1])
+        fail($sformatf("CONFIG read with rst_n falling %0.3f ns after the request gave %h for 8 cycles low and %h for 40",
+                       fall_ns, value[0], value[1]));
+      else if (value[0] == 32'h0000_0003)
+        kept++;
+      else if (value[0] == 32'h0000_0104)
+        repeated++;
+      else
+        fail($sformatf("CONFIG read %h across a core reset, expected 003 or the reset value 104", value[0]));
+    end
+    if (kept == 0 || repeated == 0)
+      fail($sformatf("the fall times did not cross the acknowledge: %0d reads before the reset, %0d after", kept, repeated));
+  endtask
+
+  // After a CONFIG read has left 104 on reg_rdata, a PAIRS read or a CONFIG write of the same value
+  // starts and reg_rst_n falls at a point swept over it. reg_rdata may change only with an
+  // acknowledge, up to the next access after the release.
+  task automatic run_reg_abandon();
+    bit [31:0] value;
+    bit [31:0] expected;
+    int abandoned = 0;
+    for (int step = 0; step < 40; step++) begin
+      bit write = step[0];
+      string kind = "read";
+      real fall_ns = 12.0 + 0.75 * step;
+      bit acked = 1'b0;
+      bit changed = 1'b0;
+      if (write)
+        kind = "write";
+      reg_read_word(CONFIG, value);
+      if (value != 32'h0000_0104)
+        fail($sformatf("CONFIG read %h, expected 104", value));
+      expected = reg_rdata;
+      @(posedge reg_clk);
+      #(0.2);
+      reg_req = 1'b1;
+      reg_write = write;
+      reg_addr = write ? CONFIG : PAIRS;
+      reg_wdata = 32'h0000_0104;
+      fork
+        begin
+          #(fall_ns - 0.2);
+          reg_rst_n = 1'b0;
+          reg_req = 1'b0;
+          repeat (12) @(posedge reg_clk);
+          #(reg_period * 0.43);
+          reg_rst_n = 1'b1;
+        end
+        begin
+          bit released = 1'b0;
+          int after_release = 0;
+          while (after_release < 4) begin
+            @(posedge reg_clk);
+            if (!reg_rst_n)
+              released = 1'b1;
+            else if (released)
+              after_release++;
+            if (reg_ack) begin
+              acked = 1'b1;
+              expected = reg_rdata;
+              #(reg_offset);
+              reg_req = 1'b0;
+            end
+            else if (reg_rdata != expected && !changed) begin
+              changed = 1'b1;
+              fail($sformatf("reg_rdata became %h with no acknowledge, a %s abandoned by reg_rst_n %0.2f ns after its request, expected %h",
+                             reg_rdata, kind, fall_ns, expected));
+            end
+          end
+        end
+      join
+      if (!acked)
+        abandoned++;
+    end
+    if (abandoned == 0)
+      fail("no access was abandoned by the register resets");
+  endtask
+
   // power-up: both resets asserted, released in either order
   task automatic power_up(bit register_first);
     #(0.2);
@@ -2098,6 +2219,8 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
     drive_delay = clk_period * 0.25;
     if (test_name == "random")
       reg_phase = 0.5 + $urandom_range(9000) / 1000.0 + 0.000_7 * $urandom_range(3);
+    if (test_name == "reset_response")
+      reg_period = 9.0 * clk_period;
     board = new;
     watchdog_ns = (test_name == "workload" ? 60000.0 : 40000.0) * (clk_period > 1.111 ? clk_period / 1.111 : 1.0);
     clocks_ready = 1'b1;
@@ -2116,6 +2239,8 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
       "reg_reset": run_reg_reset();
       "backpressure": run_backpressure();
       "random": run_random();
+      "reset_response": run_reset_response();
+      "reg_abandon": run_reg_abandon();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     final_checks();
