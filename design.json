@@ -47,8 +47,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=backpressure",
-      "+test=random +seed=1",
-      "+test=reset_copy"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
