@@ -7,7 +7,9 @@ now in the specification, and the test or run that covers it. Bench runs are nam
 ``+test`` argument. Rows 14 to 17 record decisions taken after the plan review, and row 18 a fault
 that a review of the RTL found. Rows 19 to 23 come from a second review of the plan, whose cases
 were then run against the design as built. Rows 24 to 28 come from a review of the four-lane
-derivative ``mcs_l4`` against the requirements, the plan and the released block.
+derivative ``mcs_l4`` against the requirements, the plan and the released block. Rows 29 to 32
+are faults of the RTL shown at the block's ports with legal input after release 1.1.1, each mended
+at its cause and laid out again at all three levels.
 
 .. list-table::
    :header-rows: 1
@@ -275,4 +277,39 @@ derivative ``mcs_l4`` against the requirements, the plan and the released block.
        the drop at placement and after the tree (runs/place_l4.rst, runs/route_l4.rst), and
        sign-off's drop of ``mcs_l4`` on the routed database (run ``signoff_l4_i`` on the fresh-clone
        build ``fresh_l4``: 2.36% on VDD and 2.37% on VSS).
-
+   * - 29
+     - With every pair of one parity live, a return of the other parity held at stage 2 with stage 3
+       empty reads its context bank in every cycle of the stall. The queued context writes never
+       get the bank, the queue stays full, the grant waits on it and the block stops for good.
+     - serious
+     - A stall in which the return lane's stage-2 read kept a queued context write from its bank
+       is followed by a re-read, in which the context banks take their writes (Specification,
+       Pipeline and Memories).
+     - ``test=exhaust``, whose run ends with the parity hold: groups of 16 and 4 pipelines at T = 2
+       with a path that returns handles 2 to 30 cycles late in any order and holds back the
+       returns of odd pairs in alternate phases of 1,000 cycles.
+   * - 30
+     - A core reset after the core raised its acknowledge returned the command sequence to idle.
+       The request still up was taken as a new command, whose response overwrote the word that
+       the register side was capturing, so the value read depended on the length of the reset.
+     - serious
+     - An acknowledge already raised stays up through the core reset until the request falls, and
+       the command is not performed again (Specification, Clocks and resets).
+     - ``test=registers``, whose run ends with a read against core resets falling at 64 times
+       over 40 ns, each held for 8 and for 40 cycles, which must give the same value.
+   * - 31
+     - A transfer at the last edge before the egress port closed in a core reset, or an empty
+       output register in the cycles before the queue's own reset, loaded a copy that was never
+       offered, so ``egr<j>_copy`` changed with ``egr<j>_valid`` low.
+     - minor
+     - The output registers load only while the core's ``accept_enable`` is high (Specification,
+       Clocks and resets).
+     - ``test=core_reset``, whose run ends with core resets swept around transfers and arrivals at
+       four pipelines, with ``egr<j>_copy`` and ``reg_rdata`` held to change only when offered.
+   * - 32
+     - A register reset during an access let the core's acknowledge of the abandoned access load
+       ``reg_rdata`` with no ``reg_ack``.
+     - minor
+     - Read data is taken only as an access finishes, which ``accept_enable`` gates.
+     - ``test=reg_reset``, whose run ends with 40 register resets during reads and writes, with
+       ``reg_rdata`` held to change only with ``reg_ack``.

@@ -103,7 +103,9 @@ pipeline moves or not. A cycle in which the pipeline stands still has read for j
 stage 2, so the next cycle reads for the stage-3 jobs again and the pipeline stands still once
 more. This re-read is decided from registered state, so the stage-5 decision never reaches a
 macro address. A stall of one cycle therefore costs two, and a job of three or four copies holds
-all lanes for two cycles. No re-read is needed while stage 2 or stage 3 is empty.
+all lanes for two cycles. No re-read is needed while stage 2 or stage 3 is empty, except after a
+stall in which the return lane's stage-2 read kept a queued context write from its bank (see
+Memories).
 
 Intake and arbitration
 ----------------------
@@ -409,7 +411,9 @@ A grant writes the context of its pair, and with one even and one odd grant per 
 takes at most one write. The write waits in a queue of four entries per bank while the bank is read
 by the return lane. A return reads the context with its bitmap at stage 2, except in a re-read
 cycle, and the read of the cycle in which it leaves stage 2 is kept in a register until it leaves
-stage 3, so a held return never reads its bank again. A read of a pair whose write is still queued
+stage 3, so a held return never reads its bank again. A stall in which the stage-2 read keeps a
+queued write from its bank is followed by a re-read, in which the context banks are not read and
+the bank takes the write, so a return held at stage 2 cannot keep a queue full. A read of a pair whose write is still queued
 takes the newest queued entry. A grant of a parity waits while the queue of that bank is full, and
 the arbiter never holds back returns for it.
 
@@ -591,12 +595,13 @@ registers and the macros are not reset.
 
 The reset behaviour at the ports is given in the Interface document (section Resets). A core reset
 alone empties every queue and pipeline, frees every pair and restores the configuration and
-counters, while the register domain keeps any request level that it holds. The request is then
-performed again after the reset. GROUP_DATA0 to GROUP_DATA3 are not reset, so that a GROUP_CMD
-write repeated in this way writes the same bitmap. ``mcs_control`` clears its acknowledge a few
-core cycles after ``rst_n`` asserts. An acknowledge that ``mcs_regs`` has already synchronized by
-then completes the access with the response taken before the reset, because the crossing cannot
-take it back. The ready flops rise in the cycle after the units leave reset, within 8 cycles of
+counters, while the register domain keeps any request level that it holds. A request whose
+acknowledge is not yet raised when the units enter reset is performed again after the reset.
+GROUP_DATA0 to GROUP_DATA3 are not reset, so that a GROUP_CMD write repeated in this way writes
+the same bitmap. An acknowledge that is already raised stays up through the reset, with the
+response word unchanged, until ``mcs_control`` sees the request fall. The access then completes
+with the response taken before the reset, whatever the length of the reset, and its command is not
+performed again. The ready flops rise in the cycle after the units leave reset, within 8 cycles of
 ``rst_n`` rising, and a descriptor offered earlier simply waits.
 
 A register reset alone drops the request level. The core then lowers its acknowledge, performs
