@@ -47,7 +47,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=backpressure",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=parity_hold +seed=275"
     ]
   },
   "spec": "doc/spec.rst",

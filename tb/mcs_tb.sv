@@ -182,6 +182,7 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
     bit [63:0] descriptor;
     longint due;
     bit genuine;
+    bit held_back;
   } return_item;
 
   bit traffic_on = 1'b0;
@@ -189,6 +190,8 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
   int withdraw_permille = 0;
   int malformed_permille = 0;
   int traffic_groups [$];
+  bit groups_in_turn = 1'b0;
+  int group_turn = 0;
   int source_mode = 0;
   int pointers_used = 0;
   script_item scripts [4][$];
@@ -210,6 +213,8 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
   int swap_permille = 0;
   bit park_odd = 1'b0;
   return_item parked [$];
+  int loop_spread = 0;
+  int held_taken = 0;
 
   // returns that the path holds for copies it took, against the capacity that the block needs
   localparam int LOOP_BOUND = 506;
@@ -248,8 +253,9 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
 
   function automatic bit [63:0] make_descriptor();
     bit [63:0] descriptor = '0;
-    int group = traffic_groups[$urandom_range(traffic_groups.size() - 1)];
+    int group = traffic_groups[groups_in_turn ? group_turn % traffic_groups.size() : $urandom_range(traffic_groups.size() - 1)];
     int source = $urandom_range(127);
+    group_turn++;
     if (source_mode == 0)
       source = 8 * $urandom_range(15);
     else if (source_mode == 2 && board.group_table.exists(group) && board.group_table[group] != '0) begin
@@ -309,6 +315,10 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
       fail($sformatf("%0d returns in the recirculation path, over the %0d that the block can have pending", loop_count, LOOP_BOUND));
     if (park_odd && copy[32])
       parked.push_back(item);
+    else if (loop_spread != 0) begin
+      item.due = cycle + $urandom_range(2, loop_spread);
+      return_inserts.push_back(item);
+    end
     else if (!copy[31] && random_permille() < swap_permille) begin
       item.due = cycle + $urandom_range(1, 3);
       return_inserts.push_back(item);
@@ -433,6 +443,8 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
       return_item taken = return_fifo.pop_front();
       if (taken.genuine)
         loop_count--;
+      if (taken.held_back)
+        held_taken++;
     end
     for (int k = 0; k < return_inserts.size(); k++)
       if (return_inserts[k].due <= cycle) begin
@@ -1241,6 +1253,87 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
     foreach (parked[k])
       return_fifo.push_back(parked[k]);
     parked.delete();
+  endtask
+
+  // the held returns come back 2 to loop_spread cycles from now, in any order
+  task automatic release_parked();
+    while (parked.size() != 0) begin
+      int pick = $urandom_range(parked.size() - 1);
+      return_item item = parked[pick];
+      item.due = cycle + $urandom_range(2, loop_spread);
+      item.held_back = 1'b1;
+      return_inserts.push_back(item);
+      parked.delete(pick);
+    end
+  endtask
+
+  // One group of 16 pipelines and four of 4 in turn at T = 2, every port offering, and a path
+  // that returns each handle 2 to 30 cycles after its copy. In alternate phases of 1000 cycles
+  // the path holds back every return of an odd pair, so the odd pairs all go live, the
+  // commitment runs low and the even returns read context bank 0 while every grant writes it.
+  // The run list gives seed 275, which stops a block that lacks the re-read for a blocked
+  // context write within the first held phase, at three lanes and at four.
+  task automatic run_parity_hold();
+    int patience = 500;
+    int sixteen = group_number(3);
+    int four = group_number(4);
+    int held_total = 0;
+    int held_peak = 0;
+    longint offered_since = cycle;
+    bit stopped = 1'b0;
+    bit [31:0] value;
+    set_config(2, 1'b1);
+    program_group(sixteen, '1);
+    program_group(four, bitmap_of(random_mask(4)));
+    traffic_groups = '{sixteen, four, four, four, four};
+    groups_in_turn = 1'b1;
+    board.flow_check = 1'b0;
+    loop_delay = 0;
+    loop_spread = 30;
+    held_taken = 0;
+    start_traffic(1000, 0);
+
+    for (int phase = 0; phase < 8 && !stopped; phase++) begin
+      park_odd = phase % 2 == 0;
+      if (!park_odd) begin
+        held_total += parked.size();
+        release_parked();
+      end
+      repeat (1000) begin
+        @(posedge clk);
+        if (parked.size() > held_peak)
+          held_peak = parked.size();
+
+        // with every egress ready, an offered return is taken within a few cycles
+        if (!ret_valid)
+          offered_since = cycle;
+        if (cycle - offered_since > patience && cycle - last_busy > patience) begin
+          fail($sformatf("no transfer at any port for %0d cycles with a return offered, phase %0d: ing_ready %b ret_ready %b egr_valid %h, %0d jobs open, %0d returns held back",
+                         cycle - last_busy, phase, ing_ready, ret_ready, egr_valid, board.outstanding(), parked.size()));
+          reg_read_word(PAIRS, value);
+          $display("parity_hold: PAIRS %h while stopped", value);
+          stopped = 1'b1;
+          break;
+        end
+      end
+      if (!park_odd && held_taken != held_total)
+        fail($sformatf("%0d of the %0d held returns taken in the 1000 cycles after they were offered", held_taken, held_total));
+    end
+
+    // after a stop the returns still held are offered too
+    traffic_on = 1'b0;
+    park_odd = 1'b0;
+    if (parked.size() != 0) begin
+      held_total += parked.size();
+      release_parked();
+      wait_cycles(1000);
+      if (held_taken != held_total)
+        fail($sformatf("%0d of the %0d held returns taken in the 1000 cycles after they were offered", held_taken, held_total));
+    end
+    $display("parity_hold: %0d returns held back and all offered again, at most %0d at once, %0d of them taken, %0d returns in all",
+             held_total, held_peak, held_taken, board.return_events);
+    loop_spread = 0;
+    groups_in_turn = 1'b0;
   endtask
 
   // threshold writes in mid-traffic, ignored values included
@@ -2116,6 +2209,7 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
       "reg_reset": run_reg_reset();
       "backpressure": run_backpressure();
       "random": run_random();
+      "parity_hold": run_parity_hold();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     final_checks();
