@@ -290,6 +290,7 @@ module mcs #(
   logic [8:0]               lookup_next_handle;
   logic                     lookup_pending;
   logic [1:0]               context_ready;
+  logic                     context_blocked;
 
   logic [LANES-1:0]         work_pending;
   logic [LANES-1:0]         work_nocopy;
@@ -442,21 +443,22 @@ module mcs #(
   mcs_residue_store #(
     .LANES (LANES)
   ) u_residue_store (
-    .clk           (clk),
-    .reset         (reset),
-    .test_enable   (scan_en),
-    .advance       (advance),
-    .read_held     (read_held),
-    .read_valid    (residue_read_valid),
-    .read_handle   (residue_read_handle),
-    .residue_data  (residue_data),
-    .context_data  (context_data),
-    .grant_valid   (grant_valid),
-    .grant_pair    (grant_pair),
-    .grant_lane    (grant_lane),
-    .work_residue  (work_residue),
-    .work_context  (work_context),
-    .context_ready (context_ready)
+    .clk             (clk),
+    .reset           (reset),
+    .test_enable     (scan_en),
+    .advance         (advance),
+    .read_held       (read_held),
+    .read_valid      (residue_read_valid),
+    .read_handle     (residue_read_handle),
+    .residue_data    (residue_data),
+    .context_data    (context_data),
+    .grant_valid     (grant_valid),
+    .grant_pair      (grant_pair),
+    .grant_lane      (grant_lane),
+    .work_residue    (work_residue),
+    .work_context    (work_context),
+    .context_ready   (context_ready),
+    .context_blocked (context_blocked)
   );
 
   // handle allocator
@@ -482,6 +484,7 @@ module mcs #(
     .stage2_valid       (stage2_valid),
     .stage3_valid       (stage3_valid),
     .context_ready      (context_ready),
+    .context_blocked    (context_blocked),
     .lookup_handle      (lookup_handle),
     .lookup_next_handle (lookup_next_handle),
     .lookup_pending     (lookup_pending),

@@ -36,6 +36,7 @@ module mcs_handle_alloc #(
   input  logic [LANES-1:0]     stage2_valid,
   input  logic [LANES-1:0]     stage3_valid,
   input  logic [1:0]           context_ready,
+  input  logic                 context_blocked,
 
   input  logic [8:0]           lookup_handle,
   input  logic [8:0]           lookup_next_handle,
@@ -246,7 +247,10 @@ module mcs_handle_alloc #(
 
   // bank reads of the held jobs
   // A cycle that does not move reads the stage 2 jobs, so the next one
-  // reads the stage 3 jobs again and may not move.
+  // reads the stage 3 jobs again and may not move. A stalled cycle in which
+  // the return lane's read kept a queued context write from its bank is also
+  // followed by a re-read, even with stage 3 empty, since a re-read leaves the
+  // context banks to their queues and a grant waiting on a full queue needs it.
   logic reread_q;
 
   assign advance = moving & ~table_hold & ~reread_q;
@@ -256,7 +260,7 @@ module mcs_handle_alloc #(
     if (reset_q) begin
       reread_q <= 1'b0;
     end else begin
-      reread_q <= ~advance & ~(read_held & ~table_reread) & (|stage3_valid);
+      reread_q <= ~advance & ~(read_held & ~table_reread) & ((|stage3_valid) | context_blocked);
     end
   end
 

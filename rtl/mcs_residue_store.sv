@@ -17,7 +17,8 @@ module mcs_residue_store #(
   input  logic [2*LANES-1:0]   grant_lane,
   input  logic [256*LANES-1:0] work_residue,
   input  logic [34*LANES-1:0]  work_context,
-  output logic [1:0]           context_ready
+  output logic [1:0]           context_ready,
+  output logic                 context_blocked
 );
 
   logic reset_q;
@@ -76,13 +77,15 @@ module mcs_residue_store #(
 
   // context banks: bank = pair[0], row = pair[7:1]
   // A write waits in a four-entry queue while its bank is read, and a read of
-  // a queued pair takes the newest queued entry instead of the macro. Unlike
-  // the bitmaps, the context is never read again for a held return. It is
-  // kept from the cycle that the return moved, so a held return cannot keep
-  // its bank from draining.
+  // a queued pair takes the newest queued entry instead of the macro. A return
+  // held at stage 3 keeps the context read in the cycle that it moved. One
+  // held at stage 2 reads its bank in every cycle, so a read that keeps a
+  // queued write out raises context_blocked, and the allocator follows a
+  // stalled cycle with a re-read, which leaves the bank to the queue.
   logic [33:0] context_read [2];
   logic [1:0]  forward_hit;
   logic [33:0] forward_data [2];
+  logic [1:0]  read_blocked;
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_context
     logic [2:0]  count_q;
@@ -101,6 +104,7 @@ module mcs_residue_store #(
     assign push = grant_valid[parity];
     assign read_enable = ~read_held & read_valid & (read_handle[1] == parity[0]);
     assign write_enable = ~read_enable & (count_q != 3'd0);
+    assign read_blocked[parity] = read_enable & (count_q != 3'd0);
     assign write_row = entry_row[head_q];
     assign write_data = entry_data[head_q];
 
@@ -174,6 +178,8 @@ module mcs_residue_store #(
       .read_data  (context_read[parity])
     );
   end
+
+  assign context_blocked = |read_blocked;
 
   // stage 3 context
   logic        fresh_q;
