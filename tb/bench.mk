@@ -1,5 +1,6 @@
 BENCH_BUILD ?= $(BUILD)/bench
 BENCH_PERIOD := 1.111
+BENCH_JOBS ?= 3
 BENCH_FILES := tb/mcs_tb_pkg.sv tb/mcs_tb.sv
 BENCH_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
 # the design file's defines, the lane count among them, for the block and the bench
@@ -46,7 +47,7 @@ $(BENCH_BUILD)/icg_model.v:
 
 $(BENCH_PROGRAM): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_BUILD)/sources.txt
 	@mkdir -p $(BENCH_BUILD)
-	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
 	  --x-initial unique --x-assign unique $(BENCH_DEFINES) --top-module mcs_tb --Mdir $(BENCH_BUILD)/obj -o Vmcs_tb \
 	  -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || (grep -m 5 '%Error' $(BENCH_BUILD)/build.log; exit 1)
