@@ -38,7 +38,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=exhaust",
+      "+test=exhaust +hold_seed=18",
       "+test=threshold",
       "+test=halves",
       "+test=duplicates",

@@ -2226,6 +2226,8 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
         wait_idle();
       end
     end
+  endtask
+
   // A read whose request rises just after a reg_clk edge, with rst_n falling a set time later. It is
   // driven and checked at the ports alone, because either side of the reset is a correct outcome.
   task automatic read_against_reset(bit [15:0] address, real fall_ns, int cycles_low, output bit [31:0] data,
@@ -2415,8 +2417,10 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
       "exhaust": begin
         run_exhaust();
         next_test();
-        // seed 275 stops a block without the re-read for a blocked context read in the first held phase
-        seed = 275;
+        // the run list gives the seed that stops a block without the re-read for a blocked context read
+        if (!$value$plusargs("hold_seed=%d", value))
+          value = 18;
+        seed = value;
         void'($urandom(seed));
         run_parity_hold();
       end
