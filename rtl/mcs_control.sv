@@ -98,7 +98,6 @@ module mcs_control (
   state_t               state_q;
   logic                 request_sync;
   logic                 abandon_q;
-  logic                 sequence_reset;
   logic                 acknowledge_q;
   logic                 command_write_q;
   logic [15:0]          command_addr_q;
@@ -200,17 +199,13 @@ module mcs_control (
   // ended, and the next access may rise while that stale command runs
   assign confirmed = !abandon_q & request_sync;
 
-  // A core reset leaves an acknowledge that is already up until the request falls. The register
-  // side may then still be sampling response_data, so the command must not run again.
-  assign sequence_reset = reset_q & (state_q != ACKNOWLEDGE);
-
   always_ff @(posedge clk) begin
-    if (sequence_reset) begin
+    if (reset_q) begin
       state_q <= IDLE;
     end else begin
       case (state_q)
         IDLE: begin
-          if (request_sync) begin
+          if (request_sync & !acknowledge_q) begin
             state_q <= DECODE;
           end
         end
@@ -256,10 +251,11 @@ module mcs_control (
     end
   end
 
+  // A core reset leaves an acknowledge that is already up until the request falls, and no command
+  // starts while it is up. The register side may still be sampling response_data, so the command
+  // must not run again. The falling request clears it at power-up, since reg_rst_n is low then.
   always_ff @(posedge clk) begin
-    if (sequence_reset) begin
-      acknowledge_q <= 1'b0;
-    end else if (state_q == CONFIRM) begin
+    if ((state_q == CONFIRM) & !reset_q) begin
       acknowledge_q <= confirmed;
     end else if (!request_sync) begin
       acknowledge_q <= 1'b0;
