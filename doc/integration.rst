@@ -8,6 +8,11 @@ edge, and takes returns from the recirculation path on the east edge. It is a ha
 own power grid on M8 and M9. The signals at its ports are defined in the Interface document, and
 this document gives what chip integration needs around them.
 
+The views and the figures below are those of release 1.1.1's layouts. The RTL has since been
+mended (Design review, rows 29 to 32) and its layouts are not yet signed off, so the views will be
+rebuilt, with the same ports, pin order, outline and supply model, before they describe the
+current block.
+
 Views
 -----
 

@@ -75,7 +75,8 @@ its stages comes one cycle later.
    * - 1
      - The arbiter assigns a lane and registers the bank and row.
    * - 2
-     - Bank read. The macro clock-to-output is 218 ps typical, 240 ps with the 10% derate.
+     - Bank read. The macro clock-to-output is 218 ps typical, 240 ps with the assumed 10% derate
+       (see Memories).
    * - 3
      - Read select of 128 bits and prune, registered.
    * - 4
@@ -421,8 +422,38 @@ A copy that carries a handle leaves stage 5 only after the residue of that handl
 written. A read of a row in the cycle of its write returns the old value, which no return can
 observe because the loop takes longer than one cycle.
 
-Every macro has a typical view only. Its timing is derated by 10%, and every figure that rests on
-a macro's timing or power is an estimate.
+Every macro has a typical view only, which the flow and sign-off load at both corners. The
+constraints derate the macros' cell delays by 1.10 late and 0.90 early. The 10% is an assumption
+of this design and not a figure of the kit, which has no SS or FF view of the macros. The kit's
+own cells are 1.41 to 1.61 times as slow at SS as at TT and 0.67 to 0.77 times as slow at FF (the
+first rows of ``cell_rise`` of the RVT DFFHQNx1, BUFx4 and NAND2xp5), so a memory built in the same
+process could take about 307 to 351 ps from clock to output at SS, against the 240 ps timed. Every
+setup and hold figure of the block, and every figure that rests on a macro's timing or power, is
+therefore an estimate. The worst setup slack at SS of the paths that a macro launches or captures
+shows the margin on that estimate. It is read on each level's final database with the flow's
+extraction (``make macro-slack``, ``make macro-slack-eco`` and ``make macro-slack-l4``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - Launched by a macro
+     - Captured at a macro
+     - Database
+   * - ``mcs``
+     - +416.1 ps (group table bank 2 to a lane's stage-3 bitmap)
+     - +131.5 ps (return valid to the even context bank's address)
+     - closure round of run r12a_mcs
+   * - ``mcs_eco``, ``mcs_l4``
+     - not yet read
+     - not yet read
+     - no final database of the current RTL
+
+Run r12a_mcs laid out the current RTL but for the way the core keeps its acknowledge through a
+core reset (Clocks and resets), so its figures stand only until the final database of each level
+is read. On it, the paths that the macros launch keep their margin against the 67 to 111 ps by
+which the kit's spread could lengthen a macro read.
 
 Ordering and the egress side
 ----------------------------

@@ -10,13 +10,13 @@ read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
 set macros [get_cells -hierarchical -filter "ref_name =~ fake*"]
 puts "macros [llength $macros]"
 foreach {side option} {launched -from captured -to} {
-  set paths [find_timing_paths $option $macros -path_delay max -corner slow]
+  set paths [find_timing_paths $option $macros -path_delay max -corner slow -sort_by_slack]
   if {[llength $paths] == 0} {
     puts "FAIL macro slack: no path $side by a macro"
     exit 1
   }
   set path [lindex $paths 0]
-  puts [format "macro slack %s: %.1f ps, %s to %s" $side [expr {[get_property $path slack] * 1e12}] \
+  puts [format "macro slack %s: %.1f ps, %s to %s" $side [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
-report_worst_slack -max -corner slow -digits 4
+report_worst_slack -max -digits 2

@@ -1,0 +1,168 @@
+Release 1.2: the RTL mends and the new layouts
+==============================================
+
+Four faults of the RTL were shown at the ports of ``mcs`` with legal input, at three and at four
+lanes (Design review, rows 29 to 32). Each was mended at its cause, each has a bench test, and the
+three levels were laid out again from synthesis on with the flows, floorplans, constraints and
+limits of release 1.1.1.
+
+The mends
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Fault
+     - Mend
+     - Test, in the run
+   * - Deadlock with every pair of one parity live
+     - ``mcs_residue_store`` raises ``context_blocked`` when the return lane's stage-2 read of a
+       context bank keeps a queued write of that bank out, and ``mcs_handle_alloc`` follows such
+       a stalled cycle with a re-read even when stage 3 is empty. A re-read does not read the
+       context banks, so the queue drains. The bitmap banks write on their own port and the group
+       table access takes its bank first, so no other write can be kept out by a repeated read.
+     - ``parity_hold``, after ``exhaust`` (``+hold_seed=18``)
+   * - Register read met by a core reset after the acknowledge
+     - ``mcs_control`` keeps ``acknowledge_q`` through a core reset until the synchronized request
+       falls, and its command sequence, which keeps its plain reset, takes no command while the
+       acknowledge is up. The command does not run again, and ``response_data`` is fixed while the
+       register side can sample it.
+     - ``reset_response``, after ``registers``
+   * - ``egr<j>_copy`` moving during a core reset
+     - The egress queues load their output register only while the core's ``accept_enable`` is
+       high, which falls with ``rst_n`` two edges before ``port_enable``.
+     - ``reset_copy``, after ``core_reset``
+   * - ``reg_rdata`` taking an abandoned access's data
+     - ``mcs_regs`` takes read data only at ``finish``, which ``accept_enable`` gates.
+     - ``reg_abandon``, after ``reg_reset``, and ``reset_copy``
+
+The bench allows twelve runs, so each test ends the run of its subject after a fresh power-up
+(``next_test`` in the bench), and every earlier check of those runs is unchanged. Each test can
+also be run alone by its name. The register monitor now holds ``reg_rdata`` through register
+resets too, where it relearned the value for four cycles after each.
+
+Before and after
+----------------
+
+The bench of commit 6dd8a04 was built twice at each lane count, once on the RTL of e72d439
+(before the mends) and once on the mended RTL, and each run that carries a new test was run on
+both:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Run
+     - 3 lanes, before
+     - 4 lanes, before
+     - 3 lanes, after
+     - 4 lanes, after
+   * - ``exhaust +hold_seed=18``
+     - FAIL, 6 errors: no transfer for 501 cycles in held phase 1, PAIRS 00030074
+     - FAIL, 6 errors: no transfer for 501 cycles in held phase 7, PAIRS 00010072
+     - PASS
+     - PASS
+   * - ``registers``
+     - FAIL, 16 errors: CONFIG read gave 00000104 for 8 cycles low and 00000003 for 40
+     - FAIL, 16 errors, the same
+     - PASS
+     - PASS
+   * - ``core_reset``
+     - FAIL, 20 errors (run stopped): ``reg_rdata`` and ``egr<j>_copy`` changed with no offer
+     - FAIL, 20 errors, the same
+     - PASS
+     - PASS
+   * - ``reg_reset``
+     - FAIL, 21 errors (run stopped): ``reg_rdata`` changed between acknowledges
+     - FAIL, 21 errors, the same
+     - PASS
+     - PASS
+
+On the branch of each mend, the test alone failed before and passed after at both lane counts:
+``parity_hold +seed=275`` (no transfer for 501 cycles, 0 of 253 held returns taken at three lanes,
+0 of 252 at four), ``reset_response`` (13 errors at each), ``reg_abandon`` and ``reset_copy`` (20
+errors, run stopped, at each; ``reset_copy`` showed 17 changes of ``egr0``, ``egr5`` and
+``egr10`` copies with valid low before the run stopped).
+
+All twelve runs pass on the mended RTL at both lane counts. The workload and latency figures are
+unchanged by the mends: 5,934 copies per 1000 cycles at three lanes and 7,710 at four, first copy
+after 8 cycles at both.
+
+Weaknesses found
+----------------
+
+* The parity hold reaches the deadlock only with some random sequences. On the RTL before the mend,
+  of the first eight seeds that stopped the chained run at three lanes (275, 7, 8, 12, 14, 18, 30
+  and 37), only 18 stopped it at four lanes as well; seed 275, which stops the test run alone at
+  both, did not stop the chained run at four lanes. A change to the bench's random sequence can lose the catch while the run still
+  passes. The Murphi model of the reserve pipeline lets the return lane keep a context write out
+  only in the cycle that the return arrives, so it could not show this deadlock.
+* ``accept_enable`` falls straight from ``rst_n``. A reset that falls inside the setup window of a
+  ``clk`` edge can leave the egress load of that edge undecided, as it can the register port's
+  start and finish on ``reg_clk``. The path from ``rst_n`` is bounded to one core period by the
+  constraints.
+* A transfer at the first edge after ``rst_n`` falls no longer reloads the output register, so
+  that queue offers nothing at the second edge. The Interface allows a transfer at those edges and
+  does not require one.
+* ``reset_response`` sweeps the fall of ``rst_n`` at one phase of ``reg_clk`` against ``clk``.
+
+The first layout, run r12a
+--------------------------
+
+Commit d469aef (the four mends as first made) was laid out at both sizes from synthesis on,
+``make closure`` then ``make eco handoff`` for the released levels in the working build and
+``make handoff-l4`` in a clone, side by side with the bench builds above.
+
+* ``r12a_mcs``: the flow to GDS and the closure round ended at 01:48 after 2 h 22 min. The base
+  route had no violation, with setup -44.8 ps before the round, and the round's route ended with
+  no violation and setup +6.9 ps, hold +11.2 ps on the flow's extraction.
+* ``signoff_r12a_mcs`` (``signoff run signoff/mcs.toml --record``): **SIGNOFF FAIL**, 25 passed,
+  failed ``rtl``, ``power`` and ``ir``. Setup +8.7 ps (``func`` at SS), hold +2.6 ps (``shift``
+  at FF), no router or drc violation, 64,753 cells at synthesis. The ``rtl`` comparison found
+  5,093 of 10,366 registers whose next states differ from the RTL, and the power run of the
+  workload on the final netlist, which starts from zeros, had no ``reg_ack`` within 16 cycles
+  for its first write.
+* ``r12a_l4``: its detailed route was stopped by the kernel's out-of-memory killer at 00:30 (the
+  route held 13.5 GB beside the other build's route and four bench builds), resumed from the
+  global route, and stopped by hand in its closure round once the fault below was found. Its
+  ECO and sign-off did not run, nor did the released level's ECO.
+
+The cause was the mend of the register read as first made: the command sequence was reset only
+when it was not acknowledging (``reset_q & (state_q != ACKNOWLEDGE)``). Synthesis maps the
+sequence as a one-hot state machine in both forms, but with a reset that depends on the state it
+has no transition out of the all-zero state, so a start from zeros never leaves it. Gate-level
+simulation from three random starts and from all ones passed, and the bench on the RTL passed.
+The mend now keeps the acknowledge in its own flop outside the sequence (commit 8b4c168), and the
+sequence keeps the plain reset of release 1.1.1. The bench passes all twelve runs at both lane
+counts on it, with the same workload and latency figures.
+
+Sign-off's function checks on commit 8b4c168 (``signoff run signoff/<level>.toml --only
+lock,design,bench,coverage,mutants -j 3``, runs ``func_final`` and ``func_final_l4``) passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``mcs``
+     - 99.3% (810 of 816)
+     - 98.6% (275 of 279)
+     - 26 of 30
+     - 16 of 20
+   * - ``mcs_l4``
+     - 99.3% (836 of 842)
+     - 98.6% (277 of 281)
+     - 27 of 30
+     - 16 of 20
+
+The second layout, run r12b
+---------------------------
+
+Commit 8b4c168 was started at both sizes in the same way at 03:14. Neither build had reached its
+closure round when the session's work was landed, so no level of release 1.2 is laid out or
+signed off yet.
