@@ -160,6 +160,10 @@ lock,design,bench,coverage,mutants -j 3``, runs ``func_final`` and ``func_final_
      - 27 of 30
      - 16 of 20
 
+The four-state simulation of the RTL (``make xcheck``) passed on the same commit, with no unknown
+value on any of its 54 control outputs after reset, although the core's acknowledge flop now has
+no reset of its own and is cleared by the falling request.
+
 The second layout, run r12b
 ---------------------------
 

@@ -87,9 +87,10 @@ trees, closure rounds, the derivative's timing ECO by threshold voltage, the kit
 ECO stage with its own checks; the own checks and their bad cases.
 
 CI: `make ci` runs in five parts side by side (flow/ci.mk): the flow of each size through
-placement with its early sign-off, the function checks of each size and the self-tests. Its last
-measured run took 993 s (run `ci_5d70c81`, before the mends); the landing of this tree is its
-first run with them.
+placement with its early sign-off, the function checks of each size and the self-tests. `.ci/run`
+in a fresh clone of f259e5c with an empty `HOME` passed in 1,370 s (22.8 min, run `ci_f259e5c`), beside
+the two layout builds of run `r12b` at nice 2, against 993 s on an otherwise idle machine before
+the mends (run `ci_5d70c81`); it has not been timed on an idle machine with the mends.
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
 - The layouts of the current RTL at `mcs`, `mcs_eco` and `mcs_l4`, their sign-off with
