@@ -30,8 +30,10 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 # Stages are kept by the content of their inputs, not by dates, since a
 # checkout dates every file anew. Each stage's first result keeps a digest of
 # the project files that it reads, a result whose digest differs is removed,
-# and the results left are dated again in their own order, so that the flow's
-# own date rules redo only the stages behind a change.
+# and the results left are dated again in their own order, files of one date
+# keeping one date (scripts/redate.py), so that the flow's own date rules redo
+# only the stages behind a change, and a stage left over from a stopped run
+# behind a stage since redone is redone too.
 DIGEST = cat $(2) 2>/dev/null | sha1sum | cut -c1-40
 STALE = if [ -e $(1) ] && [ "$$(cat $(1).inputs 2>/dev/null)" != "$$($(call DIGEST,,$(2)))" ]; then \
 	  echo "inputs of $(notdir $(1)) changed, it is redone"; rm -f $(1); fi
@@ -65,9 +67,8 @@ flow-inputs:
 	@$(call STALE,$(FLOW_OUT)/4_1_cts.odb,$(CTS_INPUTS))
 	@$(call STALE,$(FLOW_OUT)/6_1_fill.odb,$(FINAL_INPUTS))
 	@$(call STALE,$(FLOW_BUILD)/results/asap7/mcs/closure/6_1_fill.odb,$(CLOSURE_INPUTS))
-	@{ find $(FLOW_OUT) -name clock_period.txt 2>/dev/null; \
-	  find $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects -type f ! -name clock_period.txt \
-	    -printf '%T@ %p\n' 2>/dev/null | sort -n | cut -d' ' -f2-; } | xargs -r touch
+	@find $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects -type f ! -name clock_period.txt \
+	  2>/dev/null | $(PYTHON) scripts/redate.py --first $$(find $(FLOW_OUT) -name clock_period.txt 2>/dev/null)
 
 # the netlist must have the lane count of the level's design file
 synth: flow-inputs
