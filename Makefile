@@ -11,6 +11,7 @@ all: place
 -include tb/bench.mk
 -include formal/model.mk
 -include flow/synth.mk
+-include flow/hold_eco.mk
 -include flow/pnr.mk
 -include flow/checks.mk
 -include flow/own_checks.mk

@@ -1,6 +1,6 @@
 KIT ?= $(BUILD)/kit
 ECO_BUILD ?= $(BUILD)/eco
-ECO_START ?= $(FLOW_BUILD)/results/asap7/mcs/closure
+ECO_START ?= $(FLOW_BUILD)/results/asap7/mcs/hold
 ECO_RESULTS = $(ECO_BUILD)/results/asap7/mcs/eco
 ECO_LOGS = $(ECO_BUILD)/logs/asap7/mcs/eco
 ECO_CHECKS = $(BUILD)/checks/eco
@@ -37,7 +37,7 @@ $(ECO_RESULTS)/5_eco_in.odb: $(ECO_START)/6_1_fill.odb
 	cp $(FLOW_BUILD)/die.mk $(ECO_BUILD)/
 
 $(ECO_START)/6_1_fill.odb:
-	@echo "the frozen routed database $@ is missing: make closure first"; exit 1
+	@echo "the frozen routed database $@ is missing: make hold-eco first"; exit 1
 
 # The incremental route is tried first. If it stops or leaves violations,
 # every signal net is routed again on the ECO's placement.

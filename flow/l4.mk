@@ -26,7 +26,7 @@ L4_SETTINGS = $(L4_BUILD)/settings.mk
 L4 = $(MAKE) --no-print-directory DESIGN_FILE=$(L4_DESIGN_FILE) FLOW_BUILD=$(L4_BUILD) FLOW_KIT=$(KIT) \
 	FLOW_CORES=$(L4_CORES) FLOW_ARGS='$(L4_FLOW_ARGS)' BENCH_BUILD=$(BUILD)/bench_l4 PLACED_ODB=$(L4_PLACED_ODB)
 
-.PHONY: vt-l4 sim-l4 synth-l4 l4-settings floorplan-l4 place-l4 place-report-l4 cts-l4 route-l4 final-l4 closure-l4 repeat-l4 loop-report-l4 \
+.PHONY: vt-l4 hold-l4 sim-l4 synth-l4 l4-settings floorplan-l4 place-l4 place-report-l4 cts-l4 route-l4 final-l4 closure-l4 repeat-l4 loop-report-l4 \
 	l4-loop-report drop-l4 check-floorplan-l4 ci-function-l4 ci-early-l4 signoff-l4 signoff-l4-run l4-checks handoff-l4 \
 	handoff-update-l4 drc-seeds-l4
 
@@ -74,10 +74,10 @@ closure-l4: kit l4-settings
 	$(L4) closure CLOSURE_CORES=$(L4_CORES) CLOSURE_EXTRA='$(L4_CLOSURE_EXTRA)'
 
 # Timing ECO on the closure round's database, by threshold voltage only
-# (flow/vt_round.tcl), in a flow variant of its own, which sign-off, the views
-# and the own checks of the derivative read: the closure round's 15 ps setup
-# margin was used up by the routing of its changes, and its database missed
-# setup by 0.82 ps at one endpoint (run closure_l4_f).
+# (flow/vt_round.tcl), in a flow variant of its own, on which the hold ECO
+# runs: the closure round's 15 ps setup margin was used up by the routing of
+# its changes, and its database missed setup by 0.82 ps at one endpoint (run
+# closure_l4_f).
 VT_VARIANT ?= vt
 VT_RESULTS = $(FLOW_BUILD)/results/asap7/mcs/$(VT_VARIANT)
 VT_ROUND = VT_SETUP_MARGIN=10 VT_HOLD_MARGIN=5 VT_SWAP_TCL=$(CURDIR)/flow/vt_swap.tcl \
@@ -98,6 +98,14 @@ vt-round:
 
 vt-l4: closure-l4
 	$(L4) vt-round
+
+# The hold ECO on the timing ECO's database (flow/hold_eco.mk), the
+# derivative's last stage, which sign-off, the views and the own checks read:
+# the closure round's route left -4.4 ps of hold, which the timing ECO, with no
+# new cell, does not repair (run r12b_l4).
+L4_VT_RESULTS = $(L4_BUILD)/results/asap7/mcs/vt
+hold-l4: vt-l4
+	$(L4) hold-eco-round HOLD_ECO_FROM=$(abspath $(L4_VT_RESULTS)) CLOSURE_CORES=$(L4_CORES)
 
 # The repeat test: the closure round and the timing ECO again from the routed
 # input of this build, in variants closure_$(REPEAT) and vt_$(REPEAT), with the
@@ -134,19 +142,19 @@ ci-function-l4:
 ci-early-l4: place-l4
 	signoff run signoff/mcs_l4.toml --early $(L4_PLACED_ODB) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_early_l4
 
-# hand-off views of the derivative, as of the ECO block, from its timing ECO
-# on the closure round
-L4_CLOSURE = $(L4_BUILD)/results/asap7/mcs/vt
+# hand-off views of the derivative, as of the ECO block, from its hold ECO
+# after the timing ECO on the closure round
+L4_CLOSURE = $(L4_BUILD)/results/asap7/mcs/hold
 L4_FINAL_ODB = $(L4_CLOSURE)/6_final.odb
 L4_HANDOFF = $(BUILD)/handoff_l4
 L4_CHECKS = $(BUILD)/checks/l4
 L4_HANDOFF_VARS = HANDOFF_ODB=$(L4_FINAL_ODB) HANDOFF_BUILD=$(L4_HANDOFF)
 L4_HANDOFF_VIEWS = mcs.lef mcs_ss.lib mcs_tt.lib mcs_ff.lib mcs_pins.tsv
 
-# The flow is entered once, by the timing ECO's target; the views, the
-# checks and the drc draws then read its database only, since a second entry
-# into the flow's targets dates its results again.
-handoff-l4: vt-l4
+# The flow is entered once, by the hold ECO's target; the views, the checks
+# and the drc draws then read its database only, since a second entry into
+# the flow's targets dates its results again.
+handoff-l4: hold-l4
 	$(MAKE) --no-print-directory -j3 handoff $(L4_HANDOFF_VARS)
 
 # the committed views of the derivative, beside the released ones
@@ -158,7 +166,7 @@ handoff-update-l4:
 # the own checks on the derivative's final database: scan flush, four-state
 # simulation, clock tree, Vt share, floorplan and the kit update's banned masters
 l4-checks:
-	@test -e $(L4_FINAL_ODB) || { echo "no final database $(L4_FINAL_ODB): make vt-l4 first"; exit 1; }
+	@test -e $(L4_FINAL_ODB) || { echo "no final database $(L4_FINAL_ODB): make hold-l4 first"; exit 1; }
 	@status=0; \
 	$(PYTHON) scripts/check_banned.py $(L4_FINAL_ODB) --banned $(KIT)/banned.tsv || status=1; \
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(L4_PLACED_ODB) --config $(L4_SETTINGS) || status=1; \
@@ -169,7 +177,7 @@ l4-checks:
 
 # further drc draws on the derivative's GDS
 drc-seeds-l4:
-	@test -e $(L4_CLOSURE)/6_final.gds || { echo "no GDS under $(L4_CLOSURE): make vt-l4 first"; exit 1; }
+	@test -e $(L4_CLOSURE)/6_final.gds || { echo "no GDS under $(L4_CLOSURE): make hold-l4 first"; exit 1; }
 	@status=0; \
 	for seed in $(DRC_SEEDS); do \
 	  signoff run signoff/mcs_l4.toml --only drc --seed $$seed -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/drc_l4_seed$$seed || status=1; \
@@ -177,8 +185,8 @@ drc-seeds-l4:
 	$(PYTHON) scripts/drc_windows.py $(BUILD)/signoff/l4 $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_l4_seed$(seed)) || status=1; \
 	exit $$status
 
-# The derivative from a clean checkout: the flow to GDS, its closure round and
-# timing ECO, the hand-off views, the whole sign-off run with its record, then
+# The derivative from a clean checkout: the flow to GDS, its closure round,
+# timing ECO and hold ECO, the hand-off views, the whole sign-off run with its record, then
 # the own checks and the further drc draws. Every part runs even when an earlier one
 # fails, and the target fails if any did.
 signoff-l4: handoff-l4
@@ -194,4 +202,4 @@ signoff-l4-run:
 # worst setup slack at SS of the paths that the macros launch and capture
 .PHONY: macro-slack-l4
 macro-slack-l4: kit l4-settings
-	$(L4) macro-slack MACRO_SLACK_VARIANT=vt
+	$(L4) macro-slack MACRO_SLACK_VARIANT=hold

@@ -1,6 +1,6 @@
 BUILD ?= build
 OWN_CHECKS := $(BUILD)/checks/own
-OWN_RESULTS ?= $(BUILD)/flow/results/asap7/mcs/closure
+OWN_RESULTS ?= $(BUILD)/flow/results/asap7/mcs/hold
 FINAL_ODB ?= $(OWN_RESULTS)/6_final.odb
 # a level's design file, and the kit update's folder for a level built on it
 OWN_DESIGN ?= design.json

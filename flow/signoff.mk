@@ -2,12 +2,12 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-mcs signoff-eco drc-seeds
 
-# Both levels from the flow's own results: the frozen block `mcs` (flow to GDS
-# and the closure round), then the kit update by ECO on a copy of it and the
+# Both levels from the flow's own results: the frozen block `mcs` (flow to GDS,
+# the closure round and the hold ECO), then the kit update by ECO on a copy of it and the
 # hand-off views, then `mcs_eco`. The sign-off run of `mcs` and the ECO run
-# side by side, since the ECO reads only the closure round's database. Every
+# side by side, since the ECO reads only the hold ECO's database. Every
 # part runs even when an earlier one fails, and the target fails if any did.
-signoff: closure
+signoff: hold-eco
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	echo "signoff: mcs in the background, log $(BUILD)/signoff/full.log"; \
 	$(MAKE) --no-print-directory signoff-mcs > $(BUILD)/signoff/full.log 2>&1 & mcs=$$!; \
@@ -18,7 +18,7 @@ signoff: closure
 	exit $$status
 
 # the frozen block: the whole sign-off run with its record, then the own checks
-signoff-mcs: closure
+signoff-mcs: hold-eco
 	@status=0; \
 	signoff run signoff/mcs.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \

@@ -2,11 +2,11 @@ include = "signoff/mcs.limits.toml"
 design = "design.json"
 patience = 3
 
-# the final views come from the closure round on the routed database
+# the final views come from the hold ECO after the closure round on the routed database
 [vars]
 base = "build/flow/results/asap7/mcs/base"
-results = "build/flow/results/asap7/mcs/closure"
-odb = "build/flow/results/asap7/mcs/closure/6_final.odb"
+results = "build/flow/results/asap7/mcs/hold"
+odb = "build/flow/results/asap7/mcs/hold/6_final.odb"
 
 [files]
 synth = "$base/1_2_yosys.v"

@@ -5,7 +5,7 @@ patience = 3
 # the ECO's views, on the frozen block's netlist and the kit update
 [vars]
 base = "build/flow/results/asap7/mcs/base"
-frozen = "build/flow/results/asap7/mcs/closure"
+frozen = "build/flow/results/asap7/mcs/hold"
 eco = "build/eco/results/asap7/mcs/eco"
 kit = "build/kit"
 

@@ -3,12 +3,12 @@ design = "design_l4.json"
 patience = 3
 
 # the four-lane derivative, built on the kit update from synthesis on, with
-# its final views from the timing ECO on the closure round of the routed
-# database
+# its final views from the hold ECO after the timing ECO on the closure round
+# of the routed database
 [vars]
 base = "build/flow_l4/results/asap7/mcs/base"
-results = "build/flow_l4/results/asap7/mcs/vt"
-odb = "build/flow_l4/results/asap7/mcs/vt/6_final.odb"
+results = "build/flow_l4/results/asap7/mcs/hold"
+odb = "build/flow_l4/results/asap7/mcs/hold/6_final.odb"
 kit = "build/kit"
 
 [files]
