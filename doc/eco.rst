@@ -51,7 +51,7 @@ Each SLVT sequential master is replaced by its LVT twin, which has the same pins
 ECO stage
 ---------
 
-``make eco`` copies the frozen routed database (``6_1_fill.odb`` of the closure variant, with its SDC and chain map) into ``build/eco``, extracts it with the updated rules in a session of its own (``eco/eco_extract.tcl``), and runs ``eco/eco.tcl`` in the flow variant ``eco``. The extraction has its own session because a detailed route in a session that had run the extractor showed 1,392,415 violations at 30% of its first pass (run ``eco_trial_1``), where the same ECO reading the SPEF from a file showed 1,524 there and routed to 0 violations in 67 minutes at four threads (run ``eco_trial_2``, on the first closure round of run ``route_grid``). The ECO session reads the kit update's Liberty, RC and extraction rules and runs these steps:
+``make eco`` copies the frozen routed database (``6_1_fill.odb`` of the hold ECO's variant after the closure round, with its SDC and chain map) into ``build/eco``, extracts it with the updated rules in a session of its own (``eco/eco_extract.tcl``), and runs ``eco/eco.tcl`` in the flow variant ``eco``. The extraction has its own session because a detailed route in a session that had run the extractor showed 1,392,415 violations at 30% of its first pass (run ``eco_trial_1``), where the same ECO reading the SPEF from a file showed 1,524 there and routed to 0 violations in 67 minutes at four threads (run ``eco_trial_2``, on the first closure round of run ``route_grid``). The ECO session reads the kit update's Liberty, RC and extraction rules and runs these steps:
 
 #. the SPEF of the frozen database with the updated rules, read at both corners
 #. every banned instance swapped to its replacement, and every xp33-only gate rebuilt where it stood

@@ -82,6 +82,15 @@ of the project files that it reads, and a stage whose digest differs is removed 
        only, destroys the wires of their nets and of every scan enable net, and routes them (or
        every signal net after a large round); the flow then writes the final views of the
        variant. ``make closure-again`` runs a further round on it, which sign-off does not read.
+   * - ``make hold-eco``
+     - ``hold_eco.tcl``, ``hold_eco.mk``, ``shift_mode.tcl``
+     - The last stage of ``mcs``, in the flow variant ``hold``, on the closure round's database
+       and its extraction: hold repair only, with 10 ps of margin, in ``func`` at both corners and
+       in ``shift``, then the changed cells legalized, the wires of their nets and of every scan
+       enable net destroyed and routed again, and the final views written. The round's own route
+       moves hold by more than its 5 ps margin (run r12b: -1.3 ps in ``func`` at FF and -2.2 ps
+       in ``shift`` at SS were left, and the stage added 6 buffers). Sign-off of ``mcs``, the own
+       checks and the kit update's ECO read this variant.
 
 ``make cts-trial`` (``cts.mk``) builds a trial tree on a copy of the placed database in a folder
 of its own, and ``make cts-trial-check`` measures it. ``make clock-report`` (``clock_report.tcl``)
@@ -182,18 +191,20 @@ far loads within the slew margin of the limit, on the extraction, into clusters 
 wire as it was. ``make vt-l4`` then runs a timing ECO on the closure round's database
 (``vt_round.tcl`` and ``vt_swap.tcl``, flow variant ``vt``): the worst setup paths under 10 ps on the
 flow's extraction have cells swapped one threshold step faster, a swap that lowers hold below 5 ps
-is undone, and no cell moves, so no wire changes; sign-off, the views and the own checks of the
-derivative read that variant. Both are off for the released levels. ``make loop-report-l4`` reports the reserve loop at each lane (``loop_report.tcl``,
+is undone, and no cell moves, so no wire changes. ``make hold-l4`` then runs the hold ECO
+(``hold_eco.tcl``, variant ``hold``) on the timing ECO's database, as for ``mcs`` (run r12b: -4.4 ps
+of hold before it, 168 buffers added); sign-off, the views and the own checks of the derivative read
+that variant. Both are off for the released levels. ``make loop-report-l4`` reports the reserve loop at each lane (``loop_report.tcl``,
 ``LOOP_STAGE=4_cts`` on the built tree over every clone of the issue gates), ``make
 check-floorplan-l4`` holds the placement to the floorplan and scan targets with the derivative's
 settings, and ``make drop-l4`` runs the static drop analysis before routing (``make drop-place`` of
 ``flow/checks.mk``, with ``drop_place.tcl`` and scripts/drop_map.py; ``DROP_STAGE=4_cts`` after the
 tree, with the tree's power in). ``make handoff-l4`` writes the derivative's views under
-build/handoff_l4 from its timing ECO, and ``make handoff-update-l4`` copies the committed ones to
+build/handoff_l4 from its hold ECO, and ``make handoff-update-l4`` copies the committed ones to
 handoff/l4. ``make l4-checks`` runs the own checks on its final database with its design file and
 the kit update's Liberty, and the banned-master check of the ECO, and ``make drc-seeds-l4`` the
 further drc draws on its GDS. ``make signoff-l4`` builds the derivative from a clean checkout in one
-invocation: the flow to GDS, the closure round and the timing ECO, the hand-off views, the whole sign-off run with
+invocation: the flow to GDS, the closure round, the timing ECO and the hold ECO, the hand-off views, the whole sign-off run with
 ``--record``, the own checks and the drc draws.
 
 ``make ci`` runs five parts side by side, each with its own log: the flow of each size through

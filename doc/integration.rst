@@ -8,10 +8,9 @@ edge, and takes returns from the recirculation path on the east edge. It is a ha
 own power grid on M8 and M9. The signals at its ports are defined in the Interface document, and
 this document gives what chip integration needs around them.
 
-The views and the figures below are those of release 1.1.1's layouts. The RTL has since been
-mended (Design review, rows 29 to 32) and its layouts are not yet signed off, so the views will be
-rebuilt, with the same ports, pin order, outline and supply model, before they describe the
-current block.
+The views and the figures below are those of release 1.2's layouts (run r12b, recorded in runs/),
+on the RTL with the mends of Design review, rows 29 to 32. The ports, pin order, outline and supply
+model are those of the earlier releases.
 
 Views
 -----
@@ -92,11 +91,11 @@ The block's clock tree has an insertion delay of at most 350 ps from the ``clk``
 and macros, with at most 80 ps of skew, so that it balances with the pipelines on both sides. The
 chip's tree must clock the neighbours' port flops at the mean arrival of ``clk`` at the block's
 registers, against which every port budget is counted. On the delivered ECO block (run
-eco_grid2, recorded in runs/, with the kit update's 10% more wire capacitance), ``clk`` reaches its
-sinks at most 322.8 ps after the pin at SS with 54.5 ps of skew, and its 1,443 port registers at a
-mean of 296.6 ps (28.2 ps earlier to 19.1 ps later); ``reg_clk`` has an insertion delay of
-116.7 ps with 31.5 ps of skew. The frozen block before the ECO (run route_grid2_closure) had
-313.4 ps, 52.2 ps and a mean of 288.9 ps. The timing models give the
+r12b_eco, recorded in runs/, with the kit update's 10% more wire capacitance), ``clk`` reaches its
+sinks at most 333.8 ps after the pin at SS with 68.6 ps of skew, and its 1,445 port registers at a
+mean of 292.5 ps (27.4 ps earlier to 22.0 ps later); ``reg_clk`` has an insertion delay of
+99.1 ps with 18.0 ps of skew. The frozen block before the ECO (run r12b_mcs) had
+323.2 ps, 64.5 ps and a mean of 284.7 ps. The timing models give the
 latency of the delivered block at each corner as the clock tree path of each clock. No port runs
 on a divided or forwarded clock.
 
@@ -299,16 +298,14 @@ Four-lane derivative
 ``mcs_l4`` is the same block with four lookup lanes, built on the kit update. It has the same
 ports, pin names, pin edges and pin order as the delivered block, the same macros in the same
 arrangement, and the same supply model, on a larger outline. ``make handoff-l4`` writes its views
-from its timing ECO on the closure round into build/handoff_l4, and the LEF, Liberty models and pin order are
+from its hold ECO, after the timing ECO on the closure round, into build/handoff_l4, and the LEF, Liberty models and pin order are
 committed in handoff/l4, where sign-off compares them with the ones just built, as for the
 delivered block. The integration constraints, netlist, GDS and SPEF at each corner are built the
 same way and are not committed. The figures below are those of the derivative's signed-off
-database for release 1.1.1 (sign-off run signoff_l4_j on the closure round closure_l4_r0, and its
-own checks, recorded in runs/), whose views are the committed ones. Release 1.1's views (commit
-6a1afc9) came from a closure round whose result depended on the environment of the build, and a
-clean build could fail to rebuild them; release 1.1.1's views differ from them in the Liberty
-models' timing values only, and its closure round repeats byte for byte. Its fresh-clone builds
-have not run yet (README, Release 1.1.1).
+database for release 1.2 (sign-off run signoff_r12b_l4 and its own checks, recorded in runs/),
+whose views are the committed ones. Its ``clk`` insertion delay is 2.9 ps over the 350 ps of the
+requirements: the 16 capture flops of the group table's read data are clocked through one clock
+gate that their leaf buffer, already the largest, reaches over 40 um (README, open items).
 
 .. list-table::
    :header-rows: 1
@@ -320,21 +317,21 @@ have not run yet (README, Release 1.1.1).
    * - Outline
      - 197.748 x 257.040 um
      - 204.39 x 265.68 um
-   * - Cells at synthesis, flops
-     - 62,220, 10,394
-     - 74,701, 11,076 after placement
+   * - Cells at synthesis, scan flops
+     - 64,832, 10,394
+     - 75,921, 11,076
    * - Signal pins
      - 1,155, on the edges and in the order of the pin order file
      - the same names, edges and order (handoff/l4/mcs_pins.tsv)
    * - ``clk`` insertion delay at SS, skew
-     - 322.8 ps, 54.5 ps
-     - 335.3 ps, 61.5 ps; port registers at a mean of 301.0 ps (25.8 ps earlier to 19.9 ps later); ``reg_clk`` 100.2 ps, 19.4 ps
+     - 333.8 ps, 68.6 ps
+     - 352.9 ps, 69.0 ps; port registers at a mean of 309.2 ps (25.3 ps earlier to 19.6 ps later); ``reg_clk`` 100.5 ps, 18.3 ps
    * - Power at the workload window, TT
-     - 138.7 mW
-     - 143.4 mW, of which 116.7 mW in the macros' typical views
+     - 138.4 mW
+     - 143.7 mW, of which 116.7 mW in the macros' typical views
    * - Static drop, VDD and VSS
      - 2.43%, 2.90%
-     - 2.36%, 2.37%
+     - 2.62%, 2.38%
 
 The derivative's grid differs from the delivered block's in two places. Its M8 straps are
 0.40 um wide, and its M9 straps start 0.9 um from the core's west edge rather than 1.0 um, so that

@@ -442,18 +442,22 @@ extraction (``make macro-slack``, ``make macro-slack-eco`` and ``make macro-slac
      - Captured at a macro
      - Database
    * - ``mcs``
-     - +416.1 ps (group table bank 2 to a lane's stage-3 bitmap)
-     - +131.5 ps (return valid to the even context bank's address)
-     - closure round of run r12a_mcs
-   * - ``mcs_eco``, ``mcs_l4``
-     - not yet read
-     - not yet read
-     - no final database of the current RTL
+     - +402.7 ps (group table bank 2 to a lane's stage-3 bitmap)
+     - +102.9 ps (return valid to the even context bank's enable)
+     - hold ECO of run r12b_mcs
+   * - ``mcs_eco``
+     - +380.2 ps (the same path)
+     - +65.3 ps (the same path)
+     - ECO of run r12b_eco, on the kit update's extraction
+   * - ``mcs_l4``
+     - +420.7 ps (group table bank 1 to a lane's stage-3 bitmap)
+     - +70.9 ps (lane 3's pair flag to a bitmap bank's write data)
+     - hold ECO of run r12b_l4
 
-Run r12a_mcs laid out the current RTL but for the way the core keeps its acknowledge through a
-core reset (Clocks and resets), so its figures stand only until the final database of each level
-is read. On it, the paths that the macros launch keep their margin against the 67 to 111 ps by
-which the kit's spread could lengthen a macro read.
+The paths that the macros launch keep their margin at every level against the 67 to 111 ps by
+which the kit's spread could lengthen a macro read. The paths that a macro captures see only the
+macro's setup time, which the same spread could lengthen by a share of its own; at ``mcs_eco`` and
+``mcs_l4`` their margin is 65 to 71 ps.
 
 Ordering and the egress side
 ----------------------------

@@ -81,7 +81,7 @@ endef
 
 .PHONY: closure closure-again repeat-round
 
-# the round that sign-off reads
+# the round, on which the hold ECO (flow/hold_eco.mk) runs; sign-off reads that
 closure: final
 	$(call closure_round,closure,$(RESULTS),$(CLOSURE_RESULTS),$(CLOSURE_ROUND))
 

@@ -167,6 +167,73 @@ no reset of its own and is cleared by the falling request.
 The second layout, run r12b
 ---------------------------
 
-Commit 8b4c168 was started at both sizes in the same way at 03:14. Neither build had reached its
-closure round when the session's work was landed, so no level of release 1.2 is laid out or
-signed off yet.
+Commit 8b4c168 was started at both sizes in the same way at 03:14 and stopped with the session at
+03:55, the released level in its base route and the derivative in its global route. Both were
+resumed from their saved stages with the flow inputs of 15aa56b, which equal 8b4c168's, the
+released level in the working build and the derivative in a clone.
+
+* **Stale route of the derivative.** The flow's date rules took the derivative's global route of
+  run r12a, left in the build behind the clock tree that r12b had redone, as current, and went
+  straight to the views: the flow's re-dating gave every result one time with one ``touch``. That
+  entry was stopped, the stale route and everything after it were deleted by hand, and the
+  derivative was resumed from its clock tree. ``flow-inputs`` now dates the results in the order of
+  their dates, ties kept (scripts/redate.py, commit 7bb076d); a toy case with a result older than
+  its input passed as up to date under the old dating and is redone under the new.
+* ``r12b_mcs``, closure round: the base route ended with no violation, and ``make closure`` ended
+  1 h 28 min after the resumption. The round changed 134 cells (no clock group upsized) and routed
+  their nets and the 295 scan enable nets again.
+* ``signoff_r12b_closure`` (``signoff run signoff/mcs.toml --record`` on that round): ``slack``
+  **failed**: hold -1.3 ps in ``func`` at FF (a lane's stage-3 pointer to a return entry's scan
+  input) and -2.2 ps in ``shift`` at SS (``scan_in[19]`` to an egress payload flop's scan input), 1
+  endpoint each. Every other check that finished passed, among them ``power`` and ``ir``, which
+  failed on r12a. The run was stopped before ``rtl`` had ended,
+  and its rows of runs/signoff.csv were not kept. The flow's own extraction of the round gave the
+  same -1.29 ps: the round repairs hold with 5 ps of margin on the extraction of the route before
+  it, and its own route of the changed nets and the scan enable nets moved these paths by more.
+* **Hold ECO** (flow/hold_eco.tcl, commit f016167): the last stage of ``mcs`` after the closure
+  round and of ``mcs_l4`` after the timing ECO. It reads its input's extraction, repairs hold only,
+  with 10 ps of margin, in ``func`` at both corners and in ``shift``, legalizes the changed cells
+  and routes their nets and the scan enable nets again. At ``mcs`` it added 6 buffers (4 in
+  ``func``, 2 in ``shift``) and routed to 0 violations in 17 min 22 s. Its script was edited while
+  that run was in its route (a comment and the choice of RC file, which for ``mcs`` is the
+  platform's as before); OpenROAD reads its script as it goes, so after writing ``6_1_fill.odb``
+  and its SDC the session ran a fragment of the new text and stopped with an error. The database
+  had been written, so its inputs' digest was written by hand and the stage's final views were
+  made from it; a clean build runs the stage from the start.
+* ``signoff_r12b_mcs``: **SIGNOFF PASS**, 28 checks. Setup +17.5 ps (``func`` at SS), hold +6.8 ps
+  (``shift`` at FF), worst slew 265.9 ps, 64,832 cells at synthesis, 64,094 placed, power
+  137.9 mW, drop 2.43% VDD and 2.90% VSS, no router or drc violation beyond the 18 rules that stock
+  blocks break. Own checks all pass: insertion 323.2 ps, skew 64.5 ps, SLVT 25.6%, 32 chains
+  flushed, four-state simulation 0 misses.
+* ``r12b_eco`` (``make eco`` on the hold ECO's database): 94 cells changed (77 for slew and
+  capacitance, 15 for setup, 2 for hold), 0 banned cells, 496 nets routed again incrementally.
+* ``signoff_r12b_eco``: **SIGNOFF PASS**, 30 checks, ``frozen`` and ``rebuilt`` passing. Setup
+  +14.5 ps, hold +8.2 ps, worst slew 241.0 ps, power 138.4 mW, drop 2.43% and 2.90%. ECO checks all
+  pass: no banned instance, macros and pins as frozen, insertion 333.8 ps, skew 68.6 ps, SLVT 25.7%.
+* ``r12b_l4``: the closure round changed 319 cells (26 macro clock buffers moved beside supply
+  stacks, 7 clock buffers upsized) and left setup -33.8 ps and hold -4.4 ps on its own extraction;
+  the timing ECO swapped 25 cells (setup +11.7 ps) and left hold at -4.4 ps, since it adds no
+  cell. The hold ECO found 178 endpoints under its margin and added 168 buffers; its route ended
+  with no violation.
+* ``signoff_r12b_l4``: **SIGNOFF PASS**, 29 checks, ``rebuilt`` 5 of 5. Setup +11.7 ps, hold
+  +8.4 ps, worst slew 252.2 ps, 75,921 cells at synthesis, 75,675 placed, power 143.7 mW, drop
+  2.62% VDD and 2.38% VSS. Own checks: all pass but the clock tree: **insertion 352.9 ps against
+  the 350 ps of the requirements** (skew 69.0 ps). The latest sinks are the 16 capture flops of
+  the group table's read data (350.9 to 352.8 ps), clocked through one clock gate (ICGx4, LVT) 40 um
+  from its leaf buffer, which is already a BUFx24; the gate's output is at 349.0 ps. The timing
+  ECO's database gives the same 352.8 ps, so the hold ECO did not cause it. The closure round's
+  upsizing of late clock groups cannot act on a group whose buffer is the largest, and the kit
+  update bans the SLVT clock gates. This is open.
+
+The worst setup slack at SS of the paths that the macros launch and capture, on each final
+database with the flow's extraction (``make macro-slack``, ``macro-slack-eco``, ``macro-slack-l4``):
+``mcs`` +402.7 ps and +102.9 ps, ``mcs_eco`` +380.2 ps and +65.3 ps, ``mcs_l4`` +420.7 ps and
++70.9 ps (Specification, Memories).
+
+Layout pictures of the three final databases are runs/layout_mcs.png, runs/layout_eco.png and
+runs/layout_l4.png (``make layout-picture`` with ``HANDOFF_ODB`` set for the frozen block and the
+derivative).
+
+Not run on release 1.2: ``signoff run --release`` at any level, a build from a fresh clone, the
+further drc draws (``make drc-seeds``, ``drc-seeds-l4``) and the repeat test of the derivative's
+rounds.

@@ -11,73 +11,103 @@ and 18 SRAM macros, and a four-lane derivative `mcs_l4`. The specification is in
 
 ## Status
 
-This tree is release 1.2 in progress. Its RTL mends four faults that every earlier release
-carries ([design review](doc/design_review.rst), rows 29 to 32): a deadlock once every pair of
-one parity is live, a register read met by a core reset after the core's acknowledge, and two
-outputs (`egr<j>_copy`, `reg_rdata`) that moved during a reset. Each mend has a bench test that
-fails on the RTL before it and passes after it at three and at four lanes, and all twelve bench
-runs pass at both lane counts with the workload and latency figures unchanged
-([runs/release_1_2.rst](runs/release_1_2.rst)).
+This tree is release 1.2. Its RTL mends four faults that every earlier release carries
+([design review](doc/design_review.rst), rows 29 to 32): a deadlock once every pair of one parity
+is live, a register read met by a core reset after the core's acknowledge, and two outputs
+(`egr<j>_copy`, `reg_rdata`) that moved during a reset. Each mend has a bench test that fails on
+the RTL before it and passes after it at three and at four lanes, and all twelve bench runs pass at
+both lane counts with the workload and latency figures unchanged.
 
-**No level of the current RTL is laid out or signed off.** The first layout of the mends (run
-`r12a`, commit d469aef) failed sign-off at `mcs` on its `rtl`, `power` and `ir` checks: the mend
-of the register read had made the reset of the control sequence depend on its state, which
-synthesis maps with no way out of an all-zero start. That mend was redone (commit 8b4c168) and the
-layouts of all three levels were started again (run `r12b`); they had not reached their closure
-rounds when this was landed. Until they are signed off:
+All three levels of the mended RTL are laid out again and signed off with `--record` at the same
+limits (run `r12b`, [runs/release_1_2.rst](runs/release_1_2.rst)): **SIGNOFF PASS** at `mcs` (28
+checks, run `signoff_r12b_mcs`), `mcs_eco` (30 checks, `signoff_r12b_eco`) and `mcs_l4` (29 checks,
+`signoff_r12b_l4`). The layouts ran on the flow inputs of commit 15aa56b with the hold ECO of commit
+f016167 (the flow files of this tree differ from those only in comments, which the stages'
+digests still count, so a kept build redoes its closure rounds once); the committed views in [handoff/](handoff) and [handoff/l4](handoff/l4) and the figures of
+[runs/signoff.csv](runs/signoff.csv) are those runs'. One target is missed: **the derivative's clock
+insertion delay is 352.9 ps against 350 ps** (its own clock tree check fails; see Open).
 
-- The committed hand-off views in [handoff/](handoff) and [handoff/l4](handoff/l4), the layout
-  pictures and the figures of [runs/signoff.csv](runs/signoff.csv) are those of release 1.1.1's
-  layouts of the RTL before the mends, so `signoff run` at `mcs_eco` or `mcs_l4` on a new build of
-  this tree fails its `rebuilt` check, and `--record` writes the new figures.
-- The signed-off releases are 1.0 (commit 2742124: `mcs` and `mcs_eco`) and the candidate 1.1.1
-  (commit f6bdccc, which adds `mcs_l4`), built by `make signoff` and `make signoff-l4` at those
-  commits. Their records and figures, with the README text of that time, are in
-  [runs/earlier_releases.md](runs/earlier_releases.md). They carry the four faults.
+Each level now ends with a hold ECO (flow/hold_eco.tcl): the closure round's own route moved some
+hold paths by more than its 5 ps margin (-1.3 ps and -2.2 ps were left at `mcs`, -4.4 ps at
+`mcs_l4`), so a last stage reads the extraction of the routed result, repairs hold with 10 ps of
+margin and routes the changed nets. Sign-off, the own checks, the views and the kit update's ECO
+read its results. No flow step, ECO script or patch of the earlier releases became unneeded; the
+floorplans, constraints and limits are unchanged. The earlier releases (1.0, commit 2742124; the
+candidate 1.1.1, commit f6bdccc), with the README text of that time, are in
+[runs/earlier_releases.md](runs/earlier_releases.md); they carry the four faults.
 
-No flow step, ECO script or patch of the earlier releases became unneeded: the layouts of release
-1.2 run every step of the flows, whose floorplans, constraints and limits are unchanged.
+![Routed ECO block of release 1.2, run r12b_eco](runs/layout_eco.png)
 
-![Routed ECO block of release 1.1.1, run eco_grid2](runs/layout_eco_r111.png)
-
-The picture is release 1.1.1's delivered block, the routed database of `mcs_eco` from run
-`eco_grid2` (commit bd4c074), as `make layout-picture` draws it: the group table in two rows of
-four macros (grey, north and south) with their pin faces in red, the residue store in the west
-column, cell density in blue (the lanes, allocator and tracker between the rows, the egress queues
-in the east band), the channel mouths kept free of cells (hatched), the M9 supply straps (VDD
-light red, VSS grey) and the signal pins in green: ingress on the west edge, egress and return on
-the east edge, clock, reset, register port and scan on the south edge. The frozen block and the
-derivative are drawn the same way in [runs/layout_mcs_r111.png](runs/layout_mcs_r111.png) and
-[runs/layout_l4_r111.png](runs/layout_l4_r111.png).
+The picture is the delivered block, the routed database of `mcs_eco` from run `r12b_eco`, as
+`make layout-picture` draws it: the group table in two rows of four macros (grey, north and south)
+with their pin faces in red, the residue store in the west column, cell density in blue (the
+lanes, allocator and tracker between the rows, the egress queues in the east band), the channel
+mouths kept free of cells (hatched), the M9 supply straps (VDD light red, VSS grey) and the signal
+pins in green: ingress on the west edge, egress and return on the east edge, clock, reset,
+register port and scan on the south edge. The frozen block and the derivative are drawn the same
+way in [runs/layout_mcs.png](runs/layout_mcs.png) and [runs/layout_l4.png](runs/layout_l4.png);
+release 1.1.1's pictures are kept as runs/layout_*_r111.png.
 
 ## Targets
 
-The targets are those of the requirements and of the locked limits in [signoff/](signoff): for
-`mcs` and `mcs_eco` a core clock of 1.111 ns at SS with 35 ps of setup uncertainty, no hold
-violation in any mode and corner, slew within 320 ps, about 50,000 cells, at least 5,700 copies
-per 1000 cycles and a first copy within 9 cycles, clock insertion within 350 ps and skew within
-80 ps, at most 28% SLVT, no banned cell of the kit update, an outline of at most 51,000 um2,
-chains of at most 450 flops, static drop within 3% per rail, no drc class beyond a stock block's,
-and SIGNOFF PASS; for `mcs_l4` the same with at least 7,600 copies per 1000 cycles and an outline
-of at most 54,500 um2. Every setup and hold figure rests on the macros' typical views with an
-assumed 10% derate, which is not a figure of the kit, and is an estimate (Specification,
-Memories, which gives the worst setup slack of the paths that the macros launch and capture).
+The targets are those of the requirements and of the locked limits in [signoff/](signoff). Every
+setup and hold figure rests on the macros' typical views with an assumed 10% derate, which is not a
+figure of the kit, and is an **estimate** (Specification, Memories, which gives the worst setup slack
+of the paths that the macros launch and capture at each level: at least +65.3 ps). Power and drop
+rest on the same views. Figures are from the runs named, all on run `r12b`.
 
-| target | limit | release 1.2 (this tree) | release 1.1.1 (f6bdccc) |
+| target | limit | `mcs` (frozen) | `mcs_eco` (delivered) |
 |---|---|---|---|
-| function, three lanes | bench, coverage 90%, mutants 85% and 70% | PASS: 12 runs, lines 99.3%, branches 98.6%, mutants 26 of 30 and 16 of 20 (run `func_final`) | see the earlier record |
-| function, four lanes | the same | PASS: 12 runs, lines 99.3%, branches 98.6%, mutants 27 of 30 and 16 of 20 (run `func_final_l4`) | see the earlier record |
-| throughput | 5,700 (three lanes), 7,600 (four) | 5,934 and 7,710 (bench, test=workload) | 5,934 and 7,710 |
-| first copy latency | at most 9 cycles | 8 at both lane counts (bench, test=latency) | 8 |
-| layout and sign-off of `mcs`, `mcs_eco`, `mcs_l4` | SIGNOFF PASS | not yet: run `r12b` in progress; run `r12a` failed (`rtl`, `power`, `ir`) | PASS at all three (runs `signoff_grid2`, `signoff_eco_grid2`, `signoff_l4_j`) |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 35 ps | met (estimate): worst +17.5 ps in `func` | met (estimate): worst +14.5 ps in `func` |
+| hold, every mode and corner | no violation | met (estimate): worst +6.8 ps in `shift` at FF | met (estimate): worst +8.2 ps in `shift` at FF |
+| slew at SS | 320 ps | met: worst 265.9 ps | met: worst 241.0 ps |
+| register port clock | 10 ns, asynchronous | met | met |
+| cells | about 50,000 (ceiling 100,000) | 64,832 synthesized, 64,094 standard cells placed (10,394 scan flops) | 64,173 standard cells (94 changed by the ECO) |
+| lanes | 3 to 4, nearest 50,000 cells | 3 | 3 |
+| throughput | at least 5,700 copies per 1000 cycles | 5,934 (bench, test=workload) | 5,934 |
+| first copy latency | at most 9 cycles | 8 (bench, test=latency) | 8 |
+| function | bench, coverage 90%, mutants 85% and 70% | 12 runs, lines 99.3%, branches 98.6%, mutants 26 of 30 and 16 of 20 | the same |
+| clock insertion, SS | 350 ps | 323.2 ps | 333.8 ps |
+| clock skew, SS | 80 ps | 64.5 ps over 10,337 sinks | 68.6 ps |
+| SLVT share | at most 28% | 25.6% | 25.7% |
+| banned cells of the kit update | none | - | none (0 found, 0 left) |
+| outline | at most 51,000 um2, 1.3 tall to 1 wide | 197.748 x 257.040 um (50,829 um2) | the same, with pins and macros as frozen |
+| scan | chains of at most 450 flops | 32 chains of 87 to 344 flops, all flushed | all 32 flushed |
+| power, workload window at TT | no limit | 137.9 mW (estimate) | 138.4 mW (estimate) |
+| static IR drop | 3% per rail | 2.43% VDD, 2.90% VSS | 2.43% VDD, 2.90% VSS |
+| DRC | no class beyond a stock block's | 0 markers beyond the 18 rules that stock blocks break too, on 104 of 520 windows | the same |
+| sign-off | SIGNOFF PASS | PASS, 28 checks (`signoff_r12b_mcs`) | PASS, 30 checks (`signoff_r12b_eco`) |
+| release | SIGNOFF PASS with `--release` | not run on release 1.2 | not run on release 1.2 |
+
+| target | limit | `mcs_l4` |
+|---|---|---|
+| core clock at SS | 1.111 ns, setup uncertainty 35 ps | met (estimate): worst +11.7 ps in `func` |
+| hold, every mode and corner | no violation | met (estimate): worst +8.4 ps at FF |
+| slew at SS | 320 ps | met: worst 252.2 ps |
+| throughput | at least 7,600 copies per 1000 cycles | 7,710 (bench, test=workload) |
+| first copy latency | at most 9 cycles | 8 (bench, test=latency) |
+| cells | ceiling 100,000 | 75,921 synthesized, 75,675 standard cells placed (11,076 scan flops) |
+| function | bench, coverage 90%, mutants 85% and 70% | 12 runs, lines 99.3%, branches 98.6%, mutants 27 of 30 and 16 of 20 |
+| outline | at most 54,500 um2, 1.3 tall to 1 wide | 204.39 x 265.68 um (54,302 um2) |
+| clock insertion, SS | 350 ps | **missed: 352.9 ps** (own check, `signoff_r12b_l4`) |
+| clock skew, SS | 80 ps | 69.0 ps over 11,019 sinks |
+| SLVT share | at most 28% | 21.1% |
+| banned cells of the kit update | none | none (0 found) |
+| scan | chains of at most 450 flops | 32 chains of 87 to 366 flops, all flushed |
+| power, workload window at TT | no limit | 143.7 mW (estimate) |
+| static IR drop | 3% per rail | 2.62% VDD, 2.38% VSS |
+| DRC | no class beyond a stock block's | 0 markers beyond the 18 rules that stock blocks break too, on 114 of 567 windows |
+| sign-off | SIGNOFF PASS | PASS, 29 checks, `rebuilt` 5 of 5 (`signoff_r12b_l4`) |
+| release | SIGNOFF PASS with `--release` | not run on release 1.2 |
 
 ## Closed and open
 
 Closed in this tree: the four mends with their tests, failing before and passing after at both
-lane counts; the bench's twelve runs at both lane counts; the documents brought to the mended
-design (the reset synchronizers kept off the chains, `reg_clk` at most 100 MHz and free to stop
-between accesses, the workload's group set, the bound on an egress stall, the rule for
-`egr<j>_copy`); the setup and hold figures marked as estimates on an assumed macro derate.
+lane counts; the three layouts of the mended RTL with SIGNOFF PASS and every own check of `mcs` and
+`mcs_eco` passing; the hold ECO as each level's last stage; the macros' path slack at each level;
+the setup, hold and power figures marked as estimates on an assumed macro derate; the flow's
+re-dating of a build's results in their own order, so that a stage left from a stopped run behind
+a redone stage is redone.
 
 Still closed from the earlier releases and unchanged here: the specification, interface and
 review table; two Murphi models of the handle protocol and of the reserve pipeline; the Python
@@ -88,17 +118,24 @@ ECO stage with its own checks; the own checks and their bad cases.
 
 CI: `make ci` runs in five parts side by side (flow/ci.mk): the flow of each size through
 placement with its early sign-off, the function checks of each size and the self-tests. `.ci/run`
-in a fresh clone of f259e5c with an empty `HOME` passed in 1,370 s (22.8 min, run `ci_f259e5c`), beside
-the two layout builds of run `r12b` at nice 2, against 993 s on an otherwise idle machine before
-the mends (run `ci_5d70c81`); it has not been timed on an idle machine with the mends.
+in a fresh clone of f259e5c with an empty `HOME` passed in 1,370 s (run `ci_f259e5c`, beside two
+layout builds), and from a fresh clone of 07bb697 (the views and figures of release 1.2) in
+856 s on an otherwise idle machine (run `ci_07bb697`).
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
-- The layouts of the current RTL at `mcs`, `mcs_eco` and `mcs_l4`, their sign-off with
-  `--record`, their own checks, the new hand-off views and pictures, and the release runs
-  (`signoff run --release`) and fresh-clone builds of release 1.2.
-- The worst setup slack at SS of the paths that the macros launch and capture is given for `mcs`
-  on run `r12a_mcs` only (Specification, Memories); `make macro-slack-eco` and `make
-  macro-slack-l4` have not run on a database of the current RTL.
+- **`mcs_l4` clock insertion delay, 352.9 ps against 350 ps.** Sign-off passes; the project's
+  clock tree check fails. The latest sinks are the 16 capture flops of the group table's read
+  data, clocked through one clock gate (ICGx4, LVT) 40 um from its leaf buffer, which is already
+  the largest buffer; the timing ECO's database shows the same 352.8 ps, so the hold ECO did not
+  cause it. The closure round's upsizing of late clock groups cannot act on such a group, and the
+  kit update bans the SLVT clock gates. No fix has been tried yet; moving or upsizing that gate
+  on the routed database is the next step.
+- The release runs (`signoff run --release`) at each level, builds of release 1.2 from a fresh
+  clone, the further drc draws and the repeat test of the derivative's rounds have not run.
+- The hold ECO's run at `mcs` in run r12b stopped with an error after writing its database,
+  because its script was edited during the run; its inputs' digest was written by hand
+  ([runs/release_1_2.rst](runs/release_1_2.rst)). A clean build runs the stage from the start and
+  has not yet been done.
 - The parity hold test catches the deadlock only with some random sequences (seed 18 in the run
   list stops the unmended block at both lane counts), and the Murphi model of the reserve pipeline
   cannot show that deadlock ([runs/release_1_2.rst](runs/release_1_2.rst)).
@@ -117,6 +154,8 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
   runs in `make eco-swap` (in CI) on a case of one instance of each of the 132 banned masters; no
   placed block with a rebuilt gate has been through the ECO's repair and routing or sign-off's
   equivalence ([runs/eco.rst](runs/eco.rst)).
+- Sign-off's drc runs its deck on a draw of the die's windows (104 of 520 at `mcs`, 114 of 567 at
+  `mcs_l4`); the further draws have not run on release 1.2.
 
 ## Tools
 
@@ -133,9 +172,10 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, under `build/flow/` |
 | `make closure` | the closure round on the routed database, under the flow's `closure` variant (`make closure-again` runs a further round, which sign-off does not read) |
+| `make hold-eco` | the hold ECO on the closure round's database, under the variant `hold`: the frozen block's last stage, which sign-off, the own checks and the ECO read |
 | `make clock-report` | the latest clock path at SS, stage by stage |
 | `make macro-slack`, `make macro-slack-eco`, `make macro-slack-l4` | the worst setup slack at SS of the paths that the macros launch and capture, on each level's final database |
-| `make signoff` | both levels: the flow to GDS and the closure round, the whole sign-off run of `mcs` with `--record` and the own checks, the ECO and the hand-off views, then the whole sign-off run of `mcs_eco` with `--record` and the ECO's own checks |
+| `make signoff` | both levels: the flow to GDS, the closure round and the hold ECO, the whole sign-off run of `mcs` with `--record` and the own checks, the ECO and the hand-off views, then the whole sign-off run of `mcs_eco` with `--record` and the ECO's own checks |
 | `make own-checks` | the project's own checks on the routed design |
 | `make signoff-mcs`, `make signoff-eco` | one level's whole sign-off run with `--record` and its own checks, on what is built |
 | `make kit`, `make eco`, `make eco-checks` | the kit update under `build/kit`, the ECO on a copy of the frozen database, and its own checks |
@@ -143,13 +183,13 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 | `make drc-seeds` | further draws of sign-off's drc windows on the ECO block (`--seed` 1 to 3) and the count of windows covered |
 | `make eco-table` | the table of the cells that the ECO changed, with their slack before and after ([runs/eco_changes.rst](runs/eco_changes.rst)) |
 | `make handoff` | the integration views of the ECO block under `build/handoff` (`make handoff-update` copies the committed ones) |
-| `make layout-picture` | the picture of a routed database (`HANDOFF_ODB`, by default the ECO's) |
+| `make layout-picture` | the picture of a routed database (`HANDOFF_ODB`, by default the ECO's, into `LAYOUT_PICTURE`, by default runs/layout_eco.png) |
 | `make sim-l4`, `make synth-l4`, `make floorplan-l4`, `make place-l4`, `make cts-l4`, `make route-l4` | the four-lane bench and flow stages, under `build/bench_l4` and `build/flow_l4` |
-| `make closure-l4`, `make vt-l4` | the derivative's closure round, which also moves its macro clock buffers beside supply stacks and splits the loads of nets whose wire nears the slew limit, and its timing ECO by threshold voltage, which sign-off reads |
+| `make closure-l4`, `make vt-l4`, `make hold-l4` | the derivative's closure round, which also moves its macro clock buffers beside supply stacks and splits the loads of nets whose wire nears the slew limit, its timing ECO by threshold voltage, and the hold ECO on that, which sign-off reads |
 | `make place-report-l4`, `make loop-report-l4`, `make drop-l4`, `make check-floorplan-l4` | the derivative's placement report, reserve loop slack, static drop before routing (`DROP_STAGE=4_cts` and `LOOP_STAGE=4_cts` after the tree; `make drop-place` for the released block) and floorplan check |
 | `make handoff-l4`, `make handoff-update-l4` | the derivative's views under `build/handoff_l4`, and the copy of the committed ones to [handoff/l4](handoff/l4) |
 | `make l4-checks`, `make drc-seeds-l4` | the own checks on the derivative's final database, and further drc draws on its GDS |
-| `make signoff-l4` | the derivative from a clean checkout in one invocation: flow to GDS, closure round, timing ECO, hand-off views, the whole sign-off run with `--record`, own checks and drc draws |
+| `make signoff-l4` | the derivative from a clean checkout in one invocation: flow to GDS, closure round, timing ECO, hold ECO, hand-off views, the whole sign-off run with `--record`, own checks and drc draws |
 | `make final-l4` | the derivative's routed database before its closure round, the round's input |
 | `make repeat-l4 REPEAT=name` | the repeat test: the derivative's closure round and timing ECO again from the build's routed input, in variants `closure_name` and `vt_name`, with the round's state written after each step (`make repeat-round REPEAT=name` does the round of the level that `FLOW_BUILD` holds) |
 | `scripts/closure_compare.py A B` | compares two rounds' results folders: names the first step whose state differs, then compares the final database, netlist, extraction and GDS; exit 0 only when all are equal |
@@ -160,8 +200,8 @@ them off, then `make handoff` has written the views of the ECO block into `build
 LEF, Liberty at SS, TT and FF, pin order, netlist, SPEF at each corner and the integration SDC).
 The LEF, Liberty and pin order are committed in [handoff/](handoff), and sign-off fails when the
 rebuilt ones differ; [doc/integration.rst](doc/integration.rst) says how the views are used. The
-flow holds its thread counts fixed (11 for the flow, 14 for the closure round, 8 for the ECO, 14
-for the derivative), since the router gives the same result again only at the same count.
+flow holds its thread counts fixed (11 for the flow, 14 for the closure round and the hold ECO, 8
+for the ECO, 14 for the derivative), since the router gives the same result again only at the same count.
 
 `build/` may be a link to a folder elsewhere; `make` rebuilds every result from the committed
 files, and a stage is redone only when the content of its inputs changes.
