@@ -223,7 +223,11 @@ released level in the working build and the derivative in a clone.
   from its leaf buffer, which is already a BUFx24; the gate's output is at 349.0 ps. The timing
   ECO's database gives the same 352.8 ps, so the hold ECO did not cause it. The closure round's
   upsizing of late clock groups cannot act on a group whose buffer is the largest, and the kit
-  update bans the SLVT clock gates. This is open.
+  update bans the SLVT clock gates. This is open. A study on the final database with its wires as
+  they are (the gate's master swapped in a session of its own, nothing written) put the 16 flops
+  at 353.3 ps with an ICGx5 and at 342.5 ps with an ICGx6p67DC, which is 2.59 um wide against the
+  ICGx4's 1.13 um and so needs legalizing and new wires; the next latest flops are lane 3's at
+  348.7 ps.
 
 The worst setup slack at SS of the paths that the macros launch and capture, on each final
 database with the flow's extraction (``make macro-slack``, ``macro-slack-eco``, ``macro-slack-l4``):

@@ -128,8 +128,10 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
   data, clocked through one clock gate (ICGx4, LVT) 40 um from its leaf buffer, which is already
   the largest buffer; the timing ECO's database shows the same 352.8 ps, so the hold ECO did not
   cause it. The closure round's upsizing of late clock groups cannot act on such a group, and the
-  kit update bans the SLVT clock gates. No fix has been tried yet; moving or upsizing that gate
-  on the routed database is the next step.
+  kit update bans the SLVT clock gates. No fix has been laid out yet. A study on the final
+  database, with its wires as they are, put those flops at 342.5 ps with the gate as an
+  ICGx6p67DC (2.59 um wide against 1.13 um, so it needs legalizing and its nets routed again),
+  and at 353.3 ps as an ICGx5; the next latest flops are at 348.7 ps.
 - The release runs (`signoff run --release`) at each level, builds of release 1.2 from a fresh
   clone, the further drc draws and the repeat test of the derivative's rounds have not run.
 - The hold ECO's run at `mcs` in run r12b stopped with an error after writing its database,
