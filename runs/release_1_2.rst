@@ -238,6 +238,10 @@ Layout pictures of the three final databases are runs/layout_mcs.png, runs/layou
 runs/layout_l4.png (``make layout-picture`` with ``HANDOFF_ODB`` set for the frozen block and the
 derivative).
 
-Not run on release 1.2: ``signoff run --release`` at any level, a build from a fresh clone, the
-further drc draws (``make drc-seeds``, ``drc-seeds-l4``) and the repeat test of the derivative's
-rounds.
+``signoff run --release`` on the working builds at commit 98253cf: ``release12_mcs`` SIGNOFF
+PASS, 29 checks, and ``release12_eco`` SIGNOFF PASS, 31 checks, side by side at 6 threads each;
+and ``release12_l4`` on the derivative's build in its clone at the same commit, SIGNOFF PASS, 30
+checks, at 3 threads beside them. Each ``record`` check found the committed figures equal.
+
+Not run on release 1.2: a build from a fresh clone, the further drc draws (``make drc-seeds``,
+``drc-seeds-l4``) and the repeat test of the derivative's rounds.

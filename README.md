@@ -77,7 +77,7 @@ rest on the same views. Figures are from the runs named, all on run `r12b`.
 | static IR drop | 3% per rail | 2.43% VDD, 2.90% VSS | 2.43% VDD, 2.90% VSS |
 | DRC | no class beyond a stock block's | 0 markers beyond the 18 rules that stock blocks break too, on 104 of 520 windows | the same |
 | sign-off | SIGNOFF PASS | PASS, 28 checks (`signoff_r12b_mcs`) | PASS, 30 checks (`signoff_r12b_eco`) |
-| release | SIGNOFF PASS with `--release` | not run on release 1.2 | not run on release 1.2 |
+| release | SIGNOFF PASS with `--release` | PASS, 29 checks (`release12_mcs`) | PASS, 31 checks (`release12_eco`) |
 
 | target | limit | `mcs_l4` |
 |---|---|---|
@@ -98,7 +98,7 @@ rest on the same views. Figures are from the runs named, all on run `r12b`.
 | static IR drop | 3% per rail | 2.62% VDD, 2.38% VSS |
 | DRC | no class beyond a stock block's | 0 markers beyond the 18 rules that stock blocks break too, on 114 of 567 windows |
 | sign-off | SIGNOFF PASS | PASS, 29 checks, `rebuilt` 5 of 5 (`signoff_r12b_l4`) |
-| release | SIGNOFF PASS with `--release` | not run on release 1.2 |
+| release | SIGNOFF PASS with `--release` | PASS, 30 checks (`release12_l4`) |
 
 ## Closed and open
 
@@ -132,8 +132,10 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
   database, with its wires as they are, put those flops at 342.5 ps with the gate as an
   ICGx6p67DC (2.59 um wide against 1.13 um, so it needs legalizing and its nets routed again),
   and at 353.3 ps as an ICGx5; the next latest flops are at 348.7 ps.
-- The release runs (`signoff run --release`) at each level, builds of release 1.2 from a fresh
-  clone, the further drc draws and the repeat test of the derivative's rounds have not run.
+- Builds of release 1.2 from a fresh clone, the further drc draws and the repeat test of the
+  derivative's rounds have not run. `signoff run --release` passed at `mcs` and `mcs_eco` on the
+  working build (runs `release12_mcs`, `release12_eco`, at 98253cf) and at `mcs_l4` in its build's clone
+  (`release12_l4`, 30 checks).
 - The hold ECO's run at `mcs` in run r12b stopped with an error after writing its database,
   because its script was edited during the run; its inputs' digest was written by hand
   ([runs/release_1_2.rst](runs/release_1_2.rst)). A clean build runs the stage from the start and
