@@ -12,6 +12,7 @@ all: place
 -include formal/model.mk
 -include flow/synth.mk
 -include flow/hold_eco.mk
+-include flow/gate_eco.mk
 -include flow/pnr.mk
 -include flow/checks.mk
 -include flow/own_checks.mk

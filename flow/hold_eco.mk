@@ -1,7 +1,7 @@
 # The hold ECO (flow/hold_eco.tcl), each level's last stage, in a flow variant
 # of its own on a routed database: at `mcs` on the closure round's, where
 # sign-off, the own checks and the kit update's ECO read its results, and at
-# `mcs_l4` on the timing ECO's (flow/l4.mk). It is redone when its input's
+# `mcs_l4` on the clock leaf ECO's (flow/l4.mk). It is redone when its input's
 # database is newer or the content of its scripts changes.
 HOLD_ECO_FROM ?= $(CLOSURE_RESULTS)
 HOLD_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/mcs/hold

@@ -1,5 +1,5 @@
 # Hold ECO on a routed database, the last stage of each level: of the closure
-# round at `mcs`, of the timing ECO at `mcs_l4`. The closure round repairs hold
+# round at `mcs`, of the clock leaf ECO at `mcs_l4`. The closure round repairs hold
 # on the extraction of the route before it and then routes the nets that it
 # changed and every scan enable net again; that route moves the hold slack of
 # some paths by more than the round's margin (run r12b: with 5 ps of margin,

@@ -26,7 +26,7 @@ L4_SETTINGS = $(L4_BUILD)/settings.mk
 L4 = $(MAKE) --no-print-directory DESIGN_FILE=$(L4_DESIGN_FILE) FLOW_BUILD=$(L4_BUILD) FLOW_KIT=$(KIT) \
 	FLOW_CORES=$(L4_CORES) FLOW_ARGS='$(L4_FLOW_ARGS)' BENCH_BUILD=$(BUILD)/bench_l4 PLACED_ODB=$(L4_PLACED_ODB)
 
-.PHONY: vt-l4 hold-l4 sim-l4 synth-l4 l4-settings floorplan-l4 place-l4 place-report-l4 cts-l4 route-l4 final-l4 closure-l4 repeat-l4 loop-report-l4 \
+.PHONY: vt-l4 gate-l4 hold-l4 sim-l4 synth-l4 l4-settings floorplan-l4 place-l4 place-report-l4 cts-l4 route-l4 final-l4 closure-l4 repeat-l4 loop-report-l4 \
 	l4-loop-report drop-l4 check-floorplan-l4 ci-function-l4 ci-early-l4 signoff-l4 signoff-l4-run l4-checks handoff-l4 \
 	handoff-update-l4 drc-seeds-l4
 
@@ -99,13 +99,22 @@ vt-round:
 vt-l4: closure-l4
 	$(L4) vt-round
 
-# The hold ECO on the timing ECO's database (flow/hold_eco.mk), the
+# The clock leaf ECO on the timing ECO's database (flow/gate_eco.mk): the
+# group table's 16 read data flops, behind one clock gate 40 um from its tree
+# buffer, which is already the largest, were clocked at 352.9 ps against the
+# insertion limit of 350 ps (run r12b_l4).
+L4_VT_RESULTS = $(L4_BUILD)/results/asap7/mcs/vt
+L4_GATE_RESULTS = $(L4_BUILD)/results/asap7/mcs/gate
+gate-l4: vt-l4
+	$(L4) gate-eco-round GATE_ECO_FROM=$(abspath $(L4_VT_RESULTS)) CLOSURE_CORES=$(L4_CORES)
+
+# The hold ECO on the clock leaf ECO's database (flow/hold_eco.mk), the
 # derivative's last stage, which sign-off, the views and the own checks read:
 # the closure round's route left -4.4 ps of hold, which the timing ECO, with no
-# new cell, does not repair (run r12b_l4).
-L4_VT_RESULTS = $(L4_BUILD)/results/asap7/mcs/vt
-hold-l4: vt-l4
-	$(L4) hold-eco-round HOLD_ECO_FROM=$(abspath $(L4_VT_RESULTS)) CLOSURE_CORES=$(L4_CORES)
+# new cell, does not repair (run r12b_l4), and the earlier clocks of the leaf
+# ECO move hold further.
+hold-l4: gate-l4
+	$(L4) hold-eco-round HOLD_ECO_FROM=$(abspath $(L4_GATE_RESULTS)) CLOSURE_CORES=$(L4_CORES)
 
 # The repeat test: the closure round and the timing ECO again from the routed
 # input of this build, in variants closure_$(REPEAT) and vt_$(REPEAT), with the
