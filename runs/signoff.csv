@@ -43,16 +43,16 @@ mcs_l4,bench_first_copy_cycles,8
 mcs_l4,bench_returns_in_path_peak,89
 mcs_l4,bench_window_end_ns,17102
 mcs_l4,bench_window_start_ns,11547
-mcs_l4,cell_area_um2,10976.5
+mcs_l4,cell_area_um2,10973.3
 mcs_l4,core_area_um2,52290.3
 mcs_l4,die_area_um2,54302.3
 mcs_l4,excepted_endpoints,412
 mcs_l4,exceptions,18
-mcs_l4,hold_slack_ns,0.008358
+mcs_l4,hold_slack_ns,0.006186
 mcs_l4,max_delays_ns,1.111
 mcs_l4,period_ns,1.111
-mcs_l4,power_mw,143.715
-mcs_l4,setup_slack_ns,0.011702
+mcs_l4,power_mw,143.717
+mcs_l4,setup_slack_ns,0.011679
 mcs_l4,synth_cells,75921
 mcs_l4,timed_endpoints,50798
-mcs_l4,wire_length_um,1.00179e+06
+mcs_l4,wire_length_um,1.00174e+06
