@@ -191,10 +191,18 @@ far loads within the slew margin of the limit, on the extraction, into clusters 
 wire as it was. ``make vt-l4`` then runs a timing ECO on the closure round's database
 (``vt_round.tcl`` and ``vt_swap.tcl``, flow variant ``vt``): the worst setup paths under 10 ps on the
 flow's extraction have cells swapped one threshold step faster, a swap that lowers hold below 5 ps
-is undone, and no cell moves, so no wire changes. ``make hold-l4`` then runs the hold ECO
-(``hold_eco.tcl``, variant ``hold``) on the timing ECO's database, as for ``mcs`` (run r12b: -4.4 ps
-of hold before it, 168 buffers added); sign-off, the views and the own checks of the derivative read
-that variant. Both are off for the released levels. ``make loop-report-l4`` reports the reserve loop at each lane (``loop_report.tcl``,
+is undone, and no cell moves, so no wire changes. ``make gate-l4`` then runs a clock leaf ECO on
+the timing ECO's database (``gate_eco.tcl`` and ``gate_eco.mk``, variant ``gate``): each leaf
+driver of the tree (a clock gate or a buffer beside its sinks) whose sinks are later than
+``GATE_ECO_TARGET`` (345 ps, 5 ps under the insertion limit) on the input's extraction gets the
+master of its leaf list (``CLOCK_LEAF_GATE_SIZES`` or ``CLOCK_LEAF_BUFFER_SIZES``) that leaves the
+latest sink of its group, the leaves on the same tree net, the earliest, if that gains at least
+``GATE_ECO_GAIN`` (1 ps), in up to three passes; the changed cells are legalized with the others
+locked and their nets routed again. The closure round's upsizing acts on the tree buffer above a
+late group and cannot act once that is the largest, as at the group table's capture gate, 40 um
+from its BUFx24. ``make hold-l4`` then runs the hold ECO (``hold_eco.tcl``, variant ``hold``) on the
+clock leaf ECO's database, as for ``mcs``; sign-off, the views and the own checks of the derivative
+read that variant. These three stages are off for the released levels. ``make loop-report-l4`` reports the reserve loop at each lane (``loop_report.tcl``,
 ``LOOP_STAGE=4_cts`` on the built tree over every clone of the issue gates), ``make
 check-floorplan-l4`` holds the placement to the floorplan and scan targets with the derivative's
 settings, and ``make drop-l4`` runs the static drop analysis before routing (``make drop-place`` of
@@ -204,7 +212,7 @@ build/handoff_l4 from its hold ECO, and ``make handoff-update-l4`` copies the co
 handoff/l4. ``make l4-checks`` runs the own checks on its final database with its design file and
 the kit update's Liberty, and the banned-master check of the ECO, and ``make drc-seeds-l4`` the
 further drc draws on its GDS. ``make signoff-l4`` builds the derivative from a clean checkout in one
-invocation: the flow to GDS, the closure round, the timing ECO and the hold ECO, the hand-off views, the whole sign-off run with
+invocation: the flow to GDS, the closure round, the timing ECO, the clock leaf ECO and the hold ECO, the hand-off views, the whole sign-off run with
 ``--record``, the own checks and the drc draws.
 
 ``make ci`` runs five parts side by side, each with its own log: the flow of each size through

@@ -298,7 +298,7 @@ Four-lane derivative
 ``mcs_l4`` is the same block with four lookup lanes, built on the kit update. It has the same
 ports, pin names, pin edges and pin order as the delivered block, the same macros in the same
 arrangement, and the same supply model, on a larger outline. ``make handoff-l4`` writes its views
-from its hold ECO, after the timing ECO on the closure round, into build/handoff_l4, and the LEF, Liberty models and pin order are
+from its hold ECO, after the clock leaf ECO and the timing ECO on the closure round, into build/handoff_l4, and the LEF, Liberty models and pin order are
 committed in handoff/l4, where sign-off compares them with the ones just built, as for the
 delivered block. The integration constraints, netlist, GDS and SPEF at each corner are built the
 same way and are not committed. The figures below are those of the derivative's signed-off

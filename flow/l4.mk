@@ -152,7 +152,7 @@ ci-early-l4: place-l4
 	signoff run signoff/mcs_l4.toml --early $(L4_PLACED_ODB) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_early_l4
 
 # hand-off views of the derivative, as of the ECO block, from its hold ECO
-# after the timing ECO on the closure round
+# after the clock leaf ECO and the timing ECO on the closure round
 L4_CLOSURE = $(L4_BUILD)/results/asap7/mcs/hold
 L4_FINAL_ODB = $(L4_CLOSURE)/6_final.odb
 L4_HANDOFF = $(BUILD)/handoff_l4
@@ -195,7 +195,7 @@ drc-seeds-l4:
 	exit $$status
 
 # The derivative from a clean checkout: the flow to GDS, its closure round,
-# timing ECO and hold ECO, the hand-off views, the whole sign-off run with its record, then
+# timing ECO, clock leaf ECO and hold ECO, the hand-off views, the whole sign-off run with its record, then
 # the own checks and the further drc draws. Every part runs even when an earlier one
 # fails, and the target fails if any did.
 signoff-l4: handoff-l4
