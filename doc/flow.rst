@@ -200,7 +200,8 @@ latest sink of its group, the leaves on the same tree net, the earliest, if that
 ``GATE_ECO_GAIN`` (1 ps), in up to three passes; the changed cells are legalized with the others
 locked and their nets routed again. The closure round's upsizing acts on the tree buffer above a
 late group and cannot act once that is the largest, as at the group table's capture gate, 40 um
-from its BUFx24. ``make hold-l4`` then runs the hold ECO (``hold_eco.tcl``, variant ``hold``) on the
+from its BUFx24 (run r12c_l4: that gate and one of lane 3 became ICGx6p67DC, and the own check's
+insertion fell from 352.9 to 338.5 ps). ``make hold-l4`` then runs the hold ECO (``hold_eco.tcl``, variant ``hold``) on the
 clock leaf ECO's database, as for ``mcs``; sign-off, the views and the own checks of the derivative
 read that variant. These three stages are off for the released levels. ``make loop-report-l4`` reports the reserve loop at each lane (``loop_report.tcl``,
 ``LOOP_STAGE=4_cts`` on the built tree over every clone of the issue gates), ``make

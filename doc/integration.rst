@@ -8,8 +8,8 @@ edge, and takes returns from the recirculation path on the east edge. It is a ha
 own power grid on M8 and M9. The signals at its ports are defined in the Interface document, and
 this document gives what chip integration needs around them.
 
-The views and the figures below are those of release 1.2's layouts (run r12b, recorded in runs/),
-on the RTL with the mends of Design review, rows 29 to 32. The ports, pin order, outline and supply
+The views and the figures below are those of release 1.2's layouts (run r12b, and run r12c for the
+four-lane derivative, recorded in runs/), on the RTL with the mends of Design review, rows 29 to 32. The ports, pin order, outline and supply
 model are those of the earlier releases.
 
 Views
@@ -302,10 +302,8 @@ from its hold ECO, after the clock leaf ECO and the timing ECO on the closure ro
 committed in handoff/l4, where sign-off compares them with the ones just built, as for the
 delivered block. The integration constraints, netlist, GDS and SPEF at each corner are built the
 same way and are not committed. The figures below are those of the derivative's signed-off
-database for release 1.2 (sign-off run signoff_r12b_l4 and its own checks, recorded in runs/),
-whose views are the committed ones. Its ``clk`` insertion delay is 2.9 ps over the 350 ps of the
-requirements: the 16 capture flops of the group table's read data are clocked through one clock
-gate that their leaf buffer, already the largest, reaches over 40 um (README, open items).
+database for release 1.2 (run r12c_l4, sign-off run signoff_r12c_l4 and its own checks, recorded
+in runs/), whose views are the committed ones.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +323,7 @@ gate that their leaf buffer, already the largest, reaches over 40 um (README, op
      - the same names, edges and order (handoff/l4/mcs_pins.tsv)
    * - ``clk`` insertion delay at SS, skew
      - 333.8 ps, 68.6 ps
-     - 352.9 ps, 69.0 ps; port registers at a mean of 309.2 ps (25.3 ps earlier to 19.6 ps later); ``reg_clk`` 100.5 ps, 18.3 ps
+     - 338.5 ps, 54.7 ps; port registers at a mean of 309.1 ps (25.3 ps earlier to 19.6 ps later); ``reg_clk`` 100.5 ps, 18.3 ps
    * - Power at the workload window, TT
      - 138.4 mW
      - 143.7 mW, of which 116.7 mW in the macros' typical views

@@ -450,9 +450,9 @@ extraction (``make macro-slack``, ``make macro-slack-eco`` and ``make macro-slac
      - +65.3 ps (the same path)
      - ECO of run r12b_eco, on the kit update's extraction
    * - ``mcs_l4``
-     - +420.7 ps (group table bank 1 to a lane's stage-3 bitmap)
-     - +70.9 ps (lane 3's pair flag to a bitmap bank's write data)
-     - hold ECO of run r12b_l4
+     - +424.5 ps (group table bank 1 to a lane's stage-3 bitmap)
+     - +70.8 ps (lane 3's pair flag to a bitmap bank's write data)
+     - hold ECO of run r12c_l4
 
 The paths that the macros launch keep their margin at every level against the 67 to 111 ps by
 which the kit's spread could lengthen a macro read. The paths that a macro captures see only the

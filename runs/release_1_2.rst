@@ -223,7 +223,7 @@ released level in the working build and the derivative in a clone.
   from its leaf buffer, which is already a BUFx24; the gate's output is at 349.0 ps. The timing
   ECO's database gives the same 352.8 ps, so the hold ECO did not cause it. The closure round's
   upsizing of late clock groups cannot act on a group whose buffer is the largest, and the kit
-  update bans the SLVT clock gates. This is open. A study on the final database with its wires as
+  update bans the SLVT clock gates. Run r12c (below) mended it. A study on the final database with its wires as
   they are (the gate's master swapped in a session of its own, nothing written) put the 16 flops
   at 353.3 ps with an ICGx5 and at 342.5 ps with an ICGx6p67DC, which is 2.59 um wide against the
   ICGx4's 1.13 um and so needs legalizing and new wires; the next latest flops are lane 3's at
@@ -243,5 +243,68 @@ PASS, 29 checks, and ``release12_eco`` SIGNOFF PASS, 31 checks, side by side at 
 and ``release12_l4`` on the derivative's build in its clone at the same commit, SIGNOFF PASS, 30
 checks, at 3 threads beside them. Each ``record`` check found the committed figures equal.
 
-Not run on release 1.2: a build from a fresh clone, the further drc draws (``make drc-seeds``,
-``drc-seeds-l4``) and the repeat test of the derivative's rounds.
+The derivative's clock leaf ECO, run r12c
+-----------------------------------------
+
+The derivative's insertion delay of 352.9 ps on run r12b was mended by a stage of its own between
+the timing ECO and the hold ECO (flow/gate_eco.tcl, commit 0b9ffc7, ``make gate-l4``). It reads
+the timing ECO's database and extraction, takes the leaf drivers of every ``clk`` sink later than
+345 ps, latest first, and gives each the master of its leaf list that leaves the latest sink of
+its group (every leaf on the same tree net) the earliest, if that gains at least 1 ps. The
+changed cells are legalized with every other cell locked, and their nets and the scan enable nets
+are routed again. The hold ECO then ran again on its result. Both ran on the kept build of run
+r12b in the derivative's clone (``make gate-eco-round`` and ``make hold-eco-round``, since the
+closure round's digest there already counted the comment change of flow/pnr.mk), at 14 threads.
+
+* ``r12c_l4`` (clock leaf ECO): on the timing ECO's extraction, 32 sinks were later than 345 ps,
+  below two leaf drivers. The group table's capture gate went from ICGx4 to ICGx6p67DC (its
+  group's latest sink from 352.8 to 347.2 ps; ICGx5 gave 353.2 ps, ICGx8DC the same 347.2 ps), and
+  lane 3's stage gate from ICGx5 to ICGx6p67DC (348.7 to 341.1 ps). In a second pass the only sink
+  left over 345 ps was a group table macro's clock pin (347.2 ps) below the macro buffer
+  ``clock_leaf_159``, which a BUFx16f or BUFx24 made later (349.6 and 355.1 ps), so it was left.
+  Legalizing moved the two gates 7.6 um and 1.3 um; 8 net pins and 359 scan enable nets were
+  routed again, to 0 violations, in 22 min with the final views. Hold was -9.5 ps on the input's
+  extraction after the swaps, since the flops behind the gates are clocked earlier.
+* ``r12c_l4`` (hold ECO): -3.5 ps of hold on the clock leaf ECO's extraction, 132 endpoints under
+  the margin, 114 buffers added, routed to 0 violations, 25 min with the final views.
+* Own checks (``make l4-checks``): all pass. Insertion 338.5 ps, skew 54.7 ps over 11,019 sinks,
+  port registers at a mean of 309.1 ps; SLVT 21.2%; 32 chains flushed; four-state simulation 0
+  misses; no banned instance.
+* ``signoff_r12c_l4``: the first run was started before the new views were copied into
+  handoff/l4, its ``rebuilt`` check failed on the three Liberty models (the ``clk`` arcs moved by
+  the earlier clocks, 320.6 against 307.0 ps at SS), and it was stopped. After ``make
+  handoff-update-l4`` the run gave **SIGNOFF PASS**, 29 checks, ``rebuilt`` 5 of 5. Setup +11.7 ps
+  (``func`` at SS), hold +6.2 ps (FF), worst slew 251.0 ps, 75,621 cells placed, power 143.7 mW,
+  drop 2.62% VDD and 2.38% VSS, no drc marker beyond the 18 stock rules on 114 of 567 windows.
+* Macro path slack on its database (``make macro-slack-l4``): launched +424.5 ps, captured
+  +70.8 ps.
+* ``release12c_l4``: ``signoff run signoff/mcs_l4.toml --release -j 8`` in the derivative's clone at
+  commit 12935f3, beside the drc draws: **SIGNOFF PASS**, 30 checks, ``record`` 21 of 21, in 25 min.
+
+The hold ECO of ``mcs`` again
+-----------------------------
+
+The hold ECO of ``mcs`` in run r12b stopped with an error after writing its database, and its
+inputs' digest was written by hand. The stage was run again from the start with the hold ECO
+script of this tree (which differs from the run's only in a comment), on a copy of the closure
+round's results in a build folder of its own (``make hold-eco-round FLOW_BUILD=...``, 14 threads;
+run ``holdcheck_r12b_mcs``). ``scripts/closure_compare.py`` found its ``6_1_fill.odb``,
+``6_final.odb``, ``6_final.v``, ``6_final.spef`` and ``6_final.gds`` equal to those of run r12b,
+so the signed-off database is the one that the stage gives.
+
+Further drc draws
+-----------------
+
+Sign-off's drc runs its deck on a draw of the die's windows. Three further draws ran at each size
+(``signoff run <level>.toml --only drc --seed 1`` to ``3`` at 4 threads, then
+``scripts/drc_windows.py``), each with drc passing and no marker beyond the 18 rules that stock
+blocks break too:
+
+* ``drc_seeds_r12b_eco``, on the ECO block of run r12b: 55, 33 and 22 windows not drawn before,
+  214 of the die's 520 windows (41.2%) with the sign-off run, about 16 min a draw.
+* ``drc_seeds_r12c_l4`` (``make drc-seeds-l4``), on the derivative of run r12c: 66, 49 and 22 new
+  windows, 251 of 567 (44.3%), 16 to 17 min a draw.
+
+The rest of each die has not been run through the deck.
+
+Not run on release 1.2: a build from a fresh clone and the repeat test of the derivative's rounds.

@@ -19,20 +19,27 @@ the RTL before it and passes after it at three and at four lanes, and all twelve
 both lane counts with the workload and latency figures unchanged.
 
 All three levels of the mended RTL are laid out again and signed off with `--record` at the same
-limits (run `r12b`, [runs/release_1_2.rst](runs/release_1_2.rst)): **SIGNOFF PASS** at `mcs` (28
-checks, run `signoff_r12b_mcs`), `mcs_eco` (30 checks, `signoff_r12b_eco`) and `mcs_l4` (29 checks,
-`signoff_r12b_l4`). The layouts ran on the flow inputs of commit 15aa56b with the hold ECO of commit
-f016167 (the flow files of this tree differ from those only in comments, which the stages'
-digests still count, so a kept build redoes its closure rounds once); the committed views in [handoff/](handoff) and [handoff/l4](handoff/l4) and the figures of
-[runs/signoff.csv](runs/signoff.csv) are those runs'. One target is missed: **the derivative's clock
-insertion delay is 352.9 ps against 350 ps** (its own clock tree check fails; see Open).
+limits ([runs/release_1_2.rst](runs/release_1_2.rst)): **SIGNOFF PASS** at `mcs` (28 checks, run
+`signoff_r12b_mcs`), `mcs_eco` (30 checks, `signoff_r12b_eco`) and `mcs_l4` (29 checks,
+`signoff_r12c_l4`), and every target of the requirements is met at all three levels. `mcs` and
+`mcs_eco` are run `r12b`, on the flow inputs of commit 15aa56b with the hold ECO of commit f016167.
+`mcs_l4` is run `r12c`: the clock leaf ECO of commit 0b9ffc7 and the hold ECO again, on the
+timing ECO's database of run `r12b`. The flow files of this tree differ from those of the runs only
+in comments, which the stages' digests still count, so a kept build redoes its closure rounds and
+the stages after them once. The committed views in [handoff/](handoff) and [handoff/l4](handoff/l4) and the figures of
+[runs/signoff.csv](runs/signoff.csv) are those runs'.
 
 Each level now ends with a hold ECO (flow/hold_eco.tcl): the closure round's own route moved some
 hold paths by more than its 5 ps margin (-1.3 ps and -2.2 ps were left at `mcs`, -4.4 ps at
 `mcs_l4`), so a last stage reads the extraction of the routed result, repairs hold with 10 ps of
 margin and routes the changed nets. Sign-off, the own checks, the views and the kit update's ECO
-read its results. No flow step, ECO script or patch of the earlier releases became unneeded; the
-floorplans, constraints and limits are unchanged. The earlier releases (1.0, commit 2742124; the
+read its results. At `mcs_l4` a clock leaf ECO (flow/gate_eco.tcl) comes before it: the 16
+capture flops of the group table's read data were clocked at 352.9 ps, over the 350 ps insertion
+limit, through a clock gate 40 um from a tree buffer that was already the largest, so the stage
+gives each leaf driver whose sinks are later than 345 ps a stronger master of its leaf list. It
+made that gate and one of lane 3 ICGx6p67DC, and insertion fell to 338.5 ps. No flow step, ECO
+script or patch of the earlier releases became unneeded; the floorplans, constraints and limits
+are unchanged. The earlier releases (1.0, commit 2742124; the
 candidate 1.1.1, commit f6bdccc), with the README text of that time, are in
 [runs/earlier_releases.md](runs/earlier_releases.md); they carry the four faults.
 
@@ -54,7 +61,7 @@ The targets are those of the requirements and of the locked limits in [signoff/]
 setup and hold figure rests on the macros' typical views with an assumed 10% derate, which is not a
 figure of the kit, and is an **estimate** (Specification, Memories, which gives the worst setup slack
 of the paths that the macros launch and capture at each level: at least +65.3 ps). Power and drop
-rest on the same views. Figures are from the runs named, all on run `r12b`.
+rest on the same views. Figures are from the runs named: run `r12b` for `mcs` and `mcs_eco`, run `r12c` for `mcs_l4`.
 
 | target | limit | `mcs` (frozen) | `mcs_eco` (delivered) |
 |---|---|---|---|
@@ -75,36 +82,39 @@ rest on the same views. Figures are from the runs named, all on run `r12b`.
 | scan | chains of at most 450 flops | 32 chains of 87 to 344 flops, all flushed | all 32 flushed |
 | power, workload window at TT | no limit | 137.9 mW (estimate) | 138.4 mW (estimate) |
 | static IR drop | 3% per rail | 2.43% VDD, 2.90% VSS | 2.43% VDD, 2.90% VSS |
-| DRC | no class beyond a stock block's | 0 markers beyond the 18 rules that stock blocks break too, on 104 of 520 windows | the same |
+| DRC | no class beyond a stock block's | 0 markers beyond the 18 rules that stock blocks break too, on 104 of 520 windows | the same, and on 214 of 520 windows with three further draws (`drc_seeds_r12b_eco`) |
 | sign-off | SIGNOFF PASS | PASS, 28 checks (`signoff_r12b_mcs`) | PASS, 30 checks (`signoff_r12b_eco`) |
 | release | SIGNOFF PASS with `--release` | PASS, 29 checks (`release12_mcs`) | PASS, 31 checks (`release12_eco`) |
 
 | target | limit | `mcs_l4` |
 |---|---|---|
 | core clock at SS | 1.111 ns, setup uncertainty 35 ps | met (estimate): worst +11.7 ps in `func` |
-| hold, every mode and corner | no violation | met (estimate): worst +8.4 ps at FF |
-| slew at SS | 320 ps | met: worst 252.2 ps |
+| hold, every mode and corner | no violation | met (estimate): worst +6.2 ps at FF |
+| slew at SS | 320 ps | met: worst 251.0 ps |
 | throughput | at least 7,600 copies per 1000 cycles | 7,710 (bench, test=workload) |
 | first copy latency | at most 9 cycles | 8 (bench, test=latency) |
-| cells | ceiling 100,000 | 75,921 synthesized, 75,675 standard cells placed (11,076 scan flops) |
+| cells | ceiling 100,000 | 75,921 synthesized, 75,621 standard cells placed (11,076 scan flops) |
 | function | bench, coverage 90%, mutants 85% and 70% | 12 runs, lines 99.3%, branches 98.6%, mutants 27 of 30 and 16 of 20 |
 | outline | at most 54,500 um2, 1.3 tall to 1 wide | 204.39 x 265.68 um (54,302 um2) |
-| clock insertion, SS | 350 ps | **missed: 352.9 ps** (own check, `signoff_r12b_l4`) |
-| clock skew, SS | 80 ps | 69.0 ps over 11,019 sinks |
-| SLVT share | at most 28% | 21.1% |
+| clock insertion, SS | 350 ps | 338.5 ps (own check on the database of `signoff_r12c_l4`) |
+| clock skew, SS | 80 ps | 54.7 ps over 11,019 sinks |
+| SLVT share | at most 28% | 21.2% |
 | banned cells of the kit update | none | none (0 found) |
 | scan | chains of at most 450 flops | 32 chains of 87 to 366 flops, all flushed |
 | power, workload window at TT | no limit | 143.7 mW (estimate) |
 | static IR drop | 3% per rail | 2.62% VDD, 2.38% VSS |
-| DRC | no class beyond a stock block's | 0 markers beyond the 18 rules that stock blocks break too, on 114 of 567 windows |
-| sign-off | SIGNOFF PASS | PASS, 29 checks, `rebuilt` 5 of 5 (`signoff_r12b_l4`) |
-| release | SIGNOFF PASS with `--release` | PASS, 30 checks (`release12_l4`) |
+| DRC | no class beyond a stock block's | 0 markers beyond the 18 rules that stock blocks break too, on 114 of 567 windows, and on 251 with three further draws (`drc_seeds_r12c_l4`) |
+| sign-off | SIGNOFF PASS | PASS, 29 checks, `rebuilt` 5 of 5 (`signoff_r12c_l4`) |
+| release | SIGNOFF PASS with `--release` | PASS, 30 checks (`release12c_l4`) |
 
 ## Closed and open
 
 Closed in this tree: the four mends with their tests, failing before and passing after at both
-lane counts; the three layouts of the mended RTL with SIGNOFF PASS and every own check of `mcs` and
-`mcs_eco` passing; the hold ECO as each level's last stage; the macros' path slack at each level;
+lane counts; the three layouts of the mended RTL with SIGNOFF PASS and every own check passing at
+all three levels; the hold ECO as each level's last stage; the derivative's clock leaf ECO, which
+brought its insertion delay from 352.9 to 338.5 ps; the hold ECO of `mcs` run again from the
+start on a copy of the closure round's results, with its database, netlist, extraction and GDS
+equal to those of run r12b (run `holdcheck_r12b_mcs`); the macros' path slack at each level;
 the setup, hold and power figures marked as estimates on an assumed macro derate; the flow's
 re-dating of a build's results in their own order, so that a stage left from a stopped run behind
 a redone stage is redone.
@@ -123,23 +133,9 @@ layout builds), and from a fresh clone of 07bb697 (the views and figures of rele
 856 s on an otherwise idle machine (run `ci_07bb697`).
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
-- **`mcs_l4` clock insertion delay, 352.9 ps against 350 ps.** Sign-off passes; the project's
-  clock tree check fails. The latest sinks are the 16 capture flops of the group table's read
-  data, clocked through one clock gate (ICGx4, LVT) 40 um from its leaf buffer, which is already
-  the largest buffer; the timing ECO's database shows the same 352.8 ps, so the hold ECO did not
-  cause it. The closure round's upsizing of late clock groups cannot act on such a group, and the
-  kit update bans the SLVT clock gates. No fix has been laid out yet. A study on the final
-  database, with its wires as they are, put those flops at 342.5 ps with the gate as an
-  ICGx6p67DC (2.59 um wide against 1.13 um, so it needs legalizing and its nets routed again),
-  and at 353.3 ps as an ICGx5; the next latest flops are at 348.7 ps.
-- Builds of release 1.2 from a fresh clone, the further drc draws and the repeat test of the
-  derivative's rounds have not run. `signoff run --release` passed at `mcs` and `mcs_eco` on the
-  working build (runs `release12_mcs`, `release12_eco`, at 98253cf) and at `mcs_l4` in its build's clone
-  (`release12_l4`, 30 checks).
-- The hold ECO's run at `mcs` in run r12b stopped with an error after writing its database,
-  because its script was edited during the run; its inputs' digest was written by hand
-  ([runs/release_1_2.rst](runs/release_1_2.rst)). A clean build runs the stage from the start and
-  has not yet been done.
+- Builds of release 1.2 from a fresh clone and the repeat test of the derivative's rounds have
+  not run; the clock leaf ECO has run only on the kept build of run r12b, not in a whole
+  `make signoff-l4` from a clean checkout.
 - The parity hold test catches the deadlock only with some random sequences (seed 18 in the run
   list stops the unmended block at both lane counts), and the Murphi model of the reserve pipeline
   cannot show that deadlock ([runs/release_1_2.rst](runs/release_1_2.rst)).
@@ -159,7 +155,10 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
   placed block with a rebuilt gate has been through the ECO's repair and routing or sign-off's
   equivalence ([runs/eco.rst](runs/eco.rst)).
 - Sign-off's drc runs its deck on a draw of the die's windows (104 of 520 at `mcs`, 114 of 567 at
-  `mcs_l4`); the further draws have not run on release 1.2.
+  `mcs_l4`). With the three further draws of `make drc-seeds` and `make drc-seeds-l4`, each with
+  no marker beyond the stock rules, 214 of 520 windows of the ECO block and 251 of 567 of the
+  derivative have been checked (runs `drc_seeds_r12b_eco`, `drc_seeds_r12c_l4`); the rest of the
+  die has not.
 
 ## Tools
 
@@ -189,11 +188,11 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 | `make handoff` | the integration views of the ECO block under `build/handoff` (`make handoff-update` copies the committed ones) |
 | `make layout-picture` | the picture of a routed database (`HANDOFF_ODB`, by default the ECO's, into `LAYOUT_PICTURE`, by default runs/layout_eco.png) |
 | `make sim-l4`, `make synth-l4`, `make floorplan-l4`, `make place-l4`, `make cts-l4`, `make route-l4` | the four-lane bench and flow stages, under `build/bench_l4` and `build/flow_l4` |
-| `make closure-l4`, `make vt-l4`, `make hold-l4` | the derivative's closure round, which also moves its macro clock buffers beside supply stacks and splits the loads of nets whose wire nears the slew limit, its timing ECO by threshold voltage, and the hold ECO on that, which sign-off reads |
+| `make closure-l4`, `make vt-l4`, `make gate-l4`, `make hold-l4` | the derivative's closure round, which also moves its macro clock buffers beside supply stacks and splits the loads of nets whose wire nears the slew limit, its timing ECO by threshold voltage, its clock leaf ECO, which gives late leaf drivers of the clock tree stronger masters, and the hold ECO on that, which sign-off reads |
 | `make place-report-l4`, `make loop-report-l4`, `make drop-l4`, `make check-floorplan-l4` | the derivative's placement report, reserve loop slack, static drop before routing (`DROP_STAGE=4_cts` and `LOOP_STAGE=4_cts` after the tree; `make drop-place` for the released block) and floorplan check |
 | `make handoff-l4`, `make handoff-update-l4` | the derivative's views under `build/handoff_l4`, and the copy of the committed ones to [handoff/l4](handoff/l4) |
 | `make l4-checks`, `make drc-seeds-l4` | the own checks on the derivative's final database, and further drc draws on its GDS |
-| `make signoff-l4` | the derivative from a clean checkout in one invocation: flow to GDS, closure round, timing ECO, hold ECO, hand-off views, the whole sign-off run with `--record`, own checks and drc draws |
+| `make signoff-l4` | the derivative from a clean checkout in one invocation: flow to GDS, closure round, timing ECO, clock leaf ECO, hold ECO, hand-off views, the whole sign-off run with `--record`, own checks and drc draws |
 | `make final-l4` | the derivative's routed database before its closure round, the round's input |
 | `make repeat-l4 REPEAT=name` | the repeat test: the derivative's closure round and timing ECO again from the build's routed input, in variants `closure_name` and `vt_name`, with the round's state written after each step (`make repeat-round REPEAT=name` does the round of the level that `FLOW_BUILD` holds) |
 | `scripts/closure_compare.py A B` | compares two rounds' results folders: names the first step whose state differs, then compares the final database, netlist, extraction and GDS; exit 0 only when all are equal |
