@@ -129,8 +129,10 @@ ECO stage with its own checks; the own checks and their bad cases.
 CI: `make ci` runs in five parts side by side (flow/ci.mk): the flow of each size through
 placement with its early sign-off, the function checks of each size and the self-tests. `.ci/run`
 in a fresh clone of f259e5c with an empty `HOME` passed in 1,370 s (run `ci_f259e5c`, beside two
-layout builds), and from a fresh clone of 07bb697 (the views and figures of release 1.2) in
-856 s on an otherwise idle machine (run `ci_07bb697`).
+layout builds), from a fresh clone of 07bb697 (the views and figures of release 1.2) in
+856 s on an otherwise idle machine (run `ci_07bb697`), and from a fresh clone of 6c93716 (with the
+clock leaf ECO and the derivative's views of run r12c) in 1,020 s beside a layout run
+(run `ci_6c93716`).
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
 - Builds of release 1.2 from a fresh clone and the repeat test of the derivative's rounds have
