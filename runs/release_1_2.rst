@@ -307,4 +307,17 @@ blocks break too:
 
 The rest of each die has not been run through the deck.
 
-Not run on release 1.2: a build from a fresh clone and the repeat test of the derivative's rounds.
+The derivative's rounds again
+-----------------------------
+
+On the derivative's kept build, ``make repeat-l4 REPEAT=r12c`` ran the closure round and the
+timing ECO again from the routed input, in variants ``closure_r12c`` and ``vt_r12c`` (run
+``repeat_r12c_l4``, 31 min at 14 threads, beside CI). ``scripts/closure_compare.py`` found every
+step of the round (00_loaded to 09_detailed_route) and the final database, netlist, extraction
+and GDS of both stages equal to those of the build. The clock leaf ECO and the hold ECO then ran
+again on a copy of the timing ECO's results in a build folder of their own (``make
+gate-eco-round`` and ``make hold-eco-round`` with ``FLOW_BUILD`` set, run ``gatecheck_r12c_l4``,
+44 min), with the same two swaps, and their final database, netlist, extraction and GDS were equal
+to those of run r12c.
+
+Not run on release 1.2: a build from a fresh clone.

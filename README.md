@@ -114,7 +114,8 @@ lane counts; the three layouts of the mended RTL with SIGNOFF PASS and every own
 all three levels; the hold ECO as each level's last stage; the derivative's clock leaf ECO, which
 brought its insertion delay from 352.9 to 338.5 ps; the hold ECO of `mcs` run again from the
 start on a copy of the closure round's results, with its database, netlist, extraction and GDS
-equal to those of run r12b (run `holdcheck_r12b_mcs`); the macros' path slack at each level;
+equal to those of run r12b (run `holdcheck_r12b_mcs`); the derivative's four stages after its
+routing run again with equal results (runs `repeat_r12c_l4`, `gatecheck_r12c_l4`); the macros' path slack at each level;
 the setup, hold and power figures marked as estimates on an assumed macro derate; the flow's
 re-dating of a build's results in their own order, so that a stage left from a stopped run behind
 a redone stage is redone.
@@ -135,9 +136,11 @@ clock leaf ECO and the derivative's views of run r12c) in 1,020 s beside a layou
 (run `ci_6c93716`).
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
-- Builds of release 1.2 from a fresh clone and the repeat test of the derivative's rounds have
-  not run; the clock leaf ECO has run only on the kept build of run r12b, not in a whole
-  `make signoff-l4` from a clean checkout.
+- Builds of release 1.2 from a fresh clone have not run, and the clock leaf ECO has not run in
+  a whole `make signoff-l4` from a clean checkout. On the kept build, the derivative's stages
+  after its routing (closure round, timing ECO, clock leaf ECO, hold ECO) ran again from the
+  same inputs, and each gave the same database, netlist, extraction and GDS as the signed-off
+  one (runs `repeat_r12c_l4`, `gatecheck_r12c_l4`).
 - The parity hold test catches the deadlock only with some random sequences (seed 18 in the run
   list stops the unmended block at both lane counts), and the Murphi model of the reserve pipeline
   cannot show that deadlock ([runs/release_1_2.rst](runs/release_1_2.rst)).
