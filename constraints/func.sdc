@@ -81,8 +81,9 @@ set_output_delay {*}$register_arrival -min 0 $register_outputs
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 
-# Each reset asserts asynchronously and is released through a two-flop
-# synchronizer, so it is bounded to one core period and has no hold check.
+# Each reset pin reaches only the first flop of its synchronizer, which
+# samples it on its own clock, so it is bounded to one core period and has no
+# hold check.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

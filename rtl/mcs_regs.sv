@@ -56,10 +56,12 @@ module mcs_regs (
 
   // handshake
   assign capture = reg_req & !request_q & !ack_q;
-  // Accesses start and finish only while accept_enable is high. It falls as
-  // soon as reg_rst_n does, two cycles before port_enable, so a request
-  // raised inside the reset never reaches the core. The read data is loaded
-  // only as an access finishes, so an abandoned access leaves reg_rdata.
+  // Accesses start and finish only while accept_enable is high. It is the
+  // reset synchronizer's first flop, so the last edge at which an access can
+  // start or finish is the first after reg_rst_n falls, one edge before
+  // port_enable falls, and an acknowledge that finish raises there is still
+  // seen. The read data is loaded only as an access finishes, so an
+  // abandoned access leaves reg_rdata.
   assign start = capture & !acknowledge_sync & accept_enable;
   assign finish = request_q & acknowledge_sync & accept_enable;
 

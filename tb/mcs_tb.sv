@@ -507,8 +507,9 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
   bit read_data_known = 1'b0;
 
   always @(posedge reg_clk) begin
-    // an acknowledge already high when reg_rst_n falls is still seen at the next edge
-    if (!reg_rst_n && reg_reset_edges < 1)
+    // an access can still complete at the first edge after reg_rst_n falls, so an
+    // acknowledge is still seen at the first two
+    if (!reg_rst_n && reg_reset_edges < 2)
       reg_reset_edges++;
     else if (!reg_rst_n && reg_ack)
       fail("reg_ack high while reg_rst_n is low");
