@@ -4,8 +4,9 @@ Own checks
 The sign-off command judges the bench, equivalence, crossings, timing, layout and power of the
 block. Four short scripts in scripts/ measure the targets that it does not: a four-state
 simulation after reset, the SLVT share of cells, the insertion delay and skew of the core clock
-tree, and a shift through every scan chain. They are run from the repository root through the make
-targets in flow/own_checks.mk, and their outputs go to build/checks/own/.
+tree, and a shift through every scan chain. A fifth, flow/reset_reach.tcl, lists what each reset
+pin reaches within a cycle. They are run from the repository root through the make targets in
+flow/own_checks.mk, and their outputs go to build/checks/own/.
 
 Each script prints what it read and then one line per result, starting with PASS or FAIL. It exits
 with 1 on any miss, and also when an input is missing, a line of its input or of the tool's output
@@ -35,6 +36,10 @@ cannot be parsed, or a tool stops with an error. A check that cannot run therefo
      - A pattern shifts through every chain in exactly its length
      - Every chain
      - ``scan-flush``
+   * - reset_reach.tcl
+     - Flops and clock gates that a reset pin reaches within a cycle, in functional mode
+     - Only the synchronizer's first flop
+     - ``reset-reach``, ``reset-reach-synth``, ``reset-reach-synth-l4``
 
 Make variables choose the inputs. ``FINAL_ODB`` defaults to the routed database in the flow's
 results folder. The clock tree is measured on ``CLOCK_ODB``, by default the same database, with
@@ -67,6 +72,32 @@ copy transferred, so that a block that does nothing cannot pass.
 
 The option ``--patch FILE`` applies a patch to copies of the RTL files that it names, under
 build/, and simulates those copies in their place.
+
+Reset reach
+-----------
+
+Either reset may fall at any point of a cycle (Interface, Resets). A flop or a clock gate enable
+that a reset pin reaches through logic within a cycle can take the fall at an edge while a
+neighbour that takes part in the same decision sees it only after the edge, or go metastable, so
+in functional mode each pin may reach only the first flop of its own synchronizer
+(Specification, Clocks and resets). flow/reset_reach.tcl, run by OpenSTA (``sta``), reads a
+gate-level netlist with the slow Liberty of the stock kit and the macros' views, creates ``clk``
+at 1.111 ns and ``reg_clk`` at 10 ns as asynchronous clocks, holds ``test_mode`` and ``scan_en``
+at 0, and puts each reset pin at its clock's edge. It then finds every endpoint of a path from each
+pin, through logic and through the asynchronous set and clear arcs of flops alike, constrained
+or not, and writes one line for each to reset_reach.tsv. It fails on any endpoint that is not a
+flop named ``u_reset_sync.sample_q`` of a synchronizer, on a pin that reaches nothing, and on a
+netlist that does not link or a port that is missing. For each synchronizer flop found it also
+prints the worst slack of the paths that the flop launches, which is the time that its output has
+to settle after an edge that meets the fall; that figure judges nothing, since sign-off times
+those paths. With ``REACH_SPEF`` the parasitics are read and the clocks propagated.
+
+``make reset-reach`` runs it on the level's final netlist with its extraction (one of the own
+checks), ``make reset-reach-synth`` and ``make reset-reach-synth-l4`` on the synthesized netlist
+of each size, in CI. ``make reset-reach-selftest``, also in CI, runs it on three netlists in
+tests/cases/: reset_reach_good.v must pass; reset_reach_clear.v, where the load enable comes from
+a flop that the pin clears at once, and reset_reach_direct.v, where the pin gates a load enable
+straight, must fail.
 
 SLVT share
 ----------

@@ -24,14 +24,14 @@ CI_CHECKS = $(MAKE) --no-print-directory -k -j -O
 
 ci-flow:
 	$(MAKE) --no-print-directory place-database
-	$(CI_CHECKS) -o synth -o place ci-early ci-early-eco check-floorplan check-lanes-selftest
+	$(CI_CHECKS) -o synth -o place ci-early ci-early-eco check-floorplan check-lanes-selftest reset-reach-synth
 
 ci-flow-l4: kit l4-settings
 	$(L4) place-database
-	$(CI_CHECKS) -o place-l4 ci-early-l4 check-floorplan-l4
+	$(CI_CHECKS) -o place-l4 ci-early-l4 check-floorplan-l4 reset-reach-synth-l4
 
-# the own checks' bad cases, which need no placement
-ci-selftest: check-floorplan-selftest eco-selftest eco-swap
+# the own checks' bad cases, which need no placement, and the reset reach check's cases
+ci-selftest: check-floorplan-selftest eco-selftest eco-swap reset-reach-selftest
 
 ci-function:
 	signoff run signoff/mcs.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_function

@@ -6,9 +6,64 @@ FINAL_ODB ?= $(OWN_RESULTS)/6_final.odb
 OWN_DESIGN ?= design.json
 OWN_KIT ?=
 
-.PHONY: own-checks xcheck xcheck-netlist slvt-share clock-tree scan-flush own-checks-selftest
+.PHONY: own-checks xcheck xcheck-netlist slvt-share clock-tree scan-flush own-checks-selftest \
+	reset-reach reset-reach-synth reset-reach-synth-l4 reset-reach-selftest
 
-own-checks: xcheck xcheck-netlist slvt-share clock-tree scan-flush
+own-checks: xcheck xcheck-netlist slvt-share clock-tree scan-flush reset-reach
+
+# Reset reach (flow/reset_reach.tcl, run by OpenSTA): in functional mode each
+# reset pin may reach, within a cycle of its clock, only the first flop of its
+# own synchronizer, through logic and through the asynchronous set and clear
+# of flops alike. The stock Liberty serves every level, since the kit update
+# and the ECO add no master. The report lists every endpoint that was found.
+RESET_REACH_PORTS = rst_n:clk:1111 reg_rst_n:reg_clk:10000
+RESET_REACH_STOCK = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RESET_REACH_LIBS = $(foreach vt,$(KIT_FLAVOURS),$(addprefix $(RESET_REACH_STOCK)/asap7sc7p5t_, \
+	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
+	$(foreach cell,fakeram_256x128 fakeregfile_128x64 fakeram7_256x34,$(RESET_REACH_STOCK)/$(cell).lib)
+# netlist, top, reset:clock:period items, report, parasitics if any; the log
+# beside the report
+reset_reach = report=$(4); log=$${report%.tsv}.log; mkdir -p $$(dirname $$report) && \
+	REACH_NETLIST=$(1) REACH_TOP=$(2) REACH_PORTS='$(3)' REACH_REPORT=$$report REACH_LIBS='$(RESET_REACH_LIBS)' REACH_SPEF=$(5) \
+	sta -no_splash -exit flow/reset_reach.tcl > $$log 2>&1; \
+	status=$$?; grep -E '^(rst_n|reg_rst_n|RESET REACH)' $$log; \
+	grep -q '^RESET REACH PASS' $$log && [ $$status -eq 0 ]
+
+# the level's final netlist, with its scan chains
+reset-reach:
+	@test -e $(OWN_RESULTS)/6_final.v || { echo "no final netlist $(OWN_RESULTS)/6_final.v"; exit 1; }
+	@$(call reset_reach,$(OWN_RESULTS)/6_final.v,mcs,$(RESET_REACH_PORTS),$(OWN_CHECKS)/reset_reach/reset_reach.tsv,$(wildcard $(OWN_RESULTS)/6_final.spef))
+
+# the synthesized netlist of each size, in CI
+reset-reach-synth:
+	@test -e $(FLOW_OUT)/1_2_yosys.v || { echo "no synthesized netlist $(FLOW_OUT)/1_2_yosys.v: make synth first"; exit 1; }
+	@$(call reset_reach,$(FLOW_OUT)/1_2_yosys.v,mcs,$(RESET_REACH_PORTS),$(BUILD)/checks/reset_reach_synth/reset_reach.tsv)
+
+reset-reach-synth-l4:
+	@test -e $(L4_RESULTS)/1_2_yosys.v || { echo "no synthesized netlist $(L4_RESULTS)/1_2_yosys.v: make synth-l4 first"; exit 1; }
+	@$(call reset_reach,$(L4_RESULTS)/1_2_yosys.v,mcs,$(RESET_REACH_PORTS),$(BUILD)/checks/reset_reach_synth_l4/reset_reach.tsv)
+
+# Its cases: the good one must pass; a reset that reaches a data flop and a
+# clock gate enable through a flop that it clears at once, and one that gates
+# a load enable straight, must each fail.
+RESET_REACH_CASES = good:0 clear:1 direct:1
+reset-reach-selftest:
+	@failed=0; \
+	for item in $(RESET_REACH_CASES); do \
+	  case=$${item%%:*}; expected=$${item##*:}; \
+	  ( $(call reset_reach,tests/cases/reset_reach_$$case.v,reach_case,rst_n:clk:1111,$(BUILD)/checks/reset_reach_$$case/reset_reach.tsv) ) > /dev/null; \
+	  status=$$?; \
+	  verdict=$$(grep -E '^RESET REACH (PASS|FAIL)' $(BUILD)/checks/reset_reach_$$case/reset_reach.log | cut -c1-16); \
+	  if [ $$expected -eq 0 ] && [ $$status -eq 0 ] && [ "$$verdict" = "RESET REACH PASS" ]; then \
+	    echo "PASS reset_reach_$$case: passes, as it must"; \
+	  elif [ $$expected -eq 1 ] && [ $$status -ne 0 ] && [ "$$verdict" = "RESET REACH FAIL" ]; then \
+	    echo "PASS reset_reach_$$case: fails, as it must"; \
+	  else \
+	    echo "FAIL reset_reach_$$case: '$$verdict' (exit $$status), see $(BUILD)/checks/reset_reach_$$case"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 xcheck:
 	python3 scripts/xcheck.py --design $(OWN_DESIGN) --out $(OWN_CHECKS)/xcheck
