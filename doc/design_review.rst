@@ -8,8 +8,9 @@ now in the specification, and the test or run that covers it. Bench runs are nam
 that a review of the RTL found. Rows 19 to 23 come from a second review of the plan, whose cases
 were then run against the design as built. Rows 24 to 28 come from a review of the four-lane
 derivative ``mcs_l4`` against the requirements, the plan and the released block. Rows 29 to 32
-are faults of the RTL shown at the block's ports with legal input after release 1.1.1, each mended
-at its cause and laid out again at all three levels.
+are faults of the RTL shown at the block's ports with legal input after release 1.1.1, and row 33
+one shown after release 1.2 by a gate-level simulation with cell delays; each was mended at its cause
+and laid out again at all three levels.
 
 .. list-table::
    :header-rows: 1
@@ -313,3 +314,22 @@ at its cause and laid out again at all three levels.
      - Read data is taken only as an access finishes, which ``accept_enable`` gates.
      - ``test=reg_reset``, whose run ends with 40 register resets during reads and writes, with
        ``reg_rdata`` held to change only with ``reg_ack``.
+   * - 33
+     - ``accept_enable`` came from a pair of flops that the reset pin cleared at once, at any point
+       of the cycle, and it reached the load enables of all 16 egress queues (their valid flops,
+       head, filled flags and output register gate) and the register port's ``request_q``,
+       ``ack_q`` and read-data gate, at different delays from the pin. A fall just before an edge
+       could reach some of one decision's endpoints before the edge and the others after it: a
+       copy stayed in the output register with valid high and transferred twice, or ``reg_ack``
+       came with the previous read's data.
+     - serious
+     - Each reset pin reaches only the first flop of its synchronizer, ``sample_q``, which is
+       ``accept_enable`` (Specification, Clocks and resets). A load, start or finish can still
+       take place at the first edge after the fall, and the ports close at the second as before
+       (Interface, Resets). A request raised between the fall and that edge can therefore start
+       there, as one raised just before the fall would; every later one is kept out (row 18).
+     - The reset reach check (``make reset-reach``, ``make reset-reach-synth``), which lists every
+       flop and clock gate that a reset pin reaches within a cycle in functional mode and fails
+       on any but the synchronizer's first flop: 362 endpoints on the synthesized netlist of
+       release 1.2, one for each reset on the mended block. ``test=core_reset`` and
+       ``test=reg_reset`` for the behaviour at the ports.

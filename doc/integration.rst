@@ -202,8 +202,8 @@ The block has 32 scan chains, with ``scan_in[31:0]`` and ``scan_out[31:0]``, no 
 450 flops. ``scan_en`` selects shift and is the test enable of every clock gate. ``test_mode`` takes
 each reset straight from its pin. Both must be held low in functional operation. Each chain holds
 flops of one clock only, so the chains on ``reg_clk`` must be shifted with ``reg_clk`` and the others
-with ``clk``. The reset synchronizers, the two flops that sample each reset pin and the pair that
-each pin clears, are the only flops outside the chains.
+with ``clk``. The reset synchronizers, the two flops that sample each reset pin, are the only flops
+outside the chains.
 
 Recirculation path
 ------------------

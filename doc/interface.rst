@@ -546,7 +546,11 @@ edge of its clock, during a reset as at any other time.
 
 A transfer can still take place at the first two rising edges of ``clk`` after ``rst_n`` falls.
 From the third edge on, every ``ing<i>_ready``, ``ret_ready`` and ``egr<j>_valid`` is low while
-``rst_n`` is low, so no valid/ready port transfers. A reset of the core alone does the following:
+``rst_n`` is low, so no valid/ready port transfers. Every decision at an edge is taken from the
+value that ``rst_n`` had at an earlier edge, so a fall at any point of the cycle gives one outcome
+at each port: a copy that is taken is never offered again, and one that the block loads for an
+egress port at the first edge is offered until the second. A reset of the core alone does the
+following:
 
 * Descriptors, returns and copies in the block are discarded, including those accepted at the two
   edges after ``rst_n`` falls and a copy that is being offered at an egress port.
@@ -571,16 +575,20 @@ After ``rst_n`` rises, the ready outputs rise within 8 ``clk`` cycles. A descrip
 offered in the first cycle after the release is held off by its ready and accepted once ready is
 high. It is never lost, provided its valid stays high.
 
-No access starts or completes once ``reg_rst_n`` is low. An acknowledge that was already high
-when ``reg_rst_n`` fell stays high until the next rising edge of ``reg_clk``, so that access
-completes, and after that edge ``reg_ack`` is low while ``reg_rst_n`` is low. A reset of the
-register port alone does the following:
+An access can still start or complete at the first rising edge of ``reg_clk`` after
+``reg_rst_n`` falls, and one that completes there has ``reg_ack`` high, with its own data on
+``reg_rdata``, until the second edge. An acknowledge that was already high when ``reg_rst_n``
+fell stays high until the first edge. From the second edge on no access starts or completes, and
+``reg_ack`` is low while ``reg_rst_n`` is low. A reset of the register port alone does the
+following:
 
 * The core, its configuration, counters and group table are unchanged, and traffic goes on.
 * An access in progress is abandoned without an acknowledge. A write in progress has been
   performed once or not at all.
-* A request raised while ``reg_rst_n`` is low is not taken. If ``reg_req`` is still high after the
-  release, the access starts then and is performed once.
+* A request raised while ``reg_rst_n`` is low is not taken, except that one raised before the
+  first rising edge after the fall can start at that edge, as one raised just before the fall
+  would, and is then an access in progress. If ``reg_req`` is still high after the release, the
+  access starts then and is performed once.
 * An access whose ``reg_req`` is high in the first ``reg_clk`` cycle after the release is taken as
   a new access. Its acknowledge can be delayed by a few cycles while the crossing of the abandoned
   access settles, and it is never lost.

@@ -591,9 +591,9 @@ its acknowledge when it sees the request low. ``mcs_regs`` takes no new access u
 acknowledge low. The held data are only sampled while the synchronized request is high, which is
 the qualification that makes the crossing safe. Every path between the domains is bounded to one
 core period. ``mcs_regs`` starts and completes an access only while ``accept_enable`` of its reset
-synchronizer is high (see Clocks and resets), so a request is never raised while ``reg_rst_n`` is
-low, and one held through the release is raised once the units of the register domain leave
-reset.
+synchronizer is high (see Clocks and resets), so no request is raised after the first edge at
+which ``reg_rst_n`` is seen low, and one held through the release is raised once the units of the
+register domain leave reset.
 
 All configuration and every counter live in ``mcs_control`` in the core domain, so one copy of each
 exists and core events are counted in the cycle they happen. Up to five malformed events, four
@@ -613,12 +613,19 @@ handshakes only just after a clock edge, so a neighbour that keeps running throu
 samples them like any other registered output. A transfer at the two edges before ``port_enable``
 falls meets units that are not yet in reset, and is treated like one just before the reset.
 
-``mcs_reset_sync`` also has a pair of flops that the pin clears at once and releases on the second
-edge, whose output is ``accept_enable``. ``mcs_regs`` starts and completes accesses, and takes
-read data, only while it is high, so that a request raised after ``reg_rst_n`` falls never reaches
-the core and an abandoned access leaves ``reg_rdata`` as it was. The egress queues load their
-output registers only while the core's ``accept_enable`` is high, so every copy loaded is offered
-before ``port_enable`` falls. It drives no port.
+The pin reaches nothing but the first of the two flops, ``sample_q``, in functional mode, so
+every flop and clock gate of a domain takes its decision at an edge from flop outputs that are
+settled at that edge. The output of ``sample_q`` is ``accept_enable``, which falls one edge before
+``port_enable``. ``mcs_regs`` starts and completes accesses, and takes read data, only while it is
+high, so that an access either completes at the first edge after ``reg_rst_n`` falls, with its
+acknowledge and its own data, or is abandoned and leaves ``reg_rdata`` as it was. The egress
+queues load their output registers only while the core's ``accept_enable`` is high, so every copy
+loaded is offered before ``port_enable`` falls, and its valid flop, head, filled flags and output
+register all take the load or all leave it. ``accept_enable`` drives no port. The paths that
+``sample_q`` launches are timed in one cycle of its clock, and their slack is the time that it has
+to settle after an edge that meets the fall of the pin; a second flop in front of it would add a
+cycle to the reset at every port. The reset reach check (Own checks) lists every flop and clock
+gate that each pin reaches within a cycle and fails on any but ``sample_q``.
 
 A registered copy, ``reset``, goes to every unit, and every unit adds exactly one more register
 stage before its flops, so all units of a domain enter reset two cycles after the ports close and
@@ -648,9 +655,9 @@ Scan and test mode
 ------------------
 
 Every flop is a scan flop except the reset synchronizers: the two flops that sample each reset
-pin and the pair that each pin clears. They stay off the chains so that no chain
-ends on a synchronizer's first stage and the tester's shift never disturbs a reset. Scan flops in ASAP7 have no asynchronous reset, which is why every other flop uses the
-synchronous reset above. The flops are stitched after placement into 32 chains of at most 450
+pin. They stay off the chains so that no chain ends on a synchronizer's first stage and the
+tester's shift never disturbs a reset. Scan flops in ASAP7 have no asynchronous reset, which is why no flop of the block has one
+and every flop that is reset uses the synchronous reset above. The flops are stitched after placement into 32 chains of at most 450
 flops each, and a chain holds flops of one clock only. With ``test_mode`` high, each synchronizer
 output is replaced by its reset pin so that the tester controls every reset. ``scan_en`` is the
 test enable of every clock gate, so all gated flops shift. In the shift mode both clocks run at

@@ -1381,6 +1381,29 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
       previous_return_handle = ret_desc[27:19];
     end
 
+  // Every row address bit of every bank of the group table, for lookups: in each bank, row 0 and
+  // the eight rows that differ from it in one bit each hold bitmaps of different pipelines, and
+  // one descriptor looks up each of the 72 groups, so a lookup whose row bit is stuck or swapped
+  // delivers another group's copy. Each bitmap names one of pipelines 0 to 3, so each group
+  // takes one data word and its command.
+  task automatic run_table_rows();
+    int groups [$];
+    longint start_copies;
+    for (int rank = 0; rank <= 8; rank++)
+      for (int bank = 0; bank < 8; bank++) begin
+        int group = group_number(8 * rank + bank);
+        int pipeline = rank == 0 ? 0 : 1 + (rank + bank) % 3;
+        program_group(group, bitmap_of(16'(1 << pipeline)));
+        groups.push_back(group);
+      end
+    start_copies = copies_total;
+    foreach (groups[k])
+      offer(k % 4, descriptor_for(groups[k]));
+    wait_idle();
+    if (copies_total - start_copies != groups.size())
+      fail($sformatf("table rows: %0d copies for %0d descriptors of fanout 1", copies_total - start_copies, groups.size()));
+  endtask
+
   task automatic run_halves();
     set_config(2, 1'b1);
     add_groups('{4, 5, 6, 7, 9, 12, 14, 16});
@@ -2428,7 +2451,11 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
       "threshold": run_threshold();
       "halves": run_halves();
       "duplicates": run_duplicates();
-      "drops": run_drops();
+      "drops": begin
+        run_drops();
+        next_test();
+        run_table_rows();
+      end
       "registers": begin
         run_registers();
         next_test();
@@ -2450,6 +2477,7 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
       "reset_response": run_reset_response();
       "reg_abandon": run_reg_abandon();
       "parity_hold": run_parity_hold();
+      "table_rows": run_table_rows();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     final_checks();
