@@ -16,7 +16,7 @@ set plain {}
 set kept 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {u_reset_sync[./](sample_q|enable_q)} [$inst getName]]} {
+  if {[regexp {u_reset_sync[./](g_fall[./]|g_rise[./])?(sample_q|accept_q|enable_q)} [$inst getName]]} {
     # reset synchronizers stay off the chains
     incr kept
   } elseif {[regexp {^DFFHQNx[123]_ASAP7_75t_(L|R|SL)$} $master]} {

@@ -82,9 +82,9 @@ module mcs_egress_queue #(
   // egress_ready arrives late, so it only reaches the load enable, the head and the valid flop
   assign taken = output_valid & port_enable & egress_ready;
 
-  // Load only while accept_enable is high. It is the reset synchronizer's first flop, which falls
-  // one edge before port_enable, so every copy that reaches the output register is offered before
-  // the port closes.
+  // Load only while accept_enable is high. It is the second flop of the reset synchronizer, which
+  // falls one edge before port_enable, so every copy that reaches the output register is offered
+  // before the port closes.
   assign load = head_filled & accept_enable & ~reset_q & (~output_valid | taken);
   assign slot_release = load;
 

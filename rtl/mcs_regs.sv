@@ -35,7 +35,7 @@ module mcs_regs (
   logic        response_clk;
 
   // reset and crossing
-  mcs_reset_sync u_reset_sync (
+  mcs_reset_sync #(.ACCEPT_ON_FALL(1'b1)) u_reset_sync (
     .clk           (reg_clk),
     .rst_n         (reg_rst_n),
     .test_mode     (test_mode),
@@ -56,12 +56,12 @@ module mcs_regs (
 
   // handshake
   assign capture = reg_req & !request_q & !ack_q;
-  // Accesses start and finish only while accept_enable is high. It is the
-  // reset synchronizer's first flop, so the last edge at which an access can
-  // start or finish is the first after reg_rst_n falls, one edge before
-  // port_enable falls, and an acknowledge that finish raises there is still
-  // seen. The read data is loaded only as an access finishes, so an
-  // abandoned access leaves reg_rdata.
+  // Accesses start and finish only while accept_enable is high. Its
+  // synchronizer takes the second stage on the falling edge of reg_clk, so the
+  // last edge at which an access can start or finish is the first after
+  // reg_rst_n falls, one edge before port_enable falls, and an acknowledge
+  // that finish raises there is still seen. The read data is loaded only as
+  // an access finishes, so an abandoned access leaves reg_rdata.
   assign start = capture & !acknowledge_sync & accept_enable;
   assign finish = request_q & acknowledge_sync & accept_enable;
 

@@ -291,7 +291,7 @@ def follow(netlist, net, depth=6):
     return scan, ports
 
 
-RESET_SYNC = re.compile(r"u_reset_sync[./](sample_q|enable_q)")
+RESET_SYNC = re.compile(r"u_reset_sync[./](g_fall[./]|g_rise[./])?(sample_q|accept_q|enable_q)")
 
 
 def check_scan(block, floorplan, settings):

@@ -332,12 +332,12 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
     ingress_taken = '0;
     return_taken = 1'b0;
 
-    // the ports close at the second edge after rst_n falls, and the logic behind them resets later
-    if (!rst_n && reset_edges < 2) begin
+    // the ports close at the third edge after rst_n falls, and the logic behind them resets later
+    if (!rst_n && reset_edges < 3) begin
       reset_edges++;
       if (powering_up)
         return;
-      discard = reset_edges == 2;
+      discard = reset_edges == 3;
     end
     else if (!rst_n) begin
       if (ing_ready != '0 || ret_ready || egr_valid != '0)
@@ -784,8 +784,8 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
   endtask
 
   task automatic core_reset_release();
-    if (reset_edges < 2)
-      fail("rst_n released before two clk edges");
+    if (reset_edges < 3)
+      fail("rst_n released before three clk edges");
     rst_n = 1'b1;
     for (int k = 0; k < 5; k++)
       clear_finish[k] = cycle + 1;
