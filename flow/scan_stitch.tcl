@@ -222,7 +222,13 @@ namespace eval scan_stitch {
     set updates {}
     foreach flop $flops {
       lassign $flop inst gates
-      set present [invert [level [pin_net $inst QN]]]
+      # most flops drive QN; the falling-edge flop of the register reset
+      # synchronizer (DFFLQ) drives Q
+      if {[$inst findITerm QN] ne "NULL"} {
+        set present [invert [level [pin_net $inst QN]]]
+      } else {
+        set present [level [pin_net $inst Q]]
+      }
       set next [level [pin_net $inst D]]
       foreach gate $gates {
         set open [apply ::tcl::mathop::| [list [level [pin_net $gate ENA]] [level [pin_net $gate SE]]]]
@@ -245,7 +251,11 @@ namespace eval scan_stitch {
       }
     }
     foreach {inst next} $updates {
-      set_level [pin_net $inst QN] [invert $next]
+      if {[$inst findITerm QN] ne "NULL"} {
+        set_level [pin_net $inst QN] [invert $next]
+      } else {
+        set_level [pin_net $inst Q] $next
+      }
     }
     return [expr {[llength $updates] / 2}]
   }
