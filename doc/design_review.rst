@@ -323,11 +323,14 @@ and laid out again at all three levels.
        copy stayed in the output register with valid high and transferred twice, or ``reg_ack``
        came with the previous read's data.
      - serious
-     - Each reset pin reaches only the first flop of its synchronizer, ``sample_q``, which is
-       ``accept_enable`` (Specification, Clocks and resets). A load, start or finish can still
-       take place at the first edge after the fall, and the ports close at the second as before
-       (Interface, Resets). A request raised between the fall and that edge can therefore start
-       there, as one raised just before the fall would; every later one is kept out (row 18).
+     - Each reset pin reaches only the first flop of its synchronizer, ``sample_q``, which feeds
+       the second, ``accept_q``, alone, and ``accept_enable`` is ``accept_q`` (Specification,
+       Clocks and resets). In the core the loads can take place at the first two edges after a
+       fall and the ports close at the third; in the register domain ``accept_q`` takes the
+       falling edge, so an access starts or finishes at the first edge at most and ``reg_ack``
+       falls at the second (Interface, Resets). A request raised between the fall and that edge
+       can therefore start there, as one raised just before the fall would; every later one is
+       kept out (row 18).
      - The reset reach check (``make reset-reach``, ``make reset-reach-synth``), which lists every
        flop and clock gate that a reset pin reaches within a cycle in functional mode and fails
        on any but the synchronizer's first flop: 362 endpoints on the synthesized netlist of

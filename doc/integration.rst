@@ -104,10 +104,11 @@ Resets
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active low and may change
 at any time. Each is sampled by a two-flop synchronizer in its own domain, so the port handshakes
-follow either edge of a reset two clock edges later and change only just after a rising edge of
-their clock, during a reset as at any other time. At power-up the handshake outputs are unknown
-until the second rising edge of their clock with the reset low, and the neighbours must ignore
-them until then.
+follow either edge of ``rst_n`` three ``clk`` edges later and either edge of ``reg_rst_n`` two
+``reg_clk`` edges later, and change only just after a rising edge of their clock, during a reset
+as at any other time. At power-up the handshake outputs are unknown until the third rising edge
+of ``clk`` and the second of ``reg_clk`` with the reset low, and the neighbours must ignore them
+until then.
 
 The chip brings the block up in this order:
 
@@ -202,8 +203,8 @@ The block has 32 scan chains, with ``scan_in[31:0]`` and ``scan_out[31:0]``, no 
 450 flops. ``scan_en`` selects shift and is the test enable of every clock gate. ``test_mode`` takes
 each reset straight from its pin. Both must be held low in functional operation. Each chain holds
 flops of one clock only, so the chains on ``reg_clk`` must be shifted with ``reg_clk`` and the others
-with ``clk``. The reset synchronizers, the two flops that sample each reset pin, are the only flops
-outside the chains.
+with ``clk``. The reset synchronizers, three flops for each reset pin, are the only flops outside the
+chains.
 
 Recirculation path
 ------------------

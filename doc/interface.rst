@@ -536,24 +536,27 @@ the acknowledge" means accepted at a ``clk`` edge before the rising ``reg_clk`` 
 Resets
 ------
 
-Either reset may be asserted and released at any time. Each is sampled by two flops on the rising
-edges of its own clock, and the handshake outputs follow a change from the second edge after it.
+Either reset may be asserted and released at any time. Each is sampled by a two-flop
+synchronizer on its own clock, and the handshake outputs follow a change of ``rst_n`` from the
+third rising edge of ``clk`` after it, and a change of ``reg_rst_n`` from the second rising edge
+of ``reg_clk`` after it.
 ``rst_n`` must stay low for at least 8 ``clk`` cycles with ``clk`` running, and ``reg_rst_n`` for
 at least 8 ``reg_clk`` cycles with ``reg_clk`` running. At power-up both are asserted, and the
-handshake outputs are unknown until the second rising edge of their clock with the reset low. The
+handshake outputs are unknown until the third rising edge of ``clk`` and the second of
+``reg_clk`` with the reset low. The
 resets can be released in either order. Every handshake output changes only just after a rising
 edge of its clock, during a reset as at any other time.
 
-A transfer can still take place at the first two rising edges of ``clk`` after ``rst_n`` falls.
-From the third edge on, every ``ing<i>_ready``, ``ret_ready`` and ``egr<j>_valid`` is low while
-``rst_n`` is low, so no valid/ready port transfers. Every decision at an edge is taken from the
-value that ``rst_n`` had at an earlier edge, so a fall at any point of the cycle gives one outcome
-at each port: a copy that is taken is never offered again, and one that the block loads for an
-egress port at the first edge is offered until the second. A reset of the core alone does the
-following:
+A transfer can still take place at the first three rising edges of ``clk`` after ``rst_n``
+falls. From the fourth edge on, every ``ing<i>_ready``, ``ret_ready`` and ``egr<j>_valid`` is low
+while ``rst_n`` is low, so no valid/ready port transfers. Every decision at an edge is taken from
+flops that sampled ``rst_n`` at earlier edges, so a fall at any point of the cycle gives one
+outcome at each port: a copy that is taken is never offered again, and one that the block loads
+for an egress port at the first two edges is offered at least until the third. A reset of the
+core alone does the following:
 
-* Descriptors, returns and copies in the block are discarded, including those accepted at the two
-  edges after ``rst_n`` falls and a copy that is being offered at an egress port.
+* Descriptors, returns and copies in the block are discarded, including those accepted at the
+  three edges after ``rst_n`` falls and a copy that is being offered at an egress port.
 * The threshold returns to 4 and pruning to enabled, every register takes the reset value in the
   register table, and all 256 pairs are free and uncommitted. GROUP_DATA0 to GROUP_DATA3 keep
   their contents.

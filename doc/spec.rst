@@ -605,27 +605,31 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 1.111 ns and ``reg_clk`` at 10 ns, asynchronous to it. ``mcs_reset_sync`` brings
-each reset into its own domain through two flops that sample the pin, so that its assertion and its
-release are both seen on clock edges, two edges after the pin changes. Their output,
+each reset into its own domain through a two-flop synchronizer: ``sample_q`` samples the pin and
+feeds ``accept_q`` and nothing else, so that the assertion and the release are both seen on clock
+edges, and the pin reaches no other flop or clock gate in functional mode. ``accept_q`` is
+``accept_enable``, and a third flop, ``enable_q``, takes it at the next rising edge; its output,
 ``port_enable``, gates the domain's handshake outputs (every ingress and return ready and every
 egress valid for ``clk``, ``reg_ack`` for ``reg_clk``). Being a flop output, it moves the
 handshakes only just after a clock edge, so a neighbour that keeps running through the reset
-samples them like any other registered output. A transfer at the two edges before ``port_enable``
-falls meets units that are not yet in reset, and is treated like one just before the reset.
+samples them like any other registered output. In the core domain ``accept_q`` takes the rising
+edge, so ``port_enable`` falls at the third edge after the pin; in the register domain it takes
+the falling edge of ``reg_clk``, which leaves ``sample_q`` half of the 10 ns cycle to settle and
+the paths behind ``accept_q`` the other half, and ``port_enable`` falls at the second edge. A
+transfer at the edges before ``port_enable`` falls meets units that are not yet in reset, and is
+treated like one just before the reset.
 
-The pin reaches nothing but the first of the two flops, ``sample_q``, in functional mode, so
-every flop and clock gate of a domain takes its decision at an edge from flop outputs that are
-settled at that edge. The output of ``sample_q`` is ``accept_enable``, which falls one edge before
+Every flop and clock gate of a domain therefore takes its decision at an edge from flop outputs
+that are settled at that edge, whenever the pin falls. ``accept_enable`` falls one edge before
 ``port_enable``. ``mcs_regs`` starts and completes accesses, and takes read data, only while it is
 high, so that an access either completes at the first edge after ``reg_rst_n`` falls, with its
 acknowledge and its own data, or is abandoned and leaves ``reg_rdata`` as it was. The egress
 queues load their output registers only while the core's ``accept_enable`` is high, so every copy
 loaded is offered before ``port_enable`` falls, and its valid flop, head, filled flags and output
-register all take the load or all leave it. ``accept_enable`` drives no port. The paths that
-``sample_q`` launches are timed in one cycle of its clock, and their slack is the time that it has
-to settle after an edge that meets the fall of the pin; a second flop in front of it would add a
-cycle to the reset at every port. The reset reach check (Own checks) lists every flop and clock
-gate that each pin reaches within a cycle and fails on any but ``sample_q``.
+register all take the load or all leave it. ``accept_enable`` drives no port. The reset reach
+check (Own checks) lists every flop and clock gate that each pin reaches within a cycle and fails
+on any but ``sample_q``, and sign-off's crossings check requires that ``sample_q`` feed
+``accept_q`` alone.
 
 A registered copy, ``reset``, goes to every unit, and every unit adds exactly one more register
 stage before its flops, so all units of a domain enter reset two cycles after the ports close and
@@ -654,8 +658,8 @@ first cycle after ``reg_rst_n`` rises.
 Scan and test mode
 ------------------
 
-Every flop is a scan flop except the reset synchronizers: the two flops that sample each reset
-pin. They stay off the chains so that no chain ends on a synchronizer's first stage and the
+Every flop is a scan flop except the reset synchronizers: the three flops of each, from the one
+that samples the pin to ``enable_q``. They stay off the chains so that no chain ends on a synchronizer's first stage and the
 tester's shift never disturbs a reset. Scan flops in ASAP7 have no asynchronous reset, which is why no flop of the block has one
 and every flop that is reset uses the synchronous reset above. The flops are stitched after placement into 32 chains of at most 450
 flops each, and a chain holds flops of one clock only. With ``test_mode`` high, each synchronizer

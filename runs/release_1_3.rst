@@ -1,0 +1,136 @@
+Release 1.3: the reset's fall decided on clock edges
+====================================================
+
+A fault of the RTL of release 1.2 (Design review, row 33): ``accept_enable`` came from a pair of
+flops that each reset pin cleared at once, and it gated decisions of units that keep running
+through the first edges of a reset. A fall of ``rst_n`` a few tens of picoseconds before a
+``clk`` edge could reach some endpoints of one egress queue's load before the edge and the others
+after it, so the valid flop took the load and the output register did not, and the copy already
+in the register transferred a second time. A fall of ``reg_rst_n`` could in the same way split
+``ack_q`` from the read-data gate, and ``reg_ack`` then came with the previous read's data. A
+zero-delay RTL simulation cannot show either.
+
+**State of this record: the mend, its test and the bench are in; the three levels of the mended
+RTL have not been laid out and signed off to the end.** The committed views, pictures and
+runs/signoff.csv are still those of release 1.2 (runs r12b and r12c), on the RTL before the mend.
+
+The mend
+--------
+
+``mcs_reset_sync`` (commit 6e1e8aa) is a two-flop synchronizer: ``sample_q`` samples the pin and
+feeds ``accept_q`` and nothing else, ``accept_enable`` is ``accept_q``, and ``enable_q`` takes it
+at the next rising edge for ``port_enable``. The pair of flops that the pin cleared is gone, so
+the block has no flop with an asynchronous reset, and each pin reaches one flop in functional
+mode. In the core domain ``accept_q`` takes the rising edge of ``clk``: the egress loads can still
+take place at the first two edges after ``rst_n`` falls and the ports close at the third, one
+edge later than in release 1.2. In the register domain (parameter ``ACCEPT_ON_FALL``)
+``accept_q`` takes the falling edge of ``reg_clk``, so an access can start or finish at the first
+edge at most and ``reg_ack`` falls at the second, as before (Interface, Resets).
+
+Two forms came first, and the record keeps them:
+
+* ``accept_enable`` on a chain of three rising-edge flops in both domains, laid out nowhere: its
+  register port could start an access at the second edge after ``reg_rst_n`` fell, and
+  ``test=reg_reset``, which raises a CONFIG write after the first edge of a register reset and
+  drops it inside the reset, failed at both lane counts with the threshold of that write in force
+  (20 errors, run stopped). That is the fault of Design review, row 18, come back.
+* ``accept_enable`` on ``sample_q`` itself (commit 0591da3). The bench passed all twelve runs at
+  both lane counts and the reset reach check passed, and both levels were laid out from synthesis
+  (runs ``r13a_mcs`` and ``r13a_l4``). Sign-off of ``mcs`` on that layout failed ``crossings``:
+  the first stage of each synchronizer must feed one flop of its own clock and nothing else, and
+  ``sample_q`` fed 386 endpoints of the core and 5 of the register port. The layouts were stopped
+  (``mcs`` after its hold ECO, ``mcs_l4`` after its closure round).
+
+The test
+--------
+
+The reset reach check, flow/reset_reach.tcl (Own checks, Reset reach), lists every flop and clock
+gate that each reset pin reaches within a cycle in functional mode, through logic and through the
+asynchronous set and clear of flops, and fails on any but the synchronizer's ``sample_q``. It runs
+on the synthesized netlist of each size in CI, on each level's final netlist among the own checks,
+and on three cases of its own in CI (a good one that passes, and two bad ones that fail). Sign-off's
+``crossings`` check, which failed commit 0591da3, judges the synchronizer's own structure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Netlist
+     - ``rst_n``
+     - ``reg_rst_n``
+   * - Release 1.2, synthesized (the three-lane build of run r12b, ``make reset-reach-synth``
+       with ``FLOW_OUT`` on a copy of it)
+     - **FAIL**: 357 endpoints, of which 356 not a synchronizer's first flop: 288 in the 16
+       egress queues (each queue's output register gate, valid flop, 8 head flops and 8 filled
+       flags), 65 in the order tracker (its reserve hold and the free counts of each pipeline,
+       through the queues' slot release), and the cleared flops' own clear pins
+     - **FAIL**: 7 endpoints, of which 6 not: ``ack_q``, ``request_q``, the read-data gate's
+       enable and the cleared flops' pins
+   * - Commit 0591da3, synthesized, three and four lanes (CI run ``ci_a923762``)
+     - PASS: ``u_reset_sync.sample_q`` alone
+     - PASS: ``u_regs.u_reset_sync.sample_q`` alone
+   * - Commit 6e1e8aa, synthesized, three lanes (``make reset-reach-synth``, run ``reach_r13_mcs``)
+     - PASS: ``u_reset_sync.sample_q`` alone, whose paths (to ``accept_q`` only) have 1,032.6 ps
+       of slack before placement
+     - PASS: ``u_regs.u_reset_sync.sample_q`` alone, 4,925.3 ps to the falling-edge
+       ``accept_q``
+
+Its cases: reset_reach_good.v passes; reset_reach_clear.v, whose load enable comes from a flop
+that the pin clears at once, fails on the data flop, the clock gate's enable and the cleared
+flop's pin; reset_reach_direct.v, where the pin gates a load enable straight, fails on the data
+flop (``make reset-reach-selftest``).
+
+The bench
+---------
+
+The bench's twelve runs passed at both lane counts on the RTL of commit 6e1e8aa (``make sim`` and
+``make sim-l4``, run ``sim_r13``), with the core monitor's three edges and the register monitor's
+two. The workload gives 5,933 copies per 1000 cycles at three lanes (5,934 in release 1.2) and
+7,642 at four (7,710 in release 1.2), against 5,700 and 7,600. The fall of 68 at four lanes has not been traced: the
+only change of the RTL is the synchronizer, which opens the ports one edge later after a release,
+so the bench's random offers meet the block on other cycles; that is a reading, not a
+measurement. The first copy comes 8 cycles after its descriptor at
+both lane counts. The test ``reg_reset`` passes with the falling-edge ``accept_q``, and the three-flop
+chain that it failed is described above.
+
+Mutants
+-------
+
+Sign-off's mutants draw from the netlist, so the netlist of commit 0591da3 drew another set at
+three lanes. Its function checks (``signoff run signoff/mcs.toml --only
+lock,design,bench,coverage,mutants -j 2``, run ``fn_r13a_mcs``, and the same part of CI, run
+``ci_a923762``) caught 25 of 30 in the whole draw, 83.3% against the 85% of the requirements, and
+16 of 20 of the control draw. Four survivors are those of release 1.2 (bank 2's lookup row bit 7
+stuck at 0, a context write bit inverted, an order tracker count bit stuck at 1, and an inverted
+clock on one slot gate); the fifth is new to the draw: bit 1 of the constant inverted in one of the
+allocator's comparisons with the pair granted in the cycle before. The four-lane draw caught 27
+of 30 and 16 of 20 in the same CI run.
+
+The bench now tests every row address bit of every bank of the group table (``table_rows``, in
+the run ``drops`` after a fresh power-up, commit faf1b9c): in each bank, row 0 and the eight rows
+that differ from it in one bit each hold bitmaps of different pipelines, and one descriptor looks
+up each of the 72 groups. Under the first survivor, group 1026 (bank 2, row 128) would read the
+bitmap of group 2, and its copy would go to pipeline 0 in place of pipeline 2. The run ``drops``
+passed on the RTL of faf1b9c at three lanes. The netlist of commit 6e1e8aa draws the same set at three lanes, and its function checks
+(``signoff run signoff/mcs.toml --only lock,design,bench,coverage,mutants -j 2``, run
+``fn_r13_mcs``) passed: 26 of 30 caught in the whole draw (86.7%) and 16 of 20 in the control
+draw (80%). Survivor 3 is caught; the survivors are 5 (a context write bit inverted), 8 (an order
+tracker count bit stuck at 1), 9 (an inverted clock on one slot gate) and 29 (the allocator's
+constant bit), and 94, 99, 100 and 102 of the control draw, in the control unit's capture and
+abandon logic and in bank 3's macro enable. Survivors 5, 8, 9 and 29 stay listed as weaknesses of
+the bench.
+
+Layouts
+-------
+
+The first layouts of commit 6e1e8aa (runs ``r13b_mcs`` and ``r13b_l4``) stopped in global
+placement at both sizes, at the scan stitch: "no known flop of reg_clk is left to end a chain".
+The stitch ends each chain on a flop that is known from the end of reset on, and finds those flops
+by a run of the idle design from the cells' functions; that run read each flop's state from its QN
+pin, and the register synchronizer's falling-edge ``accept_q`` maps to DFFLQx4, which has Q only.
+Its state stayed unknown, and with it ``enable_q``, the register port's reset and every flop of
+``reg_clk``. Commit 3564c6b reads and sets Q on such a flop; the run then finds 1,280 of 10,394
+scan flops known at three lanes and 1,307 of 11,076 at four. Sign-off's ``crossings`` check passes
+on the placed database of the three-lane netlist (run ``cross_place_r13_mcs``).
+
+The layouts of the three levels from that commit follow in the next section when they have ended.

@@ -11,53 +11,56 @@ and 18 SRAM macros, and a four-lane derivative `mcs_l4`. The specification is in
 
 ## Status
 
-This tree is release 1.2. Its RTL mends four faults that every earlier release carries
-([design review](doc/design_review.rst), rows 29 to 32): a deadlock once every pair of one parity
-is live, a register read met by a core reset after the core's acknowledge, and two outputs
-(`egr<j>_copy`, `reg_rdata`) that moved during a reset. Each mend has a bench test that fails on
-the RTL before it and passes after it at three and at four lanes, and all twelve bench runs pass at
-both lane counts with the workload and latency figures unchanged.
+This tree carries the RTL of release 1.3, which mends a fault that release 1.2 carries ([design
+review](doc/design_review.rst), row 33): `accept_enable` came from flops that each reset pin
+cleared at once, at any point of the cycle, and it reached the load decisions of the 16 egress
+queues and of the register port at different delays from the pin, so a reset falling just before
+a clock edge could make a copy transfer twice or acknowledge a read with the previous read's data.
+Each reset pin now reaches only the first flop of a two-flop synchronizer, whose second flop is
+`accept_enable`. The core's ports close at the third `clk` edge after `rst_n` falls, one edge
+later than before; the register port's timing is unchanged ([Interface,
+Resets](doc/interface.rst)). The reset reach check (`make reset-reach`, flow/reset_reach.tcl),
+which lists every flop and clock gate that a reset pin reaches within a cycle, fails on the
+synthesized netlist of release 1.2 (362 endpoints) and passes on this one. The mends of release
+1.2 ([design review](doc/design_review.rst), rows 29 to 32) stand. The bench's twelve runs pass at both lane counts on this RTL, and its function checks at
+three lanes pass, with 26 of 30 mutants caught (run `fn_r13_mcs`). The record is
+[runs/release_1_3.rst](runs/release_1_3.rst).
 
-All three levels of the mended RTL are laid out again and signed off with `--record` at the same
-limits ([runs/release_1_2.rst](runs/release_1_2.rst)): **SIGNOFF PASS** at `mcs` (28 checks, run
-`signoff_r12b_mcs`), `mcs_eco` (30 checks, `signoff_r12b_eco`) and `mcs_l4` (29 checks,
-`signoff_r12c_l4`), and every target of the requirements is met at all three levels. `mcs` and
-`mcs_eco` are run `r12b`, on the flow inputs of commit 15aa56b with the hold ECO of commit f016167.
-`mcs_l4` is run `r12c`: the clock leaf ECO of commit 0b9ffc7 and the hold ECO again, on the
-timing ECO's database of run `r12b`. The flow files of this tree differ from those of the runs only
-in comments, which the stages' digests still count, so a kept build redoes its closure rounds and
-the stages after them once. The committed views in [handoff/](handoff) and [handoff/l4](handoff/l4) and the figures of
-[runs/signoff.csv](runs/signoff.csv) are those runs'.
+**Not signed off: the three levels of this RTL (`mcs`, `mcs_eco`, `mcs_l4`) have not been laid
+out and signed off to the end.** The committed views in [handoff/](handoff) and
+[handoff/l4](handoff/l4), the layout pictures, the figures of [runs/signoff.csv](runs/signoff.csv)
+and the tables below are those of release 1.2 (runs r12b and r12c, SIGNOFF PASS at all three
+levels), on the RTL before this mend, so they do not describe this tree's RTL. A first form of the
+mend (commit 0591da3, `accept_enable` on the synchronizer's first flop) was laid out at both sizes
+and failed sign-off's `crossings` check at `mcs`, since the first stage fed 386 flops of the core;
+the layouts of the present form were started and had not ended when this record was written.
 
-Each level now ends with a hold ECO (flow/hold_eco.tcl): the closure round's own route moved some
-hold paths by more than its 5 ps margin (-1.3 ps and -2.2 ps were left at `mcs`, -4.4 ps at
-`mcs_l4`), so a last stage reads the extraction of the routed result, repairs hold with 10 ps of
-margin and routes the changed nets. Sign-off, the own checks, the views and the kit update's ECO
-read its results. At `mcs_l4` a clock leaf ECO (flow/gate_eco.tcl) comes before it: the 16
-capture flops of the group table's read data were clocked at 352.9 ps, over the 350 ps insertion
-limit, through a clock gate 40 um from a tree buffer that was already the largest, so the stage
-gives each leaf driver whose sinks are later than 345 ps a stronger master of its leaf list. It
-made that gate and one of lane 3 ICGx6p67DC, and insertion fell to 338.5 ps. No flow step, ECO
-script or patch of the earlier releases became unneeded; the floorplans, constraints and limits
-are unchanged. The earlier releases (1.0, commit 2742124; the
-candidate 1.1.1, commit f6bdccc), with the README text of that time, are in
-[runs/earlier_releases.md](runs/earlier_releases.md); they carry the four faults.
+Each level ends with a hold ECO (flow/hold_eco.tcl), which reads the extraction of the routed
+result, repairs hold with 10 ps of margin and routes the changed nets; sign-off, the own checks,
+the views and the kit update's ECO read its results. At `mcs_l4` a clock leaf ECO
+(flow/gate_eco.tcl) comes before it and gives each leaf driver of the clock tree whose sinks are
+later than 345 ps a stronger master of its leaf list. Release 1.2 is commit ccf2453. The earlier
+releases (1.0, commit 2742124; the candidate 1.1.1, commit f6bdccc), with the README text of that
+time, are in [runs/earlier_releases.md](runs/earlier_releases.md). All of them carry the fault of
+row 33.
 
 ![Routed ECO block of release 1.2, run r12b_eco](runs/layout_eco.png)
 
-The picture is the delivered block, the routed database of `mcs_eco` from run `r12b_eco`, as
-`make layout-picture` draws it: the group table in two rows of four macros (grey, north and south)
-with their pin faces in red, the residue store in the west column, cell density in blue (the
-lanes, allocator and tracker between the rows, the egress queues in the east band), the channel
-mouths kept free of cells (hatched), the M9 supply straps (VDD light red, VSS grey) and the signal
-pins in green: ingress on the west edge, egress and return on the east edge, clock, reset,
-register port and scan on the south edge. The frozen block and the derivative are drawn the same
-way in [runs/layout_mcs.png](runs/layout_mcs.png) and [runs/layout_l4.png](runs/layout_l4.png);
+The picture is the delivered block of release 1.2, the routed database of `mcs_eco` from run
+`r12b_eco`, as `make layout-picture` draws it: the group table in two rows of four macros (grey,
+north and south) with their pin faces in red, the residue store in the west column, cell density
+in blue (the lanes, allocator and tracker between the rows, the egress queues in the east band),
+the channel mouths kept free of cells (hatched), the M9 supply straps (VDD light red, VSS grey) and
+the signal pins in green: ingress on the west edge, egress and return on the east edge, clock,
+reset, register port and scan on the south edge. The frozen block and the derivative are drawn the
+same way in [runs/layout_mcs.png](runs/layout_mcs.png) and [runs/layout_l4.png](runs/layout_l4.png);
 release 1.1.1's pictures are kept as runs/layout_*_r111.png.
 
 ## Targets
 
-The targets are those of the requirements and of the locked limits in [signoff/](signoff). Every
+The targets are those of the requirements and of the locked limits in [signoff/](signoff). **The
+layout and sign-off figures below are release 1.2's, on the RTL before the mend of row 33; this
+tree's RTL has no signed-off layout yet.** Every
 setup and hold figure rests on the macros' typical views with an assumed 10% derate, which is not a
 figure of the kit, and is an **estimate** (Specification, Memories, which gives the worst setup slack
 of the paths that the macros launch and capture at each level: at least +65.3 ps). Power and drop
@@ -109,66 +112,73 @@ rest on the same views. Figures are from the runs named: run `r12b` for `mcs` an
 
 ## Closed and open
 
-Closed in this tree: the four mends with their tests, failing before and passing after at both
-lane counts; the three layouts of the mended RTL with SIGNOFF PASS and every own check passing at
-all three levels; the hold ECO as each level's last stage; the derivative's clock leaf ECO, which
-brought its insertion delay from 352.9 to 338.5 ps; the hold ECO of `mcs` run again from the
-start on a copy of the closure round's results, with its database, netlist, extraction and GDS
-equal to those of run r12b (run `holdcheck_r12b_mcs`); the derivative's four stages after its
-routing run again with equal results (runs `repeat_r12c_l4`, `gatecheck_r12c_l4`); the macros' path slack at each level;
-the setup, hold and power figures marked as estimates on an assumed macro derate; the flow's
-re-dating of a build's results in their own order, so that a stage left from a stopped run behind
-a redone stage is redone.
+Closed in this tree: the mend of the reset's fall, a two-flop synchronizer whose first flop alone
+sees each pin; the reset reach check, which fails on the synthesized netlist of release 1.2 and
+passes on this one, with its own cases in CI; a bench test of every row address bit of every bank
+of the group table (`table_rows`, in the run `drops`), added since the draw of mutants on the first
+form of the mend left 25 of 30 caught at `mcs` ([runs/release_1_3.rst](runs/release_1_3.rst),
+section Mutants).
 
-Still closed from the earlier releases and unchanged here: the specification, interface and
-review table; two Murphi models of the handle protocol and of the reserve pipeline; the Python
-reference model; constraints for the `func` and `shift` modes; the flows from synthesis to GDS of
-both sizes with their floorplans, pin placement, power grids, scan swap and stitching, clock
-trees, closure rounds, the derivative's timing ECO by threshold voltage, the kit update and the
-ECO stage with its own checks; the own checks and their bad cases.
+Still closed from the earlier releases and unchanged here: the mends of release 1.2 with their
+tests; the specification, interface and review table; two Murphi models of the handle protocol
+and of the reserve pipeline; the Python reference model; constraints for the `func` and `shift`
+modes; the flows from synthesis to GDS of both sizes with their floorplans, pin placement, power
+grids, scan swap and stitching, clock trees, closure rounds, the derivative's timing ECO by
+threshold voltage and clock leaf ECO, the hold ECO of each level, the kit update and the ECO stage
+with its own checks; the own checks and their bad cases; the flow's re-dating of a build's
+results in their own order. Release 1.2's layouts were signed off at all three levels; they are
+of the RTL before the mend of row 33.
 
 CI: `make ci` runs in five parts side by side (flow/ci.mk): the flow of each size through
-placement with its early sign-off, the function checks of each size and the self-tests. `.ci/run`
-in a fresh clone of f259e5c with an empty `HOME` passed in 1,370 s (run `ci_f259e5c`, beside two
-layout builds), from a fresh clone of 07bb697 (the views and figures of release 1.2) in
-856 s on an otherwise idle machine (run `ci_07bb697`), and from a fresh clone of 6c93716 (with the
-clock leaf ECO and the derivative's views of run r12c) in 1,020 s beside a layout run
-(run `ci_6c93716`).
+placement with its early sign-off and the reset reach check of its synthesized netlist, the
+function checks of each size and the self-tests. The last CI
+run on record, on commit a923762 (run `ci_a923762`), failed only the three-lane mutants (25 of 30),
+before the test `table_rows` was added; a CI run of this tree's latest commit is not on record yet.
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
-- Builds of release 1.2 from a fresh clone have not run, and the clock leaf ECO has not run in
-  a whole `make signoff-l4` from a clean checkout. On the kept build, the derivative's stages
-  after its routing (closure round, timing ECO, clock leaf ECO, hold ECO) ran again from the
-  same inputs, and each gave the same database, netlist, extraction and GDS as the signed-off
-  one (runs `repeat_r12c_l4`, `gatecheck_r12c_l4`).
+- **The layouts of this RTL.** `mcs`, `mcs_eco` and `mcs_l4` must be laid out again from
+  synthesis and signed off at the same limits, with the workload and latency, and the committed
+  views, pictures and runs/signoff.csv renewed from them. Until then the committed views are
+  release 1.2's and do not match this RTL: a build of this tree gives other views, and sign-off's
+  `rebuilt` check of `mcs_eco` and `mcs_l4` fails on it. The first layouts of commit 6e1e8aa
+  stopped in placement at both sizes: the scan stitch's run of the idle design, which finds the flops
+  that may end a chain, read every flop's QN pin, and the register synchronizer's falling-edge flop
+  (DFFLQx4) has Q only, so the register port's flops all stayed unknown and no chain of `reg_clk`
+  could end (mended in commit 3564c6b). Sign-off's `crossings` check passes on the placed database of
+  the mended netlist (run `cross_place_r13_mcs`).
+- Four mutants of the three-lane draw survive the bench (a context write bit inverted, an order
+  tracker count bit stuck at 1, an inverted clock on one slot gate, and a constant bit of one of the
+  allocator's comparisons), and four of the control draw (run `fn_r13_mcs`).
+- In the register domain the synchronizer's second flop takes the falling edge of `reg_clk`, so the
+  first flop has half of the 10 ns cycle to settle; a request raised on the register port between a
+  fall of `reg_rst_n` and the next rising edge can still start at that edge, as one raised just
+  before the fall would.
+- The fault of row 33 was shown by gate-level simulation with cell delays; the project's test of
+  the mend is the structural reset reach check, and no gate-level simulation of a reset swept
+  across a clock edge has been run on the mended netlist.
 - The parity hold test catches the deadlock only with some random sequences (seed 18 in the run
   list stops the unmended block at both lane counts), and the Murphi model of the reserve pipeline
   cannot show that deadlock ([runs/release_1_2.rst](runs/release_1_2.rst)).
-- `accept_enable` falls straight from `rst_n`, so a core reset that falls inside the setup window
-  of a `clk` edge can leave that edge's egress loads undecided, as a register reset can the
-  register port's start and finish; the path is bounded to one core period by the constraints.
-- The first layout's fault was found only by sign-off's `rtl` check and its power run from zeros:
-  the bench on the RTL and gate-level simulation from random starts and from all ones passed.
 - `make signoff` can redo the ECO once (about 35 minutes, same result) when the background
   sign-off of `mcs` re-dates the flow build after the ECO's input was copied; not fixed.
 - The reference model takes the lowest free pair when it grants, while the RTL's candidate of a
   parity stays until granted; the pair numbers can differ between them, the throughput figures do
   not depend on it.
-- The four-lane workload meets 7,600 by 1.4% (7,710), so later changes must be checked against it.
+- The four-lane workload meets 7,600 by 0.55% (7,642, run `sim_r13`; 7,710 in release 1.2), so
+  later changes must be checked against it.
 - The ECO's swap and rebuild of banned cells did not run on this block, which has none. That code
   runs in `make eco-swap` (in CI) on a case of one instance of each of the 132 banned masters; no
   placed block with a rebuilt gate has been through the ECO's repair and routing or sign-off's
   equivalence ([runs/eco.rst](runs/eco.rst)).
-- Sign-off's drc runs its deck on a draw of the die's windows (104 of 520 at `mcs`, 114 of 567 at
-  `mcs_l4`). With the three further draws of `make drc-seeds` and `make drc-seeds-l4`, each with
-  no marker beyond the stock rules, 214 of 520 windows of the ECO block and 251 of 567 of the
-  derivative have been checked (runs `drc_seeds_r12b_eco`, `drc_seeds_r12c_l4`); the rest of the
-  die has not.
+- Sign-off's drc runs its deck on a draw of the die's windows; on release 1.2's layouts the draws
+  covered 214 of 520 windows of the ECO block and 251 of 567 of the derivative, each with no marker
+  beyond the stock rules (runs `drc_seeds_r12b_eco`, `drc_seeds_r12c_l4`); the rest of the die has
+  not been run through the deck.
 
 ## Tools
 
 - `signoff`, the sign-off command installed on the machine, which judges every check.
-- OpenROAD-flow-scripts with OpenROAD and the ASAP7 platform (`$FLOW_HOME`), Yosys with read_slang,
+- OpenROAD-flow-scripts with OpenROAD, OpenSTA (`sta`) and the ASAP7 platform (`$FLOW_HOME`), Yosys with read_slang,
   Verilator 5, Icarus Verilog, Python 3 with pytest, and rumur for `make model`.
 
 ## Use
@@ -184,7 +194,8 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 | `make clock-report` | the latest clock path at SS, stage by stage |
 | `make macro-slack`, `make macro-slack-eco`, `make macro-slack-l4` | the worst setup slack at SS of the paths that the macros launch and capture, on each level's final database |
 | `make signoff` | both levels: the flow to GDS, the closure round and the hold ECO, the whole sign-off run of `mcs` with `--record` and the own checks, the ECO and the hand-off views, then the whole sign-off run of `mcs_eco` with `--record` and the ECO's own checks |
-| `make own-checks` | the project's own checks on the routed design |
+| `make own-checks` | the project's own checks on the routed design, the reset reach check among them |
+| `make reset-reach`, `make reset-reach-synth`, `make reset-reach-synth-l4`, `make reset-reach-selftest` | the reset reach check (flow/reset_reach.tcl): every flop and clock gate that a reset pin reaches within a cycle in functional mode, which must be the synchronizer's first flop alone, on a level's final netlist, on the synthesized netlist of each size (in CI), and on its three cases (in CI) |
 | `make signoff-mcs`, `make signoff-eco` | one level's whole sign-off run with `--record` and its own checks, on what is built |
 | `make kit`, `make eco`, `make eco-checks` | the kit update under `build/kit`, the ECO on a copy of the frozen database, and its own checks |
 | `make eco-swap`, `make eco-selftest` | the ECO's swap and rebuild code on a case of every banned master, and each ECO check on its bad case (both in CI) |
