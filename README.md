@@ -131,9 +131,9 @@ of the RTL before the mend of row 33.
 
 CI: `make ci` runs in five parts side by side (flow/ci.mk): the flow of each size through
 placement with its early sign-off and the reset reach check of its synthesized netlist, the
-function checks of each size and the self-tests. The last CI
-run on record, on commit a923762 (run `ci_a923762`), failed only the three-lane mutants (25 of 30),
-before the test `table_rows` was added; a CI run of this tree's latest commit is not on record yet.
+function checks of each size and the self-tests. On commit b7d3d2c
+it passed from a fresh clone with an empty home folder in 1,178 s (run `ci_b7d3d2c`), with 26 of
+30 mutants caught at each size.
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
 - **The layouts of this RTL.** `mcs`, `mcs_eco` and `mcs_l4` must be laid out again from
