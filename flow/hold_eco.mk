@@ -1,5 +1,5 @@
 # The hold ECO (flow/hold_eco.tcl), each level's last stage, in a flow variant
-# of its own on a routed database: at `mcs` on the closure round's, where
+# of its own on a routed database: at `mcs` on the timing ECO's, where
 # sign-off, the own checks and the kit update's ECO read its results, and at
 # `mcs_l4` on the clock leaf ECO's (flow/l4.mk). It is redone when its input's
 # database is newer or the content of its scripts changes.
@@ -10,9 +10,15 @@ HOLD_ECO_INPUTS = flow/hold_eco.tcl flow/hold_eco.mk flow/shift_mode.tcl flow/vi
 
 .PHONY: hold-eco hold-eco-round
 
-# the frozen block's hold ECO, on its closure round
+# The frozen block's timing ECO by threshold voltage (vt-round, flow/l4.mk) on
+# its closure round, then its hold ECO on that. The closure round of this RTL
+# routed every signal net again once its incremental route stopped on a pin
+# without an access point, and left four setup misses in the ingress unit
+# (-17.95 ps on the flow's extraction); seven swaps give +11.42 ps, with no
+# cell moved and no wire changed (run r13c_mcs).
 hold-eco: closure
-	$(MAKE) --no-print-directory hold-eco-round
+	$(MAKE) --no-print-directory vt-round
+	$(MAKE) --no-print-directory hold-eco-round HOLD_ECO_FROM=$(abspath $(VT_RESULTS))
 
 # the stage on what FLOW_BUILD and HOLD_ECO_FROM hold
 hold-eco-round:

@@ -52,15 +52,18 @@ CLOSURE_INPUTS = flow/closure.tcl flow/closure_digest.tcl flow/closure_clock_rai
 VT_INPUTS = flow/vt_round.tcl flow/vt_swap.tcl flow/via_rc.tcl flow/l4.mk
 
 # the flow reads the SDC from the synthesis results, and only its clock period
-# reaches the netlist, which the config fixes
+# reaches the netlist, which the config fixes; a changed SDC is copied over
+# synthesis's copy, so that the flow redoes every stage from 1_synth.odb on.
+# (The comparison was with 1_synth.sdc, which the flow writes out again in a
+# longer form, so every entry copied it and the whole flow was redone.)
 # The clock period file is dated first: synthesis depends on it, and a later
 # date on it made every stage run again once the derivative's flow was
 # entered a second time.
 flow-inputs:
 	@mkdir -p $(FLOW_OUT)
 	@printf '%s\n' $(FLOW_ARGS) | cmp -s - $(FLOW_ARGS_FILE) || printf '%s\n' $(FLOW_ARGS) > $(FLOW_ARGS_FILE)
-	@if [ -f $(FLOW_OUT)/1_synth.sdc ] && ! cmp -s $(FLOW_SDC) $(FLOW_OUT)/1_synth.sdc; then \
-	  cp $(FLOW_SDC) $(FLOW_OUT)/1_2_yosys.sdc; cp $(FLOW_SDC) $(FLOW_OUT)/1_synth.sdc; fi
+	@if [ -f $(FLOW_OUT)/1_2_yosys.sdc ] && ! cmp -s $(FLOW_SDC) $(FLOW_OUT)/1_2_yosys.sdc; then \
+	  cp $(FLOW_SDC) $(FLOW_OUT)/1_2_yosys.sdc; fi
 	@$(call STALE,$(FLOW_OUT)/1_1_yosys_canonicalize.rtlil,$(SYNTH_INPUTS))
 	@$(call STALE,$(FLOW_OUT)/2_1_floorplan.odb,$(FLOORPLAN_INPUTS))
 	@$(call STALE,$(FLOW_OUT)/3_3_place_gp.odb,$(PLACE_INPUTS))
