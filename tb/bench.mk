@@ -15,7 +15,16 @@ BENCH_LIST = python3 -c 'import json, sys; \
   runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
   [print(run.split()[0].split("=")[1], run) for run in runs if not sys.argv[2:] or run.split()[0] == "+test=" + sys.argv[2]]' $(DESIGN_FILE)
 
-.PHONY: sim bench-build bench-sources
+# Power-up runs: TEST (by default registers) from BENCH_POWER_SEEDS power-ups,
+# each with every variable that has no initial value drawn at random (the
+# build's --x-initial unique with Verilator's +verilator+rand+reset+2 and
+# +verilator+seed+N), the block's flops and memories among them, while both
+# resets are held as at power-up. It fails if any seed fails, and prints each
+# failing seed with its first error.
+BENCH_POWER_SEEDS ?= 64
+BENCH_POWER_TEST ?= registers
+
+.PHONY: sim sim-power-up bench-build bench-sources
 
 # the program is rebuilt when the list of sources changes
 $(BENCH_BUILD)/sources.txt: bench-sources
@@ -30,6 +39,19 @@ sim: $(BENCH_PROGRAM)
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/$$run.log | tail -1); \
 	  printf '%-13s %6.1f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$${verdict:-no verdict}"; \
 	done
+
+sim-power-up: $(BENCH_PROGRAM)
+	@args=$$($(BENCH_LIST) $(or $(TEST),$(BENCH_POWER_TEST)) | head -1 | cut -d' ' -f2-); \
+	test -n "$$args" || { echo "FAIL power-up: no run named $(or $(TEST),$(BENCH_POWER_TEST))"; exit 1; }; \
+	failed=0; \
+	for seed in $$(seq 1 $(BENCH_POWER_SEEDS)); do \
+	  log=$(BENCH_BUILD)/power_up_$$seed.log; \
+	  $(BENCH_PROGRAM) $$args +period_ns=$(BENCH_PERIOD) +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1; \
+	  if ! grep -q '^BENCH PASS' $$log; then \
+	    failed=$$((failed + 1)); echo "FAIL seed $$seed: $$(grep -m 1 -E 'error|BENCH' $$log)"; fi; \
+	done; \
+	echo "power-up: $$failed of $(BENCH_POWER_SEEDS) seeds failed ($$args)"; \
+	[ $$failed -eq 0 ]
 
 bench-build: $(BENCH_PROGRAM)
 
