@@ -8,9 +8,11 @@ now in the specification, and the test or run that covers it. Bench runs are nam
 that a review of the RTL found. Rows 19 to 23 come from a second review of the plan, whose cases
 were then run against the design as built. Rows 24 to 28 come from a review of the four-lane
 derivative ``mcs_l4`` against the requirements, the plan and the released block. Rows 29 to 32
-are faults of the RTL shown at the block's ports with legal input after release 1.1.1, and row 33
-one shown after release 1.2 by a gate-level simulation with cell delays; each was mended at its cause
-and laid out again at all three levels.
+are faults of the RTL shown at the block's ports with legal input after release 1.1.1, mended at
+their cause and laid out again at all three levels. Row 33 is one shown after release 1.2 by a
+gate-level simulation with cell delays, and row 34 one that sign-off's gate-level runs from a
+power-up with every flop at one found in the first layout of row 33's mend; both are mended in the
+RTL, and their layouts are open (README).
 
 .. list-table::
    :header-rows: 1
@@ -336,3 +338,16 @@ and laid out again at all three levels.
        on any but the synchronizer's first flop: 362 endpoints on the synthesized netlist of
        release 1.2, one for each reset on the mended block. ``test=core_reset`` and
        ``test=reg_reset`` for the behaviour at the ports.
+   * - 34
+     - At power-up the flops can hold any state. With the register synchronizer's ``accept_q``
+       high, ``reset_q`` high and a request up, as when every flop starts at one, ``finish`` loaded
+       ``rdata_q`` while ``reset_q`` kept ``ack_q`` low, so ``reg_rdata`` changed without an
+       acknowledge in the first ``reg_clk`` cycles. Before row 33's mend the pin cleared
+       ``accept_enable`` at once and no load was possible.
+     - minor
+     - ``finish`` also waits for ``reset_q`` to fall, as ``ack_q`` does. After the first reset
+       ``reset_q`` is high only while ``accept_enable`` is low or no request is up, so an access
+       finishes as before.
+     - Sign-off's ``gatesim`` (every run from ones failed at the second ``reg_clk`` edge on the
+       layout of commit 15c7035) and ``make sim-ones``, the bench's twelve runs from a power-up
+       with every flop at one.

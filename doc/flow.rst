@@ -82,9 +82,17 @@ of the project files that it reads, and a stage whose digest differs is removed 
        only, destroys the wires of their nets and of every scan enable net, and routes them (or
        every signal net after a large round); the flow then writes the final views of the
        variant. ``make closure-again`` runs a further round on it, which sign-off does not read.
+   * - ``make vt-round`` (run by ``make hold-eco``)
+     - ``vt_round.tcl``, ``vt_swap.tcl``
+     - A timing ECO by threshold voltage alone on the closure round's database and its
+       extraction, in the flow variant ``vt``, as at the derivative (below): setup paths under
+       10 ps have cells swapped one threshold step faster, with no cell moved and no wire
+       changed. The closure round of release 1.3 routed every signal net again, its incremental
+       route having stopped on a pin without an access point, and left -17.95 ps in the ingress
+       unit; seven swaps gave +11.42 ps (run r13c_mcs).
    * - ``make hold-eco``
      - ``hold_eco.tcl``, ``hold_eco.mk``, ``shift_mode.tcl``
-     - The last stage of ``mcs``, in the flow variant ``hold``, on the closure round's database
+     - The last stage of ``mcs``, in the flow variant ``hold``, on the timing ECO's database
        and its extraction: hold repair only, with 10 ps of margin, in ``func`` at both corners and
        in ``shift``, then the changed cells legalized, the wires of their nets and of every scan
        enable net destroyed and routed again, and the final views written. The round's own route

@@ -10,9 +10,11 @@ in the register transferred a second time. A fall of ``reg_rst_n`` could in the 
 ``ack_q`` from the read-data gate, and ``reg_ack`` then came with the previous read's data. A
 zero-delay RTL simulation cannot show either.
 
-**State of this record: the mend, its test and the bench are in; the three levels of the mended
-RTL have not been laid out and signed off to the end.** The committed views, pictures and
-runs/signoff.csv are still those of release 1.2 (runs r12b and r12c), on the RTL before the mend.
+**State of this record: the mends of rows 33 and 34 and their tests are in; the three levels of
+the mended RTL are not signed off.** The layouts of commit 15c7035 (row 33's mend only) failed
+sign-off's ``gatesim`` at all three levels, which found row 34, and the layouts of commit 33b2c1d
+have not been run. The committed views, pictures and runs/signoff.csv are still those of
+release 1.2 (runs r12b and r12c), on the RTL before both mends.
 
 The mend
 --------
@@ -133,4 +135,86 @@ Its state stayed unknown, and with it ``enable_q``, the register port's reset an
 scan flops known at three lanes and 1,307 of 11,076 at four. Sign-off's ``crossings`` check passes
 on the placed database of the three-lane netlist (run ``cross_place_r13_mcs``).
 
-The layouts of the three levels from that commit follow in the next section when they have ended.
+The layouts of commit 15c7035
+-----------------------------
+
+Both sizes were laid out from synthesis at commit 15c7035, which adds to the frozen block's flow
+the derivative's timing ECO by threshold voltage between the closure round and the hold ECO
+(Flow, ``make vt-round``). The closure round at ``mcs`` began at +0.31 ps of setup after the base
+route; its incremental route stopped on a pin without an access point (DRT-1231), it routed every
+signal net again, and it left four setup misses in the ingress unit, -17.95 ps on the flow's
+extraction (endpoint ``u_intake/placed[0]``, through a weak inverter and an AND4x1 at 12 loads).
+Seven swaps gave +11.42 ps (run ``r13c_mcs``); the hold ECO added 16 buffers and ended at
++11.66 ps of setup and +10.89 ps of hold. At ``mcs_l4`` the closure round left +13.49 ps, so
+the timing ECO made no swap, the clock leaf ECO upsized one clock gate of lane 3 (latest sink
+345.0 to 343.2 ps), and the hold ECO added 18 buffers (run ``r13c_l4``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Figure
+     - ``mcs`` (``signoff_r13c_mcs``)
+     - ``mcs_eco`` (``signoff_r13c_eco``)
+     - ``mcs_l4`` (``signoff_r13c_l4``)
+   * - Verdict
+     - **SIGNOFF FAIL**: 27 passed, ``gatesim`` failed
+     - **SIGNOFF FAIL**: 29 passed (``frozen`` and ``rebuilt`` among them), ``gatesim`` failed
+     - **SIGNOFF FAIL**: 27 passed, ``gatesim`` and ``clocks`` failed
+   * - Setup, ``func`` at SS
+     - +11.3 ps
+     - +11.3 ps
+     - +14.2 ps
+   * - Hold, worst
+     - +10.5 ps (FF)
+     - +10.0 ps (FF)
+     - +10.0 ps
+   * - Slew at SS
+     - 285 ps (limit 320)
+     - 253 ps
+     - 245 ps
+   * - Cells
+     - 64,861 synthesized, 64,137 placed
+     - 103 changed by the ECO (88 slew and capacitance, 13 setup, 2 hold), 0 banned
+     - 76,174 synthesized, 76,116 placed
+   * - Workload, first copy
+     - 5,933, 8 cycles
+     - 5,933, 8 cycles
+     - 7,642, 8 cycles
+   * - Power at TT, drop
+     - 137.7 mW; 2.43% VDD, 2.90% VSS
+     - 138.2 mW; 2.43% VDD, 2.90% VSS
+     - 143.5 mW; 2.48% VDD, 2.37% VSS
+   * - Own checks
+     - all PASS: clock insertion 315.4 ps, skew 57.2 ps over 10,336 sinks, SLVT 25.7% of 64,137
+       cells, 32 chains flushed, xcheck 0 misses, reset reach PASS
+     - all PASS: no banned cell, macros and pins as frozen, clock insertion 325.4 ps, skew
+       61.6 ps over 10,336 sinks, SLVT 25.7% of 64,221 cells, 32 chains flushed, xcheck 0
+       misses, reset reach PASS
+     - all PASS: no banned cell, floorplan and supply sources, clock insertion 343.3 ps, skew
+       63.0 ps over 11,018 sinks, SLVT 21.2% of 76,116 cells, 32 chains flushed, xcheck 0
+       misses, reset reach PASS
+
+Sign-off's ``gatesim`` failed every run from ones at all three levels, on the synthesized and on
+the final netlist alike, and passed every run from its random power-up states: "reg_rdata changed
+from ffffffff to 00000000 between acknowledges" at the second ``reg_clk`` edge (excerpt in
+runs/signoff_r13c_mcs.txt). With every flop at one at power-up, the register synchronizer's
+``accept_q`` was high, so ``finish`` loaded ``rdata_q``, while ``reset_q``, also high, kept
+``ack_q`` low. Before the mend of row 33 the pin cleared ``accept_enable`` at once, so no load was
+possible in the reset. That is row 34 of the design review, mended in commit 33b2c1d:
+``finish`` also waits for ``reset_q`` to fall. On the synthesized netlist of that commit
+``signoff run signoff/mcs.toml --only gatesim`` passes 24 of 24 (run ``gatesim_r13d_synth``, with
+the final netlist's runs also read from the synthesized database, since no layout of it exists).
+``make sim-power-up``, the bench's ``registers`` run from 64 random power-up states, fails 8 seeds
+on commit 15c7035 (7 with ``reg_rdata`` changed between acknowledges) and 1 on commit 33b2c1d:
+seed 4, where ``reg_ack`` is high across the first two ``reg_clk`` edges of the power-up reset,
+which the bench's monitor flags although the Interface (Resets) leaves the handshake outputs
+unknown until the second edge. That seed stays a listed miss.
+
+``clocks`` failed at ``mcs_l4`` on one pin: the clock slew at TT at
+``g_lane[2].u_lane/r5_half0_q[2]`` is 89.7 ps against 60 ps. Its clock gate,
+``g_lane[2].u_lane/u_stage_gate.u_cell_155`` (ICGx4), stands at (55.9, 128.8) um and drives
+eight flops, this one at (36.5, 134.2) um, 19.5 um west and 5.4 um north of it. It has not been repaired.
+
+The layouts of commit 33b2c1d, which carries both mends, have not been run: they are the next
+step, and the three levels are not signed off.

@@ -11,33 +11,39 @@ and 18 SRAM macros, and a four-lane derivative `mcs_l4`. The specification is in
 
 ## Status
 
-This tree carries the RTL of release 1.3, which mends a fault that release 1.2 carries ([design
-review](doc/design_review.rst), row 33): `accept_enable` came from flops that each reset pin
-cleared at once, at any point of the cycle, and it reached the load decisions of the 16 egress
-queues and of the register port at different delays from the pin, so a reset falling just before
-a clock edge could make a copy transfer twice or acknowledge a read with the previous read's data.
-Each reset pin now reaches only the first flop of a two-flop synchronizer, whose second flop is
-`accept_enable`. The core's ports close at the third `clk` edge after `rst_n` falls, one edge
-later than before; the register port's timing is unchanged ([Interface,
-Resets](doc/interface.rst)). The reset reach check (`make reset-reach`, flow/reset_reach.tcl),
-which lists every flop and clock gate that a reset pin reaches within a cycle, fails on the
-synthesized netlist of release 1.2 (362 endpoints) and passes on this one. The mends of release
-1.2 ([design review](doc/design_review.rst), rows 29 to 32) stand. The bench's twelve runs pass at both lane counts on this RTL, and its function checks at
-three lanes pass, with 26 of 30 mutants caught (run `fn_r13_mcs`). The record is
-[runs/release_1_3.rst](runs/release_1_3.rst).
+This tree carries the RTL of release 1.3, which mends two faults ([design
+review](doc/design_review.rst), rows 33 and 34). Row 33, in release 1.2: `accept_enable` came from
+flops that each reset pin cleared at once, at any point of the cycle, and it reached the load
+decisions of the 16 egress queues and of the register port at different delays from the pin, so a
+reset falling just before a clock edge could make a copy transfer twice or acknowledge a read with
+the previous read's data. Each reset pin now reaches only the first flop of a two-flop
+synchronizer, whose second flop is `accept_enable`. The core's ports close at the third `clk` edge
+after `rst_n` falls, one edge later than before; the register port's timing is unchanged
+([Interface, Resets](doc/interface.rst)). The reset reach check (`make reset-reach`,
+flow/reset_reach.tcl), which lists every flop and clock gate that a reset pin reaches within a
+cycle, fails on the synthesized netlist of release 1.2 (362 endpoints) and passes on this one.
+Row 34, brought in by row 33's mend and found by sign-off's gate-level runs from ones on its first
+layouts: at power-up, with every flop at one, the register port loaded `rdata_q` without an
+acknowledge; `finish` now waits for the port's own reset flop to fall (commit 33b2c1d). The mends
+of release 1.2 (rows 29 to 32) stand. The record is [runs/release_1_3.rst](runs/release_1_3.rst).
 
 **Not signed off: the three levels of this RTL (`mcs`, `mcs_eco`, `mcs_l4`) have not been laid
-out and signed off to the end.** The committed views in [handoff/](handoff) and
-[handoff/l4](handoff/l4), the layout pictures, the figures of [runs/signoff.csv](runs/signoff.csv)
-and the tables below are those of release 1.2 (runs r12b and r12c, SIGNOFF PASS at all three
-levels), on the RTL before this mend, so they do not describe this tree's RTL. A first form of the
-mend (commit 0591da3, `accept_enable` on the synchronizer's first flop) was laid out at both sizes
-and failed sign-off's `crossings` check at `mcs`, since the first stage fed 386 flops of the core;
-the layouts of the present form were started and had not ended when this record was written.
+out.** The layouts of commit 15c7035, which carries row 33's mend but not row 34's, ran at all
+three levels and each failed sign-off's `gatesim` (every run from ones, the fault of row 34); at
+`mcs_l4` `clocks` also failed on one clock pin's slew at TT (89.7 ps against 60 ps). Every other
+check that ran passed, with the workload at 5,933 and 7,642 copies per 1000 cycles and the first
+copy at 8 cycles (runs `signoff_r13c_mcs`, `signoff_r13c_eco`, `signoff_r13c_l4`). On the
+synthesized netlist of commit 33b2c1d sign-off's `gatesim` passes 24 of 24 (run
+`gatesim_r13d_synth`). The committed views in [handoff/](handoff) and [handoff/l4](handoff/l4),
+the layout pictures, the figures of [runs/signoff.csv](runs/signoff.csv) and the tables below are
+those of release 1.2 (runs r12b and r12c, SIGNOFF PASS at all three levels), on the RTL before
+both mends, so they do not describe this tree's RTL.
 
 Each level ends with a hold ECO (flow/hold_eco.tcl), which reads the extraction of the routed
 result, repairs hold with 10 ps of margin and routes the changed nets; sign-off, the own checks,
-the views and the kit update's ECO read its results. At `mcs_l4` a clock leaf ECO
+the views and the kit update's ECO read its results. Before it, both levels now run a timing ECO
+by threshold voltage on the closure round's database (flow/vt_round.tcl; at `mcs` from commit
+15c7035, whose closure round left -17.95 ps). At `mcs_l4` a clock leaf ECO
 (flow/gate_eco.tcl) comes before it and gives each leaf driver of the clock tree whose sinks are
 later than 345 ps a stronger master of its leaf list. Release 1.2 is commit ccf2453. The earlier
 releases (1.0, commit 2742124; the candidate 1.1.1, commit f6bdccc), with the README text of that
@@ -59,8 +65,8 @@ release 1.1.1's pictures are kept as runs/layout_*_r111.png.
 ## Targets
 
 The targets are those of the requirements and of the locked limits in [signoff/](signoff). **The
-layout and sign-off figures below are release 1.2's, on the RTL before the mend of row 33; this
-tree's RTL has no signed-off layout yet.** Every
+layout and sign-off figures below are release 1.2's, on the RTL before the mends of rows 33 and
+34; this tree's RTL has no signed-off layout yet.** Every
 setup and hold figure rests on the macros' typical views with an assumed 10% derate, which is not a
 figure of the kit, and is an **estimate** (Specification, Memories, which gives the worst setup slack
 of the paths that the macros launch and capture at each level: at least +65.3 ps). Power and drop
@@ -114,10 +120,13 @@ rest on the same views. Figures are from the runs named: run `r12b` for `mcs` an
 
 Closed in this tree: the mend of the reset's fall, a two-flop synchronizer whose first flop alone
 sees each pin; the reset reach check, which fails on the synthesized netlist of release 1.2 and
-passes on this one, with its own cases in CI; a bench test of every row address bit of every bank
+passes on this one, with its own cases in CI; the mend of the register port's power-up load (row
+34), with sign-off's `gatesim` passing on its synthesized netlist; `make sim-power-up`, a bench run
+from 64 random power-up states (outside CI); a bench test of every row address bit of every bank
 of the group table (`table_rows`, in the run `drops`), added since the draw of mutants on the first
 form of the mend left 25 of 30 caught at `mcs` ([runs/release_1_3.rst](runs/release_1_3.rst),
-section Mutants).
+section Mutants); the frozen block's timing ECO by threshold voltage; the flow's entry no longer
+copies the SDC over synthesis's copy, which had made every entry redo the whole flow.
 
 Still closed from the earlier releases and unchanged here: the mends of release 1.2 with their
 tests; the specification, interface and review table; two Murphi models of the handle protocol
@@ -137,15 +146,21 @@ it passed from a fresh clone with an empty home folder in 1,178 s (run `ci_b7d3d
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
 - **The layouts of this RTL.** `mcs`, `mcs_eco` and `mcs_l4` must be laid out again from
-  synthesis and signed off at the same limits, with the workload and latency, and the committed
-  views, pictures and runs/signoff.csv renewed from them. Until then the committed views are
-  release 1.2's and do not match this RTL: a build of this tree gives other views, and sign-off's
-  `rebuilt` check of `mcs_eco` and `mcs_l4` fails on it. The first layouts of commit 6e1e8aa
-  stopped in placement at both sizes: the scan stitch's run of the idle design, which finds the flops
-  that may end a chain, read every flop's QN pin, and the register synchronizer's falling-edge flop
-  (DFFLQx4) has Q only, so the register port's flops all stayed unknown and no chain of `reg_clk`
-  could end (mended in commit 3564c6b). Sign-off's `crossings` check passes on the placed database of
-  the mended netlist (run `cross_place_r13_mcs`).
+  synthesis at commit 33b2c1d or later and signed off at the same limits, with the workload and
+  latency, and the committed views, pictures and runs/signoff.csv renewed from them. Until then
+  the committed views are release 1.2's and do not match this RTL: a build of this tree gives other
+  views, and sign-off's `rebuilt` check of `mcs_eco` and `mcs_l4` fails on it. The layouts of
+  commit 15c7035 failed `gatesim` at all three levels (row 34, since mended), and `clocks` at
+  `mcs_l4`: lane 2's stage clock gate `u_cell_155` drives a flop 19.5 um west of it, whose clock
+  slew at TT is 89.7 ps against 60 ps; the next layout of the derivative must repair it.
+- `make sim-power-up` fails 1 of its 64 seeds on this RTL (seed 4): `reg_ack` is high across the
+  first two `reg_clk` edges of the power-up reset, and the bench's monitor flags a pulse of more
+  than one cycle there, although the Interface (Resets) leaves the handshake outputs unknown until
+  the second edge. The monitor has not been changed; sign-off's `gatesim` draws its own power-up
+  states and could meet the same case.
+- The fault of row 34 was not seen by the bench before sign-off's gate-level runs: `make sim` starts
+  every run from one power-up state, and the run `registers` from all ones at RTL (Verilator's
+  `+verilator+rand+reset+1`) does not show it, since the response data start at ones too.
 - Four mutants of the three-lane draw survive the bench (a context write bit inverted, an order
   tracker count bit stuck at 1, an inverted clock on one slot gate, and a constant bit of one of the
   allocator's comparisons), and four of the control draw (run `fn_r13_mcs`).
@@ -187,10 +202,11 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 |---|---|
 | `make ci` | the test command, in five parts side by side: the flow of each size through placement, then its early sign-off runs (`mcs` and `mcs_eco`, or `mcs_l4`) and floorplan check side by side, with the lane check's bad case in the released part; bench, coverage and mutants through `signoff` at three and at four lanes; the self-tests of the own checks and the ECO's swap case |
 | `make sim` | builds the testbench and runs its 12 runs (`make sim TEST=workload` for one; `BENCH_JOBS` sets the build's jobs) |
+| `make sim-power-up` | the bench's run `registers` (or `TEST`) from 64 random power-up states (`BENCH_POWER_SEEDS`), each failing seed with its first error (outside CI; seed 4 fails, see Open) |
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, under `build/flow/` |
 | `make closure` | the closure round on the routed database, under the flow's `closure` variant (`make closure-again` runs a further round, which sign-off does not read) |
-| `make hold-eco` | the hold ECO on the closure round's database, under the variant `hold`: the frozen block's last stage, which sign-off, the own checks and the ECO read |
+| `make hold-eco` | the timing ECO by threshold voltage on the closure round's database (`make vt-round`, variant `vt`), then the hold ECO on that, under the variant `hold`: the frozen block's last stage, which sign-off, the own checks and the ECO read |
 | `make clock-report` | the latest clock path at SS, stage by stage |
 | `make macro-slack`, `make macro-slack-eco`, `make macro-slack-l4` | the worst setup slack at SS of the paths that the macros launch and capture, on each level's final database |
 | `make signoff` | both levels: the flow to GDS, the closure round and the hold ECO, the whole sign-off run of `mcs` with `--record` and the own checks, the ECO and the hand-off views, then the whole sign-off run of `mcs_eco` with `--record` and the ECO's own checks |
