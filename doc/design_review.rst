@@ -11,8 +11,8 @@ derivative ``mcs_l4`` against the requirements, the plan and the released block.
 are faults of the RTL shown at the block's ports with legal input after release 1.1.1, mended at
 their cause and laid out again at all three levels. Row 33 is one shown after release 1.2 by a
 gate-level simulation with cell delays, and row 34 one that sign-off's gate-level runs from a
-power-up with every flop at one found in the first layout of row 33's mend; both are mended in the
-RTL, and their layouts are open (README).
+power-up with every flop at one found in the first layout of row 33's mend. Row 33 is mended in
+the RTL and its layouts are open; row 34 is open (README).
 
 .. list-table::
    :header-rows: 1
@@ -340,14 +340,15 @@ RTL, and their layouts are open (README).
        ``test=reg_reset`` for the behaviour at the ports.
    * - 34
      - At power-up the flops can hold any state. With the register synchronizer's ``accept_q``
-       high, ``reset_q`` high and a request up, as when every flop starts at one, ``finish`` loaded
-       ``rdata_q`` while ``reset_q`` kept ``ack_q`` low, so ``reg_rdata`` changed without an
+       high, ``reset_q`` high and a request up, as when every flop starts at one, ``finish`` loads
+       ``rdata_q`` while ``reset_q`` keeps ``ack_q`` low, so ``reg_rdata`` changes without an
        acknowledge in the first ``reg_clk`` cycles. Before row 33's mend the pin cleared
        ``accept_enable`` at once and no load was possible.
      - minor
-     - ``finish`` also waits for ``reset_q`` to fall, as ``ack_q`` does. After the first reset
-       ``reset_q`` is high only while ``accept_enable`` is low or no request is up, so an access
-       finishes as before.
-     - Sign-off's ``gatesim`` (every run from ones failed at the second ``reg_clk`` edge on the
-       layout of commit 15c7035) and ``make sim-ones``, the bench's twelve runs from a power-up
-       with every flop at one.
+     - Open. The mend tried in commit 33b2c1d, ``finish`` also waiting for ``reset_q`` to fall as
+       ``ack_q`` does, passes sign-off's ``gatesim`` on its synthesized netlist, but its mutant
+       (that term stuck at 1) survives the bench, which reaches no such state after the first
+       reset, so it was taken out again until a bench run reaches it.
+     - Sign-off's ``gatesim`` (every run from ones fails at the second ``reg_clk`` edge, on the
+       layouts of commit 15c7035) and ``make sim-power-up``, the bench's run ``registers`` from 64
+       random power-up states (8 seeds fail, 7 of them on this fault).

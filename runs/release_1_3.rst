@@ -10,11 +10,11 @@ in the register transferred a second time. A fall of ``reg_rst_n`` could in the 
 ``ack_q`` from the read-data gate, and ``reg_ack`` then came with the previous read's data. A
 zero-delay RTL simulation cannot show either.
 
-**State of this record: the mends of rows 33 and 34 and their tests are in; the three levels of
-the mended RTL are not signed off.** The layouts of commit 15c7035 (row 33's mend only) failed
-sign-off's ``gatesim`` at all three levels, which found row 34, and the layouts of commit 33b2c1d
-have not been run. The committed views, pictures and runs/signoff.csv are still those of
-release 1.2 (runs r12b and r12c), on the RTL before both mends.
+**State of this record: the mend of row 33 and its test are in; row 34, which that mend brought
+in, is open, and the three levels are not signed off.** The layouts of commit 15c7035 failed
+sign-off's ``gatesim`` at all three levels, which found row 34; its mend (commit 33b2c1d) was taken
+out again since its mutant survives the bench. The committed views, pictures and runs/signoff.csv are still those of
+release 1.2 (runs r12b and r12c), on the RTL before the mend.
 
 The mend
 --------
@@ -201,7 +201,7 @@ from ffffffff to 00000000 between acknowledges" at the second ``reg_clk`` edge (
 runs/signoff_r13c_mcs.txt). With every flop at one at power-up, the register synchronizer's
 ``accept_q`` was high, so ``finish`` loaded ``rdata_q``, while ``reset_q``, also high, kept
 ``ack_q`` low. Before the mend of row 33 the pin cleared ``accept_enable`` at once, so no load was
-possible in the reset. That is row 34 of the design review, mended in commit 33b2c1d:
+possible in the reset. That is row 34 of the design review. Commit 33b2c1d mended it:
 ``finish`` also waits for ``reset_q`` to fall. On the synthesized netlist of that commit
 ``signoff run signoff/mcs.toml --only gatesim`` passes 24 of 24 (run ``gatesim_r13d_synth``, with
 the final netlist's runs also read from the synthesized database, since no layout of it exists).
@@ -211,10 +211,21 @@ seed 4, where ``reg_ack`` is high across the first two ``reg_clk`` edges of the 
 which the bench's monitor flags although the Interface (Resets) leaves the handshake outputs
 unknown until the second edge. That seed stays a listed miss.
 
+CI of commit 33b2c1d (run ``ci_33b2c1d``) failed: the mutants of its netlist's draw were caught 25
+of 30 at each size, under the 85% bar. The new survivor is the mend itself, ``!reset_q`` stuck at
+1 in ``finish``. After the first reset ``reset_q`` is high only while ``accept_enable`` is low or
+no request is up, so no bench run reaches a state where that term matters; only a power-up state
+does, and the bench starts every run from the same power-up state. The mend was taken out again in commit 2667b8b, and
+row 34 is open: it goes back in with a bench run that reaches that state. One way has been
+reasoned out and not written: a ``reg_rst_n`` pulse of one ``reg_clk`` cycle, shorter than the
+Interface allows, raises the port's ``reset_q`` at the fourth edge after the fall, after
+``accept_q`` has risen again, and a read waiting on a core held in reset keeps its request up
+until then, so a core released at the right time acknowledges it at that edge.
+
 ``clocks`` failed at ``mcs_l4`` on one pin: the clock slew at TT at
 ``g_lane[2].u_lane/r5_half0_q[2]`` is 89.7 ps against 60 ps. Its clock gate,
 ``g_lane[2].u_lane/u_stage_gate.u_cell_155`` (ICGx4), stands at (55.9, 128.8) um and drives
 eight flops, this one at (36.5, 134.2) um, 19.5 um west and 5.4 um north of it. It has not been repaired.
 
-The layouts of commit 33b2c1d, which carries both mends, have not been run: they are the next
-step, and the three levels are not signed off.
+The tree's RTL is that of commit 15c7035 again, so these layouts are its layouts, and no level of
+it can pass sign-off until row 34 is mended.

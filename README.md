@@ -11,8 +11,9 @@ and 18 SRAM macros, and a four-lane derivative `mcs_l4`. The specification is in
 
 ## Status
 
-This tree carries the RTL of release 1.3, which mends two faults ([design
-review](doc/design_review.rst), rows 33 and 34). Row 33, in release 1.2: `accept_enable` came from
+This tree carries the RTL of release 1.3, which mends a fault of release 1.2 ([design
+review](doc/design_review.rst), row 33), and one fault that this mend brought in is open (row 34).
+Row 33: `accept_enable` came from
 flops that each reset pin cleared at once, at any point of the cycle, and it reached the load
 decisions of the 16 egress queues and of the register port at different delays from the pin, so a
 reset falling just before a clock edge could make a copy transfer twice or acknowledge a read with
@@ -23,13 +24,15 @@ after `rst_n` falls, one edge later than before; the register port's timing is u
 flow/reset_reach.tcl), which lists every flop and clock gate that a reset pin reaches within a
 cycle, fails on the synthesized netlist of release 1.2 (362 endpoints) and passes on this one.
 Row 34, brought in by row 33's mend and found by sign-off's gate-level runs from ones on its first
-layouts: at power-up, with every flop at one, the register port loaded `rdata_q` without an
-acknowledge; `finish` now waits for the port's own reset flop to fall (commit 33b2c1d). The mends
-of release 1.2 (rows 29 to 32) stand. The record is [runs/release_1_3.rst](runs/release_1_3.rst).
+layouts: at power-up, with every flop at one, the register port loads `rdata_q` without an
+acknowledge. A mend (commit 33b2c1d, `finish` waiting for the port's own reset flop to fall)
+passes those runs on its synthesized netlist, but its mutant survives the bench, so CI failed on it
+and it was taken out again (commit 2667b8b); see Open. The mends of release 1.2 (rows 29 to 32)
+stand. The record is [runs/release_1_3.rst](runs/release_1_3.rst).
 
-**Not signed off: the three levels of this RTL (`mcs`, `mcs_eco`, `mcs_l4`) have not been laid
-out.** The layouts of commit 15c7035, which carries row 33's mend but not row 34's, ran at all
-three levels and each failed sign-off's `gatesim` (every run from ones, the fault of row 34); at
+**Not signed off: the three levels of this RTL (`mcs`, `mcs_eco`, `mcs_l4`) fail sign-off.** The
+layouts of commit 15c7035, whose RTL is this tree's, ran at all three levels and each failed
+sign-off's `gatesim` (every run from ones, the fault of row 34); at
 `mcs_l4` `clocks` also failed on one clock pin's slew at TT (89.7 ps against 60 ps). Every other
 check that ran passed, with the workload at 5,933 and 7,642 copies per 1000 cycles and the first
 copy at 8 cycles (runs `signoff_r13c_mcs`, `signoff_r13c_eco`, `signoff_r13c_l4`). On the
@@ -37,7 +40,7 @@ synthesized netlist of commit 33b2c1d sign-off's `gatesim` passes 24 of 24 (run
 `gatesim_r13d_synth`). The committed views in [handoff/](handoff) and [handoff/l4](handoff/l4),
 the layout pictures, the figures of [runs/signoff.csv](runs/signoff.csv) and the tables below are
 those of release 1.2 (runs r12b and r12c, SIGNOFF PASS at all three levels), on the RTL before
-both mends, so they do not describe this tree's RTL.
+the mend of row 33, so they do not describe this tree's RTL.
 
 Each level ends with a hold ECO (flow/hold_eco.tcl), which reads the extraction of the routed
 result, repairs hold with 10 ps of margin and routes the changed nets; sign-off, the own checks,
@@ -65,8 +68,8 @@ release 1.1.1's pictures are kept as runs/layout_*_r111.png.
 ## Targets
 
 The targets are those of the requirements and of the locked limits in [signoff/](signoff). **The
-layout and sign-off figures below are release 1.2's, on the RTL before the mends of rows 33 and
-34; this tree's RTL has no signed-off layout yet.** Every
+layout and sign-off figures below are release 1.2's, on the RTL before the mend of row 33; this
+tree's RTL has no signed-off layout.** Every
 setup and hold figure rests on the macros' typical views with an assumed 10% derate, which is not a
 figure of the kit, and is an **estimate** (Specification, Memories, which gives the worst setup slack
 of the paths that the macros launch and capture at each level: at least +65.3 ps). Power and drop
@@ -120,9 +123,8 @@ rest on the same views. Figures are from the runs named: run `r12b` for `mcs` an
 
 Closed in this tree: the mend of the reset's fall, a two-flop synchronizer whose first flop alone
 sees each pin; the reset reach check, which fails on the synthesized netlist of release 1.2 and
-passes on this one, with its own cases in CI; the mend of the register port's power-up load (row
-34), with sign-off's `gatesim` passing on its synthesized netlist; `make sim-power-up`, a bench run
-from 64 random power-up states (outside CI); a bench test of every row address bit of every bank
+passes on this one, with its own cases in CI; `make sim-power-up`, a bench run from 64 random
+power-up states (outside CI), which fails on row 34; a bench test of every row address bit of every bank
 of the group table (`table_rows`, in the run `drops`), added since the draw of mutants on the first
 form of the mend left 25 of 30 caught at `mcs` ([runs/release_1_3.rst](runs/release_1_3.rst),
 section Mutants); the frozen block's timing ECO by threshold voltage; the flow's entry no longer
@@ -142,18 +144,34 @@ CI: `make ci` runs in five parts side by side (flow/ci.mk): the flow of each siz
 placement with its early sign-off and the reset reach check of its synthesized netlist, the
 function checks of each size and the self-tests. On commit b7d3d2c
 it passed from a fresh clone with an empty home folder in 1,178 s (run `ci_b7d3d2c`), with 26 of
-30 mutants caught at each size.
+30 mutants caught at each size; on commit 33b2c1d, which carried the mend of row 34, it failed on
+the mutants (25 of 30 at each size, run `ci_33b2c1d`). On commit 2667b8b, which takes that mend out again, it passed
+from a fresh clone in 1,093 s (run `ci_2667b8b`), with 26 of 30 mutants caught at each size; later
+commits change documents and run records only.
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
+- **Row 34, the register port's load at power-up.** From a power-up state with the register
+  synchronizer's `accept_q`, the port's `reset_q` and a request all high (every flop at one, or 7
+  of 64 random states in `make sim-power-up`), `finish` loads `rdata_q` while `ack_q` is held low,
+  so `reg_rdata` changes without an acknowledge. Sign-off's `gatesim` fails on it at every level
+  (runs `signoff_r13c_*`), so no level of this RTL can pass. The mend of commit 33b2c1d (`finish`
+  also waits for `reset_q`) passes `gatesim` on its synthesized netlist (run `gatesim_r13d_synth`),
+  the bench's twelve runs and the reset reach check, but CI of that commit (run `ci_33b2c1d`)
+  caught 25 of 30 mutants at each size, under the 85% bar: the survivor is that very term stuck at
+  1, and no bench run reaches a state where it matters, since after the first reset `reset_q` is
+  high only while `accept_enable` is low or no request is up. A bench run that reaches it (a
+  `reg_rst_n` pulse shorter than the Interface allows, with a read waiting on a core held in reset,
+  would make `reset_q` rise after `accept_q` with the request still up) has not been written; the
+  mend goes back in with it.
 - **The layouts of this RTL.** `mcs`, `mcs_eco` and `mcs_l4` must be laid out again from
-  synthesis at commit 33b2c1d or later and signed off at the same limits, with the workload and
+  synthesis once row 34 is mended and signed off at the same limits, with the workload and
   latency, and the committed views, pictures and runs/signoff.csv renewed from them. Until then
   the committed views are release 1.2's and do not match this RTL: a build of this tree gives other
   views, and sign-off's `rebuilt` check of `mcs_eco` and `mcs_l4` fails on it. The layouts of
-  commit 15c7035 failed `gatesim` at all three levels (row 34, since mended), and `clocks` at
-  `mcs_l4`: lane 2's stage clock gate `u_cell_155` drives a flop 19.5 um west of it, whose clock
-  slew at TT is 89.7 ps against 60 ps; the next layout of the derivative must repair it.
-- `make sim-power-up` fails 1 of its 64 seeds on this RTL (seed 4): `reg_ack` is high across the
+  commit 15c7035 failed `gatesim` at all three levels (row 34), and `clocks` at `mcs_l4`: lane
+  2's stage clock gate `u_cell_155` drives a flop 19.5 um west of it, whose clock slew at TT is
+  89.7 ps against 60 ps; the next layout of the derivative must repair it.
+- `make sim-power-up` also fails seed 4 on this RTL as on the mend: `reg_ack` is high across the
   first two `reg_clk` edges of the power-up reset, and the bench's monitor flags a pulse of more
   than one cycle there, although the Interface (Resets) leaves the handshake outputs unknown until
   the second edge. The monitor has not been changed; sign-off's `gatesim` draws its own power-up
@@ -202,7 +220,7 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 |---|---|
 | `make ci` | the test command, in five parts side by side: the flow of each size through placement, then its early sign-off runs (`mcs` and `mcs_eco`, or `mcs_l4`) and floorplan check side by side, with the lane check's bad case in the released part; bench, coverage and mutants through `signoff` at three and at four lanes; the self-tests of the own checks and the ECO's swap case |
 | `make sim` | builds the testbench and runs its 12 runs (`make sim TEST=workload` for one; `BENCH_JOBS` sets the build's jobs) |
-| `make sim-power-up` | the bench's run `registers` (or `TEST`) from 64 random power-up states (`BENCH_POWER_SEEDS`), each failing seed with its first error (outside CI; seed 4 fails, see Open) |
+| `make sim-power-up` | the bench's run `registers` (or `TEST`) from 64 random power-up states (`BENCH_POWER_SEEDS`), each failing seed with its first error (outside CI; 8 of 64 seeds fail on this RTL, see Open) |
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, under `build/flow/` |
 | `make closure` | the closure round on the routed database, under the flow's `closure` variant (`make closure-again` runs a further round, which sign-off does not read) |
