@@ -61,9 +61,14 @@ module mcs_regs (
   // last edge at which an access can start or finish is the first after
   // reg_rst_n falls, one edge before port_enable falls, and an acknowledge
   // that finish raises there is still seen. The read data is loaded only as
-  // an access finishes, so an abandoned access leaves reg_rdata.
+  // an access finishes, so an abandoned access leaves reg_rdata. finish also
+  // waits for reset_q to fall, as ack_q does: at power-up the flops can hold
+  // any state, and one with accept_enable high, reset_q high and a request up
+  // would otherwise load rdata_q without an acknowledge. After the first
+  // reset reset_q is high only while accept_enable is low or request_q is
+  // clear, so finish is unchanged there.
   assign start = capture & !acknowledge_sync & accept_enable;
-  assign finish = request_q & acknowledge_sync & accept_enable;
+  assign finish = request_q & acknowledge_sync & accept_enable & !reset_q;
 
   always_ff @(posedge reg_clk) begin
     if (reset_q) begin
