@@ -2385,6 +2385,74 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
       fail("no access was abandoned by the register resets");
   endtask
 
+  // A register reset shorter than the Interface's minimum, sampled low at one reg_clk edge only,
+  // leaves the register side as power-up can: accept_enable high again while reset_q is still high
+  // for one edge. A CONFIG read waits on a core held in reset, with reg_req held through the
+  // register reset, and the core is released at a point swept over 60 ns, so that its
+  // acknowledge reaches the register side at each edge around that one. The read is then either
+  // acknowledged with the reset value of CONFIG or abandoned and taken again, and reg_rdata
+  // changes only with an acknowledge: after the write before it, whose acknowledge leaves zero.
+  task automatic run_reg_short_reset();
+    int retaken = 0;
+    for (int step = 0; step < 25; step++) begin
+      real release_ns = 5.0 + 2.5 * step;
+      bit acked = 1'b0;
+      bit [31:0] value = '0;
+      int edges = 0;
+      reg_write_word(CONFIG, 32'h0000_0003);
+      if (reg_rdata != '0)
+        fail($sformatf("reg_rdata %h after the acknowledge of a write", reg_rdata));
+      wait_cycles(10);
+      @(posedge clk);
+      #(clk_period * 0.37);
+      core_reset_assert();
+      wait_cycles(4);
+      @(posedge reg_clk);
+      fork
+        begin
+          #(reg_offset);
+          reg_req = 1'b1;
+          reg_write = 1'b0;
+          reg_addr = CONFIG;
+          repeat (2) @(posedge reg_clk);
+          #(reg_period * 0.31);
+          reg_rst_n = 1'b0;
+          @(posedge reg_clk);
+          #(reg_period * 0.43);
+          reg_rst_n = 1'b1;
+        end
+        begin
+          #(release_ns);
+          core_reset_release();
+        end
+        begin
+          while (!acked && edges < 48) begin
+            @(posedge reg_clk);
+            edges++;
+            if (reg_ack) begin
+              acked = 1'b1;
+              value = reg_rdata;
+              #(reg_offset);
+              reg_req = 1'b0;
+            end
+          end
+        end
+      join
+      if (!acked)
+        fail($sformatf("CONFIG read across a one-edge register reset, core released %0.1f ns after the request edge, was not acknowledged",
+                       release_ns));
+      else if (value != 32'h0000_0104)
+        fail($sformatf("CONFIG read %h across a one-edge register reset and a core reset, expected the reset value 104", value));
+      $display("short register reset: core released %0.1f ns after the request edge, acknowledged %b at edge %0d",
+               release_ns, acked, edges);
+      if (edges > 12)
+        retaken++;
+      wait_cycles(10);
+    end
+    if (retaken == 0)
+      fail("no read was abandoned and taken again across the one-edge register resets");
+  endtask
+
   // power-up: both resets asserted, released in either order
   // the next test of a run, from a fresh power-up
   task automatic next_test();
@@ -2470,12 +2538,15 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
         run_reg_reset();
         next_test();
         run_reg_abandon();
+        next_test();
+        run_reg_short_reset();
       end
       "backpressure": run_backpressure();
       "random": run_random();
       "reset_copy": run_reset_copy();
       "reset_response": run_reset_response();
       "reg_abandon": run_reg_abandon();
+      "reg_short_reset": run_reg_short_reset();
       "parity_hold": run_parity_hold();
       "table_rows": run_table_rows();
       default: fail($sformatf("no run named %s", test_name));
