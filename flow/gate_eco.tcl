@@ -1,5 +1,5 @@
 # Clock leaf ECO on a routed database, at `mcs_l4` between the timing ECO and
-# the hold ECO. The tree is built over leaf drivers, each a clock gate or a
+# the hold ECO, with a step for far sinks (below). The tree is built over leaf drivers, each a clock gate or a
 # buffer beside its sinks (flow/clock_tree.tcl); a leaf whose sinks are later
 # than the target is given a stronger master of its own list, the one that
 # leaves the latest sink of its group (every leaf on the same tree net) the
@@ -177,6 +177,64 @@ for {set pass 1} {$pass <= $::env(GATE_ECO_PASSES)} {incr pass} {
   }
 }
 close $report
+# Far sinks. A register that placement put far from its leaf driver gets most
+# of its clock slew from the wire: at `mcs_l4` one flop 19.5 um from its clock
+# gate was at 89.7 ps at TT, against the limit of 60 ps, while the gate's
+# other seven flops were at 50 ps (run r13c_l4). The session has the slow and
+# fast corners; the slew that sign-off judges at TT is estimated from the slow
+# one as sqrt((scale * driver)^2 + sink^2 - driver^2): the wire's part, which
+# the corner does not change, on the driver's part at TT, GATE_ECO_SLEW_SCALE
+# of the slow corner's for the leaf drivers (0.65 in run r13c_l4, where the
+# estimate gave 90.1 ps for the far flop and 51.8 ps for its neighbours). A
+# sink over GATE_ECO_SLEW_TARGET is moved beside its driver, when its data
+# pins have GATE_ECO_MOVE_SLACK ps of setup slack or more, and is legalized
+# and routed with the other changed cells.
+proc slew_at_typical {pin} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set driver_slew [get_property $driver slew_max_rise]
+  set sink_slew [get_property $pin slew_max_rise]
+  set scale $::env(GATE_ECO_SLEW_SCALE)
+  return [expr {sqrt(max(0.0, pow($scale * $driver_slew, 2) + pow($sink_slew, 2) - pow($driver_slew, 2)))}]
+}
+
+proc data_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set moved 0
+foreach pin $sinks {
+  set estimate [slew_at_typical $pin]
+  if {$estimate <= $::env(GATE_ECO_SLEW_TARGET)} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  set driver [driver_of $pin]
+  set slack [data_slack $cell]
+  set inst [sta::sta_to_db_inst $cell]
+  lassign [[sta::sta_to_db_inst $driver] getLocation] x y
+  lassign [$inst getLocation] from_x from_y
+  if {$slack < $::env(GATE_ECO_MOVE_SLACK)} {
+    puts [format "gate eco: far sink %s, %.1f ps estimated at TT, left: data slack %.1f ps" [get_full_name $pin] $estimate $slack]
+    continue
+  }
+  $inst setLocation $x $y
+  incr moved
+  puts [format "gate eco: far sink %s, %.1f ps estimated at TT, data slack %.1f ps, moved from (%.3f, %.3f) to its driver %s at (%.3f, %.3f) um" \
+    [get_full_name $pin] $estimate $slack [expr {$from_x / 1000.0}] [expr {$from_y / 1000.0}] [get_full_name $driver] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+puts "gate eco: $moved far sinks moved"
+
 set insertion_after [latest $sinks]
 set arrivals {}
 foreach pin $sinks {
