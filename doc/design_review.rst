@@ -11,8 +11,8 @@ derivative ``mcs_l4`` against the requirements, the plan and the released block.
 are faults of the RTL shown at the block's ports with legal input after release 1.1.1, mended at
 their cause and laid out again at all three levels. Row 33 is one shown after release 1.2 by a
 gate-level simulation with cell delays, and row 34 one that sign-off's gate-level runs from a
-power-up with every flop at one found in the first layout of row 33's mend. Row 33 is mended in
-the RTL and its layouts are open; row 34 is open (README).
+power-up with every flop at one found in the first layout of row 33's mend. Both are mended in
+the RTL; the README gives the state of their layouts.
 
 .. list-table::
    :header-rows: 1
@@ -345,10 +345,15 @@ the RTL and its layouts are open; row 34 is open (README).
        acknowledge in the first ``reg_clk`` cycles. Before row 33's mend the pin cleared
        ``accept_enable`` at once and no load was possible.
      - minor
-     - Open. The mend tried in commit 33b2c1d, ``finish`` also waiting for ``reset_q`` to fall as
-       ``ack_q`` does, passes sign-off's ``gatesim`` on its synthesized netlist, but its mutant
-       (that term stuck at 1) survives the bench, which reaches no such state after the first
-       reset, so it was taken out again until a bench run reaches it.
-     - Sign-off's ``gatesim`` (every run from ones fails at the second ``reg_clk`` edge, on the
-       layouts of commit 15c7035) and ``make sim-power-up``, the bench's run ``registers`` from 64
-       random power-up states (8 seeds fail, 7 of them on this fault).
+     - ``finish`` also waits for the port's ``reset_q`` to fall, as ``ack_q`` does
+       (Specification, Clocks and resets). After the first reset ``reset_q`` is high only while
+       ``accept_enable`` is low or no request is up, so with legal input the register port
+       behaves as before.
+     - Sign-off's ``gatesim``, whose runs from ones fail without the mend. ``test=reg_reset``,
+       whose run ends with 25 register resets that one ``reg_clk`` edge samples low, shorter than
+       the Interface allows, each with a read held across it and the core released at a point
+       swept over 60 ns: such a pulse leaves ``reset_q`` high after ``accept_enable`` has risen
+       again, as power-up can, and without the mend ``reg_rdata`` changes without an
+       acknowledge at four of the release times. ``make sim-power-up``, the bench's run
+       ``registers`` from 64 random power-up states (8 seeds fail without the mend, 1 with it,
+       on the bench's own monitor, README).

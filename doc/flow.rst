@@ -209,7 +209,13 @@ latest sink of its group, the leaves on the same tree net, the earliest, if that
 locked and their nets routed again. The closure round's upsizing acts on the tree buffer above a
 late group and cannot act once that is the largest, as at the group table's capture gate, 40 um
 from its BUFx24 (run r12c_l4: that gate and one of lane 3 became ICGx6p67DC, and the own check's
-insertion fell from 352.9 to 338.5 ps). ``make hold-l4`` then runs the hold ECO (``hold_eco.tcl``, variant ``hold``) on the
+insertion fell from 352.9 to 338.5 ps). The same stage then moves far sinks: a register whose
+clock slew at TT, estimated from the slow corner as the wire's part on ``GATE_ECO_SLEW_SCALE``
+(0.65) of the driver's slow slew, is over ``GATE_ECO_SLEW_TARGET`` (55 ps, 5 ps under the limit)
+and whose data pins have ``GATE_ECO_MOVE_SLACK`` (100 ps) of setup slack is moved beside its
+leaf driver and legalized and routed with the other changed cells, since such a slew comes from
+the wire and a stronger driver barely lowers it (run r13c_l4: a flop 19.5 um from its clock gate
+was at 89.7 ps at TT, its seven neighbours at 50 ps). ``make hold-l4`` then runs the hold ECO (``hold_eco.tcl``, variant ``hold``) on the
 clock leaf ECO's database, as for ``mcs``; sign-off, the views and the own checks of the derivative
 read that variant. These three stages are off for the released levels. ``make loop-report-l4`` reports the reserve loop at each lane (``loop_report.tcl``,
 ``LOOP_STAGE=4_cts`` on the built tree over every clone of the issue gates), ``make

@@ -623,7 +623,10 @@ Every flop and clock gate of a domain therefore takes its decision at an edge fr
 that are settled at that edge, whenever the pin falls. ``accept_enable`` falls one edge before
 ``port_enable``. ``mcs_regs`` starts and completes accesses, and takes read data, only while it is
 high, so that an access either completes at the first edge after ``reg_rst_n`` falls, with its
-acknowledge and its own data, or is abandoned and leaves ``reg_rdata`` as it was. The egress
+acknowledge and its own data, or is abandoned and leaves ``reg_rdata`` as it was. It completes
+an access, and takes read data, only while its own reset flop ``reset_q`` is low, as ``ack_q``
+does: at power-up the flops can hold any state, and ``accept_q`` and ``reset_q`` high with a
+request up would otherwise load ``reg_rdata`` with no acknowledge. The egress
 queues load their output registers only while the core's ``accept_enable`` is high, so every copy
 loaded is offered before ``port_enable`` falls, and its valid flop, head, filled flags and output
 register all take the load or all leave it. ``accept_enable`` drives no port. The reset reach
