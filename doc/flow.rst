@@ -87,9 +87,10 @@ of the project files that it reads, and a stage whose digest differs is removed 
      - A timing ECO by threshold voltage alone on the closure round's database and its
        extraction, in the flow variant ``vt``, as at the derivative (below): setup paths under
        10 ps have cells swapped one threshold step faster, with no cell moved and no wire
-       changed. The closure round of release 1.3 routed every signal net again, its incremental
-       route having stopped on a pin without an access point, and left -17.95 ps in the ingress
-       unit; seven swaps gave +11.42 ps (run r13c_mcs).
+       changed. It was added for a closure round whose incremental route stopped on a pin without
+       an access point, routed every signal net again and left -17.95 ps in the ingress unit,
+       where seven swaps gave +11.42 ps (run r13c_mcs); in run r14_mcs the round left +21.50 ps
+       and the stage made no swap.
    * - ``make hold-eco``
      - ``hold_eco.tcl``, ``hold_eco.mk``, ``shift_mode.tcl``
      - The last stage of ``mcs``, in the flow variant ``hold``, on the timing ECO's database

@@ -8,8 +8,8 @@ edge, and takes returns from the recirculation path on the east edge. It is a ha
 own power grid on M8 and M9. The signals at its ports are defined in the Interface document, and
 this document gives what chip integration needs around them.
 
-The views and the figures below are those of release 1.2's layouts (run r12b, and run r12c for the
-four-lane derivative, recorded in runs/), on the RTL with the mends of Design review, rows 29 to 32. The ports, pin order, outline and supply
+The views and the figures below are those of release 1.3's layouts (run r14, recorded in runs/),
+on the RTL with the mends of Design review, rows 29 to 34. The ports, pin order, outline and supply
 model are those of the earlier releases.
 
 Views
@@ -91,11 +91,11 @@ The block's clock tree has an insertion delay of at most 350 ps from the ``clk``
 and macros, with at most 80 ps of skew, so that it balances with the pipelines on both sides. The
 chip's tree must clock the neighbours' port flops at the mean arrival of ``clk`` at the block's
 registers, against which every port budget is counted. On the delivered ECO block (run
-r12b_eco, recorded in runs/, with the kit update's 10% more wire capacitance), ``clk`` reaches its
-sinks at most 333.8 ps after the pin at SS with 68.6 ps of skew, and its 1,445 port registers at a
-mean of 292.5 ps (27.4 ps earlier to 22.0 ps later); ``reg_clk`` has an insertion delay of
-99.1 ps with 18.0 ps of skew. The frozen block before the ECO (run r12b_mcs) had
-323.2 ps, 64.5 ps and a mean of 284.7 ps. The timing models give the
+r14_eco, recorded in runs/, with the kit update's 10% more wire capacitance), ``clk`` reaches its
+sinks at most 328.2 ps after the pin at SS with 54.7 ps of skew, and its 1,442 port registers at a
+mean of 277.0 ps, the farthest 23.0 ps earlier; ``reg_clk`` has an insertion delay of
+97.0 ps with 17.5 ps of skew. The frozen block before the ECO (run r14_mcs) had
+318.3 ps, 50.9 ps and a mean of 270.0 ps. The timing models give the
 latency of the delivered block at each corner as the clock tree path of each clock. No port runs
 on a divided or forwarded clock.
 
@@ -303,7 +303,7 @@ from its hold ECO, after the clock leaf ECO and the timing ECO on the closure ro
 committed in handoff/l4, where sign-off compares them with the ones just built, as for the
 delivered block. The integration constraints, netlist, GDS and SPEF at each corner are built the
 same way and are not committed. The figures below are those of the derivative's signed-off
-database for release 1.2 (run r12c_l4, sign-off run signoff_r12c_l4 and its own checks, recorded
+database for release 1.3 (run r14_l4, sign-off run signoff_r14_l4 and its own checks, recorded
 in runs/), whose views are the committed ones.
 
 .. list-table::
@@ -317,20 +317,20 @@ in runs/), whose views are the committed ones.
      - 197.748 x 257.040 um
      - 204.39 x 265.68 um
    * - Cells at synthesis, scan flops
-     - 64,832, 10,394
-     - 75,921, 11,076
+     - 64,850, 10,394
+     - 76,222, 11,076
    * - Signal pins
      - 1,155, on the edges and in the order of the pin order file
      - the same names, edges and order (handoff/l4/mcs_pins.tsv)
    * - ``clk`` insertion delay at SS, skew
-     - 333.8 ps, 68.6 ps
-     - 338.5 ps, 54.7 ps; port registers at a mean of 309.1 ps (25.3 ps earlier to 19.6 ps later); ``reg_clk`` 100.5 ps, 18.3 ps
+     - 328.2 ps, 54.7 ps
+     - 342.7 ps, 61.7 ps; port registers at a mean of 288.4 ps, the farthest 27.3 ps earlier; ``reg_clk`` 99.3 ps, 17.9 ps
    * - Power at the workload window, TT
-     - 138.4 mW
-     - 143.7 mW, of which 116.7 mW in the macros' typical views
+     - 138.1 mW
+     - 143.4 mW, of which 116.7 mW in the macros' typical views
    * - Static drop, VDD and VSS
-     - 2.43%, 2.90%
-     - 2.62%, 2.38%
+     - 2.43%, 2.92%
+     - 2.26%, 2.37%
 
 The derivative's grid differs from the delivered block's in two places. Its M8 straps are
 0.40 um wide, and its M9 straps start 0.9 um from the core's west edge rather than 1.0 um, so that

@@ -442,22 +442,22 @@ extraction (``make macro-slack``, ``make macro-slack-eco`` and ``make macro-slac
      - Captured at a macro
      - Database
    * - ``mcs``
-     - +402.7 ps (group table bank 2 to a lane's stage-3 bitmap)
-     - +102.9 ps (return valid to the even context bank's enable)
-     - hold ECO of run r12b_mcs
+     - +502.3 ps (group table bank 3 to a lane's stage-3 bitmap)
+     - +153.2 ps (the allocator's even valid flag to a bitmap bank's write data)
+     - hold ECO of run r14_mcs
    * - ``mcs_eco``
-     - +380.2 ps (the same path)
-     - +65.3 ps (the same path)
-     - ECO of run r12b_eco, on the kit update's extraction
+     - +494.3 ps (residue bitmap bank 0 to a lane's stage-3 bitmap)
+     - +127.2 ps (the same path)
+     - ECO of run r14_eco, on the kit update's extraction
    * - ``mcs_l4``
-     - +424.5 ps (group table bank 1 to a lane's stage-3 bitmap)
-     - +70.8 ps (lane 3's pair flag to a bitmap bank's write data)
-     - hold ECO of run r12c_l4
+     - +370.1 ps (group table bank 0 to a lane's stage-3 bitmap)
+     - +52.6 ps (lane 3's pair flag to a bitmap bank's write data)
+     - hold ECO of run r14_l4
 
 The paths that the macros launch keep their margin at every level against the 67 to 111 ps by
 which the kit's spread could lengthen a macro read. The paths that a macro captures see only the
-macro's setup time, which the same spread could lengthen by a share of its own; at ``mcs_eco`` and
-``mcs_l4`` their margin is 65 to 71 ps.
+macro's setup time, which the same spread could lengthen by a share of its own; their margin is
+127.2 ps at ``mcs_eco`` and 52.6 ps at ``mcs_l4``, where it is the smallest.
 
 Ordering and the egress side
 ----------------------------

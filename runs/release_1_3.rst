@@ -10,11 +10,10 @@ in the register transferred a second time. A fall of ``reg_rst_n`` could in the 
 ``ack_q`` from the read-data gate, and ``reg_ack`` then came with the previous read's data. A
 zero-delay RTL simulation cannot show either.
 
-**State of this record: the mend of row 33 and its test are in; row 34, which that mend brought
-in, is open, and the three levels are not signed off.** The layouts of commit 15c7035 failed
-sign-off's ``gatesim`` at all three levels, which found row 34; its mend (commit 33b2c1d) was taken
-out again since its mutant survives the bench. The committed views, pictures and runs/signoff.csv are still those of
-release 1.2 (runs r12b and r12c), on the RTL before the mend.
+**State of this record: the mends of rows 33 and 34 and their tests are in, and the three
+levels, laid out again from synthesis (run r14), pass sign-off** (section The layouts of run r14).
+The layouts of commit 15c7035 before them failed sign-off's ``gatesim`` at all three levels, which
+found row 34, and ``clocks`` at ``mcs_l4``; they are kept below as the record of those faults.
 
 The mend
 --------
@@ -227,5 +226,119 @@ until then, so a core released at the right time acknowledges it at that edge.
 ``g_lane[2].u_lane/u_stage_gate.u_cell_155`` (ICGx4), stands at (55.9, 128.8) um and drives
 eight flops, this one at (36.5, 134.2) um, 19.5 um west and 5.4 um north of it. It has not been repaired.
 
-The tree's RTL is that of commit 15c7035 again, so these layouts are its layouts, and no level of
-it can pass sign-off until row 34 is mended.
+Both failures are mended in run r14 below: row 34 in the RTL (commit c3340e2, with its bench
+run in commit 55104e4), and the far flop by the clock leaf ECO (commit 42a0e2d).
+
+Row 34: the mend and its bench run
+----------------------------------
+
+The mend of commit 33b2c1d is back in (commit c3340e2): ``finish`` also waits for ``reset_q`` to
+fall. Its mutant needs a state that no legal input reaches after the first reset, so the bench
+reaches it with input that the Interface does not allow (commit 55104e4): the run ``reg_reset``
+ends with 25 register resets that one ``reg_clk`` edge samples low, shorter than the 8 cycles that
+the Interface asks for. Such a pulse raises the port's ``reset_q`` at the fourth edge after the
+fall, when ``accept_q`` is high again. Before each pulse a CONFIG write leaves zero on
+``reg_rdata`` and the core is put in reset; a CONFIG read then starts and waits on the core with
+``reg_req`` held through the pulse, and the core is released at a point swept from 5 to 65 ns
+after the request's edge in 2.5 ns steps, so that its acknowledge reaches the register side at each
+edge around that one. Each read must be acknowledged with the reset value 104, and
+``reg_rdata`` must change only with an acknowledge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - ``test=reg_reset`` at three lanes (built in a scratch clone, ``make sim TEST=reg_reset``)
+   * - Commit 2667b8b (no mend)
+     - **BENCH FAIL**, 4 errors: at release times 30.0 to 37.5 ns, "reg_rdata changed from
+       00000000 to 00000104 between acknowledges"
+   * - Commit 55104e4 (the mend)
+     - BENCH PASS; 8 of the 25 reads abandoned by the pulse and taken again (acknowledged at the
+       14th edge), the rest acknowledged at the 6th, 7th, 10th or 12th; 20,933 cycles in all
+       (the watchdog allows 36,000)
+
+The function checks of commit 775fe9f (``signoff run signoff/mcs.toml --only
+design,bench,coverage,mutants -j 2``, runs ``fn_r14_mcs`` and ``fn_r14_l4``) passed at both sizes:
+bench 16 of 16, lines 99.5%, branches 98.9%, mutants 26 of 30 and 16 of 20 at each. The mend's
+mutant (number 11, '!reset_q' stuck at 1 in ``finish``) is caught by ``test=reg_reset``; the
+survivors are those of run ``fn_r13_mcs`` (5, 8, 9 and 29, and 94, 99, 100 and 102 of the control
+draw). ``make sim-power-up`` fails 1 of 64 seeds, seed 4, on the bench's own monitor (README, Open),
+as on commit 33b2c1d.
+
+The layouts of run r14
+----------------------
+
+Both sizes were laid out from synthesis on the flow inputs of commit 42a0e2d, which the later
+commits do not change: ``mcs`` by ``make hold-eco`` and the ECO by ``make eco handoff``, the
+derivative by ``make hold-l4`` and ``make handoff-l4`` in a clone of its own. At ``mcs`` the base
+route left +20.53 ps of setup on the flow's extraction, the closure round (73 cells, no stop in its
+incremental route) +21.50 ps with +4.52 ps of hold, the timing ECO made no swap, and the hold ECO
+added 3 buffers. At ``mcs_l4`` the closure round moved 26 macro clock buffers beside supply stacks
+and changed 244 cells and left -7.37 ps at a clock gate's enable; the timing ECO's three swaps gave
++10.11 ps with +5.63 ps of hold; the clock leaf ECO found no sink later than 345 ps (latest
+342.7 ps) and no far sink over 55 ps, so it changed nothing; the hold ECO added 7 buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Figure
+     - ``mcs`` (``signoff_r14_mcs``)
+     - ``mcs_eco`` (``signoff_r14_eco``)
+     - ``mcs_l4`` (``signoff_r14_l4``)
+   * - Verdict
+     - **SIGNOFF PASS**, 28 checks
+     - **SIGNOFF PASS**, 30 checks (``frozen`` and ``rebuilt`` among them)
+     - **SIGNOFF PASS**, 29 checks (``rebuilt`` among them)
+   * - ``gatesim``
+     - 24 of 24, from ones and from random states
+     - 24 of 24
+     - 24 of 24
+   * - Setup, ``func`` at SS
+     - +20.4 ps
+     - +13.1 ps
+     - +10.1 ps
+   * - Hold, worst
+     - +10.7 ps (FF)
+     - +11.2 ps (FF)
+     - +11.1 ps (FF)
+   * - Slew at SS; clock slew at TT
+     - 243.5 ps (limit 320); 45.0 ps (limit 60)
+     - 252.9 ps; 47.5 ps
+     - 248.6 ps; 47.8 ps
+   * - Cells
+     - 64,850 synthesized, 63,844 placed
+     - 77 changed by the ECO (69 slew and capacitance, 4 setup, 4 hold), 0 banned, 63,918
+     - 76,222 synthesized, 75,883 placed
+   * - Workload, first copy
+     - 5,933, 8 cycles
+     - 5,933, 8 cycles
+     - 7,642, 8 cycles
+   * - Power at TT, drop
+     - 137.6 mW; 2.43% VDD, 2.92% VSS
+     - 138.1 mW; 2.43% VDD, 2.92% VSS
+     - 143.4 mW; 2.26% VDD, 2.37% VSS
+   * - Macro slack at SS, launched and captured
+     - +502.3 ps, +153.2 ps (``make macro-slack``)
+     - +494.3 ps, +127.2 ps (``make macro-slack-eco``)
+     - +370.1 ps, +52.6 ps (``make macro-slack-l4``)
+   * - Own checks
+     - all PASS: clock insertion 318.3 ps, skew 50.9 ps over 10,336 sinks, SLVT 25.5% of 63,844
+       cells, 32 chains flushed, xcheck 0 misses, reset reach PASS
+     - all PASS: no banned cell, macros and pins as frozen, clock insertion 328.2 ps, skew
+       54.7 ps over 10,336 sinks, SLVT 25.5% of 63,918 cells, 32 chains flushed, xcheck 0
+       misses, reset reach PASS
+     - all PASS: no banned cell, floorplan and supply sources, clock insertion 342.7 ps, skew
+       61.7 ps over 11,018 sinks, SLVT 21.1% of 75,883 cells, 32 chains flushed, xcheck 0
+       misses, reset reach PASS
+
+The views were copied by ``make handoff-update`` and ``make handoff-update-l4`` before the sign-off
+runs of ``mcs_eco`` and ``mcs_l4``, whose ``rebuilt`` check compares them with the ones just built.
+The macros' captured paths at ``mcs_l4`` keep +52.6 ps (lane 3's pair flag to a bitmap bank's
+write data), less than the +70.8 ps of release 1.2 (Specification, Memories).
+
+With runs/signoff.csv recorded, ``signoff run --release`` passed at each level on the same
+databases: ``mcs`` with 29 checks, ``mcs_eco`` with 31 and ``mcs_l4`` with 30, each with its record
+21 of 21 (runs ``release13_mcs``, ``release13_eco``, ``release13_l4``). The further drc draws
+(``make drc-seeds``, ``make drc-seeds-l4``) were not run on these layouts.

@@ -11,52 +11,50 @@ and 18 SRAM macros, and a four-lane derivative `mcs_l4`. The specification is in
 
 ## Status
 
-This tree carries the RTL of release 1.3, which mends a fault of release 1.2 ([design
-review](doc/design_review.rst), row 33), and one fault that this mend brought in is open (row 34).
-Row 33: `accept_enable` came from
-flops that each reset pin cleared at once, at any point of the cycle, and it reached the load
-decisions of the 16 egress queues and of the register port at different delays from the pin, so a
-reset falling just before a clock edge could make a copy transfer twice or acknowledge a read with
-the previous read's data. Each reset pin now reaches only the first flop of a two-flop
-synchronizer, whose second flop is `accept_enable`. The core's ports close at the third `clk` edge
-after `rst_n` falls, one edge later than before; the register port's timing is unchanged
-([Interface, Resets](doc/interface.rst)). The reset reach check (`make reset-reach`,
-flow/reset_reach.tcl), which lists every flop and clock gate that a reset pin reaches within a
-cycle, fails on the synthesized netlist of release 1.2 (362 endpoints) and passes on this one.
-Row 34, brought in by row 33's mend and found by sign-off's gate-level runs from ones on its first
-layouts: at power-up, with every flop at one, the register port loads `rdata_q` without an
-acknowledge. A mend (commit 33b2c1d, `finish` waiting for the port's own reset flop to fall)
-passes those runs on its synthesized netlist, but its mutant survives the bench, so CI failed on it
-and it was taken out again (commit 2667b8b); see Open. The mends of release 1.2 (rows 29 to 32)
-stand. The record is [runs/release_1_3.rst](runs/release_1_3.rst).
+Release 1.3 mends a fault of release 1.2 ([design review](doc/design_review.rst), row 33) and one
+that its first mend brought in (row 34), and its three levels are laid out again from synthesis.
+Row 33: `accept_enable` came from flops that each reset pin cleared at once, at any point of the
+cycle, and it reached the load decisions of the 16 egress queues and of the register port at
+different delays from the pin, so a reset falling just before a clock edge could make a copy
+transfer twice or acknowledge a read with the previous read's data. Each reset pin now reaches
+only the first flop of a two-flop synchronizer, whose second flop is `accept_enable`. The core's
+ports close at the third `clk` edge after `rst_n` falls, one edge later than before; the register
+port's timing is unchanged ([Interface, Resets](doc/interface.rst)). The reset reach check (`make
+reset-reach`, flow/reset_reach.tcl), which lists every flop and clock gate that a reset pin
+reaches within a cycle, fails on the synthesized netlist of release 1.2 (362 endpoints) and passes
+on this one. Row 34: at power-up, with the register synchronizer's `accept_q`, the port's
+`reset_q` and a request all high (every flop at one, say), the port loaded `rdata_q` without an
+acknowledge; `finish` now also waits for `reset_q` to fall, as `ack_q` does. Sign-off's gate-level
+runs from ones fail without it, and the bench's run `reg_reset` reaches the state with register
+resets shorter than the Interface allows (without the mend it fails at four of 25 release times,
+and the mend's mutant is caught). The mends of release 1.2 (rows 29 to 32) stand. The record is
+[runs/release_1_3.rst](runs/release_1_3.rst).
 
-**Not signed off: the three levels of this RTL (`mcs`, `mcs_eco`, `mcs_l4`) fail sign-off.** The
-layouts of commit 15c7035, whose RTL is this tree's, ran at all three levels and each failed
-sign-off's `gatesim` (every run from ones, the fault of row 34); at
-`mcs_l4` `clocks` also failed on one clock pin's slew at TT (89.7 ps against 60 ps). Every other
-check that ran passed, with the workload at 5,933 and 7,642 copies per 1000 cycles and the first
-copy at 8 cycles (runs `signoff_r13c_mcs`, `signoff_r13c_eco`, `signoff_r13c_l4`). On the
-synthesized netlist of commit 33b2c1d sign-off's `gatesim` passes 24 of 24 (run
-`gatesim_r13d_synth`). The committed views in [handoff/](handoff) and [handoff/l4](handoff/l4),
-the layout pictures, the figures of [runs/signoff.csv](runs/signoff.csv) and the tables below are
-those of release 1.2 (runs r12b and r12c, SIGNOFF PASS at all three levels), on the RTL before
-the mend of row 33, so they do not describe this tree's RTL.
+**Signed off: all three levels of this RTL pass sign-off (SIGNOFF PASS) at the locked limits**,
+laid out from synthesis on the flow inputs of commit 42a0e2d (run r14): `mcs` with 28 checks
+(`signoff_r14_mcs`), `mcs_eco` with 30 (`signoff_r14_eco`, `frozen` and `rebuilt` among them) and
+`mcs_l4` with 29 (`signoff_r14_l4`), each with its own checks passing, the workload at 5,933 and
+7,642 copies per 1000 cycles and the first copy at 8 cycles. The committed views in
+[handoff/](handoff) and [handoff/l4](handoff/l4), the layout pictures, runs/signoff.csv and the
+tables below are those of run r14.
 
 Each level ends with a hold ECO (flow/hold_eco.tcl), which reads the extraction of the routed
 result, repairs hold with 10 ps of margin and routes the changed nets; sign-off, the own checks,
 the views and the kit update's ECO read its results. Before it, both levels now run a timing ECO
 by threshold voltage on the closure round's database (flow/vt_round.tcl; at `mcs` from commit
-15c7035, whose closure round left -17.95 ps). At `mcs_l4` a clock leaf ECO
+15c7035). At `mcs_l4` a clock leaf ECO
 (flow/gate_eco.tcl) comes before it and gives each leaf driver of the clock tree whose sinks are
-later than 345 ps a stronger master of its leaf list. Release 1.2 is commit ccf2453. The earlier
+later than 345 ps a stronger master of its leaf list, and moves beside its driver any register
+whose clock slew at TT, estimated from the slow corner, is over 55 ps (none in run r14_l4).
+Release 1.2 is commit ccf2453. The earlier
 releases (1.0, commit 2742124; the candidate 1.1.1, commit f6bdccc), with the README text of that
 time, are in [runs/earlier_releases.md](runs/earlier_releases.md). All of them carry the fault of
 row 33.
 
-![Routed ECO block of release 1.2, run r12b_eco](runs/layout_eco.png)
+![Routed ECO block of release 1.3, run r14_eco](runs/layout_eco.png)
 
-The picture is the delivered block of release 1.2, the routed database of `mcs_eco` from run
-`r12b_eco`, as `make layout-picture` draws it: the group table in two rows of four macros (grey,
+The picture is the delivered block of release 1.3, the routed database of `mcs_eco` from run
+`r14_eco`, as `make layout-picture` draws it: the group table in two rows of four macros (grey,
 north and south) with their pin faces in red, the residue store in the west column, cell density
 in blue (the lanes, allocator and tracker between the rows, the egress queues in the east band),
 the channel mouths kept free of cells (hatched), the M9 supply straps (VDD light red, VSS grey) and
@@ -67,68 +65,71 @@ release 1.1.1's pictures are kept as runs/layout_*_r111.png.
 
 ## Targets
 
-The targets are those of the requirements and of the locked limits in [signoff/](signoff). **The
-layout and sign-off figures below are release 1.2's, on the RTL before the mend of row 33; this
-tree's RTL has no signed-off layout.** Every
+The targets are those of the requirements and of the locked limits in [signoff/](signoff). Every
 setup and hold figure rests on the macros' typical views with an assumed 10% derate, which is not a
 figure of the kit, and is an **estimate** (Specification, Memories, which gives the worst setup slack
-of the paths that the macros launch and capture at each level: at least +65.3 ps). Power and drop
-rest on the same views. Figures are from the runs named: run `r12b` for `mcs` and `mcs_eco`, run `r12c` for `mcs_l4`.
+of the paths that the macros launch and capture at each level: at least +52.6 ps, at `mcs_l4`). Power and drop
+rest on the same views. Figures are from the runs named: run `r14` of commit 42a0e2d's flow inputs
+(`r14_mcs`, `r14_eco`, `r14_l4`) and their sign-off runs.
 
 | target | limit | `mcs` (frozen) | `mcs_eco` (delivered) |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 35 ps | met (estimate): worst +17.5 ps in `func` | met (estimate): worst +14.5 ps in `func` |
-| hold, every mode and corner | no violation | met (estimate): worst +6.8 ps in `shift` at FF | met (estimate): worst +8.2 ps in `shift` at FF |
-| slew at SS | 320 ps | met: worst 265.9 ps | met: worst 241.0 ps |
+| core clock at SS, 0.63 V, 100 C | 1.111 ns, setup uncertainty 35 ps | met (estimate): worst +20.4 ps in `func` | met (estimate): worst +13.1 ps in `func` |
+| hold, every mode and corner | no violation | met (estimate): worst +10.7 ps at FF | met (estimate): worst +11.2 ps at FF |
+| slew at SS | 320 ps | met: worst 243.5 ps | met: worst 252.9 ps |
 | register port clock | 10 ns, asynchronous | met | met |
-| cells | about 50,000 (ceiling 100,000) | 64,832 synthesized, 64,094 standard cells placed (10,394 scan flops) | 64,173 standard cells (94 changed by the ECO) |
+| cells | about 50,000 (ceiling 100,000) | 64,850 synthesized, 63,844 standard cells placed (10,394 scan flops) | 63,918 standard cells (77 changed by the ECO) |
 | lanes | 3 to 4, nearest 50,000 cells | 3 | 3 |
-| throughput | at least 5,700 copies per 1000 cycles | 5,934 (bench, test=workload) | 5,934 |
+| throughput | at least 5,700 copies per 1000 cycles | 5,933 (bench, test=workload) | 5,933 |
 | first copy latency | at most 9 cycles | 8 (bench, test=latency) | 8 |
-| function | bench, coverage 90%, mutants 85% and 70% | 12 runs, lines 99.3%, branches 98.6%, mutants 26 of 30 and 16 of 20 | the same |
-| clock insertion, SS | 350 ps | 323.2 ps | 333.8 ps |
-| clock skew, SS | 80 ps | 64.5 ps over 10,337 sinks | 68.6 ps |
-| SLVT share | at most 28% | 25.6% | 25.7% |
+| function | bench, coverage 90%, mutants 85% and 70% | 12 runs, lines 99.5%, branches 98.9%, mutants 26 of 30 and 16 of 20 | the same |
+| clock insertion, SS | 350 ps | 318.3 ps | 328.2 ps |
+| clock skew, SS | 80 ps | 50.9 ps over 10,336 sinks | 54.7 ps |
+| clock slew, TT | 60 ps | 45.0 ps | 47.5 ps |
+| SLVT share | at most 28% | 25.5% | 25.5% |
 | banned cells of the kit update | none | - | none (0 found, 0 left) |
 | outline | at most 51,000 um2, 1.3 tall to 1 wide | 197.748 x 257.040 um (50,829 um2) | the same, with pins and macros as frozen |
-| scan | chains of at most 450 flops | 32 chains of 87 to 344 flops, all flushed | all 32 flushed |
-| power, workload window at TT | no limit | 137.9 mW (estimate) | 138.4 mW (estimate) |
-| static IR drop | 3% per rail | 2.43% VDD, 2.90% VSS | 2.43% VDD, 2.90% VSS |
-| DRC | no class beyond a stock block's | 0 markers beyond the 18 rules that stock blocks break too, on 104 of 520 windows | the same, and on 214 of 520 windows with three further draws (`drc_seeds_r12b_eco`) |
-| sign-off | SIGNOFF PASS | PASS, 28 checks (`signoff_r12b_mcs`) | PASS, 30 checks (`signoff_r12b_eco`) |
-| release | SIGNOFF PASS with `--release` | PASS, 29 checks (`release12_mcs`) | PASS, 31 checks (`release12_eco`) |
+| scan | chains of at most 450 flops | 32 chains of at most 345 flops, all flushed | all 32 flushed |
+| power, workload window at TT | no limit | 137.6 mW (estimate) | 138.1 mW (estimate) |
+| static IR drop | 3% per rail | 2.43% VDD, 2.92% VSS | 2.43% VDD, 2.92% VSS |
+| DRC | no class beyond a stock block's | 0 markers beyond the 17 rules that stock blocks break too, on 104 of 520 windows | the same |
+| sign-off | SIGNOFF PASS | PASS, 28 checks (`signoff_r14_mcs`) | PASS, 30 checks (`signoff_r14_eco`) |
+| release | SIGNOFF PASS with `--release` | PASS, 29 checks, record 21 of 21 (`release13_mcs`) | PASS, 31 checks, record 21 of 21 (`release13_eco`) |
 
 | target | limit | `mcs_l4` |
 |---|---|---|
-| core clock at SS | 1.111 ns, setup uncertainty 35 ps | met (estimate): worst +11.7 ps in `func` |
-| hold, every mode and corner | no violation | met (estimate): worst +6.2 ps at FF |
-| slew at SS | 320 ps | met: worst 251.0 ps |
-| throughput | at least 7,600 copies per 1000 cycles | 7,710 (bench, test=workload) |
+| core clock at SS | 1.111 ns, setup uncertainty 35 ps | met (estimate): worst +10.1 ps in `func` |
+| hold, every mode and corner | no violation | met (estimate): worst +11.1 ps at FF |
+| slew at SS | 320 ps | met: worst 248.6 ps |
+| throughput | at least 7,600 copies per 1000 cycles | 7,642 (bench, test=workload) |
 | first copy latency | at most 9 cycles | 8 (bench, test=latency) |
-| cells | ceiling 100,000 | 75,921 synthesized, 75,621 standard cells placed (11,076 scan flops) |
-| function | bench, coverage 90%, mutants 85% and 70% | 12 runs, lines 99.3%, branches 98.6%, mutants 27 of 30 and 16 of 20 |
+| cells | ceiling 100,000 | 76,222 synthesized, 75,883 standard cells placed (11,076 scan flops) |
+| function | bench, coverage 90%, mutants 85% and 70% | 12 runs, lines 99.5%, branches 98.9%, mutants 26 of 30 and 16 of 20 |
 | outline | at most 54,500 um2, 1.3 tall to 1 wide | 204.39 x 265.68 um (54,302 um2) |
-| clock insertion, SS | 350 ps | 338.5 ps (own check on the database of `signoff_r12c_l4`) |
-| clock skew, SS | 80 ps | 54.7 ps over 11,019 sinks |
-| SLVT share | at most 28% | 21.2% |
+| clock insertion, SS | 350 ps | 342.7 ps (own check on the database of `signoff_r14_l4`) |
+| clock skew, SS | 80 ps | 61.7 ps over 11,018 sinks |
+| clock slew, TT | 60 ps | 47.8 ps |
+| SLVT share | at most 28% | 21.1% |
 | banned cells of the kit update | none | none (0 found) |
-| scan | chains of at most 450 flops | 32 chains of 87 to 366 flops, all flushed |
-| power, workload window at TT | no limit | 143.7 mW (estimate) |
-| static IR drop | 3% per rail | 2.62% VDD, 2.38% VSS |
-| DRC | no class beyond a stock block's | 0 markers beyond the 18 rules that stock blocks break too, on 114 of 567 windows, and on 251 with three further draws (`drc_seeds_r12c_l4`) |
-| sign-off | SIGNOFF PASS | PASS, 29 checks, `rebuilt` 5 of 5 (`signoff_r12c_l4`) |
-| release | SIGNOFF PASS with `--release` | PASS, 30 checks (`release12c_l4`) |
+| scan | chains of at most 450 flops | 32 chains of at most 366 flops, all flushed |
+| power, workload window at TT | no limit | 143.4 mW (estimate) |
+| static IR drop | 3% per rail | 2.26% VDD, 2.37% VSS |
+| DRC | no class beyond a stock block's | 0 markers beyond the 18 rules that stock blocks break too, on 114 of 567 windows |
+| sign-off | SIGNOFF PASS | PASS, 29 checks, `rebuilt` 5 of 5 (`signoff_r14_l4`) |
+| release | SIGNOFF PASS with `--release` | PASS, 30 checks, record 21 of 21 (`release13_l4`) |
 
 ## Closed and open
 
 Closed in this tree: the mend of the reset's fall, a two-flop synchronizer whose first flop alone
-sees each pin; the reset reach check, which fails on the synthesized netlist of release 1.2 and
-passes on this one, with its own cases in CI; `make sim-power-up`, a bench run from 64 random
-power-up states (outside CI), which fails on row 34; a bench test of every row address bit of every bank
-of the group table (`table_rows`, in the run `drops`), added since the draw of mutants on the first
-form of the mend left 25 of 30 caught at `mcs` ([runs/release_1_3.rst](runs/release_1_3.rst),
-section Mutants); the frozen block's timing ECO by threshold voltage; the flow's entry no longer
-copies the SDC over synthesis's copy, which had made every entry redo the whole flow.
+sees each pin, with the reset reach check, which fails on the synthesized netlist of release 1.2
+and passes on this one, with its own cases in CI; the mend of row 34, `finish` waiting for the
+port's `reset_q`, with the bench's short register resets in `test=reg_reset`, which fail without
+it and catch its mutant; `make sim-power-up`, a bench run from 64 random power-up states (outside
+CI); a bench test of every row address bit of every bank of the group table (`table_rows`, in the
+run `drops`); the frozen block's timing ECO by threshold voltage; the clock leaf ECO's far-sink
+step at `mcs_l4`; the flow's entry no longer copies the SDC over synthesis's copy, which had made
+every entry redo the whole flow; the layouts of all three levels, signed off (run r14), with their
+views in [handoff/](handoff) and [handoff/l4](handoff/l4), pictures and runs/signoff.csv.
 
 Still closed from the earlier releases and unchanged here: the mends of release 1.2 with their
 tests; the specification, interface and review table; two Murphi models of the handle protocol
@@ -137,51 +138,32 @@ modes; the flows from synthesis to GDS of both sizes with their floorplans, pin 
 grids, scan swap and stitching, clock trees, closure rounds, the derivative's timing ECO by
 threshold voltage and clock leaf ECO, the hold ECO of each level, the kit update and the ECO stage
 with its own checks; the own checks and their bad cases; the flow's re-dating of a build's
-results in their own order. Release 1.2's layouts were signed off at all three levels; they are
-of the RTL before the mend of row 33.
+results in their own order.
 
 CI: `make ci` runs in five parts side by side (flow/ci.mk): the flow of each size through
 placement with its early sign-off and the reset reach check of its synthesized netlist, the
-function checks of each size and the self-tests. On commit b7d3d2c
-it passed from a fresh clone with an empty home folder in 1,178 s (run `ci_b7d3d2c`), with 26 of
-30 mutants caught at each size; on commit 33b2c1d, which carried the mend of row 34, it failed on
-the mutants (25 of 30 at each size, run `ci_33b2c1d`). On commit 2667b8b, which takes that mend out again, it passed
-from a fresh clone in 1,093 s (run `ci_2667b8b`), with 26 of 30 mutants caught at each size; later
-commits change documents and run records only.
+function checks of each size and the self-tests. On commit 775fe9f, which carries this tree's RTL,
+bench, constraints and flow, it passed from a fresh clone with an empty home folder in 1,511 s
+beside the layouts' sign-off runs (run `ci_775fe9f`), with 26 of 30 and 16 of 20 mutants caught at
+each size; the later commits change documents, views and run records only.
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
-- **Row 34, the register port's load at power-up.** From a power-up state with the register
-  synchronizer's `accept_q`, the port's `reset_q` and a request all high (every flop at one, or 7
-  of 64 random states in `make sim-power-up`), `finish` loads `rdata_q` while `ack_q` is held low,
-  so `reg_rdata` changes without an acknowledge. Sign-off's `gatesim` fails on it at every level
-  (runs `signoff_r13c_*`), so no level of this RTL can pass. The mend of commit 33b2c1d (`finish`
-  also waits for `reset_q`) passes `gatesim` on its synthesized netlist (run `gatesim_r13d_synth`),
-  the bench's twelve runs and the reset reach check, but CI of that commit (run `ci_33b2c1d`)
-  caught 25 of 30 mutants at each size, under the 85% bar: the survivor is that very term stuck at
-  1, and no bench run reaches a state where it matters, since after the first reset `reset_q` is
-  high only while `accept_enable` is low or no request is up. A bench run that reaches it (a
-  `reg_rst_n` pulse shorter than the Interface allows, with a read waiting on a core held in reset,
-  would make `reset_q` rise after `accept_q` with the request still up) has not been written; the
-  mend goes back in with it.
-- **The layouts of this RTL.** `mcs`, `mcs_eco` and `mcs_l4` must be laid out again from
-  synthesis once row 34 is mended and signed off at the same limits, with the workload and
-  latency, and the committed views, pictures and runs/signoff.csv renewed from them. Until then
-  the committed views are release 1.2's and do not match this RTL: a build of this tree gives other
-  views, and sign-off's `rebuilt` check of `mcs_eco` and `mcs_l4` fails on it. The layouts of
-  commit 15c7035 failed `gatesim` at all three levels (row 34), and `clocks` at `mcs_l4`: lane
-  2's stage clock gate `u_cell_155` drives a flop 19.5 um west of it, whose clock slew at TT is
-  89.7 ps against 60 ps; the next layout of the derivative must repair it.
-- `make sim-power-up` also fails seed 4 on this RTL as on the mend: `reg_ack` is high across the
-  first two `reg_clk` edges of the power-up reset, and the bench's monitor flags a pulse of more
-  than one cycle there, although the Interface (Resets) leaves the handshake outputs unknown until
-  the second edge. The monitor has not been changed; sign-off's `gatesim` draws its own power-up
-  states and could meet the same case.
-- The fault of row 34 was not seen by the bench before sign-off's gate-level runs: `make sim` starts
-  every run from one power-up state, and the run `registers` from all ones at RTL (Verilator's
-  `+verilator+rand+reset+1`) does not show it, since the response data start at ones too.
+- `make sim-power-up` fails 1 of 64 seeds (seed 4): `reg_ack` is high across the first two
+  `reg_clk` edges of the power-up reset, and the bench's monitor flags a pulse of more than one
+  cycle there, although the Interface (Resets) leaves the handshake outputs unknown until the
+  second edge. The monitor has not been changed; sign-off's `gatesim` draws its own power-up
+  states and could meet the same case (it passed 24 of 24 at each level of run r14).
+- The bench run that catches the mutant of row 34's mend uses register resets of one `reg_clk`
+  edge, shorter than the 8 cycles that the Interface asks for, since no legal input after the
+  first reset reaches the state; with legal input the mend shows only at power-up, which the
+  bench's runs do not draw (`make sim` starts each run from one power-up state).
+- The far-sink step of the clock leaf ECO estimates the slew at TT from the slow corner with a
+  factor (0.65) read on one layout (run r13c_l4). In run r14_l4 it moved no flop, so a moved flop
+  has not yet been routed and signed off; its trial on the layout of run r13c_l4 was stopped
+  before routing, for memory.
 - Four mutants of the three-lane draw survive the bench (a context write bit inverted, an order
   tracker count bit stuck at 1, an inverted clock on one slot gate, and a constant bit of one of the
-  allocator's comparisons), and four of the control draw (run `fn_r13_mcs`).
+  allocator's comparisons), and four of the control draw (run `fn_r14_mcs`).
 - In the register domain the synchronizer's second flop takes the falling edge of `reg_clk`, so the
   first flop has half of the 10 ns cycle to settle; a request raised on the register port between a
   fall of `reg_rst_n` and the next rising edge can still start at that edge, as one raised just
@@ -203,10 +185,11 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
   runs in `make eco-swap` (in CI) on a case of one instance of each of the 132 banned masters; no
   placed block with a rebuilt gate has been through the ECO's repair and routing or sign-off's
   equivalence ([runs/eco.rst](runs/eco.rst)).
-- Sign-off's drc runs its deck on a draw of the die's windows; on release 1.2's layouts the draws
-  covered 214 of 520 windows of the ECO block and 251 of 567 of the derivative, each with no marker
-  beyond the stock rules (runs `drc_seeds_r12b_eco`, `drc_seeds_r12c_l4`); the rest of the die has
-  not been run through the deck.
+- Sign-off's drc runs its deck on a draw of the die's windows: on the layouts of run r14 it ran on
+  104 of 520 windows of `mcs` and of `mcs_eco` and 114 of 567 of the derivative, with no marker beyond
+  the stock rules. The further draws (`make drc-seeds`, `make drc-seeds-l4`) were run on release
+  1.2's layouts only (214 of 520 and 251 of 567 windows, runs `drc_seeds_r12b_eco`,
+  `drc_seeds_r12c_l4`); the rest of the die has not been run through the deck.
 
 ## Tools
 
@@ -220,7 +203,7 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 |---|---|
 | `make ci` | the test command, in five parts side by side: the flow of each size through placement, then its early sign-off runs (`mcs` and `mcs_eco`, or `mcs_l4`) and floorplan check side by side, with the lane check's bad case in the released part; bench, coverage and mutants through `signoff` at three and at four lanes; the self-tests of the own checks and the ECO's swap case |
 | `make sim` | builds the testbench and runs its 12 runs (`make sim TEST=workload` for one; `BENCH_JOBS` sets the build's jobs) |
-| `make sim-power-up` | the bench's run `registers` (or `TEST`) from 64 random power-up states (`BENCH_POWER_SEEDS`), each failing seed with its first error (outside CI; 8 of 64 seeds fail on this RTL, see Open) |
+| `make sim-power-up` | the bench's run `registers` (or `TEST`) from 64 random power-up states (`BENCH_POWER_SEEDS`), each failing seed with its first error (outside CI; 1 of 64 seeds fails on this RTL, see Open) |
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, under `build/flow/` |
 | `make closure` | the closure round on the routed database, under the flow's `closure` variant (`make closure-again` runs a further round, which sign-off does not read) |
@@ -238,7 +221,7 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 | `make handoff` | the integration views of the ECO block under `build/handoff` (`make handoff-update` copies the committed ones) |
 | `make layout-picture` | the picture of a routed database (`HANDOFF_ODB`, by default the ECO's, into `LAYOUT_PICTURE`, by default runs/layout_eco.png) |
 | `make sim-l4`, `make synth-l4`, `make floorplan-l4`, `make place-l4`, `make cts-l4`, `make route-l4` | the four-lane bench and flow stages, under `build/bench_l4` and `build/flow_l4` |
-| `make closure-l4`, `make vt-l4`, `make gate-l4`, `make hold-l4` | the derivative's closure round, which also moves its macro clock buffers beside supply stacks and splits the loads of nets whose wire nears the slew limit, its timing ECO by threshold voltage, its clock leaf ECO, which gives late leaf drivers of the clock tree stronger masters, and the hold ECO on that, which sign-off reads |
+| `make closure-l4`, `make vt-l4`, `make gate-l4`, `make hold-l4` | the derivative's closure round, which also moves its macro clock buffers beside supply stacks and splits the loads of nets whose wire nears the slew limit, its timing ECO by threshold voltage, its clock leaf ECO, which gives late leaf drivers of the clock tree stronger masters and moves far sinks beside their drivers, and the hold ECO on that, which sign-off reads |
 | `make place-report-l4`, `make loop-report-l4`, `make drop-l4`, `make check-floorplan-l4` | the derivative's placement report, reserve loop slack, static drop before routing (`DROP_STAGE=4_cts` and `LOOP_STAGE=4_cts` after the tree; `make drop-place` for the released block) and floorplan check |
 | `make handoff-l4`, `make handoff-update-l4` | the derivative's views under `build/handoff_l4`, and the copy of the committed ones to [handoff/l4](handoff/l4) |
 | `make l4-checks`, `make drc-seeds-l4` | the own checks on the derivative's final database, and further drc draws on its GDS |
