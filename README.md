@@ -145,7 +145,8 @@ placement with its early sign-off and the reset reach check of its synthesized n
 function checks of each size and the self-tests. On commit 775fe9f, which carries this tree's RTL,
 bench, constraints and flow, it passed from a fresh clone with an empty home folder in 1,511 s
 beside the layouts' sign-off runs (run `ci_775fe9f`), with 26 of 30 and 16 of 20 mutants caught at
-each size; the later commits change documents, views and run records only.
+each size. On commit d16280b, with run r14's views and records, it passed again from a fresh clone
+in 889 s (run `ci_d16280b`); the later commit adds that record only.
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
 - `make sim-power-up` fails 1 of 64 seeds (seed 4): `reg_ack` is high across the first two
