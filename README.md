@@ -18,9 +18,10 @@ cycle, and it reached the load decisions of the 16 egress queues and of the regi
 different delays from the pin, so a reset falling just before a clock edge could make a copy
 transfer twice or acknowledge a read with the previous read's data. Each reset pin now reaches
 only the first flop of a two-flop synchronizer, whose second flop is `accept_enable`. The core's
-ports close at the third `clk` edge after `rst_n` falls, one edge later than before; the register
-port's timing is unchanged ([Interface, Resets](doc/interface.rst)). The reset reach check (`make
-reset-reach`, flow/reset_reach.tcl), which lists every flop and clock gate that a reset pin
+ports close at the third `clk` edge after `rst_n` falls, one edge later than before; a register
+access can still start or complete at the first `reg_clk` edge after `reg_rst_n` falls, with
+`reg_ack` high until the second ([Interface, Resets](doc/interface.rst)). The reset reach check
+(`make reset-reach`, flow/reset_reach.tcl), which lists every flop and clock gate that a reset pin
 reaches within a cycle, fails on the synthesized netlist of release 1.2 (362 endpoints) and passes
 on this one. Row 34: at power-up, with the register synchronizer's `accept_q`, the port's
 `reset_q` and a request all high (every flop at one, say), the port loaded `rdata_q` without an
