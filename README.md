@@ -147,7 +147,8 @@ function checks of each size and the self-tests. On commit 775fe9f, which carrie
 bench, constraints and flow, it passed from a fresh clone with an empty home folder in 1,511 s
 beside the layouts' sign-off runs (run `ci_775fe9f`), with 26 of 30 and 16 of 20 mutants caught at
 each size. On commit d16280b, with run r14's views and records, it passed again from a fresh clone
-in 889 s (run `ci_d16280b`); the later commit adds that record only.
+in 889 s (run `ci_d16280b`), and on commit 0d5f8ee, which changes one sentence of this README, in
+892 s (run `ci_0d5f8ee`); the later commit adds that record only.
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
 - `make sim-power-up` fails 1 of 64 seeds (seed 4): `reg_ack` is high across the first two
