@@ -1404,6 +1404,52 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
       fail($sformatf("table rows: %0d copies for %0d descriptors of fanout 1", copies_total - start_copies, groups.size()));
   endtask
 
+  // Group reads against the re-read. Descriptors of four groups, two in bank 2 and two in bank 5,
+  // are offered on every port at full rate, and each egress pipeline takes a copy in 30% to 70%
+  // of the cycles, so the pipeline stands still often and re-reads for its stage-3 jobs in every
+  // second cycle of a stall. The register port reads a row of bank 2 or bank 5 back to back. A
+  // read whose first cycle is a re-read leaves its row at the bank's output, so a stage-3 lookup
+  // on that bank must read its own row again before it moves (Specification, Memories); a read
+  // that meets the last cycle of a stall thus stalls the pipeline once more. The rows read hold
+  // port 0 of every pipeline, which no looked-up group names, so a job that moved with a read
+  // row's bitmap sends copies that fit no job.
+  task automatic run_table_reads();
+    int banks [2] = '{2, 5};
+    int read_groups [2];
+    bitmap_t read_bitmap = '0;
+    int reads = 0;
+    longint start_copies;
+    set_config(3, 1'b0);
+    for (int j = 0; j < 16; j++)
+      read_bitmap[8 * j] = 1'b1;
+    traffic_groups.delete();
+    foreach (banks[b]) begin
+      read_groups[b] = banks[b] + 8 * 200;
+      program_group(read_groups[b], read_bitmap);
+      for (int r = 1; r <= 2; r++) begin
+        int group = banks[b] + 8 * (r + 3 * b);
+        program_group(group, bitmap_of(random_mask(3)));
+        traffic_groups.push_back(group);
+      end
+    end
+    foreach (ready_permille[j])
+      ready_permille[j] = $urandom_range(300, 700);
+    ready_stall = '0;
+    return_stall_permille = 0;
+    withdraw_permille = 0;
+    malformed_permille = 0;
+    start_copies = copies_total;
+    start_traffic(1000, 0);
+    wait_cycles(20);
+    repeat (48) begin
+      reg_write_word(GROUP_CMD, 32'h4000_0000 | read_groups[reads % 2]);
+      reads++;
+    end
+    reg_read_check(GROUP_DATA0);
+    drain();
+    $display("table reads: %0d group reads against %0d copies", reads, copies_total - start_copies);
+  endtask
+
   task automatic run_halves();
     set_config(2, 1'b1);
     add_groups('{4, 5, 6, 7, 9, 12, 14, 16});
@@ -2523,6 +2569,8 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
         run_drops();
         next_test();
         run_table_rows();
+        next_test();
+        run_table_reads();
       end
       "registers": begin
         run_registers();
@@ -2549,6 +2597,7 @@ module mcs_tb #(parameter int LANES = `MCS_LANES);
       "reg_short_reset": run_reg_short_reset();
       "parity_hold": run_parity_hold();
       "table_rows": run_table_rows();
+      "table_reads": run_table_reads();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     final_checks();
