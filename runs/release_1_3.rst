@@ -342,3 +342,40 @@ With runs/signoff.csv recorded, ``signoff run --release`` passed at each level o
 databases: ``mcs`` with 29 checks, ``mcs_eco`` with 31 and ``mcs_l4`` with 30, each with its record
 21 of 21 (runs ``release13_mcs``, ``release13_eco``, ``release13_l4``). The further drc draws
 (``make drc-seeds``, ``make drc-seeds-l4``) were not run on these layouts.
+
+Group reads against the re-read
+-------------------------------
+
+A group register access that takes the bank of a waiting stage-3 lookup in a re-read cycle leaves
+the accessed row at the bank's output, so the lookup must read its bank again before it moves
+(Specification, Memories). The lanes mark the banks of their stage-3 lookups for this, and a fault
+that set the marks of empty stage-3 slots in place of those of held lookups
+(tests/cases/fault_stage3_busy.patch, line 100 of rtl/mcs_lane.sv) passed the twelve runs of the
+bench at three lanes (``make sim`` on a copy with the fault, before the test below). In a copy of
+the RTL with counters added (not committed), the runs ``backpressure``, ``registers``, ``random``
+and ``drops`` made 161 group accesses, and one of them began in a re-read cycle with a stage-3
+lookup on its bank; the pipeline stood still in the next cycle too, and the re-read that followed
+restored the row. The other eight runs were not counted.
+
+The bench's run ``drops`` now ends with ``table_reads``, after a fresh power-up. Descriptors of four
+groups of three pipelines, two in bank 2 and two in bank 5, are offered on every port at full rate
+at T = 3, and each egress pipeline takes a copy in 30% to 70% of the cycles, so the pipeline stands
+still often and re-reads for its stage-3 jobs in every second cycle of a stall. The register port
+reads row 200 of bank 2 or bank 5, 48 times back to back. The rows read hold port 0 of each of the
+16 pipelines, which no looked-up group names, so a lookup that moved with a read row's bitmap sends
+copies that fit no job.
+
+In the same copy, the test's run of 4,974 cycles made 54 group accesses (6 writes of its groups
+and the 48 reads), and 11 of the reads began in a re-read cycle with a stage-3 lookup on their bank and no
+empty slot whose stale group named that bank; after 9 of those the pipeline could move in the next
+cycle, so that the fault would let a lookup take the read row (run ``table_reads_probe``). With
+every egress pipeline ready in every cycle, the test's first draft, none did. A bench built apart
+with Verilator's faster settings (``-O0``, split output) ran ``+test=table_reads`` at seeds 1 to 8
+at three lanes and 1 to 4 at four lanes: it passed at every seed on the RTL, and failed at every
+seed under the fault, each time on copies of port 0 that fit no job (run ``table_reads_seeds``).
+
+``make sim-fault`` builds the bench on a copy of the sources with a patch applied and passes only
+when the run fails. With the fault and the run ``drops`` it passed: the run failed at cycle 17,231,
+in ``table_reads``, on a copy of port 0 of group 37's pointer that fits no job (run
+``fault_stage3_busy``). With a patch that writes the same condition another way, the run passed and
+the target failed, as it must (run ``fault_harmless``).

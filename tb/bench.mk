@@ -24,7 +24,7 @@ BENCH_LIST = python3 -c 'import json, sys; \
 BENCH_POWER_SEEDS ?= 64
 BENCH_POWER_TEST ?= registers
 
-.PHONY: sim sim-power-up bench-build bench-sources
+.PHONY: sim sim-power-up sim-fault bench-build bench-sources
 
 # the program is rebuilt when the list of sources changes
 $(BENCH_BUILD)/sources.txt: bench-sources
@@ -54,6 +54,26 @@ sim-power-up: $(BENCH_PROGRAM)
 	[ $$failed -eq 0 ]
 
 bench-build: $(BENCH_PROGRAM)
+
+# A bench run against a fault of the RTL: FAULT is a patch of the RTL (from the root), TEST the
+# run. The sources are copied to $(BENCH_BUILD)/fault, where the patch is applied and the bench
+# built on its own; the target passes only when the run fails, and prints the run's first error.
+# The default fault drops the stage-3 bank marks of valid lookups, which the run drops
+# (table_reads) must catch.
+FAULT ?= tests/cases/fault_stage3_busy.patch
+FAULT_TEST ?= drops
+sim-fault:
+	@rm -rf $(BENCH_BUILD)/fault && mkdir -p $(BENCH_BUILD)/fault/src
+	@cp -r Makefile $(DESIGN_FILE) rtl tb macros $(BENCH_BUILD)/fault/src/
+	@patch -s -p1 -d $(BENCH_BUILD)/fault/src < $(FAULT) || { echo "FAIL fault: $(FAULT) does not apply"; exit 1; }
+	@$(MAKE) --no-print-directory -C $(BENCH_BUILD)/fault/src sim TEST=$(FAULT_TEST) DESIGN_FILE=$(notdir $(DESIGN_FILE)) \
+	  BUILD=$(abspath $(BENCH_BUILD)/fault/build) BENCH_BUILD=$(abspath $(BENCH_BUILD)/fault/build/bench) \
+	  BENCH_JOBS=$(BENCH_JOBS) | tee $(BENCH_BUILD)/fault/result.txt
+	@log=$(BENCH_BUILD)/fault/build/bench/$(FAULT_TEST).log; \
+	test -f $$log || { echo "FAIL fault: no log of run $(FAULT_TEST)"; exit 1; }; \
+	if grep -q '^BENCH PASS' $$log || ! grep -q '^BENCH FAIL' $$log; then \
+	  echo "FAIL fault: run $(FAULT_TEST) did not fail under $(FAULT)"; exit 1; fi; \
+	echo "PASS fault: run $(FAULT_TEST) fails under $(FAULT): $$(grep -m 1 error $$log)"
 
 # run-time model of the kit's clock gate, whose latch is open while the clock is low
 $(BENCH_BUILD)/icg_model.v:

@@ -37,7 +37,8 @@ laid out from synthesis on the flow inputs of commit 42a0e2d (run r14): `mcs` wi
 `mcs_l4` with 29 (`signoff_r14_l4`), each with its own checks passing, the workload at 5,933 and
 7,642 copies per 1000 cycles and the first copy at 8 cycles. The committed views in
 [handoff/](handoff) and [handoff/l4](handoff/l4), the layout pictures, runs/signoff.csv and the
-tables below are those of run r14.
+tables below are those of run r14. The gate-level runs of those sign-off runs (`gatesim`) ran the
+bench before the test `table_reads` was added to its run `drops`.
 
 Each level ends with a hold ECO (flow/hold_eco.tcl), which reads the extraction of the routed
 result, repairs hold with 10 ps of margin and routes the changed nets; sign-off, the own checks,
@@ -71,7 +72,9 @@ setup and hold figure rests on the macros' typical views with an assumed 10% der
 figure of the kit, and is an **estimate** (Specification, Memories, which gives the worst setup slack
 of the paths that the macros launch and capture at each level: at least +52.6 ps, at `mcs_l4`). Power and drop
 rest on the same views. Figures are from the runs named: run `r14` of commit 42a0e2d's flow inputs
-(`r14_mcs`, `r14_eco`, `r14_l4`) and their sign-off runs.
+(`r14_mcs`, `r14_eco`, `r14_l4`) and their sign-off runs, and for function the function checks of
+the bench with `table_reads` (runs `fn_table_reads_mcs` and `fn_table_reads_l4`, with the same
+figures as run r14's).
 
 | target | limit | `mcs` (frozen) | `mcs_eco` (delivered) |
 |---|---|---|---|
@@ -83,7 +86,7 @@ rest on the same views. Figures are from the runs named: run `r14` of commit 42a
 | lanes | 3 to 4, nearest 50,000 cells | 3 | 3 |
 | throughput | at least 5,700 copies per 1000 cycles | 5,933 (bench, test=workload) | 5,933 |
 | first copy latency | at most 9 cycles | 8 (bench, test=latency) | 8 |
-| function | bench, coverage 90%, mutants 85% and 70% | 12 runs, lines 99.5%, branches 98.9%, mutants 26 of 30 and 16 of 20 | the same |
+| function | bench, coverage 90%, mutants 85% and 70% | 12 runs, lines 99.5%, branches 98.9%, mutants 26 of 30 and 16 of 20 (`fn_table_reads_mcs`) | the same |
 | clock insertion, SS | 350 ps | 318.3 ps | 328.2 ps |
 | clock skew, SS | 80 ps | 50.9 ps over 10,336 sinks | 54.7 ps |
 | clock slew, TT | 60 ps | 45.0 ps | 47.5 ps |
@@ -105,7 +108,7 @@ rest on the same views. Figures are from the runs named: run `r14` of commit 42a
 | throughput | at least 7,600 copies per 1000 cycles | 7,642 (bench, test=workload) |
 | first copy latency | at most 9 cycles | 8 (bench, test=latency) |
 | cells | ceiling 100,000 | 76,222 synthesized, 75,883 standard cells placed (11,076 scan flops) |
-| function | bench, coverage 90%, mutants 85% and 70% | 12 runs, lines 99.5%, branches 98.9%, mutants 26 of 30 and 16 of 20 |
+| function | bench, coverage 90%, mutants 85% and 70% | 12 runs, lines 99.5%, branches 98.9%, mutants 26 of 30 and 16 of 20 (`fn_table_reads_l4`) |
 | outline | at most 54,500 um2, 1.3 tall to 1 wide | 204.39 x 265.68 um (54,302 um2) |
 | clock insertion, SS | 350 ps | 342.7 ps (own check on the database of `signoff_r14_l4`) |
 | clock skew, SS | 80 ps | 61.7 ps over 11,018 sinks |
@@ -122,15 +125,21 @@ rest on the same views. Figures are from the runs named: run `r14` of commit 42a
 ## Closed and open
 
 Closed in this tree: the mend of the reset's fall, a two-flop synchronizer whose first flop alone
-sees each pin, with the reset reach check, which fails on the synthesized netlist of release 1.2
-and passes on this one, with its own cases in CI; the mend of row 34, `finish` waiting for the
-port's `reset_q`, with the bench's short register resets in `test=reg_reset`, which fail without
-it and catch its mutant; `make sim-power-up`, a bench run from 64 random power-up states (outside
-CI); a bench test of every row address bit of every bank of the group table (`table_rows`, in the
-run `drops`); the frozen block's timing ECO by threshold voltage; the clock leaf ECO's far-sink
-step at `mcs_l4`; the flow's entry no longer copies the SDC over synthesis's copy, which had made
-every entry redo the whole flow; the layouts of all three levels, signed off (run r14), with their
-views in [handoff/](handoff) and [handoff/l4](handoff/l4), pictures and runs/signoff.csv.
+sees each pin, with the reset reach check, which fails on the synthesized netlist of release 1.2 and
+passes on this one, with its own cases in CI; the mend of row 34, `finish` waiting for the port's
+`reset_q`, with the bench's short register resets in `test=reg_reset`, which fail without it and
+catch its mutant; `make sim-power-up`, a bench run from 64 random power-up states (outside CI); a
+bench test of every row address bit of every bank of the group table (`table_rows`, in the run
+`drops`); a bench test of group register reads against the re-read (`table_reads`, in the run
+`drops`), in which descriptors of groups in banks 2 and 5 meet random egress stalls while the
+register port reads other rows of those banks back to back, so that a read whose first cycle is a
+re-read must stall the pipeline once more before a stage-3 lookup on its bank moves (Specification,
+Memories), with `make sim-fault`, which runs the bench against a fault of the RTL given as a patch
+and passes only when the run fails; the frozen block's timing ECO by threshold voltage; the clock
+leaf ECO's far-sink step at `mcs_l4`; the flow's entry no longer copies the SDC over synthesis's
+copy, which had made every entry redo the whole flow; the layouts of all three levels, signed off
+(run r14), with their views in [handoff/](handoff) and [handoff/l4](handoff/l4), pictures and
+runs/signoff.csv.
 
 Still closed from the earlier releases and unchanged here: the mends of release 1.2 with their
 tests; the specification, interface and review table; two Murphi models of the handle protocol
@@ -160,6 +169,12 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
   edge, shorter than the 8 cycles that the Interface asks for, since no legal input after the
   first reset reaches the state; with legal input the mend shows only at power-up, which the
   bench's runs do not draw (`make sim` starts each run from one power-up state).
+- `table_reads` is a random test. The fault of
+  [tests/cases/fault_stage3_busy.patch](tests/cases/fault_stage3_busy.patch) shows only where a
+  read's first cycle is a re-read with a stage-3 lookup on its bank and the pipeline can move in
+  the next cycle: 9 of its 48 reads did so in a copy of the RTL with counters (run
+  `table_reads_probe`), and the test failed under the fault at every seed tried (1 to 8 at three
+  lanes, 1 to 4 at four, run `table_reads_seeds`); no proof covers the other timings.
 - The far-sink step of the clock leaf ECO estimates the slew at TT from the slow corner with a
   factor (0.65) read on one layout (run r13c_l4). In run r14_l4 it moved no flop, so a moved flop
   has not yet been routed and signed off; its trial on the layout of run r13c_l4 was stopped
@@ -206,6 +221,7 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
 |---|---|
 | `make ci` | the test command, in five parts side by side: the flow of each size through placement, then its early sign-off runs (`mcs` and `mcs_eco`, or `mcs_l4`) and floorplan check side by side, with the lane check's bad case in the released part; bench, coverage and mutants through `signoff` at three and at four lanes; the self-tests of the own checks and the ECO's swap case |
 | `make sim` | builds the testbench and runs its 12 runs (`make sim TEST=workload` for one; `BENCH_JOBS` sets the build's jobs) |
+| `make sim-fault` | a bench run (`FAULT_TEST`, by default `drops`) against a fault of the RTL given as a patch (`FAULT`, by default [tests/cases/fault_stage3_busy.patch](tests/cases/fault_stage3_busy.patch)), built on its own under `build/bench/fault`; passes only when the run fails (outside CI) |
 | `make sim-power-up` | the bench's run `registers` (or `TEST`) from 64 random power-up states (`BENCH_POWER_SEEDS`), each failing seed with its first error (outside CI; 1 of 64 seeds fails on this RTL, see Open) |
 | `make model` | runs the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, under `build/flow/` |
