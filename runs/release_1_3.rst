@@ -379,3 +379,11 @@ when the run fails. With the fault and the run ``drops`` it passed: the run fail
 in ``table_reads``, on a copy of port 0 of group 37's pointer that fits no job (run
 ``fault_stage3_busy``). With a patch that writes the same condition another way, the run passed and
 the target failed, as it must (run ``fault_harmless``).
+
+Sign-off's gate-level runs of run r14 ran the bench before this test. The frozen block and the ECO
+block were built again from synthesis on the same flow inputs (run ``r14b_mcs``, commit 6c919ee):
+the hold ECO ended at +21.50 ps setup and +13.40 ps hold on the flow's view and the ECO changed 77
+cells, as in run r14. On them, ``signoff run --only gatesim`` with this bench passed 24 of 24 at
+``mcs`` and at ``mcs_eco`` (runs ``gatesim_table_reads_mcs``, ``gatesim_table_reads_eco``). The
+derivative's build was stopped in its closure round for time (run ``r14b_l4``), so its gate-level
+runs have not been made with this test.

@@ -38,7 +38,11 @@ laid out from synthesis on the flow inputs of commit 42a0e2d (run r14): `mcs` wi
 7,642 copies per 1000 cycles and the first copy at 8 cycles. The committed views in
 [handoff/](handoff) and [handoff/l4](handoff/l4), the layout pictures, runs/signoff.csv and the
 tables below are those of run r14. The gate-level runs of those sign-off runs (`gatesim`) ran the
-bench before the test `table_reads` was added to its run `drops`.
+bench before the test `table_reads` was added to its run `drops`. With that test, sign-off's
+gate-level runs passed 24 of 24 at `mcs` and at `mcs_eco` on the two layouts built again from the
+same flow inputs (commit 6c919ee; the hold ECO ended at +21.50 ps setup and +13.40 ps hold on the
+flow's view, and the ECO changed 77 cells, as in run r14; runs `gatesim_table_reads_mcs` and
+`gatesim_table_reads_eco`). At `mcs_l4` they have not been run with it.
 
 Each level ends with a hold ECO (flow/hold_eco.tcl), which reads the extraction of the routed
 result, repairs hold with 10 ps of margin and routes the changed nets; sign-off, the own checks,
@@ -157,7 +161,9 @@ bench, constraints and flow, it passed from a fresh clone with an empty home fol
 beside the layouts' sign-off runs (run `ci_775fe9f`), with 26 of 30 and 16 of 20 mutants caught at
 each size. On commit d16280b, with run r14's views and records, it passed again from a fresh clone
 in 889 s (run `ci_d16280b`), and on commit 0d5f8ee, which changes one sentence of this README, in
-892 s (run `ci_0d5f8ee`); the later commit adds that record only.
+892 s (run `ci_0d5f8ee`). On commit ebce941, which adds the bench test `table_reads` and `make
+sim-fault`, it passed from a fresh clone in 1,218 s (run `ci_ebce941`), beside the gate-level runs
+above; the later commit adds records and text only.
 
 Open (the list of open sign-off items, [signoff/pending](signoff/pending), is empty):
 - `make sim-power-up` fails 1 of 64 seeds (seed 4): `reg_ack` is high across the first two
@@ -174,7 +180,9 @@ Open (the list of open sign-off items, [signoff/pending](signoff/pending), is em
   read's first cycle is a re-read with a stage-3 lookup on its bank and the pipeline can move in
   the next cycle: 9 of its 48 reads did so in a copy of the RTL with counters (run
   `table_reads_probe`), and the test failed under the fault at every seed tried (1 to 8 at three
-  lanes, 1 to 4 at four, run `table_reads_seeds`); no proof covers the other timings.
+  lanes, 1 to 4 at four, run `table_reads_seeds`); no proof covers the other timings. The
+  derivative's gate-level runs have not been made with this test: its layout was being built again
+  for them and was stopped in its closure round for time (run `r14b_l4`).
 - The far-sink step of the clock leaf ECO estimates the slew at TT from the slow corner with a
   factor (0.65) read on one layout (run r13c_l4). In run r14_l4 it moved no flop, so a moved flop
   has not yet been routed and signed off; its trial on the layout of run r13c_l4 was stopped
